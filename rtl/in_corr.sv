@@ -1,0 +1,164 @@
+// ============================================================================
+// in_corr.sv : pedestal and gain correction of pixel words
+// ============================================================================
+
+module in_corr (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // Pixel words
+  input  logic        word_valid,
+  input  logic [7:0]  word_index,
+  input  logic [4:0]  word_row,
+  input  logic [3:0]  word_pair,
+  input  logic [1:0]  word_slot,
+  input  logic [31:0] word_data,
+
+  // Table access from configuration
+  input  logic        table_select,
+  input  logic        table_write,
+  input  logic [7:0]  table_address,
+  input  logic [31:0] table_write_data,
+  output logic [31:0] table_read_data,
+
+  // Corrected pixels
+  output logic        pixel_valid,
+  output logic [4:0]  pixel_row,
+  output logic [3:0]  pixel_pair,
+  output logic [1:0]  pixel_slot,
+  output logic [15:0] pixel_low,
+  output logic [15:0] pixel_high
+);
+
+  typedef struct packed {
+    logic [4:0] row;
+    logic [3:0] pair;
+    logic [1:0] slot;
+  } position_t;
+
+  logic [3:0]  valid;
+  position_t   position [4];
+  logic [31:0] raw1;
+  logic [31:0] raw2;
+  logic [15:0] diff_low;
+  logic [15:0] diff_high;
+  logic [7:0]  gain_low;
+  logic [7:0]  gain_high;
+  logic [19:0] part_low_low;
+  logic [19:0] part_low_high;
+  logic [19:0] part_high_low;
+  logic [19:0] part_high_high;
+  logic [3:0]  stage_clk;
+  logic        output_clk;
+
+  // Difference clamped at zero
+  function automatic logic [15:0] clamp_difference(input logic [15:0] raw, input logic [7:0] pedestal);
+    logic [16:0] difference;
+    difference = {1'b0, raw} - {9'd0, pedestal};
+    return difference[16] ? 16'd0 : difference[15:0];
+  endfunction
+
+  // Sum of partial products, shifted and saturated
+  function automatic logic [15:0] gain_sum(input logic [19:0] part_low, input logic [19:0] part_high);
+    logic [23:0] product;
+    product = {4'd0, part_low} + {part_high, 4'd0};
+    return (product[23:22] != 2'd0) ? 16'hffff : product[21:6];
+  endfunction
+
+  // Table port
+  mem_corr u_table (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .enable     (table_select | word_valid),
+    .write      (table_select & table_write),
+    .address    (table_select ? table_address : word_index),
+    .write_data (table_write_data),
+    .read_data  (table_read_data)
+  );
+
+  // Stage valids
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid       <= 4'd0;
+      pixel_valid <= 1'b0;
+    end else begin
+      valid       <= {valid[2:0], word_valid};
+      pixel_valid <= valid[3];
+    end
+  end
+
+  // Stage clocks
+  clk_gate u_stage0_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk[0])
+  );
+
+  clk_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (valid[0]),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk[1])
+  );
+
+  clk_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (valid[1]),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk[2])
+  );
+
+  clk_gate u_stage3_gate (
+    .clk       (clk),
+    .enable    (valid[2]),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk[3])
+  );
+
+  clk_gate u_output_gate (
+    .clk       (clk),
+    .enable    (valid[3]),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  // Table read
+  always_ff @(posedge stage_clk[0]) begin
+    position[0] <= '{row: word_row, pair: word_pair, slot: word_slot};
+    raw1        <= word_data;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    position[1] <= position[0];
+    raw2        <= raw1;
+  end
+
+  // Pedestal
+  always_ff @(posedge stage_clk[2]) begin
+    position[2] <= position[1];
+    diff_low    <= clamp_difference(raw2[15:0], table_read_data[7:0]);
+    diff_high   <= clamp_difference(raw2[31:16], table_read_data[23:16]);
+    gain_low    <= table_read_data[15:8];
+    gain_high   <= table_read_data[31:24];
+  end
+
+  // Gain, in two nibble products
+  always_ff @(posedge stage_clk[3]) begin
+    position[3]    <= position[2];
+    part_low_low   <= diff_low * gain_low[3:0];
+    part_low_high  <= diff_low * gain_low[7:4];
+    part_high_low  <= diff_high * gain_high[3:0];
+    part_high_high <= diff_high * gain_high[7:4];
+  end
+
+  always_ff @(posedge output_clk) begin
+    pixel_row  <= position[3].row;
+    pixel_pair <= position[3].pair;
+    pixel_slot <= position[3].slot;
+    pixel_low  <= gain_sum(part_low_low, part_low_high);
+    pixel_high <= gain_sum(part_high_low, part_high_high);
+  end
+
+endmodule
