@@ -1,0 +1,112 @@
+// ============================================================================
+// cand_sort.sv : four best centers above threshold
+// ============================================================================
+
+module cand_sort
+  import trg_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic [15:0]           threshold,
+
+  // Merged results of the last pass, in center order
+  input  logic                  result_valid,
+  input  logic [7:0]            result_index,
+  input  logic [SCORE_BITS-1:0] result_score,
+  input  logic [TNUM_BITS-1:0]  result_tnum,
+  input  logic                  result_end,
+  input  logic [1:0]            result_slot,
+
+  // Finished list
+  output logic                  record_ready,
+  output logic [1:0]            record_slot,
+  output logic [2:0]            record_count,
+  output logic [127:0]          record_candidates,
+  input  logic                  record_done
+);
+
+  localparam int KEEP = 4;
+
+  typedef struct packed {
+    logic                  present;
+    logic [7:0]            index;
+    logic [TNUM_BITS-1:0]  tnum;
+    logic [SCORE_BITS-1:0] score;
+  } candidate_t;
+
+  candidate_t       kept [KEEP];
+  candidate_t       incoming;
+  logic [KEEP-1:0]  beats;
+  logic             enter;
+  logic             list_clk;
+
+  // A new center ranks ahead of a kept one only with a strictly higher
+  // score, because centers arrive in index order
+  assign incoming = '{
+    present: 1'b1,
+    index:   result_index,
+    tnum:    result_tnum,
+    score:   result_score
+  };
+
+  assign enter = result_valid & (result_score > threshold);
+
+  always_comb begin
+    for (int k = 0; k < KEEP; k++) begin
+      beats[k] = ~kept[k].present | (result_score > kept[k].score);
+    end
+  end
+
+  clk_gate u_list_gate (
+    .clk       (clk),
+    .enable    (enter | record_done),
+    .test_mode (test_mode),
+    .gated_clk (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < KEEP; k++) begin
+        kept[k] <= '0;
+      end
+    end else if (record_done) begin
+      for (int k = 0; k < KEEP; k++) begin
+        kept[k] <= '0;
+      end
+    end else begin
+      if (beats[0]) begin
+        kept[0] <= incoming;
+      end
+      for (int k = 1; k < KEEP; k++) begin
+        if (beats[k - 1]) begin
+          kept[k] <= kept[k - 1];
+        end else if (beats[k]) begin
+          kept[k] <= incoming;
+        end
+      end
+    end
+  end
+
+  // Record handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_ready <= 1'b0;
+      record_slot  <= 2'd0;
+    end else if (result_valid & result_end) begin
+      record_ready <= 1'b1;
+      record_slot  <= result_slot;
+    end else if (record_done) begin
+      record_ready <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    record_count = 3'd0;
+    for (int k = 0; k < KEEP; k++) begin
+      record_count = record_count + 3'(kept[k].present);
+      record_candidates[32 * k +: 32] = kept[k];
+    end
+  end
+
+endmodule

@@ -1,0 +1,232 @@
+// ============================================================================
+// cfg_ctrl.sv : registers, table access and configuration spine
+// ============================================================================
+
+module cfg_ctrl (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // Request from the packet receiver
+  input  logic         request_valid,
+  input  logic         request_write,
+  input  logic [3:0]   request_space,
+  input  logic [15:0]  request_address,
+  input  logic [63:0]  request_data,
+  output logic         config_idle,
+
+  // Registers
+  input  logic [15:0]  errors,
+  output logic [15:0]  threshold,
+  output logic [3:0]   scale,
+
+  // Correction table
+  output logic         table_select,
+  output logic         table_write,
+  output logic [7:0]   table_address,
+  output logic [31:0]  table_write_data,
+  input  logic [31:0]  table_read_data,
+
+  // Spine, south
+  output logic [3:0]   cfg_sel,
+  output logic         cfg_write,
+  output logic [5:0]   cfg_addr,
+  output logic [63:0]  cfg_wdata,
+  input  logic [255:0] cfg_rdata,
+  input  logic [3:0]   cfg_rvalid,
+  output logic         template_access,
+
+  // Read response
+  output logic         response_valid,
+  output logic [3:0]   response_space,
+  output logic [15:0]  response_address,
+  output logic [63:0]  response_data,
+  input  logic         response_taken
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    TABLE_READ,
+    TABLE_DATA,
+    PART_READ
+  } state_t;
+
+  localparam logic [3:0] SPACE_REGISTERS = 4'd0;
+  localparam logic [3:0] SPACE_TABLE     = 4'd1;
+
+  state_t      state;
+  logic        register_access;
+  logic        template_request;
+  logic [3:0]  part_select;
+  logic [63:0] register_data;
+  logic [63:0] part_data;
+  logic        part_valid;
+  logic        response_load;
+  logic [63:0] response_next;
+  logic        spine_clk;
+  logic        response_clk;
+
+  // Request decode
+  assign register_access  = request_valid & (request_space == SPACE_REGISTERS);
+  assign table_select     = request_valid & (request_space == SPACE_TABLE);
+  assign template_request = request_valid & (request_space[3:1] != 3'd0);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      part_select[p] = template_request & (request_space == 4'(p + 2));
+    end
+  end
+
+  assign table_write      = request_write;
+  assign table_address    = request_address[7:0];
+  assign table_write_data = request_data[31:0];
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= 16'd0;
+      scale     <= 4'd0;
+    end else if (register_access & request_write) begin
+      if (request_address[1:0] == 2'd0) begin
+        threshold <= request_data[15:0];
+      end
+      if (request_address[1:0] == 2'd1) begin
+        scale <= request_data[3:0];
+      end
+    end
+  end
+
+  always_comb begin
+    case (request_address[1:0])
+      2'd0:    register_data = {48'd0, threshold};
+      2'd1:    register_data = {60'd0, scale};
+      2'd2:    register_data = {48'd0, errors};
+      default: register_data = 64'd0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Spine
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_sel   <= 4'd0;
+      cfg_write <= 1'b0;
+      cfg_addr  <= 6'd0;
+    end else begin
+      cfg_sel <= part_select;
+      if (template_request) begin
+        cfg_write <= request_write;
+        cfg_addr  <= request_address[5:0];
+      end
+    end
+  end
+
+  clk_gate u_spine_gate (
+    .clk       (clk),
+    .enable    (template_request & request_write),
+    .test_mode (test_mode),
+    .gated_clk (spine_clk)
+  );
+
+  always_ff @(posedge spine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_wdata <= 64'd0;
+    end else begin
+      cfg_wdata <= request_data;
+    end
+  end
+
+  assign template_access = cfg_sel != 4'd0;
+
+  always_comb begin
+    part_data  = 64'd0;
+    part_valid = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (cfg_rvalid[p] & response_space == 4'(p + 2)) begin
+        part_data  = cfg_rdata[64 * p +: 64];
+        part_valid = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read sequence
+  // ==========================================================================
+
+  // The table data register holds the entry two cycles after the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        TABLE_READ: state <= TABLE_DATA;
+        TABLE_DATA: state <= IDLE;
+        PART_READ:  state <= part_valid ? IDLE : PART_READ;
+        default: begin
+          if (table_select & ~request_write) begin
+            state <= TABLE_READ;
+          end else if (template_request & ~request_write) begin
+            state <= PART_READ;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    response_load = 1'b0;
+    response_next = register_data;
+    if (register_access & ~request_write) begin
+      response_load = 1'b1;
+    end
+    if (state == TABLE_DATA) begin
+      response_load = 1'b1;
+      response_next = {32'd0, table_read_data};
+    end
+    if ((state == PART_READ) & part_valid) begin
+      response_load = 1'b1;
+      response_next = part_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid   <= 1'b0;
+      response_space   <= 4'd0;
+      response_address <= 16'd0;
+    end else begin
+      if (response_load) begin
+        response_valid <= 1'b1;
+      end else if (response_taken) begin
+        response_valid <= 1'b0;
+      end
+      if (request_valid) begin
+        response_space   <= request_space;
+        response_address <= request_address;
+      end
+    end
+  end
+
+  clk_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_load),
+    .test_mode (test_mode),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= 64'd0;
+    end else begin
+      response_data <= response_next;
+    end
+  end
+
+  assign config_idle = (state == IDLE) & ~response_valid;
+
+endmodule
