@@ -1,0 +1,232 @@
+# ============================================================================
+# floorplan.tcl : die, regions, macros and pins of the top level
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_design netlist
+
+set block [ord::get_db_block]
+
+proc microns {dbu} { ord::dbu_to_microns $dbu }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# Instances of one master, in name order
+proc instances_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+    }
+    lmap name [lsort -dictionary $names] { [ord::get_db_block] findInst $name }
+}
+
+proc master_size {master} {
+    set master [[ord::get_db] findMaster $master]
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# ----------------------------------------------------------------------------
+# Grid of the rows
+# ----------------------------------------------------------------------------
+
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite CoreSite]
+    if {$found ne "NULL"} { set site $found }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set margin_x [expr {16 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+
+# ----------------------------------------------------------------------------
+# Partitions and spine
+# ----------------------------------------------------------------------------
+
+set partitions [instances_of trg_part]
+lassign [master_size trg_part] part_width part_height
+
+# Plain channels between partitions carry only boundary nets and grid.
+set channel [snap 30.0 $site_width]
+set spine   [expr {12 * $row_height}]
+
+set die_height [expr {2 * $margin_y + $spine + $part_height}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+
+# ----------------------------------------------------------------------------
+# Region widths from cell and macro area
+# ----------------------------------------------------------------------------
+
+# Cells grow by about 18% for the clock tree and repair before routing, and
+# routed utilization is held to 52% in the top regions.
+set growth      1.18
+set utilization 0.52
+
+set input_memories  [concat [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] [instances_of RM_IHPSG13_2P_256x16_c2_bm_bist]]
+set output_memories [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set output_units    {u_res_store* u_cand_sort* u_out_fmt*}
+
+set input_area  0.0
+set output_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        if {$inst in $input_memories}  { set input_area  [expr {$input_area + $area}] }
+        if {$inst in $output_memories} { set output_area [expr {$output_area + $area}] }
+        continue
+    }
+    set side input_area
+    foreach unit $output_units {
+        if {[string match $unit [$inst getName]]} { set side output_area }
+    }
+    set $side [expr {[set $side] + $growth * $area}]
+}
+
+# Each region is at least as wide as its memory columns and logic channels.
+lassign [master_size RM_IHPSG13_2P_256x16_c2_bm_bist] bank_length bank_width
+lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] store_length store_width
+set input_least  [expr {4 * $bank_width + 2 * 120.0 + 3 * 40.0}]
+set output_least [expr {$store_width + 160.0}]
+
+set input_width  [snap [expr {max($input_least,  $input_area  / ($utilization * $core_height))}] 4.8]
+set output_width [snap [expr {max($output_least, $output_area / ($utilization * $core_height))}] 4.8]
+
+set die_width [expr {2 * $margin_x + $input_width + 4 * $part_width + 3 * $channel + $output_width}]
+set die_width [snap $die_width $site_width]
+
+puts [format "Floorplan: die %.2f x %.2f um, input region %.0f um, output region %.0f um" \
+    $die_width $die_height $input_width $output_width]
+
+# ----------------------------------------------------------------------------
+# Die, rows and tracks
+# ----------------------------------------------------------------------------
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Metal1 to Metal5 tracks on the cells' grid, so that pins are reached on track.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+set part_x [expr {$margin_x + $input_width}]
+set part_y [expr {$margin_y + $spine}]
+foreach part $partitions {
+    place_macro -macro_name [$part getName] -location [list $part_x $part_y] -orientation R0 -exact
+    set part_x [expr {$part_x + $part_width + $channel}]
+}
+
+# ----------------------------------------------------------------------------
+# Memories on end
+# ----------------------------------------------------------------------------
+
+# Side of the instance that its signal pins face
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set half_w [expr {([$box xMax] - [$box xMin]) / 2.0}]
+    set half_h [expr {([$box yMax] - [$box yMin]) / 2.0}]
+    set dx [expr {($sum_x / $count - ([$box xMin] + $half_w)) / $half_w}]
+    set dy [expr {($sum_y / $count - ([$box yMin] + $half_h)) / $half_h}]
+    if {abs($dx) > abs($dy)} {
+        return [expr {$dx < 0 ? "west" : "east"}]
+    }
+    return [expr {$dy < 0 ? "south" : "north"}]
+}
+
+# Turns a macro on end with its pins toward the given side; the LEF decides the turn.
+proc stand_on_end {inst side x y} {
+    foreach orient {R90 R270 MXR90 MYR90} {
+        $inst setOrient $orient
+        if {[pin_side $inst] eq $side} {
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+            return
+        }
+    }
+    error "no orientation of [$inst getName] faces its pins $side"
+}
+
+# Input region: two pin-facing pairs, each around a logic channel, with the
+# correction table in the western column nearest the pixel pins.
+set logic_free [expr {$input_width - 4 * $bank_width}]
+set west_strip [expr {0.10 * $logic_free}]
+set pair_lane  [expr {0.25 * $logic_free}]
+set mid_strip  [expr {0.15 * $logic_free}]
+
+set column_east_a [expr {$margin_x + $west_strip + $bank_width}]
+set column_west_b [expr {$column_east_a + $pair_lane}]
+set column_east_c [expr {$column_west_b + $bank_width + $mid_strip + $bank_width}]
+set column_west_d [expr {$column_east_c + $pair_lane}]
+
+set middle_gap  120.0
+set memory_top  [expr {$die_height / 2 + $middle_gap / 2}]
+set memory_foot [expr {$die_height / 2 - $middle_gap / 2}]
+
+set columns [list \
+    [list east $column_east_a] [list west $column_west_b] \
+    [list east $column_east_c] [list west $column_west_d]]
+
+set slot 0
+foreach memory $input_memories {
+    lassign [lindex $columns [expr {$slot / 2}]] side edge
+    lassign [master_size [[$memory getMaster] getName]] length width
+    set x [expr {$side eq "east" ? $edge - $width : $edge}]
+    set y [expr {$slot % 2 == 0 ? $memory_foot - $length : $memory_top}]
+    stand_on_end $memory $side [snap $x 0.005] [snap $y 0.005]
+    incr slot
+}
+
+# Output region: the result store on end in its north-east, pins to the west.
+set store [lindex $output_memories 0]
+set store_x [expr {$die_width - $margin_x - 40.0 - $store_width}]
+set store_y [expr {$die_height - $margin_y - 20.0 - $store_length}]
+stand_on_end $store west [snap $store_x 0.005] [snap $store_y 0.005]
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+cut_rows -halo_width_x 6.0 -halo_width_y 6.0 -row_min_width 10.0
+
+# Channels hold no top cells above the spine, so the boundary stays register
+# to register with its hold repair inside the partitions.
+foreach left [lrange $partitions 0 end-1] {
+    set x0 [microns [[$left getBBox] xMax]]
+    create_blockage -region [list $x0 $part_y [expr {$x0 + $channel}] $die_height]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set center_x [snap [expr {$die_width / 2}] 0.48]
+place_pin -pin_name clk -layer Metal2 -location [list $center_x 0] -force_to_die_boundary
+
+set west_pins [concat {pix_valid pix_first pix_last pix_busy} \
+    [lmap p [get_ports {pix_data[*] scan_in[*]}] { get_name $p }]]
+set east_pins [lmap p [get_ports {cand_* scan_out[*]}] { get_name $p }]
+set south_pins {rst_n scan_en test_mode}
+
+set_io_pin_constraint -pin_names $west_pins  -region "left:[expr {$memory_foot + 10}]-[expr {$memory_top - 10}]"
+set_io_pin_constraint -pin_names $east_pins  -region "right:[expr {$margin_y + 20}]-[expr {$store_y - 20}]"
+set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$center_x - 80}]-[expr {$center_x + 80}]"
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -exclude top:*
+
+save_stage floorplan
