@@ -211,22 +211,22 @@ that is for q = 6 to 21. The center is then (q - 3, r).
 The 90-bit boundary between neighbors carries a column group and a chain
 group, in the following order on both edges of a partition.
 
-================= ===== ===============================================
-Signal            Bits  Meaning
-================= ===== ===============================================
-``col_data``      56    seven 8-bit pixels (section 2)
-``col_valid``     1     the column word is valid
-``col_center``    1     the column completes a valid center's window
-``col_pass_first``1     first column of a pass
-``col_pass``      2     pass number, 0 to ``PASSES`` - 1
-``chain_score``   16    running-maximum score of one center
-``chain_tnum``    7     template number of that score
-``chain_valid``   1     the chain word is valid
-``chain_first``   1     the word belongs to pass 0
-``chain_last``    1     the word belongs to the frame's last pass
-``chain_end``     1     last center of the frame's last pass
-``chain_slot``    2     frame slot of the word
-================= ===== ===============================================
+================== ===== ===============================================
+Signal             Bits  Meaning
+================== ===== ===============================================
+``col_data``       56    seven 8-bit pixels (section 2)
+``col_valid``      1     the column word is valid
+``col_center``     1     the column completes a valid center's window
+``col_pass_first`` 1     first column of a pass
+``col_pass``       2     pass number, 0 to ``PASSES`` - 1
+``chain_score``    16    running-maximum score of one center
+``chain_tnum``     7     template number of that score
+``chain_valid``    1     the chain word is valid
+``chain_first``    1     the word belongs to pass 0
+``chain_last``     1     the word belongs to the frame's last pass
+``chain_end``      1     last center of the frame's last pass
+``chain_slot``     2     frame slot of the word
+================== ===== ===============================================
 
 Each partition registers the column once (``col_out_*`` one cycle after
 ``col_in_*``), and the chain once, in its merge register. The best of a
@@ -397,16 +397,53 @@ record being sent. A record cut by reset has no ``cand_last`` and must be
 dropped by the readout. After reset the weights of pass 0 are loaded from
 the template memories (section 5.4).
 
-11 Test
-=======
+11 Modes and test
+=================
 
-``scan_en`` selects shift. ``test_mode`` forces every clock gate on and
-makes the internal reset follow ``rst_n`` directly, bypassing the
-synchronizer. There are eight scan chains, ``scan_in[k]`` on the west edge
-to ``scan_out[k]`` on the east edge, through the input region, ``u_part0``
-to ``u_part3`` and the output region. Each partition's segment ends in a
-lockup latch. In the RTL the scan outputs are tied low, and the flops are
-replaced and stitched in the flow.
+11.1 Modes
+----------
+
+The block is timed in two modes, both on the one clock ``clk``. The
+following table gives each mode's period, the values at which the test
+controls stand, and the ports whose budgets apply (section 12.3).
+
+====== ======= =========== ============= ========= ===========================
+Mode   Period  ``scan_en`` ``test_mode`` ``rst_n`` Port budgets
+====== ======= =========== ============= ========= ===========================
+func   7.0 ns  0           0             free      ``pix_*``, ``cand_*``
+shift  40.0 ns 1           1             1         ``scan_in``, ``scan_out``
+====== ======= =========== ============= ========= ===========================
+
+In shift mode the functional ports are driven and strobed by the tester
+and take the scan ports' budget. Capture cycles run at the shift clock
+with ``scan_en`` low, so they need no mode of their own.
+
+11.2 Scan
+---------
+
+Every flop is a scan flop, and ``scan_en`` selects shift. ``test_mode``
+forces every clock gate on through the gate's test enable, so that every
+flop behind a gate shifts, and it makes the internal reset follow
+``rst_n`` directly, bypassing the synchronizer. The tester holds ``rst_n``
+high while shifting. Reset, ``scan_en`` and ``test_mode`` reach every
+level through buffer trees with no register, so all levels switch in the
+same cycle.
+
+There are eight scan chains. Chain k runs from ``scan_in[k]`` on the west
+edge through the input region, ``u_part0`` to ``u_part3`` and the output
+region to ``scan_out[k]`` on the east edge. Each partition's segment of a
+chain enters on its west edge and leaves on its east edge, in the band of
+the column ports, and ends in a lockup latch that is transparent while
+``clk`` is low. The next segment hangs off another tap, and the latch
+passes the last bit along at the falling edge, half a cycle late, so the
+tap spread cannot break hold in shift. The eight segments of one level
+differ in length by one flop at most.
+
+In the RTL the scan outputs are tied low. The flow replaces the flops by
+scan flops after the floorplan and stitches each level's segments by
+location after the first global placement, the partition in its own run.
+The memories are not in the chains, but the registers of their read data
+are.
 
 12 Budgets
 ==========
@@ -438,18 +475,98 @@ the specification's (section 13).
 -------------
 
 Every memory stands behind a wrapper (``rtl/mem_*.sv``) that ties the BIST
-inputs inactive and the ``*_DLY`` inputs high, and registers the read
-data. No logic stands between a memory output and its first register.
-The figures below are from the kit's Liberty files.
+inputs inactive, the ``*_DLY`` inputs high and the bit masks to full
+writes, and registers the read data. No logic stands between a memory
+output and its first register. The figures below are from the kit's
+Liberty files at the slow corner (1.08 V, 125 C).
 
-============================== ===== =============== ================
-Macro                          Count Read, slow (ns) Hold, slow (ns)
-============================== ===== =============== ================
-RM_IHPSG13_1P_256x32_c2_bm_bist  1   to be quoted    to be quoted
-RM_IHPSG13_2P_256x16_c2_bm_bist  7   to be quoted    to be quoted
-RM_IHPSG13_2P_256x32_c2_bm_bist  1   to be quoted    to be quoted
-RM_IHPSG13_1P_64x64_c2_bm_bist   4   to be quoted    to be quoted
-============================== ===== =============== ================
+=============================== ===== ================ ================
+Macro                           Count Read, slow (ns)  Hold, slow (ns)
+=============================== ===== ================ ================
+RM_IHPSG13_1P_256x32_c2_bm_bist 1     5.13 to 5.44     0.91 to 1.38
+RM_IHPSG13_2P_256x16_c2_bm_bist 7     5.07 to 5.39     0.85 to 1.38
+RM_IHPSG13_2P_256x32_c2_bm_bist 1     5.25 to 5.57     1.03 to 1.38
+RM_IHPSG13_1P_64x64_c2_bm_bist  4     5.15 to 5.46     1.05 to 1.38
+=============================== ===== ================ ================
+
+The read time is the clock-to-output delay of a rising data output
+(``A_DOUT``, and ``B_DOUT`` of a two-port macro), which is slower than a
+falling one. It runs from the table entry at the smallest clock transition
+and load (8 ps, 0.8 fF) to the entry at the largest (595 ps, 64 fF). The
+hold is the larger of the address and data hold for a rising input
+(``A_ADDR`` and ``A_DIN``, the B port alike). It runs from the entry at
+the smallest transitions of both the clock and the pin (8 ps) to the
+largest in the table, which the address reaches at the largest clock
+transition (595 ps) and the smallest address transition. Hold grows with
+the transition at the memory's clock pin, not with the pin's own.
+
+The setup and hold at the input pins follow, each as the larger of the
+rise and fall tables, first at the smallest transitions and then the
+largest in the table. A negative setup means that the pin may still change
+after the clock edge.
+
+============ ============ ================== =================
+Pins         Macros       Setup (ns)         Hold (ns)
+============ ============ ================== =================
+address      all four     -0.59, up to -0.07 0.85, up to 1.38
+data         1P 256x32    -0.74, up to -0.22 0.91, up to 1.08
+data         2P 256x16    -0.64, up to -0.12 0.81, up to 0.98
+data         2P 256x32    -0.85, up to -0.34 1.03, up to 1.20
+data         1P 64x64     -0.82, up to -0.31 1.05, up to 1.22
+MEN, WEN     all four     0.46, up to 0.97   0.38, up to 0.91
+REN          all four     0.13, up to 0.65   0.42, up to 0.94
+============ ============ ================== =================
+
+Address and data therefore need no setup margin but about 1 ns of hold at
+slow, more than a register's clock-to-output gives, so every such input
+is delayed in the hold repair. The kit's fast view of these memories is
+characterized at 1.32 V and -55 C, and asks 0.34 to 0.64 ns of address
+hold. Hold is checked at both corners, and the slow corner binds
+at the memories.
+
+12.3 Ports of the top
+---------------------
+
+The top's port budgets are the specification's limits, listed below. The
+delays count from the mean clock arrival at the registers, every input is
+driven by a ``sg13g2_buf_4``, and the load is that of every output in the
+group.
+
+====================== ====== ============ ============ =========
+Ports                  Mode   Input (ns)   Output (ns)  Load (fF)
+====================== ====== ============ ============ =========
+``pix_*`` inputs       func   0.0 to 2.8
+``pix_busy``           func                0.0 to 2.8   10
+``cand_*``             func                0.0 to 3.5   50
+``scan_in``            shift  0.0 to 10.0
+``scan_out``           shift               0.0 to 10.0  10
+====================== ====== ============ ============ =========
+
+The ``pix_*`` inputs pass only the packet decode of ``in_rx`` before
+their registers, and ``pix_busy`` and the ``cand_*`` outputs leave
+registers directly. With the 200 ps of setup uncertainty that leaves
+4.0 ns from a west pin to its register and from the ``pix_busy`` register
+to its pin, and 3.3 ns from a ``cand_*`` register to its pin. ``rst_n``
+is asynchronous and reaches only the first stage of the reset
+synchronizer, so its path is bounded to one period and has no hold
+check. ``scan_en`` and ``test_mode`` are constant in each mode (section
+11.1).
+
+12.4 Ports of the partition
+---------------------------
+
+The partition's port budget is one set of input and output delays for the
+``col_*``, ``chain_*``, ``cfg_*`` and ``scan_*`` ports that holds in all
+four placements. Its figures are derived from the partition's boundary
+paths and the tap report, and are entered here with that derivation.
+
+Each boundary path runs from a register in one partition to a register in
+its east neighbor, across the width of a partition and a channel. The
+column path holds no logic, and the chain path holds the merge compare and
+select. The two ends hang off different taps, so the hold side of the
+budget covers the worst tap spread, the 5% derate on the clock path that
+launch and capture do not share, and the 50 ps hold uncertainty. Hold
+repair for the boundary is done inside the partition, never in a channel.
 
 13 Targets
 ==========
@@ -470,3 +587,256 @@ sustained frame interval               1,450 cycles
 latency, engine idle                   1,470 cycles
 utilization, routed                    54% partitions, 52% top regions
 ====================================== ==================================
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+The die is a rectangle of about 4:1. From west to east it holds the input
+region, ``u_part0`` to ``u_part3`` in a row and the output region, with a
+channel between each pair of neighbors, and a south spine runs under all
+of them along the die's south edge. The first-cut sizes follow. They are
+derived in section 16, recomputed from the first synthesis and the first
+routed run, and fixed at RTL freeze.
+
+=============== ================ =============================================
+Item            First cut (um)   Content
+=============== ================ =============================================
+die             4,570 x 1,170
+south spine     4,570 x 50       H-tree root and trunk, configuration bus and
+                                 its registers, reset and test buffer trees
+input region    1,040 x 1,120    eight memories, ``in_rx``, ``in_corr``,
+                                 ``fs_ctrl``, ``col_gen``, ``cfg_ctrl``
+partition       760 x 1,120      template memory, window, lanes, merge
+channel (five)  30 x 1,120       boundary nets, the top's grid
+output region   340 x 1,120      result store, ``res_store``, ``cand_sort``,
+                                 ``out_fmt``
+=============== ================ =============================================
+
+The partitions are placed in orientation R0, all at the same height, so
+their west and east pins line up across every channel. Their first-cut
+origins are given below, with the die's south-west corner at 0.
+
+=========== ========= =========
+Instance    x (um)    y (um)
+=========== ========= =========
+``u_part0`` 1,070     50
+``u_part1`` 1,860     50
+``u_part2`` 2,650     50
+``u_part3`` 3,440     50
+=========== ========= =========
+
+A channel carries only the boundary nets, which run straight across it,
+and the top's grid. The top places no cell over a partition.
+
+14.2 Memories
+-------------
+
+The kit's memories have every signal pin on Metal2 along one long edge,
+which is the south edge in R0, with both ports of a two-port macro
+interleaved. Their supply pins are Metal4 stripes across the macro. Every
+memory stands on end, with its pin edge toward the logic that uses it, as
+listed below.
+
+========================== ========= ============================= ====== =====
+Memory                     Region    Place                         Orient Pins
+========================== ========= ============================= ====== =====
+template memory            partition east edge, from the north end R270   west
+correction table           input     first column, north           R90    east
+one bank                   input     first column, south           R90    east
+two banks                  input     second column                 R270   west
+two banks                  input     third column                  R90    east
+two banks                  input     fourth column                 R270   west
+result store               output    east edge, from the north end R270   west
+========================== ========= ============================= ====== =====
+
+Columns count from the west, so the correction table stands nearest the
+west pins. The input region's memories form two pin-facing pairs of columns,
+each pair around a logic channel, and each column holds two memories
+stacked from the north edge. The logic of every level sits below and
+between its memories, nearest the spine.
+
+14.3 Pins
+---------
+
+Pin sides follow the data flow, as listed below. Pins on the west and east
+edges use the horizontal layers Metal3 and Metal5, and pins on the south
+edge the vertical layers Metal2 and Metal4.
+
+========= ===== ============================== ===== ===========================
+Level     Edge  Pins                           Count Place
+========= ===== ============================== ===== ===========================
+top       west  ``pix_*``, ``pix_busy``,       44    below the memory columns
+                ``scan_in``
+top       east  ``cand_*``, ``scan_out``       75    below the result store
+top       south ``clk``, ``rst_n``,            4     ``clk`` on the die's
+                ``scan_en``, ``test_mode``           vertical center line, the
+                                                     others beside it
+partition west  ``col_in_*``, ``chain_in_*``,  98    in a band below the
+                ``scan_in``                          template memory
+partition east  ``col_out_*``,                 98    in the order and at the
+                ``chain_out_*``, ``scan_out``        heights of the west edge
+partition south ``cfg_*``, ``rst_n``,          140   along the edge
+                ``scan_en``, ``test_mode``
+partition south ``clk``                        1     middle of the edge
+========= ===== ============================== ===== ===========================
+
+14.4 Routing layers
+-------------------
+
+The routing layers of each level are listed below.
+
+========= ===================== ========================== ==================
+Level     Signals               Power grid                 Clock
+========= ===================== ========================== ==================
+partition Metal1 to Metal5      Metal1 rails, Metal5 and   own tree on Metal1
+                                TopMetal1 straps           to Metal5
+top       Metal1 to Metal5      Metal1 rails, TopMetal1    H-tree on TopMetal1
+                                and TopMetal2 straps       and TopMetal2,
+                                                           region trees on
+                                                           Metal1 to Metal5
+========= ===================== ========================== ==================
+
+Over a partition the top uses TopMetal2 only, for its grid.
+
+14.5 Power grid
+---------------
+
+Each level has one supply pair, ``VDD`` and ``VSS``, and the memories'
+array supply joins ``VDD``. In a partition, Metal1 rails run along the
+rows, vertical TopMetal1 straps cross them and join them by stacked vias,
+and horizontal Metal5 straps join the TopMetal1 straps into a mesh. The
+TopMetal1 straps are the partition's supply pins. A memory on end turns
+its Metal4 stripes east to west, parallel to Metal5, so the TopMetal1
+straps cross every memory on end and join its stripes by stacked vias
+through Metal5.
+
+In the top, Metal1 rails and vertical TopMetal1 straps cover the regions,
+the spine and the channels, and horizontal TopMetal2 straps run the die's
+full length. Over each partition the TopMetal2 straps join its TopMetal1
+pins by vias. The top's memories are joined like the template memory. The
+top's supply pins are the ends of its TopMetal2 straps on the west and
+east edges, and IR drop is analyzed with the feed there.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because their drops add. The partition may drop 1.5% from its TopMetal1
+pins to its cells and memory, and the top 1.5% from its pins to its own
+cells, its memories and every partition pin. The TopMetal2 width is
+derived in section 16.2.
+
+15 Clock
+========
+
+15.1 Tree
+---------
+
+The one clock, ``clk``, reaches every register and memory of both levels
+through a scripted H-tree in the top and each level's own tree below its
+taps. The ``clk`` pin is on the south edge at the die's vertical center
+line. The die center falls inside ``u_part1``, where the top can place no
+cell, so the root buffer stands on the center line in the south spine,
+just above the pin.
+
+A partition's tap is its ``clk`` pin at the middle of its south edge, and
+a region's tap is a point at the middle of the region's south edge. The
+taps are listed below with their first-cut positions.
+
+=============== ========== =========
+Tap             Level      x (um)
+=============== ========== =========
+input region    top        520
+``u_part0``     partition  1,450
+``u_part1``     partition  2,240
+``u_part2``     partition  3,030
+``u_part3``     partition  3,820
+output region   top        4,400
+root            top        2,285
+=============== ========== =========
+
+From the root the tree runs along the spine on TopMetal2, with its drops
+on TopMetal1. Every tap is reached through the same number of buffers,
+with the branches matched in length and load, so the shorter branches are
+lengthened to the longest. Every tree buffer stands in top-owned area.
+
+Each tap drives its own level's tree, built by the tree builder, the
+partition's from its ``clk`` pin and each region's from its tap point. The
+regions' trees are built to the insertion delay of the partition's tree,
+taken from its timing view, so that the registers on both sides of every
+boundary are clocked alike. Clock gates are the kit's latch-based gate
+behind a wrapper (``rtl/clk_gate.sv``), forced on by ``test_mode``.
+
+15.2 Tap report
+---------------
+
+The H-tree script writes a tap report that gives each tap's arrival at
+the slow, typical and fast corners, the spread of the taps at each corner
+and the buffers on each branch. The spread at slow is held to the tap
+arrival spread target of section 13.
+
+The insertion delay is the tap arrival plus the delay of the level's own
+tree, counted from the ``clk`` pin to every register and memory clock
+pin. It and the skew over all flops and memory clock pins are measured on
+the flat routed block by the project's clock script and held to the
+targets of section 13.
+
+16 Sizes and margins
+====================
+
+16.1 Outline
+------------
+
+The first cut counts cells at average areas, 63.5 um2 for a scan flop and
+about 12 um2 for other cells, which is about 21.7 um2 a cell with one cell
+in five a flop. Utilization is measured on the routed layout, so the cell
+area is grown by 18% for the clock tree and repair. The top's 10,000 cells
+are split as about 6,000 on the input side and 4,000 on the output side.
+The cores that follow are given in the table below.
+
+============== ====== =============== =============== =========== ==============
+Level          Cells  Cell area (um2) Memories (um2)  Utilization Core (um)
+============== ====== =============== =============== =========== ==============
+partition      16,000 410,000         50,500          54%         760 x 1,120
+input region   6,000  154,000         452,000         52%         1,040 x 1,120
+output region  4,000  102,000         96,000          52%         340 x 1,120
+============== ====== =============== =============== =========== ==============
+
+Utilization is standard cells, fill and decap aside, plus memories over
+the core area of each partition and of each top region. The spine and the
+channels are not counted.
+
+The partition's height of 1,120 um brings the die to about 4:1, and it
+leaves about 330 um below the template memory (784 um on end) for the 98
+ports of each side edge. The spine's 50 um hold the configuration bus of
+about 140 wires with one row of its pipeline registers, the clock trunk
+and the buffer trees. A channel of 30 um carries the 98 boundary nets of
+one edge straight across. The die is then 1,040 + 4 x 760 + 340 + 5 x 30 =
+4,570 um wide and 1,120 + 50 = 1,170 um tall, which is 3.9:1.
+
+16.2 IR drop
+------------
+
+A TopMetal2 strap of length L and width W that is fed from both ends and
+loaded evenly along its length drops I x rho x L / (8 x W) at its middle.
+With a first estimate of 120 mA per net, 0.0145 ohm per square for
+TopMetal2, L = 4,570 um and a drop of 1.5% of 1.2 V (18 mV), W comes to
+55 um per net, summed over the straps across the die's height. That is the
+least width, because the straps alone then take the top's whole share
+before the vias and the regions' TopMetal1 straps add theirs. The current
+is recomputed from the power of the sustained workload.
+
+16.3 Timing margins
+-------------------
+
+A memory read at slow takes up to 5.57 ns (section 12.2). After the 200 ps
+setup uncertainty, the 5% late derate on the read and about 0.2 ns of
+register setup, 7.0 - 0.2 - 1.05 x 5.57 - 0.2 = 0.75 ns remain for the
+wire to the read-data register, so that register stands at the memory's
+pins with no logic before it. Address and data need 0.85 to 1.38 ns of
+hold at slow, which the hold repair adds to every such input, and those
+cells count against the hold-buffer target of section 13.
+
+The port margins of the top are given in section 12.3 and those of the
+partition in section 12.4. The latency and throughput budget is that of
+section 12.1.
