@@ -1,0 +1,356 @@
+..
+   ==========================================================================
+   interface.rst : ports, registers and ordering rules of both levels
+   ==========================================================================
+
+=========================================================
+Staurolite-TRG interface
+=========================================================
+
+1 Design
+========
+
+The trigger has one clock, ``clk``, and every port is synchronous to its
+rising edge except ``rst_n``. The top takes packets on ``pix_*`` with
+back-pressure on ``pix_busy`` and sends records on ``cand_*``, which has
+none. Each partition takes a column and chain stream on its west edge,
+passes it on at its east edge, and gives the top access to its template
+memory over the configuration spine on its south edge. Packet formats,
+records and the scoring rule are those of the specification (sections 3
+to 9), and its section 12 gives the port budgets.
+
+2 Ports of the top
+==================
+
+2.1 Port list
+-------------
+
+The ports of ``trg_top`` are listed below. A budget is the input or output
+delay that counts from the mean clock arrival, with a minimum of 0.0 ns
+for every port.
+
+============== ===== ===== ====== ===== ========================= ===============
+Port           Dir   Width Side   Reset Timing                    Budget
+============== ===== ===== ====== ===== ========================= ===============
+``clk``        in    1     south        H-tree root
+``rst_n``      in    1     south        reset synchronizer        one period, no
+                                                                  hold check
+``scan_en``    in    1     south        constant in each mode
+``test_mode``  in    1     south        constant in each mode
+``pix_valid``  in    1     west         packet decode, then       2.8 ns, func
+                                        registers
+``pix_first``  in    1     west         packet decode, then       2.8 ns, func
+                                        registers
+``pix_last``   in    1     west         packet decode, then       2.8 ns, func
+                                        registers
+``pix_data``   in    32    west         registered, bits 31-24    2.8 ns, func
+                                        also decoded
+``pix_busy``   out   1     west   1     registered                2.8 ns, func
+``cand_valid`` out   1     east   0     registered                3.5 ns, func
+``cand_first`` out   1     east   0     registered                3.5 ns, func
+``cand_last``  out   1     east   0     registered                3.5 ns, func
+``cand_data``  out   64    east   0     registered                3.5 ns, func
+``scan_in``    in    8     west         first flop of a chain     10.0 ns, shift
+``scan_out``   out   8     east   0     last flop of a chain,     10.0 ns, shift
+                                        tied low in the RTL
+============== ===== ===== ====== ===== ========================= ===============
+
+2.2 Pixel stream
+----------------
+
+A word transfers on a rising edge of ``clk`` at which ``pix_valid`` is
+high and ``pix_busy`` is low. While ``pix_busy`` is high the receiver
+holds the word and its marks unchanged. ``pix_busy`` may rise or fall at
+any word, inside a packet too, and a word presented with ``pix_valid`` low
+is ignored.
+
+``pix_busy`` leaves a register, so it changes only after a rising edge.
+It is high in the following cases and low otherwise.
+
+- During reset, and until the first cycle in which a header can be
+  accepted.
+- From the cycle after a write or read header is accepted until the engine
+  is idle. A write's data words are then accepted, and a read is carried
+  out at once.
+- At a header boundary while all three frame slots hold committed frames
+  that have not been freed.
+
+A frame packet is never held inside for lack of space, but a receiver
+must still obey the transfer rule at every word.
+
+2.3 Candidate stream
+--------------------
+
+A record leaves as consecutive words in consecutive cycles, with
+``cand_valid`` high on each, ``cand_first`` on the first and ``cand_last``
+on the last. A frame record has three words and a read response two. Two
+records may follow each other with no idle cycle between them, and
+records never interleave. The readout cannot hold the block back.
+``cand_data`` has no meaning while ``cand_valid`` is low, and is 0 from
+reset until the first record. The frame record carries 0 in bits 59 and
+55 to 16 of its word 0, and the read response carries 0 in bits 55 to 16
+of its word 0.
+
+2.4 Clock, reset and test pins
+------------------------------
+
+``rst_n`` is asynchronous at the pin. It enters a two-stage synchronizer
+whose output asserts and releases the reset of both levels on a rising
+edge, and it must stay low for at least three cycles of a running
+``clk``. With ``test_mode`` high the internal reset follows ``rst_n``
+directly. ``scan_en`` and ``test_mode`` are held constant in each mode of
+the specification (section 11.1).
+
+3 Ports of the partition
+========================
+
+3.1 Port list
+-------------
+
+The ports of ``trg_part`` are listed below. West and east ports stand in
+one order and at the same heights. The partition's budget is that of the
+specification (section 12.4).
+
+======================= ===== ===== ====== ===== ===========================
+Port                    Dir   Width Side   Reset Timing
+======================= ===== ===== ====== ===== ===========================
+``clk``                 in    1     south        H-tree tap, middle of edge
+``rst_n``               in    1     south        buffer tree, no register
+``scan_en``             in    1     south        buffer tree, no register
+``test_mode``           in    1     south        buffer tree, no register
+``col_in_data``         in    56    west         to the hop register
+``col_in_valid``        in    1     west         to the hop register
+``col_in_center``       in    1     west         to the hop register
+``col_in_pass_first``   in    1     west         to the hop register
+``col_in_pass``         in    2     west         to the hop register
+``chain_in_score``      in    16    west         merge compare, then the
+                                                 merge register
+``chain_in_tnum``       in    7     west         merge select, then the
+                                                 merge register
+``chain_in_valid``      in    1     west         merge compare, then the
+                                                 merge register
+``chain_in_first``      in    1     west         to the merge register
+``chain_in_last``       in    1     west         to the merge register
+``chain_in_end``        in    1     west         to the merge register
+``chain_in_slot``       in    2     west         to the merge register
+``col_out_data``        out   56    east   0     hop register
+``col_out_valid``       out   1     east   0     hop register
+``col_out_center``      out   1     east   0     hop register
+``col_out_pass_first``  out   1     east   0     hop register
+``col_out_pass``        out   2     east   0     hop register
+``chain_out_score``     out   16    east   0     merge register
+``chain_out_tnum``      out   7     east   0     merge register
+``chain_out_valid``     out   1     east   0     merge register
+``chain_out_first``     out   1     east   0     merge register
+``chain_out_last``      out   1     east   0     merge register
+``chain_out_end``       out   1     east   0     merge register
+``chain_out_slot``      out   2     east   0     merge register
+``cfg_sel``             in    1     south        to the request register
+``cfg_write``           in    1     south        to the request register
+``cfg_addr``            in    6     south        to the request register
+``cfg_wdata``           in    64    south        to the request register
+``cfg_rdata``           out   64    south  0     registered
+``cfg_rvalid``          out   1     south  0     registered
+``scan_in``             in    8     west         first flop of a segment
+``scan_out``            out   8     east   0     lockup latch, tied low in
+                                                 the RTL
+======================= ===== ===== ====== ===== ===========================
+
+3.2 Column and chain
+--------------------
+
+``col_out_*`` equals ``col_in_*`` one cycle later, unchanged. The chain
+marks (``valid``, ``first``, ``last``, ``end`` and ``slot``) also leave
+one cycle after they arrive, unchanged. For a chain word with
+``chain_in_valid`` high, ``chain_out_score`` and ``chain_out_tnum`` carry
+the larger, by the rule of the specification's section 5.3, of the word
+and the partition's best lane for the center completed by the column that
+stood at ``col_in`` ``PART_DELAY`` cycles earlier. A chain word with
+``chain_in_valid`` low passes unchanged. The four copies are identical and
+have no identity pins, because each template number is stored with its
+weights.
+
+3.3 Configuration spine
+-----------------------
+
+An access is one cycle in which ``cfg_sel`` is high. ``cfg_write``,
+``cfg_addr`` and, for a write, ``cfg_wdata`` are valid in that cycle and
+ignored in every other. The partition can take an access in every cycle.
+The cycles of one access, counted from the cycle with ``cfg_sel`` high,
+are given below.
+
+===== =================================================================
+Cycle Event
+===== =================================================================
+n     ``cfg_sel`` high at the pins
+n + 1 request register drives the template memory, and a write is
+      stored at the end of this cycle
+n + 2 the memory's read data appear
+n + 3 the wrapper's read-data register holds the word
+n + 4 ``cfg_rvalid`` high and ``cfg_rdata`` valid, for a read only
+===== =================================================================
+
+``cfg_rvalid`` is high for exactly one cycle for each read, and
+``cfg_rdata`` is 0 in every cycle in which ``cfg_rvalid`` is low, so the
+top may combine the read data of the four partitions. Every access, read
+or write, takes the memory port ahead of the weight load and restarts the
+load with pass 0. The top drives the spine from registers in
+``cfg_ctrl``, sends one access for each configuration packet, and waits
+for ``cfg_rvalid`` before it answers a read. A register added in the spine
+therefore delays an access but changes no rule here.
+
+4 Registers
+===========
+
+Configuration space 0 holds the registers below. Only bits 1 to 0 of the
+address are decoded, so an address is taken modulo 4. Bits above a
+register's field are ignored on write and read as 0. A write takes effect
+within a few cycles of the packet's last word, before any later frame is
+corrected or scored (section 5.1).
+
+======= ============= ====== ====== ===== ====================================
+Address Name          Access Bits   Reset Read returns
+======= ============= ====== ====== ===== ====================================
+0       ``THRESHOLD`` rw     15-0   0     the value written, the score that a
+                                          candidate must exceed
+1       ``SCALE``     rw     3-0    0     the value written, the right shift
+                                          from 16 to 8 bits
+2       ``ERRORS``    ro     15-0   0     the number of aborted packets
+3       reserved      ro     none   0     0
+======= ============= ====== ====== ===== ====================================
+
+A write to a read-only address is ignored. ``ERRORS`` counts one for each
+aborted packet, two when a ``pix_first`` aborts an open packet and is
+itself a bad header. It stops at 65,535, is cleared only by reset, and is
+not cleared by a read.
+
+The memory spaces are listed below. Their contents are not changed by
+reset and are unknown until written. A read response carries the space
+and the header's whole 16-bit address field as received.
+
+===== ================ ============= =========== ===================
+Space Content          Address bits  Word bits   Written as
+===== ================ ============= =========== ===================
+1     correction table 7-0           32          one data word
+2-5   template memory  5-0           64          two data words, low
+      of ``u_part0``                             32 bits first
+      to ``u_part3``
+===== ================ ============= =========== ===================
+
+5 Shared resources and order
+============================
+
+Every place where two requests can meet on one address or resource is
+listed below with its outcome.
+
+================ ========================== ===================================
+Resource         Requests                   Outcome
+================ ========================== ===================================
+input stream     configuration and frames   stream order, and frames behind a
+                                            write or read wait with
+                                            ``pix_busy`` high
+frame-store slot receive and score          never the same slot
+frame-store slot slot freed by an abort     taken by the next frame header
+bank word        write and read             never one word in one cycle
+correction table frame words and            never in one cycle
+                 configuration
+template memory  weight load and            configuration first, and the load
+                 configuration              restarts
+result store     read and write             never one address in one cycle
+registers        configuration and scoring  every frame is scored with one set
+``cand_*``       frame records and          a response leaves after every
+                 responses                  record ahead of it
+``ERRORS``       aborts and a read          the read sees every abort of words
+                                            accepted before its header, its
+                                            own header's included
+every port       reset and transfers        no transfer while the logic behind
+                                            the port is in reset
+================ ========================== ===================================
+
+5.1 Configuration against frames
+--------------------------------
+
+A write or read takes effect only while the engine is idle, which means
+that every committed frame has been scored and the last word of its record
+has left. From the cycle after its header is accepted ``pix_busy`` stays
+high until then, so no word behind the header, of this packet or of a
+later frame, is accepted before the engine is idle. A write's data words
+are accepted once it is idle, and a read is carried out at once. Since a
+packet can only begin after the previous one has ended or been aborted,
+no frame is being received while configuration takes effect. ``THRESHOLD``
+and ``SCALE`` therefore change only between frames, and every frame is
+scored and sorted with one value of each.
+
+5.2 Frame-store slots
+---------------------
+
+Slots are taken in the order 0, 1, 2, 0 and so on, one for each frame
+header accepted. Writes go only to the slot being received and reads only
+to the slot being scored. A slot is received only once it is free, which
+is once its last pass has issued its last column read, and the receive
+path from a header to the first bank write is longer than the read path
+from that last read to the banks. A bank therefore never reads and writes
+one word in the same cycle. An aborted frame frees its slot, and the next
+frame header takes the same slot again, so the committed frames keep the
+order 0, 1, 2. A committed frame has had all 242 words written, so no
+pixel of an aborted frame is ever scored.
+
+5.3 Correction table
+--------------------
+
+The correction table is a single-port memory read once for each pixel
+word. Configuration reaches it only between packets, after the last word
+of the previous frame has been corrected, and a write has taken effect
+before the first word of the next frame is corrected.
+
+5.4 Template memory
+-------------------
+
+The template memory is a single-port memory shared by the weight load and
+configuration. Configuration reaches it only while the engine is idle,
+when the only load that can run is the reload of pass 0 after reset or
+after an earlier access. An access takes the port in its cycle, and the
+load starts again with pass 0 in the cycle after it. The engine starts no
+frame until ``LOAD_WAIT`` cycles after the last access to any template
+memory, so the next frame is scored with the new templates.
+
+5.5 Result store
+----------------
+
+The result store is a two-port memory with no collision handling. A chain
+word is read from the store one cycle after it enters the output region
+and written back three cycles after the read, and the chain words of one
+pass carry ascending center indices, each once. A read and a write in one
+cycle are therefore for different centers, never one address. One index
+recurs only in the next pass, 352 cycles later, when its write has long
+completed. Pass 0 writes without reading and the last pass reads without
+writing.
+
+5.6 Responses against records
+-----------------------------
+
+A read is carried out only when the last word of every earlier frame's
+record has left, so its response follows every record ahead of it in the
+stream. Frames behind the read are received only after it, and their
+records follow the response. A record is sent whole, and the next one can
+start in the following cycle.
+
+5.7 Reset against transfers
+---------------------------
+
+All levels enter and leave reset in the same cycle. No port accepts a
+transfer while the logic behind it is in reset. ``pix_busy`` is high from
+the first cycle of the internal reset until a header can be accepted,
+``cand_valid`` is low, and the top holds ``col_in_valid``,
+``chain_in_valid`` and ``cfg_sel`` of every partition low.
+
+A reset clears every frame slot, every pass in flight, ``ERRORS`` and any
+record being sent. A frame being received is lost without a count. A
+record cut by reset has no ``cand_last`` and must be dropped by the
+readout. A configuration write cut by reset leaves each memory word either
+unchanged or written whole. The correction table and the template
+memories keep their contents, and the weights of pass 0 are loaded again.
+
+After reset the receiver may present a word in the first cycle. It
+transfers in the first cycle with ``pix_busy`` low, and a word that is not
+a header is then dropped without a count, because no packet is open.
