@@ -596,8 +596,8 @@ utilization, routed                    54% partitions, 52% top regions
 
 The die is a rectangle of about 4:1. From west to east it holds the input
 region, ``u_part0`` to ``u_part3`` in a row and the output region, with a
-channel between each pair of neighbors, and a south spine runs under all
-of them along the die's south edge. The first-cut sizes follow. They are
+plain channel between neighboring partitions, and a south spine runs under
+all of them along the die's south edge. The first-cut sizes follow. They are
 derived in section 16, recomputed from the first synthesis and the first
 routed run, and fixed at RTL freeze.
 
@@ -610,7 +610,7 @@ south spine     4,570 x 50       H-tree root and trunk, configuration bus and
 input region    1,040 x 1,120    eight memories, ``in_rx``, ``in_corr``,
                                  ``fs_ctrl``, ``col_gen``, ``cfg_ctrl``
 partition       760 x 1,120      template memory, window, lanes, merge
-channel (five)  30 x 1,120       boundary nets, the top's grid
+channel (three) 30 x 1,120       boundary nets, the top's grid
 output region   340 x 1,120      result store, ``res_store``, ``cand_sort``,
                                  ``out_fmt``
 =============== ================ =============================================
@@ -629,7 +629,8 @@ Instance    x (um)    y (um)
 =========== ========= =========
 
 A channel carries only the boundary nets, which run straight across it,
-and the top's grid. The top places no cell over a partition.
+and the top's grid. The top places no cell in a channel or over a
+partition, and the regions abut the outer partitions.
 
 14.2 Memories
 -------------
@@ -644,8 +645,8 @@ listed below.
 Memory                     Region    Place                         Orient Pins
 ========================== ========= ============================= ====== =====
 template memory            partition east edge, from the north end R270   west
-correction table           input     first column, north           R90    east
-one bank                   input     first column, south           R90    east
+correction table           input     first column, south           R90    east
+one bank                   input     first column, north           R90    east
 two banks                  input     second column                 R270   west
 two banks                  input     third column                  R90    east
 two banks                  input     fourth column                 R270   west
@@ -653,23 +654,24 @@ result store               output    east edge, from the north end R270   west
 ========================== ========= ============================= ====== =====
 
 Columns count from the west, so the correction table stands nearest the
-west pins. The input region's memories form two pin-facing pairs of columns,
-each pair around a logic channel, and each column holds two memories
-stacked from the north edge. The logic of every level sits below and
-between its memories, nearest the spine.
+west pins. The input region's memories form two pin-facing pairs of columns, each
+pair around a logic channel. Each column holds one memory above and one
+below a gap at mid-height, through which the pixel stream enters from the
+west pins. In a partition and in the output region the memory stands in
+the north-east, and the logic below and west of it, nearest the spine.
 
 14.3 Pins
 ---------
 
 Pin sides follow the data flow, as listed below. Pins on the west and east
-edges use the horizontal layers Metal3 and Metal5, and pins on the south
-edge the vertical layers Metal2 and Metal4.
+edges use a horizontal layer (Metal3) and pins on the south edge a
+vertical one (Metal2).
 
 ========= ===== ============================== ===== ===========================
 Level     Edge  Pins                           Count Place
 ========= ===== ============================== ===== ===========================
-top       west  ``pix_*``, ``pix_busy``,       44    below the memory columns
-                ``scan_in``
+top       west  ``pix_*``, ``pix_busy``,       44    in the gap of the memory
+                ``scan_in``                          columns
 top       east  ``cand_*``, ``scan_out``       75    below the result store
 top       south ``clk``, ``rst_n``,            4     ``clk`` on the die's
                 ``scan_en``, ``test_mode``           vertical center line, the
@@ -693,13 +695,13 @@ Level     Signals               Power grid                 Clock
 ========= ===================== ========================== ==================
 partition Metal1 to Metal5      Metal1 rails, Metal5 and   own tree on Metal1
                                 TopMetal1 straps           to Metal5
-top       Metal1 to Metal5      Metal1 rails, TopMetal1    H-tree on TopMetal1
-                                and TopMetal2 straps       and TopMetal2,
-                                                           region trees on
+top       Metal1 to Metal5,     Metal1 rails, TopMetal1    H-tree on TopMetal1
+          TopMetal2 across a    and TopMetal2 straps       and TopMetal2,
+          partition                                        region trees on
                                                            Metal1 to Metal5
 ========= ===================== ========================== ==================
 
-Over a partition the top uses TopMetal2 only, for its grid.
+Over a partition the top uses TopMetal2 only.
 
 14.5 Power grid
 ---------------
@@ -717,8 +719,9 @@ In the top, Metal1 rails and vertical TopMetal1 straps cover the regions,
 the spine and the channels, and horizontal TopMetal2 straps run the die's
 full length. Over each partition the TopMetal2 straps join its TopMetal1
 pins by vias. The top's memories are joined like the template memory. The
-top's supply pins are the ends of its TopMetal2 straps on the west and
-east edges, and IR drop is analyzed with the feed there.
+top's supply pins are the ends of its straps at the die edges, TopMetal2
+on the west and east edges and TopMetal1 on the north and south edges of
+the regions, and IR drop is analyzed with the feed there.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. The partition may drop 1.5% from its TopMetal1
@@ -746,12 +749,12 @@ taps are listed below with their first-cut positions.
 =============== ========== =========
 Tap             Level      x (um)
 =============== ========== =========
-input region    top        520
+input region    top        550
 ``u_part0``     partition  1,450
 ``u_part1``     partition  2,240
 ``u_part2``     partition  3,030
 ``u_part3``     partition  3,820
-output region   top        4,400
+output region   top        4,370
 root            top        2,285
 =============== ========== =========
 
@@ -811,8 +814,9 @@ leaves about 330 um below the template memory (784 um on end) for the 98
 ports of each side edge. The spine's 50 um hold the configuration bus of
 about 140 wires with one row of its pipeline registers, the clock trunk
 and the buffer trees. A channel of 30 um carries the 98 boundary nets of
-one edge straight across. The die is then 1,040 + 4 x 760 + 340 + 5 x 30 =
-4,570 um wide and 1,120 + 50 = 1,170 um tall, which is 3.9:1.
+one edge straight across. The core is then 1,040 + 4 x 760 + 3 x 30 + 340
+= 4,510 um wide. With the core margins the die comes to about 4,570 um
+wide and 1,120 + 50 = 1,170 um tall, which is 3.9:1.
 
 16.2 IR drop
 ------------
