@@ -45,10 +45,12 @@ module in_corr (
   logic [15:0] diff_high;
   logic [7:0]  gain_low;
   logic [7:0]  gain_high;
-  logic [19:0] part_low_low;
-  logic [19:0] part_low_high;
-  logic [19:0] part_high_low;
-  logic [19:0] part_high_high;
+  logic [18:0] part_low_a;
+  logic [18:0] part_low_b;
+  logic [17:0] part_low_c;
+  logic [18:0] part_high_a;
+  logic [18:0] part_high_b;
+  logic [17:0] part_high_c;
   logic [3:0]  stage_clk;
   logic        output_clk;
 
@@ -60,9 +62,10 @@ module in_corr (
   endfunction
 
   // Sum of partial products, shifted and saturated
-  function automatic logic [15:0] gain_sum(input logic [19:0] part_low, input logic [19:0] part_high);
+  function automatic logic [15:0] gain_sum(input logic [18:0] part_a, input logic [18:0] part_b,
+                                           input logic [17:0] part_c);
     logic [23:0] product;
-    product = {4'd0, part_low} + {part_high, 4'd0};
+    product = {5'd0, part_a} + {2'd0, part_b, 3'd0} + {part_c, 6'd0};
     return (product[23:22] != 2'd0) ? 16'hffff : product[21:6];
   endfunction
 
@@ -144,21 +147,23 @@ module in_corr (
     gain_high   <= table_read_data[31:24];
   end
 
-  // Gain, in two nibble products
+  // Gain, as products with three fields of the gain
   always_ff @(posedge stage_clk[3]) begin
-    position[3]    <= position[2];
-    part_low_low   <= diff_low * gain_low[3:0];
-    part_low_high  <= diff_low * gain_low[7:4];
-    part_high_low  <= diff_high * gain_high[3:0];
-    part_high_high <= diff_high * gain_high[7:4];
+    position[3] <= position[2];
+    part_low_a  <= 19'(diff_low) * 19'(gain_low[2:0]);
+    part_low_b  <= 19'(diff_low) * 19'(gain_low[5:3]);
+    part_low_c  <= 18'(diff_low) * 18'(gain_low[7:6]);
+    part_high_a <= 19'(diff_high) * 19'(gain_high[2:0]);
+    part_high_b <= 19'(diff_high) * 19'(gain_high[5:3]);
+    part_high_c <= 18'(diff_high) * 18'(gain_high[7:6]);
   end
 
   always_ff @(posedge output_clk) begin
     pixel_row  <= position[3].row;
     pixel_pair <= position[3].pair;
     pixel_slot <= position[3].slot;
-    pixel_low  <= gain_sum(part_low_low, part_low_high);
-    pixel_high <= gain_sum(part_high_low, part_high_high);
+    pixel_low  <= gain_sum(part_low_a, part_low_b, part_low_c);
+    pixel_high <= gain_sum(part_high_a, part_high_b, part_high_c);
   end
 
 endmodule

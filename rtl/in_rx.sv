@@ -80,6 +80,7 @@ module in_rx
   logic        frame_done;
   logic        write_done;
   logic        read_start;
+  logic [1:0]  aborts;
   logic [16:0] errors_sum;
 
   // Word decode
@@ -245,13 +246,15 @@ module in_rx
     end
   end
 
-  // Error counter
-  assign errors_sum = {1'b0, errors} + 17'(old_abort) + 17'(header & new_abort) + 17'(body_abort);
+  // Error counter, one cycle behind the aborts
+  assign errors_sum = {1'b0, errors} + {15'd0, aborts};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      aborts <= 2'd0;
       errors <= 16'd0;
     end else begin
+      aborts <= 2'(old_abort) + 2'(header & new_abort) + 2'(body_abort);
       errors <= errors_sum[16] ? 16'hffff : errors_sum[15:0];
     end
   end
