@@ -1,0 +1,95 @@
+..
+   ==========================================================================
+   design_review.rst : review findings, fixes and the runs that cover them
+   ==========================================================================
+
+=========================================================
+Staurolite-TRG design review
+=========================================================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before any design work,
+and the specification a second time. Every finding is a concrete case
+that was worked through the plan and failed. Each was fixed in the
+specification, cited below by section, and each is covered by a testbench
+run, named by its plusargs, or by a flow or sign-off check.
+
+Also worked through and found sound were the frame geometry, the bank map,
+the word widths, the template count per partition, the latency sum and
+sustained interval, the port budgets, the adder tree depth, the boundary
+hold estimate at the fast corner, the pin counts per edge and the
+hold-buffer budget.
+
+The findings are listed below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+R1   The chain was registered      high     The merge register is the      ``test=partitions``, with
+     twice per partition and the            chain's only register, each    neighboring winners in
+     column once, so from                   partition delays its best by   different partitions, and
+     ``u_part1`` on every center            ``PART_DELAY`` and the chain   every run against the
+     was merged with its                    word starts that far behind    model
+     neighbor's score                       its column (5.2)
+R2   After a template write or a   high     Pass 0 is loaded again after   ``test=config``, with
+     reset, the first pass of the           reset and every template       templates written into
+     next frame used weights                access, and the engine waits   passes 1 and 0 and
+     loaded before it                       ``LOAD_WAIT`` cycles (5.4, 7)  configuration straight
+                                                                           after reset
+R3   Idle did not include the      medium   Idle means every committed     ``test=threshold``, with
+     record drain, so a threshold           frame scored and the last      writes and reads directly
+     write changed the sort of the          word of its record sent (7)    behind a frame and behind
+     last rows and a response                                              two frames in flight
+     overtook its frame's record
+R4   No adder output was shared    medium   The 18 pair sums and their     ``test=reference``, each
+     between lanes, against the             multiples are shared by all    of the 96 templates
+     requirement                            lanes (2.1), and the 96        scored against the
+                                            templates are 16 orientations  model's direct 37-term
+                                            in three shapes and two sizes  sum
+                                            (9)
+R5   A frame without               medium   A frame commits only with      ``test=malformed``, each
+     ``pix_last`` merged with the           ``pix_last`` on word 243, and  form followed by a good
+     next frame, and an early               any other form aborts, frees   frame and an ``ERRORS``
+     ``pix_last`` hung the input            the slot and counts (3.3)      read
+     or scored stale pixels
+R6   Reset asserted                medium   The synchronizer asserts and   ``test=reset``, in every
+     asynchronously changed                 releases on a clock edge, the  word of a frame and of a
+     ``pix_busy`` and                       minimum is three cycles, and   record; four-state reset
+     ``cand_valid`` inside the              a cut record has no            simulation
+     neighbors' timing windows              ``cand_last`` (10)
+R7   A spine register on           low      Reset, ``scan_en`` and         scan shift simulation
+     ``scan_en`` or reset switched          ``test_mode`` reach every      through every chain;
+     the partitions a cycle after           level through buffer trees     floorplan and scan check
+     the top                                (11.2)
+R8   The outline held the cells    medium   Cell area grown by 18%, and    utilization script on
+     before growth, and would have          the outline recomputed from    each routed level
+     read 61 to 64% routed                  the first synthesis and
+                                            routed run (16.1)
+R9   Input memories in two         medium   Four columns of two on end,    floorplan script and its
+     columns of four did not fit            as two pin-facing pairs        check of orientation and
+     the die's height on end, and           around logic channels (14.2)   keep-outs; placed layout
+     faced each other's pins flat                                          picture
+R10  Metal5 straps run parallel to low      TopMetal1 straps cross every   sign-off grid and IR
+     the Metal4 supply stripes of           memory on end and join its     checks at both levels
+     a memory on end and never              stripes by stacked vias
+     reach them                             (14.5)
+R11  The plan gave 0.85 ns of      low      Read, setup and hold quoted    sign-off timing at slow
+     memory hold and 1 ns of read           from the kit's Liberty files   and fast; memory paths in
+     margin, against about 1.0 and          (12.2)                         the first placed run
+     0.8 ns
+S1   The transfer rule for         medium   A word transfers on an edge    ``test=busy``, with a
+     ``pix_busy`` was undefined,            with ``pix_valid`` high and    configuration header
+     although busy can rise                 ``pix_busy`` low, and the      accepted while frames
+     inside a packet                        receiver holds it while busy   are scored
+                                            (3.1)
+S2   It was not stated whether a   medium   It aborts the old packet and   ``test=malformed``, with
+     ``pix_first`` that aborts a            is taken as the new header     a frame cut after 100
+     packet also starts the next            (3.3)                          words and a complete
+     one                                                                   frame that must be scored
+S3   No rule decided between       low      Higher score first, then the   ``test=ties``
+     equal scores                           lower template number for one
+                                            center and the lower center
+                                            index between centers (5.3)
+==== ============================= ======== ============================== ==========================
