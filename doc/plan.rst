@@ -605,8 +605,8 @@ routed run, and fixed at RTL freeze.
 Item            First cut (um)   Content
 =============== ================ =============================================
 die             4,570 x 1,170
-south spine     4,570 x 50       H-tree root and trunk, configuration bus and
-                                 its registers, reset and test buffer trees
+south spine     4,570 x 50       H-tree root and trunk, configuration bus,
+                                 reset and test buffer trees
 input region    1,040 x 1,120    eight memories, ``in_rx``, ``in_corr``,
                                  ``fs_ctrl``, ``col_gen``, ``cfg_ctrl``
 partition       760 x 1,120      template memory, window, lanes, merge
@@ -812,8 +812,8 @@ channels are not counted.
 The partition's height of 1,120 um brings the die to about 4:1, and it
 leaves about 330 um below the template memory (784 um on end) for the 98
 ports of each side edge. The spine's 50 um hold the configuration bus of
-about 140 wires with one row of its pipeline registers, the clock trunk
-and the buffer trees. A channel of 30 um carries the 98 boundary nets of
+about 140 wires with a row for any register on it, the clock trunk and
+the buffer trees. A channel of 30 um carries the 98 boundary nets of
 one edge straight across. The core is then 1,040 + 4 x 760 + 3 x 30 + 340
 = 4,510 um wide. With the core margins the die comes to about 4,570 um
 wide and 1,120 + 50 = 1,170 um tall, which is 3.9:1.
