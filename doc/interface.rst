@@ -70,8 +70,8 @@ It is high in the following cases and low otherwise.
 - During reset, and until the first cycle in which a header can be
   accepted.
 - From the cycle after a write or read header is accepted until the engine
-  is idle. A write's data words are then accepted, and a read is carried
-  out at once.
+  is idle and any earlier read has been answered. A write's data words are
+  then accepted, and a read is carried out at once.
 - At a header boundary while all three frame slots hold committed frames
   that have not been freed.
 
