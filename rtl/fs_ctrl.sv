@@ -236,7 +236,15 @@ module fs_ctrl (
 
   always_comb begin
     for (int j = 0; j < BANKS; j++) begin
-      column_pixels[16 * j +: 16] = bank_read_data[modulo_7(6'(j) + {3'd0, rotation_d})];
+      case (modulo_7(6'(j) + {3'd0, rotation_d}))
+        3'd0:    column_pixels[16 * j +: 16] = bank_read_data[0];
+        3'd1:    column_pixels[16 * j +: 16] = bank_read_data[1];
+        3'd2:    column_pixels[16 * j +: 16] = bank_read_data[2];
+        3'd3:    column_pixels[16 * j +: 16] = bank_read_data[3];
+        3'd4:    column_pixels[16 * j +: 16] = bank_read_data[4];
+        3'd5:    column_pixels[16 * j +: 16] = bank_read_data[5];
+        default: column_pixels[16 * j +: 16] = bank_read_data[6];
+      endcase
     end
   end
 
@@ -267,7 +275,13 @@ module fs_ctrl (
     end
   end
 
-  assign record_number = slot_number[record_slot];
+  always_comb begin
+    case (record_slot)
+      2'd1:    record_number = slot_number[1];
+      2'd2:    record_number = slot_number[2];
+      default: record_number = slot_number[0];
+    endcase
+  end
 
   // Committed frames whose record has not yet left
   assign outstanding_next = outstanding + 3'(commit) - 3'(record_done);
