@@ -22,7 +22,7 @@ package trg_pkg;
   localparam int KEY_BITS   = SCORE_BITS + TNUM_BITS;
 
   // Cycles from col_in to the merge register's input
-  localparam int PART_DELAY = 8;
+  localparam int PART_DELAY = 7;
 
   // Engine start after the last template memory access
   localparam int LOAD_WAIT = 16;
