@@ -28,6 +28,7 @@ module part_window
                                     -3, -2, -1,  0};
 
   logic                window_clk;
+  logic [COL_BITS-1:0] history [6];
   logic [COL_BITS-1:0] window [7];
   logic [8:0]          sum [1:18];
 
@@ -39,13 +40,19 @@ module part_window
     .gated_clk (window_clk)
   );
 
-  // Column 6 is the newest and column 3 holds the center.
-  assign window[6] = newest;
-
   always_ff @(posedge window_clk) begin
-    for (int c = 0; c < 6; c++) begin
-      window[c] <= window[c+1];
+    for (int c = 0; c < 5; c++) begin
+      history[c] <= history[c+1];
     end
+    history[5] <= newest;
+  end
+
+  // Column 6 is the newest and column 3 holds the center.
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      window[c] = history[c];
+    end
+    window[6] = newest;
   end
 
   // Pair sums
