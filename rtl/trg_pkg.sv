@@ -5,7 +5,7 @@
 package trg_pkg;
 
   // Lanes and passes
-  localparam int LANES  = 6;
+  localparam int LANES  = 8;
   localparam int PASSES = 96 / (4 * LANES);
 
   // Geometry
