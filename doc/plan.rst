@@ -38,10 +38,11 @@ partition   ``trg_part`` ``LANES`` template lanes, one template memory
 1.1 Sizing parameter
 --------------------
 
-``LANES`` is set in ``rtl/trg_pkg.sv`` and is 6 or 8. It is never
-overridden by a parameter of ``trg_part``. The number of passes per frame
-is ``PASSES = 96 / (4 x LANES)``, which is 4 for six lanes and 3 for
-eight. The figures of this document are given for six lanes.
+``LANES`` is set in ``rtl/trg_pkg.sv`` and is 8. It is never overridden
+by a parameter of ``trg_part``. The number of passes per frame is
+``PASSES = 96 / (4 x LANES)``, which is 3. The first synthesis of
+``trg_part`` gave 13,884 cells with six lanes and 17,792 with eight, and
+eight lanes lie nearer the planned 16,000 cells.
 
 2 Frame geometry
 ================
@@ -136,13 +137,16 @@ A packet is aborted on any of the following, and the error counter
 - A ``pix_first`` before the packet's last word. The word is then taken as
   the header of a new packet.
 - A ``pix_last`` before the packet's expected last word.
-- The expected last word without ``pix_last``.
+- The expected last word without ``pix_last``. A read header without
+  ``pix_last`` and a write header with it are cases of these two.
 - A header of an unknown kind, or a write or read to a space above 5.
 
-After any abort other than the first, words are dropped up to the next
+A word that aborts an open packet with ``pix_first`` and is itself a bad
+header counts two errors. After any abort other than the first, words are dropped up to the next
 ``pix_first``. Words that arrive outside a packet without ``pix_first``
 are dropped and not counted. An aborted frame frees its frame slot and
-leaves no record. An aborted write changes nothing. A frame is committed
+leaves no record, and the next frame header takes its slot. An aborted
+write changes nothing. A frame is committed
 for scoring only when ``pix_last`` falls on its 243rd word.
 
 4 Correction and frame store
@@ -341,8 +345,8 @@ record has left. After the header of such a packet is accepted,
 effect between frames in stream order. A read's response leaves after the
 record of every frame ahead of it.
 
-A write to the template memory restarts that partition's weight load
-(section 5.4). The engine starts no frame until ``LOAD_WAIT`` cycles
+Every access to a template memory, read or write, restarts that
+partition's weight load (section 5.4). The engine starts no frame until ``LOAD_WAIT`` cycles
 (``rtl/trg_pkg.sv``, at least ``LANES + 8``) after the last access to any
 template memory.
 
@@ -452,24 +456,27 @@ are.
 ---------------------------
 
 Latency counts from the cycle in which a frame's last word transfers to
-the cycle of its record's ``cand_last``, with the engine idle. The RTL's
-figures are given in the following table.
+the cycle of its record's ``cand_last``, with the engine idle. The engine
+starts a frame in the cycle after it is committed, so the correction
+pipeline adds nothing. The RTL's figures are given in the following
+table.
 
 ============================================= =================
 Step                                          Cycles
 ============================================= =================
-receive, correction and last store write      ``IN_DELAY``
-commit and engine start                       2
-``PASSES`` x 352 columns                      1,408
-column read, scale and launch                 3
-four hops and ``PART_DELAY``                  4 + ``PART_DELAY``
-result store merge and sort                   4
+commit and engine start                       1
+``PASSES`` x 352 columns                      1,056
+column read, scale and launch                 5
+four hops and ``PART_DELAY``                  4 + 7
+result store merge and sort                   5
 three record words                            3
+total                                         1,081
 ============================================= =================
 
-The sustained interval is ``PASSES`` x 352 cycles plus the start, about
-1,410 cycles, against the limit of 1,450. The limits on both figures are
-the specification's (section 13).
+The sustained interval is ``PASSES`` x 352 = 1,056 cycles, because the
+next frame starts in the cycle after the last column of the frame ahead
+of it. Both figures lie well inside the specification's limits of 1,450
+and 1,470 cycles (section 13).
 
 12.2 Memories
 -------------
