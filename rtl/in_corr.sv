@@ -38,7 +38,10 @@ module in_corr (
   } position_t;
 
   logic [3:0]  valid;
-  position_t   position [4];
+  position_t   position_read;
+  position_t   position_wait;
+  position_t   position_pedestal;
+  position_t   position_gain;
   logic [31:0] raw1;
   logic [31:0] raw2;
   logic [15:0] diff_low;
@@ -129,39 +132,39 @@ module in_corr (
 
   // Table read
   always_ff @(posedge stage_clk[0]) begin
-    position[0] <= '{row: word_row, pair: word_pair, slot: word_slot};
-    raw1        <= word_data;
+    position_read <= '{row: word_row, pair: word_pair, slot: word_slot};
+    raw1          <= word_data;
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    position[1] <= position[0];
-    raw2        <= raw1;
+    position_wait <= position_read;
+    raw2          <= raw1;
   end
 
   // Pedestal
   always_ff @(posedge stage_clk[2]) begin
-    position[2] <= position[1];
-    diff_low    <= clamp_difference(raw2[15:0], table_read_data[7:0]);
-    diff_high   <= clamp_difference(raw2[31:16], table_read_data[23:16]);
-    gain_low    <= table_read_data[15:8];
-    gain_high   <= table_read_data[31:24];
+    position_pedestal <= position_wait;
+    diff_low          <= clamp_difference(raw2[15:0], table_read_data[7:0]);
+    diff_high         <= clamp_difference(raw2[31:16], table_read_data[23:16]);
+    gain_low          <= table_read_data[15:8];
+    gain_high         <= table_read_data[31:24];
   end
 
   // Gain, as products with three fields of the gain
   always_ff @(posedge stage_clk[3]) begin
-    position[3] <= position[2];
-    part_low_a  <= 19'(diff_low) * 19'(gain_low[2:0]);
-    part_low_b  <= 19'(diff_low) * 19'(gain_low[5:3]);
-    part_low_c  <= 18'(diff_low) * 18'(gain_low[7:6]);
-    part_high_a <= 19'(diff_high) * 19'(gain_high[2:0]);
-    part_high_b <= 19'(diff_high) * 19'(gain_high[5:3]);
-    part_high_c <= 18'(diff_high) * 18'(gain_high[7:6]);
+    position_gain <= position_pedestal;
+    part_low_a    <= 19'(diff_low) * 19'(gain_low[2:0]);
+    part_low_b    <= 19'(diff_low) * 19'(gain_low[5:3]);
+    part_low_c    <= 18'(diff_low) * 18'(gain_low[7:6]);
+    part_high_a   <= 19'(diff_high) * 19'(gain_high[2:0]);
+    part_high_b   <= 19'(diff_high) * 19'(gain_high[5:3]);
+    part_high_c   <= 18'(diff_high) * 18'(gain_high[7:6]);
   end
 
   always_ff @(posedge output_clk) begin
-    pixel_row  <= position[3].row;
-    pixel_pair <= position[3].pair;
-    pixel_slot <= position[3].slot;
+    pixel_row  <= position_gain.row;
+    pixel_pair <= position_gain.pair;
+    pixel_slot <= position_gain.slot;
     pixel_low  <= gain_sum(part_low_a, part_low_b, part_low_c);
     pixel_high <= gain_sum(part_high_a, part_high_b, part_high_c);
   end
