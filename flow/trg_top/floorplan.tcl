@@ -2,8 +2,15 @@
 # floorplan.tcl : die, regions, macros and pins of the top level
 # ============================================================================
 
-source [file dirname [info script]]/setup.tcl
-load_design netlist
+source flow/trg_top/setup.tcl
+source flow/common/scan_swap.tcl
+
+read_physical_views $srams [list $part_lef]
+read_timing_views $place_corners $srams $part_libs
+read_verilog $netlist
+link_design $design
+read_sdc $sdc
+set_kit_parasitics
 
 set block [ord::get_db_block]
 
@@ -57,7 +64,8 @@ set core_height [expr {$die_height - 2 * $margin_y}]
 # ----------------------------------------------------------------------------
 
 # Cells grow by about 18% for the clock tree and repair before routing, and
-# routed utilization is held to 52% in the top regions.
+# routed utilization is held to 52% in the top regions. Flops count at the
+# size of their scan twins, which replace them after the floorplan.
 set growth      1.18
 set utilization 0.52
 
@@ -69,6 +77,9 @@ set input_area  0.0
 set output_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         if {$inst in $input_memories}  { set input_area  [expr {$input_area + $area}] }
@@ -85,8 +96,9 @@ foreach inst [$block getInsts] {
 # Each region is at least as wide as its memory columns and logic channels.
 lassign [master_size RM_IHPSG13_2P_256x16_c2_bm_bist] bank_length bank_width
 lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] store_length store_width
+set store_east_strip 40.0
 set input_least  [expr {4 * $bank_width + 2 * 120.0 + 3 * 40.0}]
-set output_least [expr {$store_width + 160.0}]
+set output_least [expr {$store_width + $store_east_strip + 60.0}]
 
 set input_width  [snap [expr {max($input_least,  $input_area  / ($utilization * $core_height))}] 4.8]
 set output_width [snap [expr {max($output_least, $output_area / ($utilization * $core_height))}] 4.8]
@@ -94,8 +106,10 @@ set output_width [snap [expr {max($output_least, $output_area / ($utilization * 
 set die_width [expr {2 * $margin_x + $input_width + 4 * $part_width + 3 * $channel + $output_width}]
 set die_width [snap $die_width $site_width]
 
-puts [format "Floorplan: die %.2f x %.2f um, input region %.0f um, output region %.0f um" \
+puts [format "floorplan: die %.2f x %.2f um, input region %.0f um, output region %.0f um" \
     $die_width $die_height $input_width $output_width]
+puts [format "floorplan: input area %.0f um2, output area %.0f um2, macros and grown cells" \
+    $input_area $output_area]
 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
@@ -105,13 +119,8 @@ initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
-# Metal1 to Metal5 tracks on the cells' grid, so that pins are reached on track.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
+make_kit_tracks
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -195,7 +204,7 @@ foreach memory $input_memories {
 
 # Output region: the result store on end in its north-east, pins to the west.
 set store [lindex $output_memories 0]
-set store_x [expr {$die_width - $margin_x - 40.0 - $store_width}]
+set store_x [expr {$die_width - $margin_x - $store_east_strip - $store_width}]
 set store_y [expr {$die_height - $margin_y - 20.0 - $store_length}]
 stand_on_end $store west [snap $store_x 0.005] [snap $store_y 0.005]
 
@@ -229,4 +238,11 @@ set_io_pin_constraint -pin_names $east_pins  -region "right:[expr {$margin_y + 2
 set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$center_x - 80}]-[expr {$center_x + 80}]"
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -exclude top:*
 
-save_stage floorplan
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Replaced before the grid is built, with the enable on every flop
+swap_scan_flops scan_en
+
+save_stage $build_dir 1_floorplan

@@ -2,8 +2,9 @@
 # pdn.tcl : power grid and supply pins of the top level
 # ============================================================================
 
-source [file dirname [info script]]/setup.tcl
-load_design floorplan
+source flow/trg_top/setup.tcl
+
+read_db $build_dir/1_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # Supply nets
@@ -104,7 +105,7 @@ proc add_strap_end_pins {net layer_name depth} {
             }
         }
     }
-    puts "Supply pins: $count on $layer_name for [$net getName]"
+    puts "pdn: $count supply pins of [$net getName] on $layer_name"
 }
 
 foreach net_name {VDD VSS} {
@@ -113,7 +114,11 @@ foreach net_name {VDD VSS} {
     add_strap_end_pins $net TopMetal1 $pin_depth
 }
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+# Every supply shape, the memories' and partitions' pins among them, reaches the straps.
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "pdn: $net has shapes that do not reach its straps"
+    }
+}
 
-save_stage pdn
+save_stage $build_dir 2_pdn

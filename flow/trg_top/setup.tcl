@@ -1,63 +1,35 @@
 # ============================================================================
-# setup.tcl : libraries, netlist and constraints of the top level
+# setup.tcl : names, files and corners of the top level
 # ============================================================================
 
-set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set results    $::env(RESULTS)
-set corner     slow_1p08V_125C
-set memories   {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+source flow/common/setup.tcl
+
+set design    trg_top
+set build_dir build/trg_top
+set netlist   $build_dir/synth/trg_top.v
+set sdc       constraints/trg_top.func.sdc
+set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# Placement is timed at the slow corner alone, hold is judged after the tree.
+set place_corners {slow}
+
+# Signals may use TopMetal2, which alone crosses the partitions.
+set signal_layers Metal2-TopMetal2
 
 # ----------------------------------------------------------------------------
-# Physical views
+# Partition views
 # ----------------------------------------------------------------------------
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach memory $memories {
-    read_lef $kit/sg13g2_sram/lef/$memory.lef
+# Until the partition is built, a provisional abstract of its floorplan in
+# the build folder stands in for it, with no timing view.
+set part_views build/trg_part/views
+set part_lef   $part_views/trg_part.lef
+set part_libs  [dict create]
+foreach corner {slow typ fast} {
+    set lib $part_views/trg_part_$corner.lib
+    if {[file exists $lib]} { dict set part_libs $corner $lib }
 }
-read_lef $::env(PART_LEF)
-
-# ----------------------------------------------------------------------------
-# Timing views
-# ----------------------------------------------------------------------------
-
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach memory $memories {
-    read_liberty $kit/sg13g2_sram/lib/${memory}_$corner.lib
-}
-
-# The partition is a black box until its abstract has a timing view.
-if {[file exists $::env(PART_LIB)]} {
-    read_liberty $::env(PART_LIB)
-}
-
-# ----------------------------------------------------------------------------
-# Cells
-# ----------------------------------------------------------------------------
-
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-# ----------------------------------------------------------------------------
-# Design
-# ----------------------------------------------------------------------------
-
-proc load_design {stage} {
-    global results
-    if {$stage eq "netlist"} {
-        read_verilog $::env(NETLIST)
-        link_design trg_top
-    } else {
-        read_db $results/$stage.odb
-        set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
-    }
-    read_sdc $::env(SDC)
-    source $::platform/setRC.tcl
-}
-
-proc save_stage {stage} {
-    global results
-    write_db  $results/$stage.odb
-    write_def $results/$stage.def
+if {![file exists $part_lef]} {
+    set part_lef $build_dir/provisional/trg_part.lef
+    puts "setup: provisional partition abstract $part_lef"
 }

@@ -1,0 +1,49 @@
+# ============================================================================
+# targets.tcl : floorplan and scan targets of the top level
+# ============================================================================
+
+source flow/trg_top/setup.tcl
+
+# The partitions are hardened blocks: their abstract is read with the
+# memories, and their outlines count neither as used area nor as core of
+# the top regions.
+set lefs           [list $part_lef]
+set hardened       {trg_part}
+set utilization    0.52
+set halo           6.0
+set signal_top     TopMetal2
+set pin_layers     {Metal2 Metal3}
+set supply_layers  {TopMetal1 TopMetal2}
+
+# Macro orientation and the side that its signal pins face, by instance.
+# The memories stand on end as two pin-facing pairs around logic channels.
+set macros {
+  u_part*                        {R0   south}
+  u_in_corr.u_table.u_macro      {R90  east}
+  u_fs_ctrl.g_bank*0*            {R90  east}
+  u_fs_ctrl.g_bank*1*            {R270 west}
+  u_fs_ctrl.g_bank*2*            {R270 west}
+  u_fs_ctrl.g_bank*3*            {R90  east}
+  u_fs_ctrl.g_bank*4*            {R90  east}
+  u_fs_ctrl.g_bank*5*            {R270 west}
+  u_fs_ctrl.g_bank*6*            {R270 west}
+  u_res_store.u_store.u_macro    {R270 west}
+}
+
+# Pin sides; the top has no pins that face a neighbour.
+set pin_sides {
+  west  {pix_* scan_in*}
+  east  {cand_* scan_out*}
+  south {clk rst_n scan_en test_mode}
+}
+set facing_pins {}
+set middle_pins {clk south}
+
+# Scan chains, which pass through the partitions from scan_in[k] to
+# scan_out[k] of each copy
+set chains       8
+set scan_in      scan_in
+set scan_out     scan_out
+set scan_enable  scan_en
+set lockup_latch sg13g2_dllrq_1
+set max_fanout   8
