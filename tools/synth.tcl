@@ -61,6 +61,10 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
+# Synthesis aims 5% beyond the layout's late derate, since the layout adds
+# port buffers and long wires that the estimate sees only roughly.
+set_timing_derate -late 1.10
+
 # Instantiated clock gates stay, also those whose enable is constant.
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp*"]
 if {[llength $gates]} {
