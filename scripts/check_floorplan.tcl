@@ -1,0 +1,363 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+source flow/common/setup.tcl
+source $::env(CHECK_TARGETS)
+set legal [expr {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)}]
+
+read_physical_views $srams
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set failures 0
+
+proc result {ok name text} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $text"
+  } else {
+    puts "FAIL $name: $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  expr {$value / $dbu}
+}
+
+proc ports_matching {pattern} {
+  global block
+  lmap bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set bterm
+  }
+}
+
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc is_filler {master} {
+  regexp -nocase {fill|decap} [$master getName]
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_filler $master]} {
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set share [expr {$used / $core_area}]
+result [expr {$share <= $utilization}] utilization [format "%.1f%% of the core, at most %.1f%%" [expr {100 * $share}] [expr {100 * $utilization}]]
+
+# ----------------------------------------------------------------------------
+# Macros: orientation, pin side and keep-out
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name [$inst getName]
+  if {![dict exists $macros [$master getName]]} {
+    result 0 macro "$name is a [$master getName], which has no target"
+    continue
+  }
+  lassign [dict get $macros [$master getName]] orient side
+  result [expr {[$inst getOrient] eq $orient}] macro "$name stands in [$inst getOrient], target $orient"
+
+  # Side of the signal pins, from the middle of their shapes
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set dx [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+  if {abs($dx) > abs($dy)} {
+    set found [expr {$dx < 0 ? "west" : "east"}]
+  } else {
+    set found [expr {$dy < 0 ? "south" : "north"}]
+  }
+  result [expr {$found eq $side}] macro "$name has its pins on the $found, target $side"
+
+  # No cell within the halo once the cells stand in rows; the global
+  # placer may still let some overlap it.
+  if {!$legal} continue
+  set margin [expr {round($halo * $dbu)}]
+  set x1 [expr {[$box xMin] - $margin}]
+  set y1 [expr {[$box yMin] - $margin}]
+  set x2 [expr {[$box xMax] + $margin}]
+  set y2 [expr {[$box yMax] + $margin}]
+  set intruders 0
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] isBlock]} continue
+    set cell [$other getBBox]
+    if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+      incr intruders
+    }
+  }
+  result [expr {$intruders == 0}] keep-out "$intruders cells within $halo um of $name"
+}
+
+# ----------------------------------------------------------------------------
+# Pins: sides, facing heights, middle pins and layers
+# ----------------------------------------------------------------------------
+
+proc side_of {box} {
+  global die
+  set tolerance 1000
+  if {[$box xMin] - [$die xMin] < $tolerance} { return west }
+  if {[$die xMax] - [$box xMax] < $tolerance} { return east }
+  if {[$box yMin] - [$die yMin] < $tolerance} { return south }
+  if {[$die yMax] - [$box yMax] < $tolerance} { return north }
+  return inside
+}
+
+dict for {side patterns} $pin_sides {
+  set total 0
+  set wrong {}
+  foreach pattern $patterns {
+    foreach bterm [ports_matching $pattern] {
+      incr total
+      set box [pin_box $bterm]
+      if {$box eq "" || [side_of $box] ne $side} {
+        lappend wrong [$bterm getName]
+      }
+    }
+  }
+  result [expr {$total > 0 && [llength $wrong] == 0}] pins \
+    "[expr {$total - [llength $wrong]}] of $total pins on the $side edge[expr {[llength $wrong] ? ", not [lrange $wrong 0 4]" : ""}]"
+}
+
+foreach pair $facing_pins {
+  lassign $pair pattern from to
+  set total 0
+  set apart {}
+  foreach bterm [ports_matching $pattern] {
+    incr total
+    set partner [$block findBTerm [string map [list $from $to] [$bterm getName]]]
+    set box [pin_box $bterm]
+    if {$partner eq "NULL" || $box eq "" || [pin_box $partner] eq "" ||
+        [[pin_box $partner] yMin] != [$box yMin]} {
+      lappend apart [$bterm getName]
+    }
+  }
+  result [expr {$total > 0 && [llength $apart] == 0}] pins \
+    "[expr {$total - [llength $apart]}] of $total $pattern pins at the height of their partner[expr {[llength $apart] ? ", not [lrange $apart 0 4]" : ""}]"
+}
+
+foreach {name side} $middle_pins {
+  set bterm [$block findBTerm $name]
+  set box [expr {$bterm eq "NULL" ? "" : [pin_box $bterm]}]
+  set ok 0
+  if {$box ne ""} {
+    set offset [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
+    set ok [expr {[side_of $box] eq $side && $offset <= 1.0}]
+  }
+  result $ok pins "$name in the middle of the $side edge"
+}
+
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set layers $pin_layers
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    set layers $supply_layers
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $layers} {
+        lappend wrong [$bterm getName]
+      }
+    }
+  }
+}
+result [expr {[llength $wrong] == 0}] layers "pins on $pin_layers, supply pins on $supply_layers[expr {[llength $wrong] ? ", not [lrange [lsort -unique $wrong] 0 4]" : ""}]"
+
+# Routing layers: the flow's setting and every wire of a signal net
+set top_level [[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  foreach shape [[$net getWire] getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      incr high
+    }
+  }
+}
+result [expr {$high == 0}] layers "$high signal wires above $signal_top"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc loads_of {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }
+}
+
+proc is_repeater {inst} {
+  regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# Loads behind buffers and inverter pairs that repair may have put in
+proc tree_loads {net} {
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    lassign $nets net inverted
+    set nets [lrange $nets 2 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet] [expr {$inverted ^ [string match "*_inv_*" [[$inst getMaster] getName]]}]
+          }
+        }
+      } elseif {!$inverted} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set inst
+}]
+set lengths {}
+set chained {}
+for {set k 0} {$k < $chains} {incr k} {
+  set port [$block findBTerm "$scan_in\[$k\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    result 0 chains "$scan_in\[$k\] is missing"
+    continue
+  }
+  set net [$port getNet]
+  set walk {}
+  set ending ""
+  while {$ending eq ""} {
+    set next ""
+    foreach iterm [tree_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $lockup_latch && [[$iterm getMTerm] getName] eq "D"} {
+        set ending $inst
+      } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next $inst
+      }
+    }
+    if {$ending ne "" || $next eq "" || $next in $walk} break
+    lappend walk $next
+    set net [[$next findITerm Q] getNet]
+  }
+
+  set ok [expr {$ending ne "" && [llength $walk] > 0}]
+  set text "$scan_in\[$k\] reaches [llength $walk] flops"
+  if {$ending ne ""} {
+    set reaches_out 0
+    set q [$ending findITerm Q]
+    if {[$q getNet] ne "NULL"} {
+      set nets [list [$q getNet]]
+      while {[llength $nets] && !$reaches_out} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getName] eq "$scan_out\[$k\]"} { set reaches_out 1 }
+        }
+        foreach iterm [loads_of $net] {
+          if {[is_repeater [$iterm getInst]]} {
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
+          }
+        }
+      }
+    }
+    set reset [[$ending findITerm RESET_B] getNet]
+    set tied [expr {$reset ne "NULL" && [llength [lmap iterm [$reset getITerms] {expr {[[$iterm getMTerm] getName] eq "L_HI" ? 1 : [continue]}}]] > 0}]
+    set gate [[$ending findITerm GATE_N] getNet]
+    set ok [expr {$ok && $reaches_out && $tied && $gate ne "NULL"}]
+    append text ", ends in $lockup_latch [$ending getName][expr {$reaches_out ? " to $scan_out\[$k\]" : " not at $scan_out\[$k\]"}][expr {$tied ? "" : ", reset not tied high"}]"
+
+    set first [[lindex $walk 0] getBBox]
+    set last  [[lindex $walk end] getBBox]
+    set third [expr {[$core dx] / 3}]
+    set west_east [expr {[$first xMin] < [$core xMin] + $third && [$last xMax] > [$core xMax] - $third}]
+    set ok [expr {$ok && $west_east}]
+    append text [expr {$west_east ? ", enters west and leaves east" : ", does not run west to east"}]
+  } else {
+    append text ", ends in no lockup latch"
+  }
+  result $ok chains $text
+  lappend lengths [llength $walk]
+  lappend chained {*}$walk
+}
+if {[llength $lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  result [expr {$spread <= 1}] chains "lengths $lengths differ by $spread flops, at most 1"
+}
+set missing [expr {[llength $scan_flops] - [llength [lsort -unique $chained]]}]
+result [expr {[llength $scan_flops] > 0 && $missing == 0}] chains "[llength $scan_flops] scan flops, $missing in no chain"
+
+# Every scan enable pin is driven from the port, through a buffer tree once
+# the design is repaired.
+set port [$block findBTerm $scan_enable]
+if {$port eq "NULL"} {
+  result 0 chains "no $scan_enable port"
+} else {
+  set driven 0
+  foreach iterm [tree_loads [$port getNet]] {
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr driven
+    }
+  }
+  set widest 0
+  set nets [list [$port getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set widest [expr {max($widest, [llength [loads_of $net]])}]
+    foreach iterm [loads_of $net] {
+      if {[is_repeater [$iterm getInst]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  result [expr {$driven == [llength $scan_flops]}] chains "$driven of [llength $scan_flops] scan enable pins reach $scan_enable"
+  if {$legal} {
+    result [expr {$widest <= $max_fanout}] chains "$scan_enable tree drives at most $widest pins a net, limit $max_fanout"
+  }
+}
+
+puts "check_floorplan: $failures failures"
+if {$failures} {
+  error "check_floorplan: $failures targets missed"
+}
