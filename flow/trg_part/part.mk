@@ -112,3 +112,13 @@ part-equiv: $(PART)/equiv/3_3_place.pass
 part-views: $(PART)/views/trg_part.lef $(foreach corner,slow typ fast,$(PART)/views/trg_part_$(corner).lib)
 part-picture: $(PART)/3_3_place.png
 part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad $(PART)/equiv/3_1_global.pass
+
+# ----------------------------------------------------------------------------
+# Clock tree and changes
+# ----------------------------------------------------------------------------
+
+$(PART)/4_clock.odb: $(PART)/3_3_place.odb flow/trg_part/clock.tcl
+	$(call layout,flow/trg_part/clock.tcl,$(PART)/logs/4_clock.log)
+
+.PHONY: part-clock
+part-clock: $(PART)/4_clock.odb
