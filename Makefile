@@ -10,13 +10,18 @@ SHELL := /bin/bash
 # Kit
 # ----------------------------------------------------------------------------
 
-PDK_ROOT ?= /opt/pdk
-KIT_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_DIR := $(KIT_DIR)/sg13g2_stdcell
-SRAM_DIR := $(KIT_DIR)/sg13g2_sram
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
-TECH_LEF      := $(CELL_DIR)/lef/sg13g2_tech.lef
-CELL_LEF      := $(CELL_DIR)/lef/sg13g2_stdcell.lef
+KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_DIR     := $(KIT_DIR)/sg13g2_stdcell
+SRAM_DIR     := $(KIT_DIR)/sg13g2_sram
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The open flow's technology and cell LEFs, which sign-off reads too
+TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_LIB_slow := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # $(call sram_lib,macro,corner) and $(call sram_lef,macro)

@@ -25,10 +25,12 @@ set sram_corners [dict create \
 # Libraries
 # ----------------------------------------------------------------------------
 
+# The technology and cell LEFs are the open flow's, which sign-off reads
+# too, since their via rules differ in name from the kit's.
 proc read_physical_views {srams {lefs {}}} {
-  global cell_dir sram_dir
-  read_lef $cell_dir/lef/sg13g2_tech.lef
-  read_lef $cell_dir/lef/sg13g2_stdcell.lef
+  global platform_dir sram_dir
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
   foreach sram $srams {
     read_lef $sram_dir/lef/$sram.lef
   }

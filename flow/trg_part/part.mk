@@ -122,3 +122,11 @@ $(PART)/4_clock.odb: $(PART)/3_3_place.odb flow/trg_part/clock.tcl
 
 .PHONY: part-clock
 part-clock: $(PART)/4_clock.odb
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: part-early
+part-early: $(PART)/3_3_place.odb
+	signoff run signoff/trg_part.toml --early $(PART)/3_3_place.def
