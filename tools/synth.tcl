@@ -65,6 +65,12 @@ read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 # port buffers and long wires that the estimate sees only roughly.
 set_timing_derate -late 1.10
 
+# Port budgets count from the registers' mean clock arrival, so a port path
+# gains no clock tree latency, which the estimate would else add to it.
+foreach clock [all_clocks] {
+  set_clock_latency 0 $clock
+}
+
 # Instantiated clock gates stay, also those whose enable is constant.
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp*"]
 if {[llength $gates]} {
