@@ -7,6 +7,9 @@ set stage $::env(CHECK_STAGE)
 
 # Constraints that match nothing are warned of while the SDC is read, and
 # the make step looks for those warnings in this log.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 load_stage $build_dir $stage $place_corners $srams $sdc
 
 set block  [ord::get_db_block]
@@ -17,7 +20,7 @@ set faults {}
 # Unconstrained ends
 # ----------------------------------------------------------------------------
 
-set report $build_dir/logs/$stage.unconstrained.txt
+set report $build_dir/logs/$stage.[file rootname [file tail $sdc]].unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $report
 if {[file size $report] > 0} {
   lappend faults "unconstrained ends, listed in $report"

@@ -57,9 +57,15 @@ $(PART)/%.floorplan: $(PART)/%.odb scripts/check_floorplan.tcl flow/trg_part/tar
 	tail -3 $(PART)/logs/$*.floorplan.log
 	touch $@
 
-# The bad floorplan must be refused.
+# The bad floorplan and the bad constraints must be refused.
 .PHONY: part-check-bad
-part-check-bad:
+part-check-bad: $(PART)/3_1_global.odb
+	if LEVEL_SETUP=flow/trg_part/setup.tcl CHECK_STAGE=3_1_global CHECK_LEGAL=0 \
+	  CHECK_SDC=tests/cases/check_stage/bad_part.sdc \
+	  $(PNR) -no_splash -exit flow/common/check_stage.tcl > $(PART)/logs/bad.check.log 2>&1 \
+	  && ! grep -qE "STA-(036[0-9]|0473)" $(PART)/logs/bad.check.log; \
+	  then echo "check_stage passed bad constraints"; exit 1; fi
+	grep -E "^FAIL|STA-036" $(PART)/logs/bad.check.log
 	mkdir -p $(PART)/logs
 	if CHECK_DEF=tests/cases/check_floorplan/bad_part.def CHECK_TARGETS=flow/trg_part/targets.tcl CHECK_LEGAL=1 \
 	  $(PNR) -no_splash -exit scripts/check_floorplan.tcl > $(PART)/logs/bad.floorplan.log 2>&1; \
