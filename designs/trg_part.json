@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/trg_part/part.mk",
     "sdc": [
-      "constraints/trg_part.func.sdc",
-      "constraints/trg_part.shift.sdc"
+      "constraints/trg_part.func.sdc"
     ]
   },
   "goal": {
