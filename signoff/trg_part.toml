@@ -37,3 +37,100 @@ reason = "scan flops, the eight chains and their lockup latches are put in by th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain segment ends in a lockup latch that passes its last bit at the falling edge, so the next segment on another tap keeps hold"
+
+# Port budgets of the partition, one set for all four placements
+
+[[timing.port]]
+name = "col_in_*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "chain_in_*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "col_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 4.9]
+load_ff = 10
+
+[[timing.port]]
+name = "chain_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 4.9]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_sel"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func", "shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_rvalid"
+modes = ["func", "shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [-0.25, 3.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.25, 5.4]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.25, 30.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
