@@ -564,8 +564,43 @@ check. ``scan_en`` and ``test_mode`` are constant in each mode (section
 
 The partition's port budget is one set of input and output delays for the
 ``col_*``, ``chain_*``, ``cfg_*`` and ``scan_*`` ports that holds in all
-four placements. Its figures are derived from the partition's boundary
-paths and the tap report, and are entered here with that derivation.
+four placements. All delays count from the mean clock arrival at the
+partition's registers. The budget rests on these assumptions, which the
+tap report must confirm: a channel of at most 30 um adds at most 0.05 ns
+at the slow corner, the taps spread by at most 0.10 ns, and the H-tree
+from root to tap is at most 2.0 ns at slow and 1.2 ns at fast, with no
+part of it shared by neighbors. A 5% derate, early on one side and late
+on the other, then costs 0.20 ns of setup at slow and 0.12 ns of hold at
+fast.
+
+For setup, an output's maximum delay and its neighbor's input maximum
+must add up to at least 7.0 + 0.05 + 0.10 + 0.20 = 7.35 ns. The output
+side holds only the clock-to-output and the wire to the east edge, while
+the chain's input side holds the merge compare, so the outputs get 4.9 ns
+and the inputs 2.5 ns. For hold, an output promises no change before the
+mean edge (minimum 0.0 ns), and the capturing side may then see new data
+at 0 - 0.10 - 0.12 = -0.22 ns, which is rounded to an input minimum of
+-0.25 ns.
+
+The following table lists the budget set. The uncertainty of 0.2 ns
+setup and 0.05 ns hold applies in each partition's own checks as well.
+
+=================== ======== =============== ===============
+Ports               Mode     Input (ns)      Output (ns)
+=================== ======== =============== ===============
+``col_*``,          both     -0.25 to 2.5    0.0 to 4.9
+``chain_*``
+``cfg_*``           both     -0.25 to 2.0    0.0 to 2.0
+``rst_n``           both     -0.25 to 3.5
+``scan_*``          func     -0.25 to 5.4    0.0 to 2.0
+``scan_*``          shift    -0.25 to 30.5   0.0 to 10.0
+=================== ======== =============== ===============
+
+In shift mode each segment's last bit leaves through a lockup latch at
+the falling edge, so ``scan_in`` may take 40 - 10 + 0.35 = 30.5 ns. In
+functional mode the scan-data pins of the scan flops are still timed,
+because the kit's scan flop does not tie their check to the enable, and
+``scan_in`` then takes 7.0 - 2.0 + 0.35 = 5.4 ns.
 
 Each boundary path runs from a register in one partition to a register in
 its east neighbor, across the width of a partition and a channel. The
