@@ -71,7 +71,6 @@ set utilization 0.52
 
 set input_memories  [concat [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] [instances_of RM_IHPSG13_2P_256x16_c2_bm_bist]]
 set output_memories [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set output_units    {u_res_store* u_cand_sort* u_out_fmt*}
 
 set input_area  0.0
 set output_area 0.0

@@ -45,11 +45,9 @@ proc thread_chain {walk first_net} {
 }
 
 proc stitch_top_chains {chains first_part last_part} {
+    global output_units
     set db    [ord::get_db]
     set block [ord::get_db_block]
-    set west_end [[[$block findInst $first_part] getBBox] xMin]
-    set east_end [[[$block findInst $last_part] getBBox] xMax]
-    set middle [expr {($west_end + $east_end) / 2}]
 
     set input_flops  {}
     set output_flops {}
@@ -57,7 +55,11 @@ proc stitch_top_chains {chains first_part last_part} {
         if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
         set box [$inst getBBox]
         set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {[lindex $flop 1] < $middle} { lappend input_flops $flop } else { lappend output_flops $flop }
+        set segment input_flops
+        foreach unit $output_units {
+            if {[string match $unit [$inst getName]]} { set segment output_flops }
+        }
+        lappend $segment $flop
     }
 
     set clock_net [[$block findBTerm clk] getNet]
@@ -82,7 +84,8 @@ proc stitch_top_chains {chains first_part last_part} {
         place_beside $latch [$box xMin] [$box yMin]
         place_beside $high  [$box xMin] [$box yMin]
 
-        # Output segment from the last partition to the port
+        # Output segment from the last partition to the port, whose last
+        # flop keeps its own loads and drives the port through a buffer
         if {[$part_out getNet] eq "NULL"} {
             $part_out connect [new_net $block "scan_part_out_$k"]
         }
@@ -96,9 +99,11 @@ proc stitch_top_chains {chains first_part last_part} {
                 remove_unread_driver $driver
             }
         }
-        foreach iterm [$last getITerms] {
-            if {[$iterm isOutputSignal]} { $iterm connect $port_out }
-        }
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$k"]
+        [$buffer findITerm A] connect $last
+        [$buffer findITerm X] connect $port_out
+        set box [[lindex $walk end] getBBox]
+        place_beside $buffer [$box xMin] [$box yMin]
         puts "scan: chain $k has [llength [chain_walk $input_flops $chains $k 40.0]] + [llength $walk] top flops"
     }
 }
@@ -134,11 +139,12 @@ switch $step {
         # Buffers at the ports, then trees for the nets of high fan-out. The
         # scan enable and test mode are held by case analysis but still need
         # their trees. The cells' own slew limit lets a small gate drive a
-        # millimetre of spine, so the repair works to 0.75 ns, about a tenth
-        # of the period.
+        # millimetre of spine, so the repair works to 0.3 ns, which gives the
+        # buses that cross the die strong repeaters. At 0.5 ns and above the
+        # placed slack came out 0.2 to 0.9 ns lower, depending on the draw.
         estimate_parasitics -placement
         buffer_ports
-        set_max_transition 0.75 [current_design]
+        set_max_transition 0.3 [current_design]
         repair_design -case_ports
         repair_tie_fanout sg13g2_tiehi/L_HI
         repair_tie_fanout sg13g2_tielo/L_LO

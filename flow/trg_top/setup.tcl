@@ -16,6 +16,9 @@ set place_corners {slow}
 # Signals may use TopMetal2, which alone crosses the partitions.
 set signal_layers Metal2-TopMetal2
 
+# Units of the output region; every other top cell belongs to the input region.
+set output_units {u_res_store.* u_cand_sort.* u_out_fmt.*}
+
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
