@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/trg_top/top.mk",
     "sdc": [
-      "constraints/trg_top.func.sdc",
-      "constraints/trg_top.shift.sdc"
+      "constraints/trg_top.func.sdc"
     ]
   },
   "goal": {
