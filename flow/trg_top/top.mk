@@ -59,6 +59,30 @@ $(TOP)/3_3_place.odb: $(TOP)/3_2_timing.odb
 	grep -E "^(worst|tns|Design area)" $(TOP)/logs/3_3_place.log
 
 # ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The shared stage and floorplan checks, and sign-off's early run on the
+# placed layout
+$(TOP)/%.checked: $(TOP)/%.odb flow/common/check_stage.tcl
+	LEVEL_SETUP=flow/trg_top/setup.tcl CHECK_STAGE=$* CHECK_LEGAL=$(if $(filter 3_3%,$*),1,0) \
+	  $(call layout,flow/common/check_stage.tcl,$(TOP)/logs/$*.check.log)
+	! grep -E "STA-(036[0-9]|0473)" $(TOP)/logs/$*.check.log
+	touch $@
+
+$(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl flow/trg_top/targets.tcl
+	CHECK_DEF=$(TOP)/$*.def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=$(if $(filter 3_3%,$*),1,0) \
+	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/$*.floorplan.log)
+	tail -3 $(TOP)/logs/$*.floorplan.log
+	touch $@
+
+$(TOP)/early.pass: $(TOP)/3_3_place.odb signoff/trg_top.toml $(TOP_SDC) constraints/trg_top.shift.sdc
+	signoff run signoff/trg_top.toml --early $(TOP)/3_3_place.def > $(TOP)/logs/early.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/early.log; exit 1)
+	tail -1 $(TOP)/logs/early.log
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
@@ -70,8 +94,10 @@ $(TOP)/3_3_place.png: $(TOP)/3_3_place.odb flow/trg_top/picture.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-check top-early top-picture
 top-synth: $(TOP)/synth/trg_top.v
 top-floorplan: $(TOP)/2_pdn.odb
 top-place: $(TOP)/3_3_place.odb
+top-check: $(TOP)/3_3_place.checked $(TOP)/3_3_place.floorplan
+top-early: $(TOP)/early.pass
 top-picture: $(TOP)/3_3_place.png
