@@ -17,7 +17,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Layout flow
 [files]
 synth = "build/trg_part/synth/trg_part.v"
-def = "build/trg_part/3_3_place.def"
+def = "build/trg_part/6_final.def"
+gds = "build/trg_part/trg_part.gds"
 
 [[mode]]
 name = "func"

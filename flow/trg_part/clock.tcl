@@ -3,12 +3,21 @@
 # ============================================================================
 
 source flow/trg_part/setup.tcl
+source flow/common/memory_margin.tcl
+source tools/layout_hooks.tcl
 
 load_stage $build_dir 3_3_place {slow fast} $srams $sdc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# The kit's Liberty limits fan-out to 8, on clock nets too.
-clock_tree_synthesis \
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# One tree from the clk pin over every register, clock gate, lockup latch
+# and the memory's clock pin. The kit's Liberty limits fan-out to 8, on
+# clock nets too, so no cluster holds more than 8 sinks.
+set max_skew 0.15
+build_clock_tree $max_skew \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
@@ -19,17 +28,34 @@ set_propagated_clock [all_clocks]
 # so the constraints are read again before the repair.
 set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold into the memory's address and data pins needs about 1 ns at the
-# slow corner, which the repair pads at both corners.
-repair_timing -setup -hold -hold_margin 0.03
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+add_memory_hold_margin $srams
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+global_connect
 
-report_clock_skew
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_checks -path_delay max -group_path_count 20 -format end > $reports/4_clock_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/4_clock_hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_clock_electrical.rpt
+report_design_area
 report_worst_slack -max
 report_worst_slack -min
-report_tns
+report_tns -max
 
 save_stage $build_dir 4_clock

@@ -86,18 +86,20 @@ $(PART)/equiv/%.pass: $(PART)/%.odb
 # Views and picture
 # ----------------------------------------------------------------------------
 
-# The views follow the latest layout stage.
-PART_VIEW_STAGE := 3_3_place
+# The views are taken from the final routed database, each corner in a
+# session of its own.
+PART_VIEW_STAGE := 6_final
 
-$(PART)/views/trg_part.lef: $(PART)/$(PART_VIEW_STAGE).odb flow/common/views.tcl
+$(PART)/views/trg_part.lef: $(PART)/$(PART_VIEW_STAGE).odb flow/common/routed_views.tcl
+	mkdir -p $(PART)/views
 	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=lef VIEW_STAGE=$(PART_VIEW_STAGE) \
-	  $(call layout,flow/common/views.tcl,$(PART)/logs/views_lef.log)
+	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_lef.log)
 
-$(PART)/views/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/common/views.tcl $(PART_SDC)
+$(PART)/views/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/common/routed_views.tcl $(PART_SDC)
 	mkdir -p $(PART)/views
 	grep -v set_driving_cell $(PART_SDC) > $(PART)/views/trg_part.view.sdc
 	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=$* VIEW_STAGE=$(PART_VIEW_STAGE) \
-	  $(call layout,flow/common/views.tcl,$(PART)/logs/views_$*.log)
+	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_$*.log)
 
 # The router's database is not readable by the open tools, so the picture
 # is drawn from the DEF.
@@ -117,17 +119,125 @@ part-place: $(PART)/3_3_place.odb $(PART)/3_3_place.checked $(PART)/3_3_place.fl
 part-equiv: $(PART)/equiv/3_3_place.pass
 part-views: $(PART)/views/trg_part.lef $(foreach corner,slow typ fast,$(PART)/views/trg_part_$(corner).lib)
 part-picture: $(PART)/3_3_place.png
-part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad $(PART)/equiv/3_1_global.pass
+part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad part-check-scripts $(PART)/equiv/3_1_global.pass
 
 # ----------------------------------------------------------------------------
-# Clock tree and changes
+# Clock tree, routing and final database
 # ----------------------------------------------------------------------------
 
-$(PART)/4_clock.odb: $(PART)/3_3_place.odb flow/trg_part/clock.tcl
+PART_REPAIR := flow/common/memory_margin.tcl tools/layout_hooks.tcl
+
+$(PART)/4_clock.odb: $(PART)/3_3_place.odb flow/trg_part/clock.tcl $(PART_REPAIR)
 	$(call layout,flow/trg_part/clock.tcl,$(PART)/logs/4_clock.log)
 
-.PHONY: part-clock
+# Global routing stops the flow when setup misses by more than a few
+# tens of picoseconds, so that detailed routing starts only from a layout
+# that nearly meets timing.
+$(PART)/5_1_grt.odb: $(PART)/4_clock.odb flow/trg_part/route.tcl $(PART_REPAIR)
+	ROUTE_STEP=global $(call layout,flow/trg_part/route.tcl,$(PART)/logs/5_1_grt.log)
+
+$(PART)/5_2_route.odb: $(PART)/5_1_grt.odb
+	ROUTE_STEP=detail $(call layout,flow/trg_part/route.tcl,$(PART)/logs/5_2_route.log)
+
+$(PART)/6_final.odb: $(PART)/5_2_route.odb flow/trg_part/finish.tcl
+	$(call layout,flow/trg_part/finish.tcl,$(PART)/logs/6_final.log)
+
+# A change script on a routed stage, which saves it as the stage with _eco
+# appended: make build/trg_part/6_final_eco.odb ECO_SCRIPT=...
+$(PART)/%_eco.odb: $(PART)/%.odb flow/trg_part/eco.tcl $(ECO_SCRIPT)
+	ECO_STAGE=$* ECO_SCRIPT=$(ECO_SCRIPT) $(call layout,flow/trg_part/eco.tcl,$(PART)/logs/$*_eco.log)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_MAP  := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS     := $(CELL_DIR)/gds/sg13g2_stdcell.gds
+sram_gds      = $(SRAM_DIR)/gds/$(1).gds
+
+# The memories' layouts hold empty placeholder cells of their bit arrays.
+SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# $(call stream_gds,def,top,macro lefs,macro gds files,gds,log)
+stream_gds = $(PYTHON_EXE) flow/common/stream_gds.py --def $(1) --top $(2) \
+  --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) --lef $(TECH_LEF) $(CELL_LEF) $(3) \
+  --gds $(CELL_GDS) $(4) --allow-empty '$(SRAM_EMPTY)' --out $(5) > $(6) 2>&1 \
+  || (tail -20 $(6); exit 1)
+
+$(PART)/trg_part.gds: $(PART)/6_final.odb flow/common/stream_gds.py
+	$(call stream_gds,$(PART)/6_final.def,trg_part,$(call sram_lef,$(PART_SRAM)),$(call sram_gds,$(PART_SRAM)),$@,$(PART)/logs/gds.log)
+	tail -1 $(PART)/logs/gds.log
+
+# ----------------------------------------------------------------------------
+# Own targets: hold buffers, utilization, clock latency and skew
+# ----------------------------------------------------------------------------
+
+PART_CHECK := CHECK_MACROS=$(PART_SRAM)
+
+$(PART)/reports/hold_buffers.txt: $(PART)/6_final.odb scripts/hold_buffers.tcl
+	mkdir -p $(PART)/reports
+	$(PART_CHECK) CHECK_DEF=$(PART)/6_final.def CHECK_LIMIT=0.10 \
+	  $(call layout,scripts/hold_buffers.tcl,$(PART)/logs/hold_buffers.log)
+	grep -E "^(PASS|FAIL)" $(PART)/logs/hold_buffers.log | tee $@
+
+# A utilization off its target is listed as open, so it does not stop the
+# flow; the report keeps its verdict.
+$(PART)/reports/utilization.txt: $(PART)/6_final.odb scripts/utilization.tcl
+	mkdir -p $(PART)/reports
+	$(PART_CHECK) CHECK_DEF=$(PART)/6_final.def CHECK_TARGET=0.54 \
+	  $(PNR) -no_splash -exit scripts/utilization.tcl > $(PART)/logs/utilization.log 2>&1 || true
+	grep -E "^(PASS|FAIL)" $(PART)/logs/utilization.log | tee $@
+
+# The partition's own tree may take what the top's tree leaves of the
+# insertion delay target, 5.1 ns less 2.0 ns from root to tap.
+$(PART)/reports/clock_%.txt: $(PART)/6_final.odb scripts/clock_latency.tcl $(PART_SDC)
+	mkdir -p $(PART)/reports
+	$(PART_CHECK) CHECK_DEF=$(PART)/6_final.def CHECK_SPEF=$(PART)/6_final.spef CHECK_SDC=$(PART_SDC) \
+	  CHECK_CORNER=$* CHECK_SKEW_LIMIT=0.6 CHECK_LATENCY_LIMIT=3.1 CHECK_OUT=$(PART)/reports/clock_$*.tsv \
+	  $(call layout,scripts/clock_latency.tcl,$(PART)/logs/clock_$*.log)
+	grep -E "^(clock|PASS|FAIL)" $(PART)/logs/clock_$*.log | tee $@
+
+PART_TARGETS := $(PART)/reports/hold_buffers.txt $(PART)/reports/utilization.txt \
+                $(foreach corner,slow typ fast,$(PART)/reports/clock_$(corner).txt)
+
+# Each script must refuse its bad input.
+.PHONY: part-check-scripts
+part-check-scripts:
+	mkdir -p $(PART)/logs
+	if CHECK_MACROS= CHECK_DEF=tests/cases/hold_buffers/bad_part.def \
+	  $(PNR) -no_splash -exit scripts/hold_buffers.tcl > $(PART)/logs/bad.hold_buffers.log 2>&1; \
+	  then echo "hold_buffers passed a bad layout"; exit 1; fi
+	grep "^FAIL" $(PART)/logs/bad.hold_buffers.log
+	if CHECK_MACROS= CHECK_DEF=tests/cases/utilization/bad_part.def CHECK_TARGET=0.54 \
+	  $(PNR) -no_splash -exit scripts/utilization.tcl > $(PART)/logs/bad.utilization.log 2>&1; \
+	  then echo "utilization passed a bad layout"; exit 1; fi
+	grep "^FAIL" $(PART)/logs/bad.utilization.log
+	if CHECK_MACROS= CHECK_DEF=tests/cases/clock_latency/bad_part.def CHECK_SDC=tests/cases/clock_latency/bad_part.sdc \
+	  CHECK_CORNER=slow CHECK_SKEW_LIMIT=0.6 CHECK_LATENCY_LIMIT=3.1 \
+	  $(PNR) -no_splash -exit scripts/clock_latency.tcl > $(PART)/logs/bad.clock_latency.log 2>&1; \
+	  then echo "clock_latency passed a bad layout"; exit 1; fi
+	grep "^FAIL" $(PART)/logs/bad.clock_latency.log
+
+# ----------------------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------------------
+
+.PHONY: part-clock part-route part-final part-targets part-gds part-signoff part-signoff-timing
 part-clock: $(PART)/4_clock.odb
+part-route: $(PART)/5_2_route.odb
+part-final: $(PART)/6_final.odb
+part-targets: $(PART_TARGETS)
+part-gds: $(PART)/trg_part.gds part-views $(PART)/6_final.png part-targets
+
+# One whole sign-off run at a time; it takes long, so it runs apart from
+# the flow, and between layouts the timing groups alone serve.
+part-signoff: part-gds
+	signoff run signoff/trg_part.toml --out $(BUILD)/signoff/trg_part
+
+part-signoff-timing: $(PART)/6_final.odb
+	signoff run signoff/trg_part.toml --only slack,electrical --out $(BUILD)/signoff/trg_part_timing
 
 # ----------------------------------------------------------------------------
 # Early sign-off

@@ -1,0 +1,40 @@
+# ============================================================================
+# finish.tcl : fill cells, final database and timing of the partition
+# ============================================================================
+
+source flow/trg_part/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir 5_2_route {slow fast} $srams $sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill cells only, since the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patches, so the final stage is saved first.
+save_stage $build_dir 6_final
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+set reports $build_dir/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format end > $reports/6_final_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/6_final_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/6_final_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
