@@ -16,11 +16,9 @@ module cand_sort
   input  logic [SCORE_BITS-1:0] result_score,
   input  logic [TNUM_BITS-1:0]  result_tnum,
   input  logic                  result_end,
-  input  logic [1:0]            result_slot,
 
   // Finished list
   output logic                  record_ready,
-  output logic [1:0]            record_slot,
   output logic [2:0]            record_count,
   output logic [127:0]          record_candidates,
   input  logic                  record_done
@@ -92,10 +90,8 @@ module cand_sort
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_ready <= 1'b0;
-      record_slot  <= 2'd0;
     end else if (result_valid & result_end) begin
       record_ready <= 1'b1;
-      record_slot  <= result_slot;
     end else if (record_done) begin
       record_ready <= 1'b0;
     end

@@ -27,7 +27,6 @@ module fs_ctrl (
   input  logic [1:0]   commit_slot,
   input  logic [15:0]  commit_number,
   input  logic         record_done,
-  input  logic [1:0]   record_slot,
   output logic [15:0]  record_number,
   output logic         engine_idle
 );
@@ -70,6 +69,7 @@ module fs_ctrl (
 
   // Bookkeeping
   logic [15:0]  slot_number [3];
+  logic [1:0]   record_slot;
   logic [2:0]   outstanding;
   logic [2:0]   outstanding_next;
 
@@ -272,6 +272,17 @@ module fs_ctrl (
   always_ff @(posedge clk) begin
     if (commit) begin
       slot_number[commit_slot] <= commit_number;
+    end
+  end
+
+  // Records leave in commit order and committed frames take the slots in
+  // turn, so the slot of the next record is counted on this side. The frame
+  // number then leaves for the output region without a request from there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_slot <= 2'd0;
+    end else if (record_done) begin
+      record_slot <= (record_slot == 2'd2) ? 2'd0 : record_slot + 2'd1;
     end
   end
 

@@ -16,15 +16,13 @@ module res_store
   input  logic                  chain_first,
   input  logic                  chain_last,
   input  logic                  chain_end,
-  input  logic [1:0]            chain_slot,
 
   // Merged result of the last pass
   output logic                  result_valid,
   output logic [7:0]            result_index,
   output logic [SCORE_BITS-1:0] result_score,
   output logic [TNUM_BITS-1:0]  result_tnum,
-  output logic                  result_end,
-  output logic [1:0]            result_slot
+  output logic                  result_end
 );
 
   localparam int STAGES = 3;
@@ -33,7 +31,6 @@ module res_store
     logic                  first;
     logic                  last;
     logic                  frame_end;
-    logic [1:0]            slot;
     logic [7:0]            index;
     logic [SCORE_BITS-1:0] score;
     logic [TNUM_BITS-1:0]  tnum;
@@ -89,7 +86,6 @@ module res_store
       first:     chain_first,
       last:      chain_last,
       frame_end: chain_end,
-      slot:      chain_slot,
       index:     center_count,
       score:     chain_score,
       tnum:      chain_tnum
@@ -150,7 +146,6 @@ module res_store
     merged_last  <= stage2.last;
     merged_index <= stage2.index;
     result_end   <= stage2.frame_end;
-    result_slot  <= stage2.slot;
     merged_score <= chain_wins ? stage2.score : stored[15:0];
     merged_tnum  <= chain_wins ? stage2.tnum : stored[22:16];
   end

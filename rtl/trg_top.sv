@@ -99,7 +99,7 @@ module trg_top
   logic                  chain_first [5];
   logic                  chain_last [5];
   logic                  chain_end [5];
-  logic [1:0]            chain_slot [5];
+  logic [1:0]            chain_slot [4];
   logic [7:0]            scan_chain [4];
 
   // Results
@@ -108,9 +108,7 @@ module trg_top
   logic [SCORE_BITS-1:0] result_score;
   logic [TNUM_BITS-1:0]  result_tnum;
   logic                  result_end;
-  logic [1:0]            result_slot;
   logic                  record_ready;
-  logic [1:0]            record_slot;
   logic [2:0]            record_count;
   logic [127:0]          record_candidates;
   logic                  record_done;
@@ -200,7 +198,6 @@ module trg_top
     .commit_slot   (word_slot),
     .commit_number (frame_number),
     .record_done   (record_done),
-    .record_slot   (record_slot),
     .record_number (record_number),
     .engine_idle   (engine_idle)
   );
@@ -415,7 +412,7 @@ module trg_top
     .chain_out_first    (chain_first[4]),
     .chain_out_last     (chain_last[4]),
     .chain_out_end      (chain_end[4]),
-    .chain_out_slot     (chain_slot[4]),
+    .chain_out_slot     (),
     .cfg_sel            (cfg_sel[3]),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
@@ -440,13 +437,11 @@ module trg_top
     .chain_first  (chain_first[4]),
     .chain_last   (chain_last[4]),
     .chain_end    (chain_end[4]),
-    .chain_slot   (chain_slot[4]),
     .result_valid (result_valid),
     .result_index (result_index),
     .result_score (result_score),
     .result_tnum  (result_tnum),
-    .result_end   (result_end),
-    .result_slot  (result_slot)
+    .result_end   (result_end)
   );
 
   cand_sort u_cand_sort (
@@ -459,9 +454,7 @@ module trg_top
     .result_score      (result_score),
     .result_tnum       (result_tnum),
     .result_end        (result_end),
-    .result_slot       (result_slot),
     .record_ready      (record_ready),
-    .record_slot       (record_slot),
     .record_count      (record_count),
     .record_candidates (record_candidates),
     .record_done       (record_done)
