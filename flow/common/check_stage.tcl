@@ -10,7 +10,11 @@ set stage $::env(CHECK_STAGE)
 if {[info exists ::env(CHECK_SDC)]} {
   set sdc $::env(CHECK_SDC)
 }
-load_stage $build_dir $stage $place_corners $srams $sdc
+
+# A level with hardened blocks reads their timing views too, or the paths
+# into and out of them end unconstrained.
+set block_libs [expr {[info exists part_libs] ? $part_libs : {}}]
+load_stage $build_dir $stage $place_corners $srams $sdc $block_libs
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -22,8 +26,26 @@ set faults {}
 
 set report $build_dir/logs/$stage.[file rootname [file tail $sdc]].unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $report
-if {[file size $report] > 0} {
-  lappend faults "unconstrained ends, listed in $report"
+
+# An end that only a set_max_delay times, as the reset synchronizer's first
+# stage is, is still listed, but it has a setup slack.
+set untimed 0
+set channel [open $report]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set end [get_pins -quiet $pattern]
+  if {$end eq ""} {
+    set end [get_ports -quiet $pattern]
+  }
+  set slack [expr {$end eq "" ? "" : [get_property $end slack_max]}]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    incr untimed
+  }
+}
+close $channel
+if {$untimed} {
+  lappend faults "$untimed unconstrained ends, listed in $report"
 }
 
 # ----------------------------------------------------------------------------
