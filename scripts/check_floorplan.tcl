@@ -6,7 +6,14 @@ source flow/common/setup.tcl
 source $::env(CHECK_TARGETS)
 set legal [expr {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)}]
 
-read_physical_views $srams
+# A top reads its hardened blocks' abstracts with the memories.
+if {![info exists lefs]} {
+  set lefs {}
+}
+if {![info exists hardened]} {
+  set hardened {}
+}
+read_physical_views $srams $lefs
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -55,16 +62,39 @@ proc is_filler {master} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![is_filler $master]} {
+# Hardened blocks count neither as used area nor as core. Their row splits
+# a top into a region on each side, above the spine, and the spine and the
+# channels between blocks count to no region.
+set blocks [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hardened} continue
+  set inst
+}]
+if {[llength $blocks]} {
+  set row_west  [tcl::mathfunc::min {*}[lmap inst $blocks { [$inst getBBox] xMin }]]
+  set row_east  [tcl::mathfunc::max {*}[lmap inst $blocks { [$inst getBBox] xMax }]]
+  set row_south [tcl::mathfunc::min {*}[lmap inst $blocks { [$inst getBBox] yMin }]]
+  set regions [list \
+    "west region" [list [$core xMin] $row_south $row_west [$core yMax]] \
+    "east region" [list $row_east $row_south [$core xMax] [$core yMax]]]
+} else {
+  set regions [list core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+}
+
+dict for {region box} $regions {
+  lassign $box x1 y1 x2 y2
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_filler $master] || [$master getName] in $hardened} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
+  set share [expr {$used / ([um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]])}]
+  result [expr {$share <= $utilization}] utilization [format "%.1f%% of the %s, at most %.1f%%" [expr {100 * $share}] $region [expr {100 * $utilization}]]
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set share [expr {$used / $core_area}]
-result [expr {$share <= $utilization}] utilization [format "%.1f%% of the core, at most %.1f%%" [expr {100 * $share}] [expr {100 * $utilization}]]
 
 # ----------------------------------------------------------------------------
 # Macros: orientation, pin side and keep-out
@@ -74,11 +104,20 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   set name [$inst getName]
-  if {![dict exists $macros [$master getName]]} {
+
+  # A target names the instance or the master; the first that fits binds.
+  set target {}
+  foreach {pattern entry} $macros {
+    if {[string match $pattern $name] || [string match $pattern [$master getName]]} {
+      set target $entry
+      break
+    }
+  }
+  if {![llength $target]} {
     result 0 macro "$name is a [$master getName], which has no target"
     continue
   }
-  lassign [dict get $macros [$master getName]] orient side
+  lassign $target orient side
   result [expr {[$inst getOrient] eq $orient}] macro "$name stands in [$inst getOrient], target $orient"
 
   # Side of the signal pins, from the middle of their shapes
@@ -251,7 +290,41 @@ set scan_flops [lmap inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   set inst
 }]
-set lengths {}
+
+# Whether a net reaches the port, behind repeaters
+proc reaches_port {net name} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $name} { return 1 }
+    }
+    foreach iterm [loads_of $net] {
+      if {![is_repeater [$iterm getInst]]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc tied_high {latch} {
+  set net [[$latch findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "L_HI"} { return 1 }
+  }
+  return 0
+}
+
+# Each chain is walked from its input port as a list of steps: scan flops,
+# lockup latches and, at a top, the hardened blocks that it passes from
+# their scan input to the scan output of the same number.
+set segments {}
 set chained {}
 for {set k 0} {$k < $chains} {incr k} {
   set port [$block findBTerm "$scan_in\[$k\]"]
@@ -260,65 +333,109 @@ for {set k 0} {$k < $chains} {incr k} {
     continue
   }
   set net [$port getNet]
-  set walk {}
-  set ending ""
-  while {$ending eq ""} {
-    set next ""
+  set steps {}
+  set visited {}
+  set reached 0
+  while {$net ne "NULL"} {
+    if {[reaches_port $net "$scan_out\[$k\]"]} {
+      set reached 1
+      break
+    }
+    set next {}
     foreach iterm [tree_loads $net] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $lockup_latch && [[$iterm getMTerm] getName] eq "D"} {
-        set ending $inst
-      } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next $inst
+      set pin  [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$master eq $lockup_latch && $pin eq "D"} {
+        set next [list latch $inst Q]
+      } elseif {$pin eq "SCD"} {
+        set next [list flop $inst Q]
+      } elseif {$master in $hardened && $pin eq "$scan_in\[$k\]"} {
+        set next [list block $inst "$scan_out\[$k\]"]
       }
     }
-    if {$ending ne "" || $next eq "" || $next in $walk} break
-    lappend walk $next
-    set net [[$next findITerm Q] getNet]
+    if {![llength $next] || [lindex $next 1] in $visited} break
+    lassign $next kind inst output
+    lappend steps [list $kind $inst]
+    lappend visited $inst
+    set net [[$inst findITerm $output] getNet]
   }
 
-  set ok [expr {$ending ne "" && [llength $walk] > 0}]
-  set text "$scan_in\[$k\] reaches [llength $walk] flops"
-  if {$ending ne ""} {
-    set reaches_out 0
-    set q [$ending findITerm Q]
-    if {[$q getNet] ne "NULL"} {
-      set nets [list [$q getNet]]
-      while {[llength $nets] && !$reaches_out} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach bterm [$net getBTerms] {
-          if {[$bterm getName] eq "$scan_out\[$k\]"} { set reaches_out 1 }
-        }
-        foreach iterm [loads_of $net] {
-          if {[is_repeater [$iterm getInst]]} {
-            lappend nets [[[$iterm getInst] findITerm X] getNet]
-          }
+  # Segments of flops between latches and blocks, and the checks on the
+  # steps that join them
+  set ok $reached
+  set lengths {0}
+  set path {}
+  set flops {}
+  set previous ""
+  foreach step $steps {
+    lassign $step kind inst
+    switch $kind {
+      flop {
+        lset lengths end [expr {[lindex $lengths end] + 1}]
+        lappend flops $inst
+      }
+      latch {
+        lappend path "[lindex $lengths end] flops" [$inst getName]
+        lappend lengths 0
+        if {![tied_high $inst] || [[$inst findITerm GATE_N] getNet] eq "NULL"} {
+          set ok 0
+          lappend path "(reset not tied high or gate open)"
         }
       }
+      block {
+        # A block on another tap takes its data through a lockup latch.
+        if {$previous eq "flop"} {
+          set ok 0
+          lappend path "[lindex $lengths end] flops" "no lockup latch before"
+          lappend lengths 0
+        } elseif {[lindex $lengths end] > 0} {
+          lappend path "[lindex $lengths end] flops"
+          lappend lengths 0
+        }
+        lappend path [$inst getName]
+      }
     }
-    set reset [[$ending findITerm RESET_B] getNet]
-    set tied [expr {$reset ne "NULL" && [llength [lmap iterm [$reset getITerms] {expr {[[$iterm getMTerm] getName] eq "L_HI" ? 1 : [continue]}}]] > 0}]
-    set gate [[$ending findITerm GATE_N] getNet]
-    set ok [expr {$ok && $reaches_out && $tied && $gate ne "NULL"}]
-    append text ", ends in $lockup_latch [$ending getName][expr {$reaches_out ? " to $scan_out\[$k\]" : " not at $scan_out\[$k\]"}][expr {$tied ? "" : ", reset not tied high"}]"
+    set previous $kind
+  }
+  if {[lindex $lengths end] > 0} {
+    lappend path "[lindex $lengths end] flops"
+  }
+  set lengths [lmap length $lengths { if {$length == 0} continue; set length }]
 
-    set first [[lindex $walk 0] getBBox]
-    set last  [[lindex $walk end] getBBox]
+  # A level with no hardened blocks is a partition, and its neighbour takes
+  # the scan output on another tap, so the chain ends in a lockup latch.
+  if {![llength $hardened] && $previous ne "latch"} {
+    set ok 0
+    lappend path "no lockup latch at the end"
+  }
+
+  set text "$scan_in\[$k\]: [join $path {, }][expr {$reached ? ", to $scan_out\[$k\]" : ", not to $scan_out\[$k\]"}]"
+  if {[llength $flops]} {
+    set first [[lindex $flops 0] getBBox]
+    set last  [[lindex $flops end] getBBox]
     set third [expr {[$core dx] / 3}]
     set west_east [expr {[$first xMin] < [$core xMin] + $third && [$last xMax] > [$core xMax] - $third}]
     set ok [expr {$ok && $west_east}]
     append text [expr {$west_east ? ", enters west and leaves east" : ", does not run west to east"}]
   } else {
-    append text ", ends in no lockup latch"
+    set ok 0
   }
   result $ok chains $text
-  lappend lengths [llength $walk]
-  lappend chained {*}$walk
+  dict set segments $k $lengths
+  lappend chained {*}$flops
 }
-if {[llength $lengths]} {
+
+# The segments in the same place of every chain differ by one flop at most.
+set places [tcl::mathfunc::max 0 {*}[lmap {k lengths} $segments { llength $lengths }]]
+for {set i 0} {$i < $places} {incr i} {
+  set lengths [lmap {k found} $segments { lindex $found $i }]
+  if {"" in $lengths} {
+    result 0 chains "segment $i is missing from some chains: $lengths"
+    continue
+  }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  result [expr {$spread <= 1}] chains "lengths $lengths differ by $spread flops, at most 1"
+  result [expr {$spread <= 1}] chains "segment $i lengths $lengths differ by $spread flops, at most 1"
 }
 set missing [expr {[llength $scan_flops] - [llength [lsort -unique $chained]]}]
 result [expr {[llength $scan_flops] > 0 && $missing == 0}] chains "[llength $scan_flops] scan flops, $missing in no chain"
