@@ -14,7 +14,7 @@ module trg_tb;
   localparam int IMAGES       = 64;
   localparam int STIM_DEPTH   = 2048;
   localparam int EXPECT_DEPTH = 1024;
-  localparam int PACKET_DEPTH = 2048;
+  localparam int PACKET_DEPTH = 4096;
   localparam int RECORDS      = 512;
   localparam int MAX_ERRORS   = 20;
 
@@ -313,7 +313,7 @@ module trg_tb;
     record = int'(op[43:32]);
     length = int'(op[31:16]);
     number = op[15:0];
-    for (int i = 0; i < length; i++) begin
+    for (int i = flags[3] ? 1 : 0; i < length; i++) begin
       if (flags[1])
         last = (i == length - 1);
       else
