@@ -7,6 +7,7 @@ THREADS ?= 8
 SYNTH := gatesyn
 PNR   := laypnr
 EQUIV := eqcheck
+SIM   := poppy
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -42,3 +43,12 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   folder=$$(realpath $(2)) && cd $$folder && \
   $(EQUIV) --config job.yaml > equiv.log 2>&1; \
   status=$$?; tail -3 $$folder/equiv.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call simulate,file list,top,log); four-state, timing checks and paths off,
+# and an error or failed assertion fails the step.
+simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) -nospecify > $(3) 2>&1 \
+  || (tail -20 $(3); exit 1)
