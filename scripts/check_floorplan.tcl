@@ -236,17 +236,21 @@ result [expr {[llength $wrong] == 0}] layers "pins on $pin_layers, supply pins o
 
 # Routing layers: the flow's setting and every wire of a signal net
 set top_level [[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel]
-set high 0
+set wire_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_POINT \
+  $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
+set decoder [odb::dbWireDecoder]
+set high {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $wire_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+      lappend high [$net getName]
+      break
     }
   }
 }
-result [expr {$high == 0}] layers "$high signal wires above $signal_top"
+result [expr {[llength $high] == 0}] layers "[llength $high] signal nets with wires above $signal_top[expr {[llength $high] ? ", such as [lrange $high 0 2]" : ""}]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -259,8 +263,9 @@ proc loads_of {net} {
   }
 }
 
+# Buffers, inverters, and the delay cells of hold repair
 proc is_repeater {inst} {
-  regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {_(buf|inv|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]
 }
 
 # Loads behind buffers and inverter pairs that repair may have put in
