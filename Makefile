@@ -33,6 +33,7 @@ BUILD := build
 include tools/tools.mk
 include flow/trg_part/part.mk
 include flow/trg_top/top.mk
+include flow/checks.mk
 
 .PHONY: all ci
 all: part-place

@@ -1,0 +1,165 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+
+CHECKS := $(BUILD)/checks
+
+# The checks run on what is built and rebuild nothing: a missing input
+# fails the check. Each level is taken at its latest saved stage.
+LAYOUT_STAGES := 3_3_place 4_clock 5_1_grt 5_2_route 6_final
+latest_stage   = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).def),$(stage))))
+TOP_STAGE     := $(or $(call latest_stage,trg_top),3_3_place)
+PART_STAGE    := $(or $(call latest_stage,trg_part),3_3_place)
+
+SRAM_MODELS := $(foreach sram,$(TOP_SRAMS) $(PART_SRAM),$(SRAM_DIR)/verilog/$(sram).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# ----------------------------------------------------------------------------
+# Reset from unknown
+# ----------------------------------------------------------------------------
+
+CHECK_RTL := rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(TOP_RTL) $(PART_RTL)))
+
+.PHONY: check-reset
+check-reset:
+	mkdir -p $(CHECKS)/reset_xcheck
+	printf '%s\n' -DFUNCTIONAL $(CHECK_RTL) $(CELL_DIR)/verilog/sg13g2_udp.v \
+	  $(CELL_DIR)/verilog/sg13g2_stdcell.v $(SRAM_MODELS) scripts/reset_xcheck.sv \
+	  > $(CHECKS)/reset_xcheck/files.f
+	$(call simulate,$(CHECKS)/reset_xcheck/files.f,reset_xcheck,$(CHECKS)/reset_xcheck/sim.log)
+	grep "^reset_xcheck:" $(CHECKS)/reset_xcheck/sim.log
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan
+check-floorplan:
+	mkdir -p $(CHECKS)/floorplan
+	CHECK_DEF=$(PART)/$(PART_STAGE).def CHECK_TARGETS=flow/trg_part/targets.tcl CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_part.log)
+	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_top.log)
+	tail -qn1 $(CHECKS)/floorplan/trg_part.log $(CHECKS)/floorplan/trg_top.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+# Cell models from the typical Liberty, whose flops take their data at the
+# edge alone, so that the tree's buffers cannot race them. The clock gate,
+# which Liberty gives as a state table, is modelled by hand.
+CELL_MODELS := $(CHECKS)/cells/sg13g2_stdcell.v
+
+$(CELL_MODELS): $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(@D)/yosys.log 2>&1 \
+	  || (tail -20 $(@D)/yosys.log; exit 1)
+
+.PHONY: check-scan
+check-scan: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan_shift
+	tclsh scripts/scan_shift.tcl $(TOP)/$(TOP_STAGE).v $(CHECKS)/scan_shift/chains.f $(PART)/$(PART_STAGE).v
+	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) scripts/clock_gate_cell.sv $(SRAM_MODELS) \
+	  $(TOP)/$(TOP_STAGE).v $(PART)/$(PART_STAGE).v scripts/scan_shift.sv $$(cat $(CHECKS)/scan_shift/chains.f) \
+	  > $(CHECKS)/scan_shift/files.f
+	$(call simulate,$(CHECKS)/scan_shift/files.f,scan_shift,$(CHECKS)/scan_shift/sim.log)
+	grep "^scan_shift:" $(CHECKS)/scan_shift/sim.log
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock
+# ----------------------------------------------------------------------------
+
+# Wires estimated from each level's latest DEF, which the flat session reads
+# where no extracted parasitics exist yet
+$(CHECKS)/parasitics/trg_top.%.spef: $(TOP)/%.def scripts/estimate_parasitics.tcl
+	mkdir -p $(@D)
+	LEVEL_SETUP=flow/trg_top/setup.tcl ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ \
+	  $(call layout,scripts/estimate_parasitics.tcl,$(@D)/trg_top.$*.log)
+
+$(CHECKS)/parasitics/trg_part.%.spef: $(PART)/%.def scripts/estimate_parasitics.tcl
+	mkdir -p $(@D)
+	LEVEL_SETUP=flow/trg_part/setup.tcl ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ \
+	  $(call layout,scripts/estimate_parasitics.tcl,$(@D)/trg_part.$*.log)
+
+FLAT_INPUTS := $(CHECKS)/parasitics/trg_top.$(TOP_STAGE).spef $(CHECKS)/parasitics/trg_part.$(PART_STAGE).spef
+FLAT_SETUP  := FLAT_TOP_STAGE=$(TOP_STAGE) FLAT_PART_STAGE=$(PART_STAGE) FLAT_ESTIMATES=$(CHECKS)/parasitics
+
+# One session for each mode and corner; all four run before the verdict.
+.PHONY: check-flat-timing
+check-flat-timing: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS)/flat
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(FLAT_SETUP) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    $(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat/timing_$${mode}_$$corner.log) || status=1; \
+	done; done; \
+	grep "^flat:" $(CHECKS)/flat/timing_func_slow.log; \
+	for log in $(CHECKS)/flat/timing_*.log; do grep "WNS\|^FAIL\|^flat_timing" $$log; done; \
+	exit $$status
+
+.PHONY: check-flat-clock
+check-flat-clock: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS)/flat
+	$(FLAT_SETUP) FLAT_CORNER=slow $(call layout,scripts/flat_clock.tcl,$(CHECKS)/flat/clock.log)
+	grep "clock:\|^note" $(CHECKS)/flat/clock.log
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check must refuse its case under tests/cases, and the lines that
+# refuse it are shown; the tail that a failed step prints is dropped.
+.PHONY: checks-bad checks-bad-ci
+checks-bad-ci:
+	mkdir -p $(CHECKS)/bad
+	printf '%s\n' tests/cases/reset_xcheck/bad_top.sv scripts/reset_xcheck.sv > $(CHECKS)/bad/reset.f
+	if $(call simulate,$(CHECKS)/bad/reset.f,reset_xcheck,$(CHECKS)/bad/reset.log) > /dev/null; \
+	  then echo "reset_xcheck passed a record valid without reset"; exit 1; fi
+	grep -m2 "cand_valid x" $(CHECKS)/bad/reset.log
+	if CHECK_DEF=tests/cases/check_floorplan/bad_top.def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/floorplan.log) > /dev/null; \
+	  then echo "check_floorplan passed a bad top"; exit 1; fi
+	grep "^FAIL" $(CHECKS)/bad/floorplan.log
+
+checks-bad: checks-bad-ci $(CELL_MODELS) $(FLAT_INPUTS)
+	tclsh scripts/scan_shift.tcl tests/cases/scan_shift/bad_top.v $(CHECKS)/bad/chains.f
+	printf '%s\n' $(CELL_MODELS) tests/cases/scan_shift/bad_top.v scripts/scan_shift.sv \
+	  $$(cat $(CHECKS)/bad/chains.f) > $(CHECKS)/bad/scan.f
+	if $(call simulate,$(CHECKS)/bad/scan.f,scan_shift,$(CHECKS)/bad/scan.log) > /dev/null; \
+	  then echo "scan_shift passed a flop without scan enable"; exit 1; fi
+	grep -m3 "chain 5\|FAIL" $(CHECKS)/bad/scan.log
+	if $(FLAT_SETUP) FLAT_MODE=func FLAT_CORNER=slow FLAT_BUDGETS=tests/cases/flat_timing/tight_budget.toml \
+	  $(call layout,scripts/flat_timing.tcl,$(CHECKS)/bad/flat_timing.log) > /dev/null; \
+	  then echo "flat_timing passed a budget that no placement meets"; exit 1; fi
+	grep "u_part1 c.*budget" $(CHECKS)/bad/flat_timing.log
+	if $(FLAT_SETUP) FLAT_CORNER=slow FLAT_TOP_NETLIST=tests/cases/flat_clock/slow_top.v \
+	  FLAT_PART_NETLIST=tests/cases/flat_clock/slow_part.v \
+	  $(call layout,scripts/flat_clock.tcl,$(CHECKS)/bad/flat_clock.log) > /dev/null; \
+	  then echo "flat_clock passed a tree with 6 ns of delay cells"; exit 1; fi
+	grep "^FAIL" $(CHECKS)/bad/flat_clock.log
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# The reset check, the top's stage and floorplan checks, which build the
+# top through placement, and the refusals of their bad cases belong in CI.
+# The simulation of the netlists and the flat sessions belong in the
+# sign-off run. make checks runs every check on what is built and fails if
+# any fails.
+CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock
+
+.PHONY: checks checks-ci checks-signoff
+checks-ci: check-reset top-check checks-bad-ci
+checks-signoff: $(CHECKS_SIGNOFF) checks-bad
+
+checks:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for check in check-reset check-floorplan $(CHECKS_SIGNOFF) checks-bad; do \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; \
+	  then echo "PASS $$check"; else echo "FAIL $$check, see $(CHECKS)/$$check.log"; status=1; fi; \
+	done; \
+	exit $$status
