@@ -138,7 +138,9 @@ proc timed {value} {
   expr {[string is double -strict $value] && abs($value) < 1e6}
 }
 
-puts "note: boundary wires count to the outside on both sides of every partition port"
+puts "note: each copy's figures are the input and output delays that it sees from its registers' mean clock\
+ arrival, when its inputs arrive and how much of the cycle its outputs' loads take; boundary wires count\
+ to the outside on both sides"
 foreach part $partitions {
   set clock [mean_arrival $part]
   set limits [dict create]
