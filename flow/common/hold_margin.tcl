@@ -1,10 +1,10 @@
 # ============================================================================
-# memory_margin.tcl : hold margins of the timing repair
+# hold_margin.tcl : hold margins of the timing repair
 # ============================================================================
 
 # Hold margin of every repair, and the hold uncertainty at memory clock
-# pins: the constraints' 0.05 ns and 0.10 ns of margin
-set hold_margin             0.05
+# pins: the constraints' 0.05 ns and 0.10 ns more
+set hold_margin             0.10
 set memory_hold_uncertainty 0.15
 
 # The memories' address and data inputs ask about 1 ns of hold at the slow
@@ -21,5 +21,5 @@ proc add_memory_hold_margin {srams} {
     }
   }
   set_clock_uncertainty -hold $memory_hold_uncertainty $clock_pins
-  puts "memory margin: [llength $clock_pins] memory clock pins at $memory_hold_uncertainty ns of hold uncertainty"
+  puts "hold margin: [llength $clock_pins] memory clock pins at $memory_hold_uncertainty ns"
 }

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/trg_part/setup.tcl
-source flow/common/memory_margin.tcl
+source flow/common/hold_margin.tcl
 source tools/layout_hooks.tcl
 
 load_stage $build_dir 3_3_place {slow fast} $srams $sdc

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/trg_part/setup.tcl
-source flow/common/memory_margin.tcl
+source flow/common/hold_margin.tcl
 
 # The change is a script of its own, which edits the loaded database with
 # the extracted wires of the stage at hand.

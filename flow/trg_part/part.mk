@@ -125,7 +125,7 @@ part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad 
 # Clock tree, routing and final database
 # ----------------------------------------------------------------------------
 
-PART_REPAIR := flow/common/memory_margin.tcl tools/layout_hooks.tcl
+PART_REPAIR := flow/common/hold_margin.tcl tools/layout_hooks.tcl
 
 $(PART)/4_clock.odb: $(PART)/3_3_place.odb flow/trg_part/clock.tcl $(PART_REPAIR)
 	$(call layout,flow/trg_part/clock.tcl,$(PART)/logs/4_clock.log)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/trg_part/setup.tcl
-source flow/common/memory_margin.tcl
+source flow/common/hold_margin.tcl
 
 # Port budgets count from the tree's mean arrival from here on.
 set ::clock_tree_built 1
