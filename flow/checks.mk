@@ -144,15 +144,16 @@ checks-bad: checks-bad-ci $(CELL_MODELS) $(FLAT_INPUTS)
 # Targets
 # ----------------------------------------------------------------------------
 
-# The reset check, the top's stage and floorplan checks, which build the
-# top through placement, and the refusals of their bad cases belong in CI.
-# The simulation of the netlists and the flat sessions belong in the
-# sign-off run. make checks runs every check on what is built and fails if
-# any fails.
+# The reset check, the top's floorplan check, which builds the top through
+# placement, and the refusals of both belong in CI. The top's stage check
+# needs the partition's timing views, which come from its routed layout,
+# and joins CI once those are built there. The simulation of the netlists
+# and the flat sessions belong in the sign-off run. make checks runs every
+# check on what is built and fails if any fails.
 CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock
 
 .PHONY: checks checks-ci checks-signoff
-checks-ci: check-reset top-check checks-bad-ci
+checks-ci: check-reset $(TOP)/3_3_place.floorplan checks-bad-ci
 checks-signoff: $(CHECKS_SIGNOFF) checks-bad
 
 checks:
