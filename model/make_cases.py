@@ -346,11 +346,16 @@ class Shared:
             self.images.add("shower %d" % n, shower_image(rng))
 
         self.equal_sets = []
-        for n, (part, address) in enumerate(((3, 23), (0, 0), (2, 11), (1, 5))):
+        lowest = ((3, 23), (0, 0), (2, 11), (1, 5), (0, 9), (1, 18), (2, 4), (3, 14))
+        for n, (part, address) in enumerate(lowest):
             if n < 3:
                 weights = [1 + (k + n) % 3 for k in range(19)]
-            else:
+            elif n == 3:
                 weights = [rng.randint(0, 3) for _ in range(19)]
+            elif n == 4:
+                weights = [3] * 19
+            else:
+                weights = [rng.randint(1, 3) for _ in range(19)]
             numbers = rng.sample(range(1, 128), 95)
             words = []
             for place in range(96):
@@ -757,9 +762,11 @@ def partitions(shared):
 
     # Every lane holds one template, so the lowest number wins every centre
     # and a lane whose score is off by any amount shows.
-    for n, name in enumerate(sorted(shared.equal_sets)):
+    for n, name in enumerate(shared.equal_sets):
+        if n == 4:
+            run.register(REG_SCALE, 0)
         run.block_words(name)
-        run.frame((1, 3, 6, 7)[n], 0x9010 + n)
+        run.frame((1, 3, 6, 7, 0, 2, 4, 5)[n], 0x9010 + n)
     run.finish()
     return run
 
