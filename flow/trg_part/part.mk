@@ -231,8 +231,8 @@ part-final: $(PART)/6_final.odb
 part-targets: $(PART_TARGETS)
 part-gds: $(PART)/trg_part.gds part-views $(PART)/6_final.png part-targets
 
-# One whole sign-off run at a time; it takes long, so it runs apart from
-# the flow, and between layouts the timing groups alone serve.
+# The whole sign-off takes about six minutes and runs one at a time on
+# the machine. Between layouts the timing groups alone serve.
 part-signoff: part-gds
 	signoff run signoff/trg_part.toml --out $(BUILD)/signoff/trg_part
 
