@@ -24,8 +24,9 @@ proc port_names {patterns} {
 # ----------------------------------------------------------------------------
 
 # The core holds the cells with every flop at its scan twin's area, grown
-# by 18% for the clock tree and repair, and the memory, at 54% routed
-# utilization. The height is that of the row of partitions in the top.
+# by 11% for the clock tree and repair as measured on the first routed
+# layout, and the memory, at 54% routed utilization. The height is that of
+# the row of partitions in the top.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,7 +41,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set growth      1.18
+set growth      1.11
 set utilization 0.54
 
 set row_height 3.78
