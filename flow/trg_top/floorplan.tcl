@@ -53,8 +53,12 @@ set partitions [instances_of trg_part]
 lassign [master_size trg_part] part_width part_height
 
 # Plain channels between partitions carry only boundary nets and grid.
+# The spine carries the configuration bus, the four partitions' read data
+# and the spine's own cells, about 300 wires east to west under u_part0.
+# Global routing overflowed there at 12 and 16 rows, and 24 rows route
+# with room.
 set channel [snap 30.0 $site_width]
-set spine   [expr {12 * $row_height}]
+set spine   [expr {24 * $row_height}]
 
 set die_height [expr {2 * $margin_y + $spine + $part_height}]
 set core_height [expr {$die_height - 2 * $margin_y}]
