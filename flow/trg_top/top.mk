@@ -101,3 +101,20 @@ top-place: $(TOP)/3_3_place.odb
 top-check: $(TOP)/3_3_place.checked $(TOP)/3_3_place.floorplan
 top-early: $(TOP)/early.pass
 top-picture: $(TOP)/3_3_place.png
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder shares the machine with the partition's runs.
+TOP_ROUTE_THREADS := 6
+TOP_REPAIR := flow/common/hold_margin.tcl tools/layout_hooks.tcl tools/route_hooks.tcl
+
+$(TOP)/4_clock.odb: THREADS := $(TOP_ROUTE_THREADS)
+
+$(TOP)/4_clock.odb: $(TOP)/3_3_place.odb flow/trg_top/clock.tcl $(TOP_REPAIR)
+	$(call layout,flow/trg_top/clock.tcl,$(TOP)/logs/4_clock.log)
+	grep -E "^clock: tap .* tree|^(worst|tns|Design area)" $(TOP)/logs/4_clock.log
+
+.PHONY: top-clock
+top-clock: $(TOP)/4_clock.odb
