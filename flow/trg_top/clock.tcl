@@ -82,7 +82,7 @@ set tap_y    [expr {$spine_top - 2 * $row_height}]
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 set sinks [lmap iterm [$clock_net getITerms] { set iterm }]
-set root [tree_buffer clock_root sg13g2_buf_16 [middle_x [$clock_port getBBox]] $root_y]
+set root [tree_buffer clock_root_buffer sg13g2_buf_16 [middle_x [$clock_port getBBox]] $root_y]
 foreach iterm $sinks { $iterm disconnect }
 [$root findITerm A] connect $clock_net
 set trunk [tree_net clock_trunk $root]
@@ -94,7 +94,7 @@ foreach {west east} $taps {
     lassign $west west_name west_x
     lassign $east east_name east_x
     set branch_x [expr {($west_x + $east_x) / 2}]
-    set branch [tree_buffer clock_branch_$west_name sg13g2_buf_16 $branch_x $branch_y]
+    set branch [tree_buffer clock_branch_buffer_$west_name sg13g2_buf_16 $branch_x $branch_y]
     [$branch findITerm A] connect $trunk
     set branch_net [tree_net clock_branch_$west_name $branch]
     lappend tree_nets $branch_net
@@ -103,7 +103,7 @@ foreach {west east} $taps {
     foreach tap [list $west $east [lindex $spine_taps end]] {
         lassign $tap name x
         set y [expr {$name in {input output} ? $root_y : $tap_y}]
-        set buffer [tree_buffer clock_tap_$name sg13g2_buf_8 $x $y]
+        set buffer [tree_buffer clock_tap_buffer_$name sg13g2_buf_8 $x $y]
         [$buffer findITerm A] connect $branch_net
         dict set tap_nets $name [tree_net clock_tap_$name $buffer]
     }
@@ -139,7 +139,7 @@ foreach iterm $sinks {
 # A spine tap without sinks is taken out again.
 dict for {name net} $tap_nets {
     if {[llength [$net getITerms]] == 1} {
-        set buffer [$block findInst clock_tap_$name]
+        set buffer [$block findInst clock_tap_buffer_$name]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
         dict unset tap_nets $name
@@ -214,9 +214,9 @@ proc tree_sinks {net} {
 
 # Mean delay from a tap's buffer to the clock pins below it
 proc tree_delay {tap corner} {
-    set buffer [[ord::get_db_block] findInst clock_tap_$tap]
+    set buffer [[ord::get_db_block] findInst clock_tap_buffer_$tap]
     set pins [tree_sinks [[$buffer findITerm X] getNet]]
-    set driver [get_pins clock_tap_$tap/X]
+    set driver [get_pins clock_tap_buffer_$tap/X]
     set total 0.0
     foreach pin $pins { set total [expr {$total + [pin_arrival $pin $corner]}] }
     expr {$total / [llength $pins] - [pin_arrival $driver $corner]}
@@ -261,13 +261,13 @@ set target [partition_tree_delay [dict get $part_libs slow] $part_slew]
 puts [format "clock: partition tree %.3f ns at slow, tap slew %.3f ns" $target $part_slew]
 
 foreach name $top_taps {
-    set buffer [$block findInst clock_tap_$name]
+    set buffer [$block findInst clock_tap_buffer_$name]
     lassign [$buffer getLocation] x y
     set delay [tree_delay $name slow]
     set count 0
     while {$delay < $target - 0.08} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$buffer findITerm X] getNet] getName] \
-            -buffer_name clock_pad_$name -net_name clock_pad_$name \
+            -buffer_name clock_pad_buffer_$name -net_name clock_pad_$name \
             -location [list [microns $x] [microns $y]]
         incr count
         estimate_parasitics -placement
@@ -288,12 +288,12 @@ proc tap_delay {buffer tap_pin} {
     expr {[pin_arrival $tap_pin slow] - [pin_arrival [get_pins [$buffer getName]/A] slow]}
 }
 set part_delays [lmap part $partitions {
-    tap_delay [$block findInst clock_tap_$part] [get_pins $part/clk]
+    tap_delay [$block findInst clock_tap_buffer_$part] [get_pins $part/clk]
 }]
 set part_delay [expr {[tcl::mathop::+ {*}$part_delays] / [llength $part_delays]}]
 
 foreach name $top_taps {
-    set buffer [$block findInst clock_tap_$name]
+    set buffer [$block findInst clock_tap_buffer_$name]
     set tries {}
     foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
         $buffer swapMaster [[ord::get_db] findMaster $master]
@@ -309,7 +309,7 @@ estimate_parasitics -placement
 
 # The H-tree and the pads stay as they are through every later repair.
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(root|branch|tap|pad)_?} [$inst getName]]} {
+    if {[regexp {^clock_(root|branch|tap|pad)_buffer} [$inst getName]]} {
         set_dont_touch [$inst getName]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { set_dont_touch [[$iterm getNet] getName] }
