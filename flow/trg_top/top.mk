@@ -103,18 +103,110 @@ top-early: $(TOP)/early.pass
 top-picture: $(TOP)/3_3_place.png
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree, routing, change stage and final database
 # ----------------------------------------------------------------------------
 
-# The tree builder shares the machine with the partition's runs.
+# The tree builder and router share the machine with the partition's runs.
 TOP_ROUTE_THREADS := 6
 TOP_REPAIR := flow/common/hold_margin.tcl tools/layout_hooks.tcl tools/route_hooks.tcl
 
-$(TOP)/4_clock.odb: THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_ROUTE_THREADS)
 
 $(TOP)/4_clock.odb: $(TOP)/3_3_place.odb flow/trg_top/clock.tcl $(TOP_REPAIR)
 	$(call layout,flow/trg_top/clock.tcl,$(TOP)/logs/4_clock.log)
 	grep -E "^clock: tap .* tree|^(worst|tns|Design area)" $(TOP)/logs/4_clock.log
 
-.PHONY: top-clock
+# Global routing stops the flow on overflow, or when setup misses by more
+# than a few tens of picoseconds, so that detailed routing starts only from
+# a layout that nearly meets timing.
+$(TOP)/5_1_grt.odb: $(TOP)/4_clock.odb flow/trg_top/route.tcl $(TOP_REPAIR)
+	ROUTE_STEP=global $(call layout,flow/trg_top/route.tcl,$(TOP)/logs/5_1_grt.log)
+	grep -E "^route:|^(worst|tns|Design area)" $(TOP)/logs/5_1_grt.log | tail -7
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb
+	ROUTE_STEP=detail $(call layout,flow/trg_top/route.tcl,$(TOP)/logs/5_2_route.log)
+
+# The last violations are mended by a change script on the routed database.
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/trg_top/eco.tcl $(TOP_REPAIR)
+	$(call layout,flow/trg_top/eco.tcl,$(TOP)/logs/5_3_eco.log)
+	grep -E "^eco:" $(TOP)/logs/5_3_eco.log
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/trg_top/finish.tcl
+	$(call layout,flow/trg_top/finish.tcl,$(TOP)/logs/6_final.log)
+	grep -E "^(worst|tns|Design area)" $(TOP)/logs/6_final.log
+
+# ----------------------------------------------------------------------------
+# GDS with the partitions, cells and memories
+# ----------------------------------------------------------------------------
+
+TOP_PART_GDS := $(firstword $(wildcard $(PART)/views/trg_part.gds) $(PART)/trg_part.gds)
+
+$(TOP)/trg_top.gds: $(TOP)/6_final.odb $(TOP_PART_GDS) flow/common/stream_gds.py
+	$(call stream_gds,$(TOP)/6_final.def,trg_top,$(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))) $(abspath $(TOP_PART_LEF)),$(foreach sram,$(TOP_SRAMS) $(PART_SRAM),$(call sram_gds,$(sram))) $(TOP_PART_GDS),$@,$(TOP)/logs/gds.log)
+	tail -1 $(TOP)/logs/gds.log
+
+$(TOP)/6_final.png: $(TOP)/6_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/6_final.def PICTURE=$@ \
+	  PICTURE_SRAMS="$(TOP_SRAMS)" PICTURE_LEFS=$(TOP_PART_LEF) \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/6_final.picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Own targets: taps, hold buffers, utilization
+# ----------------------------------------------------------------------------
+
+TOP_PART_LIBS := $(foreach corner,slow typ fast,$(corner) $(PART)/views/trg_part_$(corner).lib)
+TOP_CHECK     := CHECK_MACROS="$(TOP_SRAMS)" CHECK_LEFS=$(TOP_PART_LEF)
+
+# Each tap's arrival at every corner on the extracted routes, held to a
+# spread of 0.1 ns at the slow corner
+$(TOP)/reports/taps.rpt: $(TOP)/6_final.odb scripts/tap_report.tcl $(TOP_SDC)
+	$(TOP_CHECK) CHECK_DB=$(TOP)/6_final.odb CHECK_SPEF=$(TOP)/6_final.spef CHECK_SDC=$(TOP_SDC) \
+	  CHECK_LIBS="$(TOP_PART_LIBS)" CHECK_LIMIT=0.100 CHECK_OUT=$@ \
+	  $(call layout,scripts/tap_report.tcl,$(TOP)/logs/taps.log)
+	tail -1 $@
+
+$(TOP)/reports/hold_buffers.txt: $(TOP)/6_final.odb scripts/hold_buffers.tcl
+	$(TOP_CHECK) CHECK_DEF=$(TOP)/6_final.def CHECK_LIMIT=0.10 \
+	  $(call layout,scripts/hold_buffers.tcl,$(TOP)/logs/hold_buffers.log)
+	grep -E "^(PASS|FAIL)" $(TOP)/logs/hold_buffers.log | tee $@
+
+# The regions lie west and east of the partition row, above the spine. A
+# utilization off its target is listed as open, so it does not stop the
+# flow; the report keeps its verdict.
+$(TOP)/reports/utilization.txt: $(TOP)/6_final.odb scripts/utilization.tcl
+	$(TOP_CHECK) CHECK_DEF=$(TOP)/6_final.def CHECK_TARGET=0.52 \
+	  CHECK_REGIONS="$$(tr '\n' ' ' < $(TOP)/reports/regions.txt)" \
+	  $(PNR) -no_splash -exit scripts/utilization.tcl > $(TOP)/logs/utilization.log 2>&1 || true
+	grep -E "^(PASS|FAIL)" $(TOP)/logs/utilization.log | tee $@
+
+# Skew and insertion delay count the partitions' registers too, so they are
+# measured flat by check-flat-clock.
+TOP_TARGETS := $(TOP)/reports/taps.rpt $(TOP)/reports/hold_buffers.txt $(TOP)/reports/utilization.txt
+
+# The tap report must refuse a tree whose taps lie apart.
+.PHONY: top-check-taps
+top-check-taps:
+	mkdir -p $(TOP)/logs
+	if CHECK_MACROS= CHECK_DEF=tests/cases/tap_report/bad_tree.def CHECK_SDC=tests/cases/tap_report/bad_tree.sdc \
+	  $(PNR) -no_splash -exit scripts/tap_report.tcl > $(TOP)/logs/bad.taps.log 2>&1; \
+	  then echo "tap_report passed a bad tree"; exit 1; fi
+	grep "^FAIL" $(TOP)/logs/bad.taps.log
+
+# ----------------------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------------------
+
+.PHONY: top-clock top-route top-final top-targets top-gds top-signoff top-signoff-timing
 top-clock: $(TOP)/4_clock.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-targets: $(TOP_TARGETS)
+top-gds: $(TOP)/trg_top.gds $(TOP)/6_final.png
+
+# One whole sign-off run at a time; it takes long, so it runs apart from
+# the flow, and between layouts the timing groups alone serve.
+top-signoff: top-gds top-targets
+	signoff run signoff/trg_top.toml --out $(BUILD)/signoff/trg_top
+
+top-signoff-timing: $(TOP)/6_final.odb
+	signoff run signoff/trg_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/trg_top_timing

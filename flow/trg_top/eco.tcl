@@ -1,0 +1,87 @@
+# ============================================================================
+# eco.tcl : timing changes on the routed top level
+# ============================================================================
+
+source flow/trg_top/setup.tcl
+source flow/common/hold_margin.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir 5_2_route {slow fast} $srams $sdc $part_libs
+set_propagated_clock [all_clocks]
+add_memory_hold_margin $srams
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+# The routing step extracted its wires after saving, since extraction drops
+# the router's patches from the database.
+read_spef $build_dir/5_2_route.spef
+set worst_setup [sta::worst_slack -max]
+set worst_hold  [sta::worst_slack -min]
+set electrical  [sta::max_slew_violation_count]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d slew misses" \
+    $worst_setup $worst_hold $electrical]
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+# A routed layout that meets timing is passed on as it is. Otherwise the
+# existing cells are held in place, the repairs add or resize cells on the
+# extracted wires, and only the nets that they touch are routed again.
+if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -skip_size_down -hold_margin $hold_margin
+    detailed_placement
+    foreach inst $held {
+        if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
+    }
+
+    # Nets whose pins changed lose their wires and are routed again.
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr touched
+        }
+    }
+    puts "eco: $touched nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    if {[check_antennas]} {
+        repair_antennas sg13g2_antennanp
+        detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    }
+    global_connect
+    check_placement -verbose
+    save_stage $build_dir 5_3_eco
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/5_3_eco.spef
+    read_spef $build_dir/5_3_eco.spef
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns (margins included), %d slew misses" \
+        [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+} else {
+    puts "eco: nothing to change"
+    save_stage $build_dir 5_3_eco
+}
