@@ -64,6 +64,7 @@ module cfg_ctrl (
   logic        response_load;
   logic [63:0] response_next;
   logic        spine_clk;
+  logic        read_clk;
   logic        response_clk;
 
   // Request decode
@@ -143,16 +144,27 @@ module cfg_ctrl (
 
   assign template_access = cfg_sel != 4'd0;
 
-  always_comb begin
-    part_data  = 64'd0;
-    part_valid = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      if (cfg_rvalid[p] & response_space == 4'(p + 2)) begin
-        part_data  = cfg_rdata[64 * p +: 64];
-        part_valid = 1'b1;
-      end
+  // Read data register. A partition drives zero outside its read valid
+  // cycle, so the four buses are combined with an OR and need no select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= cfg_rvalid != 4'd0;
     end
   end
+
+  clk_gate u_read_gate (
+    .clk       (clk),
+    .enable    (cfg_rvalid != 4'd0),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    part_data <= cfg_rdata[63:0] | cfg_rdata[127:64] | cfg_rdata[191:128] | cfg_rdata[255:192];
+  end
+
 
   // ==========================================================================
   // Read sequence
