@@ -469,8 +469,8 @@ commit and engine start                       1
 column read, scale and launch                 5
 four hops and ``PART_DELAY``                  4 + 7
 result store merge and sort                   5
-three record words                            3
-total                                         1,081
+record grant and three record words          5
+total                                         1,083
 ============================================= =================
 
 The sustained interval is ``PASSES`` x 352 = 1,056 cycles, because the

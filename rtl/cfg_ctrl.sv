@@ -36,19 +36,19 @@ module cfg_ctrl (
   input  logic [3:0]   cfg_rvalid,
   output logic         template_access,
 
-  // Read response
+  // Read response, sent as two words after the output side's grant
   output logic         response_valid,
-  output logic [3:0]   response_space,
-  output logic [15:0]  response_address,
-  output logic [63:0]  response_data,
-  input  logic         response_taken
+  output logic [63:0]  response_word,
+  input  logic         response_grant
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     TABLE_READ,
     TABLE_DATA,
-    PART_READ
+    PART_READ,
+    RESPONSE_HEADER,
+    RESPONSE_DATA
   } state_t;
 
   localparam logic [3:0] SPACE_REGISTERS = 4'd0;
@@ -63,9 +63,12 @@ module cfg_ctrl (
   logic        part_valid;
   logic        response_load;
   logic [63:0] response_next;
+  logic [3:0]  response_space;
+  logic [15:0] response_address;
+  logic [63:0] response_data;
+  logic [63:0] response_header;
   logic        spine_clk;
   logic        read_clk;
-  logic        response_clk;
 
   // Request decode
   assign register_access  = request_valid & (request_space == SPACE_REGISTERS);
@@ -165,7 +168,6 @@ module cfg_ctrl (
     part_data <= cfg_rdata[63:0] | cfg_rdata[127:64] | cfg_rdata[191:128] | cfg_rdata[255:192];
   end
 
-
   // ==========================================================================
   // Read sequence
   // ==========================================================================
@@ -176,14 +178,18 @@ module cfg_ctrl (
       state <= IDLE;
     end else begin
       case (state)
-        TABLE_READ: state <= TABLE_DATA;
-        TABLE_DATA: state <= IDLE;
-        PART_READ:  state <= part_valid ? IDLE : PART_READ;
+        TABLE_READ:      state <= TABLE_DATA;
+        TABLE_DATA:      state <= IDLE;
+        PART_READ:       state <= part_valid ? IDLE : PART_READ;
+        RESPONSE_HEADER: state <= RESPONSE_DATA;
+        RESPONSE_DATA:   state <= IDLE;
         default: begin
           if (table_select & ~request_write) begin
             state <= TABLE_READ;
           end else if (template_request & ~request_write) begin
             state <= PART_READ;
+          end else if (response_grant) begin
+            state <= RESPONSE_HEADER;
           end
         end
       endcase
@@ -214,7 +220,7 @@ module cfg_ctrl (
     end else begin
       if (response_load) begin
         response_valid <= 1'b1;
-      end else if (response_taken) begin
+      end else if (state == RESPONSE_DATA) begin
         response_valid <= 1'b0;
       end
       if (request_valid) begin
@@ -224,20 +230,21 @@ module cfg_ctrl (
     end
   end
 
-  clk_gate u_response_gate (
-    .clk       (clk),
-    .enable    (response_load),
-    .test_mode (test_mode),
-    .gated_clk (response_clk)
-  );
-
-  always_ff @(posedge response_clk or negedge rst_n) begin
+  // The response is held with an enable rather than a clock gate. The hold
+  // path keeps these registers beside their load logic in the input region,
+  // at the input end of the scan chains, instead of out along the spine.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_data <= 64'd0;
-    end else begin
+    end else if (response_load) begin
       response_data <= response_next;
     end
   end
+
+  // Words of the granted response, zero in every other cycle
+  assign response_header = {4'd2, response_space, 40'd0, response_address};
+  assign response_word   = ({64{state == RESPONSE_HEADER}} & response_header) |
+                           ({64{state == RESPONSE_DATA}} & response_data);
 
   assign config_idle = (state == IDLE) & ~response_valid;
 

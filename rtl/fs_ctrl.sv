@@ -27,6 +27,7 @@ module fs_ctrl (
   input  logic [1:0]   commit_slot,
   input  logic [15:0]  commit_number,
   input  logic         record_done,
+  input  logic         record_grant,
   output logic [15:0]  record_number,
   output logic         engine_idle
 );
@@ -70,6 +71,7 @@ module fs_ctrl (
   // Bookkeeping
   logic [15:0]  slot_number [3];
   logic [1:0]   record_slot;
+  logic [2:0]   number_select;
   logic [2:0]   outstanding;
   logic [2:0]   outstanding_next;
 
@@ -276,8 +278,8 @@ module fs_ctrl (
   end
 
   // Records leave in commit order and committed frames take the slots in
-  // turn, so the slot of the next record is counted on this side. The frame
-  // number then leaves for the output region without a request from there.
+  // turn, so the slot of the next record is counted on this side rather than
+  // taken from the output region.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_slot <= 2'd0;
@@ -286,13 +288,19 @@ module fs_ctrl (
     end
   end
 
-  always_comb begin
-    case (record_slot)
-      2'd1:    record_number = slot_number[1];
-      2'd2:    record_number = slot_number[2];
-      default: record_number = slot_number[0];
-    endcase
+  // The frame number is driven in the cycle after the output side's grant
+  // and is zero otherwise, so the output side ORs it into the record header
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number_select <= 3'd0;
+    end else begin
+      number_select <= record_grant ? 3'(1 << record_slot) : 3'd0;
+    end
   end
+
+  assign record_number = ({16{number_select[0]}} & slot_number[0]) |
+                         ({16{number_select[1]}} & slot_number[1]) |
+                         ({16{number_select[2]}} & slot_number[2]);
 
   // Committed frames whose record has not yet left
   assign outstanding_next = outstanding + 3'(commit) - 3'(record_done);

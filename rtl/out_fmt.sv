@@ -7,19 +7,18 @@ module out_fmt (
   input  logic         rst_n,
   input  logic         test_mode,
 
-  // Frame record
+  // Frame record, with the frame number in the cycle after the grant
   input  logic         record_ready,
   input  logic [2:0]   record_count,
-  input  logic [15:0]  record_number,
   input  logic [127:0] record_candidates,
+  input  logic [15:0]  record_number,
+  output logic         record_grant,
   output logic         record_done,
 
-  // Read response
+  // Read response, two words in the two cycles after the grant
   input  logic         response_valid,
-  input  logic [3:0]   response_space,
-  input  logic [15:0]  response_address,
-  input  logic [63:0]  response_data,
-  output logic         response_taken,
+  input  logic [63:0]  response_word,
+  output logic         response_grant,
 
   // Candidates, east
   output logic         cand_valid,
@@ -28,32 +27,38 @@ module out_fmt (
   output logic [63:0]  cand_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    RECORD_GRANT,
+    RECORD_0,
     RECORD_1,
     RECORD_2,
+    RESPONSE_GRANT,
+    RESPONSE_0,
     RESPONSE_1
   } state_t;
 
   state_t      state;
   logic        record_start;
+  logic        response_start;
   logic        emit;
   logic [63:0] word;
   logic        data_clk;
 
   // Records go first, and a response waits for the record to finish
   assign record_start   = (state == IDLE) & record_ready;
-  assign response_taken = (state == IDLE) & ~record_ready & response_valid;
+  assign response_start = (state == IDLE) & ~record_ready & response_valid;
+  assign record_grant   = state == RECORD_GRANT;
+  assign response_grant = state == RESPONSE_GRANT;
   assign record_done    = state == RECORD_2;
-  assign emit           = record_start | response_taken | (state != IDLE);
+  assign emit           = (state != IDLE) & (state != RECORD_GRANT) & (state != RESPONSE_GRANT);
 
   always_comb begin
     case (state)
-      RECORD_1:   word = record_candidates[63:0];
-      RECORD_2:   word = record_candidates[127:64];
-      RESPONSE_1: word = response_data;
-      default:    word = record_start ? {4'd1, 1'b0, record_count, 40'd0, record_number} :
-                                        {4'd2, response_space, 40'd0, response_address};
+      RECORD_0: word = {4'd1, 1'b0, record_count, 56'd0};
+      RECORD_1: word = record_candidates[63:0];
+      RECORD_2: word = record_candidates[127:64];
+      default:  word = 64'd0;
     endcase
   end
 
@@ -65,17 +70,21 @@ module out_fmt (
       cand_last  <= 1'b0;
     end else begin
       cand_valid <= emit;
-      cand_first <= record_start | response_taken;
+      cand_first <= (state == RECORD_0) | (state == RESPONSE_0);
       cand_last  <= (state == RECORD_2) | (state == RESPONSE_1);
       case (state)
-        RECORD_1:   state <= RECORD_2;
-        RECORD_2:   state <= IDLE;
-        RESPONSE_1: state <= IDLE;
+        RECORD_GRANT:   state <= RECORD_0;
+        RECORD_0:       state <= RECORD_1;
+        RECORD_1:       state <= RECORD_2;
+        RECORD_2:       state <= IDLE;
+        RESPONSE_GRANT: state <= RESPONSE_0;
+        RESPONSE_0:     state <= RESPONSE_1;
+        RESPONSE_1:     state <= IDLE;
         default: begin
           if (record_start) begin
-            state <= RECORD_1;
-          end else if (response_taken) begin
-            state <= RESPONSE_1;
+            state <= RECORD_GRANT;
+          end else if (response_start) begin
+            state <= RESPONSE_GRANT;
           end
         end
       endcase
@@ -89,11 +98,14 @@ module out_fmt (
     .gated_clk (data_clk)
   );
 
+  // The input region drives the frame number and the response words only in
+  // the cycles after a grant and zero otherwise. They are merged with an OR,
+  // so no select from this side reaches back across the die.
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_data <= 64'd0;
     end else begin
-      cand_data <= word;
+      cand_data <= word | response_word | {48'd0, record_number};
     end
   end
 

@@ -82,10 +82,8 @@ module trg_top
   logic [255:0]          cfg_rdata;
   logic [3:0]            cfg_rvalid;
   logic                  response_valid;
-  logic [3:0]            response_space;
-  logic [15:0]           response_address;
-  logic [63:0]           response_data;
-  logic                  response_taken;
+  logic [63:0]           response_word;
+  logic                  response_grant;
 
   // Column and chain at the west edge of each partition
   logic [COL_BITS-1:0]   col_data [4];
@@ -112,6 +110,7 @@ module trg_top
   logic [2:0]            record_count;
   logic [127:0]          record_candidates;
   logic                  record_done;
+  logic                  record_grant;
 
   // ==========================================================================
   // Reset
@@ -198,6 +197,7 @@ module trg_top
     .commit_slot   (word_slot),
     .commit_number (frame_number),
     .record_done   (record_done),
+    .record_grant  (record_grant),
     .record_number (record_number),
     .engine_idle   (engine_idle)
   );
@@ -255,10 +255,8 @@ module trg_top
     .cfg_rvalid       (cfg_rvalid),
     .template_access  (template_access),
     .response_valid   (response_valid),
-    .response_space   (response_space),
-    .response_address (response_address),
-    .response_data    (response_data),
-    .response_taken   (response_taken)
+    .response_word    (response_word),
+    .response_grant   (response_grant)
   );
 
   // ==========================================================================
@@ -466,14 +464,13 @@ module trg_top
     .test_mode         (test_mode),
     .record_ready      (record_ready),
     .record_count      (record_count),
-    .record_number     (record_number),
     .record_candidates (record_candidates),
+    .record_number     (record_number),
+    .record_grant      (record_grant),
     .record_done       (record_done),
     .response_valid    (response_valid),
-    .response_space    (response_space),
-    .response_address  (response_address),
-    .response_data     (response_data),
-    .response_taken    (response_taken),
+    .response_word     (response_word),
+    .response_grant    (response_grant),
     .cand_valid        (cand_valid),
     .cand_first        (cand_first),
     .cand_last         (cand_last),
