@@ -9,6 +9,7 @@ module cand_sort
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic [15:0]           threshold,
+  input  logic                  threshold_load,
 
   // Merged results of the last pass, in center order
   input  logic                  result_valid,
@@ -39,8 +40,9 @@ module cand_sort
   logic             enter;
   logic             list_clk;
 
-  // A new center ranks ahead of a kept one only with a strictly higher
-  // score, because centers arrive in index order
+  // An empty place holds the threshold as its score, so a center enters
+  // when it beats the last place. A new center ranks ahead of a kept one
+  // only with a strictly higher score, because centers arrive in index order.
   assign incoming = '{
     present: 1'b1,
     index:   result_index,
@@ -48,17 +50,17 @@ module cand_sort
     score:   result_score
   };
 
-  assign enter = result_valid & (result_score > threshold);
+  assign enter = result_valid & beats[KEEP-1];
 
   always_comb begin
     for (int k = 0; k < KEEP; k++) begin
-      beats[k] = ~kept[k].present | (result_score > kept[k].score);
+      beats[k] = result_score > kept[k].score;
     end
   end
 
   clk_gate u_list_gate (
     .clk       (clk),
-    .enable    (enter | record_done),
+    .enable    (enter | record_done | threshold_load),
     .test_mode (test_mode),
     .gated_clk (list_clk)
   );
@@ -68,9 +70,10 @@ module cand_sort
       for (int k = 0; k < KEEP; k++) begin
         kept[k] <= '0;
       end
-    end else if (record_done) begin
+    end else if (record_done | threshold_load) begin
+      // A new threshold is written only while the list is empty
       for (int k = 0; k < KEEP; k++) begin
-        kept[k] <= '0;
+        kept[k] <= '{present: 1'b0, index: 8'd0, tnum: '0, score: threshold};
       end
     end else begin
       if (beats[0]) begin
@@ -101,7 +104,7 @@ module cand_sort
     record_count = 3'd0;
     for (int k = 0; k < KEEP; k++) begin
       record_count = record_count + 3'(kept[k].present);
-      record_candidates[32 * k +: 32] = kept[k];
+      record_candidates[32 * k +: 32] = kept[k].present ? kept[k] : 32'd0;
     end
   end
 

@@ -18,6 +18,7 @@ module cfg_ctrl (
   // Registers
   input  logic [15:0]  errors,
   output logic [15:0]  threshold,
+  output logic         threshold_load,
   output logic [3:0]   scale,
 
   // Correction table
@@ -100,6 +101,15 @@ module cfg_ctrl (
       if (request_address[1:0] == 2'd1) begin
         scale <= request_data[3:0];
       end
+    end
+  end
+
+  // First cycle of a new threshold
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_load <= 1'b0;
+    end else begin
+      threshold_load <= register_access & request_write & (request_address[1:0] == 2'd0);
     end
   end
 

@@ -73,6 +73,7 @@ module trg_top
   // Configuration
   logic                  config_idle;
   logic [15:0]           threshold;
+  logic                  threshold_load;
   logic [3:0]            scale;
   logic                  template_access;
   logic [3:0]            cfg_sel;
@@ -241,6 +242,7 @@ module trg_top
     .config_idle      (config_idle),
     .errors           (errors),
     .threshold        (threshold),
+    .threshold_load   (threshold_load),
     .scale            (scale),
     .table_select     (table_select),
     .table_write      (table_write),
@@ -447,6 +449,7 @@ module trg_top
     .rst_n             (reset_n),
     .test_mode         (test_mode),
     .threshold         (threshold),
+    .threshold_load    (threshold_load),
     .result_valid      (result_valid),
     .result_index      (result_index),
     .result_score      (result_score),
