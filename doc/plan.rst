@@ -468,9 +468,9 @@ commit and engine start                       1
 ``PASSES`` x 352 columns                      1,056
 column read, scale and launch                 5
 four hops and ``PART_DELAY``                  4 + 7
-result store merge and sort                   5
+result store merge and sort                   7
 record grant and three record words          5
-total                                         1,083
+total                                         1,085
 ============================================= =================
 
 The sustained interval is ``PASSES`` x 352 = 1,056 cycles, because the

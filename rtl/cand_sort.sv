@@ -35,32 +35,119 @@ module cand_sort
   } candidate_t;
 
   candidate_t       kept [KEEP];
+
+  // Input stage
   candidate_t       incoming;
+  logic             incoming_valid;
+  logic             incoming_end;
+  logic             input_clk;
+
+  // Compare stage
+  logic [KEEP-1:0]  beats_kept;
+  logic             beats_pending;
   logic [KEEP-1:0]  beats;
-  logic             enter;
+  logic             compare_clk;
+
+  // Insert stage
+  candidate_t       pending;
+  logic [KEEP-1:0]  pending_beats;
+  logic             pending_enter;
+  logic             pending_end;
   logic             list_clk;
 
-  // An empty place holds the threshold as its score, so a center enters
-  // when it beats the last place. A new center ranks ahead of a kept one
-  // only with a strictly higher score, because centers arrive in index order.
-  assign incoming = '{
-    present: 1'b1,
-    index:   result_index,
-    tnum:    result_tnum,
-    score:   result_score
-  };
+  // ==========================================================================
+  // Input
+  // ==========================================================================
 
-  assign enter = result_valid & beats[KEEP-1];
-
-  always_comb begin
-    for (int k = 0; k < KEEP; k++) begin
-      beats[k] = result_score > kept[k].score;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      incoming_valid <= 1'b0;
+      incoming_end   <= 1'b0;
+    end else begin
+      incoming_valid <= result_valid;
+      incoming_end   <= result_valid & result_end;
     end
   end
 
+  clk_gate u_input_gate (
+    .clk       (clk),
+    .enable    (result_valid),
+    .test_mode (test_mode),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    incoming <= '{
+      present: 1'b1,
+      index:   result_index,
+      tnum:    result_tnum,
+      score:   result_score
+    };
+  end
+
+  // ==========================================================================
+  // Compare
+  // ==========================================================================
+
+  // An empty place holds the threshold as its score, so a center enters
+  // when it beats the last place and no compare with the threshold is
+  // needed. A new center ranks ahead of a kept one only with a strictly
+  // higher score, because centers arrive in index order.
+  always_comb begin
+    for (int k = 0; k < KEEP; k++) begin
+      beats_kept[k] = incoming.score > kept[k].score;
+    end
+  end
+
+  assign beats_pending = incoming.score > pending.score;
+
+  // The center ahead is inserted in this cycle, so each place is judged
+  // against the entry that will hold it after that insert
+  always_comb begin
+    beats = beats_kept;
+    if (pending_enter) begin
+      if (pending_beats[0]) begin
+        beats[0] = beats_pending;
+      end
+      for (int k = 1; k < KEEP; k++) begin
+        if (pending_beats[k - 1]) begin
+          beats[k] = beats_kept[k - 1];
+        end else if (pending_beats[k]) begin
+          beats[k] = beats_pending;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_enter <= 1'b0;
+      pending_end   <= 1'b0;
+    end else begin
+      pending_enter <= incoming_valid & beats[KEEP-1];
+      pending_end   <= incoming_end;
+    end
+  end
+
+  clk_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (incoming_valid),
+    .test_mode (test_mode),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    pending       <= incoming;
+    pending_beats <= beats;
+  end
+
+  // ==========================================================================
+  // Insert
+  // ==========================================================================
+
   clk_gate u_list_gate (
     .clk       (clk),
-    .enable    (enter | record_done | threshold_load),
+    .enable    (pending_enter | record_done | threshold_load),
     .test_mode (test_mode),
     .gated_clk (list_clk)
   );
@@ -76,14 +163,14 @@ module cand_sort
         kept[k] <= '{present: 1'b0, index: 8'd0, tnum: '0, score: threshold};
       end
     end else begin
-      if (beats[0]) begin
-        kept[0] <= incoming;
+      if (pending_beats[0]) begin
+        kept[0] <= pending;
       end
       for (int k = 1; k < KEEP; k++) begin
-        if (beats[k - 1]) begin
+        if (pending_beats[k - 1]) begin
           kept[k] <= kept[k - 1];
-        end else if (beats[k]) begin
-          kept[k] <= incoming;
+        end else if (pending_beats[k]) begin
+          kept[k] <= pending;
         end
       end
     end
@@ -93,7 +180,7 @@ module cand_sort
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_ready <= 1'b0;
-    end else if (result_valid & result_end) begin
+    end else if (pending_end) begin
       record_ready <= 1'b1;
     end else if (record_done) begin
       record_ready <= 1'b0;
