@@ -80,7 +80,7 @@ module in_rx
   logic        frame_done;
   logic        write_done;
   logic        read_start;
-  logic [1:0]  aborts;
+  logic [2:0]  aborts;
   logic [16:0] errors_sum;
 
   // Word decode
@@ -246,15 +246,17 @@ module in_rx
     end
   end
 
-  // Error counter, one cycle behind the aborts
-  assign errors_sum = {1'b0, errors} + {15'd0, aborts};
+  // Error counter, one cycle behind the aborts. The three abort causes are
+  // registered apart and added after the register, which keeps the adder off
+  // the path from the pixel pins.
+  assign errors_sum = {1'b0, errors} + 17'(aborts[0]) + 17'(aborts[1]) + 17'(aborts[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aborts <= 2'd0;
+      aborts <= 3'd0;
       errors <= 16'd0;
     end else begin
-      aborts <= 2'(old_abort) + 2'(header & new_abort) + 2'(body_abort);
+      aborts <= {old_abort, header & new_abort, body_abort};
       errors <= errors_sum[16] ? 16'hffff : errors_sum[15:0];
     end
   end
