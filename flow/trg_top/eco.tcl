@@ -4,6 +4,7 @@
 
 source flow/trg_top/setup.tcl
 source flow/common/hold_margin.tcl
+source flow/common/strap_spacing.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir 5_2_route {slow fast} $srams $sdc $part_libs
@@ -46,6 +47,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
         dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
     }
 
+    keep_off_wide_straps TopMetal2 5.0 3.0
     global_route -start_incremental
     repair_design
     repair_timing -setup -hold -skip_size_down -hold_margin $hold_margin
@@ -74,6 +76,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
     }
     global_connect
     check_placement -verbose
+    release_wide_straps TopMetal2
     save_stage $build_dir 5_3_eco
 
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

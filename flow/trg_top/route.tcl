@@ -4,6 +4,7 @@
 
 source flow/trg_top/setup.tcl
 source flow/common/hold_margin.tcl
+source flow/common/strap_spacing.tcl
 source tools/route_hooks.tcl
 
 # Port budgets count from the tree's mean arrival from here on.
@@ -88,6 +89,7 @@ switch $step {
 
         # Metal2 holds most pin access and Metal3 the rest, so both keep room
         # for the detailed router, which then takes far less time.
+        keep_off_wide_straps TopMetal2 5.0 3.0
         set_global_routing_layer_adjustment Metal2 0.65
         set_global_routing_layer_adjustment Metal3 0.50
         set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -138,6 +140,7 @@ switch $step {
         }
         check_antennas -report_file $reports/5_2_antennas.rpt
         global_connect
+        release_wide_straps TopMetal2
         save_stage $build_dir 5_2_route
 
         # Extraction drops the router's patches, so it follows the save.
