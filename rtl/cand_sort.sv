@@ -28,16 +28,20 @@ module cand_sort
   localparam int KEEP = 4;
 
   typedef struct packed {
-    logic                  present;
     logic [7:0]            index;
     logic [TNUM_BITS-1:0]  tnum;
     logic [SCORE_BITS-1:0] score;
+  } result_t;
+
+  typedef struct packed {
+    logic                  present;
+    result_t               result;
   } candidate_t;
 
   candidate_t       kept [KEEP];
 
   // Input stage
-  candidate_t       incoming;
+  result_t          incoming;
   logic             incoming_valid;
   logic             incoming_end;
   logic             input_clk;
@@ -49,7 +53,7 @@ module cand_sort
   logic             compare_clk;
 
   // Insert stage
-  candidate_t       pending;
+  result_t          pending;
   logic [KEEP-1:0]  pending_beats;
   logic             pending_enter;
   logic             pending_end;
@@ -78,7 +82,6 @@ module cand_sort
 
   always_ff @(posedge input_clk) begin
     incoming <= '{
-      present: 1'b1,
       index:   result_index,
       tnum:    result_tnum,
       score:   result_score
@@ -95,7 +98,7 @@ module cand_sort
   // higher score, because centers arrive in index order.
   always_comb begin
     for (int k = 0; k < KEEP; k++) begin
-      beats_kept[k] = incoming.score > kept[k].score;
+      beats_kept[k] = incoming.score > kept[k].result.score;
     end
   end
 
@@ -160,17 +163,17 @@ module cand_sort
     end else if (record_done | threshold_load) begin
       // A new threshold is written only while the list is empty
       for (int k = 0; k < KEEP; k++) begin
-        kept[k] <= '{present: 1'b0, index: 8'd0, tnum: '0, score: threshold};
+        kept[k] <= '{present: 1'b0, result: '{index: 8'd0, tnum: '0, score: threshold}};
       end
     end else begin
       if (pending_beats[0]) begin
-        kept[0] <= pending;
+        kept[0] <= '{present: 1'b1, result: pending};
       end
       for (int k = 1; k < KEEP; k++) begin
         if (pending_beats[k - 1]) begin
           kept[k] <= kept[k - 1];
         end else if (pending_beats[k]) begin
-          kept[k] <= pending;
+          kept[k] <= '{present: 1'b1, result: pending};
         end
       end
     end
