@@ -4,6 +4,7 @@
 
 source flow/trg_top/setup.tcl
 source flow/common/hold_margin.tcl
+source flow/common/port_budgets.tcl
 source tools/layout_hooks.tcl
 source tools/route_hooks.tcl
 
@@ -352,6 +353,13 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 add_memory_hold_margin $srams
+estimate_parasitics -placement
+
+# The top's side of each path into or out of a partition is held to what
+# the partition's port budget leaves it, which the partition's timing view
+# does not show.
+set port_budgets [read_port_budgets signoff/trg_part.toml func]
+add_port_budgets trg_part $port_budgets slow 0.3
 
 # The repair sizes no cell down. Left free, it shrank the spine's repeaters
 # to the smallest buffer with edges of 0.9 ns, which sign-off's slow corner,

@@ -5,6 +5,7 @@
 source flow/trg_top/setup.tcl
 source flow/common/hold_margin.tcl
 source flow/common/strap_spacing.tcl
+source flow/common/port_budgets.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir 5_2_route {slow fast} $srams $sdc $part_libs
@@ -21,6 +22,7 @@ file mkdir $reports
 # The routing step extracted its wires after saving, since extraction drops
 # the router's patches from the database.
 read_spef $build_dir/5_2_route.spef
+add_port_budgets trg_part [read_port_budgets signoff/trg_part.toml func] slow 0.3
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set electrical  [sta::max_slew_violation_count]

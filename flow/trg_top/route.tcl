@@ -5,6 +5,7 @@
 source flow/trg_top/setup.tcl
 source flow/common/hold_margin.tcl
 source flow/common/strap_spacing.tcl
+source flow/common/port_budgets.tcl
 source tools/route_hooks.tcl
 
 # Port budgets count from the tree's mean arrival from here on.
@@ -96,6 +97,7 @@ switch $step {
         global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
         estimate_parasitics -global_routing
+        add_port_budgets trg_part [read_port_budgets signoff/trg_part.toml func] slow 0.3
         report_worst_slack -max
         report_worst_slack -min
 

@@ -108,7 +108,7 @@ top-picture: $(TOP)/3_3_place.png
 
 # The tree builder and router share the machine with the partition's runs.
 TOP_ROUTE_THREADS := 6
-TOP_REPAIR := flow/common/hold_margin.tcl flow/common/strap_spacing.tcl tools/layout_hooks.tcl tools/route_hooks.tcl
+TOP_REPAIR := flow/common/hold_margin.tcl flow/common/strap_spacing.tcl flow/common/port_budgets.tcl signoff/trg_part.toml tools/layout_hooks.tcl tools/route_hooks.tcl
 
 $(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_ROUTE_THREADS)
 
