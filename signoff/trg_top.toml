@@ -16,7 +16,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Layout flow
 [files]
 synth = "build/trg_top/synth/trg_top.v"
-def = "build/trg_top/3_3_place.def"
+def = "build/trg_top/6_final.def"
+gds = "build/trg_top/trg_top.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +30,7 @@ sdc = ["constraints/trg_top.shift.sdc"]
 [[macro]]
 name = "trg_part"
 lef = "build/trg_part/views/trg_part.lef"
-gds = "build/trg_part/views/trg_part.gds"
+gds = "build/trg_part/trg_part.gds"
 lib = { slow = "build/trg_part/views/trg_part_slow.lib", typical = "build/trg_part/views/trg_part_typ.lib", fast = "build/trg_part/views/trg_part_fast.lib" }
 
 [[inserted]]
