@@ -97,17 +97,17 @@ foreach tap $taps {
 }
 
 set report {}
-lappend report [format "%-16s %-26s %7s %8s %8s %8s" tap point buffers slow typ fast]
+lappend report [format "%-16s %-32s %7s %8s %8s %8s" tap point buffers slow typ fast]
 foreach row $rows {
   lassign $row name point buffers arrivals
-  lappend report [format "%-16s %-26s %7d %8.3f %8.3f %8.3f" $name $point [llength $buffers] {*}$arrivals]
+  lappend report [format "%-16s %-32s %7d %8.3f %8.3f %8.3f" $name $point [llength $buffers] {*}$arrivals]
 }
 set spreads {}
 foreach corner $corners k {0 1 2} {
   set values [lmap row $rows { lindex $row 3 $k }]
   lappend spreads [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
-lappend report [format "%-16s %-26s %7s %8.3f %8.3f %8.3f" spread "" "" {*}$spreads]
+lappend report [format "%-16s %-32s %7s %8.3f %8.3f %8.3f" spread "" "" {*}$spreads]
 lappend report ""
 lappend report "Arrivals in ns from the clk port, without derates. Buffers on each branch:"
 foreach row $rows {
