@@ -80,3 +80,10 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "rst_n"
 driver = "sg13g2_buf_4"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and enters a two-stage synchronizer that asserts and releases the internal reset on clock edges"
