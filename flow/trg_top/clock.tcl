@@ -359,18 +359,21 @@ estimate_parasitics -placement
 # the partition's port budget leaves it, which the partition's timing view
 # does not show.
 set port_budgets [read_port_budgets signoff/trg_part.toml func]
-add_port_budgets trg_part $port_budgets slow 0.3
+add_port_budgets trg_part $port_budgets slow 0.4
 
-# The repair sizes no cell down. Left free, it shrank the spine's repeaters
-# to the smallest buffer with edges of 0.9 ns, which sign-off's slow corner,
-# with the wires at their largest resistance and capacitance, then missed
-# by 0.27 ns. Holding the placement's edge rate of 0.3 ns instead grew the
-# standard-cell area by a fifth.
+# The repair sizes no cell down and keeps edges within 0.6 ns. Left free,
+# it shrank the spine's repeaters to the smallest buffer with edges of 0.9
+# to 1.4 ns, which sign-off's slow corner, with the wires at their largest
+# resistance and capacitance, then missed by 0.27 to 0.33 ns. Holding the
+# placement's edge rate of 0.3 ns instead grew the standard-cell area by a
+# fifth.
 set setup_margin 0.1
+set_max_transition 0.6 [current_design]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+repair_design
 repair_timing -setup -hold -skip_size_down -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

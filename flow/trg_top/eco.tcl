@@ -22,11 +22,12 @@ file mkdir $reports
 # The routing step extracted its wires after saving, since extraction drops
 # the router's patches from the database.
 read_spef $build_dir/5_2_route.spef
-add_port_budgets trg_part [read_port_budgets signoff/trg_part.toml func] slow 0.3
+add_port_budgets trg_part [read_port_budgets signoff/trg_part.toml func] slow 0.4
+set_max_transition 0.6 [current_design]
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 set electrical  [sta::max_slew_violation_count]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d slew misses" \
+puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d edges over 0.6 ns" \
     $worst_setup $worst_hold $electrical]
 
 # ----------------------------------------------------------------------------
@@ -34,8 +35,10 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d sl
 # ----------------------------------------------------------------------------
 
 # A routed layout that meets timing is passed on as it is. Otherwise the
-# existing cells are held in place, the repairs add or resize cells on the
-# extracted wires, and only the nets that they touch are routed again.
+# existing cells are held in place, only the kind of repair that a miss
+# asks for adds or resizes cells on the extracted wires, and only the nets
+# that they touch are routed again. Hold is repaired only where it misses,
+# since padding every end to the full margin took some 500 buffers.
 if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
     set held {}
     foreach inst [$block getInsts] {
@@ -51,8 +54,15 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
 
     keep_off_wide_straps TopMetal2 5.0 3.0
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -hold -skip_size_down -hold_margin $hold_margin
+    if {$electrical > 0} {
+        repair_design
+    }
+    if {$worst_setup < 0} {
+        repair_timing -setup -skip_size_down
+    }
+    if {$worst_hold < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     detailed_placement
     foreach inst $held {
         if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
@@ -84,7 +94,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/5_3_eco.spef
     read_spef $build_dir/5_3_eco.spef
-    puts [format "eco: after, setup %.3f ns, hold %.3f ns (margins included), %d slew misses" \
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns (margins included), %d edges over 0.6 ns" \
         [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 } else {
     puts "eco: nothing to change"
