@@ -34,10 +34,10 @@ gds = "build/trg_part/trg_part.gds"
 lib = { slow = "build/trg_part/views/trg_part_slow.lib", typical = "build/trg_part/views/trg_part_typ.lib", fast = "build/trg_part/views/trg_part_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the top's chain segments and their lockup latches are put in by the layout flow after synthesis"
+reason = "scan flops, the top's chain segments and their lockup latches are put in by the layout flow after synthesis; the first partition's scan inputs then come from the input region's lockup latches, and the partition's own run shows that its scan inputs reach nothing while scan_en is low"
 
 [[allow]]
 what = "latch"
