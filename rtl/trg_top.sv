@@ -73,6 +73,7 @@ module trg_top
   // Configuration
   logic                  config_idle;
   logic [15:0]           threshold;
+  logic                  threshold_load;
   logic [3:0]            scale;
   logic                  template_access;
   logic [3:0]            cfg_sel;
@@ -82,10 +83,8 @@ module trg_top
   logic [255:0]          cfg_rdata;
   logic [3:0]            cfg_rvalid;
   logic                  response_valid;
-  logic [3:0]            response_space;
-  logic [15:0]           response_address;
-  logic [63:0]           response_data;
-  logic                  response_taken;
+  logic [63:0]           response_word;
+  logic                  response_grant;
 
   // Column and chain at the west edge of each partition
   logic [COL_BITS-1:0]   col_data [4];
@@ -112,6 +111,7 @@ module trg_top
   logic [2:0]            record_count;
   logic [127:0]          record_candidates;
   logic                  record_done;
+  logic                  record_grant;
 
   // ==========================================================================
   // Reset
@@ -198,6 +198,7 @@ module trg_top
     .commit_slot   (word_slot),
     .commit_number (frame_number),
     .record_done   (record_done),
+    .record_grant  (record_grant),
     .record_number (record_number),
     .engine_idle   (engine_idle)
   );
@@ -241,6 +242,7 @@ module trg_top
     .config_idle      (config_idle),
     .errors           (errors),
     .threshold        (threshold),
+    .threshold_load   (threshold_load),
     .scale            (scale),
     .table_select     (table_select),
     .table_write      (table_write),
@@ -255,10 +257,8 @@ module trg_top
     .cfg_rvalid       (cfg_rvalid),
     .template_access  (template_access),
     .response_valid   (response_valid),
-    .response_space   (response_space),
-    .response_address (response_address),
-    .response_data    (response_data),
-    .response_taken   (response_taken)
+    .response_word    (response_word),
+    .response_grant   (response_grant)
   );
 
   // ==========================================================================
@@ -449,6 +449,7 @@ module trg_top
     .rst_n             (reset_n),
     .test_mode         (test_mode),
     .threshold         (threshold),
+    .threshold_load    (threshold_load),
     .result_valid      (result_valid),
     .result_index      (result_index),
     .result_score      (result_score),
@@ -466,14 +467,13 @@ module trg_top
     .test_mode         (test_mode),
     .record_ready      (record_ready),
     .record_count      (record_count),
-    .record_number     (record_number),
     .record_candidates (record_candidates),
+    .record_number     (record_number),
+    .record_grant      (record_grant),
     .record_done       (record_done),
     .response_valid    (response_valid),
-    .response_space    (response_space),
-    .response_address  (response_address),
-    .response_data     (response_data),
-    .response_taken    (response_taken),
+    .response_word     (response_word),
+    .response_grant    (response_grant),
     .cand_valid        (cand_valid),
     .cand_first        (cand_first),
     .cand_last         (cand_last),

@@ -16,7 +16,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Layout flow
 [files]
 synth = "build/trg_top/synth/trg_top.v"
-def = "build/trg_top/3_3_place.def"
+def = "build/trg_top/6_final.def"
+gds = "build/trg_top/trg_top.gds"
 
 [[mode]]
 name = "func"
@@ -29,14 +30,14 @@ sdc = ["constraints/trg_top.shift.sdc"]
 [[macro]]
 name = "trg_part"
 lef = "build/trg_part/views/trg_part.lef"
-gds = "build/trg_part/views/trg_part.gds"
+gds = "build/trg_part/trg_part.gds"
 lib = { slow = "build/trg_part/views/trg_part_slow.lib", typical = "build/trg_part/views/trg_part_typ.lib", fast = "build/trg_part/views/trg_part_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the top's chain segments and their lockup latches are put in by the layout flow after synthesis"
+reason = "scan flops, the top's chain segments and their lockup latches are put in by the layout flow after synthesis; the first partition's scan inputs then come from the input region's lockup latches, and the partition's own run shows that its scan inputs reach nothing while scan_en is low"
 
 [[allow]]
 what = "latch"
@@ -79,3 +80,10 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "rst_n"
 driver = "sg13g2_buf_4"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and enters a two-stage synchronizer that asserts and releases the internal reset on clock edges"
