@@ -87,3 +87,7 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the reset pin is asynchronous and enters a two-stage synchronizer that asserts and releases the internal reset on clock edges"
+
+# Layout decks
+[decks]
+extra_rules = false
