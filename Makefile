@@ -35,6 +35,26 @@ include flow/trg_part/part.mk
 include flow/trg_top/top.mk
 include flow/checks.mk
 
-.PHONY: all ci
+.PHONY: all
 all: part-place
-ci: part-ci
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The bench on the RTL of each level, its coverage and the mutants it
+# catches. Sign-off exits with 1 only on a failure, so an open item on the
+# pending list passes here.
+CI_LEVELS := trg_part trg_top
+
+.PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
+$(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$* \
+	  > $(BUILD)/signoff/ci_$*.log 2>&1 || (cat $(BUILD)/signoff/ci_$*.log; exit 1)
+	tail -3 $(BUILD)/signoff/ci_$*.log
+
+# The partition through global placement with its checks and the
+# equivalence proof, both levels' constraints by the early sign-off run,
+# and the own checks that need no routed top.
+ci: ci-function-trg_part ci-function-trg_top part-ci part-early part-views top-early checks-ci
