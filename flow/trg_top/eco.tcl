@@ -6,6 +6,7 @@ source flow/trg_top/setup.tcl
 source flow/common/hold_margin.tcl
 source flow/common/strap_spacing.tcl
 source flow/common/port_budgets.tcl
+source flow/common/edge_diodes.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir 5_2_route {slow fast} $srams $sdc $part_libs
@@ -39,17 +40,23 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d ed
 # asks for adds or resizes cells on the extracted wires, and only the nets
 # that they touch are routed again. Hold is repaired only where it misses,
 # since padding every end to the full margin took some 500 buffers.
-if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+
+# Repair buffers added since the routing step's diodes can sit on a
+# partition net unprotected.
+set diode_nets [add_edge_diodes $block sg13g2_antennanp edge_diode_eco]
+puts "eco: [llength $diode_nets] partition nets get diodes"
+
+if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0} {
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match edge_diode_eco_* [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
-    }
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
     }
 
     keep_off_wide_straps TopMetal2 5.0 3.0

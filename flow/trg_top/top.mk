@@ -127,7 +127,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb
 	ROUTE_STEP=detail $(call layout,flow/trg_top/route.tcl,$(TOP)/logs/5_2_route.log)
 
 # The last violations are mended by a change script on the routed database.
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/trg_top/eco.tcl $(TOP_REPAIR)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/trg_top/eco.tcl flow/common/edge_diodes.tcl $(TOP_REPAIR)
 	$(call layout,flow/trg_top/eco.tcl,$(TOP)/logs/5_3_eco.log)
 	grep -E "^eco:" $(TOP)/logs/5_3_eco.log
 
