@@ -469,7 +469,7 @@ commit and engine start                       1
 column read, scale and launch                 5
 four hops and ``PART_DELAY``                  4 + 7
 result store merge and sort                   7
-record grant and three record words          5
+record grant and three record words           5
 total                                         1,085
 ============================================= =================
 
@@ -860,7 +860,40 @@ one edge straight across. The core is then 1,040 + 4 x 760 + 3 x 30 + 340
 = 4,510 um wide. With the core margins the die comes to about 4,570 um
 wide and 1,120 + 50 = 1,170 um tall, which is 3.9:1.
 
-16.2 IR drop
+16.2 Outline at RTL freeze
+--------------------------
+
+The RTL was frozen after the first full pass through sign-off, and the
+outline was then derived from the routed layouts of that pass. The first
+routed partition grew its cell area, with every flop at its scan twin's
+area, by 11% through the clock tree and repair, not by 18%, and read 50.9%
+routed utilization. Its core is now sized as
+(322,591 x 1.11 + 50,489) / 0.54 = 756,600 um2 at the fixed height of
+1,118.88 um (296 rows), which gives a core 676.8 um wide. The top's
+regions are sized the same way from its own cells and memories at 52%.
+The spine was doubled to 24 rows (90.72 um), because the configuration
+bus, the partitions' read data and the spine's cells did not route in
+12. The output region cannot be narrower than the result store (136.97 um
+on end) with its pin lanes, so it stands below its utilization target.
+
+The frozen outline is listed in the following table, with the routed
+utilization that the project's own script measured on it.
+
+=============== ====================== =====================
+Item            Size (um)              Routed utilization
+=============== ====================== =====================
+die             4,075.68 x 1,232.28
+partition       686.40 x 1,126.44      53.8%
+input region    984 wide               52.5%
+output region   240 wide               44.3%
+channel         30.24 wide
+south spine     90.72 tall
+=============== ====================== =====================
+
+The partitions stand at x = 991.68, 1,708.32, 2,424.96 and 3,141.60 um
+and y = 98.28 um, all in orientation R0.
+
+16.3 IR drop
 ------------
 
 A TopMetal2 strap of length L and width W that is fed from both ends and
@@ -872,7 +905,7 @@ least width, because the straps alone then take the top's whole share
 before the vias and the regions' TopMetal1 straps add theirs. The current
 is recomputed from the power of the sustained workload.
 
-16.3 Timing margins
+16.4 Timing margins
 -------------------
 
 A memory read at slow takes up to 5.57 ns (section 12.2). After the 200 ps
