@@ -58,3 +58,15 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 # equivalence proof, both levels' constraints by the early sign-off run,
 # and the own checks that need no routed top.
 ci: ci-function-trg_part ci-function-trg_top part-ci part-early part-views top-early checks-ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its sources to GDS and through the sign-off command,
+# the partition first since the top's run reads its verdict, then the
+# project's own checks on the routed block.
+.PHONY: signoff
+signoff: part-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks

@@ -1,0 +1,32 @@
+..
+   ==========================================================================
+   index.rst : table of the runs that decided something
+   ==========================================================================
+
+============
+Run table
+============
+
+Each row is a run whose result decided a change. Setup is the worst slack
+at the slow corner and hold at the fast corner, in ns; area is the
+standard-cell area without fill, in um2. A dash marks a figure that the
+stage does not give. The record of each run is named in the last column.
+
+===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
+Level Date       Stage reached      Setup   TNS   Hold   Overflow DRC   Area      Record
+===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
+part  2026-12-22 synthesis, 6 lanes +0.02   0     -      -        -     226,050   ``2026-12-22-trial-synthesis.rst``
+part  2026-12-22 synthesis, 8 lanes -0.21   -3.19 -      -        -     281,436   ``2026-12-22-trial-synthesis.rst``
+part  2026-12-22 placement          -0.22   -     -      -        -     -         ``2026-12-22-placement.rst``
+part  2026-12-22 placement          +0.28   0     -      -        -     335,457   ``2026-12-22-placement.rst``
+top   2026-12-22 placement          +0.17   0     -0.45  -        -     -         ``2026-12-22-placement.rst``
+top   2026-12-22 placement, RTL     +0.52   0     -      -        -     -         ``2026-12-22-top-crossings.rst``
+part  2026-12-22 sign-off           +0.030  0     +0.008 0        0     356,871   ``2026-12-22-partition-signoff.rst``
+part  2026-12-23 sign-off (PASS)    +0.008  0     +0.023 0        0     357,103   ``2026-12-22-partition-signoff.rst``
+top   2026-12-23 sign-off           +0.364  0     +0.098 0        0     255,720   ``2026-12-23-top-signoff.rst``
+===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
+
+Synthesis slacks are the synthesis tool's estimate of the layout, and the
+placement figures are taken with ideal clocks. Overflow counts global
+route edges short of tracks. The sign-off rows are whole runs of the
+sign-off command, whose main figures stand in ``signoff.csv``.
