@@ -58,15 +58,17 @@ R6   Reset asserted                medium   The synchronizer asserts and   ``tes
      asynchronously changed                 releases on a clock edge, the  word of a frame and of a
      ``pix_busy`` and                       minimum is three cycles, and   record; four-state reset
      ``cand_valid`` inside the              a cut record has no            simulation
+                                                                           (``make check-reset``)
      neighbors' timing windows              ``cand_last`` (10)
 R7   A spine register on           low      Reset, ``scan_en`` and         scan shift simulation
-     ``scan_en`` or reset switched          ``test_mode`` reach every      through every chain;
-     the partitions a cycle after           level through buffer trees     floorplan and scan check
-     the top                                (11.2)
-R8   The outline held the cells    medium   Cell area grown by 18%, and    utilization script on
-     before growth, and would have          the outline recomputed from    each routed level
-     read 61 to 64% routed                  the first synthesis and
-                                            routed run (16.1)
+     ``scan_en`` or reset switched          ``test_mode`` reach every      through every chain
+     the partitions a cycle after           level through buffer trees     (``make check-scan``);
+     the top                                (11.2)                         floorplan and scan check
+                                                                           (``make check-floorplan``)
+R8   The outline held the cells    medium   Cell area grown for tree and   utilization script on
+     before growth, and would have          repair, 11% as measured on     each routed level
+     read 61 to 64% routed                  the first routed partition     (``make part-targets``,
+                                            (16.1, 16.2)                   ``make top-targets``)
 R9   Input memories in two         medium   Four columns of two on end,    floorplan script and its
      columns of four did not fit            as two pin-facing pairs        check of orientation and
      the die's height on end, and           around logic channels (14.2)   keep-outs; placed layout
@@ -93,3 +95,10 @@ S3   No rule decided between       low      Higher score first, then the   ``tes
                                             center and the lower center
                                             index between centers (5.3)
 ==== ============================= ======== ============================== ==========================
+
+A weakness of the reference set was found while writing the bench. With
+pixels that are never negative, shape 0 scores at least as high as shapes
+1 and 2 at the same size and orientation and has the lower number, so with
+the reference set loaded the winners come only from ``u_part0`` and
+``u_part2``. ``test=partitions`` therefore loads the reference templates
+regrouped, so that winners come from all four partitions.
