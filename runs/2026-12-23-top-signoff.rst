@@ -85,3 +85,11 @@ The output region stays under its utilization target, because it cannot
 be narrower than the result store on end with its pin lanes. The input
 region is half a point over. Both stand in the pending file. The kit's
 extra DRC rules were not run on the top.
+
+4 RTL freeze
+============
+
+With both levels through sign-off, the RTL was frozen at commit
+``6137b29``, its last change, and the outline was derived from this pass
+(specification, section 16.2). A later RTL change needs a reason from a
+report, a review or a failing test.
