@@ -22,3 +22,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: 54% routed utilization, with half a percent for
+# rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 777000

@@ -53,3 +53,9 @@ max = 1450
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1470
+
+# Outline at RTL freeze: 54% partitions and 52% top regions at about 4:1,
+# with half a percent for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 5050000
