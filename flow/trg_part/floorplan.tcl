@@ -46,7 +46,7 @@ set utilization 0.54
 
 set row_height 3.78
 set site_width 0.48
-set core_rows  296
+set core_rows  266
 set core_height [expr {$core_rows * $row_height}]
 set core_needed [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set core_width  [expr {ceil($core_needed / $core_height / 4.8) * 4.8}]
@@ -102,7 +102,7 @@ set west_ports [port_names {col_in_* chain_in_*}]
 lappend west_ports {*}[port_names scan_in*]
 
 set track_y     0.42
-set pin_pitch   [expr {6 * $track_y}]
+set pin_pitch   [expr {4 * $track_y}]
 set band_top    [expr {$memory_y - $halo - $row_height}]
 set band_height [expr {[llength $west_ports] * $pin_pitch}]
 if {$band_height > $band_top - $margin_y} {
