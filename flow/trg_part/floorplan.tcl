@@ -66,6 +66,13 @@ make_kit_tracks
 puts [format "floorplan: cells %.0f um2 with scan flops, memory %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
+# The outline is frozen. A netlist that asks for another stops here.
+set frozen_die {763.20 1013.04}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.005 || abs($die_height - [lindex $frozen_die 1]) > 0.005} {
+  error [format "floorplan: die %.2f x %.2f um differs from the frozen %.2f x %.2f um" \
+    $die_width $die_height {*}$frozen_die]
+}
+
 # ----------------------------------------------------------------------------
 # Template memory
 # ----------------------------------------------------------------------------

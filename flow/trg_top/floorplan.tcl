@@ -67,10 +67,16 @@ set core_height [expr {$die_height - 2 * $margin_y}]
 # Region widths from cell and macro area
 # ----------------------------------------------------------------------------
 
-# Cells grow by about 18% for the clock tree and repair before routing, and
-# routed utilization is held to 52% in the top regions. Flops count at the
-# size of their scan twins, which replace them after the floorplan.
-set growth      1.18
+# Cells grow by 11% for the clock tree and repair, as measured on the
+# routed layouts of both levels, and routed utilization is held to 52% in
+# the top regions, above the spine. Flops count at the size of their scan
+# twins, which replace them after the floorplan. Only registers and clock
+# gates carry their unit's name, so the other gates count to the input
+# region, and the placer spreads part of every unit into the spine. The
+# shares below take that off each region's count, as measured on the first
+# routed top at this height.
+set growth      1.11
+set spine_share {input_area 0.15 output_area 0.28}
 set utilization 0.52
 
 set input_memories  [concat [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] [instances_of RM_IHPSG13_2P_256x16_c2_bm_bist]]
@@ -93,24 +99,32 @@ foreach inst [$block getInsts] {
     foreach unit $output_units {
         if {[string match $unit [$inst getName]]} { set side output_area }
     }
-    set $side [expr {[set $side] + $growth * $area}]
+    set $side [expr {[set $side] + $growth * (1.0 - [dict get $spine_share $side]) * $area}]
 }
 
 # Each region is at least as wide as its memory columns and logic channels.
 lassign [master_size RM_IHPSG13_2P_256x16_c2_bm_bist] bank_length bank_width
 lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] store_length store_width
-set store_east_strip 40.0
+set store_east_strip 25.0
 set input_least  [expr {4 * $bank_width + 2 * 120.0 + 3 * 40.0}]
 set output_least [expr {$store_width + $store_east_strip + 60.0}]
 
-set input_width  [snap [expr {max($input_least,  $input_area  / ($utilization * $core_height))}] 4.8]
-set output_width [snap [expr {max($output_least, $output_area / ($utilization * $core_height))}] 4.8]
+set region_height [expr {$core_height - $spine}]
+set input_width  [snap [expr {max($input_least,  $input_area  / ($utilization * $region_height))}] 4.8]
+set output_width [snap [expr {max($output_least, $output_area / ($utilization * $region_height))}] 4.8]
 
 set die_width [expr {2 * $margin_x + $input_width + 4 * $part_width + 3 * $channel + $output_width}]
 set die_width [snap $die_width $site_width]
 
 puts [format "floorplan: die %.2f x %.2f um, input region %.0f um, output region %.0f um" \
     $die_width $die_height $input_width $output_width]
+
+# The outline is frozen. A netlist that asks for another stops here.
+set frozen_die {4502.88 1118.88}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.005 || abs($die_height - [lindex $frozen_die 1]) > 0.005} {
+    error [format "floorplan: die %.2f x %.2f um differs from the frozen %.2f x %.2f um" \
+        $die_width $die_height {*}$frozen_die]
+}
 puts [format "floorplan: input area %.0f um2, output area %.0f um2, macros and grown cells" \
     $input_area $output_area]
 
@@ -187,9 +201,11 @@ set column_west_b [expr {$column_east_a + $pair_lane}]
 set column_east_c [expr {$column_west_b + $bank_width + $mid_strip + $bank_width}]
 set column_west_d [expr {$column_east_c + $pair_lane}]
 
+# The columns stand in the height beside the partitions, clear of the spine.
 set middle_gap  120.0
-set memory_top  [expr {$die_height / 2 + $middle_gap / 2}]
-set memory_foot [expr {$die_height / 2 - $middle_gap / 2}]
+set column_mid  [expr {$part_y + $part_height / 2}]
+set memory_top  [expr {$column_mid + $middle_gap / 2}]
+set memory_foot [expr {$column_mid - $middle_gap / 2}]
 
 set columns [list \
     [list east $column_east_a] [list west $column_west_b] \
