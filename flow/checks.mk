@@ -99,6 +99,17 @@ check-flat-timing: $(FLAT_INPUTS)
 	for log in $(CHECKS)/flat/timing_*.log; do grep "WNS\|^FAIL\|^flat_timing" $$log; done; \
 	exit $$status
 
+.PHONY: check-reset-timing
+check-reset-timing: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS)/flat
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLAT_SETUP) FLAT_CORNER=$$corner \
+	    $(call layout,scripts/reset_timing.tcl,$(CHECKS)/flat/reset_$$corner.log) || status=1; \
+	done; \
+	grep -h "^PASS\|^FAIL" $(CHECKS)/flat/reset_slow.log $(CHECKS)/flat/reset_fast.log; \
+	exit $$status
+
 .PHONY: check-flat-clock
 check-flat-clock: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS)/flat
@@ -139,6 +150,10 @@ checks-bad: checks-bad-ci $(CELL_MODELS) $(FLAT_INPUTS)
 	  $(call layout,scripts/flat_clock.tcl,$(CHECKS)/bad/flat_clock.log) > /dev/null; \
 	  then echo "flat_clock passed a tree with 6 ns of delay cells"; exit 1; fi
 	grep "^FAIL" $(CHECKS)/bad/flat_clock.log
+	if $(FLAT_SETUP) FLAT_CORNER=slow RESET_SDC=tests/cases/reset_timing/short_period.sdc \
+	  $(call layout,scripts/reset_timing.tcl,$(CHECKS)/bad/reset_timing.log) > /dev/null; \
+	  then echo "reset_timing passed a clock of 1 ns"; exit 1; fi
+	grep -m2 "^FAIL" $(CHECKS)/bad/reset_timing.log
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -150,7 +165,7 @@ checks-bad: checks-bad-ci $(CELL_MODELS) $(FLAT_INPUTS)
 # and joins CI once those are built there. The simulation of the netlists
 # and the flat sessions belong in the sign-off run. make checks runs every
 # check on what is built and fails if any fails.
-CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock
+CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock check-reset-timing
 
 .PHONY: checks checks-ci checks-signoff
 checks-ci: check-reset $(TOP)/3_3_place.floorplan checks-bad-ci
