@@ -61,8 +61,10 @@ set_output_delay {*}$outside -min  0.00 $spine_outputs
 set_input_delay  {*}$outside -max  3.50 [get_ports rst_n]
 set_input_delay  {*}$outside -min -0.25 [get_ports rst_n]
 
-# West and east: scan segment, whose last stage is a lockup latch
+# West and east: scan segment, whose last stage is a lockup latch. The
+# latch opens at the falling edge, so scan_out holds until then and
+# scan_in needs no hold delay.
 set_input_delay  {*}$outside -max  5.40 [get_ports scan_in[*]]
-set_input_delay  {*}$outside -min -0.25 [get_ports scan_in[*]]
+set_input_delay  {*}$outside -min  3.00 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max  2.00 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min  0.00 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min -3.25 [get_ports scan_out[*]]

@@ -39,11 +39,13 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# West and east: scan segment, whose last stage is a lockup latch
-set_input_delay  {*}$outside -max 30.50 [get_ports scan_in[*]]
-set_input_delay  {*}$outside -min -0.25 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 10.00 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min  0.00 [get_ports scan_out[*]]
+# West and east: scan segment, whose last stage is a lockup latch. The
+# latch opens at the falling edge, so scan_out holds until then and
+# scan_in needs no hold delay.
+set_input_delay  {*}$outside -max  30.50 [get_ports scan_in[*]]
+set_input_delay  {*}$outside -min  19.25 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max  10.00 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min -19.50 [get_ports scan_out[*]]
 
 # Functional ports keep the functional budgets
 set west_inputs [get_ports {col_in_* chain_in_*}]

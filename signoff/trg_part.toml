@@ -110,25 +110,25 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.25, 5.4]
+input_ns = [3.0, 5.4]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [-3.25, 2.0]
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.25, 30.5]
+input_ns = [19.25, 30.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [-19.5, 10.0]
 load_ff = 10
 
 [[timing.port]]
