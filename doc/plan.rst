@@ -592,15 +592,19 @@ Ports               Mode     Input (ns)      Output (ns)
 ``chain_*``
 ``cfg_*``           both     -0.25 to 2.0    0.0 to 2.0
 ``rst_n``           both     -0.25 to 3.5
-``scan_*``          func     -0.25 to 5.4    0.0 to 2.0
-``scan_*``          shift    -0.25 to 30.5   0.0 to 10.0
+``scan_*``          func     3.0 to 5.4      -3.25 to 2.0
+``scan_*``          shift    19.25 to 30.5   -19.5 to 10.0
 =================== ======== =============== ===============
 
 In shift mode each segment's last bit leaves through a lockup latch at
 the falling edge, so ``scan_in`` may take 40 - 10 + 0.35 = 30.5 ns. In
 functional mode the scan-data pins of the scan flops are still timed,
 because the kit's scan flop does not tie their check to the enable, and
-``scan_in`` then takes 7.0 - 2.0 + 0.35 = 5.4 ns.
+``scan_in`` then takes 7.0 - 2.0 + 0.35 = 5.4 ns. The latch opens only at
+the falling edge, so ``scan_out`` promises no change before 3.5 - 0.25 =
+3.25 ns (19.5 ns in shift mode, at half the 40 ns period), and after the
+tap spread and derate of 0.22 ns ``scan_in`` sees new data no earlier than
+3.0 ns (19.25 ns). The scan inputs then need no hold delay.
 
 Each boundary path runs from a register in one partition to a register in
 its east neighbor, across the width of a partition and a channel. The
@@ -640,8 +644,8 @@ The die is a rectangle of about 4:1. From west to east it holds the input
 region, ``u_part0`` to ``u_part3`` in a row and the output region, with a
 plain channel between neighboring partitions, and a south spine runs under
 all of them along the die's south edge. The first-cut sizes follow. They are
-derived in section 16, recomputed from the first synthesis and the first
-routed run, and fixed at RTL freeze.
+derived in section 16.1, and the outline that was built, derived from the
+first routed run, is given in section 16.2.
 
 =============== ================ =============================================
 Item            First cut (um)   Content
@@ -769,7 +773,7 @@ The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. The partition may drop 1.5% from its TopMetal1
 pins to its cells and memory, and the top 1.5% from its pins to its own
 cells, its memories and every partition pin. The TopMetal2 width is
-derived in section 16.2.
+derived in section 16.3.
 
 15 Clock
 ========
@@ -786,24 +790,34 @@ just above the pin.
 
 A partition's tap is its ``clk`` pin at the middle of its south edge, and
 a region's tap is a point at the middle of the region's south edge. The
-taps are listed below with their first-cut positions.
+root pairs the taps from west to east, and each pair hangs on a branch
+buffer midway between its taps. A branch buffer also drives a spine tap
+beside it, for the top's registers in the spine, which lie too far from
+either region's tap. The taps are listed below with their positions in
+the built outline (section 16.2).
 
 =============== ========== =========
 Tap             Level      x (um)
 =============== ========== =========
-input region    top        550
-``u_part0``     partition  1,450
-``u_part1``     partition  2,240
-``u_part2``     partition  3,030
-``u_part3``     partition  3,820
-output region   top        4,370
-root            top        2,285
+input region    top        566.88
+spine, west     top        1,037.28
+``u_part0``     partition  1,507.68
+``u_part1``     partition  2,301.12
+spine, middle   top        2,697.84
+``u_part2``     partition  3,094.56
+``u_part3``     partition  3,888.00
+spine, east     top        4,135.20
+output region   top        4,382.40
+root            top        2,251.68
 =============== ========== =========
 
 From the root the tree runs along the spine on TopMetal2, with its drops
-on TopMetal1. Every tap is reached through the same number of buffers,
-with the branches matched in length and load, so the shorter branches are
-lengthened to the longest. Every tree buffer stands in top-owned area.
+on TopMetal1. Every tap is reached through the same three buffers (root,
+branch and tap buffer), but the branches are not matched in length. The
+tap buffers of the top's taps are sized so that each tap's tree arrives
+with the partitions' own tree, and the tap report (section 15.2) holds
+the spread of the taps to the target of section 13. Every tree buffer
+stands in top-owned area.
 
 Each tap drives its own level's tree, built by the tree builder, the
 partition's from its ``clk`` pin and each region's from its tap point. The
@@ -860,37 +874,68 @@ one edge straight across. The core is then 1,040 + 4 x 760 + 3 x 30 + 340
 = 4,510 um wide. With the core margins the die comes to about 4,570 um
 wide and 1,120 + 50 = 1,170 um tall, which is 3.9:1.
 
-16.2 Outline at RTL freeze
---------------------------
+16.2 Outline
+------------
 
-The RTL was frozen after the first full pass through sign-off, and the
-outline was then derived from the routed layouts of that pass. The first
-routed partition grew its cell area, with every flop at its scan twin's
-area, by 11% through the clock tree and repair, not by 18%, and read 50.9%
-routed utilization. Its core is now sized as
-(322,591 x 1.11 + 50,489) / 0.54 = 756,600 um2 at the fixed height of
-1,118.88 um (296 rows), which gives a core 676.8 um wide. The top's
-regions are sized the same way from its own cells and memories at 52%.
-The spine was doubled to 24 rows (90.72 um), because the configuration
-bus, the partitions' read data and the spine's cells did not route in
-12. The output region cannot be narrower than the result store (136.97 um
-on end) with its pin lanes, so it stands below its utilization target.
+The outline was derived again from the routed layouts of the first full
+pass through sign-off. There, with every flop at its scan twin's area, the
+cells grew by 11% through the clock tree and repair, not by 18%, and the
+spine needed 24 rows (90.72 um), because the configuration bus, the
+partitions' read data and the spine's cells did not route in 12. At 54%
+the partition's core takes (322,591 x 1.11 + 50,489) / 0.54 = 756,600
+um2.
 
-The frozen outline is listed in the following table, with the routed
-utilization that the project's own script measured on it.
+That area is fixed, so the partition's height alone sets the aspect ratio
+of the die. The top's regions are sized the same way at 52% over their
+cores beside the partitions, above the spine. Only registers and clock
+gates keep their unit's name in the netlist, so the other gates count to
+the input region, and the placer spreads part of the regions' cells into
+the spine. The configuration controller stands in the middle of the spine,
+and most of the candidate sort and output formatter in the spine under
+``u_part2`` and ``u_part3``. On the first routed top at 266 rows, the cells
+that stood in the regions were 15% fewer than the input side's count and
+28% fewer than the output side's, and the floorplan script takes these
+shares off. The output region cannot be narrower than the result store on
+end (136.97 um) with a 60 um logic lane to its west and a 25 um strip of
+rows to its east. The following table gives the outline that the floorplan
+scripts derive for several partition heights, with those shares.
+
+====== ================= ==================== ===== ================
+Rows   Partition (um)    Die (um)             Ratio Die area (um2)
+====== ================= ==================== ===== ================
+246    825.60 x 937.44   4,862.88 x 1,043.28  4.7   5,073,000
+256    792.00 x 975.24   4,670.88 x 1,081.08  4.3   5,050,000
+266    763.20 x 1,013.04 4,502.88 x 1,118.88  4.0   5,038,000
+276    739.20 x 1,050.84 4,368.48 x 1,156.68  3.8   5,053,000
+296    686.40 x 1,126.44 4,085.28 x 1,232.28  3.3   5,034,000
+====== ================= ==================== ===== ================
+
+The partition has 266 rows (a core 1,005.48 um tall), which is nearest to
+4:1 and within the die-area goals of both levels. The template memory,
+784.48 um on end, then leaves 199 um under its halo for the 98 pins of each
+side edge, so these pins stand four Metal3 tracks (1.68 um) apart and take
+165 um. Five tracks would take 206 um. Each column of the input region
+holds two memories of 419.95 um on end around a gap of 120 um, centered in
+the 1,013.04 um beside the partitions, with 26.6 um to spare above and
+below. The outline is frozen in both floorplan scripts, which stop if the
+netlist asks for another.
+
+The outline is listed in the following table, with the routed utilization
+that the project's own script measured on it in the run "Outline at 4:1"
+of the run table.
 
 =============== ====================== =====================
 Item            Size (um)              Routed utilization
 =============== ====================== =====================
-die             4,075.68 x 1,232.28
-partition       686.40 x 1,126.44      53.8%
-input region    984 wide               52.5%
-output region   240 wide               44.3%
+die             4,502.88 x 1,118.88
+partition       763.20 x 1,013.04      53.8%
+input region    1,118.4 wide           51.9%
+output region   225.6 wide             51.7%
 channel         30.24 wide
 south spine     90.72 tall
 =============== ====================== =====================
 
-The partitions stand at x = 991.68, 1,708.32, 2,424.96 and 3,141.60 um
+The partitions stand at x = 1,126.08, 1,919.52, 2,712.96 and 3,506.40 um
 and y = 98.28 um, all in orientation R0.
 
 16.3 IR drop
