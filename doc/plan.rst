@@ -752,10 +752,28 @@ Each level has one supply pair, ``VDD`` and ``VSS``, and the memories'
 array supply joins ``VDD``. In a partition, Metal1 rails run along the
 rows, vertical TopMetal1 straps cross them and join them by stacked vias,
 and horizontal Metal5 straps join the TopMetal1 straps into a mesh. The
-TopMetal1 straps are the partition's supply pins. A memory on end turns
-its Metal4 stripes east to west, parallel to Metal5, so the TopMetal1
-straps cross every memory on end and join its stripes by stacked vias
-through Metal5.
+TopMetal1 straps are the partition's supply pins. The rails' stacked vias
+pass through Metal5, so every Metal5 strap lies midway between two rails
+and never over one. A memory on end turns its Metal4 stripes east to
+west, parallel to Metal5, so the TopMetal1 straps cross every memory on
+end and join its stripes by stacked vias through Metal5. The TopMetal1
+pitch is below the 18.9 um over which the memory's array supply pins run,
+so every pin is crossed wherever the memory stands. The Metal5 straps stop
+at the last TopMetal1 strap west of the memory.
+
+The partition's grid is listed in the following table. A pitch is that of
+one net, and an offset runs from the core's south or west edge to the
+center line of the first strap, which is ``VSS``. Each ``VDD`` strap lies
+half a pitch beyond its ``VSS`` strap. The sizes are derived in section
+16.3.
+
+========= =========== ========== ========== ===========
+Layer     Direction   Width (um) Pitch (um) Offset (um)
+========= =========== ========== ========== ===========
+Metal1    east-west   0.44       7.56       0
+Metal5    east-west   2.10       75.60      1.89
+TopMetal1 north-south 3.20       18.24      6.00
+========= =========== ========== ========== ===========
 
 In the top, Metal1 rails and vertical TopMetal1 straps cover the regions,
 the spine and the channels, and horizontal TopMetal2 straps run the die's
@@ -769,7 +787,7 @@ The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. The partition may drop 1.5% from its TopMetal1
 pins to its cells and memory, and the top 1.5% from its pins to its own
 cells, its memories and every partition pin. The TopMetal2 width is
-derived in section 16.2.
+derived in section 16.3.
 
 15 Clock
 ========
@@ -904,6 +922,24 @@ TopMetal2, L = 4,570 um and a drop of 1.5% of 1.2 V (18 mV), W comes to
 least width, because the straps alone then take the top's whole share
 before the vias and the regions' TopMetal1 straps add theirs. The current
 is recomputed from the power of the sustained workload.
+
+The partition's sign-off runs read 24.6 mW in the sustained workload at
+the typical corner, 20.5 mA a net at 1.2 V or 27 nA/um2 over its core.
+Its share is 1.5% of 1.2 V, 18 mV. With the top's TopMetal2 straps feeding
+every TopMetal1 strap once a net every 116 um, a TopMetal1 strap drops
+5 uV between feeds, a rail's stacked vias 42 uV (3.7 uA through 11.3 ohm)
+and a rail 3 uV, about 50 uV in all, and sign-off on the mesh reads
+0.21 mV (0.018%). The drop therefore sets neither layer. The TopMetal1
+pitch follows the memory's pins (section 14.5), and a 3.20 um strap
+carries at most 0.5 mA against the kit's 48 mA. Metal5 carries current
+only between TopMetal1 straps at different voltages, and even the 0.50 mA
+of a TopMetal1 strap that lost its feed would reach it over the 13 Metal5
+straps of its net with about 20 uV. The Metal5 width is the least that
+takes two rows of TopVia1 cuts at a crossing, 2.10 um, where a strap
+midway between two rails may be up to 2.68 um wide before it comes within
+0.24 um of their stacked vias. Each strap closes 6 Metal5 tracks, so the
+pitch of 75.6 um (20 rows) takes 12 tracks in 180, and global routing
+counted 7.4% fewer Metal5 resources with the mesh.
 
 16.4 Timing margins
 -------------------
