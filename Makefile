@@ -34,6 +34,7 @@ include tools/tools.mk
 include flow/trg_part/part.mk
 include flow/trg_top/top.mk
 include flow/checks.mk
+include flow/views.mk
 
 .PHONY: all
 all: part-place
@@ -65,8 +66,12 @@ ci: ci-function-trg_part ci-function-trg_top part-ci part-early part-views top-e
 
 # Every level from its sources to GDS and through the sign-off command,
 # the partition first since the top's run reads its verdict, then the
-# project's own checks on the routed block.
+# hand-off views and the project's own checks on the routed block. The
+# checks also run where a view fails, and either failure fails the target.
 .PHONY: signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks
+	status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
