@@ -142,3 +142,40 @@ $(VIEWS)/manifest.txt: $(VIEW_FILES)
 
 .PHONY: views
 views: $(VIEWS)/manifest.txt
+
+# ----------------------------------------------------------------------------
+# Liberty check
+# ----------------------------------------------------------------------------
+
+# The block's Liberty must give every port the setup, hold and clock-to-
+# output that flat timing of both routed levels gives it, at slow and fast,
+# within 10 ps. The partitions stand in the Liberty's session as their own
+# views, not as netlists with wires, which moves the tree by a few ps. The
+# reset is asynchronous, and its bound leaves the clock latency out, which
+# a Liberty arc cannot, so it is not compared.
+LIBERTY_TOLERANCE := 0.010
+liberty_check = $(PYTHON_EXE) scripts/liberty_check.py --liberty $(1) --flat $(2) --corner $(3) \
+  --tolerance $(LIBERTY_TOLERANCE) --asynchronous rst_n > $(4) 2>&1
+
+.PHONY: check-liberty check-liberty-bad
+check-liberty:
+	mkdir -p $(CHECKS)/liberty
+	status=0; \
+	for corner in slow fast; do \
+	  $(VIEW_FLAT) FLAT_CORNER=$$corner CHECK_SDC=$(VIEWS)/trg_top.view.sdc CHECK_OUT=$(CHECKS)/liberty/flat_$$corner.tsv \
+	    $(call layout,scripts/port_arcs.tcl,$(CHECKS)/liberty/flat_$$corner.log) \
+	  && $(call liberty_check,$(VIEWS)/trg_top_$$corner.lib,$(CHECKS)/liberty/flat_$$corner.tsv,$$corner,$(CHECKS)/liberty/check_$$corner.log) \
+	  || status=1; \
+	  grep -v "^PASS" $(CHECKS)/liberty/check_$$corner.log; \
+	done; \
+	exit $$status
+
+# A fast view that took the slow clock-to-output must be refused.
+check-liberty-bad:
+	mkdir -p $(CHECKS)/bad
+	grep -v set_driving_cell $(TOP_SDC) > $(CHECKS)/bad/liberty.sdc
+	$(VIEW_FLAT) FLAT_CORNER=fast CHECK_SDC=$(CHECKS)/bad/liberty.sdc CHECK_OUT=$(CHECKS)/bad/liberty_flat.tsv \
+	  $(call layout,scripts/port_arcs.tcl,$(CHECKS)/bad/liberty_flat.log)
+	if $(call liberty_check,tests/cases/liberty_check/bad_fast.lib,$(CHECKS)/bad/liberty_flat.tsv,fast,$(CHECKS)/bad/liberty.log); \
+	  then echo "liberty_check passed a fast view with slow delays"; exit 1; fi
+	grep "FAIL fast cand_valid" $(CHECKS)/bad/liberty.log
