@@ -140,8 +140,13 @@ $(VIEWS)/manifest.txt: $(VIEW_FILES)
 	done > $@
 	cat $@
 
-.PHONY: views
-views: $(VIEWS)/manifest.txt
+# The top is built against the partition's routed views, which must exist
+# when make reads the top's rules, so the partition is built first.
+.PHONY: views view-files
+views: part-views
+	$(MAKE) view-files
+
+view-files: $(VIEWS)/manifest.txt
 
 # ----------------------------------------------------------------------------
 # Liberty check
