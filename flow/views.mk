@@ -81,7 +81,8 @@ $(VIEWS)/trg_top.%.sdc: constraints/trg_top.%.sdc $(VIEWS)/sdc/%.slow.signoff.ts
 	for corner in slow fast; do \
 	  $(call view_session,trg_top,ports,$(VIEWS)/sdc/$*.$$corner.handoff.tsv,handoff_$*_$$corner,VIEW_CORNER=$$corner VIEW_SDC=$@ VIEW_SPEF=$(VIEWS)/trg_top_$$corner.spef) \
 	  && tclsh scripts/handoff_sdc.tcl compare $$corner $(VIEWS)/sdc/$*.$$corner.signoff.tsv $(VIEWS)/sdc/$*.$$corner.handoff.tsv \
-	  || exit 1; \
+	    > $(VIEWS)/sdc/$*.$$corner.compare.rpt; \
+	  status=$$?; cat $(VIEWS)/sdc/$*.$$corner.compare.rpt; [ $$status = 0 ] || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
