@@ -107,7 +107,7 @@ if {$action eq "write"} {
 # Every port that sign-off's constraints time must be timed by the hand-off
 # file too. The slacks differ by the derate and pessimism removal on the
 # clock path of sign-off's reference register, which the hand-off numbers
-# leave to the chip's own analysis; the largest difference is printed.
+# leave to the chip's own analysis. The range of the differences is printed.
 if {$action eq "compare"} {
   lassign $argv - corner signoff_file handoff_file
   set column [dict get {slow 1 fast 2} $corner]
@@ -116,8 +116,7 @@ if {$action eq "compare"} {
   set handoff [dict get [read_ports $handoff_file] port]
   set failures 0
   set compared 0
-  set largest 0.0
-  set where ""
+  set differences {}
   dict for {port fields} $signoff {
     set expected [lindex $fields $column]
     set seen [expr {[dict exists $handoff $port] ? [lindex [dict get $handoff $port] $column] : ""}]
@@ -128,16 +127,15 @@ if {$action eq "compare"} {
     }
     if {![timed $expected]} continue
     incr compared
-    if {abs($seen - $expected) > abs($largest)} {
-      set largest [expr {$seen - $expected}]
-      set where $port
-    }
+    lappend differences [list [expr {$seen - $expected}] $port]
   }
-  if {$failures} {
+  if {$failures || !$compared} {
+    puts "FAIL sdc $corner: $failures ports timed differently, $compared compared"
     exit 1
   }
-  puts [format "PASS sdc %s: %d ports timed alike, %s slack at most %+.3f ns from sign-off's (%s)" \
-    $corner $compared $check $largest $where]
+  set differences [lsort -real -index 0 $differences]
+  puts [format "PASS sdc %s: %d ports timed alike, %s slack %+.3f (%s) to %+.3f ns (%s) from sign-off's" \
+    $corner $compared $check {*}[lindex $differences 0] {*}[lindex $differences end]]
   exit 0
 }
 
