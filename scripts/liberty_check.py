@@ -135,15 +135,18 @@ if clock_slew is None or not flat:
 # Each port's arcs at the flat session's clock slew, input slew and load:
 # setup and hold as the larger of rise and fall, the clock-to-output delay
 # as the later edge and, from the early group where one is given, the
-# earlier. A single group serves a timer for both.
+# earlier. A single group serves a timer for both. An output pin's own
+# capacitance holds the block's wire behind it, and a timer adds it to the
+# load outside, so the tables are read at that sum.
 arcs = {}
 for name, body in pins(cells[0]):
     if name not in flat:
         continue
     direction, slew_or_load = flat[name][0], flat[name][1]
+    own = next((float(value) for key, value, _ in body if key == "capacitance"), 0.0)
     point = {"related_pin_transition": clock_slew, "input_net_transition": clock_slew,
              "constrained_pin_transition": slew_or_load if direction == "input" else 0.0,
-             "total_output_net_capacitance": slew_or_load if direction == "output" else 0.0}
+             "total_output_net_capacitance": slew_or_load + own if direction == "output" else 0.0}
     found = {}
     for group, _, items in body:
         if group != "timing":
