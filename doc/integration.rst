@@ -350,14 +350,17 @@ analysis derates them as it does any cell's.
 The project's Liberty check compares the slow and fast views with flat
 timing of both routed levels, port by port. Each input's setup and hold
 and each output's early and late clock-to-output delay must agree within
-10 ps. The partitions stand in the Liberty's session as their own views
-rather than as netlists with wires, which moves the tree by a few ps,
-and the tolerance covers that. A driving cell counted into the arcs
-(20 to 25 ps at slow) or a view of the wrong corner fails it. The reset
-is not compared, because its bound leaves the clock latency out and a
-Liberty arc cannot. On the build of section 13 the largest difference
-was 5 ps at slow (``pix_busy`` and ``scan_out``) and 2 ps at fast, with
-every input's setup and hold equal (run checks).
+10 ps. An output pin's capacitance in the view holds the block's own wire
+behind the pin, and a timer adds it to the load outside, so the check
+reads the tables at that sum as a timer does. The partitions stand in the
+Liberty's session as their own views rather than as netlists with wires,
+which can move the tree by a few ps, and the tolerance covers that. A
+driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
+wrong corner fails it. The reset is not compared, because its bound
+leaves the clock latency out and a Liberty arc cannot. On the build of
+section 13 no port differed by more than 1 ps at slow or at fast (run
+checks), and on a clean rebuild with the reshaped partition by no more
+than 2 ps (run rebuild).
 
 The partition's views are written the same way before the top is built,
 from the partition's own extraction at nominal RC, because the top's
@@ -401,9 +404,9 @@ for the minimum, so at the typical corner they are approximate.
 13 Runs
 =======
 
-The figures above come from the runs listed below, all on the routed
-layouts built from commit ``7e9f1fe``, whose flow is unchanged up to
-commit ``3d8e1a6``.
+The figures above come from the runs listed below. All but the last ran
+on the routed layouts built from commit ``7e9f1fe``, whose flow is
+unchanged up to commit ``3d8e1a6``.
 
 =========== ======================================================================
 Run         What was run
@@ -415,5 +418,9 @@ taps        the H-tree tap report of the same run of the top flow
 views       ``make views`` on these layouts, with the scripts of commit
             ``1f35a42``
 checks      ``make checks`` on these layouts, with the scripts of commit
-            ``2647309``
+            ``2647309``, and the Liberty check again with its script of
+            commit ``fc7088f``
+rebuild     ``make views`` from a clean build folder at commit ``f934b0b``,
+            with the partition reshaped to 266 rows, and the Liberty check
+            of commit ``fc7088f`` on its views
 =========== ======================================================================

@@ -156,7 +156,7 @@ view-files: $(VIEWS)/manifest.txt
 # The block's Liberty must give every port the setup, hold and clock-to-
 # output that flat timing of both routed levels gives it, at slow and fast,
 # within 10 ps. The partitions stand in the Liberty's session as their own
-# views, not as netlists with wires, which moves the tree by a few ps. The
+# views, not as netlists with wires, which can move the tree by a few ps. The
 # reset is asynchronous, and its bound leaves the clock latency out, which
 # a Liberty arc cannot, so it is not compared.
 LIBERTY_TOLERANCE := 0.010
