@@ -24,9 +24,12 @@ top   2026-12-22 placement, RTL     +0.52   0     -      -        -     -       
 part  2026-12-22 sign-off           +0.030  0     +0.008 0        0     356,871   ``2026-12-22-partition-signoff.rst``
 part  2026-12-23 sign-off (PASS)    +0.008  0     +0.023 0        0     357,103   ``2026-12-22-partition-signoff.rst``
 top   2026-12-23 sign-off           +0.364  0     +0.098 0        0     255,720   ``2026-12-23-top-signoff.rst``
+top   2026-12-23 hand-off views     +0.325  0     +0.078 -        -     -         ``2026-12-23-hand-off-views.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
 placement figures are taken with ideal clocks. Overflow counts global
 route edges short of tracks. The sign-off rows are whole runs of the
-sign-off command, whose main figures stand in ``signoff.csv``.
+sign-off command, whose main figures stand in ``signoff.csv``. The
+hand-off row gives the flat setup and hold of both levels on the same
+layout.
