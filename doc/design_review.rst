@@ -102,3 +102,54 @@ pixels that are never negative, shape 0 scores at least as high as shapes
 the reference set loaded the winners come only from ``u_part0`` and
 ``u_part2``. ``test=partitions`` therefore loads the reference templates
 regrouped, so that winners come from all four partitions.
+
+2 Review of the outline at 4:1
+==============================
+
+The outline was derived again at 4.0:1 (sections 14.1, 14.3, 15.1, 16.1
+and 16.2), and the changed sections were reviewed against the requirements
+and the floorplan scripts before the closing runs. The findings are listed
+below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+O1   The regions were sized on     high     The specification states       utilization script on
+     the claim that part of their           where the units stand and      the routed top
+     units stand in the spine               that the shares are measured   (``make top-targets``);
+     below them, while the                  on the first routed top at     top's global route
+     candidate sort and output              this height; the spread of     overflow; flat timing
+     formatter stand under                  units along the spine stays    (``make
+     ``u_part2`` and ``u_part3``            a listed weakness (16.2)       check-flat-timing``)
+O2   The input memory columns      high     The columns are centered in    floorplan check of
+     were centered on the die and           the height beside the          keep-outs and macros
+     reached 18.8 um into the               partitions, clear of the       (``make
+     spine, over the input tap              spine (16.2)                   check-floorplan``); tap
+                                                                           report
+O3   Two rows of the outline       medium   Table recomputed with the      the floorplan script's
+     table were one width step              script's own formula; 266      die line
+     off, so 266 rows was not the           rows is chosen as nearest
+     least area                             to 4:1 (16.2)
+O4   Both levels lie less than     medium   The outline is frozen in both  sign-off goals on
+     one width step under their             floorplan scripts, which stop  ``die_area_um2`` at both
+     die-area goals, and the                on another (16.2)              levels
+     scripts re-derived the
+     outline on every run
+O5   The top's strap drop used     medium   The built straps and their     sign-off IR check of the
+     the first-cut length of                drop are given (16.3)          routed top
+     4,570 um
+O6   The tap table held the first  medium   Table of built taps with the   tap report
+     cut, and the text claimed              spine taps; the text says      (``make top-targets``)
+     branches lengthened to the             what the script does (15.1)
+     longest
+O7   ``u_part3``'s configuration   low      None; the budget holds         flat timing
+     pins lie 11% further from                                             (``make
+     the input region                                                      check-flat-timing``);
+                                                                           sign-off setup at slow
+O8   The room under the template   low      Text corrected to 199 um;      routing checks of the
+     memory was given as 201 um             five tracks would take 206     routed top; flat hold
+                                            um (16.2)
+O9   The strip east of the result  low      Reason given: the least width  floorplan check;
+     store was cut with no reason           that holds the store, its      utilization script
+                                            lanes and the 52% (16.2)
+==== ============================= ======== ============================== ==========================
