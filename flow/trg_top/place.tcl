@@ -14,97 +14,74 @@ set density 0.60
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Chain k enters at scan_in[k], runs through its band of the input region
-# into u_part0, through the partitions, then from u_part3 through its band
-# of the output region to scan_out[k]. The input segment ends in a lockup
-# latch, since u_part0 is clocked from another branch of the tree.
-proc chain_walk {flops chains k column_width} {
-    set total [llength $flops]
-    set band [lrange [lsort -integer -index 2 $flops] [expr {$k * $total / $chains}] [expr {($k + 1) * $total / $chains - 1}]]
-    set step [ord::microns_to_dbu $column_width]
-    set walk {}
-    foreach flop $band {
-        lassign $flop inst x y
-        set column [expr {$x / $step}]
-        lappend walk [list $inst $column [expr {$column % 2 ? -$y : $y}]]
-    }
-    lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $walk]] { lindex $flop 0 }
-}
-
-proc thread_chain {walk first_net} {
-    set previous $first_net
-    foreach inst $walk {
-        [$inst findITerm SCD] connect $previous
-        set q [$inst findITerm Q]
-        if {[$q getNet] eq "NULL"} {
-            $q connect [new_net [ord::get_db_block] "[$inst getName]_scan"]
-        }
-        set previous [$q getNet]
-    }
-    return $previous
-}
-
-proc stitch_top_chains {chains first_part last_part} {
-    global output_units
+# Chain k enters at scan_in[k] and runs through the input side into
+# u_part0, through the partitions, then from u_part3 through the output
+# side to scan_out[k]. Flops west of the middle of the partition row, in
+# the input region or the western half of the spine, form the input side,
+# and the rest the output side. The input side ends in a lockup latch,
+# since u_part0 is clocked from another branch of the tree.
+proc stitch_top_chains {chains partition} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
+    set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition"] { get_full_name $cell }]]
+    set first [$block findInst [lindex $partitions 0]]
+    set last  [$block findInst [lindex $partitions end]]
+    set middle [expr {([[$first getBBox] xMin] + [[$last getBBox] xMax]) / 2}]
 
     set input_flops  {}
     set output_flops {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-        set box [$inst getBBox]
-        set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set segment input_flops
-        foreach unit $output_units {
-            if {[string match $unit [$inst getName]]} { set segment output_flops }
+    foreach flop [scan_flops $block] {
+        if {[lindex $flop 0] < $middle} {
+            lappend input_flops $flop
+        } else {
+            lappend output_flops $flop
         }
-        lappend $segment $flop
     }
+
+    set scan_inputs  {}
+    set part_inputs  {}
+    set part_outputs {}
+    set scan_outputs {}
+    for {set k 0} {$k < $chains} {incr k} {
+        lappend scan_inputs  [port_center [$block findBTerm "scan_in\[$k\]"]]
+        lappend part_inputs  [box_center [[$first findITerm "scan_in\[$k\]"] getBBox]]
+        lappend part_outputs [box_center [[$last findITerm "scan_out\[$k\]"] getBBox]]
+        lappend scan_outputs [port_center [$block findBTerm "scan_out\[$k\]"]]
+    }
+    set input_side  [order_segments $input_flops $scan_inputs $part_inputs]
+    set output_side [order_segments $output_flops $part_outputs $scan_outputs]
 
     set clock_net [[$block findBTerm clk] getNet]
     for {set k 0} {$k < $chains} {incr k} {
-        set port_in  [[$block findBTerm "scan_in\[$k\]"] getNet]
-        set part_in  [[$block findInst $first_part] findITerm "scan_in\[$k\]"]
-        set part_out [[$block findInst $last_part] findITerm "scan_out\[$k\]"]
+        set part_in  [$first findITerm "scan_in\[$k\]"]
+        set part_out [$last findITerm "scan_out\[$k\]"]
 
-        # Input segment and its lockup latch in front of the first partition
-        $part_in disconnect
-        set walk [chain_walk $input_flops $chains $k 40.0]
-        set last [thread_chain $walk $port_in]
-        set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$k"]
-        set high  [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$k"]
-        [$latch findITerm D] connect $last
-        [$latch findITerm GATE_N] connect $clock_net
-        [$high findITerm L_HI] connect [new_net $block "scan_lockup_reset_$k"]
-        [$latch findITerm RESET_B] connect [[$high findITerm L_HI] getNet]
-        [$latch findITerm Q] connect [new_net $block "scan_part_in_$k"]
-        $part_in connect [[$latch findITerm Q] getNet]
-        set box [[lindex $walk end] getBBox]
-        place_beside $latch [$box xMin] [$box yMin]
-        place_beside $high  [$box xMin] [$box yMin]
+        # Input side and its lockup latch in front of the first partition
+        set walk [lindex $input_side $k]
+        set last_net [thread_chain $block $walk [[$block findBTerm "scan_in\[$k\]"] getNet]]
+        if {[$block findInst "scan_lockup_$k"] eq "NULL"} {
+            $part_in disconnect
+            $part_in connect [new_net $block "scan_part_in_$k"]
+        }
+        hang_lockup_latch $block $k $last_net [$part_in getNet] $clock_net sg13g2_dllrq_1 sg13g2_tiehi [lindex $walk end]
 
-        # Output segment from the last partition to the port, whose last
-        # flop keeps its own loads and drives the port through a buffer
+        # Output side from the last partition to the port, whose last flop
+        # keeps its own loads and drives the port through a buffer
         if {[$part_out getNet] eq "NULL"} {
             $part_out connect [new_net $block "scan_part_out_$k"]
         }
-        set walk [chain_walk $output_flops $chains $k 40.0]
-        set last [thread_chain $walk [$part_out getNet]]
-        set port_out [[$block findBTerm "scan_out\[$k\]"] getNet]
-        foreach iterm [$port_out getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                $iterm disconnect
-                remove_unread_driver $driver
-            }
+        set walk [lindex $output_side $k]
+        set last_net [thread_chain $block $walk [$part_out getNet]]
+        set buffer [$block findInst "scan_out_buffer_$k"]
+        if {$buffer eq "NULL"} {
+            set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+            free_output_port $port_net
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$k"]
+            [$buffer findITerm X] connect $port_net
+            place_beside $buffer [lindex $walk end]
         }
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$k"]
-        [$buffer findITerm A] connect $last
-        [$buffer findITerm X] connect $port_out
-        set box [[lindex $walk end] getBBox]
-        place_beside $buffer [$box xMin] [$box yMin]
-        puts "scan: chain $k has [llength [chain_walk $input_flops $chains $k 40.0]] + [llength $walk] top flops"
+        connect_again [$buffer findITerm A] $last_net
+        puts "scan: chain $k has [llength [lindex $input_side $k]] + [llength $walk] top flops"
     }
 }
 
@@ -122,8 +99,7 @@ switch $step {
         set_placement_padding -global -left 1 -right 1
         global_placement -density $density
 
-        set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == trg_part"] { get_full_name $cell }]]
-        stitch_top_chains 8 [lindex $partitions 0] [lindex $partitions end]
+        stitch_top_chains 8 trg_part
         global_connect
 
         save_stage $build_dir 3_1_global
