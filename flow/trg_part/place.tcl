@@ -32,6 +32,10 @@ switch $step {
 
     global_placement -timing_driven -incremental -density $density
 
+    # The timing-driven placement moves the flops, so the chains are
+    # ordered again on their new places.
+    stitch_scan_chains 8 scan_in scan_out clk sg13g2_dllrq_1 sg13g2_tiehi
+
     # Buffers at the ports, then trees for the nets of high fan-out. The
     # scan enable is held by case analysis but still needs its tree.
     estimate_parasitics -placement

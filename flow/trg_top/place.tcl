@@ -112,6 +112,10 @@ switch $step {
         set_placement_padding -global -left 1 -right 1
         global_placement -timing_driven -incremental -density $density
 
+        # The timing-driven placement moves the flops, so the chains are
+        # ordered again on their new places.
+        stitch_top_chains 8 trg_part
+
         # Buffers at the ports, then trees for the nets of high fan-out. The
         # scan enable and test mode are held by case analysis but still need
         # their trees. The cells' own slew limit lets a small gate drive a
