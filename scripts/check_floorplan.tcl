@@ -326,11 +326,31 @@ proc tied_high {latch} {
   return 0
 }
 
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc apart {a b} {
+  um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Each segment must start at a flop beside the pin that feeds it and end at
+# one beside the pin that it feeds, at most this margin farther from the
+# pin than the nearest scan flop of the level. The chains of one level
+# share their pins, so only one of them can take the nearest flop.
+set end_margin 100.0
+set flop_centers [lmap inst $scan_flops { center [$inst getBBox] }]
+proc nearest_flop {point} {
+  global flop_centers
+  tcl::mathfunc::min {*}[lmap flop $flop_centers { apart $flop $point }]
+}
+
 # Each chain is walked from its input port as a list of steps: scan flops,
 # lockup latches and, at a top, the hardened blocks that it passes from
 # their scan input to the scan output of the same number.
 set segments {}
 set chained {}
+set total_wire 0.0
 for {set k 0} {$k < $chains} {incr k} {
   set port [$block findBTerm "$scan_in\[$k\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -408,6 +428,56 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   set lengths [lmap length $lengths { if {$length == 0} continue; set length }]
 
+  # Points of the chain with the scan pins of the blocks that it passes,
+  # and the wire between them outside the blocks
+  set points [list [list pin [center [pin_box $port]]]]
+  foreach step $steps {
+    lassign $step kind inst
+    if {$kind eq "block"} {
+      lappend points [list pin [center [[$inst findITerm "$scan_in\[$k\]"] getBBox]]]
+      lappend points [list block [center [[$inst findITerm "$scan_out\[$k\]"] getBBox]]]
+    } else {
+      lappend points [list $kind [center [$inst getBBox]]]
+    }
+  }
+  if {$reached} {
+    lappend points [list pin [center [pin_box [$block findBTerm "$scan_out\[$k\]"]]]]
+  }
+  set wire 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    if {[lindex $to 0] ne "block"} {
+      set wire [expr {$wire + [apart [lindex $from 1] [lindex $to 1]]}]
+    }
+  }
+  set total_wire [expr {$total_wire + $wire}]
+
+  # Ends of each run of flops against its pins, past any lockup latch
+  set ends {}
+  set run -1
+  set feed ""
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] kind place
+    if {$kind in {pin block}} {
+      set feed $place
+    }
+    if {$kind ne "flop"} continue
+    if {$feed ne ""} {
+      incr run
+      set from_pin [apart $place $feed]
+      set nearest [nearest_flop $feed]
+      lappend ends [expr {$from_pin <= $nearest + $end_margin}] \
+        "$scan_in\[$k\] segment $run starts [format %.0f $from_pin] um from its pin, the nearest flop [format %.0f $nearest] um"
+      set feed ""
+    }
+    if {[lindex $points $i+1 0] eq "flop"} continue
+    set target [lsearch -inline -index 0 [lrange $points $i+1 end] pin]
+    if {$target eq ""} continue
+    set to_pin [apart $place [lindex $target 1]]
+    set nearest [nearest_flop [lindex $target 1]]
+    lappend ends [expr {$to_pin <= $nearest + $end_margin}] \
+      "$scan_in\[$k\] segment $run ends [format %.0f $to_pin] um from its pin, the nearest flop [format %.0f $nearest] um"
+  }
+
   # A level with no hardened blocks is a partition, and its neighbour takes
   # the scan output on another tap, so the chain ends in a lockup latch.
   if {![llength $hardened] && $previous ne "latch"} {
@@ -423,10 +493,14 @@ for {set k 0} {$k < $chains} {incr k} {
     set west_east [expr {[$first xMin] < [$core xMin] + $third && [$last xMax] > [$core xMax] - $third}]
     set ok [expr {$ok && $west_east}]
     append text [expr {$west_east ? ", enters west and leaves east" : ", does not run west to east"}]
+    append text [format ", %.0f um of wire" $wire]
   } else {
     set ok 0
   }
   result $ok chains $text
+  foreach {end_ok end_text} $ends {
+    result $end_ok chains $end_text
+  }
   dict set segments $k $lengths
   lappend chained {*}$flops
 }
@@ -442,6 +516,7 @@ for {set i 0} {$i < $places} {incr i} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   result [expr {$spread <= 1}] chains "segment $i lengths $lengths differ by $spread flops, at most 1"
 }
+puts [format "chains: %.0f um of wire between the chains' pins and cells, outside blocks" $total_wire]
 set missing [expr {[llength $scan_flops] - [llength [lsort -unique $chained]]}]
 result [expr {[llength $scan_flops] > 0 && $missing == 0}] chains "[llength $scan_flops] scan flops, $missing in no chain"
 
