@@ -434,18 +434,25 @@ level through buffer trees with no register, so all levels switch in the
 same cycle.
 
 There are eight scan chains. Chain k runs from ``scan_in[k]`` on the west
-edge through the input region, ``u_part0`` to ``u_part3`` and the output
-region to ``scan_out[k]`` on the east edge. Each partition's segment of a
+edge through the top's input side, ``u_part0`` to ``u_part3`` and the
+top's output side to ``scan_out[k]`` on the east edge. The input side
+holds the top's flops in the input region and in the spine west of the
+middle of the partition row, and the output side the other top flops. The
+input side ends in a lockup latch in front of ``u_part0``. Each partition's segment of a
 chain enters on its west edge and leaves on its east edge, in the band of
 the column ports, and ends in a lockup latch that is transparent while
 ``clk`` is low. The next segment hangs off another tap, and the latch
 passes the last bit along at the falling edge, half a cycle late, so the
-tap spread cannot break hold in shift. The eight segments of one level
-differ in length by one flop at most.
+tap spread cannot break hold in shift. At each place in the chains, the
+eight segments differ in length by one flop at most.
 
 In the RTL the scan outputs are tied low. The flow replaces the flops by
 scan flops after the floorplan and stitches each level's segments by
-location after the first global placement, the partition in its own run.
+location after the first global placement and again after the
+timing-driven placement, the partition in its own run. Each segment starts
+at the free flop nearest the pin that feeds it and ends, with its lockup
+latch, at the free flop nearest the pin that it feeds, and the flops
+between are walked in columns and shortened.
 The memories are not in the chains, but the registers of their read data
 are.
 

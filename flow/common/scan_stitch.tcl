@@ -75,12 +75,6 @@ proc scan_flops {block} {
   return $flops
 }
 
-proc mean_point {points} {
-  set count [llength $points]
-  list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
-       [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
-}
-
 # The count flops nearest the point, south to north
 proc nearest_flops {flops point count} {
   set ranked [lsort -integer -index 0 [lmap flop $flops { list [distance $flop $point] $flop }]]
@@ -127,8 +121,7 @@ proc shorten_walk {walk {reach 80}} {
 
 # Orders flops {x y inst} into one segment per chain, from its entry point
 # in the west to its exit point in the east, and returns the instances of
-# each. A segment starts and ends at flops nearest the pins, matched by
-# height. The other flops are split by height into bands of equal count,
+# each. A segment starts and ends at the free flops nearest its own pins. The other flops are split by height into bands of equal count,
 # the southern band to the chain whose entry is southmost, and each band
 # is walked in columns, up and down in turn, and then shortened.
 proc order_segments {flops entries exits {column_width 40.0}} {
@@ -144,11 +137,20 @@ proc order_segments {flops entries exits {column_width 40.0}} {
   }
   set by_height [lmap entry [lsort -integer -index 1 $by_height] { lindex $entry 0 }]
 
-  # Heads and tails
-  set heads [nearest_flops $flops [mean_point $entries] $chains]
-  set flops [without $flops $heads]
+  # Heads and tails, each the free flop nearest its own pin
+  set heads {}
+  foreach k $by_height {
+    set head [lindex [nearest_flops $flops [lindex $entries $k] 1] 0]
+    lappend heads $head
+    set flops [without $flops [list $head]]
+  }
   set candidates [lmap flop $flops { if {[samples_port $flop]} continue; set flop }]
-  set tails [nearest_flops $candidates [mean_point $exits] $chains]
+  set tails {}
+  foreach k $by_height {
+    set tail [lindex [nearest_flops $candidates [lindex $exits $k] 1] 0]
+    lappend tails $tail
+    set candidates [without $candidates [list $tail]]
+  }
   set flops [without $flops $tails]
 
   # Bands by height, each walked in columns
