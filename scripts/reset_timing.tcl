@@ -33,6 +33,7 @@ proc area_of {name} {
 # ----------------------------------------------------------------------------
 
 set counts     [dict create]
+set tied       [dict create]
 set recoveries [dict create]
 set removals   [dict create]
 foreach pin [get_pins -hierarchical */RESET_B] {
@@ -42,6 +43,13 @@ foreach pin [get_pins -hierarchical */RESET_B] {
   set removal  [get_property $pin slack_min]
   if {![string is double -strict $recovery] || ![string is double -strict $removal] ||
       abs($recovery) > 1e6 || abs($removal) > 1e6} {
+    # Registers without reset have the pin tied high through buffers, so
+    # the pin itself is the only start of its fan-in.
+    set starts [get_fanin -to $pin -flat -startpoints_only]
+    if {[llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq $name} {
+      dict incr tied $area
+      continue
+    }
     puts "FAIL $corner: $name has no recovery or removal check"
     incr failures
     continue
@@ -70,9 +78,10 @@ foreach area [lsort [dict keys $counts]] {
   if {!$ok} {
     incr failures
   }
-  puts [format "%s %s: %-14s %5d pins, recovery %6.3f ns (%s), removal %6.3f ns (%s)" \
+  set untimed [expr {[dict exists $tied $area] ? [dict get $tied $area] : 0}]
+  puts [format "%s %s: %-14s %5d pins, recovery %6.3f ns (%s), removal %6.3f ns (%s), %d tied" \
     [expr {$ok ? "PASS" : "FAIL"}] $corner $area [dict get $counts $area] \
-    $recovery $recovery_pin $removal $removal_pin]
+    $recovery $recovery_pin $removal $removal_pin $untimed]
 }
 
 if {$failures} {
