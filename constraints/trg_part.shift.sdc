@@ -58,7 +58,8 @@ set spine_inputs [get_ports {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay  {*}$outside -max  2.00 $spine_inputs
 set_input_delay  {*}$outside -min -0.25 $spine_inputs
 set spine_outputs [get_ports {cfg_rdata[*] cfg_rvalid}]
-set_output_delay {*}$outside -max  2.00 $spine_outputs
+set_output_delay {*}$outside -max  2.00 [get_ports cfg_rdata[*]]
+set_output_delay {*}$outside -max  2.50 [get_ports cfg_rvalid]
 set_output_delay {*}$outside -min  0.00 $spine_outputs
 set_input_delay  {*}$outside -max  3.50 [get_ports rst_n]
 set_input_delay  {*}$outside -min -0.25 [get_ports rst_n]

@@ -598,10 +598,18 @@ Ports               Mode     Input (ns)      Output (ns)
 ``col_*``,          both     -0.25 to 2.5    0.0 to 4.9
 ``chain_*``
 ``cfg_*``           both     -0.25 to 2.0    0.0 to 2.0
+``cfg_rvalid``      both                     0.0 to 2.5
 ``rst_n``           both     -0.25 to 3.5
 ``scan_*``          func     3.0 to 5.4      -3.25 to 2.0
 ``scan_*``          shift    19.25 to 30.5   -19.5 to 10.0
 =================== ======== =============== ===============
+
+``cfg_rvalid`` enables the clock gate of the read-data register in the
+configuration controller, which stands in the middle of the spine, up to
+1.5 mm from a partition's pin. The gate's clock arrives ahead of the
+registers' clocks, so the path from ``u_part3`` takes 2.28 ns of the cycle
+at slow (flat timing on the routed outline at 4:1). It gets 2.5 ns, and a
+register drives it inside the partition.
 
 In shift mode each segment's last bit leaves through a lockup latch at
 the falling edge, so ``scan_in`` may take 40 - 10 + 0.35 = 30.5 ns. In

@@ -96,7 +96,7 @@ check-flat-timing: $(FLAT_INPUTS)
 	    $(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat/timing_$${mode}_$$corner.log) || status=1; \
 	done; done; \
 	grep "^flat:" $(CHECKS)/flat/timing_func_slow.log; \
-	for log in $(CHECKS)/flat/timing_*.log; do grep "WNS\|^FAIL\|^flat_timing" $$log; done; \
+	for log in $(CHECKS)/flat/timing_*.log; do grep "WNS\|^FAIL\|^boundary\|^flat_timing" $$log; done; \
 	exit $$status
 
 .PHONY: check-reset-timing

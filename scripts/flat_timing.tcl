@@ -202,6 +202,23 @@ foreach part $partitions {
   puts [format "note: %s mean clock arrival %.3f ns, %d ports untimed in this mode" $part $clock $untimed]
 }
 
+# ----------------------------------------------------------------------------
+# Boundary hold
+# ----------------------------------------------------------------------------
+
+# Worst hold path into each copy's west edge, which its west neighbor or
+# the input region drives across a channel
+foreach part $partitions {
+  set pins [get_pins -quiet "$part/col_in_* $part/chain_in_*"]
+  set path [find_timing_paths -path_delay min -through $pins -group_path_count 1]
+  if {$path eq ""} {
+    result 0 "$part west edge has no timed hold path"
+    continue
+  }
+  puts [format "boundary %s %s: hold %.3f ns from %s to %s" $mode $corner [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 puts "flat_timing $mode $corner: $failures failures"
 if {$failures} {
   error "flat_timing: $failures failures in $mode at $corner"

@@ -98,7 +98,7 @@ load_ff = 10
 [[timing.port]]
 name = "cfg_rvalid"
 modes = ["func", "shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
 load_ff = 10
 
 [[timing.port]]
