@@ -210,3 +210,16 @@ top-signoff: top-gds top-targets
 
 top-signoff-timing: $(TOP)/6_final.odb
 	signoff run signoff/trg_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/trg_top_timing
+
+# The kit's extra DRC rules, which the release run leaves out at this
+# size, on the routed top in a run of its own. The deck runs for hours on
+# one core, so every time-out is scaled by four.
+TOP_DRC_EXTRA := $(BUILD)/signoff/trg_top_drc_extra.toml
+
+.PHONY: top-drc-extra
+top-drc-extra: $(TOP)/trg_top.gds
+	mkdir -p $(BUILD)/signoff
+	sed -e 's/^extra_rules = false/extra_rules = true/' \
+	    -e 's/^design = /patience = 4\ndesign = /' signoff/trg_top.toml > $(TOP_DRC_EXTRA)
+	grep -q "^extra_rules = true" $(TOP_DRC_EXTRA)
+	signoff run $(TOP_DRC_EXTRA) --only drc --out $(BUILD)/signoff/trg_top_drc_extra
