@@ -68,6 +68,12 @@ ci: ci-function-trg_part ci-function-trg_top part-ci part-early part-views top-e
 # the partition first since the top's run reads its verdict, then the
 # hand-off views and the project's own checks on the routed block. The
 # checks also run where a view fails, and either failure fails the target.
+# The main figures of the latest whole sign-off run of each level, which
+# the next run's record check compares with, are written to the run table.
+.PHONY: record
+record:
+	python3 scripts/record_figures.py trg_part trg_top runs/signoff.csv
+
 .PHONY: signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
