@@ -89,9 +89,23 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0 || [llength $diode_ne
     puts "eco: $touched nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-    if {[check_antennas]} {
+
+    # Sign-off's antenna check read one partition net at 207, with its
+    # Metal2 counted into the Metal3 ratio, where this check reads 166. The
+    # first repair therefore takes every net within 20% of the limit.
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+
+    # A reroute can bring a miss back on a net that a jumper or diode had
+    # mended, so the check is repeated after each round.
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
         repair_antennas sg13g2_antennanp
         detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    }
+    check_antennas -report_file $reports/5_3_antennas.rpt
+    set antenna_nets [check_antennas]
+    if {$antenna_nets > 0} {
+        error "eco: $antenna_nets nets still break the antenna rules"
     }
     global_connect
     check_placement -verbose
