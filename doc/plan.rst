@@ -954,16 +954,16 @@ below. The outline is frozen in both floorplan scripts, which stop if the
 netlist asks for another.
 
 The outline is listed in the following table, with the routed utilization
-that the project's own script measured on it in the run "Outline at 4:1"
-of the run table.
+that the project's own script measured on it in the run "Outline at 4:1
+and closure of both levels" of the run table.
 
 =============== ====================== =====================
 Item            Size (um)              Routed utilization
 =============== ====================== =====================
 die             4,502.88 x 1,118.88
 partition       763.20 x 1,013.04      53.8%
-input region    1,118.4 wide           51.9%
-output region   225.6 wide             51.7%
+input region    1,118.4 wide           51.4%
+output region   225.6 wide             51.8%
 channel         30.24 wide
 south spine     90.72 tall
 =============== ====================== =====================
@@ -982,6 +982,15 @@ TopMetal2, L = 4,570 um and a drop of 1.5% of 1.2 V (18 mV), W comes to
 least width, because the straps alone then take the top's whole share
 before the vias and the regions' TopMetal1 straps add theirs. The current
 is recomputed from the power of the sustained workload.
+
+The top is built with ten pairs of TopMetal2 straps 6.0 um wide at a pitch
+of 116 um, 60 um a net, fed at both the west and the east end. Sign-off
+read 125.4 mW in the sustained workload at the typical corner, 104.5 mA a
+net, for which the formula gives 104.5 mA x 0.0145 x 4,502.88 um /
+(8 x 60 um) = 14.2 mV, or 1.18%. Sign-off on the built grid read 11.0 mV
+(0.91%) at ``u_part1`` in the run "Outline at 4:1 and closure of both
+levels", within the estimate. With the partition's 0.014%, the block
+takes 0.93% of the 3% limit.
 
 The partition's sign-off runs read 24.6 mW in the sustained workload at
 the typical corner, 20.5 mA a net at 1.2 V or 27 nA/um2 over its core.

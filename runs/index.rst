@@ -25,6 +25,8 @@ part  2026-12-22 sign-off           +0.030  0     +0.008 0        0     356,871 
 part  2026-12-23 sign-off (PASS)    +0.008  0     +0.023 0        0     357,103   ``2026-12-22-partition-signoff.rst``
 top   2026-12-23 sign-off           +0.364  0     +0.098 0        0     255,720   ``2026-12-23-top-signoff.rst``
 top   2026-12-23 hand-off views     +0.325  0     +0.078 -        -     -         ``2026-12-23-hand-off-views.rst``
+part  2026-12-23 sign-off, 4:1      +0.185  0     +0.090 0        0     357,315   ``2026-12-23-closure.rst``
+top   2026-12-23 sign-off, 4:1      +0.411  0     +0.088 0        0     261,789   ``2026-12-23-closure.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
