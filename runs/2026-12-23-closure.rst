@@ -100,13 +100,15 @@ pin, which sits at its budget. The top's worst setup path is
 
 The reset report (``make check-reset-timing``) times the internal reset
 from the synchronizer to every reset pin of each partition and region,
-flat, at slow and fast. It gives::
+flat, at slow and fast. Sections 4 and 5 give the figures of the clean
+rebuild of commit ``215db21``, whose layouts are these, with sign-off's
+extraction of both levels. The report gives::
 
-    PASS slow: u_part2          247 pins, recovery  0.928 ns (u_part2/u_cfg.access_wdata[19]$_DFF_PN0_/RESET_B), removal  3.416 ns (u_part2/u_hop.col_out_data[14]$_DFF_PN0_/RESET_B), 2575 tied
-    PASS fast: input region     390 pins, recovery  4.741 ns (u_fs_ctrl.bank_write[6]$_DFF_PP0_/RESET_B), removal  0.280 ns (u_cfg_ctrl.cfg_write$_DFFE_PP0P_/RESET_B), 1004 tied
+    PASS slow: u_part2          247 pins, recovery  0.774 ns (u_part2/u_cfg.access_wdata[19]$_DFF_PN0_/RESET_B), removal  3.542 ns (u_part2/u_hop.col_out_data[14]$_DFF_PN0_/RESET_B), 2575 tied
+    PASS fast: input region     390 pins, recovery  4.789 ns (u_fs_ctrl.bank_write[6]$_DFF_PP0_/RESET_B), removal  0.275 ns (u_cfg_ctrl.cfg_write$_DFFE_PP0P_/RESET_B), 1004 tied
 
-The least recovery is 0.928 ns at ``u_part2`` (slow), and the least
-removal 0.280 ns in the input region (fast), next to the synchronizer.
+The least recovery is 0.774 ns at ``u_part2`` (slow), and the least
+removal 0.275 ns in the input region (fast), next to the synchronizer.
 Both margins are wide, so the distribution was not restructured. The
 bench's reset runs passed on this RTL in both sign-off runs. The tied
 counts are reset pins held high, which no reset path reaches.
@@ -114,18 +116,19 @@ counts are reset pins held high, which no reset path reaches.
 5 Boundary hold per copy
 ========================
 
-Flat timing of both routed levels (``make check-flat-timing``, the top on
-the flow's extraction and the partition on sign-off's) gives the worst
-hold across each partition boundary at fast::
+Flat timing of both routed levels (``make check-flat-timing``) gives the
+worst hold across each partition boundary at fast::
 
-    boundary func fast: hold 0.580 ns from u_col_gen.g_delay.delay_line[6][1]$_DFF_PP0_/Q to u_part0/u_merge.chain_out_slot[1]$_DFF_PN0_/D
-    boundary func fast: hold 0.590 ns from u_part0/u_merge.chain_out_score[9]$_DFF_PN0_/Q to u_part1/u_merge.chain_out_score[9]$_DFF_PN0_/D
-    boundary func fast: hold 0.605 ns from u_part1/u_merge.chain_out_score[9]$_DFF_PN0_/Q to u_part2/u_merge.chain_out_score[9]$_DFF_PN0_/D
-    boundary func fast: hold 0.610 ns from u_part2/u_merge.chain_out_score[9]$_DFF_PN0_/Q to u_part3/u_merge.chain_out_score[9]$_DFF_PN0_/D
+    boundary func fast: hold 0.583 ns from u_col_gen.g_delay.delay_line[6][1]$_DFF_PP0_/Q to u_part0/u_merge.chain_out_slot[1]$_DFF_PN0_/D
+    boundary func fast: hold 0.584 ns from u_part0/u_merge.chain_out_score[9]$_DFF_PN0_/Q to u_part1/u_merge.chain_out_score[9]$_DFF_PN0_/D
+    boundary func fast: hold 0.600 ns from u_part1/u_merge.chain_out_score[9]$_DFF_PN0_/Q to u_part2/u_merge.chain_out_score[9]$_DFF_PN0_/D
+    boundary func fast: hold 0.602 ns from u_part2/u_merge.chain_out_score[9]$_DFF_PN0_/Q to u_part3/u_merge.chain_out_score[9]$_DFF_PN0_/D
 
 The chain between neighbors holds by more than half a nanosecond in every
-copy. The shift mode gives the same paths and figures. Flat setup was
-+0.407 ns at slow and flat hold +0.063 ns at fast.
+copy, and the shift mode gives the same paths. Flat setup was +0.246 ns
+at slow and flat hold +0.039 ns at fast. Before the top's sign-off
+extraction existed, the same sessions on the flow's extraction of the top
+read +0.407 ns and +0.063 ns.
 
 6 Antenna at a partition pin
 ============================
@@ -176,4 +179,6 @@ first pass. The second top run failed ``record`` too, and ``levels``,
 which reads the partition's verdict.
 The top's mutants stay open. ``make record`` then wrote these figures to
 the run table's file, and the release run repeats the builds from a clean
-checkout. The project's own checks all passed on these layouts.
+checkout. The project's own checks all passed on these layouts, and the
+clean rebuild of commit ``215db21`` gave SIGNOFF PASS for the partition
+and SIGNOFF OPEN for the top, on its mutants only.
