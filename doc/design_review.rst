@@ -153,3 +153,7 @@ O9   The strip east of the result  low      Reason given: the least width  floor
      store was cut with no reason           that holds the store, its      utilization script
                                             lanes and the 52% (16.2)
 ==== ============================= ======== ============================== ==========================
+
+Every check in the last column passed on the layouts at 4:1, in the runs
+of the record "Outline at 4:1 and closure of both levels" and in the
+clean rebuild of commit ``215db21`` that it names.
