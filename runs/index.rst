@@ -27,6 +27,7 @@ top   2026-12-23 sign-off           +0.364  0     +0.098 0        0     255,720 
 top   2026-12-23 hand-off views     +0.325  0     +0.078 -        -     -         ``2026-12-23-hand-off-views.rst``
 part  2026-12-23 sign-off, 4:1      +0.185  0     +0.090 0        0     357,315   ``2026-12-23-closure.rst``
 top   2026-12-23 sign-off, 4:1      +0.411  0     +0.088 0        0     261,789   ``2026-12-23-closure.rst``
+top   2026-12-23 DRC, extra rules   -       -     -      -        0     -         ``2026-12-23-drc-extra-rules.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
