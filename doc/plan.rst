@@ -997,8 +997,9 @@ the typical corner, 20.5 mA a net at 1.2 V or 27 nA/um2 over its core.
 Its share is 1.5% of 1.2 V, 18 mV. With the top's TopMetal2 straps feeding
 every TopMetal1 strap once a net every 116 um, a TopMetal1 strap drops
 5 uV between feeds, a rail's stacked vias 42 uV (3.7 uA through 11.3 ohm)
-and a rail 3 uV, about 50 uV in all, and sign-off on the mesh reads
-0.21 mV (0.018%). The drop therefore sets neither layer. The TopMetal1
+and a rail 3 uV, about 50 uV in all, and sign-off on the mesh read
+0.171 mV (0.014%) in the run "Outline at 4:1 and closure of both
+levels". The drop therefore sets neither layer. The TopMetal1
 pitch follows the memory's pins (section 14.5), and a 3.20 um strap
 carries at most 0.5 mA against the kit's 48 mA. Metal5 carries current
 only between TopMetal1 straps at different voltages, and even the 0.50 mA
