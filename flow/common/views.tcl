@@ -112,6 +112,16 @@ read_spef $::env(VIEW_SPEF)
 # The constraints have no driving cell, which would else be counted into
 # every arc.
 if {$view eq "liberty"} {
+
+  # The supply pins at the strap ends are extra terminals of VDD and VSS,
+  # which the abstract merges into one pin a net. Without them here the
+  # view's supply pins are those of the abstract.
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$net getSigType] in {POWER GROUND} && [$term getName] ne [$net getName]} {
+      odb::dbBTerm_destroy $term
+    }
+  }
   write_timing_model -corner $corner -library_name ${design}_$corner $out
   exit
 }
