@@ -413,9 +413,10 @@ for the minimum, so at the typical corner they are approximate.
 
 The figures above come from one run, the release run of 2026-12-23, in
 which ``make signoff`` rebuilt both levels from a clean checkout of
-commit ``215db21``, took them through sign-off, wrote the views and ran
+commit ``1ab3928``, took them through sign-off, wrote the views and ran
 the project's checks. Its record is "Release 1.0 from a clean checkout"
-in the run table. The short names used above stand for its parts, as
+in the run table. Its reports equal those of the clean rebuild of commit
+``215db21`` in every figure but the simulation time. The short names used above stand for its parts, as
 listed below. The one exception is the driving cell's share of the arcs
 in section 10, which was measured in the earlier run recorded as
 "Hand-off views of the routed block" and was not measured again.

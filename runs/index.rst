@@ -28,6 +28,8 @@ top   2026-12-23 hand-off views     +0.325  0     +0.078 -        -     -       
 part  2026-12-23 sign-off, 4:1      +0.185  0     +0.090 0        0     357,315   ``2026-12-23-closure.rst``
 top   2026-12-23 sign-off, 4:1      +0.411  0     +0.088 0        0     261,789   ``2026-12-23-closure.rst``
 top   2026-12-23 DRC, extra rules   -       -     -      -        0     -         ``2026-12-23-drc-extra-rules.rst``
+part  2026-12-23 release (PASS)     +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release.rst``
+top   2026-12-23 release (FAIL)     +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -35,4 +37,5 @@ placement figures are taken with ideal clocks. Overflow counts global
 route edges short of tracks. The sign-off rows are whole runs of the
 sign-off command, whose main figures stand in ``signoff.csv``. The
 hand-off row gives the flat setup and hold of both levels on the same
-layout.
+layout. The release rows are the runs of ``signoff run --release``, at
+which the top's open mutant item fails.
