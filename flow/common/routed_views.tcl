@@ -18,18 +18,19 @@ if {$view eq "lef"} {
 
 # One corner a session, since with several loaded every view takes the slow
 # clock-to-output. The constraints have no driving cell, which would else
-# be counted into every arc. Port budgets and the clock follow the tree,
-# and the wires are those extracted from the routes.
+# be counted into every arc. Port budgets and the clock follow the tree.
 read_timing_views [list $view] $srams
 set ::clock_tree_built 1
 read_sdc $build_dir/views/$design.view.sdc
 set_propagated_clock [all_clocks]
-set_kit_parasitics
-set spef $build_dir/$stage.spef
+
+# The wires are sign-off's extraction at this corner's RC. There is no
+# fallback to the router's own extraction, which is at nominal RC.
+set spef $::env(VIEW_SPEF)
 if {![file exists $spef]} {
-  set spef $build_dir/views/$design.spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  puts "ERROR: no sign-off extraction $spef"
+  exit 1
 }
 read_spef $spef
+report_parasitic_annotation
 write_timing_model -corner $view -library_name ${design}_$view $build_dir/views/${design}_$view.lib

@@ -95,10 +95,29 @@ $(PART)/views/trg_part.lef: $(PART)/$(PART_VIEW_STAGE).odb flow/common/routed_vi
 	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=lef VIEW_STAGE=$(PART_VIEW_STAGE) \
 	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_lef.log)
 
-$(PART)/views/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/common/routed_views.tcl $(PART_SDC)
+# Sign-off's extraction of the routed partition, one SPEF a corner at that
+# corner's own RC. Sign-off reads the final DEF and empties its folder on
+# every run, so the log is kept beside the layout's.
+PART_RC        := $(BUILD)/signoff/trg_part_rc
+PART_SPEF_slow := $(PART_RC)/parasitics/slow_1p08V_125C.spef
+PART_SPEF_typ  := $(PART_RC)/parasitics/typ_1p20V_25C.spef
+PART_SPEF_fast := $(PART_RC)/parasitics/fast_1p32V_m40C.spef
+PART_SPEFS     := $(PART_SPEF_slow) $(PART_SPEF_typ) $(PART_SPEF_fast)
+
+$(PART_SPEFS) &: $(PART)/6_final.odb signoff/trg_part.toml
+	mkdir -p $(PART)/logs
+	signoff run signoff/trg_part.toml --only parasitics -j $(THREADS) --out $(PART_RC) \
+	  > $(PART)/logs/views_rc.log 2>&1 || (cat $(PART)/logs/views_rc.log; exit 1)
+	tail -2 $(PART)/logs/views_rc.log
+	ls -l $(PART_SPEFS)
+
+# The clock port's driving cell would be counted into every arc.
+$(PART)/views/trg_part.view.sdc: $(PART_SDC)
 	mkdir -p $(PART)/views
-	grep -v set_driving_cell $(PART_SDC) > $(PART)/views/trg_part.view.sdc
-	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=$* VIEW_STAGE=$(PART_VIEW_STAGE) \
+	grep -v set_driving_cell $< > $@
+
+$(PART)/views/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb $(PART_SPEFS) $(PART)/views/trg_part.view.sdc flow/common/routed_views.tcl
+	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=$* VIEW_STAGE=$(PART_VIEW_STAGE) VIEW_SPEF=$(PART_SPEF_$*) \
 	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_$*.log)
 
 # The router's database is not readable by the open tools, so the picture
