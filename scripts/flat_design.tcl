@@ -22,17 +22,25 @@ proc level_view {level stage corner} {
     return [list $::env($given) "" "none, a given netlist" 1 0]
   }
 
+  # A changed layout of a level may stand in another folder, with its own
+  # sign-off run.
+  set folder build/$level
   set signoff build/signoff/$level
+  set moved FLAT_[string toupper [string range $level 4 end]]_FOLDER
+  if {[info exists ::env($moved)]} {
+    set folder $::env($moved)
+    set signoff build/signoff/[file tail $folder]
+  }
   set rc [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
   if {[file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$rc.spef] &&
-      [file mtime $signoff/layout/final.v] >= [file mtime build/$level/$stage.def]} {
+      [file mtime $signoff/layout/final.v] >= [file mtime $folder/$stage.def]} {
     return [list $signoff/layout/final.v $signoff/parasitics/$rc.spef "extracted by sign-off at $rc" 1 1]
   }
   set tree [expr {[scan $stage %d] >= 4}]
-  if {[file exists build/$level/$stage.spef]} {
-    return [list build/$level/$stage.v build/$level/$stage.spef "extracted by the flow at nominal RC" $tree 1]
+  if {[file exists $folder/$stage.spef]} {
+    return [list $folder/$stage.v $folder/$stage.spef "extracted by the flow at nominal RC" $tree 1]
   }
-  return [list build/$level/$stage.v $estimates/$level.$stage.spef "estimated from placement" $tree 0]
+  return [list $folder/$stage.v $estimates/$level.$stage.spef "estimated from placement" $tree 0]
 }
 
 lassign [level_view trg_top  $::env(FLAT_TOP_STAGE)  $corner] top_netlist  top_spef  top_rc  top_tree  top_extracted
