@@ -47,7 +47,7 @@ all: part-place
 # The bench on the RTL of each level, its coverage and the mutants it
 # catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top
+CI_LEVELS := trg_part trg_top trg_top_eco
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -56,10 +56,13 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	  > $(BUILD)/signoff/ci_$*.log 2>&1 || (cat $(BUILD)/signoff/ci_$*.log; exit 1)
 	tail -3 $(BUILD)/signoff/ci_$*.log
 
+# The change's checks read the patched copy of the sources.
+ci-function-trg_top_eco: $(ECO_SRC)/applied
+
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,
 # and the own checks that need no routed top.
-ci: ci-function-trg_part ci-function-trg_top part-ci part-early part-views top-early checks-ci
+ci: ci-function-trg_part ci-function-trg_top ci-function-trg_top_eco part-ci part-early part-views top-early checks-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -78,7 +81,9 @@ record:
 .PHONY: signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
+	$(MAKE) eco-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status

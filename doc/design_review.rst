@@ -157,3 +157,51 @@ O9   The strip east of the result  low      Reason given: the least width  floor
 Every check in the last column passed on the layouts at 4:1, in the runs
 of the record "Outline at 4:1 and closure of both levels" and in the
 clean rebuild of commit ``215db21`` that it names.
+
+3 Review of the release 1.1 change
+==================================
+
+The count of centers above ``THRESHOLD`` was reviewed before its design
+work, against the requirements, the plan, this specification and the
+first cut of the RTL patch. The reviewer had no part in the change. The
+cases worked were a count of 0 and of 256 in nine bits, a score equal to
+``THRESHOLD`` and one above it, frames back to back at the sustained
+interval, an abort while a frame is scored, a reset in the middle of the
+last pass followed by the first frame after it, a ``THRESHOLD`` write and
+a read response between records. All of these held on the RTL. The next
+frame's first counted center reaches the sort at least 704 cycles after
+the record has left, and the record's word 0 is sent four cycles after
+the last count step. The findings are listed below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+C1   The first cut of the patch    high     The patch holds the bench,     every run of the bench on
+     changed only the RTL, so all           model and regenerated cases    the patched copy, which
+     ten runs of the 1.0 bench              with the RTL                   checks the count of every
+     failed on word 0 (for                                                 frame record on its own
+     example ``...01004000``                                               (133 counts)
+     against ``...00004000`` at
+     ``THRESHOLD`` 0)
+C2   The specification said bits  medium   Field and rule given once      the bench's count checks,
+     55-16 of word 0 are 0 and had          (sections 6.1 and 5.5, and     written from section 6.1,
+     no field for the count                 the interface's candidate      with bits 59 and 55-25
+                                            stream)                        checked as 0
+C3   Nine new flops in a fully     medium   New flops are scan flops,      scan shift simulation on
+     scanned top would be left              each put ahead of the flop     the changed layout
+     out of every chain                     nearest it in a shortest       (``make eco-check-scan``),
+                                            output segment, so the eight   eight chains of 1,633 to
+                                            segments still differ by one   1,639 flops
+C4   The compare loads every       low      The compare is registered      sign-off setup at slow on
+     ``incoming.score`` bit, which          one cycle after the center     the changed layout, and
+     starts the top's worst setup           arrives and the count          the repair stage of the
+     path (0.407 ns at slow)                follows a cycle later; the     change
+                                            path is repaired where it
+                                            misses
+C5   No case set ``THRESHOLD``     low      Runs extended: counts of 0,    ``test=threshold``,
+     below the fourth place, reset          256 and 253, a score at and    ``test=malformed``,
+     in the last pass, or cut a             one below ``THRESHOLD``, a     ``test=reset`` on the
+     frame before a committed one           frame cut before a committed   patched copy; seven faulty
+                                            one, three resets in the last  copies of the count were
+                                            pass                           each caught
+==== ============================= ======== ============================== ==========================

@@ -87,9 +87,11 @@ on the last. A frame record has three words and a read response two. Two
 records may follow each other with no idle cycle between them, and
 records never interleave. The readout cannot hold the block back.
 ``cand_data`` has no meaning while ``cand_valid`` is low, and is 0 from
-reset until the first record. The frame record carries 0 in bits 59 and
-55 to 16 of its word 0, and the read response carries 0 in bits 55 to 16
-of its word 0.
+reset until the first record. From release 1.1 the frame record carries
+the number of centers above ``THRESHOLD`` in bits 24 to 16 of its word 0
+(0 to 256) and 0 in bits 59 and 55 to 25. Release 1.0 carries 0 in bits 59
+and 55 to 16. The read response carries 0 in bits 55 to 16 of its word 0
+in both releases. Release 1.1 is the 1.0 RTL with the patch in ``eco/``.
 
 2.4 Clock, reset and test pins
 ------------------------------

@@ -25,6 +25,11 @@ merges its best result into a running-maximum word that travels beside
 the column. The output region keeps the best result of every center over
 all passes, sorts the candidates and sends one record per frame east.
 
+The base RTL is release 1.0. Release 1.1 adds the count of centers above
+``THRESHOLD`` to the frame record (section 6.1). It is the 1.0 RTL with
+the patch in ``eco/``, which make applies to a copy, and its layout is a
+change on the routed 1.0 top level with the partitions as they are.
+
 The levels are listed in the following table.
 
 =========== ============ ============================================
@@ -293,7 +298,10 @@ a write of one address never meet in one cycle.
 On the last pass the merged word goes to the sort instead. The sort keeps
 the four best centers whose score is above ``THRESHOLD`` (strictly), in
 the order of section 5.3. Centers arrive in index order, so a new center
-is placed behind every kept center of equal score.
+is placed behind every kept center of equal score. From release 1.1 the
+sort also counts every center above ``THRESHOLD``, comparing in the cycle
+after the center arrives and counting in the next, so the count is final
+two cycles after the last center and well before the record is sent.
 
 6 Output records
 ================
@@ -312,10 +320,19 @@ Word   Bits         Field
 ====== ============ =====================================================
 0      63-60        kind, 1
 0      58-56        number of candidates, 0 to 4
+0      24-16        centers above ``THRESHOLD``, 0 to 256 (release 1.1)
 0      15-0         frame number from the frame header
 1      31-0, 63-32  candidates 0 and 1
 2      31-0, 63-32  candidates 2 and 3
 ====== ============ =====================================================
+
+Bits 24-16 of word 0 count the sector's 256 centers whose final best
+score is above ``THRESHOLD`` (strictly, as in section 5.5) in that frame,
+so the number of candidates is the lesser of that count and 4. A frame
+that lights many centers can so be rejected at level two. The count
+belongs to one committed frame and is cleared when its record has left.
+A reset clears it, and an aborted frame leaves no record and no count.
+Release 1.0 sends 0 in these bits. Bits 59 and 55-25 of word 0 are 0.
 
 A candidate is 32 bits, all zero when absent.
 

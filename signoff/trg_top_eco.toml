@@ -96,5 +96,25 @@ extra_rules = false
 [frozen]
 start = "build/trg_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "u_cand_sort.record_above*", "u_cand_sort.pending_above*"]
-reason = "the change adds the cones of the count and of frame-record bits 24-16, with ten new scan flops on the nearest clock-tree leaves, and removes the gates that fed only the old inputs of those bits"
+reason = "the change removes the gates that fed only the old inputs of frame-record bits 24-16, and nothing else of the start; the cells that it adds, the count's cones and ten scan flops on the nearest clock-tree leaves, move no start cell"
+
+# Bounds of the change, derived in its run record from the patch's cone
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 213
+
+[[goal]]
+figure = "cells_removed"
+max = 64
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600

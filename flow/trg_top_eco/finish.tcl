@@ -5,7 +5,7 @@
 source flow/trg_top_eco/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir 7_2_route {slow fast} $srams $sdc $part_libs
+load_stage $build_dir 7_3_repair {slow fast} $srams $sdc $part_libs
 set_propagated_clock [all_clocks]
 set reports $build_dir/reports
 

@@ -432,7 +432,21 @@ foreach entry $late_pins {
         set net
     }]
     if {[llength $leaves]} { set nets $leaves }
-    set net [nearest_net $nets [center $inst] $leaf_fanout]
+
+    # A leaf near its fanout limit has little slew to spare, so the least
+    # loaded leaf within reach is taken before the nearest.
+    set reach [ord::microns_to_dbu $leaf_reach]
+    set near {}
+    foreach net $nets {
+        if {[net_distance $net [center $inst]] <= $reach && [net_loads $net] < $leaf_fanout} {
+            lappend near [list [net_loads $net] [net_distance $net [center $inst]] $net]
+        }
+    }
+    if {[llength $near]} {
+        set net [lindex [lsort -integer -index 0 [lsort -integer -index 1 $near]] 0 2]
+    } else {
+        set net [nearest_net $nets [center $inst] $leaf_fanout]
+    }
     [$inst findITerm $pin] connect $net
     puts "patch: [$inst getName]/$pin joins [$net getName] ([net_loads $net] loads)"
 }

@@ -1,0 +1,107 @@
+# ============================================================================
+# repair.tcl : timing repair of the changed layout where it misses
+# ============================================================================
+
+source flow/trg_top_eco/setup.tcl
+source flow/common/hold_margin.tcl
+source flow/common/strap_spacing.tcl
+source flow/common/port_budgets.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir 7_2_route {slow fast} $srams $sdc $part_libs
+set_propagated_clock [all_clocks]
+add_memory_hold_margin $srams
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+# Sign-off read the first routed change 0.1 ns worse in setup than this
+# extraction did, on a path that the new loads slowed, so setup is
+# repaired to a margin of 0.15 ns.
+set setup_margin 0.15
+read_spef $build_dir/7_2_route.spef
+add_port_budgets trg_part [read_port_budgets signoff/trg_part.toml func] slow 0.4
+set_max_transition 0.6 [current_design]
+set worst_setup [sta::worst_slack -max]
+set worst_hold  [sta::worst_slack -min]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "repair: before, setup %.3f ns, hold %.3f ns (margins included), %d slew and capacitance misses" \
+    $worst_setup $worst_hold $electrical]
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+# Only the kind of repair that a miss asks for runs, with every other cell
+# held in place, and only the nets that it touches are routed again.
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+
+if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+
+    keep_off_wide_straps TopMetal2 5.0 3.0
+    global_route -start_incremental
+    if {$electrical > 0} {
+        repair_design
+    }
+    if {$worst_setup < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_size_down
+    }
+    if {$worst_hold < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    detailed_placement
+    foreach inst $held {
+        if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
+    }
+
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr touched
+        }
+    }
+    puts "repair: $touched nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_3_repair_drc.rpt -verbose 1
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -output_drc $reports/7_3_repair_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas sg13g2_antennanp
+        detailed_route -output_drc $reports/7_3_repair_drc.rpt -verbose 1
+    }
+    check_antennas -report_file $reports/7_3_antennas.rpt
+    if {[check_antennas] > 0} {
+        error "repair: nets still break the antenna rules"
+    }
+    global_connect
+    check_placement -verbose
+    release_wide_straps TopMetal2
+    save_stage $build_dir 7_3_repair
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/7_3_repair.spef
+    read_spef $build_dir/7_3_repair.spef
+    puts [format "repair: after, setup %.3f ns, hold %.3f ns (margins included), %d slew and capacitance misses" \
+        [sta::worst_slack -max] [sta::worst_slack -min] \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+} else {
+    puts "repair: nothing to change"
+    save_stage $build_dir 7_3_repair
+}
