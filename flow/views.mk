@@ -93,7 +93,9 @@ $(VIEWS)/trg_part.lef: $(PART)/views/trg_part.lef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/trg_part_%.lib: $(PART)/views/trg_part_%.lib
+# The partition's Liberty of the hand-off is the one on sign-off's
+# extraction.
+$(VIEWS)/trg_part_%.lib: $(PART)/views/signoff/trg_part_%.lib
 	mkdir -p $(VIEWS)
 	cp $< $@
 

@@ -31,7 +31,7 @@ sdc = ["constraints/trg_top.shift.sdc"]
 name = "trg_part"
 lef = "build/trg_part/views/trg_part.lef"
 gds = "build/trg_part/trg_part.gds"
-lib = { slow = "build/trg_part/views/trg_part_slow.lib", typical = "build/trg_part/views/trg_part_typ.lib", fast = "build/trg_part/views/trg_part_fast.lib" }
+lib = { slow = "build/trg_part/views/signoff/trg_part_slow.lib", typical = "build/trg_part/views/signoff/trg_part_typ.lib", fast = "build/trg_part/views/signoff/trg_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_part0/scan_in" = 0 }

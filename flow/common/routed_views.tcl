@@ -23,14 +23,28 @@ read_timing_views [list $view] $srams
 set ::clock_tree_built 1
 read_sdc $build_dir/views/$design.view.sdc
 set_propagated_clock [all_clocks]
+set_kit_parasitics
 
-# The wires are sign-off's extraction at this corner's RC. There is no
-# fallback to the router's own extraction, which is at nominal RC.
-set spef $::env(VIEW_SPEF)
-if {![file exists $spef]} {
-  puts "ERROR: no sign-off extraction $spef"
-  exit 1
+# The views of sign-off and hand-off read sign-off's extraction at this
+# corner's RC, with no fallback. The views that the top's layout flow
+# reads keep the flow's own extraction at nominal RC, as release 1.0 was
+# built with them.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set spef $::env(VIEW_SPEF)
+  if {![file exists $spef]} {
+    puts "ERROR: no sign-off extraction $spef"
+    exit 1
+  }
+  set out $build_dir/views/signoff
+} else {
+  set spef $build_dir/$stage.spef
+  if {![file exists $spef]} {
+    set spef $build_dir/views/$design.spef
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+  set out $build_dir/views
 }
 read_spef $spef
-report_parasitic_annotation
-write_timing_model -corner $view -library_name ${design}_$view $build_dir/views/${design}_$view.lib
+file mkdir $out
+write_timing_model -corner $view -library_name ${design}_$view $out/${design}_$view.lib

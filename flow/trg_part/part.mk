@@ -95,6 +95,12 @@ $(PART)/views/trg_part.lef: $(PART)/$(PART_VIEW_STAGE).odb flow/common/routed_vi
 	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=lef VIEW_STAGE=$(PART_VIEW_STAGE) \
 	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_lef.log)
 
+# The views that the top's layout flow reads, from the flow's extraction
+# at nominal RC, as release 1.0 was built
+$(PART)/views/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/common/routed_views.tcl $(PART)/views/trg_part.view.sdc
+	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=$* VIEW_STAGE=$(PART_VIEW_STAGE) \
+	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_$*.log)
+
 # Sign-off's extraction of the routed partition, one SPEF a corner at that
 # corner's own RC. Sign-off reads the final DEF and empties its folder on
 # every run, so the log is kept beside the layout's.
@@ -116,9 +122,10 @@ $(PART)/views/trg_part.view.sdc: $(PART_SDC)
 	mkdir -p $(PART)/views
 	grep -v set_driving_cell $< > $@
 
-$(PART)/views/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb $(PART_SPEFS) $(PART)/views/trg_part.view.sdc flow/common/routed_views.tcl
+# The views that sign-off and the hand-off read, from sign-off's extraction
+$(PART)/views/signoff/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb $(PART_SPEFS) $(PART)/views/trg_part.view.sdc flow/common/routed_views.tcl
 	LEVEL_SETUP=flow/trg_part/setup.tcl VIEW=$* VIEW_STAGE=$(PART_VIEW_STAGE) VIEW_SPEF=$(PART_SPEF_$*) \
-	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_$*.log)
+	  $(call layout,flow/common/routed_views.tcl,$(PART)/logs/views_signoff_$*.log)
 
 # The router's database is not readable by the open tools, so the picture
 # is drawn from the DEF.
@@ -136,7 +143,7 @@ part-synth: $(PART)/synth/trg_part.v
 part-floorplan: $(PART)/2_pdn.odb
 part-place: $(PART)/3_3_place.odb $(PART)/3_3_place.checked $(PART)/3_3_place.floorplan
 part-equiv: $(PART)/equiv/3_3_place.pass
-part-views: $(PART)/views/trg_part.lef $(foreach corner,slow typ fast,$(PART)/views/trg_part_$(corner).lib)
+part-views: $(PART)/views/trg_part.lef $(foreach corner,slow typ fast,$(PART)/views/trg_part_$(corner).lib $(PART)/views/signoff/trg_part_$(corner).lib)
 part-picture: $(PART)/3_3_place.png
 part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad part-check-scripts $(PART)/equiv/3_1_global.pass
 
