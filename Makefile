@@ -85,5 +85,6 @@ signoff: part-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -367,8 +367,12 @@ section 13, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
-from the partition's own extraction at nominal RC, because the top's
-flow needs them.
+because the top's flow needs them. From release 1.1 on, and for the
+rebuilt 1.0 layout, each of them reads sign-off's extraction of the routed
+partition at its own corner, which a parasitics-only sign-off run makes
+first. Before, they read the partition's own extraction at nominal RC for
+every corner. The top's slack with both is compared in the record
+"Release 1.1 as a change on the routed 1.0 top".
 
 11 Rebuilding the views
 =======================
@@ -404,9 +408,16 @@ SPEF files.
 
 The typical Liberty is not compared with flat timing, because flat timing
 is run at the slow and fast corners only. The partition's Liberty rests
-on nominal RC at every corner. The hand-off constraints take the slow
-corner's mean clock arrival for the maximum delays and the fast corner's
-for the minimum, so at the typical corner they are approximate.
+on sign-off's extraction of each corner, which scales one extracted
+capacitance by corner rather than extracting each corner anew. The
+hand-off constraints take the slow corner's mean clock arrival for the maximum delays and the fast corner's
+for the minimum, so at the typical corner they are approximate. The views
+of release 1.1 (``make eco-views``, in ``build/views_1.1/``) hold the
+block's GDS, abstract, netlist, parasitics and Liberty from the changed
+layout, with the partition's views. Their abstract's pins must equal those
+of release 1.0. The constraints and ports are unchanged, so the 1.1
+views have no hand-off constraints of their own, and the Liberty check
+was not run on the 1.1 layout.
 
 13 Runs
 =======

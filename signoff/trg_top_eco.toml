@@ -31,7 +31,7 @@ sdc = ["constraints/trg_top.shift.sdc"]
 name = "trg_part"
 lef = "build/trg_part/views/trg_part.lef"
 gds = "build/trg_part/trg_part.gds"
-lib = { slow = "build/trg_part/views/trg_part_slow.lib", typical = "build/trg_part/views/trg_part_typ.lib", fast = "build/trg_part/views/trg_part_fast.lib" }
+lib = { slow = "build/trg_part/views/signoff/trg_part_slow.lib", typical = "build/trg_part/views/signoff/trg_part_typ.lib", fast = "build/trg_part/views/signoff/trg_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_part0/scan_in" = 0 }
@@ -96,7 +96,10 @@ extra_rules = false
 [frozen]
 start = "build/trg_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the change removes the gates that fed only the old inputs of frame-record bits 24-16, and nothing else of the start; the cells that it adds, the count's cones and ten scan flops on the nearest clock-tree leaves, move no start cell"
+# Copied from build/trg_top_eco/frozen.toml, which make writes from the
+# patch stage's report and holds to this line
+except = ["u_cand_sort.record_above*", "u_cand_sort.pending_above*", "hold13270", "load_slew8014", "_07354_", "_07353_", "load_slew6898", "_07350_", "hold13265", "load_slew8015", "_07358_", "load_slew7964", "_07357_", "load_slew6899", "_07355_", "hold13229", "_07362_", "load_slew7965", "_07361_", "rebuffer10359", "rebuffer10358", "_07359_", "rebuffer3897", "load_slew7966", "_07366_", "load_slew7918", "_07365_", "rebuffer11933", "rebuffer11932", "_07363_", "hold13256", "load_slew8016", "_07369_", "load_slew7967", "remap11446", "_07367_", "hold13271", "load_slew8017", "_07372_", "load_slew7968", "_07371_", "rebuffer10361", "rebuffer10360", "_07370_", "load_slew7792", "rebuffer3900", "load_slew8018", "_07375_", "load_slew7969", "_07374_", "rebuffer11784", "rebuffer11783", "_07373_", "rebuffer3901", "load_slew8019", "_07378_", "load_slew7970", "_07377_", "rebuffer10363", "rebuffer10362", "_07376_", "rebuffer3902", "_07381_", "load_slew7881", "_07380_", "_07379_"]
+reason = "the change adds ten flops (the count and its compare stage) to the clock tree's existing leaves, and removes the gates that fed only the old inputs of frame-record bits 24-16"
 
 # Bounds of the change, derived in its run record from the patch's cone
 [[goal]]

@@ -6,7 +6,7 @@ source $::env(LEVEL_SETUP)
 set view $::env(VIEW)
 set out  $::env(VIEW_OUT)
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/[expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}].odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -408,6 +408,18 @@ check_placement -verbose
 # the patched netlist drives from the same net, among the nets that drive
 # no buffer. A new flop so hangs on the nearest leaf of the existing clock
 # tree that has room.
+# Worst slew at the slow corner on the sinks of a clock leaf
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set joined [dict create]
 foreach entry $late_pins {
     lassign $entry inst pin name
     set candidates [dict get $late_leaf $name]
@@ -435,19 +447,27 @@ foreach entry $late_pins {
 
     # A leaf near its fanout limit has little slew to spare, so the least
     # loaded leaf within reach is taken before the nearest.
+    # Of the leaves within reach that have room, the one whose sinks see the
+    # sharpest clock at the slow corner is taken, and a leaf takes one new
+    # flop while another can.
     set reach [ord::microns_to_dbu $leaf_reach]
     set near {}
-    foreach net $nets {
-        if {[net_distance $net [center $inst]] <= $reach && [net_loads $net] < $leaf_fanout} {
-            lappend near [list [net_loads $net] [net_distance $net [center $inst]] $net]
+    foreach pass {fresh any} {
+        foreach net $nets {
+            if {$pass eq "fresh" && [dict exists $joined [$net getName]]} continue
+            if {[net_distance $net [center $inst]] <= $reach && [net_loads $net] < $leaf_fanout} {
+                lappend near [list [leaf_slew $net] [net_distance $net [center $inst]] $net]
+            }
         }
+        if {[llength $near]} break
     }
     if {[llength $near]} {
-        set net [lindex [lsort -integer -index 0 [lsort -integer -index 1 $near]] 0 2]
+        set net [lindex [lsort -real -index 0 [lsort -integer -index 1 $near]] 0 2]
     } else {
         set net [nearest_net $nets [center $inst] $leaf_fanout]
     }
     [$inst findITerm $pin] connect $net
+    dict set joined [$net getName] 1
     puts "patch: [$inst getName]/$pin joins [$net getName] ([net_loads $net] loads)"
 }
 

@@ -6,6 +6,7 @@ source flow/trg_top_eco/setup.tcl
 source flow/common/hold_margin.tcl
 source flow/common/strap_spacing.tcl
 source flow/common/port_budgets.tcl
+source flow/common/edge_diodes.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir 7_2_route {slow fast} $srams $sdc $part_libs
@@ -37,12 +38,30 @@ puts [format "repair: before, setup %.3f ns, hold %.3f ns (margins included), %d
 
 # Only the kind of repair that a miss asks for runs, with every other cell
 # held in place, and only the nets that it touches are routed again.
+# Repair buffers that drive a partition pin get a diode beside them, as
+# in the 1.0 change stage, since sign-off reads such nets over the limit.
 set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
 if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0} {
+    # Repair works on the nets that the patch changed alone. Every other
+    # net is held as the 1.0 layout has it, which sign-off passed.
+    set patched [dict create]
+    set report [open $reports/patch_cells.txt]
+    foreach line [split [read $report] \n] {
+        if {[string match "rerouted *" $line]} { dict set patched [string range $line 9 end] 1 }
+    }
+    close $report
+    set frozen_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $patched [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend frozen_nets $net
+    }
+    puts "repair: [dict size $patched] nets of the patch open to repair"
+
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -62,6 +81,9 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0} {
     if {$worst_hold < 0} {
         repair_timing -hold -hold_margin $hold_margin
     }
+    foreach net $frozen_nets { $net setDoNotTouch 0 }
+    set diode_nets [add_edge_diodes $block sg13g2_antennanp edge_diode_eco11]
+    puts "repair: [llength $diode_nets] partition nets get diodes"
     detailed_placement
     foreach inst $held {
         if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }

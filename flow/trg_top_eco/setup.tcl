@@ -10,6 +10,6 @@ set build_dir build/trg_top_eco
 set netlist   $build_dir/synth/trg_top.v
 
 # Clock leaves keep within the library's fanout limit, and a new flop looks
-# for the least loaded leaf this far away.
+# for a leaf this far away.
 set leaf_fanout 8
-set leaf_reach  100.0
+set leaf_reach  150.0
