@@ -408,18 +408,8 @@ check_placement -verbose
 # the patched netlist drives from the same net, among the nets that drive
 # no buffer. A new flop so hangs on the nearest leaf of the existing clock
 # tree that has room.
-# Worst slew at the slow corner on the sinks of a clock leaf
-proc leaf_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
 set joined [dict create]
+set moved_flops {}
 foreach entry $late_pins {
     lassign $entry inst pin name
     set candidates [dict get $late_leaf $name]
@@ -447,28 +437,49 @@ foreach entry $late_pins {
 
     # A leaf near its fanout limit has little slew to spare, so the least
     # loaded leaf within reach is taken before the nearest.
-    # Of the leaves within reach that have room, the one whose sinks see the
-    # sharpest clock at the slow corner is taken, and a leaf takes one new
-    # flop while another can.
-    set reach [ord::microns_to_dbu $leaf_reach]
+    # A new flop takes a leaf of its own that keeps two loads to spare,
+    # the one nearest it, and moves beside that leaf's nearest sink. The
+    # leaves in the spine are mostly full, and three new flops on one leaf
+    # broke the clock slew limit. The count's paths have slack enough for
+    # the longer data wires.
     set near {}
-    foreach pass {fresh any} {
-        foreach net $nets {
-            if {$pass eq "fresh" && [dict exists $joined [$net getName]]} continue
-            if {[net_distance $net [center $inst]] <= $reach && [net_loads $net] < $leaf_fanout} {
-                lappend near [list [leaf_slew $net] [net_distance $net [center $inst]] $net]
-            }
-        }
-        if {[llength $near]} break
+    foreach net $nets {
+        if {[dict exists $joined [$net getName]] || [net_loads $net] > $leaf_fanout - 2} continue
+        lappend near [list [net_distance $net [center $inst]] $net]
     }
-    if {[llength $near]} {
-        set net [lindex [lsort -real -index 0 [lsort -integer -index 1 $near]] 0 2]
+    if {$pin eq "CLK" && [llength $near]} {
+        set net [lindex [lsort -integer -index 0 $near] 0 1]
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set point [center [$iterm getInst]]
+            if {$sink eq "" || [distance $point [center $inst]] < [distance $sink [center $inst]]} { set sink $point }
+        }
+        set box [$inst getBBox]
+        $inst setLocation [expr {[lindex $sink 0] - [$box getDX] / 2}] [expr {[lindex $sink 1] - [$box getDY] / 2}]
+        lappend moved_flops $inst
     } else {
         set net [nearest_net $nets [center $inst] $leaf_fanout]
     }
     [$inst findITerm $pin] connect $net
     dict set joined [$net getName] 1
     puts "patch: [$inst getName]/$pin joins [$net getName] ([net_loads $net] loads)"
+}
+
+# The moved flops are legalized with every other cell held.
+if {[llength $moved_flops]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {$inst in $moved_flops} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    puts "patch: [llength $moved_flops] flops moved beside their clock leaves"
 }
 
 # ----------------------------------------------------------------------------

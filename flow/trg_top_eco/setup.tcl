@@ -9,7 +9,5 @@ set start_dir $build_dir
 set build_dir build/trg_top_eco
 set netlist   $build_dir/synth/trg_top.v
 
-# Clock leaves keep within the library's fanout limit, and a new flop looks
-# for a leaf this far away.
+# Clock leaves keep within the library's fanout limit.
 set leaf_fanout 8
-set leaf_reach  150.0
