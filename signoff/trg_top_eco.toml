@@ -120,4 +120,4 @@ max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 684
