@@ -30,6 +30,9 @@ top   2026-12-23 sign-off, 4:1      +0.411  0     +0.088 0        0     261,789 
 top   2026-12-23 DRC, extra rules   -       -     -      -        0     -         ``2026-12-23-drc-extra-rules.rst``
 part  2026-12-23 release (PASS)     +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release.rst``
 top   2026-12-23 release (FAIL)     +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release.rst``
+top   2026-12-23 1.1 change, route  -12.99  -     +0.07  -        0     -         ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 sign-off       -0.092  -     +0.079 0        0     263,040   ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 sign-off       +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
