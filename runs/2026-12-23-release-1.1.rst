@@ -151,7 +151,12 @@ bound is now twice the 342 nets whose pins change (684). Cells added are
 bounded at 1.5 times the 142 cells of the cone, and cells removed at the
 64 that feed only the old inputs. With that bound the release run gave::
 
-RELEASE_ECO
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF FAIL trg_top_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+At a release nothing may be open, so the mutant item, open as a fault of
+the command with the same six survivors as 1.0, fails there alone. Every
+other check of the change passed, frozen and goals included.
 
 The 1.0 layout, rebuilt from the same scripts with the views at nominal
 RC, equals the released one in every recorded figure, and its runs on the
@@ -162,7 +167,7 @@ views on sign-off's extraction gave::
 
 the second being the release run. The partition's release run gave::
 
-RELEASE_PART
+    SIGNOFF PASS trg_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 5 Own checks on the changed layout
 ==================================
@@ -196,6 +201,11 @@ of 0.15 ns on the flow's nominal RC, did not reach the flat figure. The
 miss stands in ``signoff/pending`` with this figure. A buffer between
 each score bit and the compare, or a larger repair margin, is the next
 step; neither was run.
+
+``make eco-views`` wrote the 1.1 views to ``build/views_1.1``: the merged
+GDS, abstract, netlist, sign-off's SPEF and a Liberty for each corner of
+the block, with the partition's abstract and its Liberty on sign-off's
+extraction. The abstract's pin report equals that of release 1.0.
 
 6 Not done
 ==========

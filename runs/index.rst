@@ -33,6 +33,7 @@ top   2026-12-23 release (FAIL)     +0.411  0     +0.088 0        0     261,789 
 top   2026-12-23 1.1 change, route  -12.99  -     +0.07  -        0     -         ``2026-12-23-release-1.1.rst``
 top   2026-12-23 1.1 sign-off       -0.092  -     +0.079 0        0     263,040   ``2026-12-23-release-1.1.rst``
 top   2026-12-23 1.1 sign-off       +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 release (FAIL) +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
