@@ -31,7 +31,7 @@ layout = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# $(call equivalence,top,folder,netlist,stages,sources,libs,removed outputs,constants)
+# $(call equivalence,top,folder,netlist,stages,sources,libs,removed outputs,constants[,open box pins])
 # The checker refuses links and inputs in its own folder, so it runs in
 # the real folder with its inputs one folder below.
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
@@ -39,7 +39,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
     $(foreach port,$(7),--remove-port $(port)) \
     -o $(2)/in/reference.v $(5) > $(2)/reference.log 2>&1 && \
   cp -r $(4) $(2)/in/stages && \
-  tclsh tools/equiv_job.tcl $(1) $(3) $(2) "$(6)" "$(7)" "$(8)" && \
+  tclsh tools/equiv_job.tcl $(1) $(3) $(2) "$(6)" "$(7)" "$(8)" "$(9)" && \
   folder=$$(realpath $(2)) && cd $$folder && \
   $(EQUIV) --config job.yaml > equiv.log 2>&1; \
   status=$$?; tail -3 $$folder/equiv.log; exit $$status
