@@ -1,6 +1,12 @@
 include = "signoff/trg_top.limits.toml"
 design = "designs/trg_top_eco.json"
 
+# The stage whose layout is read. The change's repair stage reads the
+# extraction of its routed stage, with -D stage=7_2_route and --only
+# parasitics; every other run reads the final stage.
+[vars]
+stage = "7_final"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -16,7 +22,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Layout flow
 [files]
 synth = "build/trg_top_eco/synth/trg_top.v"
-def = "build/trg_top_eco/7_final.def"
+def = "build/trg_top_eco/$stage.def"
 gds = "build/trg_top_eco/trg_top.gds"
 
 [[mode]]
@@ -120,4 +126,4 @@ max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 684
+max = 710

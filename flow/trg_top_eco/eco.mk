@@ -63,9 +63,22 @@ $(ECO)/7_2_route.odb: $(ECO)/7_1_patch.odb flow/trg_top_eco/route.tcl
 	$(call layout,flow/trg_top_eco/route.tcl,$(ECO)/logs/7_2_route.log)
 	grep -E "^(worst|tns)" $(ECO)/logs/7_2_route.log
 
+# Sign-off's extraction of the routed change, one SPEF a corner, which the
+# repair stage times on. The flow's own extraction at nominal RC read a
+# path through the new loads 0.18 ns better than sign-off's wires did.
+ECO_RC        := $(BUILD)/signoff/trg_top_eco_rc
+ECO_RC_SPEFS  := $(ECO_RC)/parasitics/slow_1p08V_125C.spef $(ECO_RC)/parasitics/fast_1p32V_m40C.spef
+
+$(ECO_RC_SPEFS) &: $(ECO)/7_2_route.odb signoff/trg_top_eco.toml
+	signoff run signoff/trg_top_eco.toml --only parasitics -j $(THREADS) -D stage=7_2_route --out $(ECO_RC) \
+	  > $(ECO)/logs/7_2_rc.log 2>&1 || (cat $(ECO)/logs/7_2_rc.log; exit 1)
+	tail -1 $(ECO)/logs/7_2_rc.log
+	ls -l $(ECO_RC_SPEFS)
+
 # Repair only where the routed change misses
-$(ECO)/7_3_repair.odb: $(ECO)/7_2_route.odb flow/trg_top_eco/repair.tcl flow/common/hold_margin.tcl flow/common/port_budgets.tcl
-	$(call layout,flow/trg_top_eco/repair.tcl,$(ECO)/logs/7_3_repair.log)
+$(ECO)/7_3_repair.odb: $(ECO)/7_2_route.odb $(ECO_RC_SPEFS) flow/trg_top_eco/repair.tcl flow/common/hold_margin.tcl flow/common/port_budgets.tcl
+	ECO_SPEF_SLOW=$(word 1,$(ECO_RC_SPEFS)) ECO_SPEF_FAST=$(word 2,$(ECO_RC_SPEFS)) \
+	  $(call layout,flow/trg_top_eco/repair.tcl,$(ECO)/logs/7_3_repair.log)
 	grep -E "^repair:" $(ECO)/logs/7_3_repair.log
 
 $(ECO)/7_final.odb: $(ECO)/7_3_repair.odb flow/trg_top_eco/finish.tcl
@@ -104,7 +117,7 @@ ECO_FLAT   := FLAT_TOP_FOLDER=$(ECO) FLAT_TOP_STAGE=7_final FLAT_PART_STAGE=6_fi
 ECO_CHECK  := CHECK_MACROS="$(TOP_SRAMS)" CHECK_LEFS=$(TOP_PART_LEF)
 
 .PHONY: eco-check-scan eco-check-reset eco-check-flat-timing eco-check-flat-clock eco-check-reset-timing \
-        eco-check-targets eco-checks
+        eco-check-targets eco-check-liberty eco-checks
 
 eco-check-scan: $(CELL_MODELS)
 	mkdir -p $(ECO_CHECKS)/scan_shift
@@ -145,6 +158,20 @@ eco-check-reset-timing:
 	grep -h "^PASS\|^FAIL" $(ECO_CHECKS)/flat/reset_slow.log $(ECO_CHECKS)/flat/reset_fast.log; \
 	exit $$status
 
+# The block's 1.1 Liberty against flat timing of both routed levels, at
+# slow and fast, with the tolerance of release 1.0's check
+eco-check-liberty: $(ECO_VIEWS)/trg_top_slow.lib $(ECO_VIEWS)/trg_top_fast.lib
+	mkdir -p $(ECO_CHECKS)/liberty
+	status=0; \
+	for corner in slow fast; do \
+	  $(ECO_FLAT) FLAT_CORNER=$$corner CHECK_SDC=$(VIEWS)/trg_top.view.sdc CHECK_OUT=$(ECO_CHECKS)/liberty/flat_$$corner.tsv \
+	    $(call layout,scripts/port_arcs.tcl,$(ECO_CHECKS)/liberty/flat_$$corner.log) \
+	  && $(call liberty_check,$(ECO_VIEWS)/trg_top_$$corner.lib,$(ECO_CHECKS)/liberty/flat_$$corner.tsv,$$corner,$(ECO_CHECKS)/liberty/check_$$corner.log) \
+	  || status=1; \
+	  grep -v "^PASS" $(ECO_CHECKS)/liberty/check_$$corner.log; \
+	done; \
+	exit $$status
+
 eco-check-flat-clock:
 	mkdir -p $(ECO_CHECKS)/flat
 	$(ECO_FLAT) FLAT_CORNER=slow $(call layout,scripts/flat_clock.tcl,$(ECO_CHECKS)/flat/clock.log)
@@ -169,7 +196,7 @@ eco-check-targets: $(ECO)/7_final.odb
 eco-checks:
 	@mkdir -p $(ECO_CHECKS)
 	@status=0; \
-	for check in eco-check-reset eco-check-scan eco-check-flat-timing eco-check-flat-clock eco-check-reset-timing eco-check-targets; do \
+	for check in eco-check-reset eco-check-scan eco-check-flat-timing eco-check-flat-clock eco-check-reset-timing eco-check-targets eco-check-liberty; do \
 	  if $(MAKE) --no-print-directory $$check > $(ECO_CHECKS)/$$check.log 2>&1; \
 	  then echo "PASS $$check"; else echo "FAIL $$check, see $(ECO_CHECKS)/$$check.log"; status=1; fi; \
 	done; \
@@ -188,12 +215,17 @@ eco-signoff: eco-gds
 # ----------------------------------------------------------------------------
 
 # The partition is compared at its pins, from its timing view, since its
-# own level proves its inside.
+# own level proves its inside. The comparison is of functional mode, with
+# scan_en and test_mode held at 0 as the functional constraints hold them.
+# The partitions' scan inputs are left open on both sides: the layout
+# flow feeds them from the top's chain segments, which the RTL does not
+# hold, and with scan_en at 0 the partition reads none of them, as its own
+# equivalence run shows. The scan shift run proves the chains.
 ECO_EQUIV_RTL  := $(filter-out $(ECO_SRC)/rtl/trg_part.sv,$(ECO_RTL))
 ECO_EQUIV_LIBS := $(CELL_LIB_slow) $(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram),slow_1p08V_125C)) $(abspath $(PART)/views/trg_part_slow.lib)
 
 $(ECO)/equiv/pass: $(ECO)/7_final.odb
-	$(call equivalence,trg_top,$(ECO)/equiv,$(ECO)/7_final.v,$(ECO)/synth/stages,$(ECO_EQUIV_RTL),$(ECO_EQUIV_LIBS),scan_out,scan_en 0)
+	$(call equivalence,trg_top,$(ECO)/equiv,$(ECO)/7_final.v,$(ECO)/synth/stages,$(ECO_EQUIV_RTL),$(ECO_EQUIV_LIBS),scan_out,scan_en 0 test_mode 0,trg_part.scan_in)
 	touch $@
 
 .PHONY: eco-equiv
@@ -230,6 +262,25 @@ $(ECO_VIEWS)/trg_top_%.spef: $(ECO)/7_final.odb
 $(ECO_VIEWS)/trg_top_%.lib: $(ECO)/7_final.odb $(ECO_VIEWS)/trg_top_%.spef $(VIEWS)/trg_top.view.sdc $(PART)/views/trg_part_%.lib flow/common/views.tcl
 	$(call eco_session,liberty,$@,liberty_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/trg_top.view.sdc VIEW_SPEF=$(ECO_VIEWS)/trg_top_$*.spef)
 
+# Constraints of the block by mode, as for release 1.0: each mode timed at
+# slow and at fast with the committed constraints and then with the
+# hand-off file, which must time every port that the committed ones time.
+define eco_sdc_rule
+$(ECO_VIEWS)/sdc/$(1).$(2).signoff.tsv: $(ECO)/7_final.odb $(ECO_VIEWS)/trg_top_$(2).spef constraints/trg_top.$(1).sdc flow/common/views.tcl
+	mkdir -p $(ECO_VIEWS)/sdc
+	$$(call eco_session,ports,$$@,ports_$(1)_$(2),VIEW_CORNER=$(2) VIEW_SDC=constraints/trg_top.$(1).sdc VIEW_SPEF=$(ECO_VIEWS)/trg_top_$(2).spef)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call eco_sdc_rule,$(mode),$(corner)))))
+
+$(ECO_VIEWS)/trg_top.%.sdc: constraints/trg_top.%.sdc $(ECO_VIEWS)/sdc/%.slow.signoff.tsv $(ECO_VIEWS)/sdc/%.fast.signoff.tsv scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl write $* $< $(ECO_VIEWS)/sdc/$*.slow.signoff.tsv $(ECO_VIEWS)/sdc/$*.fast.signoff.tsv $@
+	for corner in slow fast; do \
+	  $(call eco_session,ports,$(ECO_VIEWS)/sdc/$*.$$corner.handoff.tsv,handoff_$*_$$corner,VIEW_CORNER=$$corner VIEW_SDC=$@ VIEW_SPEF=$(ECO_VIEWS)/trg_top_$$corner.spef) \
+	  && tclsh scripts/handoff_sdc.tcl compare $$corner $(ECO_VIEWS)/sdc/$*.$$corner.signoff.tsv $(ECO_VIEWS)/sdc/$*.$$corner.handoff.tsv \
+	    > $(ECO_VIEWS)/sdc/$*.$$corner.compare.rpt; \
+	  status=$$?; cat $(ECO_VIEWS)/sdc/$*.$$corner.compare.rpt; [ $$status = 0 ] || exit 1; \
+	done
+
 $(ECO_VIEWS)/trg_part.lef: $(PART)/views/trg_part.lef
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
@@ -240,6 +291,7 @@ $(ECO_VIEWS)/trg_part_%.lib: $(PART)/views/signoff/trg_part_%.lib
 
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,trg_top.gds trg_top.lef trg_top.pins.rpt trg_top.v \
                   $(foreach corner,$(VIEW_CORNERS),trg_top_$(corner).spef trg_top_$(corner).lib) \
+                  $(foreach mode,$(VIEW_MODES),trg_top.$(mode).sdc) \
                   trg_part.lef $(foreach corner,$(VIEW_CORNERS),trg_part_$(corner).lib))
 
 # The abstract's pins must equal release 1.0's.

@@ -19,11 +19,14 @@ set reports $build_dir/reports
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-# Sign-off read the first routed change 0.1 ns worse in setup than this
-# extraction did, on a path that the new loads slowed, so setup is
-# repaired to a margin of 0.15 ns.
-set setup_margin 0.15
-read_spef $build_dir/7_2_route.spef
+# The routed change is timed on sign-off's extraction of it, one SPEF a
+# corner: the flow's own extraction at nominal RC read the path from
+# incoming[2] to pending_enter, which the new loads slow, 0.18 ns better,
+# and flat timing of that layout then missed by 0.026 ns. The margin
+# covers the wires that the repair itself changes and routes again.
+set setup_margin 0.1
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 add_port_budgets trg_part [read_port_budgets signoff/trg_part.toml func] slow 0.4
 set_max_transition 0.6 [current_design]
 set worst_setup [sta::worst_slack -max]
@@ -49,9 +52,11 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0} {
     # Repair works on the nets that the patch changed alone. Every other
     # net is held as the 1.0 layout has it, which sign-off passed.
     set patched [dict create]
+    set added   [dict create]
     set report [open $reports/patch_cells.txt]
     foreach line [split [read $report] \n] {
         if {[string match "rerouted *" $line]} { dict set patched [string range $line 9 end] 1 }
+        if {[string match "added *" $line]} { dict set added [lindex $line 1] 1 }
     }
     close $report
     set frozen_nets {}
@@ -72,9 +77,53 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0} {
 
     keep_off_wide_straps TopMetal2 5.0 3.0
     global_route -start_incremental
+
     if {$electrical > 0} {
         repair_design
     }
+
+    # The patch hangs its new cells on 1.0 nets. Where such a net's driver
+    # misses the margin once slews are repaired, the new loads get a buffer
+    # of their own beside the driver, so that the 1.0 paths through it keep
+    # about the load they were built with. The net from incoming[2] to
+    # pending_enter was one, and the timing repair below would not buffer
+    # it, since its worst path runs through an old load. Clock nets and the
+    # patch's own nets are left to the steps that built them.
+    set isolated 0
+    foreach name [lsort [dict keys $patched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match eco_* $name]} continue
+        set driver ""
+        set new_loads {}
+        set old_loads 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isClocked]} {
+                set old_loads 0
+                set new_loads {}
+                break
+            } elseif {[$iterm isInputSignal]} {
+                if {[dict exists $added [$inst getName]]} {
+                    lappend new_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                } else {
+                    incr old_loads
+                }
+            }
+        }
+        if {$driver eq "" || [dict exists $added [[$driver getInst] getName]] || ![llength $new_loads] || !$old_loads} continue
+        set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set slack [get_property $driver_pin slack_max]
+        if {$slack >= $setup_margin} continue
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $new_loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_isolate -net_name eco_isolate
+        puts [format "repair: %d new loads of %s behind a buffer, driver slack %.3f ns" [llength $new_loads] $name $slack]
+        incr isolated
+    }
+    puts "repair: $isolated nets of 1.0 give their new loads a buffer"
     if {$worst_setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_size_down
     }
