@@ -6,6 +6,7 @@ ECO       := $(BUILD)/trg_top_eco
 ECO_SRC   := $(BUILD)/eco
 ECO_PATCH := eco/count.patch
 ECO_RTL   := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_VIEWS := $(BUILD)/views_1.1
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -237,7 +238,6 @@ eco-equiv: $(ECO)/equiv/pass
 
 # The block's views from the changed layout, on sign-off's extraction of
 # it, beside the partition's views, which the change leaves as they are.
-ECO_VIEWS   := $(BUILD)/views_1.1
 ECO_SIGNOFF := $(BUILD)/signoff/trg_top_eco
 eco_session = mkdir -p $(ECO_VIEWS)/logs && LEVEL_SETUP=flow/trg_top_eco/setup.tcl VIEW_STAGE=7_final VIEW=$(1) VIEW_OUT=$(2) $(4) \
   $(call layout,flow/common/views.tcl,$(ECO_VIEWS)/logs/$(3).log)
