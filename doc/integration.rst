@@ -393,6 +393,10 @@ Target                          Result
 ``make check-liberty``          the Liberty check
 ``make signoff``                both levels through sign-off, then the views
                                 and the project's checks
+``make eco-views``              the views of release 1.1 in
+                                ``build/views_1.1/`` and their manifest
+``make eco-checks``             the project's checks on the 1.1 layout, the
+                                Liberty check among them
 =============================== ==============================================
 
 Sign-off's extraction is taken where it was made from the current
@@ -413,11 +417,15 @@ capacitance by corner rather than extracting each corner anew. The
 hand-off constraints take the slow corner's mean clock arrival for the maximum delays and the fast corner's
 for the minimum, so at the typical corner they are approximate. The views
 of release 1.1 (``make eco-views``, in ``build/views_1.1/``) hold the
-block's GDS, abstract, netlist, parasitics and Liberty from the changed
-layout, with the partition's views. Their abstract's pins must equal those
-of release 1.0. The constraints and ports are unchanged, so the 1.1
-views have no hand-off constraints of their own, and the Liberty check
-was not run on the 1.1 layout.
+block's GDS, abstract, netlist, parasitics, Liberty and hand-off
+constraints from the changed layout, with the partition's views. Their
+abstract's pins must equal those of release 1.0, and their constraints
+are timed against the committed ones as 1.0's are. The block's Liberty of
+both releases is characterized with the partition's views at the flow's
+nominal RC, which the top's layout flow reads, while the hand-off
+partition Liberty rests on sign-off's extraction. The Liberty check
+compares the block's Liberty with flat timing of both routed levels and
+passes on both layouts.
 
 13 Runs
 =======

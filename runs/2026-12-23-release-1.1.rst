@@ -15,7 +15,9 @@ routed 1.0 top (``flow/trg_top_eco``), signed off under
 ``signoff/trg_top_eco.toml``. All runs below were made in the working
 build folder, at pinned thread counts, on the layouts of commit
 ``e894842``. No clean checkout was built through ``make signoff`` for
-this release (section 6).
+this release (section 6). The record "Release 1.1: flat timing,
+equivalence, clean rebuild" closes the items of section 6 on a second
+layout, which replaces this one.
 
 1 Patch and cone
 ================

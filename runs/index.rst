@@ -34,6 +34,10 @@ top   2026-12-23 1.1 change, route  -12.99  -     +0.07  -        0     -       
 top   2026-12-23 1.1 sign-off       -0.092  -     +0.079 0        0     263,040   ``2026-12-23-release-1.1.rst``
 top   2026-12-23 1.1 sign-off       +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
 top   2026-12-23 1.1 release (FAIL) +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 sign-off, 2nd  +0.254  0     +0.089 0        0     263,745   ``2026-12-23-release-1.1-clean.rst``
+part  2026-12-23 clean, release     +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release-1.1-clean.rst``
+top   2026-12-23 clean, release     +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release-1.1-clean.rst``
+top   2026-12-23 1.1 clean, release +0.254  0     +0.089 0        0     263,745   ``2026-12-23-release-1.1-clean.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the

@@ -30,7 +30,7 @@ trg_top,timed_endpoints,10137
 trg_top,wire_length_um,1.68218e+06
 trg_top_eco,bench_frame_cycles,1056
 trg_top_eco,bench_latency_cycles,1085
-trg_top_eco,cell_area_um2,263594
+trg_top_eco,cell_area_um2,263745
 trg_top_eco,core_area_um2,4.95315e+06
 trg_top_eco,die_area_um2,5.03818e+06
 trg_top_eco,excepted_endpoints,4
@@ -38,8 +38,8 @@ trg_top_eco,exceptions,7
 trg_top_eco,hold_slack_ns,0.088603
 trg_top_eco,max_delays_ns,7
 trg_top_eco,period_ns,7
-trg_top_eco,power_mw,125.49
-trg_top_eco,setup_slack_ns,0.153236
+trg_top_eco,power_mw,125.491
+trg_top_eco,setup_slack_ns,0.254344
 trg_top_eco,synth_cells,7748
 trg_top_eco,timed_endpoints,10187
-trg_top_eco,wire_length_um,1.72877e+06
+trg_top_eco,wire_length_um,1.72906e+06
