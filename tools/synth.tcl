@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Arguments as option and value pairs
-set options [dict create -blackboxes {} -macro_libs {} -macro_lefs {} -threads 8]
+set options [dict create -blackboxes {} -macro_libs {} -macro_lefs {} -keep_units {} -threads 8]
 foreach {name value} $argv {
   dict set options $name $value
 }
@@ -53,6 +53,15 @@ foreach module [dict get $options -blackboxes] {
 }
 read_rtl -top $top {*}[dict get $options -sources]
 
+# Units whose cells the floorplan fences by name: each is built in place
+# with the design's times and keeps its ports, so that every one of its
+# cells is written under its instance path (u_name.cell) in the flat
+# netlist. No logic moves across their borders.
+set keep_units [dict get $options -keep_units]
+if {[llength $keep_units]} {
+  set_keep_hierarchy -in_place {*}$keep_units
+}
+
 # Registers keep their names and polarity and are not joined, so that
 # sign-off and the equivalence check can pair them with the RTL.
 set_design_rules -same_polarity
@@ -87,4 +96,8 @@ report_results
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
-write_netlist $out/$top.v
+if {[llength $keep_units]} {
+  write_netlist -flat -paths $out/$top.v
+} else {
+  write_netlist $out/$top.v
+}

@@ -13,9 +13,9 @@ SIM   := poppy
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call synthesize,top,folder,sdc,sources,macro libs,macro lefs,black boxes)
+# $(call synthesize,top,folder,sdc,sources,macro libs,macro lefs,black boxes[,kept units])
 synthesize = $(SYNTH) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) \
-  -sources "$(4)" -macro_libs "$(5)" -macro_lefs "$(6)" -blackboxes "$(7)" \
+  -sources "$(4)" -macro_libs "$(5)" -macro_lefs "$(6)" -blackboxes "$(7)" -keep_units "$(8)" \
   -cell_lib $(CELL_LIB_slow) -tech_lef $(TECH_LEF) -cell_lef $(CELL_LEF) \
   -threads $(THREADS) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
 
