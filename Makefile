@@ -35,7 +35,6 @@ include flow/trg_part/part.mk
 include flow/trg_top/top.mk
 include flow/checks.mk
 include flow/views.mk
-include flow/trg_top_eco/eco.mk
 
 .PHONY: all
 all: part-place
@@ -47,7 +46,7 @@ all: part-place
 # The bench on the RTL of each level, its coverage and the mutants it
 # catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top trg_top_eco
+CI_LEVELS := trg_part trg_top
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -56,13 +55,10 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	  > $(BUILD)/signoff/ci_$*.log 2>&1 || (cat $(BUILD)/signoff/ci_$*.log; exit 1)
 	tail -3 $(BUILD)/signoff/ci_$*.log
 
-# The change's checks read the patched copy of the sources.
-ci-function-trg_top_eco: $(ECO_SRC)/applied
-
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,
 # and the own checks that need no routed top.
-ci: ci-function-trg_part ci-function-trg_top ci-function-trg_top_eco part-ci part-early part-views top-early checks-ci
+ci: ci-function-trg_part ci-function-trg_top part-ci part-early part-views top-early checks-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -81,10 +77,7 @@ record:
 .PHONY: signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
-	$(MAKE) eco-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-views || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status

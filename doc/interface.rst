@@ -87,11 +87,13 @@ on the last. A frame record has three words and a read response two. Two
 records may follow each other with no idle cycle between them, and
 records never interleave. The readout cannot hold the block back.
 ``cand_data`` has no meaning while ``cand_valid`` is low, and is 0 from
-reset until the first record. From release 1.1 the frame record carries
-the number of centers above ``THRESHOLD`` in bits 24 to 16 of its word 0
-(0 to 256) and 0 in bits 59 and 55 to 25. Release 1.0 carries 0 in bits 59
-and 55 to 16. The read response carries 0 in bits 55 to 16 of its word 0
-in both releases. Release 1.1 is the 1.0 RTL with the patch in ``eco/``.
+reset until the first record. Word 0 of a frame record carries the number
+of centers above ``THRESHOLD`` in bits 24 to 16 (0 to 256) and 0 in bits
+59 and 55 to 25. Word 0 of a read response carries 0 in bits 55 to 16.
+
+The count was added in release 1.1. Parts of release 1.0 send 0 in bits
+24 to 16 of a frame record's word 0 and are otherwise the same at
+``cand_*``.
 
 2.4 Clock, reset and test pins
 ------------------------------
@@ -214,7 +216,8 @@ corrected or scored (section 5.1).
 Address Name          Access Bits   Reset Read returns
 ======= ============= ====== ====== ===== ====================================
 0       ``THRESHOLD`` rw     15-0   0     the value written, the score that a
-                                          candidate must exceed
+                                          center must exceed to be listed or
+                                          counted
 1       ``SCALE``     rw     3-0    0     the value written, the right shift
                                           from 16 to 8 bits
 2       ``ERRORS``    ro     15-0   0     the number of aborted packets
@@ -281,7 +284,7 @@ are accepted once it is idle, and a read is carried out at once. Since a
 packet can only begin after the previous one has ended or been aborted,
 no frame is being received while configuration takes effect. ``THRESHOLD``
 and ``SCALE`` therefore change only between frames, and every frame is
-scored and sorted with one value of each.
+scored, sorted and counted with one value of each.
 
 5.2 Frame-store slots
 ---------------------

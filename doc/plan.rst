@@ -25,10 +25,9 @@ merges its best result into a running-maximum word that travels beside
 the column. The output region keeps the best result of every center over
 all passes, sorts the candidates and sends one record per frame east.
 
-The base RTL is release 1.0. Release 1.1 adds the count of centers above
-``THRESHOLD`` to the frame record (section 6.1). It is the 1.0 RTL with
-the patch in ``eco/``, which make applies to a copy, and its layout is a
-change on the routed 1.0 top level with the partitions as they are.
+Release 1.1 added the count of centers above ``THRESHOLD`` to the frame
+record (sections 5.5 and 6.1), and the count has been part of the design
+since then. Parts of release 1.0 send 0 in bits 24-16 of word 0.
 
 The levels are listed in the following table.
 
@@ -298,10 +297,10 @@ a write of one address never meet in one cycle.
 On the last pass the merged word goes to the sort instead. The sort keeps
 the four best centers whose score is above ``THRESHOLD`` (strictly), in
 the order of section 5.3. Centers arrive in index order, so a new center
-is placed behind every kept center of equal score. From release 1.1 the
-sort also counts every center above ``THRESHOLD``, comparing in the cycle
-after the center arrives and counting in the next, so the count is final
-two cycles after the last center and well before the record is sent.
+is placed behind every kept center of equal score. The sort also counts
+every center above ``THRESHOLD``, comparing in the cycle after the center
+arrives and counting in the next, so the count is final two cycles after
+the last center and well before the record is sent.
 
 6 Output records
 ================
@@ -320,7 +319,7 @@ Word   Bits         Field
 ====== ============ =====================================================
 0      63-60        kind, 1
 0      58-56        number of candidates, 0 to 4
-0      24-16        centers above ``THRESHOLD``, 0 to 256 (release 1.1)
+0      24-16        centers above ``THRESHOLD``, 0 to 256
 0      15-0         frame number from the frame header
 1      31-0, 63-32  candidates 0 and 1
 2      31-0, 63-32  candidates 2 and 3
@@ -332,7 +331,7 @@ so the number of candidates is the lesser of that count and 4. A frame
 that lights many centers can so be rejected at level two. The count
 belongs to one committed frame and is cleared when its record has left.
 A reset clears it, and an aborted frame leaves no record and no count.
-Release 1.0 sends 0 in these bits. Bits 59 and 55-25 of word 0 are 0.
+Bits 59 and 55-25 of word 0 are 0.
 
 A candidate is 32 bits, all zero when absent.
 
@@ -375,7 +374,8 @@ Space 0 holds the registers below. All are cleared by reset.
 ======== ============= ====== ===========================================
 Address  Name          Access Function
 ======== ============= ====== ===========================================
-0        ``THRESHOLD`` rw     bits 15-0: a candidate's score must exceed it
+0        ``THRESHOLD`` rw     bits 15-0: a center's score must exceed it
+                              for the center to be listed or counted
 1        ``SCALE``     rw     bits 3-0: right shift from 16 to 8 bits
 2        ``ERRORS``    ro     bits 15-0: aborted packets, saturating
 3        reserved      ro     reads 0

@@ -513,6 +513,19 @@ def threshold(shared):
     run.frame(5, 0x4004)
     run.read(SPACE_REGISTERS, REG_THRESHOLD)
     run.frame(1, 0x4005)
+
+    # Count at its ends and on either side of one score
+    run.gap(0)
+    run.register(REG_THRESHOLD, changed - 1)
+    run.register(REG_SCALE, 2)
+    run.frame(2, 0x4006)
+    run.register(REG_SCALE, 3)
+    scores = sorted(s for s, _ in run.preview(6)["results"])
+    middle = scores[len(scores) // 2]
+    run.notes.append("image 6 lowest score %d, middle score %d" % (scores[0], middle))
+    for number, limit in enumerate((0xFFFF, scores[0] - 1, scores[0], middle, middle - 1)):
+        run.register(REG_THRESHOLD, limit)
+        run.frame(6, 0x4010 + number)
     run.finish()
     return run
 
@@ -580,6 +593,12 @@ def malformed(shared):
     run.word(0, 1, 0x33333333)
     errors += 2
 
+    # Frame cut while the one ahead is scored
+    run.frame(0, 0x500C)
+    run.frame(6, 0x500D, length=200, flags=FRAME_NO_LAST)
+    run.frame(2, 0x500E)
+    errors += 1
+
     # Stray words outside packets are not counted
     run.word(0, 0, 0x11111111)
     run.word(0, 1, 0x22222222)
@@ -637,6 +656,22 @@ def reset_run(shared):
         run.reset(relative=offset)
     run.register(REG_SCALE, 2)
     run.frame(3, 0x6050)
+
+    # Reset in the last pass, then a frame with its own count
+    # The offsets count back from the measured record time and put the
+    # reset early, midway and late in the last pass, each while a center
+    # above THRESHOLD is being counted.
+    for n, offset in enumerate((-330, -185, -40)):
+        run.register(REG_SCALE, 2)
+        run.register(REG_THRESHOLD, 0)
+        run.idle()
+        run.frame(6, 0x6060 + n)
+        run.reset(relative=offset)
+        run.register(REG_SCALE, 2)
+        if n < 2:
+            run.register(REG_THRESHOLD, 800)
+        run.frame(2 + n, 0x6068 + n)
+    run.idle()
 
     # Errors cleared by reset
     run.word(1, 1, header(0, 0, 0))

@@ -213,10 +213,15 @@ def candidate_word(candidate):
     return (1 << 31) | (index << 23) | (number << 16) | s
 
 
-def frame_record(frame_number, candidates):
+def count_above(results, threshold):
+    return sum(1 for s, _ in results if s > threshold)
+
+
+def frame_record(frame_number, candidates, above):
     slots = list(candidates) + [None] * (4 - len(candidates))
     words = [candidate_word(c) for c in slots]
-    head = (RECORD_FRAME << 60) | (len(candidates) << 56) | frame_number
+    head = ((RECORD_FRAME << 60) | (len(candidates) << 56) | (above << 16)
+            | frame_number)
     return [head, words[0] | (words[1] << 32), words[2] | (words[3] << 32)]
 
 
@@ -356,9 +361,11 @@ class Block:
                   for column in pixels]
         results = best_per_center(scaled, self.scored_templates())
         candidates = sort_candidates(results, self.threshold)
+        above = count_above(results, self.threshold)
         self.frames.append({"number": number, "results": results,
-                            "candidates": candidates, "scaled": scaled})
-        self.records.append(("frame", frame_record(number, candidates)))
+                            "candidates": candidates, "above": above,
+                            "scaled": scaled})
+        self.records.append(("frame", frame_record(number, candidates, above)))
 
 
 def distinct_maps(templates):

@@ -22,6 +22,7 @@ module cand_sort
   output logic                  record_ready,
   output logic [2:0]            record_count,
   output logic [127:0]          record_candidates,
+  output logic [8:0]            record_above,
   input  logic                  record_done
 );
 
@@ -57,6 +58,7 @@ module cand_sort
   logic [KEEP-1:0]  pending_beats;
   logic             pending_enter;
   logic             pending_end;
+  logic             pending_above;
   logic             list_clk;
 
   // ==========================================================================
@@ -175,6 +177,25 @@ module cand_sort
         end else if (pending_beats[k]) begin
           kept[k] <= '{present: 1'b1, result: pending};
         end
+      end
+    end
+  end
+
+  // Centers above threshold
+  // THRESHOLD is written only while the engine is idle, so the count and
+  // the list judge every center of a frame against the same value. The
+  // compare and the count take a cycle each, which keeps them off the
+  // sort's own paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_above <= 1'b0;
+      record_above  <= 9'd0;
+    end else begin
+      pending_above <= incoming_valid && incoming.score > threshold;
+      if (record_done) begin
+        record_above <= 9'd0;
+      end else if (pending_above) begin
+        record_above <= record_above + 9'd1;
       end
     end
   end

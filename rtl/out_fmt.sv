@@ -11,6 +11,7 @@ module out_fmt (
   input  logic         record_ready,
   input  logic [2:0]   record_count,
   input  logic [127:0] record_candidates,
+  input  logic [8:0]   record_above,
   input  logic [15:0]  record_number,
   output logic         record_grant,
   output logic         record_done,
@@ -55,7 +56,7 @@ module out_fmt (
 
   always_comb begin
     case (state)
-      RECORD_0: word = {4'd1, 1'b0, record_count, 56'd0};
+      RECORD_0: word = {4'd1, 1'b0, record_count, 31'd0, record_above, 16'd0};
       RECORD_1: word = record_candidates[63:0];
       RECORD_2: word = record_candidates[127:64];
       default:  word = 64'd0;

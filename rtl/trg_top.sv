@@ -110,6 +110,7 @@ module trg_top
   logic                  record_ready;
   logic [2:0]            record_count;
   logic [127:0]          record_candidates;
+  logic [8:0]            record_above;
   logic                  record_done;
   logic                  record_grant;
 
@@ -458,6 +459,7 @@ module trg_top
     .record_ready      (record_ready),
     .record_count      (record_count),
     .record_candidates (record_candidates),
+    .record_above      (record_above),
     .record_done       (record_done)
   );
 
@@ -468,6 +470,7 @@ module trg_top
     .record_ready      (record_ready),
     .record_count      (record_count),
     .record_candidates (record_candidates),
+    .record_above      (record_above),
     .record_number     (record_number),
     .record_grant      (record_grant),
     .record_done       (record_done),

@@ -36,6 +36,7 @@ module trg_tb;
   logic [75:0] expected[EXPECT_DEPTH];
 
   string test_name;
+  string case_dir;
   int    seed;
 
   // --------------------------------------------------------------------------
@@ -133,6 +134,7 @@ module trg_tb;
   int unsigned frame_last_first = 0;
   int unsigned frame_last_latest = 0;
   int          frame_records = 0;
+  int          counts_checked = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -142,6 +144,27 @@ module trg_tb;
 
   function automatic string show(logic first, logic last, logic [63:0] data);
     return $sformatf("first %0b last %0b data %016h", first, last, data);
+  endfunction
+
+  // Count field of frame record word 0
+  function automatic void check_count(logic [63:0] head);
+    logic [8:0] seen_count;
+    logic [8:0] want_count;
+    logic [2:0] listed;
+
+    seen_count = seen_data[24:16];
+    want_count = head[24:16];
+    listed = seen_data[58:56];
+    counts_checked++;
+    if (seen_count !== want_count)
+      fail($sformatf("record %0d (frame %04h): %0d centers above threshold expected, %0d seen",
+                     record_index, head[15:0], want_count, seen_count));
+    if (seen_data[59] !== 1'b0 || seen_data[55:25] !== '0)
+      fail($sformatf("record %0d (frame %04h): word 0 bits 59 and 55-25 not zero, seen %016h",
+                     record_index, head[15:0], seen_data));
+    if (listed !== (seen_count < 4 ? seen_count[2:0] : 3'd4))
+      fail($sformatf("record %0d (frame %04h): %0d candidates listed against %0d centers above threshold",
+                     record_index, head[15:0], listed, seen_count));
   endfunction
 
   function automatic void monitor();
@@ -180,6 +203,8 @@ module trg_tb;
       fail($sformatf("record %0d word %0d: expected %s, seen %s", record_index, record_words,
                      show(entry[65], entry[64], entry[63:0]),
                      show(seen_first, seen_last, seen_data)));
+    if (record_words == 0 && entry[65] && entry[63:60] == 4'd1)
+      check_count(entry[63:0]);
     expected_next++;
     record_words++;
     if (entry[64]) begin
@@ -382,8 +407,8 @@ module trg_tb;
     end
     if (want_latency_figure)
       $display("FIGURE latency_cycles %0d", worst_latency);
-    $display("%s: %0d of %0d expected words, %0d records, cuts %0d/%0d/%0d, holds %0d/%0d, %0d cycles",
-             test_name, expected_next - 1, expected_count, records_done,
+    $display("%s: %0d of %0d expected words, %0d records, %0d counts, cuts %0d/%0d/%0d, holds %0d/%0d, %0d cycles",
+             test_name, expected_next - 1, expected_count, records_done, counts_checked,
              cuts[0], cuts[1], cuts[2], config_holds, header_holds, edge_count);
     if (errors == 0 && expected_next > expected_count)
       $display("BENCH PASS");
@@ -413,10 +438,12 @@ module trg_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    $readmemh("tests/cases/frames.hex", frames);
-    $readmemh("tests/cases/packets.hex", packets);
-    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
-    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expected);
+    case_dir = "tests/cases";
+    void'($value$plusargs("cases=%s", case_dir));
+    $readmemh({case_dir, "/frames.hex"}, frames);
+    $readmemh({case_dir, "/packets.hex"}, packets);
+    $readmemh({case_dir, "/", test_name, ".stim.hex"}, stim);
+    $readmemh({case_dir, "/", test_name, ".expect.hex"}, expected);
     expected_count = int'(expected[0][31:0]);
 
     rst_n = 1'b0;
