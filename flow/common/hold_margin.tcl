@@ -1,6 +1,13 @@
 # ============================================================================
-# hold_margin.tcl : hold margins of the timing repair
+# hold_margin.tcl : setup and hold margins of the timing repair
 # ============================================================================
+
+# The flow times its repairs on its own extraction at nominal RC, which
+# read setup better than sign-off's extraction of the same routed layouts
+# at the slow corner, by up to 0.25 ns in the partition and 0.40 ns at the
+# top, where the configuration bus crosses the die. Every repair closes
+# setup to its level's margin.
+set setup_margin [dict get {trg_part 0.25 trg_top 0.40} $design]
 
 # Hold margin of every repair, and the hold uncertainty at memory clock
 # pins: the constraints' 0.05 ns and 0.10 ns more
@@ -22,4 +29,24 @@ proc add_memory_hold_margin {srams} {
   }
   set_clock_uncertainty -hold $memory_hold_uncertainty $clock_pins
   puts "hold margin: [llength $clock_pins] memory clock pins at $memory_hold_uncertainty ns"
+}
+
+# At the fast corner the flow's extraction read hold up to 0.04 ns better
+# than sign-off's, on the partition's input ports and memory pins, and
+# detailed routing took up to 0.04 ns more from the port paths. Registers
+# that capture a data input therefore get the memories' margin too.
+proc add_port_hold_margin {skipped} {
+  global memory_hold_uncertainty
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {[get_name $port] in $skipped} continue
+    set port
+  }]
+  set clock_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    lappend clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  set_clock_uncertainty -hold $memory_hold_uncertainty $clock_pins
+  puts "hold margin: [llength $clock_pins] port register clock pins at $memory_hold_uncertainty ns"
 }

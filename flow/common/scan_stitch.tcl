@@ -64,10 +64,11 @@ proc distance {a b} {
 # Chain order
 # ----------------------------------------------------------------------------
 
-# Scan flops of the block as {x y inst}
+# Scan flops of the block as {x y inst}; spare flops join no chain.
 proc scan_flops {block} {
   set flops {}
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
       lappend flops [list {*}[box_center [$inst getBBox]] $inst]
     }

@@ -13,14 +13,15 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Tree
 # ----------------------------------------------------------------------------
 
-# One tree from the clk pin over every register, clock gate, lockup latch
-# and the memory's clock pin. The kit's Liberty limits fan-out to 8, on
-# clock nets too, so no cluster holds more than 8 sinks.
+# One tree from the clk pin over every register, clock gate, lockup latch,
+# spare flop and the memory's clock pin. The kit's Liberty limits fan-out to
+# 8, on clock nets too, and a cluster of at most 6 sinks leaves each leaf
+# room for two more flops in a later change.
 set max_skew 0.15
 build_clock_tree $max_skew \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 \
+  -sink_clustering_size 6 \
   -sink_clustering_max_diameter 60
 set_propagated_clock [all_clocks]
 
@@ -36,7 +37,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 add_memory_hold_margin $srams
-repair_timing -setup -hold -hold_margin $hold_margin
+
+add_port_hold_margin {rst_n scan_en test_mode}
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -35,7 +35,7 @@ $(PART)/3_1_global.odb: $(PART)/2_pdn.odb flow/trg_part/place.tcl flow/common/sc
 $(PART)/3_2_timing.odb: $(PART)/3_1_global.odb
 	PLACE_STEP=timing $(call layout,flow/trg_part/place.tcl,$(PART)/logs/3_2_timing.log)
 
-$(PART)/3_3_place.odb: $(PART)/3_2_timing.odb
+$(PART)/3_3_place.odb: $(PART)/3_2_timing.odb flow/common/spares.tcl flow/common/pin_diodes.tcl
 	PLACE_STEP=detail $(call layout,flow/trg_part/place.tcl,$(PART)/logs/3_3_place.log)
 
 # ----------------------------------------------------------------------------
@@ -145,7 +145,7 @@ part-place: $(PART)/3_3_place.odb $(PART)/3_3_place.checked $(PART)/3_3_place.fl
 part-equiv: $(PART)/equiv/3_3_place.pass
 part-views: $(PART)/views/trg_part.lef $(foreach corner,slow typ fast,$(PART)/views/trg_part_$(corner).lib $(PART)/views/signoff/trg_part_$(corner).lib)
 part-picture: $(PART)/3_3_place.png
-part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad part-check-scripts $(PART)/equiv/3_1_global.pass
+part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad part-check-scripts part-check-spares $(PART)/equiv/3_1_global.pass
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final database
@@ -225,7 +225,49 @@ $(PART)/reports/clock_%.txt: $(PART)/6_final.odb scripts/clock_latency.tcl $(PAR
 	  $(call layout,scripts/clock_latency.tcl,$(PART)/logs/clock_$*.log)
 	grep -E "^(clock|PASS|FAIL)" $(PART)/logs/clock_$*.log | tee $@
 
-PART_TARGETS := $(PART)/reports/hold_buffers.txt $(PART)/reports/utilization.txt \
+# Room for two more flops on every clock leaf, on sign-off's extraction
+$(PART)/reports/clock_room.txt: $(PART)/6_final.odb scripts/clock_room.tcl $(PART_SDC) $(PART_SPEFS)
+	mkdir -p $(PART)/reports
+	$(PART_CHECK) CHECK_DEF=$(PART)/6_final.def CHECK_SDC=$(PART_SDC) \
+	  CHECK_SPEFS="slow $(PART_SPEF_slow) typ $(PART_SPEF_typ) fast $(PART_SPEF_fast)" \
+	  CHECK_OUT=$@ $(call layout,scripts/clock_room.tcl,$(PART)/logs/clock_room.log)
+	tail -1 $@
+
+# Spare groups of the routed layout, listed for the hand-off. A group's
+# cells lie within 40 um of its center, every row point within the reach
+# of a group, and the spares take 0.5% to 2% of the cell area.
+SPARE_LIMITS := CHECK_SPARE_SPREAD=40 CHECK_SPARE_SHARE="0.5 2.0"
+
+$(PART)/reports/spares.txt: $(PART)/6_final.odb scripts/spare_report.tcl
+	mkdir -p $(PART)/reports
+	$(PART_CHECK) $(SPARE_LIMITS) CHECK_SPARE_REACH=250 CHECK_DEF=$(PART)/6_final.def CHECK_OUT=$@ \
+	  $(call layout,scripts/spare_report.tcl,$(PART)/logs/spares.log)
+	tail -1 $(PART)/logs/spares.log
+
+# The spare report must pass groups laid on free sites of the placed
+# partition, and refuse a group without its xor2 beside a flop whose reset
+# is tied low, a corner out of reach, and a layout without groups.
+SPARE_CASES := $(PART)/spare_cases
+SPARE_CASE   = $(PART_CHECK) $(SPARE_LIMITS) CHECK_SPARE_REACH=250 \
+  CHECK_DEF=$(SPARE_CASES)/$(1).def CHECK_OUT=$(SPARE_CASES)/$(1).spares.txt
+
+.PHONY: part-check-spares
+part-check-spares: $(PART)/3_3_place.odb
+	mkdir -p $(PART)/logs
+	$(PYTHON_EXE) tests/cases/spare_report/make_spare_cases.py $(PART)/3_3_place.def $(SPARE_CASES)
+	$(call SPARE_CASE,good) $(call layout,scripts/spare_report.tcl,$(PART)/logs/good.spares.log)
+	tail -1 $(PART)/logs/good.spares.log
+	for case in bad far none; do \
+	  if $(call SPARE_CASE,$$case) $(PNR) -no_splash -exit scripts/spare_report.tcl > $(PART)/logs/$$case.spares.log 2>&1; \
+	    then echo "spare_report passed the $$case case"; exit 1; fi; \
+	  grep "^fault\|^FAIL" $(PART)/logs/$$case.spares.log; \
+	done
+	grep -q "has no xor2" $(PART)/logs/bad.spares.log && grep -q "RESET_B on net" $(PART)/logs/bad.spares.log
+	grep -q "^fault: reach" $(PART)/logs/far.spares.log
+	grep -q "^fault: no spare groups" $(PART)/logs/none.spares.log
+
+PART_TARGETS := $(PART)/reports/hold_buffers.txt $(PART)/reports/utilization.txt $(PART)/reports/clock_room.txt \
+                $(PART)/reports/spares.txt \
                 $(foreach corner,slow typ fast,$(PART)/reports/clock_$(corner).txt)
 
 # Each script must refuse its bad input.

@@ -4,6 +4,8 @@
 
 source flow/trg_part/setup.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
+source flow/common/pin_diodes.tcl
 
 # Each step starts from the database of the step before it, so that make
 # can start again from the step that changed.
@@ -51,6 +53,18 @@ switch $step {
   detail {
     load_stage $build_dir 3_2_timing $place_corners $srams $sdc
     set_routing_layers -signal $signal_layers -clock $signal_layers
+    set block [ord::get_db_block]
+
+    # Spare groups on a 4 x 4 grid over the core, after the placement of the
+    # logic, so that they take the room it left
+    set core [$block getCoreArea]
+    set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
+    add_spare_grid $block [list [list {*}$core_box 4 4]] [[$block findBTerm clk] getNet]
+
+    # A diode at each input pin's buffer, joined on the lowest metal, since
+    # the top's wire to the pin counts against that buffer's gate
+    add_pin_diodes $block sg13g2_antennanp {clk}
+    global_connect
 
     detailed_placement
     optimize_mirroring

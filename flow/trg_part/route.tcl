@@ -19,6 +19,7 @@ switch $step {
     set_propagated_clock [all_clocks]
     set_routing_layers -signal $signal_layers -clock $signal_layers
     add_memory_hold_margin $srams
+    add_port_hold_margin {rst_n scan_en test_mode}
 
     # Metal2 holds most pin access and Metal3 the rest, so both keep room
     # for the detailed router, which then takes far less time.
@@ -34,7 +35,7 @@ switch $step {
     report_worst_slack -min
     global_route -start_incremental
     repair_design
-    repair_timing -setup -hold -hold_margin $hold_margin
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
