@@ -748,9 +748,13 @@ vertical one (Metal2).
 ========= ===== ============================== ===== ===========================
 Level     Edge  Pins                           Count Place
 ========= ===== ============================== ===== ===========================
-top       west  ``pix_*``, ``pix_busy``,       44    in the gap of the memory
-                ``scan_in``                          columns
-top       east  ``cand_*``, ``scan_out``       75    below the result store
+top       west  ``pix_*``, ``pix_busy``        36    in the gap of the memory
+                                                     columns
+top       west  ``scan_in``                    8     one band just above the
+                                                     pixel bus
+top       east  ``cand_*``                     67    below the result store
+top       east  ``scan_out``                   8     one band just above the
+                                                     candidate bus
 top       south ``clk``, ``rst_n``,            4     ``clk`` on the die's
                 ``scan_en``, ``test_mode``           vertical center line, the
                                                      others beside it
@@ -762,6 +766,13 @@ partition south ``cfg_*``, ``rst_n``,          140   along the edge
                 ``scan_en``, ``test_mode``
 partition south ``clk``                        1     middle of the edge
 ========= ===== ============================== ===== ===========================
+
+Each scan band holds its eight pins on Metal3 tracks eight tracks
+(3.36 um) apart, so a band is 23.52 um wide. The floorplan script places
+the functional pins first and then each band one band pitch above the
+highest pin of its bus. The floorplan check holds each band to 40 um,
+the ``scan_out`` band to within 40 um of the nearest ``cand_*`` pin, and
+no other pin to stand inside a band.
 
 14.4 Routing layers
 -------------------
@@ -824,6 +835,113 @@ because their drops add. The partition may drop 1.5% from its TopMetal1
 pins to its cells and memory, and the top 1.5% from its pins to its own
 cells, its memories and every partition pin. The TopMetal2 width is
 derived in section 16.3.
+
+14.6 Fences
+-----------
+
+Every top unit stands inside a fence, which the floorplan script draws
+from the core and the partitions' outlines. The fences are listed in the
+table below.
+
+================ ================================== ==========================
+Fence            Units                              Boxes
+================ ================================== ==========================
+``fence_input``  ``in_rx``, ``in_corr``,            input region, and the
+                 ``fs_ctrl``, ``col_gen``           spine from the core's west
+                                                    edge to the center line of
+                                                    ``u_part0``
+``fence_output`` ``res_store``, ``cand_sort``,      output region, and the
+                 ``out_fmt``                        spine from the center line
+                                                    of ``u_part3`` to the
+                                                    core's east edge
+``fence_config`` ``cfg_ctrl``                       spine between the center
+                                                    lines of ``u_part0`` and
+                                                    ``u_part3``
+================ ================================== ==========================
+
+The configuration unit takes write packets from ``in_rx`` and drives the
+correction table in the input region, the south entries of all four
+partitions, ``THRESHOLD`` in the sort and the read responses to
+``out_fmt``. The partitions' entries span the spine from ``u_part0`` to
+``u_part3``, so the unit's fence is that part of the spine, and each of
+its other connections lies within half a partition's width of the fence.
+
+Synthesis keeps each unit as a block built in place, so every cell of a
+unit carries the unit's instance name (``u_cand_sort._0691_``) and the
+fences find their cells by name. The placer closes a fence to every cell
+that is not its member, and the three fences cover every row of the top.
+Cells that belong to no unit (port and repair buffers, clock tree cells,
+scan lockup latches, spare cells and the reset synchronizer) therefore
+join the fence in which they stand before each placement and
+legalization, or, before they are placed, the fence of most of their
+neighbors. Cells that repair makes under a unit's name join that unit's
+fence. Timing repair at the top sizes, buffers, swaps pins and clones
+gates, but moves no cell and rebuilds no repeater chain, since such a
+rebuild carried a unit's inverters up to 2.9 mm out of its fence.
+
+The floorplan check counts each unit's cells and memories against its
+fence and fails on any cell outside. It also reports each fence's
+utilization, the area of every standard cell in the fence over the
+fence's area less memories, their 6 um halo and blockages, against the
+52% of section 13, for the whole fence and for its region and spine
+parts apart.
+
+14.7 Spare cells
+----------------
+
+Both levels hold spare groups for metal-only changes. A group holds the
+cells below, with every input tied to the group's tie-low cell and the
+flops' ``RESET_B`` to its tie-high cell, so the flops' reset is never
+asserted. Outputs are left open. The gates and tie cells are held against
+repair (dont_touch), and the flops are left free of it, because the tree
+builder must hang them on its leaves.
+
+========== ==================== ===== ===========
+Kind       Cell                 Count Area (um2)
+========== ==================== ===== ===========
+NAND       ``sg13g2_nand2_1``   1     7.26
+NOR        ``sg13g2_nor2_1``    1     7.26
+inverter   ``sg13g2_inv_1``     1     5.44
+buffer     ``sg13g2_buf_1``     1     7.26
+mux        ``sg13g2_mux2_1``    1     18.14
+XOR        ``sg13g2_xor2_1``    1     14.52
+AND-OR     ``sg13g2_a21o_1``    1     12.70
+scan flop  ``sg13g2_sdfrbpq_1`` 2     127.01
+ties       ``sg13g2_tielo``,    2     14.52
+           ``sg13g2_tiehi``
+group                           11    214.1
+========== ==================== ===== ===========
+
+The groups take about 1% of each level's standard-cell area, as routed at
+release 1.0: 357,300 um2 in the partition and 257,200 um2 at the top, so
+16 and 12 groups. They are laid on a grid after global placement, each
+group's cells in two rows around its grid point, and legalized with the
+design. A grid point inside a macro's keep-out moves sideways to the
+nearer edge. The grids and the farthest row point from a group's center
+(Manhattan distance) are listed below.
+
+========= ========================== ============== ========= ==========
+Level     Area                       Grid           Cell (um) Reach (um)
+========= ========================== ============== ========= ==========
+partition core                       4 x 4          191 x 251 221
+top       input region               2 x 2          550 x 507 528
+top       output region              1 x 2          245 x 507 376
+top       spine                      6 x 1          748 x 91  420
+========= ========================== ============== ========= ==========
+
+The spare report holds the reach to 250 um in the partition and 560 um
+at the top, a group's cells to 40 um of its center and the spares to
+0.5% to 2% of the standard-cell area. It writes the spare list of each
+level, with every cell's group, place and orientation, into the hand-off
+views. Spare cells are counted apart from the design's cells, which alone
+are compared with the size estimates, and utilization includes them.
+
+A change that uses a spare flop connects its ``D``, moves ``RESET_B``
+from the tie to the nearest buffer of the reset tree, and joins a chain:
+its ``SCE`` moves to the nearest buffer of the ``scan_en`` tree, its
+``SCD`` takes the net that fed the ``SCD`` of the nearest chain flop, and
+that flop's ``SCD`` takes the spare's ``Q``. The chain is then one flop
+longer, and the test program's shift count grows by one.
 
 15 Clock
 ========
@@ -889,6 +1007,23 @@ tree, counted from the ``clk`` pin to every register and memory clock
 pin. It and the skew over all flops and memory clock pins are measured on
 the flat routed block by the project's clock script and held to the
 targets of section 13.
+
+15.3 Room on the clock tree
+---------------------------
+
+Every clock leaf driver keeps room for at least two more flop loads, so
+that a change can add flops without rebuilding the tree. The kit's
+Liberty limits every net, clock nets too, to a fan-out of 8, and the tree
+builder forms leaves of at most 6 sinks, spare flops included. Each spare
+flop hangs on the leaf nearest to it, inside the skew target.
+
+A leaf has room for n flops at a corner when its fan-out plus n is at most
+8, and when the worst slew at its sinks, with n more loads of a
+``sg13g2_sdfrbpq_1`` clock pin and 15 um of Metal2 wire each added to the
+routed net, is at most 150 ps, the sign-off limit on clock pins at the
+typical corner, which is held at the slow and fast corners too. The clock
+room report gives each leaf's room at the slow, typical and fast corners
+on the extracted routes and fails if the least is under 2.
 
 16 Sizes and margins
 ====================
@@ -1042,3 +1177,28 @@ cells count against the hold-buffer target of section 13.
 The port margins of the top are given in section 12.3 and those of the
 partition in section 12.4. The latency and throughput budget is that of
 section 12.1.
+
+16.5 Repair margins
+-------------------
+
+The layout flow times its repairs on its own extraction at nominal RC,
+while sign-off extracts each corner with its own RC. On the routed
+layouts of release 1.0, the same sessions read with both extractions gave
+the slack losses below (``scripts/rc_difference.tcl``), at the slow corner
+for setup and the fast corner for hold, over every endpoint in both
+reports.
+
+========= ======= =============== ================ ==========
+Level     Check   Median (ns)     99th percentile  Largest
+========= ======= =============== ================ ==========
+partition setup   0.051           0.194            0.255
+top       setup   0.071           0.282            0.404
+partition hold    0.005           0.026            0.042
+========= ======= =============== ================ ==========
+
+The top's largest losses are on the configuration bus to ``u_part3``,
+which crosses the die. Every setup repair therefore closes to the largest
+loss of its level, 0.25 ns in the partition and 0.40 ns at the top. Hold
+is repaired to 0.10 ns, and to 0.15 ns at the memories' clock pins and at
+the registers that capture the partition's data inputs, where the largest
+hold losses lie and where detailed routing took up to 0.04 ns more.

@@ -123,7 +123,7 @@ check-flat-clock: $(FLAT_INPUTS)
 # Each check must refuse its case under tests/cases, and the lines that
 # refuse it are shown; the tail that a failed step prints is dropped.
 .PHONY: checks-bad checks-bad-ci
-checks-bad-ci:
+checks-bad-ci: $(TOP)/3_3_place.odb
 	mkdir -p $(CHECKS)/bad
 	printf '%s\n' tests/cases/reset_xcheck/bad_top.sv scripts/reset_xcheck.sv > $(CHECKS)/bad/reset.f
 	if $(call simulate,$(CHECKS)/bad/reset.f,reset_xcheck,$(CHECKS)/bad/reset.log) > /dev/null; \
@@ -133,6 +133,29 @@ checks-bad-ci:
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/floorplan.log) > /dev/null; \
 	  then echo "check_floorplan passed a bad top"; exit 1; fi
 	grep "^FAIL" $(CHECKS)/bad/floorplan.log
+	python3 tests/cases/check_floorplan/make_fence_cases.py --def $(TOP)/3_3_place.def \
+	  --targets flow/trg_top/targets.tcl --out $(CHECKS)/fence_cases \
+	  --lef $(CELL_LEF) $(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram)))
+	CHECK_DEF=$(CHECKS)/fence_cases/good_fences.def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/good_fences.log) > /dev/null || true
+	grep -q "^check_floorplan: " $(CHECKS)/bad/good_fences.log
+	if grep "^FAIL \(fences\|bands\)" $(CHECKS)/bad/good_fences.log; \
+	  then echo "check_floorplan refused fences and bands that hold"; exit 1; fi
+	if CHECK_DEF=$(CHECKS)/fence_cases/bad_fences.def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/fences.log) > /dev/null; \
+	  then echo "check_floorplan passed a cell outside its fence"; exit 1; fi
+	grep "^FAIL fences" $(CHECKS)/bad/fences.log
+	grep "^FAIL bands" $(CHECKS)/bad/fences.log
+	python3 tests/cases/clock_room/make_room_case.py --out $(CHECKS)/bad/clock_room
+	if CHECK_MACROS= CHECK_DEF=$(CHECKS)/bad/clock_room/full.def CHECK_SPEF= CHECK_SDC=$(CHECKS)/bad/clock_room/room.sdc \
+	  CHECK_OUT=$(CHECKS)/bad/clock_room/full.txt \
+	  $(call layout,scripts/clock_room.tcl,$(CHECKS)/bad/clock_room/full.log) > /dev/null; \
+	  then echo "clock_room passed a leaf of eight flops"; exit 1; fi
+	grep "^clk_\|^FAIL" $(CHECKS)/bad/clock_room/full.log
+	CHECK_MACROS= CHECK_DEF=$(CHECKS)/bad/clock_room/spare.def CHECK_SPEF= CHECK_SDC=$(CHECKS)/bad/clock_room/room.sdc \
+	  CHECK_OUT=$(CHECKS)/bad/clock_room/spare.txt \
+	  $(call layout,scripts/clock_room.tcl,$(CHECKS)/bad/clock_room/spare.log)
+	grep "^PASS" $(CHECKS)/bad/clock_room/spare.txt
 
 checks-bad: checks-bad-ci check-liberty-bad $(CELL_MODELS) $(FLAT_INPUTS)
 	tclsh scripts/scan_shift.tcl tests/cases/scan_shift/bad_top.v $(CHECKS)/bad/chains.f

@@ -126,7 +126,13 @@ VIEW_FILES := $(VIEWS)/trg_top.gds $(VIEWS)/trg_top.lef $(VIEWS)/trg_top.pins.rp
               $(VIEWS)/trg_part.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/trg_part_$(corner).lib) \
               $(foreach level,$(VIEW_LEVELS),$(VIEWS)/$(level).v \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).spef)) \
-              $(VIEWS)/trg_part.budgets.rpt $(VIEWS)/taps.rpt
+              $(VIEWS)/trg_part.budgets.rpt $(VIEWS)/taps.rpt \
+              $(foreach level,$(VIEW_LEVELS),$(VIEWS)/$(level).spares.txt)
+
+# Spare lists for the next metal-only change
+$(VIEWS)/%.spares.txt: $(BUILD)/%/reports/spares.txt
+	mkdir -p $(VIEWS)
+	cp $< $@
 
 # The list of views, each with its size and, for the parasitics, the
 # extraction that it comes from

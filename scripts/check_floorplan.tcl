@@ -62,7 +62,9 @@ proc is_filler {master} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Hardened blocks count neither as used area nor as core. Their row splits
+# Utilization, spare cells included, meets its target within one point, as
+# the routed utilization report holds it. Hardened blocks count neither as
+# used area nor as core. Their row splits
 # a top into a region on each side, above the spine, and the spine and the
 # channels between blocks count to no region.
 set blocks [lmap inst [$block getInsts] {
@@ -93,7 +95,196 @@ dict for {region box} $regions {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set share [expr {$used / ([um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]])}]
-  result [expr {$share <= $utilization}] utilization [format "%.1f%% of the %s, at most %.1f%%" [expr {100 * $share}] $region [expr {100 * $utilization}]]
+  set text [format "%.1f%% of the %s, target %.1f%% within 1.0 points" [expr {100 * $share}] $region [expr {100 * $utilization}]]
+  if {[info exists fences]} {
+    puts "note utilization: $text, which the fences' utilization replaces"
+  } else {
+    result [expr {abs($share - $utilization) <= 0.01}] utilization $text
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Fences: units inside their fence, and fence utilization
+# ----------------------------------------------------------------------------
+
+proc inside {box rectangle} {
+  lassign $rectangle x1 y1 x2 y2
+  expr {[$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2}
+}
+
+proc covers {rectangles x y} {
+  foreach rectangle $rectangles {
+    lassign $rectangle x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Area in um2 of the rectangles that no obstacle covers, summed over the
+# grid of all their edges, so that overlaps count once.
+proc free_area {rectangles obstacles} {
+  set xs {}
+  set ys {}
+  foreach rectangle [concat $rectangles $obstacles] {
+    lassign $rectangle x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+    set x [expr {($x1 + $x2) / 2.0}]
+    foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+      set y [expr {($y1 + $y2) / 2.0}]
+      if {[covers $rectangles $x $y] && ![covers $obstacles $x $y]} {
+        set area [expr {$area + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+      }
+    }
+  }
+  return $area
+}
+
+if {![info exists fences]} {
+  puts "fences: none in $::env(CHECK_TARGETS), not checked"
+} else {
+  # Macros with their halo, and placement blockages
+  set margin [expr {round($halo * $dbu)}]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Units by the first part of the instance name, and the standard cells
+  # that count to utilization with their centres
+  set unit_fence {}
+  dict for {fence units} $fences {
+    foreach unit $units {
+      dict set unit_fence $unit $fence
+    }
+  }
+  set members {}
+  set placed_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^([^.]+)\.} [string map {\\ {}} [$inst getName]] -> unit] && [dict exists $unit_fence $unit]} {
+      dict lappend members $unit $inst
+    }
+    if {[$master isBlock] || [is_filler $master]} continue
+    set cell [$inst getBBox]
+    lappend placed_cells [expr {([$cell xMin] + [$cell xMax]) / 2.0}] [expr {([$cell yMin] + [$cell yMax]) / 2.0}] \
+      [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+
+  dict for {fence units} $fences {
+    set rectangles {}
+    set region [$block findRegion $fence]
+    if {$region eq "NULL"} {
+      result 0 fences "$fence is not in the layout"
+    } else {
+      foreach box [$region getBoundaries] {
+        lappend rectangles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set group [$block findGroup $fence]
+      set grouped [expr {$group ne "NULL" && [$group getRegion] ne "NULL" && [[$group getRegion] getName] eq $fence}]
+      result [expr {[llength $rectangles] > 0 && $grouped}] fences \
+        "$fence: [llength $rectangles] rectangles, type [$region getRegionType], [expr {$grouped ? "group of [llength [$group getInsts]] instances" : "no group bound to it"}]"
+    }
+
+    # Cells and memories of each unit against the fence's rectangles
+    foreach unit $units {
+      set count  {cells 0 memories 0}
+      set astray {cells 0 memories 0}
+      set outside {}
+      set insts [expr {[dict exists $members $unit] ? [dict get $members $unit] : {}}]
+      foreach inst $insts {
+        set box [$inst getBBox]
+        set kind [expr {[[$inst getMaster] isBlock] ? "memories" : "cells"}]
+        dict incr count $kind
+        set within 0
+        foreach rectangle $rectangles {
+          if {[inside $box $rectangle]} {
+            set within 1
+            break
+          }
+        }
+        if {!$within} {
+          dict incr astray $kind
+          lappend outside [format "%s at (%.2f, %.2f)" [$inst getName] [um [$box xMin]] [um [$box yMin]]]
+        }
+      }
+      if {[dict get $count cells] == 0} {
+        result 0 fences "$unit has no cells, so its instance names were lost"
+        continue
+      }
+      result [expr {[llength $outside] == 0}] fences [format "%s: %d of %d cells and %d of %d memories outside %s%s" \
+        $unit [dict get $astray cells] [dict get $count cells] [dict get $astray memories] [dict get $count memories] $fence \
+        [expr {[llength $outside] ? ", such as [join [lrange $outside 0 9] {, }]" : ""}]]
+    }
+
+    # Utilization of the fence and of each of its rectangles
+    if {![llength $rectangles]} continue
+    set used 0.0
+    set rectangle_used [lrepeat [llength $rectangles] 0.0]
+    foreach {x y area} $placed_cells {
+      set counted 0
+      for {set i 0} {$i < [llength $rectangles]} {incr i} {
+        if {[covers [lrange $rectangles $i $i] $x $y]} {
+          lset rectangle_used $i [expr {[lindex $rectangle_used $i] + $area}]
+          set counted 1
+        }
+      }
+      if {$counted} {
+        set used [expr {$used + $area}]
+      }
+    }
+    set free [free_area $rectangles $obstacles]
+    if {$free <= 0} {
+      result 0 fences "$fence has no area free of macros, halo and blockages"
+      continue
+    }
+    puts [format "fences: %s at %.1f%% utilization, %.0f um2 of cells in %.0f um2 free of macros, halo and blockages, target %.1f%%" \
+      $fence [expr {100 * $used / $free}] $used $free [expr {100 * $fence_utilization}]]
+
+    # The specification's measure: standard cells and memories over the
+    # fence's whole area, at most one point above the target
+    set memory_area 0.0
+    foreach unit $units {
+      foreach inst [expr {[dict exists $members $unit] ? [dict get $members $unit] : {}}] {
+        if {[[$inst getMaster] isBlock]} {
+          set box [$inst getBBox]
+          set memory_area [expr {$memory_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+        }
+      }
+    }
+    set fence_area 0.0
+    foreach rectangle $rectangles {
+      lassign $rectangle x1 y1 x2 y2
+      set fence_area [expr {$fence_area + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+    }
+    set share [expr {($used + $memory_area) / $fence_area}]
+    result [expr {$share <= $fence_utilization + 0.01}] utilization [format "%s %.1f%% of %.0f um2 with %.0f um2 of memories, target %.1f%%, at most 1.0 points above" \
+      $fence [expr {100 * $share}] $fence_area $memory_area [expr {100 * $fence_utilization}]]
+    for {set i 0} {$i < [llength $rectangles]} {incr i} {
+      set rectangle [lindex $rectangles $i]
+      set text [format "fences: %s rectangle %d (%.2f %.2f %.2f %.2f)" $fence [expr {$i + 1}] {*}[lmap value $rectangle { um $value }]]
+      set part [free_area [list $rectangle] $obstacles]
+      if {$part <= 0} {
+        puts "$text has no free area"
+      } else {
+        puts [format "%s at %.1f%%, %.0f um2 of cells in %.0f um2 free" $text [expr {100 * [lindex $rectangle_used $i] / $part}] [lindex $rectangle_used $i] $part]
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -253,6 +444,84 @@ foreach net [$block getNets] {
 result [expr {[llength $high] == 0}] layers "[llength $high] signal nets with wires above $signal_top[expr {[llength $high] ? ", such as [lrange $high 0 2]" : ""}]"
 
 # ----------------------------------------------------------------------------
+# Scan pin bands
+# ----------------------------------------------------------------------------
+
+proc bus_of {name} {
+  regsub {\[[0-9]+\]$} $name {}
+}
+
+# Centre of a pin along its edge
+proc along {box} {
+  if {[side_of $box] in {west east}} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+if {![info exists scan_bands]} {
+  puts "bands: none in $::env(CHECK_TARGETS), not checked"
+} else {
+  dict for {bus entry} $scan_bands {
+    lassign $entry edge beside
+    set places {}
+    set astray {}
+    set others {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set name [$bterm getName]
+      set box [pin_box $bterm]
+      set side [expr {$box eq "" ? "unplaced" : [side_of $box]}]
+      if {[bus_of $name] eq $bus} {
+        if {$side eq $edge} {
+          lappend places [along $box]
+        } else {
+          lappend astray "$name ($side)"
+        }
+      } elseif {$side eq $edge} {
+        lappend others $name [along $box]
+      }
+    }
+    set total [expr {[llength $places] + [llength $astray]}]
+    result [expr {$total == $chains && [llength $astray] == 0}] bands \
+      "[llength $places] of $total $bus pins on the $edge edge, $chains expected[expr {[llength $astray] ? ", not [join [lrange $astray 0 4] {, }]" : ""}]"
+    if {![llength $places]} continue
+
+    set low  [tcl::mathfunc::min {*}$places]
+    set high [tcl::mathfunc::max {*}$places]
+    set width [um [expr {$high - $low}]]
+    result [expr {$width <= $band_width}] bands \
+      [format "%s band from %.2f to %.2f um, %.2f um wide, at most %.1f um" $bus [um $low] [um $high] $width $band_width]
+
+    set intruders {}
+    foreach {name place} $others {
+      if {$place >= $low && $place <= $high} {
+        lappend intruders $name
+      }
+    }
+    result [expr {[llength $intruders] == 0}] bands \
+      "[llength $intruders] pins of other buses inside the $bus band[expr {[llength $intruders] ? ", such as [join [lrange $intruders 0 4] {, }]" : ""}]"
+
+    if {$beside eq ""} continue
+    set gap ""
+    foreach {name place} $others {
+      if {![string match $beside $name]} continue
+      set distance [expr {$place < $low ? $low - $place : ($place > $high ? $place - $high : 0)}]
+      if {$gap eq "" || $distance < $gap} {
+        set gap $distance
+        set nearest $name
+      }
+    }
+    if {$gap eq ""} {
+      result 0 bands "no $beside pin on the $edge edge beside the $bus band"
+    } else {
+      result [expr {[um $gap] <= $band_gap}] bands \
+        [format "%s band %.2f um from %s, at most %.1f um" $bus [um $gap] $nearest $band_gap]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -291,8 +560,10 @@ proc tree_loads {net} {
   return $found
 }
 
+# Spare flops wait, outside the chains, for a later change.
 set scan_flops [lmap inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   set inst
 }]
 
@@ -336,13 +607,14 @@ proc apart {a b} {
 
 # Each segment must start at a flop beside the pin that feeds it and end at
 # one beside the pin that it feeds, at most this margin farther from the
-# pin than the nearest scan flop of the level. The chains of one level
-# share their pins, so only one of them can take the nearest flop.
+# pin than the scan flop of the level that is as near as the chains are
+# many. The chains' pins stand in one band, and each chain takes a flop of
+# its own, so the last of them can do no better.
 set end_margin 100.0
 set flop_centers [lmap inst $scan_flops { center [$inst getBBox] }]
 proc nearest_flop {point} {
-  global flop_centers
-  tcl::mathfunc::min {*}[lmap flop $flop_centers { apart $flop $point }]
+  global flop_centers chains
+  lindex [lsort -real [lmap flop $flop_centers { apart $flop $point }]] [expr {$chains - 1}]
 }
 
 # Each chain is walked from its input port as a list of steps: scan flops,
@@ -466,7 +738,7 @@ for {set k 0} {$k < $chains} {incr k} {
       set from_pin [apart $place $feed]
       set nearest [nearest_flop $feed]
       lappend ends [expr {$from_pin <= $nearest + $end_margin}] \
-        "$scan_in\[$k\] segment $run starts [format %.0f $from_pin] um from its pin, the nearest flop [format %.0f $nearest] um"
+        "$scan_in\[$k\] segment $run starts [format %.0f $from_pin] um from its pin, the flop that ranks $chains by distance [format %.0f $nearest] um"
       set feed ""
     }
     if {[lindex $points $i+1 0] eq "flop"} continue
@@ -475,7 +747,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set to_pin [apart $place [lindex $target 1]]
     set nearest [nearest_flop [lindex $target 1]]
     lappend ends [expr {$to_pin <= $nearest + $end_margin}] \
-      "$scan_in\[$k\] segment $run ends [format %.0f $to_pin] um from its pin, the nearest flop [format %.0f $nearest] um"
+      "$scan_in\[$k\] segment $run ends [format %.0f $to_pin] um from its pin, the flop that ranks $chains by distance [format %.0f $nearest] um"
   }
 
   # A level with no hardened blocks is a partition, and its neighbour takes

@@ -38,13 +38,27 @@ proc used_area {x1 y1 x2 y2} {
   return $used
 }
 
-set failures 0
+# A region of several boxes, such as a fence, is given once for each box.
+# Under a ceiling a region may lie any amount below its target.
+set ceiling [expr {[info exists ::env(CHECK_CEILING)] && $::env(CHECK_CEILING)}]
+set names {}
 foreach {name x1 y1 x2 y2} $regions {
-  set area  [expr {($x2 - $x1) * ($y2 - $y1)}]
-  set share [expr {[used_area $x1 $y1 $x2 $y2] / $area}]
-  set text [format "%s %.1f%% of %.0f um2, target %.1f%% within %.1f points" \
-    $name [expr {100 * $share}] $area [expr {100 * $target}] [expr {100 * $tolerance}]]
-  if {abs($share - $target) > $tolerance} {
+  if {$name ni $names} {
+    lappend names $name
+    set area($name) 0.0
+    set used($name) 0.0
+  }
+  set area($name) [expr {$area($name) + ($x2 - $x1) * ($y2 - $y1)}]
+  set used($name) [expr {$used($name) + [used_area $x1 $y1 $x2 $y2]}]
+}
+
+set failures 0
+foreach name $names {
+  set share [expr {$used($name) / $area($name)}]
+  set rule [expr {$ceiling ? "at most %.1f points above" : "within %.1f points"}]
+  set text [format "%s %.1f%% of %.0f um2, target %.1f%% $rule" \
+    $name [expr {100 * $share}] $area($name) [expr {100 * $target}] [expr {100 * $tolerance}]]
+  if {$share - $target > $tolerance || (!$ceiling && $target - $share > $tolerance)} {
     puts "FAIL utilization: $text"
     incr failures
   } else {

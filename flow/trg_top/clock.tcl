@@ -174,7 +174,7 @@ set_propagated_clock [all_clocks]
 set tree_options {
     -root_buf sg13g2_buf_16
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    -sink_clustering_size 8
+    -sink_clustering_size 6
 }
 set max_skew 0.15
 build_clock_tree $max_skew -clk_nets $gated_nets {*}$tree_options
@@ -367,14 +367,19 @@ add_port_budgets trg_part $port_budgets slow 0.4
 # resistance and capacitance, then missed by 0.27 to 0.33 ns. Holding the
 # placement's edge rate of 0.3 ns instead grew the standard-cell area by a
 # fifth.
-set setup_margin 0.1
 set_max_transition 0.6 [current_design]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
 repair_design
-repair_timing -setup -hold -skip_size_down -setup_margin $setup_margin -hold_margin $hold_margin
+
+# The repair sizes, buffers, swaps pins and clones gates, but neither moves
+# cells nor rebuilds repeater chains, which carried a unit's inverters up to
+# 2.9 mm out of its fence, so that legalization pulled them back across
+# the die.
+repair_timing -setup -hold -skip_size_down -sequence {size buffer swap clone} -setup_margin $setup_margin -hold_margin $hold_margin
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -35,7 +35,7 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d ed
 # Changes
 # ----------------------------------------------------------------------------
 
-# A routed layout that meets timing is passed on as it is. Otherwise the
+# A routed layout that meets timing with the setup margin is passed on as it is. Otherwise the
 # existing cells are held in place, only the kind of repair that a miss
 # asks for adds or resizes cells on the extracted wires, and only the nets
 # that they touch are routed again. Hold is repaired only where it misses,
@@ -50,7 +50,7 @@ foreach net [$block getNets] {
 set diode_nets [add_edge_diodes $block sg13g2_antennanp edge_diode_eco]
 puts "eco: [llength $diode_nets] partition nets get diodes"
 
-if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0} {
+if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0} {
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![string match edge_diode_eco_* [$inst getName]]} {
@@ -64,12 +64,13 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0 || [llength $diode_ne
     if {$electrical > 0} {
         repair_design
     }
-    if {$worst_setup < 0} {
-        repair_timing -setup -skip_size_down
+    if {$worst_setup < $setup_margin} {
+        repair_timing -setup -skip_size_down -sequence {size buffer swap clone} -setup_margin $setup_margin
     }
     if {$worst_hold < 0} {
         repair_timing -hold -hold_margin $hold_margin
     }
+    join_fences
     detailed_placement
     foreach inst $held {
         if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }

@@ -24,28 +24,18 @@ save_stage $build_dir 6_final
 # Regions
 # ----------------------------------------------------------------------------
 
-# The top's regions lie west and east of the partition row, above the
-# spine, for the utilization check.
+# The fences' boxes, for the utilization check
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set row_west  [$core xMax]
-set row_east  [$core xMin]
-set row_south [$core yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "trg_part"} continue
-    set box [$inst getBBox]
-    set row_west  [expr {min($row_west, [$box xMin])}]
-    set row_east  [expr {max($row_east, [$box xMax])}]
-    set row_south [expr {min($row_south, [$box yMin])}]
-}
 set reports $build_dir/reports
 file mkdir $reports
 set out [open $reports/regions.txt w]
-puts $out [format "input %.3f %.3f %.3f %.3f output %.3f %.3f %.3f %.3f" \
-    [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns $row_south] \
-    [ord::dbu_to_microns $row_west] [ord::dbu_to_microns [$core yMax]] \
-    [ord::dbu_to_microns $row_east] [ord::dbu_to_microns $row_south] \
-    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        puts $out [format "%s %.3f %.3f %.3f %.3f" [$region getName] \
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+}
 close $out
 
 # ----------------------------------------------------------------------------

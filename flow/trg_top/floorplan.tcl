@@ -69,37 +69,41 @@ set core_height [expr {$die_height - 2 * $margin_y}]
 
 # Cells grow by 11% for the clock tree and repair, as measured on the
 # routed layouts of both levels, and routed utilization is held to 52% in
-# the top regions, above the spine. Flops count at the size of their scan
-# twins, which replace them after the floorplan. Only registers and clock
-# gates carry their unit's name, so the other gates count to the input
-# region, and the placer spreads part of every unit into the spine. The
-# shares below take that off each region's count, as measured on the first
-# routed top at this height.
+# each fence. Flops count at the size of their scan twins, which replace
+# them after the floorplan. Each unit's cells carry its instance name, so
+# every fence's area is counted by unit. The input and output fences also
+# take the spine below their regions up to the center line of the nearest
+# partition, and that part's room is taken off the region.
 set growth      1.11
-set spine_share {input_area 0.15 output_area 0.28}
 set utilization 0.52
 
-set input_memories  [concat [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] [instances_of RM_IHPSG13_2P_256x16_c2_bm_bist]]
-set output_memories [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+proc fence_of {inst} {
+    global fence_units
+    set unit [lindex [split [$inst getName] .] 0]
+    dict for {fence units} $fence_units {
+        if {$unit in $units} { return $fence }
+    }
+    return {}
+}
 
-set input_area  0.0
-set output_area 0.0
+set fence_area [dict create fence_input 0.0 fence_output 0.0 fence_config 0.0]
+set fence_macros [dict create fence_input 0.0 fence_output 0.0 fence_config 0.0]
 foreach inst [$block getInsts] {
+    set fence [fence_of $inst]
+    if {$fence eq {}} continue
     set master [$inst getMaster]
     if {[dict exists $scan_twins [$master getName]]} {
         set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
     }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
-        if {$inst in $input_memories}  { set input_area  [expr {$input_area + $area}] }
-        if {$inst in $output_memories} { set output_area [expr {$output_area + $area}] }
-        continue
+        dict set fence_macros $fence [expr {[dict get $fence_macros $fence] + $area}]
+    } else {
+        dict set fence_area $fence [expr {[dict get $fence_area $fence] + $growth * $area}]
     }
-    set side input_area
-    foreach unit $output_units {
-        if {[string match $unit [$inst getName]]} { set side output_area }
-    }
-    set $side [expr {[set $side] + $growth * (1.0 - [dict get $spine_share $side]) * $area}]
+}
+dict for {fence area} $fence_area {
+    puts [format "floorplan: %s cells %.0f um2 grown, macros %.0f um2" $fence $area [dict get $fence_macros $fence]]
 }
 
 # Each region is at least as wide as its memory columns and logic channels.
@@ -109,24 +113,40 @@ set store_east_strip 25.0
 set input_least  [expr {4 * $bank_width + 2 * 120.0 + 3 * 40.0}]
 set output_least [expr {$store_width + $store_east_strip + 60.0}]
 
+set input_memories  [concat [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] [instances_of RM_IHPSG13_2P_256x16_c2_bm_bist]]
+set output_memories [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+
+# The two regions share the width that the frozen outline leaves beside
+# the partitions in proportion to their fences' needs, and neither is
+# narrower than its memories and channels.
+set frozen_die {4502.88 1118.88}
 set region_height [expr {$core_height - $spine}]
-set input_width  [snap [expr {max($input_least,  $input_area  / ($utilization * $region_height))}] 4.8]
-set output_width [snap [expr {max($output_least, $output_area / ($utilization * $region_height))}] 4.8]
+set spine_part  [expr {($part_width / 2) * $spine}]
+proc region_need {fence} {
+    global fence_area fence_macros utilization spine_part region_height
+    expr {([dict get $fence_area $fence] / $utilization + [dict get $fence_macros $fence] - $spine_part) / $region_height}
+}
+set output_need [region_need fence_output]
+set input_need  [region_need fence_input]
+set shared [expr {[lindex $frozen_die 0] - 2 * $margin_x - 4 * $part_width - 3 * $channel}]
+set output_width [snap [expr {max($output_least, $shared * $output_need / ($input_need + $output_need))}] 4.8]
+set input_width [expr {$shared - $output_width}]
+if {$input_width < max($input_least, $input_need)} {
+    error [format "floorplan: input region of %.1f um is narrower than its need of %.1f um" \
+        $input_width [expr {max($input_least, $input_need)}]]
+}
 
 set die_width [expr {2 * $margin_x + $input_width + 4 * $part_width + 3 * $channel + $output_width}]
 set die_width [snap $die_width $site_width]
 
-puts [format "floorplan: die %.2f x %.2f um, input region %.0f um, output region %.0f um" \
-    $die_width $die_height $input_width $output_width]
+puts [format "floorplan: die %.2f x %.2f um, input region %.1f um (need %.1f), output region %.1f um (need %.1f)" \
+    $die_width $die_height $input_width $input_need $output_width $output_need]
 
 # The outline is frozen. A netlist that asks for another stops here.
-set frozen_die {4502.88 1118.88}
 if {abs($die_width - [lindex $frozen_die 0]) > 0.005 || abs($die_height - [lindex $frozen_die 1]) > 0.005} {
     error [format "floorplan: die %.2f x %.2f um differs from the frozen %.2f x %.2f um" \
         $die_width $die_height {*}$frozen_die]
 }
-puts [format "floorplan: input area %.0f um2, output area %.0f um2, macros and grown cells" \
-    $input_area $output_area]
 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
@@ -258,10 +278,91 @@ set_io_pin_constraint -pin_names $south_pins -region "bottom:[expr {$center_x - 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -exclude top:*
 
 # ----------------------------------------------------------------------------
+# Scan pin bands
+# ----------------------------------------------------------------------------
+
+# The eight scan inputs and the eight scan outputs each stand as one band
+# on the Metal3 tracks, just above the pixel bus on the west edge and the
+# candidate bus on the east edge, since the chip routes them together.
+proc pin_box_um {name} {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+
+proc place_scan_band {ports beside x} {
+    set top 0.0
+    foreach name $beside {
+        set top [expr {max($top, [lindex [pin_box_um $name] 3])}]
+    }
+    lassign [pin_box_um [lindex $beside 0]] x0 y0 x1 y1
+    set track 0.42
+    set pitch [expr {8 * $track}]
+    set y [expr {ceil(($top + $pitch) / $track) * $track}]
+    foreach name $ports {
+        place_pin -pin_name $name -layer Metal3 -location [list $x $y] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+        set y [expr {$y + $pitch}]
+    }
+    puts [format "floorplan: %s band above %.2f um" [lindex $ports 0] $top]
+}
+
+set scan_inputs  [lsort -dictionary [lmap p [get_ports {scan_in[*]}] { get_name $p }]]
+set scan_outputs [lsort -dictionary [lmap p [get_ports {scan_out[*]}] { get_name $p }]]
+place_scan_band $scan_inputs  [lmap p [get_ports {pix_*}] { get_name $p }] 0
+place_scan_band $scan_outputs [lmap p [get_ports {cand_*}] { get_name $p }] $die_width
+
+# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 
 # Replaced before the grid is built, with the enable on every flop
 swap_scan_flops scan_en
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+
+# Every top unit's cells stay in its fence. The input and output fences are
+# their regions with the spine below them up to the center line of the
+# nearest partition, and the configuration unit takes the spine between
+# those lines, since it joins the input side, all four partitions' south
+# entries and the output side. Repair, clock and spare cells join no fence.
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set first_part [lindex $partitions 0]
+set last_part  [lindex $partitions end]
+set first_west [microns [[$first_part getBBox] xMin]]
+set last_east  [microns [[$last_part getBBox] xMax]]
+set first_mid  [expr {($first_west + [microns [[$first_part getBBox] xMax]]) / 2}]
+set last_mid   [expr {([microns [[$last_part getBBox] xMin]] + $last_east) / 2}]
+set spine_top  [microns [[$first_part getBBox] yMin]]
+set first_mid  [snap $first_mid $site_width]
+set last_mid   [snap $last_mid $site_width]
+
+set fence_boxes [dict create \
+    fence_input  [list [list $core_x0 $spine_top $first_west $core_y1] [list $core_x0 $core_y0 $first_mid $spine_top]] \
+    fence_output [list [list $last_east $spine_top $core_x1 $core_y1] [list $last_mid $core_y0 $core_x1 $spine_top]] \
+    fence_config [list [list $first_mid $core_y0 $last_mid $spine_top]]]
+
+set dbu [$block getDbUnitsPerMicron]
+dict for {fence boxes} $fence_boxes {
+    set region [odb::dbRegion_create $block $fence]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { expr {int(round($value * $dbu))} }]
+    }
+    set group [odb::dbGroup_create $region $fence]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[fence_of $inst] eq $fence} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "floorplan: $fence holds $count cells in [llength $boxes] boxes"
+}
 
 save_stage $build_dir 1_floorplan

@@ -4,6 +4,7 @@
 
 source flow/trg_top/setup.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 
 # Each step starts from the database of the step before it, so that make
 # can start again from the step that changed.
@@ -97,6 +98,7 @@ switch $step {
 
         # A first placement for wire length alone, which the chains follow
         set_placement_padding -global -left 1 -right 1
+        join_fences
         global_placement -density $density
 
         stitch_top_chains 8 trg_part
@@ -110,7 +112,8 @@ switch $step {
         set_routing_layers -signal $signal_layers -clock $signal_layers
 
         set_placement_padding -global -left 1 -right 1
-        global_placement -timing_driven -incremental -density $density
+        join_fences
+        global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $density
 
         # The timing-driven placement moves the flops, so the chains are
         # ordered again on their new places.
@@ -136,8 +139,26 @@ switch $step {
     detail {
         load_stage $build_dir 3_2_timing $place_corners $srams $sdc $part_libs
         set_routing_layers -signal $signal_layers -clock $signal_layers
+        set block [ord::get_db_block]
+
+        # Spare groups: 2 x 2 in the input region, 1 x 2 in the output
+        # region and six along the spine, where the logic left room
+        set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == trg_part"] { get_full_name $cell }]]
+        set first [[$block findInst [lindex $partitions 0]] getBBox]
+        set last  [[$block findInst [lindex $partitions end]] getBBox]
+        set core  [$block getCoreArea]
+        set um    [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] [$first xMin] [$first yMin] [$last xMax]] {
+            ord::dbu_to_microns $value
+        }]
+        lassign $um core_x0 core_y0 core_x1 core_y1 first_west spine_top last_east
+        add_spare_grid $block [list \
+            [list $core_x0 $spine_top $first_west $core_y1 2 2] \
+            [list $last_east $spine_top $core_x1 $core_y1 1 2] \
+            [list $core_x0 $core_y0 $core_x1 $spine_top 6 1]] [[$block findBTerm clk] getNet]
+        global_connect
 
         set_placement_padding -global -left 1 -right 1
+        join_fences
         detailed_placement
         optimize_mirroring
         check_placement -verbose

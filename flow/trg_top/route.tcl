@@ -81,6 +81,7 @@ switch $step {
         }
         puts "route: $diodes diodes at the partitions' edges"
         global_connect
+        join_fences
         detailed_placement
         check_placement -verbose
 
@@ -106,7 +107,8 @@ switch $step {
         # antenna rules with some margin
         global_route -start_incremental
         repair_design
-        repair_timing -setup -hold -skip_size_down -hold_margin $hold_margin
+        repair_timing -setup -hold -skip_size_down -sequence {size buffer swap clone} -setup_margin $setup_margin -hold_margin $hold_margin
+        join_fences
         detailed_placement
         global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 

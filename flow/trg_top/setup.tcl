@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/setup.tcl
+source flow/trg_top/fences.tcl
 
 set design    trg_top
 set build_dir build/trg_top
@@ -16,20 +17,26 @@ set place_corners {slow}
 # Signals may use TopMetal2, which alone crosses the partitions.
 set signal_layers Metal2-TopMetal2
 
-# Units of the output region; every other top cell belongs to the input region.
-set output_units {u_res_store.* u_cand_sort.* u_out_fmt.*}
+# Top units of each fence; synthesis keeps the unit's instance name on
+# every one of its cells.
+set fence_units {
+  fence_input  {u_in_rx u_in_corr u_fs_ctrl u_col_gen}
+  fence_output {u_res_store u_cand_sort u_out_fmt}
+  fence_config {u_cfg_ctrl}
+}
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 
+# The partition's timing views are characterized on sign-off's extraction.
 # Until the partition is built, a provisional abstract of its floorplan in
 # the build folder stands in for it, with no timing view.
 set part_views build/trg_part/views
 set part_lef   $part_views/trg_part.lef
 set part_libs  [dict create]
 foreach corner {slow typ fast} {
-    set lib $part_views/trg_part_$corner.lib
+    set lib $part_views/signoff/trg_part_$corner.lib
     if {[file exists $lib]} { dict set part_libs $corner $lib }
 }
 if {![file exists $part_lef]} {

@@ -47,3 +47,25 @@ set scan_out     scan_out
 set scan_enable  scan_en
 set lockup_latch sg13g2_dllrq_1
 set max_fanout   8
+
+# ----------------------------------------------------------------------------
+# Fences and scan pin bands
+# ----------------------------------------------------------------------------
+
+# Every unit is placed inside its fence, and a cell belongs to the unit
+# whose instance name it begins with.
+set fences {
+  fence_input  {u_in_rx u_in_corr u_fs_ctrl u_col_gen}
+  fence_output {u_res_store u_cand_sort u_out_fmt}
+  fence_config {u_cfg_ctrl}
+}
+set fence_utilization 0.52
+
+# Each scan bus stands in one band of its edge, the outputs beside the
+# candidate pins. Width and gap are measured between pin centres.
+set scan_bands {
+  scan_in  {west}
+  scan_out {east cand_*}
+}
+set band_width 40.0
+set band_gap   40.0

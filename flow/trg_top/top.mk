@@ -11,7 +11,7 @@ TOP_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/reset_sync.sv \
              rtl/cfg_ctrl.sv rtl/res_store.sv rtl/cand_sort.sv rtl/out_fmt.sv \
              rtl/trg_part.sv rtl/trg_top.sv
 TOP_SDC   := constraints/trg_top.func.sdc
-TOP_SETUP := flow/common/setup.tcl flow/trg_top/setup.tcl
+TOP_SETUP := flow/common/setup.tcl flow/trg_top/setup.tcl flow/trg_top/fences.tcl
 
 # The partition's abstract once it is built, else a provisional one made
 # from the partition's grid stage
@@ -21,10 +21,13 @@ TOP_PART_LEF := $(if $(wildcard $(PART)/views/trg_part.lef),$(PART)/views/trg_pa
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The partition is a black box, since it is hardened on its own.
+# The partition is a black box, since it is hardened on its own. The top
+# units keep their names on their cells, so that the floorplan fences them.
+TOP_UNITS := in_rx in_corr fs_ctrl col_gen cfg_ctrl res_store cand_sort out_fmt
+
 $(TOP)/synth/trg_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(TOP)/synth
-	$(call synthesize,trg_top,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL),$(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram),slow_1p08V_125C)),$(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))),trg_part)
+	$(call synthesize,trg_top,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL),$(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram),slow_1p08V_125C)),$(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))),trg_part,$(TOP_UNITS))
 	grep -E "^(cells|registers|area|worst)" $(TOP)/synth/results.txt
 
 # ----------------------------------------------------------------------------
@@ -41,7 +44,7 @@ $(TOP)/provisional/trg_part.lef: | $(PART)/2_pdn.odb
 # Layout
 # ----------------------------------------------------------------------------
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) flow/trg_top/floorplan.tcl flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) $(wildcard $(PART)/views/signoff/trg_part_*.lib) flow/trg_top/floorplan.tcl flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
 	mkdir -p $(TOP)/logs
 	$(call layout,flow/trg_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 
@@ -54,7 +57,7 @@ $(TOP)/3_1_global.odb: $(TOP)/2_pdn.odb flow/trg_top/place.tcl flow/common/scan_
 $(TOP)/3_2_timing.odb: $(TOP)/3_1_global.odb
 	PLACE_STEP=timing $(call layout,flow/trg_top/place.tcl,$(TOP)/logs/3_2_timing.log)
 
-$(TOP)/3_3_place.odb: $(TOP)/3_2_timing.odb
+$(TOP)/3_3_place.odb: $(TOP)/3_2_timing.odb flow/common/spares.tcl
 	PLACE_STEP=detail $(call layout,flow/trg_top/place.tcl,$(TOP)/logs/3_3_place.log)
 	grep -E "^(worst|tns|Design area)" $(TOP)/logs/3_3_place.log
 
@@ -154,7 +157,7 @@ $(TOP)/6_final.png: $(TOP)/6_final.odb flow/common/picture.tcl
 # Own targets: taps, hold buffers, utilization
 # ----------------------------------------------------------------------------
 
-TOP_PART_LIBS := $(foreach corner,slow typ fast,$(corner) $(PART)/views/trg_part_$(corner).lib)
+TOP_PART_LIBS := $(foreach corner,slow typ fast,$(corner) $(PART)/views/signoff/trg_part_$(corner).lib)
 TOP_CHECK     := CHECK_MACROS="$(TOP_SRAMS)" CHECK_LEFS=$(TOP_PART_LEF)
 
 # Each tap's arrival at every corner on the extracted routes, held to a
@@ -170,18 +173,34 @@ $(TOP)/reports/hold_buffers.txt: $(TOP)/6_final.odb scripts/hold_buffers.tcl
 	  $(call layout,scripts/hold_buffers.tcl,$(TOP)/logs/hold_buffers.log)
 	grep -E "^(PASS|FAIL)" $(TOP)/logs/hold_buffers.log | tee $@
 
-# The regions lie west and east of the partition row, above the spine. A
-# utilization off its target is listed as open, so it does not stop the
-# flow; the report keeps its verdict.
+# Each fence, a region with its share of the spine, holds standard cells
+# and memories to at most one point above 52%.
 $(TOP)/reports/utilization.txt: $(TOP)/6_final.odb scripts/utilization.tcl
-	$(TOP_CHECK) CHECK_DEF=$(TOP)/6_final.def CHECK_TARGET=0.52 \
+	$(TOP_CHECK) CHECK_DEF=$(TOP)/6_final.def CHECK_TARGET=0.52 CHECK_CEILING=1 \
 	  CHECK_REGIONS="$$(tr '\n' ' ' < $(TOP)/reports/regions.txt)" \
 	  $(PNR) -no_splash -exit scripts/utilization.tcl > $(TOP)/logs/utilization.log 2>&1 || true
 	grep -E "^(PASS|FAIL)" $(TOP)/logs/utilization.log | tee $@
 
+# Room for two more flops on every clock leaf
+$(TOP)/reports/clock_room.txt: $(TOP)/6_final.odb scripts/clock_room.tcl $(TOP_SDC)
+	mkdir -p $(TOP)/reports
+	$(TOP_CHECK) CHECK_DEF=$(TOP)/6_final.def CHECK_SPEF=$(TOP)/6_final.spef CHECK_SDC=$(TOP_SDC) \
+	  CHECK_LIBS="$(TOP_PART_LIBS)" CHECK_OUT=$@ \
+	  $(call layout,scripts/clock_room.tcl,$(TOP)/logs/clock_room.log)
+	tail -1 $@
+
+# Spare groups of the routed top; twelve groups reach every row point of
+# the regions and the spine within 560 um.
+$(TOP)/reports/spares.txt: $(TOP)/6_final.odb scripts/spare_report.tcl
+	mkdir -p $(TOP)/reports
+	$(TOP_CHECK) $(SPARE_LIMITS) CHECK_SPARE_REACH=560 CHECK_DEF=$(TOP)/6_final.def CHECK_OUT=$@ \
+	  $(call layout,scripts/spare_report.tcl,$(TOP)/logs/spares.log)
+	tail -1 $(TOP)/logs/spares.log
+
 # Skew and insertion delay count the partitions' registers too, so they are
 # measured flat by check-flat-clock.
-TOP_TARGETS := $(TOP)/reports/taps.rpt $(TOP)/reports/hold_buffers.txt $(TOP)/reports/utilization.txt
+TOP_TARGETS := $(TOP)/reports/taps.rpt $(TOP)/reports/hold_buffers.txt $(TOP)/reports/utilization.txt $(TOP)/reports/clock_room.txt \
+               $(TOP)/reports/spares.txt
 
 # The tap report must refuse a tree whose taps lie apart.
 .PHONY: top-check-taps
