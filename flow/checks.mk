@@ -188,7 +188,7 @@ checks-bad: checks-bad-ci check-liberty-bad $(CELL_MODELS) $(FLAT_INPUTS)
 # and joins CI once those are built there. The simulation of the netlists
 # and the flat sessions belong in the sign-off run. make checks runs every
 # check on what is built and fails if any fails.
-CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock check-reset-timing check-liberty
+CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock check-reset-timing check-liberty top-equiv
 
 .PHONY: checks checks-ci checks-signoff
 checks-ci: check-reset $(TOP)/3_3_place.floorplan checks-bad-ci

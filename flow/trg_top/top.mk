@@ -31,6 +31,23 @@ $(TOP)/synth/trg_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	grep -E "^(cells|registers|area|worst)" $(TOP)/synth/results.txt
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The routed netlist against the RTL, with the partitions as boxes. Scan
+# and test inputs are held at 0, and the partitions' scan inputs, which
+# only the layout's chain segments feed, are left open on both sides.
+TOP_EQUIV_RTL  := $(filter-out rtl/trg_part.sv,$(TOP_RTL))
+TOP_EQUIV_LIBS := $(CELL_LIB_slow) $(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram),slow_1p08V_125C)) $(abspath $(PART)/views/trg_part_slow.lib)
+
+$(TOP)/equiv/%.pass: $(TOP)/%.odb
+	$(call equivalence,trg_top,$(TOP)/equiv/$*,$(TOP)/$*.v,$(TOP)/synth/stages,$(TOP_EQUIV_RTL),$(TOP_EQUIV_LIBS),scan_out,scan_en 0 test_mode 0,trg_part.scan_in)
+	touch $@
+
+.PHONY: top-equiv
+top-equiv: $(TOP)/equiv/6_final.pass
+
+# ----------------------------------------------------------------------------
 # Provisional partition abstract
 # ----------------------------------------------------------------------------
 
