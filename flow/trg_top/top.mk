@@ -214,6 +214,28 @@ $(TOP)/reports/spares.txt: $(TOP)/6_final.odb scripts/spare_report.tcl
 	  $(call layout,scripts/spare_report.tcl,$(TOP)/logs/spares.log)
 	tail -1 $(TOP)/logs/spares.log
 
+# Worst setup path of each output-side class, from the result store to
+# the sort, the sort to the formatter and the formatter to cand_*, with
+# its wire, on sign-off's slow extraction of the routed top
+TOP_SIGNOFF_SPEF_slow := $(BUILD)/signoff/trg_top/parasitics/slow_1p08V_125C.spef
+
+$(TOP)/reports/output_paths.txt: $(TOP)/6_final.odb scripts/output_paths.tcl $(TOP_SDC)
+	mkdir -p $(TOP)/reports
+	$(TOP_CHECK) CHECK_DEF=$(TOP)/6_final.def CHECK_SPEF=$(TOP_SIGNOFF_SPEF_slow) CHECK_SDC=$(TOP_SDC) \
+	  CHECK_LIBS="$(TOP_PART_LIBS)" CHECK_OUT=$@ \
+	  $(call layout,scripts/output_paths.tcl,$(TOP)/logs/output_paths.log)
+	tail -n 1 $@
+
+# The path report must refuse a layout without the output units.
+.PHONY: top-check-output-paths
+top-check-output-paths:
+	mkdir -p $(TOP)/logs
+	if CHECK_MACROS=RM_IHPSG13_1P_64x64_c2_bm_bist CHECK_DEF=$(PART)/6_final.def CHECK_SPEF=$(PART)/6_final.spef \
+	  CHECK_SDC=constraints/trg_part.func.sdc CHECK_OUT=$(TOP)/logs/bad.output_paths.txt \
+	  $(PNR) -no_splash -exit scripts/output_paths.tcl > $(TOP)/logs/bad.output_paths.log 2>&1; \
+	  then echo "output_paths passed a layout without the output units"; exit 1; fi
+	grep "no memory u_res_store" $(TOP)/logs/bad.output_paths.log
+
 # Skew and insertion delay count the partitions' registers too, so they are
 # measured flat by check-flat-clock.
 TOP_TARGETS := $(TOP)/reports/taps.rpt $(TOP)/reports/hold_buffers.txt $(TOP)/reports/utilization.txt $(TOP)/reports/clock_room.txt \
