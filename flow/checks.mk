@@ -157,7 +157,7 @@ checks-bad-ci: $(TOP)/3_3_place.odb
 	  $(call layout,scripts/clock_room.tcl,$(CHECKS)/bad/clock_room/spare.log)
 	grep "^PASS" $(CHECKS)/bad/clock_room/spare.txt
 
-checks-bad: checks-bad-ci check-liberty-bad $(CELL_MODELS) $(FLAT_INPUTS)
+checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths $(CELL_MODELS) $(FLAT_INPUTS)
 	tclsh scripts/scan_shift.tcl tests/cases/scan_shift/bad_top.v $(CHECKS)/bad/chains.f
 	printf '%s\n' $(CELL_MODELS) tests/cases/scan_shift/bad_top.v scripts/scan_shift.sv \
 	  $$(cat $(CHECKS)/bad/chains.f) > $(CHECKS)/bad/scan.f
@@ -188,7 +188,8 @@ checks-bad: checks-bad-ci check-liberty-bad $(CELL_MODELS) $(FLAT_INPUTS)
 # and joins CI once those are built there. The simulation of the netlists
 # and the flat sessions belong in the sign-off run. make checks runs every
 # check on what is built and fails if any fails.
-CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock check-reset-timing check-liberty top-equiv
+CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock check-reset-timing check-liberty top-equiv \
+                  $(TOP)/reports/output_paths.txt
 
 .PHONY: checks checks-ci checks-signoff
 checks-ci: check-reset $(TOP)/3_3_place.floorplan checks-bad-ci
