@@ -2,10 +2,10 @@
 # pin_diodes.tcl : antenna diodes at the input pins of a hardened block
 # ============================================================================
 
-# The block's abstract carries no antenna values, so the parent's router
-# cannot see the gates behind an input pin. Each input's net gets a diode
-# beside the cell nearest the pin, which is the port buffer where there is
-# one, so that the parent's wire to the pin never stands on a bare gate.
+# The parent's wire to an input pin counts against the gate behind it, and
+# the parent's own antenna repair puts diodes only beside its own cells.
+# Each input's net gets a diode beside the cell nearest the pin, which is
+# the port buffer where there is one, joined below the pin's layer.
 # Returns the number of diodes.
 proc add_pin_diodes {block master_name skipped} {
   set master [[ord::get_db] findMaster $master_name]
