@@ -72,8 +72,8 @@ set core_height [expr {$die_height - 2 * $margin_y}]
 # each fence. Flops count at the size of their scan twins, which replace
 # them after the floorplan. Each unit's cells carry its instance name, so
 # every fence's area is counted by unit. The input and output fences also
-# take the spine below their regions up to the center line of the nearest
-# partition, and that part's room is taken off the region.
+# take part of the spine, of which half a partition's width is taken off
+# each region's need.
 set growth      1.11
 set utilization 0.52
 
@@ -322,30 +322,31 @@ swap_scan_flops scan_en
 # Fences
 # ----------------------------------------------------------------------------
 
-# Every top unit's cells stay in its fence. The input and output fences are
-# their regions with the spine below them up to the center line of the
-# nearest partition, and the configuration unit takes the spine between
-# those lines, since it joins the input side, all four partitions' south
-# entries and the output side. Repair, clock and spare cells join no fence.
+# Every top unit's cells stay in its fence. The configuration unit drives
+# the south entries of all four partitions within a budget of 2.0 ns, so
+# it takes the middle of the spine, between the center lines of the second
+# and third partitions, where no entry lies farther than one and a half
+# partitions away. The input and output fences are their regions with
+# the spine below them up to those lines.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-set first_part [lindex $partitions 0]
-set last_part  [lindex $partitions end]
-set first_west [microns [[$first_part getBBox] xMin]]
-set last_east  [microns [[$last_part getBBox] xMax]]
-set first_mid  [expr {($first_west + [microns [[$first_part getBBox] xMax]]) / 2}]
-set last_mid   [expr {([microns [[$last_part getBBox] xMin]] + $last_east) / 2}]
-set spine_top  [microns [[$first_part getBBox] yMin]]
-set first_mid  [snap $first_mid $site_width]
-set last_mid   [snap $last_mid $site_width]
+set first_west [microns [[[lindex $partitions 0] getBBox] xMin]]
+set last_east  [microns [[[lindex $partitions end] getBBox] xMax]]
+proc center_line {part} {
+    set box [$part getBBox]
+    expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}
+}
+set west_line  [snap [center_line [lindex $partitions 1]] $site_width]
+set east_line  [snap [center_line [lindex $partitions end-1]] $site_width]
+set spine_top  [microns [[[lindex $partitions 0] getBBox] yMin]]
 
 set fence_boxes [dict create \
-    fence_input  [list [list $core_x0 $spine_top $first_west $core_y1] [list $core_x0 $core_y0 $first_mid $spine_top]] \
-    fence_output [list [list $last_east $spine_top $core_x1 $core_y1] [list $last_mid $core_y0 $core_x1 $spine_top]] \
-    fence_config [list [list $first_mid $core_y0 $last_mid $spine_top]]]
+    fence_input  [list [list $core_x0 $spine_top $first_west $core_y1] [list $core_x0 $core_y0 $west_line $spine_top]] \
+    fence_output [list [list $last_east $spine_top $core_x1 $core_y1] [list $east_line $core_y0 $core_x1 $spine_top]] \
+    fence_config [list [list $west_line $core_y0 $east_line $spine_top]]]
 
 set dbu [$block getDbUnitsPerMicron]
 dict for {fence boxes} $fence_boxes {
