@@ -849,22 +849,27 @@ Fence            Units                              Boxes
 ``fence_input``  ``in_rx``, ``in_corr``,            input region, and the
                  ``fs_ctrl``, ``col_gen``           spine from the core's west
                                                     edge to the center line of
-                                                    ``u_part0``
+                                                    ``u_part1``
 ``fence_output`` ``res_store``, ``cand_sort``,      output region, and the
                  ``out_fmt``                        spine from the center line
-                                                    of ``u_part3`` to the
+                                                    of ``u_part2`` to the
                                                     core's east edge
 ``fence_config`` ``cfg_ctrl``                       spine between the center
-                                                    lines of ``u_part0`` and
-                                                    ``u_part3``
+                                                    lines of ``u_part1`` and
+                                                    ``u_part2``
 ================ ================================== ==========================
 
 The configuration unit takes write packets from ``in_rx`` and drives the
 correction table in the input region, the south entries of all four
 partitions, ``THRESHOLD`` in the sort and the read responses to
-``out_fmt``. The partitions' entries span the spine from ``u_part0`` to
-``u_part3``, so the unit's fence is that part of the spine, and each of
-its other connections lies within half a partition's width of the fence.
+``out_fmt``. Only the partitions' entries have a budget shorter than a
+cycle (2.0 ns, section 12.4), and they span the spine from ``u_part0``
+to ``u_part3``. The unit's fence is therefore the middle of the spine,
+from which no entry lies more than one and a half partitions away. With
+the fence over the whole stretch between the entries of ``u_part0`` and
+``u_part3``, the placer drew the write data registers to its west end,
+next to ``in_rx``, and the bus reached ``u_part3`` at 2.02 ns in flat
+timing (record "Release 2.0: fences, spares and repair margins").
 
 Synthesis keeps each unit as a block built in place, so every cell of a
 unit carries the unit's instance name (``u_cand_sort._0691_``) and the
@@ -937,11 +942,28 @@ views. Spare cells are counted apart from the design's cells, which alone
 are compared with the size estimates, and utilization includes them.
 
 A change that uses a spare flop connects its ``D``, moves ``RESET_B``
-from the tie to the nearest buffer of the reset tree, and joins a chain:
-its ``SCE`` moves to the nearest buffer of the ``scan_en`` tree, its
-``SCD`` takes the net that fed the ``SCD`` of the nearest chain flop, and
-that flop's ``SCD`` takes the spare's ``Q``. The chain is then one flop
-longer, and the test program's shift count grows by one.
+from the tie to a net of the reset tree, and joins a chain: its ``SCE``
+moves to a net of the ``scan_en`` tree, its ``SCD`` takes the net that
+fed the ``SCD`` of the nearest chain flop, and that flop's ``SCD`` takes
+the spare's ``Q``. The chain is then one flop longer, and the test
+program's shift count grows by one. Many nets of both trees already drive
+eight pins, the fan-out limit, so the change takes the nearest net with
+fewer, or drives the pin through the group's own spare buffer from a
+full net's driver side. A spare gate whose input leaves the tie-low net
+takes it from the design, and the tie cell then drives one pin fewer.
+
+14.8 Antenna protection
+-----------------------
+
+A top-level wire that reaches a partition pin counts against the gate
+behind the pin, inside the partition, and the top's antenna repair puts
+diodes only beside its own cells. Every input of the partition but
+``clk`` therefore has an ``sg13g2_antennanp`` diode beside the cell
+nearest the pin, joined on Metal1, so no top wire stands on a bare
+partition gate. The top's own repair adds a diode beside each top cell on
+a net that reaches a partition pin and repairs every net within 20% of
+the limit, since sign-off counts a net's lower metal into its upper ratio
+where the router's check does not.
 
 15 Clock
 ========
@@ -1016,6 +1038,13 @@ that a change can add flops without rebuilding the tree. The kit's
 Liberty limits every net, clock nets too, to a fan-out of 8, and the tree
 builder forms leaves of at most 6 sinks, spare flops included. Each spare
 flop hangs on the leaf nearest to it, inside the skew target.
+
+A change that needs three or more new flops near one leaf hangs them on
+neighboring leaves, two at most on each, because each spare group holds
+two flops and a third would bring a full leaf over the fan-out limit. The
+break of release 1.1's change, three flops on one full leaf of the spine
+at 200.6 ps, is therefore ruled out by the fan-out bound rather than by
+slew, which grows by only about 4 ps for each added flop at typical.
 
 A leaf has room for n flops at a corner when its fan-out plus n is at most
 8, and when the worst slew at its sinks, with n more loads of a

@@ -28,6 +28,10 @@ foreach {side check} {max setup min hold} {
   set worst [reported "report_worst_slack -$side"]
   set total [reported "report_tns -$side"]
   result [expr {$worst >= 0.0}] [format "%-5s WNS %7.3f ns, TNS %9.3f ns" $check $worst $total]
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    puts "$mode $corner: worst $check path from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
 }
 
 # Loaded nets that no parasitics reached, as a wrong -path or a netlist
