@@ -80,6 +80,18 @@ for lef in args.lef:
 with open(args.layout) as file:
     lines = file.readlines()
 
+# Fences that the layout already holds are replaced by the cases' own.
+kept = []
+skipping = False
+for line in lines:
+    if re.match(r"^(REGIONS|GROUPS) ", line):
+        skipping = True
+    if not skipping:
+        kept.append(line)
+    if re.match(r"^END (REGIONS|GROUPS)", line):
+        skipping = False
+lines = kept
+
 dbu = None
 die = None
 row_floor = None
@@ -99,8 +111,6 @@ for number, line in enumerate(lines):
         site = int(found.group(3))
     elif re.match(r"^(COMPONENTS|PINS|REGIONS|GROUPS) ", line):
         section = line.split()[0]
-        if section in ("REGIONS", "GROUPS"):
-            fail(f"{args.layout} already has {section}")
     elif line.startswith("END "):
         section = None
     elif section == "COMPONENTS" and line.lstrip().startswith("-"):
