@@ -37,9 +37,9 @@ check-reset:
 .PHONY: check-floorplan
 check-floorplan:
 	mkdir -p $(CHECKS)/floorplan
-	CHECK_DEF=$(PART)/$(PART_STAGE).def CHECK_TARGETS=flow/trg_part/targets.tcl CHECK_LEGAL=1 \
+	CHECK_DEF=$(PART)/$(PART_STAGE).def CHECK_TARGETS=flow/trg_part/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(PART_STAGE)),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_part.log)
-	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 \
+	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(TOP_STAGE)),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_top.log)
 	tail -qn1 $(CHECKS)/floorplan/trg_part.log $(CHECKS)/floorplan/trg_top.log
 

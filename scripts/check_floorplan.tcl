@@ -62,8 +62,9 @@ proc is_filler {master} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Utilization, spare cells included, meets its target within one point, as
-# the routed utilization report holds it. Hardened blocks count neither as
+# Utilization, spare cells included, meets its target within one point on
+# the routed layout, as the routed utilization report holds it, and lies
+# at most one point above it before. Hardened blocks count neither as
 # used area nor as core. Their row splits
 # a top into a region on each side, above the spine, and the spine and the
 # channels between blocks count to no region.
@@ -95,11 +96,13 @@ dict for {region box} $regions {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set share [expr {$used / ([um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]])}]
-  set text [format "%.1f%% of the %s, target %.1f%% within 1.0 points" [expr {100 * $share}] $region [expr {100 * $utilization}]]
+  set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+  set rule [expr {$routed ? "within 1.0 points" : "at most 1.0 points above, before routing"}]
+  set text [format "%.1f%% of the %s, target %.1f%% %s" [expr {100 * $share}] $region [expr {100 * $utilization}] $rule]
   if {[info exists fences]} {
     puts "note utilization: $text, which the fences' utilization replaces"
   } else {
-    result [expr {abs($share - $utilization) <= 0.01}] utilization $text
+    result [expr {$share - $utilization <= 0.01 && (!$routed || $utilization - $share <= 0.01)}] utilization $text
   }
 }
 
