@@ -189,7 +189,10 @@ checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths $(CELL_MODELS
 # and the flat sessions belong in the sign-off run. make checks runs every
 # check on what is built and fails if any fails.
 CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock check-reset-timing check-liberty top-equiv \
-                  $(TOP)/reports/output_paths.txt
+                  check-output-paths
+
+.PHONY: check-output-paths
+check-output-paths: $(TOP)/reports/output_paths.txt
 
 .PHONY: checks checks-ci checks-signoff
 checks-ci: check-reset $(TOP)/3_3_place.floorplan checks-bad-ci

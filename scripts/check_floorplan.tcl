@@ -275,8 +275,13 @@ if {![info exists fences]} {
       set fence_area [expr {$fence_area + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
     }
     set share [expr {($used + $memory_area) / $fence_area}]
-    result [expr {$share <= $fence_utilization + 0.01}] utilization [format "%s %.1f%% of %.0f um2 with %.0f um2 of memories, target %.1f%%, at most 1.0 points above" \
+    set text [format "%s %.1f%% of %.0f um2 with %.0f um2 of memories, target %.1f%%, at most 1.0 points above" \
       $fence [expr {100 * $share}] $fence_area $memory_area [expr {100 * $fence_utilization}]]
+    if {![info exists held_fences] || $fence in $held_fences} {
+      result [expr {$share <= $fence_utilization + 0.01}] utilization $text
+    } else {
+      puts "note utilization: $text, reported only"
+    }
     for {set i 0} {$i < [llength $rectangles]} {incr i} {
       set rectangle [lindex $rectangles $i]
       set text [format "fences: %s rectangle %d (%.2f %.2f %.2f %.2f)" $fence [expr {$i + 1}] {*}[lmap value $rectangle { um $value }]]

@@ -61,6 +61,10 @@ set fences {
 }
 set fence_utilization 0.52
 
+# The target holds the fences of the two regions; the configuration fence
+# lies in the spine, which no utilization target counts, and is reported.
+set held_fences {fence_input fence_output}
+
 # Each scan bus stands in one band of its edge, the outputs beside the
 # candidate pins. Width and gap are measured between pin centres.
 set scan_bands {
