@@ -183,7 +183,7 @@ C1   The first cut of the patch    high     The patch holds the bench,     every
      example ``...01004000``                                               (133 counts)
      against ``...00004000`` at
      ``THRESHOLD`` 0)
-C2   The specification said bits  medium   Field and rule given once      the bench's count checks,
+C2   The specification said bits   medium   Field and rule given once      the bench's count checks,
      55-16 of word 0 are 0 and had          (sections 6.1 and 5.5, and     written from section 6.1,
      no field for the count                 the interface's candidate      with bits 59 and 55-25
                                             stream)                        checked as 0
@@ -205,3 +205,296 @@ C5   No case set ``THRESHOLD``     low      Runs extended: counts of 0,    ``tes
                                             one, three resets in the last  copies of the count were
                                             pass                           each caught
 ==== ============================= ======== ============================== ==========================
+
+4 Review of the release 2.0 floorplan and spare plan
+====================================================
+
+The floorplan and spare plan of release 2.0 were reviewed against the
+requirements and the rest of the specification by a reviewer who had no
+part in them. The sections reviewed are the pins and scan bands (14.3),
+the fences (14.6), the spare cells (14.7), the room on the clock tree
+(15.3), the outline (16.2), whose region widths the top's floorplan
+script now shares out in proportion to the fences' needs, and the repair
+margins (16.5). The antenna failure in section 3 of the record "Release
+1.1 as a change on the routed 1.0 top" was worked against the
+partition's new input diodes. Every figure comes from the routed 2.0
+layouts of both levels, read on the flow's own extraction, because
+neither level had been through sign-off.
+
+The scan pin bands held. Each is 23.52 um wide and starts 3.78 um above
+its bus (``pix_valid``, ``cand_valid``), the ``scan_in`` band stays
+about 2 um clear of the memories' halo, and each chain ends on one of the
+flops nearest its ``scan_out`` pin, 123 to 168 um away where the nearest
+lies at 123 um. The spine routes without a violation, and the partition's
+spare groups reach every row within its limit. The findings are listed
+below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+F1   The 52% of the top regions,   medium   One measure for the target,    open (utilization script
+     measured as in section 16.1,           that of section 16.1, with one on the routed top, once it
+     reads 53.4% in the input               two-sided tolerance. The need  measures the regions
+     region and 52.6% in the                is the cells times the growth  again)
+     output region (53.3%                   measured on the routed top,
+     together). The check now               plus the memories, over 52%.
+     measures each fence with its           The regions' 53.4% and 52.6%
+     spine share and passes                 stand as pending misses until
+     anything up to 53%, so 49.2%,          the cells shrink (repair
+     49.7% and 29.1% pass, and the          buffers take 55,400 um2) or
+     fence figure of section 14.6           units share the spine again.
+     (cells over free area) reads
+     22.1%, 29.1% and 31.1%. The
+     floorplan's needs (647.8 and
+     143.1 um against 1,099.2 and
+     244.8 um built) grow the
+     units' cells by 11%, while
+     the routed top holds 1.63
+     times the cell area that they
+     count (279,989 against
+     171,994 um2).
+F2   The partition reads 54.64%    low      The specification gives one    utilization script on each
+     routed against the                     tolerance for both levels, and routed level (``make
+     requirement's 54%, and 54.07%          the partition's outline        part-targets``, ``make
+     without its 3,426 um2 of               derivation (16.2) counts the   top-targets``)
+     spare cells and 942 um2 of             spares and diodes.
+     input diodes. It passes
+     because the scripts allow one
+     point either side in the
+     partition, while the top is
+     allowed one point above and
+     any amount below. Neither
+     tolerance is in the
+     specification.
+F3   The input fence's share of    low      ``u_in_rx`` is fenced to the   sign-off setup at slow on
+     the spine runs to the middle           input region above the spine,  the top; flat timing
+     of ``u_part0``, and                    or the input fence's spine     (``make
+     ``u_in_rx`` settled there              share ends at the west edge of check-flat-timing``)
+     (median x 1,209 um, y 76 um),          ``u_part0``.
+     1.2 to 1.7 mm from its west
+     pins. ``pix_valid`` crosses
+     1,450 um and three repeaters
+     to the busy register and
+     keeps 0.81 ns of setup slack
+     at slow on the flow's
+     extraction. The plan has the
+     pixel stream enter through
+     the memories' gap.
+F4   The floorplan script says     low      None to the outline, because   global route report and
+     that 24 spine rows route with          detailed routing ends with no  the router's violation
+     room, with about 300 wires             violation. Section 16.2 gives  count on the routed top
+     under ``u_part0``. On the              the middle cut, with its 351
+     routed top 196 to 260 nets             nets on 76% of its Metal3 and
+     cross the spine under                  Metal5 tracks, as the spine's
+     ``u_part0`` and 351 in the             limit against which a change
+     middle (x 2,650 um), on 330            that adds spine nets is
+     of the 432 Metal3 and Metal5           checked.
+     tracks in its 90.72 um and 18
+     more in the die's margin
+     below it. The RTL gives 286
+     to 385 wires there, by the
+     place of the configuration
+     unit. Global routing, which
+     keeps back 50% of Metal3 and
+     15% of Metal5, ends 3,823
+     tracks over its capacity,
+     112% at (2,635, 57.6) um.
+     Under the partitions rows 22
+     and 23 are cut by their 6 um
+     halo, so 22 rows take cells.
+F5   The grid table of section     low      Table taken from the layout. A spare report on each
+     14.7 is off wherever a grid            grid point that meets a macro  routed level (``make
+     point leaves a keep-out.               moves into the logic lane      part-targets``, ``make
+     Groups 1 and 3 stand 31 um             beside it, not onto the        top-targets``)
+     west of their points (bank             column's edge, so that the
+     column d), so the input                reach keeps at least a group's
+     region's reach is 554.7 um,            spread (40 um) in hand.
+     not 528 um, and 5.3 um inside
+     the 560 um limit. Group 5
+     stands 70 um west of its
+     point (result store), so the
+     output region's reach is
+     438.4 um, not 376 um. The
+     spine reads 423.3 um. The
+     partition's grid cell is
+     188.4 um wide, not 191 um,
+     and its reach 221.8 um
+     against 250 um.
+F6   The change recipe of section  medium   The recipe takes the nearest   open (spare report, once
+     14.7 loads nets that are at            tree buffer that drives 7 pins it checks tie fan-out and
+     the fan-out limit of 8. At             or fewer, and the spare list   tree room)
+     the top 152 of the 372                 gives it for every group with
+     ``scan_en`` tree nets drive 8          its distance. Each group has
+     pins, and the nearest tree             three tie-low cells of at most
+     buffer of groups 2, 4, 5, 7            8 loads. Group 11's flops hang
+     and 10 is one of them. The             on the output region's tap.
+     nearest reset tree buffer of
+     groups 4 and 11 drives 8
+     pins, and that of group 2 is
+     481 um away. Each group's
+     tie-low cell drives 20 pins,
+     which repair leaves as they
+     are. Group 11's two flops
+     alone keep the east spine
+     tap, with its tap buffer, a
+     root buffer and 8 pad
+     buffers.
+F7   Release 1.1 broke the clock   medium   Section 15.3 adds that an      clock room report (``make
+     slew limit (200.6 ps) with             added flop stands within 15 um part-targets``, ``make
+     three flops that joined one            of the nearest sink of its     top-targets``) for the
+     leaf from up to 150 um away,           leaf, and that a leaf takes    layout; open for a change
+     which is a fault of wire, not          one new flop while another
+     of count. Section 15.3                 leaf in reach has room, as the
+     charges 15 um of Metal2 (2.5           1.1 flow did. A change that
+     fF) a flop, and no rule keeps          needs more flops on one leaf
+     a new flop that close. On the          rebuilds that leaf.
+     2.0 top a leaf's typical slew
+     grows 3.78 ps a flop, 144 of
+     445 leaves have 6 sinks and
+     room 2, and 301 have 5 or
+     fewer and room 3 to 7, so the
+     1.1 case on a leaf of 5
+     passes the rule. Three flops
+     on a full leaf reach a
+     fan-out of 9, so they must be
+     split over two leaves or get
+     a new leaf buffer, which is
+     no metal-only change, and a
+     spare group holds only two
+     flops.
+F8   The diode at each partition   low      The specification states the   open (sign-off antenna
+     input mends the 1.1 failure            rule, a diode joined at or     check of the 2.0 top)
+     at its cause, the gate inside          below the layer of each
+     the partition, which the               input's gate, and the top
+     top's diodes beside its                drops its diodes beside the
+     drivers never reached. The             drivers of partition inputs
+     abstract gives every input             (F9).
+     but ``clk`` a diode of 2.0154
+     um2 joined at or below its
+     gate's layer (Metal3 for
+     ``cfg_wdata[33]``), which
+     lifts the cumulative limit
+     from 200 to about 40,000
+     against 224 and 339. Below
+     the join layer the top's wire
+     reaches no gate. Left without
+     a diode are ``clk`` (gate at
+     Metal5, ratio 4) and the
+     block's own inputs, which
+     hold up to 156 before the
+     chip's wire (``pix_data``).
+     The specification does not
+     state the rule, and the diode
+     script's comment says that
+     the abstract carries no
+     antenna values, which it
+     does.
+F9   The routed 2.0 top breaks the medium   The top puts no diode on a     electrical report of the
+     fan-out limit of 8 on a reset          partition input, which the     final top; open (sign-off
+     tree net. ``wire24220``                partition now protects, and    electrical check)
+     drives ``u_part1/rst_n``, six          its repair counts a diode as a
+     reset pins of ``u_cfg_ctrl``           load.
+     and three diodes that the top
+     put beside its cells on a
+     partition net, 10 pins. Two
+     of the diodes came from the
+     last change step.
+F10  Section 16.5 closes every top medium   Margins per path class from    open (sign-off timing and
+     setup repair to 0.40 ns.               the comparison (configuration  port budgets of the 2.0
+     Paths under the constraints            bus 0.40 ns, other top paths   top; ``make
+     reach 0.68 ns, but paths held          0.28 ns at the 99th            check-flat-timing``)
+     to the partitions' port                percentile). The budget-held
+     budgets less 0.4 ns end at             paths are timed on sign-off's
+     +0.003 ns, with 196 endpoints          extraction, and the table
+     under the margin, the worst            gains top hold at fast and
+     at                                     slow.
+     ``u_cfg_ctrl.part_data[35]``,
+     on the bus where 16.5
+     measured the 0.404 ns loss.
+     The repair resized 2,204
+     cells and added 180 buffers
+     without reaching it. The
+     table has no top hold row and
+     no hold at slow, where
+     section 12.2 says that the
+     memories bind.
+F11  The 2.0 outline moves the     low      Tables taken again from the    tap report; pin report of
+     partitions 19.2 um west. The           built layout and the hand-off  the hand-off abstract
+     taps of section 15.1 (input            abstract.
+     566.88 um, ``u_part0``
+     1,507.68 um), the widths,
+     origins and utilization of
+     section 16.2 (1,118.4 and
+     225.6 um, x = 1,126.08 um)
+     and the pin table of the
+     integration notes
+     (``scan_in`` at 631.68 to
+     646.38 um, ``scan_out``
+     split) are those of release
+     1.0. Built are taps at 557.28
+     and 1,488.48 um, regions of
+     1,099.2 and 244.8 um,
+     ``scan_in`` at 633.36 to
+     656.88 um and ``scan_out`` at
+     171.36 to 194.88 um.
+==== ============================= ======== ============================== ==========================
+
+None of these fixes was in the specification when it was reviewed, so
+every check in the last column must pass on the layouts that follow them.
+
+The findings were resolved as listed below, on the layouts of the release
+run of 2.0 (record "Release 2.0 from a clean checkout").
+
+==== ===================================== ============================ ========
+ID   Resolution                            Covered by                   State
+==== ===================================== ============================ ========
+F1   The top's utilization is measured     floorplan check and          closed
+     per fence, over its region and its    utilization report on the
+     spine share, and held to at most one  routed top
+     point above 52% (section 16.2): 47.4%
+     and 44.9%. The regions above the
+     spine are reported beside it and read
+     52.2% and 48.7%.
+F2   Section 16.2 states the partition's   utilization report and       closed
+     rule, 54% within one point, spares    floorplan check on the
+     included. It reads 54.6%.             routed partition
+F3   The input fence's spine share now     sign-off setup at slow;      open
+     runs to the center line of            flat timing
+     ``u_part1``, so ``in_rx`` may stand
+     farther east still. Its paths meet
+     timing with margin, and the fence was
+     not narrowed.
+F4   Section 16.2 is unchanged. Detailed   router's violation count     open
+     routing of the spine ends clean, and  and sign-off ``drc`` on
+     a change that adds spine nets must    the routed top
+     check the middle cut.
+F5   Section 14.7 gives the built reach    spare report of each level   closed
+     beside the grid's, 554.0 um at the
+     top and 221.6 um in the partition.
+F6   Section 14.7 takes a tree net with    none; the spare report does  open
+     room, or the group's buffer, for      not check tie fan-out or
+     ``RESET_B`` and ``SCE``. The tie      tree room
+     cells still drive 20 pins each.
+F7   Section 15.3 hangs at most two new    clock room report of each    closed
+     flops on a leaf and spreads more      level for the layout
+     over neighboring leaves.
+F8   Section 14.8 states the rule, and     sign-off ``antenna`` on the  closed
+     the diode script's comment is         2.0 top, which passes
+     corrected. The top keeps its diodes
+     beside the drivers of partition
+     inputs.
+F9   Not changed. Sign-off's electrical    sign-off ``electrical``,     open
+     check counts no antenna diode as a    which passes
+     load and passes, but a net of the
+     reset tree drives 8 cells and 2
+     diodes.
+F10  The configuration fence moved to the  flat timing port budgets;    closed
+     middle of the spine, and the bus to   sign-off ``slack``
+     ``u_part3`` arrives at 1.56 ns
+     against 2.0 ns in flat timing. The
+     margin table still has no top hold
+     row.
+F11  Sections 15.1 and 16.2 and the        tap report; hand-off pin     closed
+     integration notes give the 2.0        report
+     outline.
+==== ===================================== ============================ ========

@@ -922,8 +922,11 @@ release 1.0: 357,300 um2 in the partition and 257,200 um2 at the top, so
 16 and 12 groups. They are laid on a grid after global placement, each
 group's cells in two rows around its grid point, and legalized with the
 design. A grid point inside a macro's keep-out moves sideways to the
-nearer edge. The grids and the farthest row point from a group's center
-(Manhattan distance) are listed below.
+nearer edge. The grids and the farthest row point from a grid point
+(Manhattan distance) are listed below. A group moved off a memory
+reaches farther: on the built layouts the farthest row point lies
+554.0 um from a group at the top, in the input region, and 221.6 um in
+the partition (spare reports of the release run).
 
 ========= ========================== ============== ========= ==========
 Level     Area                       Grid           Cell (um) Reach (um)
@@ -989,15 +992,15 @@ the built outline (section 16.2).
 =============== ========== =========
 Tap             Level      x (um)
 =============== ========== =========
-input region    top        566.88
-spine, west     top        1,037.28
-``u_part0``     partition  1,507.68
-``u_part1``     partition  2,301.12
-spine, middle   top        2,697.84
-``u_part2``     partition  3,094.56
-``u_part3``     partition  3,888.00
-spine, east     top        4,135.20
-output region   top        4,382.40
+input region    top        557.28
+spine, west     top        1,022.88
+``u_part0``     partition  1,488.48
+``u_part1``     partition  2,281.92
+spine, middle   top        2,678.64
+``u_part2``     partition  3,075.36
+``u_part3``     partition  3,868.80
+spine, east     top        4,120.80
+output region   top        4,372.80
 root            top        2,251.68
 =============== ========== =========
 
@@ -1134,23 +1137,40 @@ the 1,013.04 um beside the partitions, with 26.6 um to spare above and
 below. The outline is frozen in both floorplan scripts, which stop if the
 netlist asks for another.
 
-The outline is listed in the following table, with the routed utilization
-that the project's own script measured on it in the run "Outline at 4:1
-and closure of both levels" of the run table.
+The outline is listed in the following table. Release 1.0 gave the
+regions widths of 1,118.4 and 225.6 um. From release 2.0 every top unit
+is fenced (section 14.6), and the floorplan script derives the widths
+anew from the units' measured cell areas, grown by 11%, at 52%, plus
+their memories, less half a partition's width of spine. These needs are
+647.8 um for the input region and 143.1 um for the output region, and the
+two regions share the 1,344 um that the frozen outline leaves beside the
+partitions in that proportion, with neither narrower than its memories
+and channels. The routed utilization is that of the release run of 2.0
+(record "Release 2.0 from a clean checkout").
 
-=============== ====================== =====================
-Item            Size (um)              Routed utilization
-=============== ====================== =====================
+=============== ====================== ==================================
+Item            Size (um)              Routed utilization, release 2.0
+=============== ====================== ==================================
 die             4,502.88 x 1,118.88
-partition       763.20 x 1,013.04      53.8%
-input region    1,118.4 wide           51.4%
-output region   225.6 wide             51.8%
+partition       763.20 x 1,013.04      54.6%, spare cells included
+input region    1,099.2 wide           47.4% with its spine share
+output region   244.8 wide             44.9% with its spine share
 channel         30.24 wide
-south spine     90.72 tall
-=============== ====================== =====================
+south spine     90.72 tall             configuration fence 56.3%
+=============== ====================== ==================================
 
-The partitions stand at x = 1,126.08, 1,919.52, 2,712.96 and 3,506.40 um
+The partitions stand at x = 1,106.88, 1,900.32, 2,693.76 and 3,487.20 um
 and y = 98.28 um, all in orientation R0.
+
+Utilization is measured as in section 16.1, standard cells, spare cells
+included, and memories over the core area. The partition is held to 54%
+within one point. Each region's fence is measured over the region and its
+share of the spine and held to at most one point above 52%, since the
+outline was frozen before the fences gave the units part of the spine.
+The configuration fence lies in the spine, which no target counts, and
+is reported. It holds the configuration unit and most of the buffers of
+the configuration bus and the spine's trees. The regions above the spine
+alone read 52.2% and 48.7%.
 
 16.3 IR drop
 ------------

@@ -38,6 +38,12 @@ top   2026-12-23 1.1 sign-off, 2nd  +0.254  0     +0.089 0        0     263,745 
 part  2026-12-23 clean, release     +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release-1.1-clean.rst``
 top   2026-12-23 clean, release     +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release-1.1-clean.rst``
 top   2026-12-23 1.1 clean, release +0.254  0     +0.089 0        0     263,745   ``2026-12-23-release-1.1-clean.rst``
+part  2026-12-23 2.0 timing, margin +0.341  0     +0.047 0        -     -         ``2026-12-23-release-2.0-layout.rst``
+part  2026-12-23 2.0 timing, ports  +0.633  0     +0.109 0        -     363,566   ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 clock, free    -10.02  -449  +0.09  -        -     -         ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 clock, named   -0.04   -0.04 +0.10  -        -     -         ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 timing, wide   +0.693  0     +0.102 0        -     279,990   ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 sign-off       +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0-layout.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
