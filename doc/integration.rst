@@ -44,6 +44,8 @@ partition views      ``trg_part.lef``,              the routed partition
 partition budgets    ``trg_part.budgets.rpt``       flat timing of both
                                                     routed levels
 clock taps           ``taps.rpt``                   the H-tree's tap report
+spare lists          ``trg_top.spares.txt``,        the spare report of each
+                     ``trg_part.spares.txt``        routed level
 ==================== ============================== ==========================
 
 2 Outline and pins
@@ -62,24 +64,23 @@ Group           Dir    Edge  Layer  Pins  Position (um)
 ``pix_first``   in     west  Metal3 1     y = 625.38
 ``pix_last``    in     west  Metal3 1     y = 627.48
 ``pix_valid``   in     west  Metal3 1     y = 629.58
-``scan_in``     in     west  Metal3 8     y = 631.68 to 646.38
+``scan_in``     in     west  Metal3 8     y = 633.36 to 656.88
 ``cand_data``   out    east  Metal3 64    y = 28.98 to 161.28
 ``cand_first``  out    east  Metal3 1     y = 163.38
 ``cand_last``   out    east  Metal3 1     y = 165.48
 ``cand_valid``  out    east  Metal3 1     y = 167.58
-``scan_out``    out    east  Metal3 8     y = 169.68, and
-                                          354.48 to 367.08
-``test_mode``   in     south Metal2 1     x = 2,173.44
-``rst_n``       in     south Metal2 1     x = 2,175.84
+``scan_out``    out    east  Metal3 8     y = 171.36 to 194.88
+``test_mode``   in     south Metal2 1     x = 2,178.24
+``rst_n``       in     south Metal2 1     x = 2,183.04
 ``clk``         in     south Metal2 1     x = 2,251.68
 ``scan_en``     in     south Metal2 1     x = 2,329.44
 =============== ====== ===== ====== ===== =====================
 
-Pins on the west and east edges stand 2.1 um apart, and every pin shape
-is 0.2 um wide and 0.72 um deep. The one exception is ``scan_out``, whose
-bit 0 follows ``cand_valid`` while the other seven bits stand together
-184.8 um higher. Within a group the bits are not in numeric order, so
-each bit's position is taken from the abstract.
+On the west and east edges the data pins stand 2.1 um apart and the scan
+pins 3.36 um apart, and every pin shape is 0.2 um wide and 0.72 um deep.
+The scan bits stand in numeric order from south to north. The bits of
+``pix_data`` and ``cand_data`` are not in numeric order, so each bit's
+position is taken from the abstract.
 
 3 Supply
 ========
@@ -101,11 +102,12 @@ VSS   west,   TopMetal2 10    6.0          y = 25.56 to 1,069.56,
       east              each               every 116
 VDD   south   TopMetal1 60    5.0          x = 17.68 to 4,478.08,
                                            every 75.6
-VDD   north   TopMetal1 20    5.0          over the two regions and
-                                           two channels
+VDD   north   TopMetal1 18    5.0          over the two regions
 VSS   south   TopMetal1 60    5.0          x = 27.68 to 4,488.08,
                                            every 75.6
-VSS   north   TopMetal1 18    5.0          over the two regions
+VSS   north   TopMetal1 20    5.0          over the two regions and
+                                           the channel between
+                                           ``u_part1`` and ``u_part2``
 ===== ======= ========= ===== ============ ==========================
 
 The TopMetal2 straps run the full length of the die, over the
@@ -130,14 +132,14 @@ The static drops that sign-off measured are listed below.
 ======================================= ======== ======== ===========
 Drop                                    VDD      VSS      Run
 ======================================= ======== ======== ===========
-partition, from its pins to its cells   0.014%   0.014%   so-part
-top, from its pins to all that it feeds 0.915%   0.910%   so-top
-block                                   0.928%   0.925%
-left to the chip, to the block's pins   2.072%   2.075%
+partition, from its pins to its cells   0.0145%  0.0146%  so-part
+top, from its pins to all that it feeds 0.9545%  0.9323%  so-top
+block                                   0.9690%  0.9469%
+left to the chip, to the block's pins   2.0310%  2.0531%
 ======================================= ======== ======== ===========
 
-The chip may therefore drop at most 2.072% of 1.2 V, 24.86 mV, from its
-supply to the block's VDD pins, and 2.075%, 24.90 mV, to its VSS pins.
+The chip may therefore drop at most 2.0310% of 1.2 V, 24.37 mV, from its
+supply to the block's VDD pins, and 2.0531%, 24.64 mV, to its VSS pins.
 The specification allots each level of the block 1.5%, which would leave
 the chip nothing if both levels used their whole share, so the chip's
 share holds only with the block's measured drops and is taken again with
@@ -159,18 +161,18 @@ the pin are listed below, without derates (run taps).
 Tap        Slow    Typical Fast
            (ns)    (ns)    (ns)
 ========== ======= ======= =======
-earliest   0.547   0.346   0.229
-latest     0.631   0.400   0.263
-spread     0.084   0.053   0.034
+earliest   0.591   0.374   0.247
+latest     0.656   0.413   0.270
+spread     0.064   0.039   0.023
 ========== ======= ======= =======
 
 The insertion delay from the pin to every flop and memory clock pin of
 both levels, and the skew between them, were measured on the flat routed
 block at the slow corner with 5% derates (run checks). The latest arrival
-is 1.933 ns, against a limit of 5.1 ns, and the skew is 0.253 ns, against
+is 2.017 ns, against a limit of 5.1 ns, and the skew is 0.283 ns, against
 0.6 ns. The timing views give the nominal clock tree path of the rising
-edge from the pin to the registers as 1.46 to 1.79 ns at slow and 0.62 to
-0.77 ns at fast, for a sharp edge at the pin (run views).
+edge from the pin to the registers as 1.55 to 1.87 ns at slow and 0.65 to
+0.79 ns at fast, for a sharp edge at the pin (run views).
 
 4.2 What the chip's clock must meet
 -----------------------------------
@@ -182,16 +184,16 @@ Figure                          Value           Source
 =============================== =============== ========================
 period, functional mode         7.0 ns          specification
 period, shift mode              40.0 ns or more specification
-high time, slow corner          0.67 ns or more Liberty, run views
-low time, slow corner           0.47 ns or more Liberty, run views
+high time, slow corner          0.71 ns or more Liberty, run views
+low time, slow corner           0.44 ns or more Liberty, run views
 jitter                          within 0.20 ns  uncertainty the block
                                 setup, 0.05 ns  was closed with
                                 hold
 =============================== =============== ========================
 
 The port budgets of section 7 count from the mean clock arrival at the
-block's registers, 1.700 ns after the edge at ``clk`` at slow and
-0.721 ns at fast (run views). The pixel link receiver and the readout
+block's registers, 1.751 ns after the edge at ``clk`` at slow and
+0.729 ns at fast (run views). The pixel link receiver and the readout
 meet their budgets when their own registers are clocked at about that
 time. Where the chip clocks them earlier or later, the difference comes
 off the budgets, and the hand-off constraints, which count from the edge
@@ -228,10 +230,10 @@ which forces every clock gate on and makes the internal reset follow
 ``rst_n`` directly. ``rst_n`` is then held high, since a low level would
 clear the chains. With ``scan_en`` high the chains are shifted at a
 period of 40 ns or more, and with ``scan_en`` low one capture cycle runs
-at the shift clock. Each chain holds 1,632 to 1,638 flops, 164 or 165 in
-the top ahead of the partitions, 351 or 352 in each partition and 64 or
-65 in the top after them (run checks), so a full load takes 1,638 shift
-cycles, 65.5 us at 25 MHz. Each segment ends in a lockup latch that
+at the shift clock. Each chain holds 1,633 to 1,639 flops, 162 or 163 in
+the top ahead of the partitions, 351 or 352 in each partition and 67 or
+68 in the top after them (run checks), so a full load takes 1,639 shift
+cycles, 65.6 us at 25 MHz. Each segment ends in a lockup latch that
 passes its last bit at the falling edge. After the test, ``test_mode``
 and ``scan_en`` are taken low and the block is reset as above before
 functional use, because the chains leave every register in an arbitrary
@@ -257,20 +259,20 @@ ends.
 The block's budgets are the specification's, listed below by mode as
 delays from the mean clock arrival at the block's registers. The hand-off
 constraints give the same budgets as delays from the edge at ``clk``,
-the maximum with the mean arrival at slow (1.700 ns) and the minimum with
-that at fast (0.721 ns), both from run views.
+the maximum with the mean arrival at slow (1.751 ns) and the minimum with
+that at fast (0.729 ns), both from run views.
 
 ============================ ===== ===== =============== ============= ==================
 Ports                        Edge  Mode  Budget (ns)     Drive, load   From ``clk`` (ns)
 ============================ ===== ===== =============== ============= ==================
-``pix_*`` in, ``scan_in``    west  func  in 0.0 to 2.8   sg13g2_buf_4  0.721 to 4.500
-``pix_busy``                 west  func  out 0.0 to 2.8  10 fF         -0.721 to 1.100
-``cand_*``                   east  func  out 0.0 to 3.5  50 fF         -0.721 to 1.800
-``scan_out``                 east  func  out 0.0 to 3.5  10 fF         -0.721 to 1.800
-``scan_in``                  west  shift in 0.0 to 10.0  sg13g2_buf_4  0.721 to 11.700
-``scan_out``                 east  shift out 0.0 to 10.0 10 fF         -0.721 to 8.300
-``pix_*`` in                 west  shift in 0.0 to 10.0  sg13g2_buf_4  0.721 to 11.700
-``pix_busy``, ``cand_*``     both  shift out 0.0 to 10.0 10 fF, 50 fF  -0.721 to 8.300
+``pix_*`` in, ``scan_in``    west  func  in 0.0 to 2.8   sg13g2_buf_4  0.729 to 4.551
+``pix_busy``                 west  func  out 0.0 to 2.8  10 fF         -0.729 to 1.049
+``cand_*``                   east  func  out 0.0 to 3.5  50 fF         -0.729 to 1.749
+``scan_out``                 east  func  out 0.0 to 3.5  10 fF         -0.729 to 1.749
+``scan_in``                  west  shift in 0.0 to 10.0  sg13g2_buf_4  0.729 to 11.751
+``scan_out``                 east  shift out 0.0 to 10.0 10 fF         -0.729 to 8.249
+``pix_*`` in                 west  shift in 0.0 to 10.0  sg13g2_buf_4  0.729 to 11.751
+``pix_busy``, ``cand_*``     both  shift out 0.0 to 10.0 10 fF, 50 fF  -0.729 to 8.249
 ============================ ===== ===== =============== ============= ==================
 
 An input budget is the latest time after the mean arrival at which a
@@ -279,9 +281,9 @@ outside takes. ``rst_n`` is bounded to one period with no hold check,
 and ``scan_en`` and ``test_mode`` are constant in each mode.
 
 Timed with the hand-off constraints, every port that sign-off's
-constraints time is timed. Its setup slack at slow lies from 0.045 ns
-below to 0.148 ns above sign-off's, and its hold slack at fast from
-0.003 to 0.061 ns above (run views). Sign-off counts the budgets
+constraints time is timed. Its setup slack at slow lies from 0.048 ns
+below to 0.237 ns above sign-off's, and its hold slack at fast from
+0.004 to 0.082 ns above (run views). Sign-off counts the budgets
 from one reference register, with the 5% derate and the pessimism
 removal on that register's clock path, which the numbers leave to the
 chip's own analysis.
@@ -298,23 +300,23 @@ count from the mean clock arrival at the partition's registers.
 =============== ====== ============== ============== ============== ============== ==============
 Group           Dir    Budget (ns)    ``u_part0``    ``u_part1``    ``u_part2``    ``u_part3``
 =============== ====== ============== ============== ============== ============== ==============
-``col_in_*``    in     -0.25 to 2.50  0.13 to 0.96   0.19 to 1.32   0.19 to 1.34   0.20 to 1.38
-``chain_in_*``  in     -0.25 to 2.50  0.15 to 0.89   0.18 to 1.04   0.18 to 1.06   0.20 to 1.10
-``col_out_*``   out    0.00 to 4.90   0.42 to 2.03   0.44 to 2.01   0.44 to 2.08   untimed
-``chain_out_*`` out    0.00 to 4.90   0.43 to 3.72   0.45 to 3.71   0.45 to 3.77   0.08 to 2.28
-``cfg_sel``     in     -0.25 to 2.00  0.22 to 0.91   0.33 to 1.14   0.37 to 1.28   0.44 to 1.47
-``cfg_write``   in     -0.25 to 2.00  0.26 to 1.03   0.24 to 0.93   0.40 to 1.30   0.52 to 1.64
-``cfg_addr*``   in     -0.25 to 2.00  0.21 to 1.19   0.21 to 1.08   0.33 to 1.32   0.44 to 1.62
-``cfg_wdata*``  in     -0.25 to 2.00  0.20 to 1.13   0.23 to 1.36   0.35 to 1.66   0.48 to 1.88
-``cfg_rdata*``  out    0.00 to 2.00   0.17 to 1.78   0.08 to 1.52   0.12 to 1.64   0.20 to 1.72
-``cfg_rvalid``  out    0.00 to 2.50   0.47 to 2.28   0.24 to 1.43   0.46 to 2.00   0.53 to 2.28
-``rst_n``       in     -0.25 to 3.50  0.73 to 2.44   0.80 to 2.73   0.91 to 2.94   0.93 to 2.95
-``scan_in*``    in     3.00 to 5.40   3.57 to 4.03   3.59 to 4.04   3.59 to 4.06   3.61 to 4.10
-``scan_out*``   out    -3.25 to 2.00  0.06 to 0.54   0.08 to 0.53   0.08 to 0.60   0.07 to 0.44
+``col_in_*``    in     -0.25 to 2.50  0.07 to 0.83   0.15 to 1.32   0.17 to 1.37   0.19 to 1.43
+``chain_in_*``  in     -0.25 to 2.50  0.07 to 0.66   0.15 to 1.04   0.17 to 1.09   0.20 to 1.15
+``col_out_*``   out    0.00 to 4.90   0.45 to 2.11   0.49 to 2.13   0.50 to 2.21   untimed
+``chain_out_*`` out    0.00 to 4.90   0.47 to 3.49   0.51 to 3.51   0.52 to 3.59   0.07 to 2.30
+``cfg_sel``     in     -0.25 to 2.00  0.40 to 1.34   0.24 to 1.03   0.27 to 1.05   0.45 to 1.48
+``cfg_write``   in     -0.25 to 2.00  0.47 to 1.52   0.27 to 1.08   0.34 to 1.19   0.50 to 1.58
+``cfg_addr*``   in     -0.25 to 2.00  0.44 to 1.73   0.21 to 1.19   0.28 to 1.23   0.46 to 1.65
+``cfg_wdata*``  in     -0.25 to 2.00  0.34 to 1.54   0.17 to 1.15   0.30 to 1.45   0.43 to 1.71
+``cfg_rdata*``  out    0.00 to 2.00   0.25 to 1.41   0.13 to 1.09   0.18 to 1.32   0.25 to 1.49
+``cfg_rvalid``  out    0.00 to 2.50   0.36 to 1.86   0.26 to 1.60   0.27 to 1.59   0.43 to 2.02
+``rst_n``       in     -0.25 to 3.50  1.00 to 3.05   0.59 to 1.97   0.63 to 2.11   0.76 to 2.39
+``scan_in*``    in     3.00 to 5.40   3.53 to 3.93   3.57 to 4.12   3.59 to 4.17   3.61 to 4.23
+``scan_out*``   out    -3.25 to 2.00  0.05 to 0.53   0.08 to 0.55   0.09 to 0.63   0.04 to 0.41
 =============== ====== ============== ============== ============== ============== ==============
 
 In shift mode the same figures hold for the column, chain and spine
-ports, ``scan_in`` takes 19.25 to 30.50 ns and sees 20.07 to 20.60 ns,
+ports, ``scan_in`` takes 19.25 to 30.50 ns and sees 20.03 to 20.73 ns,
 and ``scan_out`` takes -19.50 to 10.00 ns and sees the functional figures
 (run views). The column outputs of ``u_part3`` reach no register and
 are untimed.
@@ -322,24 +324,28 @@ are untimed.
 8 Antenna protection at the pins
 ================================
 
-No input pin has a diode inside the block. The abstract gives, for each
-input, the gate area that it reaches and the metal behind the pin on
-each layer, so the chip's router counts the block's share of every net.
-The largest cumulative area ratio behind an input is 156 on ``pix_data``,
-then 118 on ``pix_last`` and 36 on ``pix_first`` (run views). The chip
-must protect each input net on its own side where its wire adds to that
-ratio, for instance with an ``sg13g2_antennanp`` diode beside the pin.
-Every output is driven by a cell inside the block, whose diffusion the
-abstract gives, and needs no diode.
+Inside the block, every input of the partition but ``clk`` has an
+``sg13g2_antennanp`` diode beside the cell nearest the pin, joined on
+Metal1, so the top's wires to the partitions are protected within the
+block. The block's own input pins have no diode inside the block. The
+abstract gives, for each input, the gate area that it reaches and the
+metal behind the pin on each layer, so the chip's router counts the
+block's share of every net. The largest cumulative area ratio behind an
+input is 145 on ``scan_in`` (bit 1), then 136 on ``pix_data`` and 44 on
+``rst_n`` (run views). The chip must protect each input net on its own
+side where its wire adds to that ratio, for instance with an
+``sg13g2_antennanp`` diode beside the pin. Every output is driven by a
+cell inside the block, whose diffusion the abstract gives, and needs no
+diode.
 
 9 Power
 =======
 
 At the sustained workload of the testbench, one frame per 1,056 cycles
-at 7.0 ns, the block takes 125.4 mW at the typical corner, 104 mA from
-1.2 V (run so-top). Of this, each partition takes 24.61 mW (run
-so-part), the top's nine memories 12.8 mW and the top's cells 14.1 mW.
-Leakage is about 0.02 mW.
+at 7.0 ns, the block takes 129.2 mW at the typical corner, 108 mA from
+1.2 V (run so-top). Of this, each partition takes 25.29 mW (run
+so-part), the top's nine memories 12.8 mW and the top's cells 15.3 mW
+(run so-top). Leakage is about 0.02 mW.
 
 10 Timing views
 ===============
@@ -363,16 +369,13 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 13, made from a clean checkout, no port differed by more than
+section 14, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
-because the top's flow needs them. From release 1.1 on, and for the
-rebuilt 1.0 layout, each of them reads sign-off's extraction of the routed
-partition at its own corner, which a parasitics-only sign-off run makes
-first. Before, they read the partition's own extraction at nominal RC for
-every corner. The top's slack with both is compared in the record
-"Release 1.1 as a change on the routed 1.0 top".
+because the top's flow needs them. Each reads sign-off's extraction of
+the routed partition at its own corner, which a parasitics-only sign-off
+run makes first, and the top's layout flow reads these same views.
 
 11 Rebuilding the views
 =======================
@@ -388,65 +391,93 @@ Target                          Result
                                 each file and the extraction of each SPEF
 ``make part-views``             the partition's abstract and Liberty views
 ``make top-gds``                the merged GDS of the block
-``make top-targets``            the tap report, hold buffers and
-                                utilization of the top
+``make top-targets``            the tap report, hold buffers,
+                                utilization, clock room and spare report
+                                of the top
 ``make check-liberty``          the Liberty check
 ``make signoff``                both levels through sign-off, then the views
                                 and the project's checks
-``make eco-views``              the views of release 1.1 in
-                                ``build/views_1.1/`` and their manifest
-``make eco-checks``             the project's checks on the 1.1 layout, the
-                                Liberty check among them
 =============================== ==============================================
 
 Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 13, ``make signoff`` took 20 minutes from the clean checkout to
-the last check, and the manifest gives sign-off's extraction for all six
-SPEF files.
+section 14, ``make signoff`` took 48 minutes from the clean
+checkout to the last check, and the manifest gives sign-off's extraction
+for all six SPEF files.
 
-12 Known limits
+12 Spare cells and room on the clock tree
+=========================================
+
+Both levels hold spare groups for metal-only changes, 12 at the top and
+16 in each partition, 76 in the block. A group holds a two-input NAND
+and NOR, an inverter, a buffer, a 2-to-1 mux, an XOR, an AND-OR
+(``sg13g2_a21o_1``) and two scan flops with reset (``sg13g2_sdfrbpq_1``),
+214.1 um2 in all, with every input on the group's tie-low cell and the
+flops' ``RESET_B`` on its tie-high cell. Outputs are open. The spare
+lists (``trg_top.spares.txt``, ``trg_part.spares.txt``) give every spare
+cell's group, instance, master, place and orientation.
+
+The spares of each level are listed below (run targets). The share is
+that of the level's standard-cell area, and the reach is the Manhattan
+distance from the farthest row point to its nearest group. At the top
+that point lies in the input region.
+
+============== ====== ====== =========== ====== ============
+Level          Groups Cells  Area (um2)  Share  Reach (um)
+============== ====== ====== =========== ====== ============
+top            12     132    2,569.2     0.91%  554.0
+partition      16     176    3,425.6     0.94%  221.6
+============== ====== ====== =========== ====== ============
+
+The spare flops hang on the clock tree as sinks of their nearest leaf.
+Every leaf drives at most six sinks, so each keeps room for two more flops
+within the fan-out limit of 8 and the clock slew limit of 150 ps at every
+corner. The least room is two flops at the slow, typical and fast corners
+alike, on 146 of the top's 433 leaves and on 201 of the partition's 822
+(run targets). A change that uses a spare flop joins it to a scan
+chain by taking the ``SCD`` net of the nearest chain flop and feeding
+that flop from the spare's ``Q``, so the chain grows by one flop and a
+full load by one shift cycle. Its ``SCE`` and ``RESET_B`` move from the
+ties to nets of the ``scan_en`` and reset trees that drive fewer than
+eight pins.
+
+13 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
 is run at the slow and fast corners only. The partition's Liberty rests
 on sign-off's extraction of each corner, which scales one extracted
 capacitance by corner rather than extracting each corner anew. The
-hand-off constraints take the slow corner's mean clock arrival for the maximum delays and the fast corner's
-for the minimum, so at the typical corner they are approximate. The views
-of release 1.1 (``make eco-views``, in ``build/views_1.1/``) hold the
-block's GDS, abstract, netlist, parasitics, Liberty and hand-off
-constraints from the changed layout, with the partition's views. Their
-abstract's pins must equal those of release 1.0, and their constraints
-are timed against the committed ones as 1.0's are. The block's Liberty of
-both releases is characterized with the partition's views at the flow's
-nominal RC, which the top's layout flow reads, while the hand-off
-partition Liberty rests on sign-off's extraction. The Liberty check
-compares the block's Liberty with flat timing of both routed levels and
-passes on both layouts.
+hand-off constraints take the slow corner's mean clock arrival for the
+maximum delays and the fast corner's for the minimum, so at the typical
+corner they are approximate. The block's Liberty is characterized with
+the partition's views on sign-off's extraction, which the top's layout
+flow reads too. The room on the top's clock leaves is measured on the
+flow's own extraction of the routed top, and that on the partition's on
+sign-off's extraction of each corner.
 
-13 Runs
+14 Runs
 =======
 
-The figures above come from one run, the release run of 2026-12-23, in
-which ``make signoff`` rebuilt both levels from a clean checkout of
-commit ``1ab3928``, took them through sign-off, wrote the views and ran
-the project's checks. Its record is "Release 1.0 from a clean checkout"
-in the run table. Its reports equal those of the clean rebuild of commit
-``215db21`` in every figure but the simulation time. The short names used above stand for its parts, as
-listed below. The one exception is the driving cell's share of the arcs
-in section 10, which was measured in the earlier run recorded as
+The figures above come from one run, the release run of 2.0, in which
+``make signoff`` rebuilt both levels from a clean checkout of the 2.0
+commit ``694524b``, took them through sign-off, wrote the views
+and ran the project's checks. Its record is "Release 2.0 from a clean
+checkout" in the run table. The short names used above stand for its
+parts, as listed below. The one exception is the driving cell's share of
+the arcs in section 10, which was measured in the earlier run recorded as
 "Hand-off views of the routed block" and was not measured again.
 
 =========== ======================================================================
 Run         Part of the release run
 =========== ======================================================================
 so-part     the partition's whole sign-off run, SIGNOFF PASS
-so-top      the top's whole sign-off run, SIGNOFF OPEN on its mutants, with
-            the partition's views and extraction
+so-top      the top's whole sign-off run, with the partition's views and
+            extraction, SIGNOFF OPEN on its mutant check
 taps        the H-tree tap report of the top's flow
+targets     the spare and clock room reports of both levels' flows
 views       ``make views`` on the routed layouts of both levels
 checks      ``make checks`` on the same layouts, the Liberty check included
 =========== ======================================================================

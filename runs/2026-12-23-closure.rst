@@ -79,15 +79,15 @@ region. The floorplan check gives, for example::
 The worst paths of the partition by class after the change are listed
 below, from the sign-off run.
 
-===================== ===================================================== =========
-Class                 Worst path, mode func                                 Slack (ns)
-===================== ===================================================== =========
+===================== ====================================================== ==========
+Class                 Worst path, mode func                                  Slack (ns)
+===================== ====================================================== ==========
 reset recovery, slow  ``rst_n`` to ``u_cfg.access_wdata[19]``                +0.185
 merge, slow           ``chain_in_tnum[0]`` to ``u_merge.chain_out_score[5]`` +0.625
 column output, slow   ``u_hop.col_out_data[26]`` to ``col_out_data[26]``     +0.654
 scan input, fast      ``scan_in[6]`` to ``u_weights.g_shadow[2]``            +1.180
 hold, fast            ``cfg_wdata[4]`` to ``u_cfg.access_wdata[4]``          +0.090
-===================== ===================================================== =========
+===================== ====================================================== ==========
 
 The scan inputs dropped out of the worst paths, because their budget now
 lets them arrive after the lockup latch's falling edge (specification,

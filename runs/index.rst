@@ -44,6 +44,10 @@ top   2026-12-23 2.0 clock, free    -10.02  -449  +0.09  -        -     -       
 top   2026-12-23 2.0 clock, named   -0.04   -0.04 +0.10  -        -     -         ``2026-12-23-release-2.0-layout.rst``
 top   2026-12-23 2.0 timing, wide   +0.693  0     +0.102 0        -     279,990   ``2026-12-23-release-2.0-layout.rst``
 top   2026-12-23 2.0 sign-off       +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0-layout.rst``
+part  2026-12-23 2.0 clean (PASS)   +0.633  0     +0.109 0        0     363,566   ``2026-12-23-release-2.0.rst``
+top   2026-12-23 2.0 clean (OPEN)   +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
+part  2026-12-23 2.0 release (PASS) +0.633  0     +0.109 0        0     363,566   ``2026-12-23-release-2.0.rst``
+top   2026-12-23 2.0 release (FAIL) +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
