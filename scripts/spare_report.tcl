@@ -7,6 +7,7 @@ source flow/common/setup.tcl
 set spread_limit $::env(CHECK_SPARE_SPREAD)
 set reach_limit  $::env(CHECK_SPARE_REACH)
 set share_range  $::env(CHECK_SPARE_SHARE)
+set tie_limit    $::env(CHECK_TIE_FANOUT)
 set list_file    $::env(CHECK_OUT)
 set lefs         [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : {}}]
 if {[llength $share_range] != 2 || ![string is double -strict [lindex $share_range 0]] \
@@ -14,6 +15,9 @@ if {[llength $share_range] != 2 || ![string is double -strict [lindex $share_ran
   error "spare_report: CHECK_SPARE_SHARE must be two percentages, low and high, not '$share_range'"
 }
 lassign $share_range share_low share_high
+if {![string is integer -strict $tie_limit] || $tie_limit < 1} {
+  error "spare_report: CHECK_TIE_FANOUT must be a pin count, not '$tie_limit'"
+}
 
 # A list left from an earlier run must not outlive a failing one.
 file delete $list_file
@@ -45,6 +49,51 @@ proc net_name {iterm} {
     return ""
   }
   $net getName
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A net is driven by a cell output or by an input port of the level.
+proc driven {net} {
+  if {[driver_of $net] ne ""} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sink pins of a net as {cells diodes}; an output port counts as a cell.
+# Antenna diodes count as loads, as the Liberty's default fan-out load
+# gives every input pin one, although sign-off's electrical check leaves
+# them out. They are reported apart, so sign-off's figure is the cells.
+proc net_loads {net} {
+  set cells  0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    } else {
+      incr cells
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr cells
+    }
+  }
+  list $cells $diodes
 }
 
 # ----------------------------------------------------------------------------
@@ -125,6 +174,137 @@ proc on_clock_net {iterm} {
 }
 
 # ----------------------------------------------------------------------------
+# Tie nets
+# ----------------------------------------------------------------------------
+
+set tie_masters {sg13g2_tielo {L_LO low} sg13g2_tiehi {L_HI high}}
+set ties     {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $tie_masters $master]} continue
+  lassign [dict get $tie_masters $master] pin side
+  set net [[$inst findITerm $pin] getNet]
+  dict set ties [$inst getName] $net
+  if {$net ne "NULL"} {
+    dict set tie_nets [$net getName] $side
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reset and scan enable trees
+# ----------------------------------------------------------------------------
+
+# The trees are held to the library's default fan-out limit, since no
+# cell sets its own.
+set library [dict get $cell_corners typ]
+set channel [open $cell_dir/lib/$library.lib]
+set lib_head [read $channel 4000]
+close $channel
+if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} $lib_head -> tree_limit]} {
+  error "spare_report: no default_max_fanout in $library"
+}
+set tree_limit [expr {int($tree_limit)}]
+puts "tree: fan-out limit $tree_limit, the default_max_fanout of $library"
+
+# Buffers and inverters by master, with their input pin and whether they
+# invert
+set repeaters {}
+set clock_gates {}
+foreach cell [get_lib_cells */*] {
+  if {[get_property $cell is_clock_gate]} {
+    dict set clock_gates [get_name $cell] 1
+  }
+  set inverter [get_property $cell is_inverter]
+  if {![get_property $cell is_buffer] && !$inverter} continue
+  foreach port [get_lib_pins -of_objects $cell] {
+    if {[get_property $port direction] eq "input"} {
+      dict set repeaters [get_name $cell] [list [get_name $port] $inverter]
+    }
+  }
+}
+
+# The repeater's input net behind a net and whether it inverts, or an
+# empty list
+proc repeater_input {net} {
+  global repeaters
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $repeaters $master]} {
+    return {}
+  }
+  lassign [dict get $repeaters $master] pin inverter
+  set input [[$inst findITerm $pin] getNet]
+  if {$input eq "NULL"} {
+    return {}
+  }
+  list $input $inverter
+}
+
+# A tree is every net from which a reset or scan enable pin outside the
+# spare groups is reached through buffers and inverters, kept with its
+# polarity (0 where it equals that of the pins). Tie nets end a walk, so
+# that a flop tied out of reset does not make its tie a tree net. The
+# partitions' own reset and scan enable ports count as such pins at the top.
+set tree_pins {reset {RESET_B rst_n} scan_en {SCE scan_en}}
+set trees {reset {} scan_en {}}
+
+proc mark_tree {tree net} {
+  global trees tie_nets
+  set polarity 0
+  while {$net ne "NULL" && ![dict exists $tie_nets [$net getName]]} {
+    if {[dict exists $trees $tree [$net getName] $polarity]} return
+    dict set trees $tree [$net getName] $polarity 1
+    set behind [repeater_input $net]
+    if {![llength $behind]} return
+    lassign $behind net inverter
+    set polarity [expr {$polarity ^ $inverter}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  dict for {tree pins} $tree_pins {
+    if {$tree eq "scan_en" && [dict exists $clock_gates $master]} continue
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      mark_tree $tree [$iterm getNet]
+    }
+  }
+}
+
+# Polarity at which a net reaches a tree through repeaters, spare ones
+# included: 0 as the tree's pins, 1 inverted, -1 not at all
+proc tree_polarity {tree net} {
+  global trees
+  set polarity 0
+  for {set step 0} {$step < 64} {incr step} {
+    if {$net eq "" || $net eq "NULL"} {
+      return -1
+    }
+    if {[dict exists $trees $tree [$net getName]]} {
+      if {[dict exists $trees $tree [$net getName] $polarity]} {
+        return 0
+      }
+      return 1
+    }
+    set behind [repeater_input $net]
+    if {![llength $behind]} {
+      return -1
+    }
+    lassign $behind net inverter
+    set polarity [expr {$polarity ^ $inverter}]
+  }
+  return -1
+}
+
+# ----------------------------------------------------------------------------
 # Groups and their connections
 # ----------------------------------------------------------------------------
 
@@ -163,6 +343,9 @@ dict for {group members} $groups {
 if {![llength $group_ids]} {
   fault "no spare groups"
 }
+set states      {}
+set connections {}
+set tree_users  {}
 
 foreach group $group_ids {
   set members [dict get $groups $group]
@@ -190,9 +373,48 @@ foreach group $group_ids {
     }
   }
 
-  # Inputs tied, outputs open
+  # Used or free. A gate or flop is used once its output drives a load or
+  # an input leaves its tie net for another net; a tie is used once it
+  # drives a pin outside its group.
   dict for {kind inst} $members {
-    if {$kind in {tielo tiehi}} continue
+    set name [$inst getName]
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || (![$iterm isInputSignal] && ![$iterm isOutputSignal])} continue
+      if {$kind in {tielo tiehi}} {
+        foreach sink [$net getITerms] {
+          set other [[$sink getInst] getName]
+          if {$other ne $name && (![dict exists $members_of $other] || [dict get $members_of $other] != $group)} {
+            set used 1
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          set used 1
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+          set used 1
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set pin  [[$iterm getMTerm] getName]
+        set rule [expr {[string match flop* $kind] && [dict exists $flop_inputs $pin] ? [dict get $flop_inputs $pin] : "low"}]
+        if {$rule ne "clock" && [$net getName] ne [dict get $nets $rule]} {
+          set used 1
+        }
+      }
+    }
+    dict set states $name [expr {$used ? "used" : "free"}]
+    dict set connections $name [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set net [net_name $iterm]
+      format "%s=%s" [[$iterm getMTerm] getName] [expr {$net eq "" ? "-" : $net}]
+    }]
+  }
+
+  # Free spares: inputs tied, outputs open
+  dict for {kind inst} $members {
+    if {$kind in {tielo tiehi} || [dict get $states [$inst getName]] eq "used"} continue
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [net_name $iterm]
@@ -223,6 +445,168 @@ foreach group $group_ids {
       }
     }
   }
+
+  # Used spares: every input driven, the output driving a load alone, and
+  # a flop's clock, reset and scan enable on their trees or ties
+  dict for {kind inst} $members {
+    set name [$inst getName]
+    if {$kind in {tielo tiehi} || [dict get $states $name] eq "free"} continue
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL" || [tcl::mathop::+ {*}[net_loads $net]] == 0} {
+          fault "$name is used, but its $pin drives no load"
+          continue
+        }
+        set drivers [lmap other [$net getITerms] {
+          if {![$other isOutputSignal] || [$other getInst] eq $inst} continue
+          [$other getInst] getName
+        }]
+        if {[llength $drivers]} {
+          fault "$name $pin drives net [$net getName] beside [join $drivers {, }]"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      if {$net eq "NULL"} {
+        fault "$name is used, but its $pin floats on no net"
+        continue
+      }
+      set net_name [$net getName]
+      if {![driven $net]} {
+        fault "$name $pin on net $net_name, which has no driver"
+        continue
+      }
+      foreach tree [dict keys $trees] {
+        if {[tree_polarity $tree $net] >= 0} {
+          dict lappend tree_users [list $tree $net_name] "$name/$pin"
+        }
+      }
+      set tie [expr {[dict exists $tie_nets $net_name] ? [dict get $tie_nets $net_name] : ""}]
+      if {![string match flop* $kind]} continue
+      switch -- $pin {
+        CLK {
+          if {![on_clock_net $iterm]} {
+            fault "$name CLK on net $net_name, which is not a clock net"
+          }
+        }
+        RESET_B {
+          if {[tree_polarity reset $net] != 0 && $tie ne "high"} {
+            fault "$name RESET_B on net $net_name, which is neither a reset tree net nor tied high"
+          }
+        }
+        SCE {
+          if {[tree_polarity scan_en $net] != 0 && $tie ne "low"} {
+            fault "$name SCE on net $net_name, which is neither a scan_en tree net nor tied low"
+          }
+        }
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Used and free spares
+# ----------------------------------------------------------------------------
+
+set kind_counts {}
+foreach kind [dict keys $kinds] {
+  dict set kind_counts $kind {used 0 free 0}
+}
+if {[llength $group_ids]} {
+  puts [format "%-6s %5s %5s  %s" group used free "used cells"]
+}
+foreach group $group_ids {
+  set used_kinds {}
+  dict for {kind inst} [dict get $groups $group] {
+    set state [dict get $states [$inst getName]]
+    dict with kind_counts $kind { incr $state }
+    if {$state eq "used"} {
+      lappend used_kinds $kind
+    }
+  }
+  set count [dict size [dict get $groups $group]]
+  puts [string trimright [format "%-6d %5d %5d  %s" $group [llength $used_kinds] \
+    [expr {$count - [llength $used_kinds]}] [join $used_kinds]]]
+}
+puts [format "%-6s %5s %5s" kind used free]
+set used_total 0
+dict for {kind count} $kind_counts {
+  puts [format "%-6s %5d %5d" $kind [dict get $count used] [dict get $count free]]
+  incr used_total [dict get $count used]
+}
+puts "spares: $used_total used, [expr {[dict size $states] - $used_total}] free"
+
+# ----------------------------------------------------------------------------
+# Tie fan-out
+# ----------------------------------------------------------------------------
+
+# Every tie cell of the level, the flow's own as well as the spares'
+set worst {-1 "" 0}
+dict for {name net} $ties {
+  lassign {0 0} cells diodes
+  if {$net ne "NULL"} {
+    lassign [net_loads $net] cells diodes
+  }
+  set loads [expr {$cells + $diodes}]
+  if {$loads > $tie_limit} {
+    fault "tie $name drives $loads pins ($diodes diodes) on net [$net getName], limit $tie_limit"
+  }
+  if {$loads > [lindex $worst 0]} {
+    set worst [list $loads $name $diodes]
+  }
+}
+if {[dict size $ties]} {
+  lassign $worst loads name diodes
+  puts "tie: [dict size $ties] tie cells, worst $name with $loads pins ($diodes diodes), limit $tie_limit"
+} else {
+  puts "tie: no tie cells"
+}
+
+# ----------------------------------------------------------------------------
+# Tree loads
+# ----------------------------------------------------------------------------
+
+# Each tree as a whole is reported, and each of its nets that a used
+# spare connects to is held to the fan-out limit.
+dict for {tree nets} $trees {
+  set fullest {-1 "" 0}
+  set full    0
+  set diode_count 0
+  foreach net_name [dict keys $nets] {
+    lassign [net_loads [$block findNet $net_name]] cells diodes
+    set loads [expr {$cells + $diodes}]
+    incr diode_count $diodes
+    if {$loads >= $tree_limit} {
+      incr full
+    }
+    if {$loads > [lindex $fullest 0]} {
+      set fullest [list $loads $net_name $diodes]
+    }
+  }
+  if {[dict size $nets]} {
+    lassign $fullest loads net_name diodes
+    puts "tree: $tree: [dict size $nets] nets, $full with $tree_limit loads or more,\
+      fullest $net_name with $loads loads ($diodes diodes), diodes on the tree: $diode_count"
+  } else {
+    puts "tree: $tree: no nets"
+  }
+}
+if {[dict size $tree_users]} {
+  dict for {key pins} $tree_users {
+    lassign $key tree net_name
+    lassign [net_loads [$block findNet $net_name]] cells diodes
+    set loads [expr {$cells + $diodes}]
+    set text "$tree net $net_name drives $loads loads ($cells cells, $diodes diodes), limit $tree_limit,\
+      spare pins [join $pins {, }]"
+    puts "tree: $text"
+    if {$loads > $tree_limit} {
+      fault $text
+    }
+  }
+} else {
+  puts "tree: no used spare on a reset or scan_en tree net"
 }
 
 # ----------------------------------------------------------------------------
@@ -369,6 +753,60 @@ if {$share < $share_low || $share > $share_high} {
 }
 
 # ----------------------------------------------------------------------------
+# Tree room
+# ----------------------------------------------------------------------------
+
+# The nearest net of each tree that can take one more load, measured from
+# a group's center to the nearest cell pin on the net
+set room {}
+dict for {tree nets} $trees {
+  set candidates {}
+  dict for {net_name polarities} $nets {
+    if {![dict exists $polarities 0]} continue
+    set net [$block findNet $net_name]
+    set loads [tcl::mathop::+ {*}[net_loads $net]]
+    if {$loads >= $tree_limit} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {[llength $points]} {
+      lappend candidates [list $net_name $loads $points]
+    }
+  }
+  dict for {group centre} $centres {
+    lassign $centre x y
+    set nearest {Inf "" 0}
+    foreach candidate $candidates {
+      lassign $candidate net_name loads points
+      foreach {px py} $points {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < [lindex $nearest 0]} {
+          set nearest [list $distance $net_name $loads]
+        }
+      }
+    }
+    dict set room $group $tree $nearest
+  }
+}
+if {[dict size $room]} {
+  puts [format "%-6s %-8s %-32s %6s %12s" group tree "nearest net with room" loads "distance um"]
+}
+dict for {group trees_room} $room {
+  dict for {tree nearest} $trees_room {
+    lassign $nearest distance net_name loads
+    if {$net_name eq ""} {
+      puts [format "%-6d %-8s %-32s" $group $tree none]
+    } else {
+      puts [format "%-6d %-8s %-32s %6d %12.2f" $group $tree $net_name $loads [um $distance]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict and spare list
 # ----------------------------------------------------------------------------
 
@@ -382,13 +820,28 @@ if {$faults} {
 set orients {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
 set list [open $list_file w]
 puts $list "# Spare cells of $level from $::env(CHECK_DEF)"
-puts $list [format "%-6s %-20s %-18s %10s %10s %s" group instance master x_um y_um orient]
+puts $list "# A used cell lists its pins and nets; a free one stays as the group left it."
+puts $list [format "%-6s %-20s %-18s %10s %10s %-6s %-5s %s" group instance master x_um y_um orient state connections]
 foreach group $group_ids {
   foreach kind [dict keys $kinds] {
     set inst [dict get $groups $group $kind]
     lassign [$inst getLocation] x y
-    puts $list [format "%-6d %-20s %-18s %10.3f %10.3f %s" $group [$inst getName] \
-      [[$inst getMaster] getName] [um $x] [um $y] [dict get $orients [$inst getOrient]]]
+    set state [dict get $states [$inst getName]]
+    set line [format "%-6d %-20s %-18s %10.3f %10.3f %-6s %-5s %s" $group [$inst getName] \
+      [[$inst getMaster] getName] [um $x] [um $y] [dict get $orients [$inst getOrient]] $state \
+      [expr {$state eq "used" ? [join [dict get $connections [$inst getName]]] : ""}]]
+    puts $list [string trimright $line]
+  }
+}
+puts $list ""
+puts $list "# Nearest tree net with room for one more load, limit $tree_limit, from each group's center"
+puts $list [format "%-6s %-8s %-32s %6s %12s" group tree net loads distance_um]
+dict for {group trees_room} $room {
+  dict for {tree nearest} $trees_room {
+    lassign $nearest distance net_name loads
+    if {$net_name ne ""} {
+      puts $list [format "%-6d %-8s %-32s %6d %12.2f" $group $tree $net_name $loads [um $distance]]
+    }
   }
 }
 close $list

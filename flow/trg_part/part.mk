@@ -235,8 +235,11 @@ $(PART)/reports/clock_room.txt: $(PART)/6_final.odb scripts/clock_room.tcl $(PAR
 
 # Spare groups of the routed layout, listed for the hand-off. A group's
 # cells lie within 40 um of its center, every row point within the reach
-# of a group, and the spares take 0.5% to 2% of the cell area.
-SPARE_LIMITS := CHECK_SPARE_SPREAD=40 CHECK_SPARE_SHARE="0.5 2.0"
+# of a group, and the spares take 0.5% to 2% of the cell area. A tie cell
+# drives at most 20 pins, which is what a free group puts on its tie-low,
+# so a change may take pins off a tie but never add one. The script holds
+# a tree net that a used spare joins to the cells' Liberty fan-out limit.
+SPARE_LIMITS := CHECK_SPARE_SPREAD=40 CHECK_SPARE_SHARE="0.5 2.0" CHECK_TIE_FANOUT=20
 
 $(PART)/reports/spares.txt: $(PART)/6_final.odb scripts/spare_report.tcl
 	mkdir -p $(PART)/reports
@@ -245,8 +248,11 @@ $(PART)/reports/spares.txt: $(PART)/6_final.odb scripts/spare_report.tcl
 	tail -1 $(PART)/logs/spares.log
 
 # The spare report must pass groups laid on free sites of the placed
-# partition, and refuse a group without its xor2 beside a flop whose reset
-# is tied low, a corner out of reach, and a layout without groups.
+# partition, and a change that uses one group's nand2 and flop0 legally.
+# It must refuse a group without its xor2 beside a flop whose reset is
+# tied low, a corner out of reach, a layout without groups, a tie-low
+# with one pin too many, a used flop's reset on a full tree net and a used
+# gate with an open input.
 SPARE_CASES := $(PART)/spare_cases
 SPARE_CASE   = $(PART_CHECK) $(SPARE_LIMITS) CHECK_SPARE_REACH=250 \
   CHECK_DEF=$(SPARE_CASES)/$(1).def CHECK_OUT=$(SPARE_CASES)/$(1).spares.txt
@@ -257,7 +263,10 @@ part-check-spares: $(PART)/3_3_place.odb
 	$(PYTHON_EXE) tests/cases/spare_report/make_spare_cases.py $(PART)/3_3_place.def $(SPARE_CASES)
 	$(call SPARE_CASE,good) $(call layout,scripts/spare_report.tcl,$(PART)/logs/good.spares.log)
 	tail -1 $(PART)/logs/good.spares.log
-	for case in bad far none; do \
+	$(call SPARE_CASE,used) $(call layout,scripts/spare_report.tcl,$(PART)/logs/used.spares.log)
+	grep "^spares:\|^tree: .* spare pins\|^PASS" $(PART)/logs/used.spares.log
+	grep -q "^spares: 2 used" $(PART)/logs/used.spares.log
+	for case in bad far none tie reset floating; do \
 	  if $(call SPARE_CASE,$$case) $(PNR) -no_splash -exit scripts/spare_report.tcl > $(PART)/logs/$$case.spares.log 2>&1; \
 	    then echo "spare_report passed the $$case case"; exit 1; fi; \
 	  grep "^fault\|^FAIL" $(PART)/logs/$$case.spares.log; \
@@ -265,6 +274,9 @@ part-check-spares: $(PART)/3_3_place.odb
 	grep -q "has no xor2" $(PART)/logs/bad.spares.log && grep -q "RESET_B on net" $(PART)/logs/bad.spares.log
 	grep -q "^fault: reach" $(PART)/logs/far.spares.log
 	grep -q "^fault: no spare groups" $(PART)/logs/none.spares.log
+	grep -q "^fault: tie spare_[0-9]*_tielo drives" $(PART)/logs/tie.spares.log
+	grep -q "^fault: reset net .*, spare pins spare_[0-9]*_flop0/RESET_B" $(PART)/logs/reset.spares.log
+	grep -q "^fault: spare_[0-9]*_nand2 is used, but its B floats" $(PART)/logs/floating.spares.log
 
 PART_TARGETS := $(PART)/reports/hold_buffers.txt $(PART)/reports/utilization.txt $(PART)/reports/clock_room.txt \
                 $(PART)/reports/spares.txt \

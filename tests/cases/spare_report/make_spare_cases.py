@@ -1,6 +1,7 @@
-# Generates the spare report's good, bad, far and none DEFs from a placed DEF. They are not committed.
+# Generates the spare report's good, bad, far, none, used, tie, reset and floating DEFs from a placed
+# or routed DEF. They are not committed.
 # ============================================================================
-# make_spare_cases.py : spare-group cases from a placed DEF
+# make_spare_cases.py : spare-group cases from a placed or routed DEF
 # ============================================================================
 
 import argparse
@@ -31,6 +32,8 @@ SPARE_CELL = re.compile(r"^spare_\d+_[a-z0-9]+$")
 SPARE_NET = re.compile(r"^spare_\d+_(lo|hi)$")
 SPARE_PIN = re.compile(r"\( spare_\d+_[a-z0-9]+ \S+ \)\s*")
 ENTRY = re.compile(r"^\s*- (\S+)")
+NET_PIN = re.compile(r"\( (\S+) (\S+) \)")
+REPEATER = re.compile(r"^sg13g2_(buf|inv|dly|tie|antenna)")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
@@ -117,6 +120,25 @@ def split_def(lines):
 
 def entry_name(entry):
     return ENTRY.match(entry[0]).group(1)
+
+
+def own_groups(parts):
+    """The DEF's own groups by number, each kind with its place, and the
+    clock net of each spare flop."""
+    groups = {}
+    for entry in parts["components"]:
+        text = " ".join(line.strip() for line in entry)
+        found = re.match(r"- spare_(\d+)_([a-z0-9]+) (\S+)", text)
+        placed = PLACEMENT.search(text)
+        if found and placed:
+            groups.setdefault(int(found.group(1)), {})[found.group(2)] = (
+                found.group(3), int(placed.group(2)), int(placed.group(3)), placed.group(4))
+    clocks = {}
+    for entry in parts["nets"]:
+        for line in entry:
+            for index, kind in re.findall(r"\( spare_(\d+)_(flop\d) CLK \)", line):
+                clocks[(int(index), kind)] = entry_name(entry)
+    return groups, clocks
 
 
 def drop_spares(parts):
@@ -271,16 +293,25 @@ def clock_net(nets):
     return max(counts, key=counts.get)
 
 
-def write_case(path, parts, groups, macros, clock, source, note, drop_xor=None, low_reset=None, skip=()):
+def write_case(path, parts, groups, macros, clocks, source, note, drop_xor=None, low_reset=None, skip=(), change=None):
+    """Writes one case. The flops' clock is the first of clocks, unless the
+    second maps (group, kind) to a net of their own. A change rewires one
+    group: pins maps (kind, pin) of the group to a net, or to None to leave
+    the pin open, and moves maps (instance, pin) of the design onto a net."""
+    clock, own_clocks = clocks
+    change = change or {"group": None, "pins": {}, "moves": {}}
     components = [line for entry in parts["components"] for line in entry]
     nets = [list(entry) for entry in parts["nets"]]
-    clock_pins = []
-    added_nets = []
+    additions = {}
+    spare_nets = {}
     for index, cells in enumerate(groups):
         if index in skip:
             continue
-        low = [f"( spare_{index}_tielo L_LO )"]
-        high = [f"( spare_{index}_tiehi L_HI )"]
+        low = spare_nets.setdefault(f"spare_{index}_lo", [])
+        high = spare_nets.setdefault(f"spare_{index}_hi", [])
+        low.append(f"( spare_{index}_tielo L_LO )")
+        high.append(f"( spare_{index}_tiehi L_HI )")
+        rewired = change["pins"] if index == change["group"] else {}
         for kind, (master, x, y, orient) in cells.items():
             if index == drop_xor and kind == "xor2":
                 continue
@@ -291,17 +322,35 @@ def write_case(path, parts, groups, macros, clock, source, note, drop_xor=None, 
             if kind.startswith("flop"):
                 if sorted(input_pins(macros, master)) != sorted(FLOP_PINS):
                     sys.exit(f"make_spare_cases: {master} has inputs other than {sorted(FLOP_PINS)}")
-                for pin, side in FLOP_PINS.items():
-                    if index == low_reset and kind == "flop1" and pin == "RESET_B":
-                        side = "low"
-                    {"low": low, "high": high, "clock": clock_pins}[side].append(f"( {name} {pin} )")
+                sides = dict(FLOP_PINS)
+                if index == low_reset and kind == "flop1":
+                    sides["RESET_B"] = "low"
             else:
-                low += [f"( {name} {pin} )" for pin in input_pins(macros, master)]
-        added_nets.append(f"    - spare_{index}_lo {' '.join(low)} + USE SIGNAL ;\n")
-        added_nets.append(f"    - spare_{index}_hi {' '.join(high)} + USE SIGNAL ;\n")
+                sides = {pin: "low" for pin in input_pins(macros, master)}
+            for pin, side in sides.items():
+                if (kind, pin) not in rewired:
+                    target = {"low": f"spare_{index}_lo", "high": f"spare_{index}_hi",
+                              "clock": own_clocks.get((index, kind), clock)}[side]
+                    additions.setdefault(target, []).append(f"( {name} {pin} )")
+            for (rewired_kind, pin), net in rewired.items():
+                if rewired_kind == kind and net is not None:
+                    additions.setdefault(net, []).append(f"( {name} {pin} )")
+    moved = []
+    for (inst, pin), net in change["moves"].items():
+        moved.append(re.compile(re.escape(f"( {inst} {pin} )") + r"\s*"))
+        additions.setdefault(net, []).append(f"( {inst} {pin} )")
+    existing = {entry_name(entry) for entry in nets}
+    for name in additions:
+        if name not in existing:
+            spare_nets.setdefault(name, [])
     for entry in nets:
-        if clock_pins and entry_name(entry) == clock:
-            entry[0] = entry[0].replace(f"- {clock} ", f"- {clock} {' '.join(clock_pins)} ", 1)
+        name = entry_name(entry)
+        for pin in moved:
+            entry[:] = [pin.sub("", line) for line in entry]
+        if name in additions:
+            entry[0] = entry[0].replace(f"- {name} ", f"- {name} {' '.join(additions.pop(name))} ", 1)
+    added_nets = [f"    - {name} {' '.join(pins + additions.get(name, []))} + USE SIGNAL ;\n"
+                  for name, pins in spare_nets.items()]
     with open(path, "w") as out:
         out.write(f"# Generated by make_spare_cases.py from {source}: {note}\n")
         out.writelines(parts["head"])
@@ -318,6 +367,82 @@ def write_case(path, parts, groups, macros, clock, source, note, drop_xor=None, 
 
 
 # ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+def net_table(parts, macros, places):
+    """Each net's pins, taken before its first keyword, with its driver and
+    the reset and scan enable pins of design cells on it."""
+    table = {}
+    for entry in parts["nets"]:
+        name = entry_name(entry)
+        text = " ".join(line.strip() for line in entry)
+        text = text.split(name, 1)[1].split(" + ", 1)[0].rstrip(" ;")
+        pins = NET_PIN.findall(text)
+        driver = None
+        for inst, pin in pins:
+            master = places.get(inst, (None,))[0]
+            if master in macros and macros[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver = (inst, master)
+        design = [(inst, pin, places[inst][0]) for inst, pin in pins if inst in places and not SPARE_CELL.match(inst)]
+        table[name] = {
+            "pins": pins,
+            "driver": driver,
+            "reset": any(pin == "RESET_B" for _, pin, _ in design),
+            "scan": any(pin == "SCE" and master.startswith("sg13g2_sdf") for _, pin, master in design),
+            "clock": any(pin == "CLK" for _, pin, _ in design),
+        }
+    return table
+
+
+def nearest_net(table, places, point, accept):
+    """The accepted net with a cell pin nearest the point, by Manhattan distance."""
+    best = None
+    for name, net in table.items():
+        if not accept(net):
+            continue
+        for inst, _ in net["pins"]:
+            if inst not in places:
+                continue
+            distance = abs(places[inst][1] - point[0]) + abs(places[inst][2] - point[1])
+            if best is None or distance < best[0]:
+                best = (distance, name)
+    if best is None:
+        sys.exit("make_spare_cases: no net fits a change")
+    return best[1]
+
+
+def legal_change(table, places, groups, index, tree_fanout):
+    """A legal metal-only change on one group. Its nand2 takes two design
+    nets and drives flop0's D, and flop0 takes a reset and a scan_en tree
+    net with room and joins the scan chain ahead of the nearest design
+    scan flop."""
+    _, x, y, _ = groups[index]["flop0"]
+    point = (x, y)
+    tied = lambda net: net["driver"] is not None and net["driver"][1].startswith("sg13g2_tie")
+    loads = lambda net: len(net["pins"]) - 1
+    logic = lambda net: (net["driver"] is not None and not REPEATER.match(net["driver"][1])
+                         and not SPARE_CELL.match(net["driver"][0])
+                         and not (net["reset"] or net["scan"] or net["clock"]))
+    first = nearest_net(table, places, point, logic)
+    second = nearest_net(table, places, point, lambda net: logic(net) and net is not table[first])
+    reset = nearest_net(table, places, point, lambda net: net["reset"] and not tied(net) and loads(net) < tree_fanout)
+    scan = nearest_net(table, places, point, lambda net: net["scan"] and not tied(net) and loads(net) < tree_fanout)
+    flops = [(abs(place[1] - x) + abs(place[2] - y), inst) for inst, place in places.items()
+             if place[0].startswith("sg13g2_sdf") and not SPARE_CELL.match(inst)]
+    chain_flop = min(flops)[1]
+    chain_in = next(name for name, net in table.items() if (chain_flop, "SCD") in net["pins"])
+    data, out = f"eco_spare_{index}_d", f"eco_spare_{index}_q"
+    return {
+        "group": index,
+        "pins": {("nand2", "A"): first, ("nand2", "B"): second, ("nand2", "Y"): data,
+                 ("flop0", "D"): data, ("flop0", "RESET_B"): reset, ("flop0", "SCE"): scan,
+                 ("flop0", "SCD"): chain_in, ("flop0", "Q"): out},
+        "moves": {(chain_flop, "SCD"): out},
+    }
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -330,7 +455,16 @@ def main():
     parser.add_argument("--groups", type=int, default=16)
     parser.add_argument("--lef", action="append", default=[], help="abstracts of blocks beyond the kit's")
     parser.add_argument("--clock", help="clock net of the spare flops, else the net with most CLK pins")
+    parser.add_argument("--keep-groups", action="store_true",
+                        help="keep the DEF's own groups and clock nets, for a routed DEF whose free sites hold fill")
     args = parser.parse_args()
+
+    library = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib",
+                           "sg13g2_stdcell_typ_1p20V_25C.lib")
+    limit = re.search(r"default_max_fanout\s*:\s*([0-9.]+)", open(library).read(4000))
+    if not limit:
+        sys.exit(f"make_spare_cases: no default_max_fanout in {library}")
+    tree_fanout = int(float(limit.group(1)))
 
     sites, macros = read_lefs([os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
                               + sorted(glob.glob(os.path.join(srams, "*.lef"))) + args.lef)
@@ -340,12 +474,14 @@ def main():
         sys.exit("make_spare_cases: DEF has no UNITS line")
     dbu = int(units[0].split()[3])
     parts = split_def(lines)
+    kept, clocks = own_groups(parts) if args.keep_groups else ({}, {})
     removed = drop_spares(parts)
     if removed:
         print(f"make_spare_cases: {removed} spare cells of the DEF removed first")
 
     # Sites taken by cells and placement blockages
     rows = Rows(parts["head"], sites, dbu)
+    places = {}
     for entry in parts["components"]:
         text = " ".join(line.strip() for line in entry)
         master = text.split()[2]
@@ -359,6 +495,7 @@ def main():
             width, height = height, width
         x, y = int(placed.group(2)), int(placed.group(3))
         rows.block(x, y, x + width, y + height)
+        places[entry_name(entry)] = (master, x + width / 2, y + height / 2)
     in_blockages = False
     for line in parts["middle"]:
         if line.startswith("BLOCKAGES"):
@@ -370,9 +507,16 @@ def main():
             rows.block(*corners)
 
     clock = args.clock or clock_net(parts["nets"])
-    targets = grid_targets(rows, args.groups)
-    groups = place_groups(rows, macros, dbu, targets)
-    print(f"make_spare_cases: {len(groups)} groups on free sites, flop clocks on {clock}")
+    if args.keep_groups:
+        groups = [kept[index] for index in sorted(kept)]
+        if sorted(kept) != list(range(len(kept))) or any(len(cells) != len(KINDS) for cells in groups):
+            sys.exit("make_spare_cases: the DEF's groups are not numbered from 0 or not complete")
+        targets = [cells["flop0"][1:3] for cells in groups]
+        print(f"make_spare_cases: {len(groups)} groups of the DEF kept, flop clocks on their own nets")
+    else:
+        targets = grid_targets(rows, args.groups)
+        groups = place_groups(rows, macros, dbu, targets)
+        print(f"make_spare_cases: {len(groups)} groups on free sites, flop clocks on {clock}")
 
     # The group nearest the north-west corner of the rows is left out of
     # the far case, so that the corner is out of reach.
@@ -384,14 +528,45 @@ def main():
     source = os.path.basename(args.def_file)
     count = len(groups)
     missing, low_reset = count // 3, 2 * count // 3
-    write_case(os.path.join(args.out_dir, "good.def"), parts, groups, macros, clock, source,
-               f"{count} groups on a grid, on free sites")
-    write_case(os.path.join(args.out_dir, "bad.def"), parts, groups, macros, clock, source,
+    write_case(os.path.join(args.out_dir, "good.def"), parts, groups, macros, (clock, clocks), source,
+               f"{count} groups " + ("of the DEF" if args.keep_groups else "on a grid, on free sites"))
+    write_case(os.path.join(args.out_dir, "bad.def"), parts, groups, macros, (clock, clocks), source,
                f"{count} groups, group {missing} without its xor2, spare_{low_reset}_flop1 RESET_B on the low tie",
                drop_xor=missing, low_reset=low_reset)
-    write_case(os.path.join(args.out_dir, "far.def"), parts, groups, macros, clock, source,
+    write_case(os.path.join(args.out_dir, "far.def"), parts, groups, macros, (clock, clocks), source,
                f"{count - 1} groups, group {corner} at the north-west corner left out", skip={corner})
-    write_case(os.path.join(args.out_dir, "none.def"), parts, [], macros, clock, source, "no groups")
+    write_case(os.path.join(args.out_dir, "none.def"), parts, [], macros, (clock, clocks), source, "no groups")
+
+    # Changes on the middle group. The tie case puts one more pin on the
+    # nearest other group's tie-low, which drives every gate input of its
+    # group already.
+    table = net_table(parts, macros, places)
+    used = count // 2
+    change = legal_change(table, places, groups, used, tree_fanout)
+    pins = change["pins"]
+    write_case(os.path.join(args.out_dir, "used.def"), parts, groups, macros, (clock, clocks), source,
+               f"spare_{used}_nand2 on {pins[('nand2', 'A')]} and {pins[('nand2', 'B')]} drives spare_{used}_flop0, "
+               f"which is on {pins[('flop0', 'RESET_B')]} and {pins[('flop0', 'SCE')]} and in the chain ahead of "
+               f"{next(iter(change['moves']))[0]}", change=change)
+    _, x, y, _ = groups[used]["tielo"]
+    neighbor = min((abs(cells["tielo"][1] - x) + abs(cells["tielo"][2] - y), index)
+                   for index, cells in enumerate(groups) if index != used)[1]
+    tie_change = dict(change, pins=dict(pins))
+    tie_change["pins"][("nand2", "B")] = f"spare_{neighbor}_lo"
+    write_case(os.path.join(args.out_dir, "tie.def"), parts, groups, macros, (clock, clocks), source,
+               f"the used case with spare_{used}_nand2 B on spare_{neighbor}_lo", change=tie_change)
+    loads = lambda net: len(net["pins"]) - 1
+    full = nearest_net(table, places, (x, y), lambda net: net["reset"] and loads(net) >= tree_fanout
+                       and not (net["driver"] or ("", ""))[1].startswith("sg13g2_tie"))
+    reset_change = dict(change, pins=dict(pins))
+    reset_change["pins"][("flop0", "RESET_B")] = full
+    write_case(os.path.join(args.out_dir, "reset.def"), parts, groups, macros, (clock, clocks), source,
+               f"the used case with spare_{used}_flop0 RESET_B on {full}, which has {loads(table[full])} loads",
+               change=reset_change)
+    floating_change = dict(change, pins=dict(pins))
+    floating_change["pins"][("nand2", "B")] = None
+    write_case(os.path.join(args.out_dir, "floating.def"), parts, groups, macros, (clock, clocks), source,
+               f"the used case with spare_{used}_nand2 B on no net", change=floating_change)
 
 if __name__ == "__main__":
     main()
