@@ -568,10 +568,22 @@ proc tree_loads {net} {
   return $found
 }
 
-# Spare flops wait, outside the chains, for a later change.
+# Free spare flops wait, outside the chains, for a later change. One that
+# a change has put to use has its scan enable off the group's tie net and
+# belongs in a chain.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tielo* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_flops [lmap inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-  if {[string match spare_* [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SCE]]} continue
   set inst
 }]
 
