@@ -35,6 +35,7 @@ include flow/trg_part/part.mk
 include flow/trg_top/top.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/liberty.mk
 
 .PHONY: all
 all: part-place

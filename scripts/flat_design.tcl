@@ -4,6 +4,13 @@
 
 source flow/common/setup.tcl
 
+# Cell views from another folder laid out as the kit's cell library, such
+# as the open flow's platform, whose lib/ holds sign-off's Liberty files
+if {[info exists ::env(CELL_LIBRARY_DIR)]} {
+  set cell_dir $::env(CELL_LIBRARY_DIR)
+  puts "flat: cell views from $cell_dir/lib"
+}
+
 set flat_srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
                 RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set corner     $::env(FLAT_CORNER)
