@@ -87,13 +87,23 @@ on the last. A frame record has three words and a read response two. Two
 records may follow each other with no idle cycle between them, and
 records never interleave. The readout cannot hold the block back.
 ``cand_data`` has no meaning while ``cand_valid`` is low, and is 0 from
-reset until the first record. Word 0 of a frame record carries the number
-of centers above ``THRESHOLD`` in bits 24 to 16 (0 to 256) and 0 in bits
-59 and 55 to 25. Word 0 of a read response carries 0 in bits 55 to 16.
+reset until the first record. Word 0 of a frame record carries the
+record's sequence number in bits 28 to 25, the number of centers above
+``THRESHOLD`` in bits 24 to 16 (0 to 256) and 0 in bits 59 and 55 to 29.
+Word 0 of a read response carries 0 in bits 55 to 16.
 
-The count was added in release 1.1. Parts of release 1.0 send 0 in bits
-24 to 16 of a frame record's word 0 and are otherwise the same at
-``cand_*``.
+The sequence number is the number of frame records sent since reset,
+modulo 16. The first frame record after reset carries 0, each later one
+carries one more, and 15 is followed by 0. A read response carries no
+sequence number and does not advance it. An aborted frame gives no record
+and takes no number, so a gap in the sequence at the readout means that a
+record was lost or cut by reset.
+
+The count was added in release 1.1 and the sequence number in release
+2.1. Parts of release 1.0 send 0 in bits 28 to 16 of a frame record's
+word 0, and parts of release 2.0 send 0 in bits 28 to 25. Both are
+otherwise the same at ``cand_*`` as release 2.1, apart from ``REVISION``
+(section 4).
 
 2.4 Clock, reset and test pins
 ------------------------------
@@ -221,13 +231,19 @@ Address Name          Access Bits   Reset Read returns
 1       ``SCALE``     rw     3-0    0     the value written, the right shift
                                           from 16 to 8 bits
 2       ``ERRORS``    ro     15-0   0     the number of aborted packets
-3       reserved      ro     none   0     0
+3       ``REVISION``  ro     15-0   0x0201 the release, major number in bits
+                                          15-8 and minor number in bits 7-0
 ======= ============= ====== ====== ===== ====================================
 
 A write to a read-only address is ignored. ``ERRORS`` counts one for each
 aborted packet, two when a ``pix_first`` aborts an open packet and is
 itself a bad header. It stops at 65,535, is cleared only by reset, and is
 not cleared by a read.
+
+``REVISION`` is a constant, so reset leaves it unchanged. Parts of
+releases 1.0, 1.1 and 2.0 read 0 at address 3, so software tells a 2.1
+part from an earlier one by this read, and a 2.0 part from a 1.x part by
+bits 24 to 16 of the frame records (0 for every frame on a 1.0 part).
 
 The memory spaces are listed below. Their contents are not changed by
 reset and are unknown until written. A read response carries the space

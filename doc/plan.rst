@@ -28,6 +28,10 @@ all passes, sorts the candidates and sends one record per frame east.
 Release 1.1 added the count of centers above ``THRESHOLD`` to the frame
 record (sections 5.5 and 6.1), and the count has been part of the design
 since then. Parts of release 1.0 send 0 in bits 24-16 of word 0.
+Release 2.1 adds the ``REVISION`` register (section 8) and a sequence
+number in bits 28-25 of word 0 of every frame record (section 6.1). It is
+a change in metal and via masks on the 2.0 top level, made with the 2.0
+spare cells (section 14.7). The partition is that of release 2.0.
 
 The levels are listed in the following table.
 
@@ -319,6 +323,7 @@ Word   Bits         Field
 ====== ============ =====================================================
 0      63-60        kind, 1
 0      58-56        number of candidates, 0 to 4
+0      28-25        sequence number, modulo 16
 0      24-16        centers above ``THRESHOLD``, 0 to 256
 0      15-0         frame number from the frame header
 1      31-0, 63-32  candidates 0 and 1
@@ -331,7 +336,13 @@ so the number of candidates is the lesser of that count and 4. A frame
 that lights many centers can so be rejected at level two. The count
 belongs to one committed frame and is cleared when its record has left.
 A reset clears it, and an aborted frame leaves no record and no count.
-Bits 59 and 55-25 of word 0 are 0.
+Bits 59 and 55-29 of word 0 are 0.
+
+Bits 28-25 of word 0 number the frame records sent since reset, modulo
+16. The first frame record after reset carries 0 and each later one
+carries one more, with 15 followed by 0. A read response does not advance
+the number, and an aborted frame takes none, so the readout sees a lost
+or cut record as a gap. Parts of release 2.0 send 0 in bits 28-25.
 
 A candidate is 32 bits, all zero when absent.
 
@@ -369,7 +380,8 @@ template memory.
 8 Registers
 ===========
 
-Space 0 holds the registers below. All are cleared by reset.
+Space 0 holds the registers below. Reset clears every register but
+``REVISION``, which is a constant.
 
 ======== ============= ====== ===========================================
 Address  Name          Access Function
@@ -378,10 +390,13 @@ Address  Name          Access Function
                               for the center to be listed or counted
 1        ``SCALE``     rw     bits 3-0: right shift from 16 to 8 bits
 2        ``ERRORS``    ro     bits 15-0: aborted packets, saturating
-3        reserved      ro     reads 0
+3        ``REVISION``  ro     bits 15-0: 0x0201, the release number with
+                              the major number in bits 15-8 and the
+                              minor number in bits 7-0
 ======== ============= ====== ===========================================
 
-A write to a read-only register is ignored. The correction table and the
+A write to a read-only register is ignored. Parts of releases before 2.1
+read 0 at address 3, which is how software tells them from a 2.1 part. The correction table and the
 template memories are not cleared by reset.
 
 9 Reference templates
