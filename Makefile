@@ -36,6 +36,8 @@ include flow/trg_top/top.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/liberty.mk
+include flow/cut.mk
+include flow/trg_top_21/eco.mk
 
 .PHONY: all
 all: part-place
@@ -47,7 +49,7 @@ all: part-place
 # The bench on the RTL of each level, its coverage and the mutants it
 # catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top
+CI_LEVELS := trg_part trg_top trg_top_21
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -55,6 +57,8 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$* \
 	  > $(BUILD)/signoff/ci_$*.log 2>&1 || (cat $(BUILD)/signoff/ci_$*.log; exit 1)
 	tail -3 $(BUILD)/signoff/ci_$*.log
+
+ci-function-trg_top_21: $(ECO_SRC)/applied
 
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,
@@ -78,7 +82,10 @@ record:
 .PHONY: signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
+	$(MAKE) eco-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status

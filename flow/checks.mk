@@ -157,7 +157,7 @@ checks-bad-ci: $(TOP)/3_3_place.odb
 	  $(call layout,scripts/clock_room.tcl,$(CHECKS)/bad/clock_room/spare.log)
 	grep "^PASS" $(CHECKS)/bad/clock_room/spare.txt
 
-checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths $(CELL_MODELS) $(FLAT_INPUTS)
+checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths top-check-cut-bad $(CELL_MODELS) $(FLAT_INPUTS)
 	tclsh scripts/scan_shift.tcl tests/cases/scan_shift/bad_top.v $(CHECKS)/bad/chains.f
 	printf '%s\n' $(CELL_MODELS) tests/cases/scan_shift/bad_top.v scripts/scan_shift.sv \
 	  $$(cat $(CHECKS)/bad/chains.f) > $(CHECKS)/bad/scan.f
