@@ -28,3 +28,18 @@ trg_top,setup_slack_ns,0.582157
 trg_top,synth_cells,7964
 trg_top,timed_endpoints,10187
 trg_top,wire_length_um,1.74295e+06
+trg_top_21,bench_frame_cycles,1056
+trg_top_21,bench_latency_cycles,1085
+trg_top_21,cell_area_um2,286782
+trg_top_21,core_area_um2,4.95315e+06
+trg_top_21,die_area_um2,5.03818e+06
+trg_top_21,excepted_endpoints,4
+trg_top_21,exceptions,7
+trg_top_21,hold_slack_ns,0.112019
+trg_top_21,max_delays_ns,7
+trg_top_21,period_ns,7
+trg_top_21,power_mw,129.237
+trg_top_21,setup_slack_ns,0.365127
+trg_top_21,synth_cells,8030
+trg_top_21,timed_endpoints,10207
+trg_top_21,wire_length_um,1.75708e+06
