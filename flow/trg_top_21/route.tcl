@@ -70,4 +70,24 @@ global_route -allow_congestion -verbose
 detailed_route -bottom_routing_layer $change_bottom -top_routing_layer $change_top \
   -output_drc $reports/7_2_route_drc.rpt -verbose 1
 
+# The router's closing check also reads the held copies, whose patches
+# grew by one unit and whose shapes lost their wire ends, and reports
+# markers on them that the real wires do not have. A marker on a changed
+# net stops the stage.
+set markers 0
+set on_changed {}
+set report [open $reports/7_2_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} { incr markers }
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set name [string range $source 4 end]
+    if {[dict exists $changed $name] && $name ni $on_changed} { lappend on_changed $name }
+  }
+}
+close $report
+puts "route: $markers markers in the closing check, [llength $on_changed] on changed nets"
+if {[llength $on_changed]} {
+  error "route: markers on the changed nets [join $on_changed {, }]"
+}
+
 write_def $build_dir/7_2_scratch.def
