@@ -46,8 +46,8 @@ all: part-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The bench on the RTL of each level, its coverage and the mutants it
-# catches. Sign-off exits with 1 only on a failure, so an open item on the
+# The bench on the RTL of each level and of the 2.1 patch, its coverage and
+# the mutants it catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
 CI_LEVELS := trg_part trg_top trg_top_21
 
@@ -63,7 +63,7 @@ ci-function-trg_top_21: $(ECO_SRC)/applied
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,
 # and the own checks that need no routed top.
-ci: ci-function-trg_part ci-function-trg_top part-ci part-early part-views top-early checks-ci
+ci: $(addprefix ci-function-,$(CI_LEVELS)) part-ci part-early part-views top-early checks-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
