@@ -122,8 +122,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch stage lists 52 nets whose connections change: 24 new nets and
-# 28 of the 2.0 layout
+# The patch stage lists 54 nets whose connections change: 25 new nets and
+# 29 of the 2.0 layout
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 54

@@ -17,6 +17,9 @@ file mkdir $reports
 # it), a net of the patch (new:NAME), the net that fed a changed flop's
 # data pin in 2.0 (old:INSTANCE) or the input of the inverter that drove
 # it (old_n:INSTANCE), or the group's tie nets (LOW, HIGH).
+# A cell with @near NAME is placed by the nearest net that carries the
+# signal NAME, so that a copy of it is made at its source, and one with
+# @near anchor by the cone's anchor.
 # An output on d:INSTANCE takes over that flop's data pin, and one on
 # n:INSTANCE the input of the inverter that drives it, whose output net
 # then keeps its wires. A flop's clock stays on its leaf, and its reset
@@ -25,7 +28,8 @@ set patch_cones {
   revision {
     anchors {u_cfg_ctrl.response_data[0]$_DFFE_PN0P_ u_cfg_ctrl.response_data[9]$_DFFE_PN0P_}
     cells {
-      address_3_n  nand2 {A tap:address_1 B tap:address_0 Y new:eco_address_3_n}
+      address_0    buf   {A tap:address_0 X new:eco_address_0 @near address_0}
+      address_3_n  nand2 {A tap:address_1 B new:eco_address_0 Y new:eco_address_3_n @near anchor}
       read_3       nor2  {A new:eco_address_3_n B tap:response_load_n Y new:eco_read_3}
       revision     a21o  {A1 tap:register_path A2 new:eco_read_3 B1 LOW X new:eco_revision}
       data_0       xor2  {A old:u_cfg_ctrl.response_data[0]$_DFFE_PN0P_ B new:eco_revision X d:u_cfg_ctrl.response_data[0]$_DFFE_PN0P_}
@@ -179,6 +183,30 @@ proc tied_low {net} {
   return 0
 }
 
+# The driver of the eligible net that carries a signal, nearest a point
+proc tap_driver {signal point} {
+  global taps fanout_limit
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance 1e18
+  foreach name [dict get $taps $signal] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [sinks $net] >= $fanout_limit || ![within_change_layers $net]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set d [distance [center [$iterm getInst]] $point]
+      if {$d < $best_distance} {
+        set best [$iterm getInst]
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no net of $signal in the layout"
+  }
+  return $best
+}
+
 # Every net whose pins change is listed, so that its wires are redone.
 set changed_nets [dict create]
 proc touch {net} {
@@ -297,14 +325,22 @@ foreach {cone spec} $patch_cones {
     # A cell goes to the nearest free spare of its kind to the pins that it
     # joins and that are already placed, else to the cone's anchor.
     set points {}
+    set near_points {}
     dict for {pin signal} $pins {
-      if {[regexp {^(old|old_n|d|n):(.*)$} $signal -> _ name]} {
+      if {$pin eq "@near" && $signal eq "anchor"} {
+        lappend near_points $anchor
+      } elseif {$pin eq "@near"} {
+        lappend near_points [center [tap_driver $signal $anchor]]
+      } elseif {[regexp {^(old|old_n|d|n):(.*)$} $signal -> _ name]} {
         lappend points [center [find_inst $name]]
       } elseif {[regexp {^new:(.*)$} $signal -> name] && [dict exists $new_nets $name]} {
         foreach iterm [[dict get $new_nets $name] getITerms] {
           lappend points [center [$iterm getInst]]
         }
       }
+    }
+    if {[llength $near_points]} {
+      set points $near_points
     }
     set point $anchor
     if {[llength $points]} {
@@ -322,6 +358,7 @@ foreach {cone spec} $patch_cones {
     set high [[[find_inst spare_${group}_tiehi] findITerm L_HI] getNet]
     set text {}
     dict for {pin signal} $pins {
+      if {[string match @* $pin]} continue
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} {
         error "patch: [$inst getName] has no pin $pin"
