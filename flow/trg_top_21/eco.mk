@@ -255,9 +255,26 @@ eco-check-cut:
 	$(MAKE) --no-print-directory cut-usage CUT_DEF=$(ECO)/7_final.def CUT_START_DEF=$(TOP)/6_final.def CUT_NAME=trg_top_21_center
 	$(MAKE) --no-print-directory cut-usage CUT_DEF=$(ECO)/7_final.def CUT_START_DEF=$(TOP)/6_final.def CUT_NAME=trg_top_21_config CUT_X=2650
 
+# Masks of the change: the merged shapes of every drawn layer in the 2.1
+# GDS against the 2.0 GDS. Only Via1, Metal2, Via2 and Metal3 may differ,
+# and the check must refuse the same pair with Metal3 held.
+ECO_MASKS_HELD := Activ GatPoly Cont pSD NWell Metal1 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+mask_diff = $(PYTHON_EXE) scripts/mask_diff.py --start $(TOP)/trg_top.gds --changed $(ECO)/trg_top.gds --top trg_top \
+  --held $(1) --out $(2) > $(3) 2>&1
+
+.PHONY: eco-check-masks
+eco-check-masks:
+	mkdir -p $(ECO_CHECKS)/masks
+	$(call mask_diff,$(ECO_MASKS_HELD),$(ECO_CHECKS)/masks/masks.txt,$(ECO_CHECKS)/masks/masks.log) \
+	  || (cat $(ECO_CHECKS)/masks/masks.log; exit 1)
+	cat $(ECO_CHECKS)/masks/masks.txt
+	if $(call mask_diff,$(ECO_MASKS_HELD) Metal3,$(ECO_CHECKS)/masks/bad.txt,$(ECO_CHECKS)/masks/bad.log); \
+	  then echo "mask_diff passed a held Metal3 that the change alters"; exit 1; fi
+	grep "^Metal3 .*changed, held\|^FAIL" $(ECO_CHECKS)/masks/bad.txt
+
 # Every check runs before the verdict.
 ECO_CHECK_LIST := eco-check-reset eco-check-floorplan eco-check-scan eco-check-flat-timing eco-check-flat-clock \
-                  eco-check-reset-timing eco-check-targets eco-check-cut eco-check-liberty eco-equiv
+                  eco-check-reset-timing eco-check-targets eco-check-cut eco-check-masks eco-check-liberty eco-equiv
 
 eco-checks:
 	@mkdir -p $(ECO_CHECKS)
@@ -320,10 +337,17 @@ $(ECO_VIEWS)/trg_part.%: $(VIEWS)/trg_part.%
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
 
-# The spare list for the next change, with the used spares marked
-$(ECO_VIEWS)/trg_top.spares.txt: $(ECO)/reports/spares.txt
+$(ECO_VIEWS)/trg_part_%: $(VIEWS)/trg_part_%
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
+
+# The spare list for the next change holds the free spares alone, and the
+# used ones are listed apart with their connections.
+$(ECO_VIEWS)/trg_top.spares.txt $(ECO_VIEWS)/trg_top.spares_used.txt &: $(ECO)/reports/spares.txt
+	mkdir -p $(ECO_VIEWS)
+	awk '$$1 ~ /^#/ || $$1 == "group" || $$7 == "free"' $< > $(ECO_VIEWS)/trg_top.spares.txt
+	awk '$$1 ~ /^#/ || $$1 == "group" || $$7 == "used"' $< > $(ECO_VIEWS)/trg_top.spares_used.txt
+	test $$(awk '$$7 == "used"' $< | wc -l) -gt 0 || (echo "spares: the 2.1 list marks no used spare"; exit 1)
 
 $(ECO_VIEWS)/taps.rpt: $(ECO)/reports/taps.rpt
 	mkdir -p $(ECO_VIEWS)
@@ -333,7 +357,7 @@ ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,trg_top.gds trg_top.lef trg_top.pins
                   $(foreach corner,$(VIEW_CORNERS),trg_top_$(corner).spef trg_top_$(corner).lib) \
                   $(foreach mode,$(VIEW_MODES),trg_top.$(mode).sdc) \
                   trg_part.lef trg_part.v $(foreach corner,$(VIEW_CORNERS),trg_part_$(corner).lib trg_part_$(corner).spef) \
-                  trg_part.budgets.rpt trg_top.spares.txt trg_part.spares.txt taps.rpt)
+                  trg_part.budgets.rpt trg_top.spares.txt trg_top.spares_used.txt trg_part.spares.txt taps.rpt)
 
 # The abstract's pins must equal release 2.0's.
 $(ECO_VIEWS)/manifest.txt: $(ECO_VIEW_FILES) $(VIEWS)/trg_top.pins.rpt
