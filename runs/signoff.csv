@@ -39,7 +39,7 @@ trg_top_21,hold_slack_ns,0.112019
 trg_top_21,max_delays_ns,7
 trg_top_21,period_ns,7
 trg_top_21,power_mw,129.237
-trg_top_21,setup_slack_ns,0.365127
+trg_top_21,setup_slack_ns,0.363452
 trg_top_21,synth_cells,8030
 trg_top_21,timed_endpoints,10207
-trg_top_21,wire_length_um,1.75708e+06
+trg_top_21,wire_length_um,1.75712e+06
