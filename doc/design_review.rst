@@ -471,10 +471,16 @@ F4   Section 16.2 is unchanged. Detailed   router's violation count     open
 F5   Section 14.7 gives the built reach    spare report of each level   closed
      beside the grid's, 554.0 um at the
      top and 221.6 um in the partition.
-F6   Section 14.7 takes a tree net with    none; the spare report does  open
-     room, or the group's buffer, for      not check tie fan-out or
-     ``RESET_B`` and ``SCE``. The tie      tree room
-     cells still drive 20 pins each.
+F6   Section 14.7 takes a tree net with    spare report with its bad    closed in
+     room, or the group's buffer, for      cases (tie over 20 pins,     2.1
+     ``RESET_B`` and ``SCE``, and the      used flop on a full reset
+     spare report now counts each tie      net, open input); 2.1 spare
+     cell's fan-out against 20 pins, what  report: worst tie 20 pins,
+     a free group puts on its tie-low,     reset and ``scan_en`` nets
+     and the load on each tree net that a  of the used flops at 5 to 8
+     used spare joins against 8. The       loads
+     proposed three tie-lows a group were
+     not built.
 F7   Section 15.3 hangs at most two new    clock room report of each    closed
      flops on a leaf and spreads more      level for the layout
      over neighboring leaves.
@@ -497,4 +503,275 @@ F10  The configuration fence moved to the  flat timing port budgets;    closed
 F11  Sections 15.1 and 16.2 and the        tap report; hand-off pin     closed
      integration notes give the 2.0        report
      outline.
+==== ===================================== ============================ ========
+
+5 Review of the release 2.1 change and its spare plan
+=====================================================
+
+Release 2.1 adds ``REVISION`` at address 3 of space 0 and a sequence
+number in bits 28-25 of word 0 of every frame record, as a change in metal
+on the routed 2.0 top made with its spare cells. The change was reviewed
+by a reviewer who had no part in it, against the requirements, the 2.1
+text of the specification (sections 6.1, 8, 14.7 and 14.9) and of the
+interface description (sections 2.3 and 4), the RTL patch, the gate-level
+patch with the signals that it taps, and the patch's reports of used
+spares, changed nets and the reset, scan enable and chain connections. The
+routed 2.0 top, its sign-off run (open only on the mutant check, setup
++0.582 ns at slow and hold +0.112 ns at fast), the routed change and its
+equivalence job, which ends EQUIVALENT, were read without writing into the
+build.
+
+The data function of each changed register and of the four new flops in
+the patched layout netlist was evaluated for every combination of its 4 to
+18 register and port inputs and compared with the patched synthesis. All
+ten are exact. The XOR on response bit 0 is exact because the 2.0 register
+read returns 0 at address 3, so the old data is 0 in every state in which
+the revision term is 1, the unused state codes 6 and 7 of the
+configuration controller included. The multiplexer on bit 9 forces a 1 and
+needs no such condition. The inverter that drives the data pin of
+``cand_data[28]`` loads nothing else, so feeding it the old input ANDed
+with the complement of the new term gives the old data ORed with that
+term.
+
+The routed 2.0 top was timed read-only at slow and fast on the flow's
+extraction and on sign-off's, the patched and the 2.0 database on
+placement estimates, and the routed change on the flow's extraction. The
+scan chains of both netlists were traced, and the two layouts were
+compared net by net in DEF and layer by layer in GDS. The revision cone
+lies in group 9, 64 um from its flops and the nearest group to them. The
+sequence cone takes 8 cells from group 11 (59 um from its flops), 7 from
+group 4 (584 um) and 4 from group 5 (1,017 um). The DEF of the change
+differs from 2.0 only in the 52 changed nets, whose old wires all lay on
+Metal2 and Metal3, so no changed net had wires on a held layer. Their new
+wires take 15.9 mm of Metal2 and Metal3, against 1.8 mm removed.
+
+The slack at the changed data pins is listed below in ns, at slow for
+setup and at fast for hold. The estimate adds to the 2.0 slack the change
+in slack between the patched and the 2.0 database on placement estimates.
+The 2.0 sign-off column is setup on sign-off's extraction, and the routed
+setup and the 2.1 hold are the change as routed, on the flow's extraction.
+
+======================== ========= ========= ========= ========= ========= =========
+Data pin                 2.0       2.0       2.1       2.1       2.0       2.1
+                         setup     sign-off  estimate  routed    hold      hold
+======================== ========= ========= ========= ========= ========= =========
+``response_data[0]``     2.307     2.137     1.83      1.183     0.256     0.403
+``response_data[9]``     1.770     1.568     0.85      0.565     0.238     0.524
+``cand_data[25]``        2.874     2.692     2.66      2.592     0.407     0.259
+``cand_data[26]``        2.922     2.767     1.35      1.847     0.413     0.498
+``cand_data[27]``        2.906     2.738     0.23      0.678     0.384     0.667
+``cand_data[28]``        3.113     2.963     1.02      1.480     0.386     0.570
+sequence flops                               0.88      1.188               0.259
+======================== ========= ========= ========= ========= ========= =========
+
+The sequence flops' row gives the least of the four. At fast every changed
+path keeps at least 4.2 ns of setup, and at slow at least 0.56 ns of hold.
+The new shift hops hold 0.202 to 0.359 ns at fast, and the four chain
+flops behind the inserted ones gained hold, against the 0.10 ns repair
+target. ``response_data[9]`` becomes the top's thinnest setup path, at
+0.565 ns against the 2.0 top's worst of 0.57 ns, because its old data net
+and the spare multiplexer now run about 200 um each way to group 9. Sign-
+off's extraction took 0.15 to 0.20 ns off these pins on 2.0, which leaves
+about 0.36 ns.
+
+Every used flop's ``RESET_B`` joins a net of the synchronized reset tree
+below the test-mode multiplexer (``net18843``, ``net18837`` and
+``net18845``, with 8, 7 and 5 sinks after the change), and its ``SCE`` a
+net of the ``scan_en`` tree (``net15385`` with 8 sinks and ``net15361``
+with 7). On estimates, recovery keeps 2.4 ns at slow and removal 1.1 ns at
+fast. The flops of group 11 hang on a free-running leaf of the east spine
+tap and those of group 4 on one of the output region's tap. Each flop
+joined a chain of its own (chains 3 to 6), ahead of a flop in an output
+segment of 67, three on their own leaf and ``spare_4_flop1`` 80.5 um from
+a flop on another leaf. The output segments then hold 67 or 68 flops, as
+section 11.2 requires, and the chains 1,633 to 1,639, so a full load still
+takes 1,639 shift cycles. The findings are listed below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+R1   The sequence cone reaches     medium   Map the word gates first, each sign-off setup at slow on
+     group 5, 1,017 um from its             to the group nearest its       the changed layout (``make
+     flops and nearly twice the             ``cand_data`` flop, and the    eco-signoff``); flat
+     top's spare reach of 560 um.           counter after them.            timing (``make
+     Each group holds one XOR,              ``word_27`` then takes group   eco-check-flat-timing``)
+     multiplexer, NAND and AND-OR,          10's AND-OR, with about 1.3 mm
+     and each cell takes the free           of detour instead of 2.3 mm.
+     spare nearest the pins                 The next full layout gives
+     already placed, so the                 each group two XOR,
+     counter walks from group 4 to          multiplexer, NAND and AND-OR
+     group 5 and takes ``word_27``          cells, since the counter as
+     with it. The old data net of           mapped takes three XORs and
+     ``cand_data[27]`` now runs             three multiplexers.
+     1,166 um to group 5 and the
+     a21o_1 1,119 um back, and
+     setup at slow falls from
+     2.906 to 0.678 ns.
+     ``eco_record_0`` runs 1,138
+     um on a buf_1, with a 1.19 ns
+     slew. Group 10, 714 um away
+     along the spine, has every
+     kind free.
+R2   A tap must be a net whose     medium   Drive the branch of bit 0 from flat timing (``make
+     wires lie on Metal1 to                 group 8's spare buffer, about  eco-check-flat-timing``);
+     Metal3, because the patch              140 um from the flop, so that  sign-off setup and
+     removes a changed net's wires          the flop's own paths keep      electrical checks of the
+     whole. Request address bit 0           their 2.0 load. Better, a tap  changed layout
+     is therefore taken from its            may join a net with upper
+     register's own output net              wires by a new branch on
+     (``_1166_``) in ``u_in_rx``,           Metal2 and Metal3 alone, which
+     856 um from group 9, although          reaches ``net16509`` and
+     ``net16509`` carries it 76 um          ``net16510``.
+     away (6 sinks, wires up to
+     Metal5). The sdfrbpq_1 now
+     drives 1,029 um and 237 fF
+     with a 1.49 ns slew. Its
+     output and the buffer behind
+     it take 1.5 ns longer at
+     slow, and the least setup
+     slack through the flop falls
+     from 3.091 to 1.183 ns. Bit 1
+     runs 515 um where
+     ``net16510`` lies 86 um away.
+R3   The specification says that   medium   Section 6.1 of the             ``test=sequence`` with a
+     the readout sees a lost or             specification and 2.3 of the   reset after record 15 and
+     cut record as a gap, and the           interface say that the number  a committed frame; open
+     interface that a gap means a           starts again at 0 after every
+     lost or cut record. A reset            reset, that gaps count only
+     restarts the number at 0.              between resets that the
+     Records 0 to 15 leave, a               readout is told of, and that a
+     frame is committed, and a              loss at a reset shows no gap
+     reset clears it before its             when the number stood at 15. A
+     record. The first record               flag for the first record
+     after the reset carries 0,             after reset (bit 59, one more
+     which follows 15, so the loss          spare flop) would show every
+     shows no gap. After a reset            reset.
+     at any other number the
+     readout sees a gap though
+     nothing was lost.
+R4   The interface says that a 2.0 low      Say that ``REVISION`` tells    open (text only)
+     part is told from a 1.x part           2.1 from every earlier
+     by bits 24-16 of the frame             release, that 1.1 and 2.0
+     records, and the integration           cannot be told apart, and that
+     notes that a 1.0 part holds            a readout must not check bits
+     them at 0. Parts of 1.1 send           28-25 for 0.
+     the same count, so 1.1 and
+     2.0 are alike at every port,
+     and a 1.0 part looks like
+     either while no center passes
+     ``THRESHOLD``. A readout
+     written to the 2.0 text,
+     which gave bits 55-25 as 0,
+     rejects a 2.1 record from the
+     second one on.
+R5   The register table of the     low      Widen the reset column.        open (no check reads the
+     interface description                                                 documents)
+     (section 4) puts 0x0201 in
+     the five-character reset
+     column, so the table is
+     malformed and a
+     reStructuredText reader drops
+     it.
+R6   The specification and the     low      Four masks (Via1, Metal2,      sign-off frozen check of
+     integration notes give five            Via2, Metal3), with Metal1     the change with Metal1
+     new masks, Metal1 to Metal3            added to the held layers of    held; open
+     and Via1 and Via2. The GDS of          the change's sign-off
+     the change differs from 2.0            configuration.
+     only in Metal2 and Metal3 and
+     in 80 Via1 and 515 Via2 vias
+     added or removed, and a
+     flattened comparison around
+     every changed via finds
+     Metal1 unchanged, since each
+     Via1 lands within its cell's
+     pin. Sign-off's frozen check
+     holds only Via3 and up, so
+     nothing proves it.
+R7   Section 14.7 still puts a     low      One rule in section 14.7 and   scan shift simulation on
+     spare flop ahead of the                the integration notes, and a   the changed layout (``make
+     nearest chain flop and says            sentence that test patterns    eco-check-scan``)
+     that the shift count grows by          for 2.1 are generated from the
+     one, as section 12 of the              2.1 netlist.
+     integration notes does, while
+     the next paragraph and
+     section 13 of the notes give
+     a chain of its own and an
+     unchanged 1,639-cycle load.
+     Chains 3 to 6 each gain a
+     flop, so every bit behind the
+     insertion points moves by one
+     and 2.0 test patterns load
+     those chains one bit off. No
+     text says so.
+==== ============================= ======== ============================== ==========================
+
+None of these fixes was in the change when it was reviewed, so every check
+in the last column must pass on the layout that follows them. The sign-off
+run of the changed top was not part of this review.
+
+The findings were resolved as listed below, on the layout that the change
+stages give from the release commit (records "Release 2.1 as a
+metal-only change on the 2.0 top" and "Release 2.1 from a clean
+checkout").
+
+==== ===================================== ============================ ========
+ID   Resolution                            Covered by                   State
+==== ===================================== ============================ ========
+R1   Not taken. With each cell that     sign-off electrical check    open
+     joins a changed flop's data placed    of the layout with the fix,
+     by that flop and the word cells       which failed
+     mapped first, ``word_27`` stood in
+     group 10, but count bit 2 then ran
+     1,960 um from group 4 to groups 10
+     and 5 and the ``RECORD_0`` copy
+     1,452 um. Sign-off's electrical
+     check failed on both: 390.9 fF on
+     ``spare_4_flop0/Q`` and 311 fF on
+     ``spare_11_buf/X`` at slow, against
+     300 fF. The change keeps
+     ``word_27`` in group 5, where
+     ``cand_data[27]`` has +0.386 ns of
+     setup at slow in sign-off. Spare
+     groups with two cells of a kind are
+     left to the next full layout.
+R2   A spare buffer of group 8 copies      sign-off setup and           closed for
+     address bit 0 beside its register,    electrical checks; flat      bit 0
+     so the register drives a short        timing
+     branch. Bit 1 keeps its tap 515 um
+     from group 9. A branch on Metal2 and
+     Metal3 onto a net with upper wires
+     was not built, since the change
+     reroutes a net whole.
+R3   Section 6.1 and the interface's       bench ``test=sequence``      text
+     section 2.3 say that the number       (restart after reset)        closed;
+     restarts at 0 at every reset, that a                               test and
+     gap counts between resets, and that                                flag open
+     a record cut at 15 shows none. No
+     flag was added, which would change
+     the function the release names, and
+     the bench has no reset after record
+     15 with a frame committed.
+R4   The interface (sections 2.3 and 4)    -                            closed
+     and the integration notes say that
+     ``REVISION`` tells 2.1 from every
+     earlier release, that 1.1 and 2.0
+     are alike at the ports, and that a
+     readout must not require bits 28-25
+     to be 0.
+R5   The reset column is widened, and the  documents read without a     closed
+     table reads.                          table error
+R6   The change needs four masks: the      mask check of the change     closed
+     project's mask check compares the     (``make eco-check-masks``),
+     merged shapes of every layer of the   seen to fail with Metal3
+     2.1 GDS with 2.0's and holds every    held
+     layer but Via1, Metal2, Via2 and
+     Metal3. Sign-off's frozen check
+     cannot hold Metal1, since it counts
+     a new Via1 as a change there (40
+     changes in a run with Metal1 held).
+R7   Section 14.7 and the integration      scan shift simulation of     closed
+     notes give one rule, a chain of its   the changed layout
+     own for each used flop, and say that
+     2.1 test patterns come from the 2.1
+     netlist.
 ==== ===================================== ============================ ========

@@ -369,7 +369,7 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 14, made from a clean checkout, no port differed by more than
+section 15, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
@@ -403,7 +403,7 @@ Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 14, ``make signoff`` took 48 minutes from the clean
+section 15, ``make signoff`` took 48 minutes from the clean
 checkout to the last check, and the manifest gives sign-off's extraction
 for all six SPEF files.
 
@@ -437,13 +437,50 @@ within the fan-out limit of 8 and the clock slew limit of 150 ps at every
 corner. The least room is two flops at the slow, typical and fast corners
 alike, on 146 of the top's 433 leaves and on 201 of the partition's 822
 (run targets). A change that uses a spare flop joins it to a scan
-chain by taking the ``SCD`` net of the nearest chain flop and feeding
-that flop from the spare's ``Q``, so the chain grows by one flop and a
-full load by one shift cycle. Its ``SCE`` and ``RESET_B`` move from the
-ties to nets of the ``scan_en`` and reset trees that drive fewer than
-eight pins.
+chain of its own, by taking the ``SCD`` net of a chain flop within 150 um
+and feeding that flop from the spare's ``Q``, so the chain grows by one
+flop and a full load grows only where the longest chain does. Its
+``SCE`` and ``RESET_B`` move from the ties to nets of the ``scan_en`` and
+reset trees that drive fewer than eight pins.
 
-13 Known limits
+13 Release 2.1
+==============
+
+Release 2.1 is a change in metal on the 2.0 top. Parts whose base layers
+follow 2.0 take it with new masks for Via1, Metal2, Via2 and Metal3
+(run checks-21). Every other layer, every cell with its place, the pins,
+the clock tree and the partition are those of 2.0 (run so-21). Two things
+change at the ports and registers, as the interface description gives.
+
+========================= ====================================== ==========
+Item                      Release 2.1                            2.0
+========================= ====================================== ==========
+space 0, address 3        ``REVISION``, reads 0x0201, writes are 0
+                          ignored
+frame record word 0,      sequence number of the frame record,   0
+bits 28-25                modulo 16, 0 after reset
+========================= ====================================== ==========
+
+Software reads address 3 of space 0 once after reset: 0x0201 names a 2.1
+part and 0 an earlier one. Parts of 1.1 and 2.0 behave alike at every
+port. The readout can check the sequence number of each frame record
+against its own count, which it restarts at every reset, and take a gap
+between resets as a lost record. A readout that requires bits 28-25 of
+word 0 to be 0, as the 2.0 text allowed, rejects 2.1 records from the
+second one after reset on.
+
+The change uses 25 spare cells in five of the top's twelve groups, four
+of them spare flops, which joined scan chains 3, 4, 5 and 6 one flop
+each. The chains now hold 1,633 to 1,639 flops, so a full load still
+takes 1,639 shift cycles (run checks-21), but every bit behind the four
+insertion points moves by one, and the test patterns of 2.1 must be
+generated from the 2.1 netlist. The spare list of the 2.1
+views marks the 25 used cells and lists the other 107 for the next
+change. ``make eco-views`` writes the 2.1 views to ``build/views_2.1/``,
+with the partition's 2.0 views beside them. The abstract's pins equal
+2.0's, and the pin report is compared in that target.
+
+14 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -458,7 +495,7 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-14 Runs
+15 Runs
 =======
 
 The figures above come from one run, the release run of 2.0, in which

@@ -96,14 +96,18 @@ The sequence number is the number of frame records sent since reset,
 modulo 16. The first frame record after reset carries 0, each later one
 carries one more, and 15 is followed by 0. A read response carries no
 sequence number and does not advance it. An aborted frame gives no record
-and takes no number, so a gap in the sequence at the readout means that a
-record was lost or cut by reset.
+and takes no number. Between two resets, a gap in the numbers that the
+readout receives means that a record was lost. The number starts again
+at 0 after every reset, so the readout restarts its own count at each
+reset it is told of. A record cut by reset shows no gap when the number
+stood at 15, and a reset shows a gap whether or not a record was cut.
 
 The count was added in release 1.1 and the sequence number in release
 2.1. Parts of release 1.0 send 0 in bits 28 to 16 of a frame record's
-word 0, and parts of release 2.0 send 0 in bits 28 to 25. Both are
-otherwise the same at ``cand_*`` as release 2.1, apart from ``REVISION``
-(section 4).
+word 0, and parts of releases 1.1 and 2.0 send 0 in bits 28 to 25. A
+readout must not require bits 28 to 25 to be 0. The releases are
+otherwise the same at ``cand_*``, and ``REVISION`` (section 4) tells a
+2.1 part from the others.
 
 2.4 Clock, reset and test pins
 ------------------------------
@@ -222,18 +226,18 @@ register's field are ignored on write and read as 0. A write takes effect
 within a few cycles of the packet's last word, before any later frame is
 corrected or scored (section 5.1).
 
-======= ============= ====== ====== ===== ====================================
-Address Name          Access Bits   Reset Read returns
-======= ============= ====== ====== ===== ====================================
-0       ``THRESHOLD`` rw     15-0   0     the value written, the score that a
-                                          center must exceed to be listed or
-                                          counted
-1       ``SCALE``     rw     3-0    0     the value written, the right shift
-                                          from 16 to 8 bits
-2       ``ERRORS``    ro     15-0   0     the number of aborted packets
+======= ============= ====== ====== ====== ===================================
+Address Name          Access Bits   Reset  Read returns
+======= ============= ====== ====== ====== ===================================
+0       ``THRESHOLD`` rw     15-0   0      the value written, the score that
+                                           a center must exceed to be listed
+                                           or counted
+1       ``SCALE``     rw     3-0    0      the value written, the right shift
+                                           from 16 to 8 bits
+2       ``ERRORS``    ro     15-0   0      the number of aborted packets
 3       ``REVISION``  ro     15-0   0x0201 the release, major number in bits
-                                          15-8 and minor number in bits 7-0
-======= ============= ====== ====== ===== ====================================
+                                           15-8 and minor number in bits 7-0
+======= ============= ====== ====== ====== ===================================
 
 A write to a read-only address is ignored. ``ERRORS`` counts one for each
 aborted packet, two when a ``pix_first`` aborts an open packet and is
@@ -242,8 +246,10 @@ not cleared by a read.
 
 ``REVISION`` is a constant, so reset leaves it unchanged. Parts of
 releases 1.0, 1.1 and 2.0 read 0 at address 3, so software tells a 2.1
-part from an earlier one by this read, and a 2.0 part from a 1.x part by
-bits 24 to 16 of the frame records (0 for every frame on a 1.0 part).
+part from every earlier one by this read. Parts of 1.1 and 2.0 behave
+alike at every port. A 1.0 part sends 0 in bits 24 to 16 of every frame
+record, which a 1.1 or 2.0 part also does for a frame in which no center
+exceeds ``THRESHOLD``, so no single record tells 1.0 apart.
 
 The memory spaces are listed below. Their contents are not changed by
 reset and are unknown until written. A read response carries the space

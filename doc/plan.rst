@@ -31,7 +31,7 @@ since then. Parts of release 1.0 send 0 in bits 24-16 of word 0.
 Release 2.1 adds the ``REVISION`` register (section 8) and a sequence
 number in bits 28-25 of word 0 of every frame record (section 6.1). It is
 a change in metal and via masks on the 2.0 top level, made with the 2.0
-spare cells (section 14.7). The partition is that of release 2.0.
+spare cells (section 14.9). The partition is that of release 2.0.
 
 The levels are listed in the following table.
 
@@ -341,8 +341,10 @@ Bits 59 and 55-29 of word 0 are 0.
 Bits 28-25 of word 0 number the frame records sent since reset, modulo
 16. The first frame record after reset carries 0 and each later one
 carries one more, with 15 followed by 0. A read response does not advance
-the number, and an aborted frame takes none, so the readout sees a lost
-or cut record as a gap. Parts of release 2.0 send 0 in bits 28-25.
+the number, and an aborted frame takes none. Between two resets the
+readout sees a lost record as a gap. The number starts again at 0 after
+every reset, so a record cut by reset shows no gap when the number stood
+at 15. Parts of releases 1.1 and 2.0 send 0 in bits 28-25.
 
 A candidate is 32 bits, all zero when absent.
 
@@ -962,13 +964,26 @@ are compared with the size estimates, and utilization includes them.
 A change that uses a spare flop connects its ``D``, moves ``RESET_B``
 from the tie to a net of the reset tree, and joins a chain: its ``SCE``
 moves to a net of the ``scan_en`` tree, its ``SCD`` takes the net that
-fed the ``SCD`` of the nearest chain flop, and that flop's ``SCD`` takes
-the spare's ``Q``. The chain is then one flop longer, and the test
-program's shift count grows by one. Many nets of both trees already drive
+fed the ``SCD`` of a chain flop, and that flop's ``SCD`` takes the
+spare's ``Q``. The chain is then one flop longer, and every bit behind
+the insertion point moves by one, so the test patterns of a changed
+layout are generated from its own netlist. The shift count grows only
+where the longest chain grows. Many nets of both trees already drive
 eight pins, the fan-out limit, so the change takes the nearest net with
 fewer, or drives the pin through the group's own spare buffer from a
 full net's driver side. A spare gate whose input leaves the tie-low net
 takes it from the design, and the tie cell then drives one pin fewer.
+
+Each used flop joins a chain of its own, ahead of a chain flop within
+150 um, so that the segments in one place of every chain still differ by
+one flop at most. A free group puts 20 pins on its tie-low, so a tie cell
+may drive at most 20 pins and a change may take pins off it but never
+add one. The spare report classes every spare as used or free, checks
+that a used spare's inputs are all driven, its flop's clock is on a leaf
+and its reset and scan enable on their trees, and holds each tree net
+that a used spare joins to the cells' fan-out limit of 8 (diodes are
+counted and shown apart). The list in the hand-off views marks the used
+spares and lists the free ones for the next change.
 
 14.8 Antenna protection
 -----------------------
@@ -982,6 +997,56 @@ partition gate. The top's own repair adds a diode beside each top cell on
 a net that reaches a partition pin and repairs every net within 20% of
 the limit, since sign-off counts a net's lower metal into its upper ratio
 where the router's check does not.
+
+14.9 Release 2.1 change
+-----------------------
+
+Release 2.1 is made on the routed 2.0 top in metal alone, so parts whose
+base layers follow 2.0 take it with new masks for Via1, Metal2, Via2 and
+Metal3. Metal1, the layers from Via3 upward, every cell, its place and
+orientation, the pins and the clock tree are those of 2.0. New wires land
+on cell pins through Via1, whose Metal1 lies within the pins.
+
+The patch is found by synthesizing the patched RTL and comparing each
+register's data function with the 2.0 synthesis, by its inputs and by
+random vectors. It gives four new registers (the sequence count) and six
+changed ones (bits 28-25 of ``cand_data`` and bits 0 and 9 of the
+response register). The logic is written by hand onto the spare kinds
+and placed on the nearest free spare of each kind to the pins that it
+joins. The signals that it reads are found by their function in the
+routed 2.0 netlist, and of the nets that carry one, the nearest with
+room under the fan-out limit and with wires only on the changed layers is
+taken. The changes are listed below.
+
+========== ===================================================== ===========
+Cone       Logic                                                 Spares
+========== ===================================================== ===========
+REVISION   address 3 decoded and ANDed with the register read    groups 8
+           path and the response load; bit 0 of the response     and 9, six
+           register's data by an XOR, bit 9 by a multiplexer     gates
+           with one input high; address bit 0 copied by a
+           buffer beside its register
+sequence   four flops with an increment on ``RECORD_2``; each    groups 4,
+           count bit ORed into ``cand_data`` bits 25-28 in       5 and 11,
+           ``RECORD_0``, bit 28 at the input of the inverter     four flops
+           that drives its flop, whose output net keeps its      and 15
+           wires                                                 gates
+========== ===================================================== ===========
+
+Each cell is placed on the spare of its kind nearest the pins that it
+joins and that are already placed, and the copy of address bit 0 on the
+spare nearest its register.
+The XOR stands in for an OR because the old data of response bit 0 is 0
+in every state in which the new term is 1. A net whose connections
+change loses its wires and is routed again, so only nets whose wires lie
+on Metal1 to Metal3 are changed. Each changed net is routed in a session
+that holds every other net's wires as fixed shapes, and its wires are
+then copied into the patched layout. The sign-off configuration of the
+change holds the layers, placement and clock tree to 2.0's and bounds the
+change to no cell added, removed, moved or resized and no net rerouted
+but the 54 whose connections change. The merged shapes of the 2.1 GDS
+differ from 2.0's on Via1, Metal2, Via2 and Metal3 alone, so the change
+needs four masks, and the project's mask check holds every other layer.
 
 15 Clock
 ========
@@ -1266,3 +1331,17 @@ loss of its level, 0.25 ns in the partition and 0.40 ns at the top. Hold
 is repaired to 0.10 ns, and to 0.15 ns at the memories' clock pins and at
 the registers that capture the partition's data inputs, where the largest
 hold losses lie and where detailed routing took up to 0.04 ns more.
+
+16.6 Cell library revisions
+---------------------------
+
+The layout flow and the project's own timing checks read the kit's cell
+Liberty, revision 0.1.4, and sign-off reads the open flow platform's
+copy, revision 0.1.3. On the 61 cells of the routed 2.0 levels the two
+differ in six cells' delay tables by under 1% and in the input pin
+capacitance, which 0.1.4 gives as a range. The timer takes its upper end
+for setup and its lower end for hold, so 0.1.4 is the stricter library on
+both checks: every level's worst setup and hold slack reads 16 to 23 ps
+better with 0.1.3, and no register endpoint loses slack (``make
+liberty-compare``). The flow and the own checks therefore keep the kit's
+0.1.4, and the difference needs none of the margins of section 16.5.
