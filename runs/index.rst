@@ -48,6 +48,20 @@ part  2026-12-23 2.0 clean (PASS)   +0.633  0     +0.109 0        0     363,566 
 top   2026-12-23 2.0 clean (OPEN)   +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
 part  2026-12-23 2.0 release (PASS) +0.633  0     +0.109 0        0     363,566   ``2026-12-23-release-2.0.rst``
 top   2026-12-23 2.0 release (FAIL) +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
+both  2026-12-24 Liberty 0.1.4      +0.554  0     +0.088 -        -     -         ``2026-12-24-liberty-revisions.rst``
+top   2026-12-24 2.0 DRC, extra     -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
+top   2026-12-24 2.1 patch, layers  -       -     -      -        -     -         ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 route, chains  +0.57   0     +0.09  -        0     -         ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 sign-off       +0.365  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 sign-off, R1   +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 sign-off       +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 DRC, extra     -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
+part  2026-12-24 2.1 clean (PASS)   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 clean, 2.0     +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 clean (OPEN)   +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+part  2026-12-24 2.1 release (PASS) +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 release, 2.0   +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 release (FAIL) +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -56,4 +70,8 @@ route edges short of tracks. The sign-off rows are whole runs of the
 sign-off command, whose main figures stand in ``signoff.csv``. The
 hand-off row gives the flat setup and hold of both levels on the same
 layout. The release rows are the runs of ``signoff run --release``, at
-which the top's open mutant item fails.
+which the top's open mutant item fails. The Liberty row gives the flat
+figures of the 2.0 layout with the kit's cell Liberty, against which the
+platform's reads 16 to 23 ps more slack. The 2.1 row marked R1 is the
+run of the layout that placed the word cells by their flops, whose
+electrical check failed.
