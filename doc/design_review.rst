@@ -717,7 +717,7 @@ checkout").
 ==== ===================================== ============================ ========
 ID   Resolution                            Covered by                   State
 ==== ===================================== ============================ ========
-R1   Not taken. With each cell that     sign-off electrical check    open
+R1   Not taken. With each cell that        sign-off electrical check    open
      joins a changed flop's data placed    of the layout with the fix,
      by that flop and the word cells       which failed
      mapped first, ``word_27`` stood in
@@ -730,7 +730,7 @@ R1   Not taken. With each cell that     sign-off electrical check    open
      ``spare_11_buf/X`` at slow, against
      300 fF. The change keeps
      ``word_27`` in group 5, where
-     ``cand_data[27]`` has +0.386 ns of
+     ``cand_data[27]`` has +0.373 ns of
      setup at slow in sign-off. Spare
      groups with two cells of a kind are
      left to the next full layout.

@@ -498,23 +498,29 @@ sign-off's extraction of each corner.
 15 Runs
 =======
 
-The figures above come from one run, the release run of 2.0, in which
-``make signoff`` rebuilt both levels from a clean checkout of the 2.0
-commit ``694524b``, took them through sign-off, wrote the views
-and ran the project's checks. Its record is "Release 2.0 from a clean
-checkout" in the run table. The short names used above stand for its
-parts, as listed below. The one exception is the driving cell's share of
-the arcs in section 10, which was measured in the earlier run recorded as
-"Hand-off views of the routed block" and was not measured again.
+The figures above come from one run, the release run of 2.1, in which
+``make signoff`` rebuilt both levels of 2.0 and the 2.1 change from a
+clean checkout of the 2.1 commit ``29529ed``, took them through
+sign-off, wrote the views of both releases and ran the project's checks
+on both tops. Its record is "Release 2.1 from a clean checkout" in the
+run table. The 2.0 figures of sections 2 to 12 are those of that run's
+2.0 layouts, which equal the release run of 2.0 (commit ``694524b``). The
+short names used above stand for its parts, as listed below. The one
+exception is the driving cell's share of the arcs in section 10, which
+was measured in the earlier run recorded as "Hand-off views of the
+routed block" and was not measured again.
 
 =========== ======================================================================
 Run         Part of the release run
 =========== ======================================================================
 so-part     the partition's whole sign-off run, SIGNOFF PASS
-so-top      the top's whole sign-off run, with the partition's views and
+so-top      the 2.0 top's whole sign-off run, with the partition's views and
             extraction, SIGNOFF OPEN on its mutant check
+so-21       the 2.1 top's whole sign-off run, with its frozen check and goals,
+            SIGNOFF OPEN on its mutant check
 taps        the H-tree tap report of the top's flow
 targets     the spare and clock room reports of both levels' flows
-views       ``make views`` on the routed layouts of both levels
-checks      ``make checks`` on the same layouts, the Liberty check included
+views       ``make views`` and ``make eco-views`` on the routed layouts
+checks      ``make checks`` on the 2.0 layouts, the Liberty check included
+checks-21   ``make eco-checks`` on the 2.1 top, the mask comparison included
 =========== ======================================================================
