@@ -88,9 +88,11 @@ if {$clock_trees} {
   puts "flat: clocks ideal, since [expr {$top_tree ? "the partition" : "the top"}] has no clock tree yet"
 }
 
+# FLAT_SDC names other constraints by their prefix, as $prefix.$mode.sdc.
 proc read_mode {mode} {
   global clock_trees
-  read_sdc constraints/trg_top.$mode.sdc
+  set prefix [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/trg_top"}]
+  read_sdc $prefix.$mode.sdc
   if {$clock_trees} {
     set_propagated_clock [all_clocks]
   }
