@@ -775,3 +775,208 @@ R7   Section 14.7 and the integration      scan shift simulation of     closed
      2.1 test patterns come from the 2.1
      netlist.
 ==== ===================================== ============================ ========
+
+6 Review of the 160 MHz grade's plan
+====================================
+
+The plan of the 160 MHz grade in section 17 was reviewed against the
+requirements and the budgets, memories, margins and targets of sections 12
+to 16, by a reviewer who had no part in it. The grade's draft constraints
+and sign-off configurations, the starting-point tables of section 17.1
+and the 2.0 reports were read. Short timing sessions were
+run read-only on the routed 2.0 layouts at 6.25 ns, flat and per level, at
+slow and fast, on sign-off's extraction, with the grade's constraints, its
+partition budgets and the budget check of the flat timing script. No
+layout of the grade was built and sign-off was not run.
+
+Also worked through and found sound were the setup sum of the partition's
+budgets (4.15 + 2.5 = 6.65 ns against 6.25 + 0.35 ns), the boundary's hold
+in all four placements (flat hold from 1.47 ns at slow and 0.53 ns at
+fast), the scan budgets at the 3.125 ns half period (each copy sees
+``scan_in`` at 3.16 to 3.85 ns against 2.625 to 4.65 ns), the memories'
+input hold and read-data hold under the planned leads, the area
+arithmetic of section 17.4, the frame interval and latency in cycles, the
+static IR drop at the faster clock (about 1.0% at the top, the 0.91% of
+2.0 scaled by 7.0/6.25) and the locked limits of both levels, whose die
+areas the 2.0 outline meets.
+
+The findings are listed below. G1 to G8 come from the review of the
+grade's first outline and are fixed in section 17. G9 to G15 come from
+this review.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+G1   The correction table's read   high     Every memory clock pin gets a  starting-point run by
+     register had +0.582 ns at 7.0          planned arrival ahead of its   class; sign-off setup at
+     ns and has -0.173 ns at 6.25           read registers, within the     slow on trg_top_160
+     ns on the same layout. With            skew target and below the
+     the register at the pins               taps, and memory reads get a
+     about 0.30 ns is left before           repair margin of their own
+     the clock tree, which the 2.0          (17.3).
+     tree used, and sizing the
+     data side gains about 25 ps.
+G2   The routed partition reads    high     The check stays. Section 17.4  floorplan check on the
+     54.64%, which leaves 2,696             gives the cell-area budget and routed trg_part_160; area
+     um2 of cells under the                 how repair spends it, with     at synthesis, global
+     floorplan check's 55.0%, and           each repair bounded to 55.0%.  placement and routing in
+     a hold margin change alone                                            the record
+     once reached 55.3%. The first
+     outline only reported
+     utilization, yet asked every
+     own check to pass.
+G3   ``pix_valid`` runs about      medium   ``in_rx`` is placed near the   sign-off port timing of
+     1,450 um through three                 west pins inside the unchanged ``pix_*`` on trg_top_160;
+     repeaters to the busy                  input fence (17.5), as amended the output-path check
+     register and keeps about 0.06          by G11.
+     ns at 6.25 ns on the flow's
+     extraction, under the top's
+     0.40 ns repair margin.
+G4   The grade's top carries the   high     The top is tested by the 2.1   sign-off lock and bench on
+     2.1 sequence number, so the            patch's bench and the          both grade levels
+     2.0 cases expect word 0 of             partition by the 2.0 bench and
+     record 1 as                            cases, both as locked (17).
+     0x14000000003a0101 where the
+     top sends 0x14000000023a0101,
+     and every locked run fails.
+G5   The locked pending row ``*``  medium   None in the locked list. The   pending list of the
+     also matches rows of the 7.0           release allows no pending row  release record; the DEF
+     ns levels, so it could open            for the 7.0 ns levels beyond   comparison in ``make
+     the two checks that would see          their tool rows, and their     checks``
+     a 7.0 ns build changed by an           final DEFs are compared with
+     edit of a shared flow script.          those of release 2.1 (17.6).
+G6   Budgets derived from the      medium   Every budget from the period   sign-off sdc and timing in
+     period stayed at 7.0 ns: the           is derived again (17.2), and   both modes on both grade
+     lockup latch opens at 3.125            the locked limits hold the     levels; reset timing check
+     ns, not 3.5 ns, the reset              longest ``set_max_delay`` to
+     bound read 7.0 ns, and                 6.25 ns.
+     partition reset recovery
+     keeps about 0.02 ns at 6.25
+     ns.
+G7   With the top reading the      low      The top names the partition's  sign-off levels on
+     partition's RTL from the               files by their ``rtl/`` paths, trg_top_160
+     patched copy and the                   which the 2.1 patch does not
+     partition's run reading                touch (17).
+     ``rtl/``, the levels check
+     finds no common path.
+G8   ``REVISION`` reads 0x0201 in  low      The integration notes say that the integration notes
+     both grades, and capture at            software cannot tell the
+     the 25 MHz shift clock                 grades apart and that a part
+     screens no part at 6.25 ns.            is screened with capture
+                                            pulses at 6.25 ns and
+                                            ``scan_en`` low.
+G9   Section 17.2 takes the whole  medium   Outputs 4.35 ns and inputs     sign-off setup at slow on
+     0.75 ns from the chain's               2.30 ns, 6.65 ns against the   trg_part_160; flat
+     input side (4.30 to 3.55 ns)           6.60 ns that setup needs. The  timing's budget check at
+     and none from the outputs,             column outputs then keep 0.355 6.25 ns
+     and counts 0.6 ns of channel           ns and the chain inputs 0.300
+     where section 12.4 has 0.05            ns, and flat timing sees at
+     ns. On the 2.0 partition with          most 3.59 ns on
+     the grade's budgets,                   ``chain_out_*`` and 1.43 ns on
+     ``chain_in_tnum[0]`` to the            the inputs. The channel is
+     merge register                         given as 0.05 ns.
+     ``chain_out_score[12]`` keeps
+     0.100 ns and 14 chain inputs
+     stand under the 0.25 ns
+     repair margin, while
+     ``col_out_data[26]`` keeps
+     0.555 ns.
+G10  Section 17.2 moves 0.3 ns of  medium   The share moves by 0.2 ns, to  flat timing's budget check
+     the reset to the top because           3.3 ns, and the specification  at slow (``rst_n`` of each
+     its tree had 0.73 ns to spare          quotes the flat figures. The   copy); reset timing check;
+     at 3.5 ns. That is the slack           top's repair holds its side of sign-off recovery at slow
+     against the 2.0 partition's            every partition port to the    on trg_part_160
+     timing view. The flat budget           budget less its margin, so it
+     check reads ``rst_n`` at               shortens the branch to
+     ``u_part0`` at 3.05 ns at              ``u_part0``.
+     slow (1.97 to 2.39 ns at the
+     other copies), so at 3.2 ns
+     the top keeps 0.15 ns, under
+     its 0.40 ns margin.
+G11  Section 17.5 puts all of      high     Only the busy cone goes into   flat timing at 6.25 ns at
+     ``in_rx`` in a box at the              the box: the ``pix_*`` capture slow, configuration class
+     fence's west end. On 2.0, 103          and framing registers and      and the correction table's
+     of its 152 registers                   ``pix_busy``. The request      enable; sign-off setup at
+     (``request_valid``,                    registers stay free to stand   slow on trg_top_160
+     ``request_write``,                     by the configuration fence.
+     ``request_address`` and 23
+     bits of ``word_data``) stand
+     in the spine at 1,400 to
+     2,280 um beside the
+     configuration fence. They
+     start the paths to the
+     correction table's enable
+     (0.558 ns at 6.25 ns), to
+     ``read_done`` (0.726 ns) and
+     to the configuration
+     responses (0.807 ns). In the
+     box ``request_valid``'s net
+     grows by about 1.3 mm. Its
+     repeaters took 0.99 ns over
+     its first 823 um, and at a
+     third of that rate the enable
+     loses 0.5 ns and fails with
+     the 0.30 ns memory lead.
+G12  The move rule of section      medium   Each memory takes a net inside flat clock check on the
+     17.3, applied to the 2.0               a window, not the one nearest  grade (skew, 0.6 ns);
+     tree, puts banks 0 and 2 at            a point: lead enough for its   sign-off electrical check
+     1.316 ns while the latest              reads (for the table see G13), on trg_top_160 (fan-out);
+     sink stays at 1.906 ns (a              and no clock pin more than     the clock stage's report
+     register of ``u_cfg_ctrl``),           0.55 ns before the latest      of planned and reached
+     a skew of 0.590 ns. Tree               sink. Both pins of a two-port  arrivals
+     levels above a leaf lie 0.15           memory count against the
+     to 0.18 ns apart, so the               fan-out of 8, and the flat
+     nearest level can pass the             clock check gives the skew.
+     plan by about 0.08 ns (bank
+     3's B port reaches 0.36 ns),
+     and the bound of 0.28 + 0.30
+     ns becomes 0.66 ns. The
+     fan-out reason counts one pin
+     a memory, but banks 3 to 6
+     bring seven pins to one net
+     of the input tap's tree,
+     which then drives exactly 8.
+G13  Section 17.3 gives the        medium   The specification quotes the   flat timing at 6.25 ns at
+     table's enable 0.558 ns and            table's input slacks from flat slow (table inputs and
+     every other memory input over          timing and gives its lead as a reads); sign-off setup at
+     2.9 ns. Flat timing reads the          window, 0.26 to 0.39 ns, in    slow on trg_top_160
+     enable at 0.475 ns (0.558 ns           which read and enable both
+     is the top alone), and the             keep 0.10 ns. The enable path
+     table's address at 0.998,              takes the memory reads' repair
+     write enable 1.240, data               margin of 0.10 ns.
+     1.565 and read enable 1.608
+     ns. Enable and read share
+     about 0.30 ns: a lead L
+     leaves the read -0.173 + 1.05
+     L and the enable 0.475 - 0.95
+     L. The lead that the rule
+     reaches on the 2.0 tree, 0.33
+     ns, leaves the enable 0.16
+     ns.
+G14  Section 17.2 says both sides  low      None to the budgets, which are flat timing's budget check
+     of the configuration bus meet          in nanoseconds and hold as at  at 6.25 ns at slow
+     its 7.0 ns budgets with over           7.0 ns. The text quotes the
+     0.8 ns at 6.25 ns. The flat            flat figures, 0.27 ns on the
+     budget check reads                     top's side, which the grade's
+     ``cfg_addr`` at ``u_part0``            top must keep while ``in_rx``
+     at 1.73 ns and ``cfg_wdata``           and repair change.
+     at ``u_part3`` at 1.71 ns
+     against 2.0 ns, and
+     ``cfg_rvalid`` from
+     ``u_part3`` at 2.02 ns
+     against 2.5 ns. The 0.807 ns
+     is the top's own worst
+     configuration path.
+G15  Section 17.6 says the bench   low      None. Sign-off adds            sign-off bench on both
+     measures the frame interval            ``+period_ns`` of the design   grade levels
+     and latency at its 6.25 ns             file's clock to every bench    (``bench_frame_cycles``,
+     clock. The bench runs at 7.0           run, and both grade design     ``bench_latency_cycles``)
+     ns unless ``+period_ns`` is            files give 6.25 ns. Section
+     given, and no run of either            17.6 now says so.
+     grade's configuration gives
+     it.
+==== ============================= ======== ============================== ==========================
+
+The fixes of G9 to G14 are in section 17 of the specification. Each
+check in the last column runs on the grade's layouts that follow them,
+and the release record gives its result.

@@ -1345,3 +1345,209 @@ both checks: every level's worst setup and hold slack reads 16 to 23 ps
 better with 0.1.3, and no register endpoint loses slack (``make
 liberty-compare``). The flow and the own checks therefore keep the kit's
 0.1.4, and the difference needs none of the margins of section 16.5.
+
+17 The 160 MHz grade
+====================
+
+The block has a second grade, closed at 6.25 ns (160 MHz), that drops
+into the same place in the chip as the 7.0 ns grade. Both grades carry the
+function of release 2.1 and read the same REVISION. The levels of the
+grade are listed below.
+
+================ ============ ==============================================
+Level            Module       Sources and bench
+================ ============ ==============================================
+``trg_part_160`` ``trg_part`` ``rtl/``, tested in place by the 2.0 bench and
+                              cases
+``trg_top_160``  ``trg_top``  top units from the sources with the 2.1 patch
+                              applied, the partition's files from ``rtl/``,
+                              tested by the patch's bench
+================ ============ ==============================================
+
+The clock is ``clk`` at 6.25 ns in mode ``func`` and 40 ns in mode
+``shift``, with 200 ps of setup and 50 ps of hold uncertainty. The die,
+the partition's outline and the four positions, the channels, every pin,
+the power grid, the H-tree root and taps, the top's fences, the scan pin
+bands and the spare grids are those of release 2.0. Synthesis at the
+grade's period, placement and repair settings, the place of a unit inside
+its fence, buffering and sizing, repair margins, the clock tree below the
+taps and every budget derived from the period may differ. The frame
+interval and latency targets stay in cycles, the clock targets of
+section 13 in nanoseconds.
+
+17.1 Starting point
+-------------------
+
+The routed 2.0 layouts were timed at 6.25 ns on sign-off's extraction,
+with the 2.0 budgets and only the period changed (run record "160 MHz
+grade: starting point"). The worst slack of each class of path follows, in
+ns, with its count of failing endpoints.
+
+=================================== ================= ================
+Class                               Setup, slow       Hold, fast
+=================================== ================= ================
+lane arithmetic (partition)         0.230             0.111
+template memory read (partition)    0.197             0.133
+correction table and frame store    -0.173 (34)       1.726
+input correction                    0.473             0.125
+frame store and column generation   0.227             0.124
+column and chain boundary           -0.195 (28)       0.146
+configuration bus                   0.807             0.119
+reset recovery and removal          0.023             0.195
+pixel input and busy                0.195             0.162
+output side                         0.589             0.118
+scan ports in ``func``              0.056             -0.066 (8)
+=================================== ================= ================
+
+Three classes fail. The top's memory reads fail on the clock: with the
+read register at the pins, 6.25 - 0.2 - 0.33 - 1.05 x 5.17 leaves about
+0.30 ns, and the late derate of the memory's clock path against the early
+derate of the register's, together with two repeaters on the correction
+table's output, take more. The partition's column outputs fail only
+against the 7.0 ns output budget (4.9 ns outside the partition), and the
+scan outputs only against the hold budget of a lockup latch that opened at
+3.5 ns. The same hops read at least 1.67 ns of setup slack in the flat
+block. Reset recovery in the partition keeps 0.023 ns against the 3.5 ns
+reset budget, while the top delivers the reset with 0.73 ns to spare.
+
+17.2 Budgets from the period
+----------------------------
+
+The top's own port budgets are those of section 12.3 in nanoseconds,
+since the receiver and the readout do not change with the block's clock.
+The reset pin is bounded to one period, 6.25 ns, up to the synchronizer.
+The partition's budgets are derived again from the period, one set for all
+four placements, as listed below. Delays count from the mean clock arrival
+at the registers, as in section 12.4.
+
+=================== ======== ================ ================
+Ports               Mode     Input (ns)       Output (ns)
+=================== ======== ================ ================
+``col_in_*``,       both     -0.25 to 2.3
+``chain_in_*``
+``col_out_*``,      both                      0.0 to 4.35
+``chain_out_*``
+``cfg_sel``,        both     -0.25 to 2.0
+``cfg_write``,
+``cfg_addr``,
+``cfg_wdata``
+``cfg_rdata``       both                      0.0 to 2.0
+``cfg_rvalid``      both                      0.0 to 2.5
+``rst_n``           both     -0.25 to 3.3
+``scan_in``         func     2.625 to 4.6
+``scan_out``        func                      -2.875 to 2.0
+``scan_*``          shift    19.25 to 30.5    -19.5 to 10.0
+=================== ======== ================ ================
+
+By the rule of section 12.4, an output's maximum delay and its neighbor's
+input maximum must add up to at least 6.25 + 0.05 + 0.10 + 0.20 = 6.60
+ns. The 2.0 partition timed with the grade's budgets keeps 0.555 ns on the
+column outputs and 0.100 ns on the chain inputs, whose merge compare
+binds, so the cut is taken from the outputs: 4.35 ns out and 2.3 ns in
+(6.65 ns). Flat timing of release 2.0 sees the chain outputs at most 3.59
+ns and the inputs 1.43 ns outside the partitions, within both.
+
+The configuration bus keeps its 7.0 ns budgets. Flat timing of release
+2.0 at 6.25 ns reads ``cfg_addr`` at ``u_part0`` at 1.73 ns and
+``cfg_wdata`` at ``u_part3`` at 1.71 ns against 2.0 ns, and ``cfg_rvalid``
+from ``u_part3`` at 2.02 ns against 2.5 ns.
+
+The reset's share moves 0.2 ns from the partition to the top. In release
+2.0 the top delivers ``rst_n`` to ``u_part0`` at 3.05 ns and to the other
+copies at 1.97 to 2.39 ns (flat timing at slow). At 3.3 ns the branch to
+``u_part0`` keeps 0.25 ns, under the top's repair margin, so the top's
+repair, which holds its side of each partition port to the budget,
+shortens that branch. The partition's recovery, 0.023 ns at 3.5 ns on
+the 2.0 layout, gains 0.2 ns and is repaired to the partition's margin.
+
+The scan segment's lockup latch opens at the falling edge, 3.125 ns, so
+``scan_out`` changes no earlier than 3.125 - 0.25 = 2.875 ns and
+``scan_in`` sees new data no earlier than 2.875 - 0.22 = 2.655 ns, rounded
+down to 2.625 ns. The latest ``scan_in`` is 6.25 - 2.0 + 0.35 = 4.6 ns.
+The scan ports of the top in ``func`` keep the edge budgets of their pins,
+2.8 ns in and 3.5 ns out.
+
+17.3 Memory clocks
+------------------
+
+A memory read leaves about 0.30 ns at 6.25 ns before the clock tree,
+which the 2.0 tree more than used. Each memory clock pin therefore gets a
+planned lead over the mean clock arrival at its read registers, within a
+window, as listed below. The read needs at least the least lead to keep
+the memory read margin of 0.10 ns, and the lead costs the memory inputs'
+setup the same amount.
+
+=============================== ================ ========== ========= =========
+Macro                           Memories         Least (ns) Plan (ns) Most (ns)
+=============================== ================ ========== ========= =========
+RM_IHPSG13_1P_256x32_c2_bm_bist correction table 0.26       0.33      0.39
+RM_IHPSG13_2P_256x16_c2_bm_bist frame store      0.16       0.30      0.45
+RM_IHPSG13_2P_256x32_c2_bm_bist result store     0.05       0.30      0.45
+RM_IHPSG13_1P_64x64_c2_bm_bist  template         0.05       0.15      0.30
+=============================== ================ ========== ========= =========
+
+The correction table binds the window. Flat timing of release 2.0 at
+6.25 ns reads its read at -0.173 ns and its enable (``A_MEN``, from the
+request register of ``in_rx``) at 0.475 ns, so a lead L gives the read
+about -0.173 + 1.05 L and the enable 0.475 - 0.95 L, and both keep 0.10
+ns between 0.26 and 0.39 ns. Its address keeps 0.998 ns, its write enable
+1.240 ns and its data 1.565 ns before the lead. The frame store's reads
+read -0.063 ns and the result store's +0.056 ns, and their inputs keep
+over 3.7 ns. Hold at the memory inputs gains the lead, and the read
+data's hold, 1.73 ns at fast, loses it.
+
+After the tree is built, each clock pin of a memory moves from its leaf
+net to a net up to four levels above it. A net qualifies when the pin's
+lead lies in the window, the pin leads the latest register of the level
+by no more than 0.55 ns, so that every flop and memory clock pin stays
+within the 0.6 ns skew target, and the net keeps to the fan-out limit of
+8, both clock pins of a two-port memory counted. A net that drives only
+buffers and memories is no clock leaf, so it needs no room for spare
+flops. Of the nets that qualify, the one whose lead lies nearest the plan
+is taken, and where none qualifies the pin stays on its leaf. The clock
+stage reports every pin's lead, and the flat clock check gives the skew
+over both levels.
+
+The flow's extraction read the correction table's read path within
+0.012 ns of sign-off's on release 2.0, since its register stands at the
+memory's pins. The memory read paths, and the correction table's enable,
+therefore keep a margin of 0.10 ns, which the windows above give, and
+the data-side repair does not count on them.
+
+17.4 Area
+---------
+
+The partition's core holds 757,730 um2, of which 50,489 um2 are memory.
+The floorplan check's bound of 55.0% on the routed partition leaves
+366,262 um2 of cells, and release 2.0 used 363,566 um2. Synthesis at
+6.25 ns gives 331,135 um2, 1,046 um2 less than at 7.0 ns, so the layout
+may add 35,127 um2 from synthesis to routing, against the 31,385 um2 that
+2.0 added. Scan, spares, diodes and the tree take the same as in 2.0.
+Repair spends the rest: setup to the margins of section 16.5 and 17.3,
+and hold to 0.10 ns, with 0.15 ns only at the memory inputs and at the
+registers of the partition's data inputs. Each repair runs with a bound
+of 55.0% utilization. The record gives the area at synthesis, at global
+placement and after routing.
+
+17.5 Placement of the pixel input
+---------------------------------
+
+The path from ``pix_valid`` to the busy register of ``in_rx`` ran about
+1,450 um through three repeaters in release 2.0, and keeps 0.195 ns at
+6.25 ns. ``in_rx`` is therefore placed near the west pins inside the
+unchanged input fence, in a box of its own at the fence's west end,
+which only the grade's placement uses.
+
+17.6 Targets at the grade
+-------------------------
+
+The targets of section 13 hold at the grade, with the frame interval and
+latency measured by the bench at its 6.25 ns clock, which sign-off sets
+from the clock of each level's design file (``+period_ns=6.25``): 1,450 cycles or less
+for the frame interval (9.06 us) and 1,470 or less for the latency.
+Every own check of ``make checks`` also runs on the grade's layouts, and
+two checks compare the grades. The pin comparison holds the grade's die,
+rows, pins and, at the top, its blocks to those of release 2.0. The DEF
+comparison holds the final DEFs of the 7.0 ns levels to the digests of
+the release 2.1 build, since both grades share their flow scripts, which
+take the level's name as an input.
