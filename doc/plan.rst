@@ -1534,9 +1534,14 @@ placement and after routing.
 
 The path from ``pix_valid`` to the busy register of ``in_rx`` ran about
 1,450 um through three repeaters in release 2.0, and keeps 0.195 ns at
-6.25 ns. ``in_rx`` is therefore placed near the west pins inside the
-unchanged input fence, in a box of its own at the fence's west end,
-which only the grade's placement uses.
+6.25 ns. The busy register and the logic of its data input are therefore
+placed in a box beside the ``pix_*`` pins, at the west end of the
+unchanged input fence and clear of the memories, after the timing-driven
+placement, which only the grade's placement does. The request registers
+of ``in_rx`` start the paths to the configuration unit and to the
+correction table's enable, so they stay where the placer puts them, by
+the configuration fence. Moving the whole input side of the unit (284
+cells) cost the table's enable about 1 ns at placement.
 
 17.6 Targets at the grade
 -------------------------
