@@ -38,6 +38,7 @@ include flow/views.mk
 include flow/liberty.mk
 include flow/cut.mk
 include flow/trg_top_21/eco.mk
+include flow/compare.mk
 
 .PHONY: all
 all: part-place
