@@ -30,6 +30,10 @@ sram_lef = $(SRAM_DIR)/lef/$(1).lef
 
 BUILD := build
 
+# The grade of the block: empty for the 7.0 ns levels, _160 for the levels
+# of the 160 MHz grade at 6.25 ns
+GRADE ?=
+
 include tools/tools.mk
 include flow/trg_part/part.mk
 include flow/trg_top/top.mk
@@ -37,7 +41,9 @@ include flow/checks.mk
 include flow/views.mk
 include flow/liberty.mk
 include flow/cut.mk
+ifeq ($(GRADE),)
 include flow/trg_top_21/eco.mk
+endif
 include flow/compare.mk
 
 .PHONY: all
@@ -50,7 +56,7 @@ all: part-place
 # The bench on the RTL of each level and of the 2.1 patch, its coverage and
 # the mutants it catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top trg_top_21
+CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -59,7 +65,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	  > $(BUILD)/signoff/ci_$*.log 2>&1 || (cat $(BUILD)/signoff/ci_$*.log; exit 1)
 	tail -3 $(BUILD)/signoff/ci_$*.log
 
-ci-function-trg_top_21: $(ECO_SRC)/applied
+ci-function-trg_top_21 ci-function-trg_top_160: $(ECO_SRC)/applied
 
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,
@@ -80,13 +86,21 @@ ci: $(addprefix ci-function-,$(CI_LEVELS)) part-ci part-early part-views top-ear
 record:
 	python3 scripts/record_figures.py trg_part trg_top runs/signoff.csv
 
-.PHONY: signoff
+# The 160 MHz grade follows with its own levels, views and checks.
+.PHONY: signoff grade-signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) GRADE=_160 views || status=1; \
+	$(MAKE) GRADE=_160 checks || status=1; \
 	exit $$status
+
+grade-signoff:
+	$(MAKE) GRADE=_160 part-signoff
+	$(MAKE) GRADE=_160 top-signoff

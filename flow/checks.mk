@@ -2,14 +2,14 @@
 # checks.mk : the project's own checks beside sign-off
 # ============================================================================
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(GRADE)
 
 # The checks run on what is built and rebuild nothing: a missing input
 # fails the check. Each level is taken at its latest saved stage.
 LAYOUT_STAGES := 3_3_place 4_clock 5_1_grt 5_2_route 6_final
 latest_stage   = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).def),$(stage))))
-TOP_STAGE     := $(or $(call latest_stage,trg_top),3_3_place)
-PART_STAGE    := $(or $(call latest_stage,trg_part),3_3_place)
+TOP_STAGE     := $(or $(call latest_stage,$(TOP_LEVEL)),3_3_place)
+PART_STAGE    := $(or $(call latest_stage,$(PART_LEVEL)),3_3_place)
 
 SRAM_MODELS := $(foreach sram,$(TOP_SRAMS) $(PART_SRAM),$(SRAM_DIR)/verilog/$(sram).v) \
                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -84,7 +84,8 @@ $(CHECKS)/parasitics/trg_part.%.spef: $(PART)/%.def scripts/estimate_parasitics.
 	  $(call layout,scripts/estimate_parasitics.tcl,$(@D)/trg_part.$*.log)
 
 FLAT_INPUTS := $(CHECKS)/parasitics/trg_top.$(TOP_STAGE).spef $(CHECKS)/parasitics/trg_part.$(PART_STAGE).spef
-FLAT_SETUP  := FLAT_TOP_STAGE=$(TOP_STAGE) FLAT_PART_STAGE=$(PART_STAGE) FLAT_ESTIMATES=$(CHECKS)/parasitics
+FLAT_LEVELS := FLAT_TOP_FOLDER=$(TOP) FLAT_PART_FOLDER=$(PART) FLAT_SDC=constraints/$(TOP_LEVEL) FLAT_BUDGETS=signoff/$(PART_LEVEL).toml
+FLAT_SETUP  := FLAT_TOP_STAGE=$(TOP_STAGE) FLAT_PART_STAGE=$(PART_STAGE) FLAT_ESTIMATES=$(CHECKS)/parasitics $(FLAT_LEVELS)
 
 # One session for each mode and corner; all four run before the verdict.
 .PHONY: check-flat-timing
@@ -157,7 +158,7 @@ checks-bad-ci: $(TOP)/3_3_place.odb
 	  $(call layout,scripts/clock_room.tcl,$(CHECKS)/bad/clock_room/spare.log)
 	grep "^PASS" $(CHECKS)/bad/clock_room/spare.txt
 
-checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths top-check-cut-bad $(CELL_MODELS) $(FLAT_INPUTS)
+checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths top-check-cut-bad check-def-digests-bad check-pins-bad $(CELL_MODELS) $(FLAT_INPUTS)
 	tclsh scripts/scan_shift.tcl tests/cases/scan_shift/bad_top.v $(CHECKS)/bad/chains.f
 	printf '%s\n' $(CELL_MODELS) tests/cases/scan_shift/bad_top.v scripts/scan_shift.sv \
 	  $$(cat $(CHECKS)/bad/chains.f) > $(CHECKS)/bad/scan.f
@@ -198,10 +199,29 @@ check-output-paths: $(TOP)/reports/output_paths.txt
 checks-ci: check-reset $(TOP)/3_3_place.floorplan checks-bad-ci
 checks-signoff: $(CHECKS_SIGNOFF) checks-bad
 
+# The reports of each level's own targets: hold buffers, utilization,
+# clock latency and room, taps and spares
+.PHONY: check-targets
+# The spare report keeps its verdict in the log.
+check-targets: $(PART_TARGETS) $(TOP_TARGETS)
+	@status=0; \
+	for report in $^; do \
+	  level=$$(dirname $$(dirname $$report)); \
+	  case $$report in *spares.txt) verdict=$$level/logs/spares.log;; *) verdict=$$report;; esac; \
+	  grep -q "^PASS" $$verdict && ! grep -q "^FAIL" $$verdict || status=1; \
+	  grep "^PASS\|^FAIL" $$verdict | sed "s|^|$$(basename $$level) |" || echo "FAIL $$report: no verdict"; \
+	done; \
+	exit $$status
+
+# The 7.0 ns levels are held to the release 2.1 build, the grade to the
+# pins of release 2.0; the refusals of the scripts run once, with the 7.0
+# ns levels.
+CHECKS_LEVEL := $(if $(GRADE),check-pins,check-def-digests checks-bad)
+
 checks:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	for check in check-reset check-floorplan $(CHECKS_SIGNOFF) checks-bad; do \
+	for check in check-reset check-floorplan $(CHECKS_SIGNOFF) check-targets $(CHECKS_LEVEL); do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; \
 	  then echo "PASS $$check"; else echo "FAIL $$check, see $(CHECKS)/$$check.log"; status=1; fi; \
 	done; \

@@ -2,10 +2,14 @@
 # views.mk : hand-off views of the block and its partition
 # ============================================================================
 
-VIEWS        := $(BUILD)/views
+VIEWS        := $(BUILD)/views$(if $(GRADE),_2.2)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_LEVELS  := trg_top trg_part
+
+# Folder of each module's level in the grade
+view_folder_trg_top  := $(TOP_LEVEL)
+view_folder_trg_part := $(PART_LEVEL)
 
 # Sign-off's extraction of each corner
 rc_slow := slow_1p08V_125C
@@ -13,7 +17,7 @@ rc_typ  := typ_1p20V_25C
 rc_fast := fast_1p32V_m40C
 
 # Flat sessions on the routed levels, whatever stage the checks take
-VIEW_FLAT := FLAT_TOP_STAGE=6_final FLAT_PART_STAGE=6_final FLAT_ESTIMATES=$(CHECKS)/parasitics
+VIEW_FLAT := FLAT_TOP_STAGE=6_final FLAT_PART_STAGE=6_final FLAT_ESTIMATES=$(CHECKS)/parasitics $(FLAT_LEVELS)
 
 # $(call view_session,level,view,out,log,settings); the level's routed database
 view_session = mkdir -p $(VIEWS)/logs && LEVEL_SETUP=flow/$(1)/setup.tcl VIEW=$(2) VIEW_OUT=$(3) $(5) \
@@ -34,18 +38,21 @@ $(VIEWS)/trg_top.lef $(VIEWS)/trg_top.pins.rpt &: $(TOP)/6_final.odb flow/common
 # Netlists and parasitics of both levels
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/%.v: $(BUILD)/%/6_final.odb flow/common/views.tcl
-	$(call view_session,$*,netlist,$@,netlist_$*)
+$(VIEWS)/trg_top.v: $(TOP)/6_final.odb flow/common/views.tcl
+	$(call view_session,trg_top,netlist,$@,netlist_trg_top)
+
+$(VIEWS)/trg_part.v: $(PART)/6_final.odb flow/common/views.tcl
+	$(call view_session,trg_part,netlist,$@,netlist_trg_part)
 
 # Sign-off's extraction where it was made from the current layout, else
 # the flow's own, which is at nominal RC for every corner.
 define spef_rule
-$(VIEWS)/$(1)_$(2).spef: $(BUILD)/$(1)/6_final.odb $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(rc_$(2)).spef)
+$(VIEWS)/$(1)_$(2).spef: $(BUILD)/$(view_folder_$(1))/6_final.odb $(wildcard $(BUILD)/signoff/$(view_folder_$(1))/parasitics/$(rc_$(2)).spef)
 	mkdir -p $(VIEWS)
-	signoff=$(BUILD)/signoff/$(1)/parasitics/$(rc_$(2)).spef; \
-	if [ -f $$$$signoff ] && ! [ $(BUILD)/$(1)/6_final.def -nt $$$$signoff ]; \
+	signoff=$(BUILD)/signoff/$(view_folder_$(1))/parasitics/$(rc_$(2)).spef; \
+	if [ -f $$$$signoff ] && ! [ $(BUILD)/$(view_folder_$(1))/6_final.def -nt $$$$signoff ]; \
 	  then cp $$$$signoff $$@; echo "$$@: sign-off extraction at $(rc_$(2))"; \
-	  else cp $(BUILD)/$(1)/6_final.spef $$@; echo "$$@: flow extraction at nominal RC"; fi
+	  else cp $(BUILD)/$(view_folder_$(1))/6_final.spef $$@; echo "$$@: flow extraction at nominal RC"; fi
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call spef_rule,$(level),$(corner)))))
 
@@ -106,7 +113,7 @@ $(VIEWS)/taps.rpt: $(TOP)/reports/taps.rpt
 # One budget set for the four copies, with each copy's flat figures from
 # the routed levels in both modes and at both corners
 $(VIEWS)/trg_part.budgets.rpt: $(TOP)/6_final.odb $(PART)/6_final.odb scripts/flat_timing.tcl \
-                               scripts/budget_table.py signoff/trg_part.toml
+                               scripts/budget_table.py signoff/$(PART_LEVEL).toml
 	mkdir -p $(VIEWS)/flat
 	status=0; \
 	for mode in $(VIEW_MODES); do for corner in slow fast; do \
@@ -130,7 +137,11 @@ VIEW_FILES := $(VIEWS)/trg_top.gds $(VIEWS)/trg_top.lef $(VIEWS)/trg_top.pins.rp
               $(foreach level,$(VIEW_LEVELS),$(VIEWS)/$(level).spares.txt)
 
 # Spare lists for the next metal-only change
-$(VIEWS)/%.spares.txt: $(BUILD)/%/reports/spares.txt
+$(VIEWS)/trg_top.spares.txt: $(TOP)/reports/spares.txt
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/trg_part.spares.txt: $(PART)/reports/spares.txt
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -142,7 +153,8 @@ $(VIEWS)/manifest.txt: $(VIEW_FILES)
 	  case $$file in *.spef) \
 	    level=$${file%_*}; corner=$${file##*_}; corner=$${corner%.spef}; \
 	    case $$corner in slow) rc=$(rc_slow);; typ) rc=$(rc_typ);; fast) rc=$(rc_fast);; esac; \
-	    if cmp -s $(VIEWS)/$$file $(BUILD)/signoff/$$level/parasitics/$$rc.spef; \
+	    folder=$$level$(GRADE); \
+	    if cmp -s $(VIEWS)/$$file $(BUILD)/signoff/$$folder/parasitics/$$rc.spef; \
 	      then source="sign-off extraction"; else source="flow extraction, nominal RC"; fi;; \
 	  esac; \
 	  printf '%-26s %12s  %s\n' $$file $$(stat -c %s $(VIEWS)/$$file) "$$source"; \

@@ -7,7 +7,26 @@
 # at the slow corner, by up to 0.25 ns in the partition and 0.40 ns at the
 # top, where the configuration bus crosses the die. Every repair closes
 # setup to its level's margin.
-set setup_margin [dict get {trg_part 0.25 trg_top 0.40} $design]
+set setup_margin [dict get {trg_part 0.25 trg_top 0.40 trg_part_160 0.25 trg_top_160 0.40} $level]
+
+# At 6.25 ns each memory's clock pins are clocked ahead of its read
+# registers: the least, planned and largest lead in ns by macro. The
+# correction table's window keeps 0.10 ns on both its read and its enable.
+set memory_clock_leads [dict get {
+  trg_part     {}
+  trg_top      {}
+  trg_part_160 {RM_IHPSG13_1P_64x64_c2_bm_bist  {0.05 0.15 0.30}}
+  trg_top_160  {RM_IHPSG13_1P_256x32_c2_bm_bist {0.26 0.33 0.39}
+                RM_IHPSG13_2P_256x16_c2_bm_bist {0.16 0.30 0.45}
+                RM_IHPSG13_2P_256x32_c2_bm_bist {0.05 0.30 0.45}}
+} $level]
+
+# No memory clock pin may lead the latest register by more than this, which
+# keeps the 0.6 ns skew target with room for the flat block.
+set memory_clock_spread 0.55
+
+# The partition's repairs keep within the floorplan check's bound.
+set repair_limits [dict get {trg_part {} trg_top {} trg_part_160 {-max_utilization 55} trg_top_160 {}} $level]
 
 # Hold margin of every repair, and the hold uncertainty at memory clock
 # pins: the constraints' 0.05 ns and 0.10 ns more

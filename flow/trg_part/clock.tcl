@@ -4,6 +4,7 @@
 
 source flow/trg_part/setup.tcl
 source flow/common/hold_margin.tcl
+source flow/common/memory_clocks.tcl
 source tools/layout_hooks.tcl
 
 load_stage $build_dir 3_3_place {slow fast} $srams $sdc
@@ -31,6 +32,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+plan_memory_clocks $memory_clock_leads $memory_clock_spread
 
 # ----------------------------------------------------------------------------
 # Repair at both corners
@@ -39,7 +41,7 @@ estimate_parasitics -placement
 add_memory_hold_margin $srams
 
 add_port_hold_margin {rst_n scan_en test_mode}
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_limits
 detailed_placement
 check_placement -verbose
 global_connect

@@ -57,6 +57,15 @@ set margin_y $row_height
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# The grades share one outline, so a netlist that needs a narrower core,
+# as synthesis at 6.25 ns does, keeps the frozen one.
+set frozen_die {763.20 1013.04}
+if {$die_width < [lindex $frozen_die 0]} {
+  puts [format "floorplan: the netlist asks a die %.2f um wide, held at %.2f um" $die_width [lindex $frozen_die 0]]
+  set core_width [expr {[lindex $frozen_die 0] - 2 * $margin_x}]
+  set die_width  [lindex $frozen_die 0]
+}
+
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
@@ -66,8 +75,7 @@ make_kit_tracks
 puts [format "floorplan: cells %.0f um2 with scan flops, memory %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
-# The outline is frozen. A netlist that asks for another stops here.
-set frozen_die {763.20 1013.04}
+# The outline is frozen. A netlist that asks for more stops here.
 if {abs($die_width - [lindex $frozen_die 0]) > 0.005 || abs($die_height - [lindex $frozen_die 1]) > 0.005} {
   error [format "floorplan: die %.2f x %.2f um differs from the frozen %.2f x %.2f um" \
     $die_width $die_height {*}$frozen_die]

@@ -2,12 +2,16 @@
 # part.mk : build steps of the scoring partition
 # ============================================================================
 
-PART       := $(BUILD)/trg_part
+# The grade names the level: trg_part at 7.0 ns, trg_part_160 at 6.25 ns.
+PART_LEVEL := trg_part$(GRADE)
+PART       := $(BUILD)/$(PART_LEVEL)
 PART_SRAM  := RM_IHPSG13_1P_64x64_c2_bm_bist
 PART_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/mem_template.sv \
               $(sort $(wildcard rtl/part_*.sv)) rtl/trg_part.sv
-PART_SDC   := constraints/trg_part.func.sdc
+PART_SDC   := constraints/$(PART_LEVEL).func.sdc
 PART_SETUP := flow/common/setup.tcl flow/trg_part/setup.tcl
+
+export PART_LEVEL
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -104,15 +108,15 @@ $(PART)/views/trg_part_%.lib: $(PART)/$(PART_VIEW_STAGE).odb flow/common/routed_
 # Sign-off's extraction of the routed partition, one SPEF a corner at that
 # corner's own RC. Sign-off reads the final DEF and empties its folder on
 # every run, so the log is kept beside the layout's.
-PART_RC        := $(BUILD)/signoff/trg_part_rc
+PART_RC        := $(BUILD)/signoff/$(PART_LEVEL)_rc
 PART_SPEF_slow := $(PART_RC)/parasitics/slow_1p08V_125C.spef
 PART_SPEF_typ  := $(PART_RC)/parasitics/typ_1p20V_25C.spef
 PART_SPEF_fast := $(PART_RC)/parasitics/fast_1p32V_m40C.spef
 PART_SPEFS     := $(PART_SPEF_slow) $(PART_SPEF_typ) $(PART_SPEF_fast)
 
-$(PART_SPEFS) &: $(PART)/6_final.odb signoff/trg_part.toml
+$(PART_SPEFS) &: $(PART)/6_final.odb signoff/$(PART_LEVEL).toml
 	mkdir -p $(PART)/logs
-	signoff run signoff/trg_part.toml --only parasitics -j $(THREADS) --out $(PART_RC) \
+	signoff run signoff/$(PART_LEVEL).toml --only parasitics -j $(THREADS) --out $(PART_RC) \
 	  > $(PART)/logs/views_rc.log 2>&1 || (cat $(PART)/logs/views_rc.log; exit 1)
 	tail -2 $(PART)/logs/views_rc.log
 	ls -l $(PART_SPEFS)
@@ -151,7 +155,7 @@ part-ci: $(PART)/3_1_global.checked $(PART)/3_1_global.floorplan part-check-bad 
 # Clock tree, routing and final database
 # ----------------------------------------------------------------------------
 
-PART_REPAIR := flow/common/hold_margin.tcl tools/layout_hooks.tcl
+PART_REPAIR := flow/common/hold_margin.tcl flow/common/memory_clocks.tcl tools/layout_hooks.tcl
 
 $(PART)/4_clock.odb: $(PART)/3_3_place.odb flow/trg_part/clock.tcl $(PART_REPAIR)
 	$(call layout,flow/trg_part/clock.tcl,$(PART)/logs/4_clock.log)
@@ -314,10 +318,10 @@ part-gds: $(PART)/trg_part.gds part-views $(PART)/6_final.png part-targets
 # The whole sign-off takes about six minutes and runs one at a time on
 # the machine. Between layouts the timing groups alone serve.
 part-signoff: part-gds
-	signoff run signoff/trg_part.toml --out $(BUILD)/signoff/trg_part
+	signoff run signoff/$(PART_LEVEL).toml --out $(BUILD)/signoff/$(PART_LEVEL)
 
 part-signoff-timing: $(PART)/6_final.odb
-	signoff run signoff/trg_part.toml --only slack,electrical --out $(BUILD)/signoff/trg_part_timing
+	signoff run signoff/$(PART_LEVEL).toml --only slack,electrical --out $(BUILD)/signoff/$(PART_LEVEL)_timing
 
 # ----------------------------------------------------------------------------
 # Early sign-off
@@ -325,4 +329,4 @@ part-signoff-timing: $(PART)/6_final.odb
 
 .PHONY: part-early
 part-early: $(PART)/3_3_place.odb
-	signoff run signoff/trg_part.toml --early $(PART)/3_3_place.def
+	signoff run signoff/$(PART_LEVEL).toml --early $(PART)/3_3_place.def --out $(BUILD)/signoff/$(PART_LEVEL)_early

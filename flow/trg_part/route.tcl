@@ -35,7 +35,7 @@ switch $step {
     report_worst_slack -min
     global_route -start_incremental
     repair_design
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_limits
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 

@@ -4,10 +4,12 @@
 
 source flow/common/setup.tcl
 
+# The level names the grade: trg_part at 7.0 ns, trg_part_160 at 6.25 ns.
+set level     [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "trg_part"}]
 set design    trg_part
-set build_dir build/trg_part
+set build_dir build/$level
 set netlist   $build_dir/synth/trg_part.v
-set sdc       constraints/trg_part.func.sdc
+set sdc       constraints/$level.func.sdc
 set srams     RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Placement is timed at the slow corner alone, hold is judged after the tree.

@@ -4,6 +4,7 @@
 
 source flow/trg_top/setup.tcl
 source flow/common/hold_margin.tcl
+source flow/common/memory_clocks.tcl
 source flow/common/port_budgets.tcl
 source tools/layout_hooks.tcl
 source tools/route_hooks.tcl
@@ -180,6 +181,7 @@ set max_skew 0.15
 build_clock_tree $max_skew -clk_nets $gated_nets {*}$tree_options
 build_clock_tree $max_skew -clk_nets $top_tap_nets {*}$tree_options
 set_propagated_clock [all_clocks]
+plan_memory_clocks $memory_clock_leads $memory_clock_spread
 
 # ----------------------------------------------------------------------------
 # Region trees against the partition's
@@ -358,7 +360,7 @@ estimate_parasitics -placement
 # The top's side of each path into or out of a partition is held to what
 # the partition's port budget leaves it, which the partition's timing view
 # does not show.
-set port_budgets [read_port_budgets signoff/trg_part.toml func]
+set port_budgets [read_port_budgets signoff/$part_level.toml func]
 add_port_budgets trg_part $port_budgets slow 0.4
 
 # The repair sizes no cell down and keeps edges within 0.6 ns. Left free,

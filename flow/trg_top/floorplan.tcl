@@ -130,6 +130,14 @@ set output_need [region_need fence_output]
 set input_need  [region_need fence_input]
 set shared [expr {[lindex $frozen_die 0] - 2 * $margin_x - 4 * $part_width - 3 * $channel}]
 set output_width [snap [expr {max($output_least, $shared * $output_need / ($input_need + $output_need))}] 4.8]
+
+# Both grades drop into one place in the chip, so the regions stay those of
+# release 2.0 whatever the netlist of a grade asks.
+set frozen_output_width 244.8
+if {abs($output_width - $frozen_output_width) > 0.005} {
+    puts [format "floorplan: output region held at %.1f um, the netlist asks %.1f um" $frozen_output_width $output_width]
+    set output_width $frozen_output_width
+}
 set input_width [expr {$shared - $output_width}]
 if {$input_width < max($input_least, $input_need)} {
     error [format "floorplan: input region of %.1f um is narrower than its need of %.1f um" \
@@ -310,6 +318,26 @@ set scan_inputs  [lsort -dictionary [lmap p [get_ports {scan_in[*]}] { get_name 
 set scan_outputs [lsort -dictionary [lmap p [get_ports {scan_out[*]}] { get_name $p }]]
 place_scan_band $scan_inputs  [lmap p [get_ports {pix_*}] { get_name $p }] 0
 place_scan_band $scan_outputs [lmap p [get_ports {cand_*}] { get_name $p }] $die_width
+
+# The pin placer orders pins by the netlist's connections, so the grade,
+# whose netlist differs, takes every signal pin where release 2.0 has it.
+# The database calls the DEF's FIXED status FIRM.
+if {$level ne "trg_top"} {
+    set table [open flow/trg_top/pins_2.0.txt]
+    set held 0
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name layer x0 y0 x1 y1 pin_status
+        place_pin -pin_name $name -layer $layer \
+            -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+            -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+        set pin_status [string map {FIXED FIRM} $pin_status]
+        foreach bpin [[$block findBTerm $name] getBPins] { $bpin setPlacementStatus $pin_status }
+        incr held
+    }
+    close $table
+    puts "floorplan: $held signal pins held where release 2.0 has them"
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -5,6 +5,7 @@
 source flow/trg_top/setup.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/spares.tcl
+source flow/trg_top/unit_box.tcl
 
 # Each step starts from the database of the step before it, so that make
 # can start again from the step that changed.
@@ -114,6 +115,16 @@ switch $step {
         set_placement_padding -global -left 1 -right 1
         join_fences
         global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $density
+
+        # At 6.25 ns the path from pix_valid to the busy register and back
+        # to pix_busy cannot cross the die, so the busy register and its
+        # logic move into a box beside the pix_* pins, before the chains and
+        # buffers are made. The request registers feed the configuration
+        # unit and the correction table's enable, and stay where placed.
+        if {$level eq "trg_top_160"} {
+            set busy [register_cone_cells {u_in_rx.pix_busy*}]
+            move_into_box $busy [west_unit_box $busy pix_* 0.55]
+        }
 
         # The timing-driven placement moves the flops, so the chains are
         # ordered again on their new places.

@@ -5,10 +5,14 @@
 source flow/common/setup.tcl
 source flow/trg_top/fences.tcl
 
-set design    trg_top
-set build_dir build/trg_top
-set netlist   $build_dir/synth/trg_top.v
-set sdc       constraints/trg_top.func.sdc
+# The level names the grade: trg_top at 7.0 ns, trg_top_160 at 6.25 ns,
+# each on the partition of its own grade.
+set level      [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "trg_top"}]
+set part_level [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "trg_part"}]
+set design     trg_top
+set build_dir  build/$level
+set netlist    $build_dir/synth/trg_top.v
+set sdc        constraints/$level.func.sdc
 set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # Placement is timed at the slow corner alone, hold is judged after the tree.
@@ -32,7 +36,7 @@ set fence_units {
 # The partition's timing views are characterized on sign-off's extraction.
 # Until the partition is built, a provisional abstract of its floorplan in
 # the build folder stands in for it, with no timing view.
-set part_views build/trg_part/views
+set part_views build/$part_level/views
 set part_lef   $part_views/trg_part.lef
 set part_libs  [dict create]
 foreach corner {slow typ fast} {

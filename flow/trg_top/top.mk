@@ -2,7 +2,9 @@
 # top.mk : build steps of the top level
 # ============================================================================
 
-TOP       := $(BUILD)/trg_top
+# The grade names the level: trg_top at 7.0 ns, trg_top_160 at 6.25 ns.
+TOP_LEVEL := trg_top$(GRADE)
+TOP       := $(BUILD)/$(TOP_LEVEL)
 TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
              RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/reset_sync.sv \
@@ -10,8 +12,22 @@ TOP_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/reset_sync.sv \
              rtl/in_rx.sv rtl/in_corr.sv rtl/fs_ctrl.sv rtl/col_gen.sv \
              rtl/cfg_ctrl.sv rtl/res_store.sv rtl/cand_sort.sv rtl/out_fmt.sv \
              rtl/trg_part.sv rtl/trg_top.sv
-TOP_SDC   := constraints/trg_top.func.sdc
+TOP_SDC   := constraints/$(TOP_LEVEL).func.sdc
+
+# The grade's top carries the function of release 2.1: its own units come
+# from the patched copy of the sources, and the files that it shares with
+# the partition from rtl/, as the partition's own run reads them.
+GRADE_SRC := $(BUILD)/src_2.1
+ifneq ($(GRADE),)
+TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(PART_RTL)),$(file),$(GRADE_SRC)/$(file)))
+
+$(GRADE_SRC)/applied: eco/release-2.1.patch $(wildcard rtl/*.sv) tb/trg_tb.sv model/trg_model.py model/make_cases.py $(wildcard tests/cases/*.hex)
+	$(MAKE) --no-print-directory GRADE= eco-sources
+$(filter $(GRADE_SRC)/%,$(TOP_RTL)): $(GRADE_SRC)/applied ;
+endif
 TOP_SETUP := flow/common/setup.tcl flow/trg_top/setup.tcl flow/trg_top/fences.tcl
+
+export TOP_LEVEL
 
 # The partition's abstract once it is built, else a provisional one made
 # from the partition's grid stage
@@ -61,14 +77,14 @@ $(TOP)/provisional/trg_part.lef: | $(PART)/2_pdn.odb
 # Layout
 # ----------------------------------------------------------------------------
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) $(wildcard $(PART)/views/signoff/trg_part_*.lib) flow/trg_top/floorplan.tcl flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
+$(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) $(wildcard $(PART)/views/signoff/trg_part_*.lib) flow/trg_top/floorplan.tcl flow/trg_top/pins_2.0.txt flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
 	mkdir -p $(TOP)/logs
 	$(call layout,flow/trg_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/trg_top/pdn.tcl
 	$(call layout,flow/trg_top/pdn.tcl,$(TOP)/logs/2_pdn.log)
 
-$(TOP)/3_1_global.odb: $(TOP)/2_pdn.odb flow/trg_top/place.tcl flow/common/scan_stitch.tcl
+$(TOP)/3_1_global.odb: $(TOP)/2_pdn.odb flow/trg_top/place.tcl flow/trg_top/unit_box.tcl flow/common/scan_stitch.tcl
 	PLACE_STEP=global $(call layout,flow/trg_top/place.tcl,$(TOP)/logs/3_1_global.log)
 
 $(TOP)/3_2_timing.odb: $(TOP)/3_1_global.odb
@@ -77,6 +93,14 @@ $(TOP)/3_2_timing.odb: $(TOP)/3_1_global.odb
 $(TOP)/3_3_place.odb: $(TOP)/3_2_timing.odb flow/common/spares.tcl
 	PLACE_STEP=detail $(call layout,flow/trg_top/place.tcl,$(TOP)/logs/3_3_place.log)
 	grep -E "^(worst|tns|Design area)" $(TOP)/logs/3_3_place.log
+
+# The signal pins of the routed 2.0 top, which the grade's floorplan keeps.
+# The table is committed; this target writes it again from that layout and
+# is never part of sign-off.
+.PHONY: pin-table
+pin-table:
+	$(PYTHON_EXE) scripts/pin_table.py --def $(BUILD)/trg_top/6_final.def \
+	  --source "the routed top of release 2.0" --out flow/trg_top/pins_2.0.txt
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -96,8 +120,8 @@ $(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl flow/trg_top/target
 	tail -3 $(TOP)/logs/$*.floorplan.log
 	touch $@
 
-$(TOP)/early.pass: $(TOP)/3_3_place.odb signoff/trg_top.toml $(TOP_SDC) constraints/trg_top.shift.sdc
-	signoff run signoff/trg_top.toml --early $(TOP)/3_3_place.def > $(TOP)/logs/early.log 2>&1 \
+$(TOP)/early.pass: $(TOP)/3_3_place.odb signoff/$(TOP_LEVEL).toml $(TOP_SDC) constraints/$(TOP_LEVEL).shift.sdc
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/3_3_place.def --out $(BUILD)/signoff/$(TOP_LEVEL)_early > $(TOP)/logs/early.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/early.log; exit 1)
 	tail -1 $(TOP)/logs/early.log
 	touch $@
@@ -128,7 +152,7 @@ top-picture: $(TOP)/3_3_place.png
 
 # The tree builder and router share the machine with the partition's runs.
 TOP_ROUTE_THREADS := 6
-TOP_REPAIR := flow/common/hold_margin.tcl flow/common/strap_spacing.tcl flow/common/port_budgets.tcl signoff/trg_part.toml tools/layout_hooks.tcl tools/route_hooks.tcl
+TOP_REPAIR := flow/common/hold_margin.tcl flow/common/memory_clocks.tcl flow/common/strap_spacing.tcl flow/common/port_budgets.tcl signoff/$(PART_LEVEL).toml tools/layout_hooks.tcl tools/route_hooks.tcl
 
 $(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_ROUTE_THREADS)
 
@@ -218,7 +242,7 @@ $(TOP)/reports/spares.txt: $(TOP)/6_final.odb scripts/spare_report.tcl
 # Worst setup path of each output-side class, from the result store to
 # the sort, the sort to the formatter and the formatter to cand_*, with
 # its wire, on sign-off's slow extraction of the routed top
-TOP_SIGNOFF_SPEF_slow := $(BUILD)/signoff/trg_top/parasitics/slow_1p08V_125C.spef
+TOP_SIGNOFF_SPEF_slow := $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/slow_1p08V_125C.spef
 
 $(TOP)/reports/output_paths.txt: $(TOP)/6_final.odb scripts/output_paths.tcl $(TOP_SDC)
 	mkdir -p $(TOP)/reports
@@ -265,10 +289,10 @@ top-gds: $(TOP)/trg_top.gds $(TOP)/6_final.png
 # One whole sign-off run at a time; it takes long, so it runs apart from
 # the flow, and between layouts the timing groups alone serve.
 top-signoff: top-gds top-targets
-	signoff run signoff/trg_top.toml --out $(BUILD)/signoff/trg_top
+	signoff run signoff/$(TOP_LEVEL).toml --out $(BUILD)/signoff/$(TOP_LEVEL)
 
 top-signoff-timing: $(TOP)/6_final.odb
-	signoff run signoff/trg_top.toml --only slack,electrical,clocks --out $(BUILD)/signoff/trg_top_timing
+	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical,clocks --out $(BUILD)/signoff/$(TOP_LEVEL)_timing
 
 # The kit's extra DRC rules, which the release run leaves out at this
 # size, on the routed top in a run of its own. The deck runs for hours on
