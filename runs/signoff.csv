@@ -13,6 +13,20 @@ trg_part,setup_slack_ns,0.632749
 trg_part,synth_cells,17761
 trg_part,timed_endpoints,12272
 trg_part,wire_length_um,1.16438e+06
+trg_part_160,bench_frame_cycles,1056
+trg_part_160,bench_latency_cycles,1085
+trg_part_160,cell_area_um2,363225
+trg_part_160,core_area_um2,757730
+trg_part_160,die_area_um2,773152
+trg_part_160,excepted_endpoints,0
+trg_part_160,exceptions,4
+trg_part_160,hold_slack_ns,0.10845
+trg_part_160,period_ns,6.25
+trg_part_160,power_mw,28.1548
+trg_part_160,setup_slack_ns,0.134408
+trg_part_160,synth_cells,17623
+trg_part_160,timed_endpoints,12272
+trg_part_160,wire_length_um,1.14294e+06
 trg_top,bench_frame_cycles,1056
 trg_top,bench_latency_cycles,1085
 trg_top,cell_area_um2,286782
@@ -28,6 +42,21 @@ trg_top,setup_slack_ns,0.582157
 trg_top,synth_cells,7964
 trg_top,timed_endpoints,10187
 trg_top,wire_length_um,1.74295e+06
+trg_top_160,bench_frame_cycles,1056
+trg_top_160,bench_latency_cycles,1085
+trg_top_160,cell_area_um2,277429
+trg_top_160,core_area_um2,4.95315e+06
+trg_top_160,die_area_um2,5.03818e+06
+trg_top_160,excepted_endpoints,4
+trg_top_160,exceptions,7
+trg_top_160,hold_slack_ns,0.100405
+trg_top_160,max_delays_ns,6.25
+trg_top_160,period_ns,6.25
+trg_top_160,power_mw,144.608
+trg_top_160,setup_slack_ns,0.160699
+trg_top_160,synth_cells,7999
+trg_top_160,timed_endpoints,10207
+trg_top_160,wire_length_um,1.85789e+06
 trg_top_21,bench_frame_cycles,1056
 trg_top_21,bench_latency_cycles,1085
 trg_top_21,cell_area_um2,286782
