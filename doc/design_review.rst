@@ -922,7 +922,7 @@ G12  The move rule of section      medium   Each memory takes a net inside flat 
      tree, puts banks 0 and 2 at            a point: lead enough for its   sign-off electrical check
      1.316 ns while the latest              reads (for the table see G13), on trg_top_160 (fan-out);
      sink stays at 1.906 ns (a              and no clock pin more than     the clock stage's report
-     register of ``u_cfg_ctrl``),           0.55 ns before the latest      of planned and reached
+     register of ``u_cfg_ctrl``),           0.42 ns before the latest      of planned and reached
      a skew of 0.590 ns. Tree               sink. Both pins of a two-port  arrivals
      levels above a leaf lie 0.15           memory count against the
      to 0.18 ns apart, so the               fan-out of 8, and the flat
@@ -979,4 +979,6 @@ G15  Section 17.6 says the bench   low      None. Sign-off adds            sign-
 
 The fixes of G9 to G14 are in section 17 of the specification. Each
 check in the last column runs on the grade's layouts that follow them,
-and the release record gives its result.
+and the release record gives its result. The bound of G12 was first set
+to 0.55 ns, and the first routed top then read 0.644 ns of flat skew,
+0.12 ns more than the clock stage's estimate, so it stands at 0.42 ns.

@@ -1497,16 +1497,21 @@ over 3.7 ns. Hold at the memory inputs gains the lead, and the read
 data's hold, 1.73 ns at fast, loses it.
 
 After the tree is built, each clock pin of a memory moves from its leaf
-net to a net up to four levels above it. A net qualifies when the pin's
-lead lies in the window, the pin leads the latest register of the level
-by no more than 0.55 ns, so that every flop and memory clock pin stays
-within the 0.6 ns skew target, and the net keeps to the fan-out limit of
-8, both clock pins of a two-port memory counted. A net that drives only
-buffers and memories is no clock leaf, so it needs no room for spare
-flops. Of the nets that qualify, the one whose lead lies nearest the plan
-is taken, and where none qualifies the pin stays on its leaf. The clock
-stage reports every pin's lead, and the flat clock check gives the skew
-over both levels.
+net to another net of the same tree: a net up to six levels above it or
+a net of the tree builder within 300 um, never behind a clock gate or
+below another tap. Where the leaf drives only that pin, the leaf buffer
+may move instead. A move qualifies when the pin's lead lies in the
+window, the pin leads the latest register of the level by no more than
+0.42 ns at the clock stage, and the net keeps to the fan-out limit of 8,
+each clock pin of a two-port memory counted. The first routed top read
+its flat skew 0.12 ns wider than the clock stage's estimate (0.644 ns
+against the 0.6 ns target at a bound of 0.55 ns), so the bound leaves
+0.18 ns for the routed tree. A net that drives only buffers and memories
+is no clock leaf, so it needs no room for spare flops. Of the moves that
+qualify, the one whose lead lies nearest the plan is taken, the pins
+that lag their read registers most choosing first, and where none
+qualifies the pin stays on its leaf. The clock stage reports every pin's
+lead, and the flat clock check gives the skew over both levels.
 
 The flow's extraction read the correction table's read path within
 0.012 ns of sign-off's on release 2.0, since its register stands at the

@@ -57,3 +57,36 @@ proc add_edge_diodes {block master_name prefix} {
   }
   return [lsort -unique $changed]
 }
+
+# A net that reaches a partition can pass the cells' fan-out limit of 8
+# once its diodes count as loads. The partition's pin and the diodes then
+# get a buffer of their own beside the pin, and the net keeps its cells.
+proc split_wide_block_nets {block limit buffer_cell} {
+  set split 0
+  foreach part [$block getInsts] {
+    if {![[$part getMaster] isBlock] || [[$part getMaster] getName] ne "trg_part"} continue
+    foreach pin [$part getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || ![$pin isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] <= $limit} continue
+      set moved {}
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+          lappend moved "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {[llength $loads] - [llength $moved] + 1 > $limit} {
+        error "edge diodes: [$net getName] keeps [expr {[llength $loads] - [llength $moved] + 1}] loads after its split"
+      }
+      lassign [$pin getAvgXY] found x y
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $moved] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name edge_split -net_name edge_split
+      incr split
+      puts "edge diodes: [$net getName] had [llength $loads] loads, [llength $moved] of them behind a new buffer"
+    }
+  }
+  return $split
+}

@@ -21,9 +21,14 @@ set memory_clock_leads [dict get {
                 RM_IHPSG13_2P_256x32_c2_bm_bist {0.05 0.30 0.45}}
 } $level]
 
-# No memory clock pin may lead the latest register by more than this, which
-# keeps the 0.6 ns skew target with room for the flat block.
-set memory_clock_spread 0.55
+# No memory clock pin may lead the latest register by more than this at
+# the clock stage. The first routed grade read its skew 0.12 ns wider than
+# the stage's estimate, so this keeps the 0.6 ns target with room.
+set memory_clock_spread 0.42
+
+# At the grade's top, nets into a partition whose diodes take them past the
+# fan-out limit are split.
+set wide_net_limit [dict get {trg_part 0 trg_top 0 trg_part_160 0 trg_top_160 8} $level]
 
 # The partition's repairs keep within the floorplan check's bound.
 set repair_limits [dict get {trg_part {} trg_top {} trg_part_160 {-max_utilization 55} trg_top_160 {}} $level]

@@ -105,14 +105,23 @@ proc latest_register_arrival {} {
 }
 
 # A clock pin moves to another net of its tree, or, where its leaf drives
-# only this pin, with its leaf buffer; either takes one load of that net.
+# only this memory's clock pins, with its leaf buffer; either takes one
+# load of that net.
+proc own_leaf {iterm} {
+  set leaf [$iterm getNet]
+  foreach other [$leaf getITerms] {
+    if {[$other isInputSignal] && [$other getInst] ne [$iterm getInst]} { return 0 }
+  }
+  return 1
+}
+
 proc pin_moves {iterm depth reach} {
   set leaf [$iterm getNet]
   set nets [lsort -unique [concat [nets_above $leaf $depth] [nets_near $iterm $reach]]]
   set moves {}
   foreach net $nets {
     if {$net eq $leaf} continue
-    if {[sink_count $leaf] == 1 && $net ne [lindex [nets_above $leaf 1] 0]} {
+    if {[own_leaf $iterm] && $net ne [lindex [nets_above $leaf 1] 0]} {
       lappend moves [list leaf $net]
     }
     lappend moves [list pin $net]
@@ -130,9 +139,9 @@ proc apply_pin_move {iterm move} {
 }
 
 # leads: for each macro, the least, planned and largest lead in ns. A move
-# qualifies when the pin's lead lies in the window, the pin leads the
-# latest register by no more than spread, and the net keeps to the fan-out
-# limit of 8. A net that drives only buffers and memories is no clock
+# qualifies when the lead of every pin it moves lies in the window, no pin
+# leads the latest register by more than spread, and the net keeps to the
+# fan-out limit of 8. A net that drives only buffers and memories is no clock
 # leaf, so it needs no room for spare flops. Nets above the leaf and nets
 # of the same tree within reach are tried. Of the moves that qualify, the
 # one whose lead lies nearest the plan is taken; where none qualifies the
@@ -156,15 +165,21 @@ proc plan_memory_clocks {leads spread {depth 6} {reach 300.0} {most_sinks 8}} {
     }
   }
 
+  set done {}
   foreach entry [lsort -real -decreasing -index 4 $pins] {
     lassign $entry pin window registers count
     lassign $window least plan most
     set name [get_full_name $pin]
+    if {$name in $done} continue
     set cell [get_cells -of_objects $pin]
-    set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+    set inst [$block findInst [get_full_name $cell]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set leaf [$iterm getNet]
     set leaf_input [[[$leaf getFirstOutput] getInst] findITerm A]
     set leaf_above [$leaf_input getNet]
+
+    # A moved leaf buffer carries every clock pin of the memory on it.
+    set carried [lmap other [$leaf getITerms] { expr {[$other isInputSignal] ? [get_pins [$inst getName]/[[$other getMTerm] getName]] : [continue]} }]
 
     set choice {}
     set gap {}
@@ -172,27 +187,39 @@ proc plan_memory_clocks {leads spread {depth 6} {reach 300.0} {most_sinks 8}} {
       if {[sink_count [lindex $move 1]] + 1 > $most_sinks} continue
       apply_pin_move $iterm $move
       estimate_parasitics -placement
-      set arrival [memory_arrival $pin]
+      set moved [expr {[lindex $move 0] eq "leaf" ? $carried : [list $pin]}]
+      set arrivals [lmap other $moved { memory_arrival $other }]
       $iterm disconnect
       $iterm connect $leaf
       $leaf_input disconnect
       $leaf_input connect $leaf_above
-      set lead [expr {$registers - $arrival}]
-      if {$lead < $least || $lead > $most || $latest - $arrival > $spread} continue
+      set leads [lmap arrival $arrivals { expr {$registers - $arrival} }]
+      set lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+      if {[tcl::mathfunc::min {*}$leads] < $least || [tcl::mathfunc::max {*}$leads] > $most} continue
+      if {$latest - [tcl::mathfunc::min {*}$arrivals] > $spread} continue
       if {$gap eq {} || abs($lead - $plan) < $gap} {
         set gap [expr {abs($lead - $plan)}]
         set choice $move
       }
     }
+    set reported [list $pin]
     if {$choice ne {}} {
       apply_pin_move $iterm $choice
-      if {[lindex $choice 0] eq "pin"} { drop_empty_leaf $leaf }
+      if {[lindex $choice 0] eq "pin"} {
+        drop_empty_leaf $leaf
+      } else {
+        set reported $carried
+      }
     }
     estimate_parasitics -placement
-    set arrival [memory_arrival $pin]
-    puts [format "memory clocks: %s on %s with %d sinks%s, lead %.3f ns (window %.2f to %.2f, plan %.2f), %.3f ns before the latest register, %d read registers at %.3f ns" \
-      $name [[$iterm getNet] getName] [sink_count [$iterm getNet]] \
-      [expr {$choice eq {} ? ", not moved" : ([lindex $choice 0] eq "leaf" ? ", leaf buffer moved" : "")}] \
-      [expr {$registers - $arrival}] $least $most $plan [expr {$latest - $arrival}] $count $registers]
+    foreach other $reported {
+      lappend done [get_full_name $other]
+      set net [[$inst findITerm [get_property $other lib_pin_name]] getNet]
+      set arrival [memory_arrival $other]
+      puts [format "memory clocks: %s on %s with %d sinks%s, lead %.3f ns (window %.2f to %.2f, plan %.2f), %.3f ns before the latest register, %d read registers at %.3f ns" \
+        [get_full_name $other] [$net getName] [sink_count $net] \
+        [expr {$choice eq {} ? ", not moved" : ([lindex $choice 0] eq "leaf" ? ", leaf buffer moved" : "")}] \
+        [expr {$registers - $arrival}] $least $most $plan [expr {$latest - $arrival}] $count $registers]
+    }
   }
 }

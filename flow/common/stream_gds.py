@@ -74,5 +74,9 @@ if vias == 0:
 
 if errors:
     sys.exit(f"stream_gds: {errors} errors")
-result.write(args.out)
+# Without the write time in its header, a GDS from the same DEF is the same
+# file, so a level rebuilt from unchanged inputs keeps its sign-off run.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.out, options)
 print(f"stream_gds: wrote {args.out}")

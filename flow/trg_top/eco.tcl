@@ -49,11 +49,14 @@ foreach net [$block getNets] {
 # partition net unprotected.
 set diode_nets [add_edge_diodes $block sg13g2_antennanp edge_diode_eco]
 puts "eco: [llength $diode_nets] partition nets get diodes"
+if {$wide_net_limit > 0} {
+    puts "eco: [split_wide_block_nets $block $wide_net_limit sg13g2_buf_4] partition nets split"
+}
 
 if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0} {
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match edge_diode_eco_* [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match edge_diode_eco_* [$inst getName]] && ![string match edge_split* [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
