@@ -982,3 +982,39 @@ check in the last column runs on the grade's layouts that follow them,
 and the release record gives its result. The bound of G12 was first set
 to 0.55 ns, and the first routed top then read 0.644 ns of flat skew,
 0.12 ns more than the clock stage's estimate, so it stands at 0.42 ns.
+
+7 Open findings on the 160 MHz grade
+====================================
+
+The findings left open by the earlier reviews were worked again on the
+grade's routed layouts. The 7.0 ns levels rebuild as released, so their
+state there is unchanged.
+
+======= ================================== ========================= ===========
+Finding State on the grade                 Run                       Grade
+======= ================================== ========================= ===========
+F3      The busy register of ``in_rx`` and flat timing at 6.25 ns    closed
+        the logic of its data input stand  (pixel class +0.545 ns,
+        in a box by the ``pix_*`` pins.    +0.193 ns at the start)
+F4      The middle cut of the spine        the cut check on the      open
+        carries 359 nets, 163 of 233       grade's top; sign-off DRC
+        Metal3 tracks (70.0%) and 196
+        Metal5 tracks (84.1%) against the
+        85% limit, where 2.0 had 150 and
+        195. Detailed routing ends clean.
+F9      The change stage splits every net  the fan-out count of the  closed
+        into a partition that its diodes   grade's routed top; the
+        take past 8 loads (two nets), and  floorplan check
+        no signal net of the grade's top
+        drives more than 8 input pins,
+        spare ties aside.
+R1, R2  The grade places the 2.1 logic     not applicable            -
+        with the rest of the netlist, so
+        the spare group of R1 and the tap
+        of R2's address bit 1 do not
+        exist in it. Both stay open on
+        release 2.1.
+R3      A bench case of a reset after      none                      open
+        record 15 with a committed frame
+        would change the locked patch.
+======= ================================== ========================= ===========

@@ -480,7 +480,69 @@ change. ``make eco-views`` writes the 2.1 views to ``build/views_2.1/``,
 with the partition's 2.0 views beside them. The abstract's pins equal
 2.0's, and the pin report is compared in that target.
 
-14 Known limits
+14 Release 2.2, the 160 MHz grade
+=================================
+
+Release 2.2 adds a second grade of the block, closed at 6.25 ns (160
+MHz), beside the 7.0 ns grade of release 2.1. Both grades have the
+function of release 2.1, the same die, pins, power grid and clock entry,
+and drop into the same place in the chip. Neither is a change of the
+other: the grade's two levels were laid out anew from the same sources
+(run layout-160). ``make views`` with ``GRADE=_160`` writes its hand-off
+views to ``build/views_2.2/``, with the same files and names as those of
+section 1.
+
+The following table compares the grades at the block's edges, each at
+its own clock (runs so-21, so-top-160 and checks-160).
+
+============================== ================ ================
+Item                           7.0 ns grade     160 MHz grade
+============================== ================ ================
+clock period                   7.0 ns           6.25 ns
+worst setup at slow, top       +0.363 ns        +0.132 ns
+worst hold at fast, top        +0.112 ns        +0.098 ns
+flat timing, setup and hold    +0.255, +0.088   +0.110, +0.074
+                               ns               ns
+clock skew, flat               0.283 ns         0.462 ns
+insertion delay, flat          2.017 ns         2.023 ns
+mean clock arrival, slow, fast 1.751, 0.729 ns  1.753, 0.740 ns
+power, workload at typical     129.2 mW         144.6 mW
+frame interval                 1,056 cycles,    1,056 cycles,
+                               7.39 us          6.60 us
+latency, engine idle           1,085 cycles,    1,085 cycles,
+                               7.60 us          6.78 us
+============================== ================ ================
+
+The port budgets of section 7.1 hold at the grade in nanoseconds, so the
+receiver and the readout see the same windows. Counted from the edge at
+``clk``, the functional inputs may change from 0.740 to 4.553 ns, and
+the outputs ``pix_busy`` and ``cand_*`` carry output delays of -0.740 to
+1.047 ns and -0.740 to 1.747 ns. Timed with the hand-off constraints,
+every port that sign-off's constraints time is timed, with setup slack
+at slow from 0.020 ns below to 0.204 ns above sign-off's and hold slack
+at fast from 0.004 to 0.055 ns above (run views-160). The partition's
+budgets of the grade are those of specification section 17.2, and each
+copy's flat figures lie within them (``trg_part.budgets.rpt``).
+
+Software cannot tell the grades apart: both read ``REVISION`` as 0x0201,
+and no register or record differs. A part is sorted into the 160 MHz
+grade at test. Capture runs at the 25 MHz shift clock, which screens no
+path at 6.25 ns, so a part of this grade is screened with capture pulses
+at 6.25 ns while ``scan_en`` is low: the chains are loaded at 40 ns,
+then two pulses of ``clk`` 6.25 ns apart launch and capture through the
+functional paths, which the functional mode times, and the chains are
+unloaded at 40 ns. The scan chains, their order and their lengths (1,633
+to 1,639 flops) are the grade's own, so its test patterns must be
+generated from the grade's netlist.
+
+The grade's memories are clocked ahead of their read registers by the
+leads of specification section 17.3, so a chip-level clock analysis
+reads its memory clock pins up to 0.46 ns before the latest register,
+within the 0.6 ns skew target. Its spare cells stand in the groups of
+release 2.0, and the spare lists of ``build/views_2.2/`` give them for a
+later change in metal on this grade.
+
+15 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -495,10 +557,10 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-15 Runs
+16 Runs
 =======
 
-The figures above come from one run, the release run of 2.1, in which
+The figures of sections 2 to 13 come from one run, the release run of 2.1, in which
 ``make signoff`` rebuilt both levels of 2.0 and the 2.1 change from a
 clean checkout of the 2.1 commit ``29529ed``, took them through
 sign-off, wrote the views of both releases and ran the project's checks
@@ -524,3 +586,22 @@ views       ``make views`` and ``make eco-views`` on the routed layouts
 checks      ``make checks`` on the 2.0 layouts, the Liberty check included
 checks-21   ``make eco-checks`` on the 2.1 top, the mask comparison included
 =========== ======================================================================
+
+The figures of section 14 come from the release run of 2.2, in which
+``make signoff`` also built both levels of the 160 MHz grade from a clean
+checkout of the 2.2 commit, took them through sign-off and wrote their
+views and checks. Its record is "Release 2.2 from a clean checkout" in the
+run table, and the grade's layout attempts are in "160 MHz grade: layouts
+of both levels". Its parts are named as listed below.
+
+============ =====================================================================
+Run          Part of the release run of 2.2
+============ =====================================================================
+so-part-160  the grade partition's whole sign-off run, SIGNOFF PASS
+so-top-160   the grade top's whole sign-off run, with the partition's views
+             and extraction, SIGNOFF OPEN on its mutant check
+layout-160   the grade's flow from synthesis to GDS in the same run
+views-160    ``make views GRADE=_160`` on the grade's routed levels
+checks-160   ``make checks GRADE=_160``, the flat timing, flat clock and pin
+             comparison included
+============ =====================================================================

@@ -17,7 +17,10 @@ none. Each partition takes a column and chain stream on its west edge,
 passes it on at its east edge, and gives the top access to its template
 memory over the configuration spine on its south edge. Packet formats,
 records and the scoring rule are those of the specification (sections 3
-to 9), and its section 12 gives the port budgets.
+to 9), and its section 12 gives the port budgets. The 160 MHz grade of
+release 2.2 has the same ports, registers and rules at a 6.25 ns clock,
+with the top's budgets unchanged in nanoseconds and the partition's of
+specification section 17.2.
 
 2 Ports of the top
 ==================

@@ -1525,9 +1525,9 @@ the data-side repair does not count on them.
 The partition's core holds 757,730 um2, of which 50,489 um2 are memory.
 The floorplan check's bound of 55.0% on the routed partition leaves
 366,262 um2 of cells, and release 2.0 used 363,566 um2. Synthesis at
-6.25 ns gives 331,135 um2, 1,046 um2 less than at 7.0 ns, so the layout
-may add 35,127 um2 from synthesis to routing, against the 31,385 um2 that
-2.0 added. Scan, spares, diodes and the tree take the same as in 2.0.
+6.25 ns gives 331,291 um2, 890 um2 less than at 7.0 ns, so the layout may
+add 34,971 um2 from synthesis to routing, against the 31,385 um2 that 2.0
+added. Scan, spares, diodes and the tree take the same as in 2.0.
 Repair spends the rest: setup to the margins of section 16.5 and 17.3,
 and hold to 0.10 ns, with 0.15 ns only at the memory inputs and at the
 registers of the partition's data inputs. Each repair runs with a bound

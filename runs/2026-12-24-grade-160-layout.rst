@@ -100,7 +100,37 @@ The result store's read registers arrive 0.3 ns before the latest
 register of the top, so any lead in its window passes the bound; its
 read is the top's thinnest path (+0.132 ns). T8 is the grade's top.
 
-3 Memory clocks of the grade
+3 Classes of path
+=================
+
+The grade's final levels (P2 and T8) were timed flat by class on
+sign-off's extraction and cell Liberty (``scripts/slack_classes.tcl``),
+against the starting point, the 2.0 layouts at 6.25 ns. The table gives
+the worst slack of each class in ns; no endpoint fails in the grade.
+
+=================================== ======== ======== ======== ========
+Class                               Setup,   Setup,   Hold,    Hold,
+                                    start    grade    start    grade
+=================================== ======== ======== ======== ========
+lane arithmetic                     0.230    0.461    0.111    0.117
+template memory read                0.197    0.295    0.133    0.164
+correction table and frame store    -0.173   0.132    1.726    1.627
+input correction                    0.473    0.462    0.125    0.122
+frame store and column generation   0.227    0.971    0.124    0.155
+column and chain boundary           1.669    1.784    0.250    0.280
+configuration bus                   0.807    1.071    0.172    0.163
+reset recovery and removal          0.747    0.919    0.196    0.183
+pixel input and busy                0.193    0.545    0.168    0.194
+output side                         0.589    0.433    0.118    0.130
+scan ports in ``func``              1.389    1.629    0.109    0.098
+=================================== ======== ======== ======== ========
+
+The memory reads gained 0.305 ns from the planned leads, the pixel class
+0.35 ns from the busy register's box. The column outputs of the
+partition's own run (+0.134 ns at sign-off) count in the boundary class
+only flat, where the neighbour's input takes the rest of the cycle.
+
+4 Memory clocks of the grade
 ============================
 
 The clock stage of T8 reports the leads below, in ns against the mean
@@ -123,7 +153,7 @@ result store        A, B       0.032         0.05-0.45  none
 template (part)     ``A_CLK``  0.152         0.05-0.30  other net
 =================== ========== ============= ========== ==================
 
-4 Pixel input
+5 Pixel input
 =============
 
 A scratch test on the 2.0 top's timing-driven placement moved the whole
@@ -135,9 +165,9 @@ unit), since the request registers start the paths to the configuration
 unit and to the table. The grade therefore boxes only the busy register
 and the logic of its data input (60 cells, 561 um2, in 7.68 to 39.68 um
 by 576.87 to 608.79 um). Flat timing of the grade reads the pixel class
-at +0.591 ns, against +0.193 ns at the starting point.
+at +0.545 ns, against +0.193 ns at the starting point.
 
-5 Not done
+6 Not done
 ==========
 
 The flow's setup repair did not reach the partition's 0.25 ns margin on

@@ -62,6 +62,15 @@ top   2026-12-24 2.1 clean (OPEN)   +0.363  0     +0.112 0        0     286,782 
 part  2026-12-24 2.1 release (PASS) +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.1.rst``
 top   2026-12-24 2.1 release, 2.0   +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
 top   2026-12-24 2.1 release (FAIL) +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+part  2026-12-24 160: 2.0 at 6.25   -0.195  -1.91 -0.066 -        -     -         ``2026-12-24-grade-160-start.rst``
+top   2026-12-24 160: 2.0 at 6.25   -0.173  -2.20 +0.112 -        -     -         ``2026-12-24-grade-160-start.rst``
+part  2026-12-24 160: P1 routed     +0.327  0     +0.112 0        -     363,628   ``2026-12-24-grade-160-layout.rst``
+part  2026-12-24 160: P2 (PASS)     +0.134  0     +0.108 0        0     363,225   ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T1 clock      -0.16   -     -      -        -     -         ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T5 routed     +0.278  0     +0.115 0        -     -         ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T6 (OPEN)     +0.161  0     +0.100 0        0     277,430   ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T7 routed     +0.136  0     +0.088 0        -     -         ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T8 (OPEN)     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-grade-160-layout.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
