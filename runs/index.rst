@@ -71,6 +71,13 @@ top   2026-12-24 160: T5 routed     +0.278  0     +0.115 0        -     -       
 top   2026-12-24 160: T6 (OPEN)     +0.161  0     +0.100 0        0     277,430   ``2026-12-24-grade-160-layout.rst``
 top   2026-12-24 160: T7 routed     +0.136  0     +0.088 0        -     -         ``2026-12-24-grade-160-layout.rst``
 top   2026-12-24 160: T8 (OPEN)     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-grade-160-layout.rst``
+part  2026-12-24 2.2 clean (PASS)   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 clean, 2.0     +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 clean, 2.1     +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.2.rst``
+part  2026-12-24 2.2 clean, 160     +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 clean, 160     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
+part  2026-12-24 2.2 release, 160   +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 release, 160   +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
