@@ -31,7 +31,8 @@ sram_lef = $(SRAM_DIR)/lef/$(1).lef
 BUILD := build
 
 # The grade of the block: empty for the 7.0 ns levels, _160 for the levels
-# of the 160 MHz grade at 6.25 ns
+# of the 160 MHz grade at 6.25 ns, _lp for the power-recovered derivative
+# at 7.0 ns
 GRADE ?=
 
 include tools/tools.mk
@@ -45,6 +46,7 @@ ifeq ($(GRADE),)
 include flow/trg_top_21/eco.mk
 endif
 include flow/compare.mk
+include flow/power.mk
 
 .PHONY: all
 all: part-place
@@ -56,7 +58,7 @@ all: part-place
 # The bench on the RTL of each level and of the 2.1 patch, its coverage and
 # the mutants it catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160
+CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160 trg_part_lp trg_top_lp
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -66,11 +68,17 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	tail -3 $(BUILD)/signoff/ci_$*.log
 
 ci-function-trg_top_21 ci-function-trg_top_160: $(ECO_SRC)/applied
+ci-function-trg_part_lp ci-function-trg_top_lp: $(SRC_LP)/applied
+
+# The assertions of the derivative's patch, each fired by its fault
+.PHONY: ci-assertions
+ci-assertions:
+	$(MAKE) -j4 check-assertions
 
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,
 # and the own checks that need no routed top.
-ci: $(addprefix ci-function-,$(CI_LEVELS)) part-ci part-early part-views top-early checks-ci
+ci: $(addprefix ci-function-,$(CI_LEVELS)) ci-assertions part-ci part-early part-views top-early checks-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -86,12 +94,14 @@ ci: $(addprefix ci-function-,$(CI_LEVELS)) part-ci part-early part-views top-ear
 record:
 	python3 scripts/record_figures.py trg_part trg_top runs/signoff.csv
 
-# The 160 MHz grade follows with its own levels, views and checks.
-.PHONY: signoff grade-signoff
+# The 160 MHz grade and the power-recovered derivative follow with their
+# own levels, views and checks.
+.PHONY: signoff grade-signoff lp-signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
+	$(MAKE) lp-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
@@ -99,8 +109,14 @@ signoff: part-signoff
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) GRADE=_160 views || status=1; \
 	$(MAKE) GRADE=_160 checks || status=1; \
+	$(MAKE) GRADE=_lp views || status=1; \
+	$(MAKE) GRADE=_lp checks || status=1; \
 	exit $$status
 
 grade-signoff:
 	$(MAKE) GRADE=_160 part-signoff
 	$(MAKE) GRADE=_160 top-signoff
+
+lp-signoff:
+	$(MAKE) GRADE=_lp part-signoff
+	$(MAKE) GRADE=_lp top-signoff

@@ -19,7 +19,7 @@ SRAM_MODELS := $(foreach sram,$(TOP_SRAMS) $(PART_SRAM),$(SRAM_DIR)/verilog/$(sr
 # Reset from unknown
 # ----------------------------------------------------------------------------
 
-CHECK_RTL := rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(TOP_RTL) $(PART_RTL)))
+CHECK_RTL := $(PART_SRC)rtl/trg_pkg.sv $(filter-out $(PART_SRC)rtl/trg_pkg.sv,$(sort $(TOP_RTL) $(PART_RTL)))
 
 .PHONY: check-reset
 check-reset:
@@ -84,7 +84,7 @@ $(CHECKS)/parasitics/trg_part.%.spef: $(PART)/%.def scripts/estimate_parasitics.
 	  $(call layout,scripts/estimate_parasitics.tcl,$(@D)/trg_part.$*.log)
 
 FLAT_INPUTS := $(CHECKS)/parasitics/trg_top.$(TOP_STAGE).spef $(CHECKS)/parasitics/trg_part.$(PART_STAGE).spef
-FLAT_LEVELS := FLAT_TOP_FOLDER=$(TOP) FLAT_PART_FOLDER=$(PART) FLAT_SDC=constraints/$(TOP_LEVEL) FLAT_BUDGETS=signoff/$(PART_LEVEL).toml
+FLAT_LEVELS := FLAT_TOP_FOLDER=$(TOP) FLAT_PART_FOLDER=$(PART) FLAT_SDC=$(TOP_CONSTRAINTS) FLAT_BUDGETS=signoff/$(PART_LEVEL).toml
 FLAT_SETUP  := FLAT_TOP_STAGE=$(TOP_STAGE) FLAT_PART_STAGE=$(PART_STAGE) FLAT_ESTIMATES=$(CHECKS)/parasitics $(FLAT_LEVELS)
 
 # One session for each mode and corner; all four run before the verdict.
@@ -213,10 +213,11 @@ check-targets: $(PART_TARGETS) $(TOP_TARGETS)
 	done; \
 	exit $$status
 
-# The 7.0 ns levels are held to the release 2.1 build, the grade to the
-# pins of release 2.0; the refusals of the scripts run once, with the 7.0
-# ns levels.
-CHECKS_LEVEL := $(if $(GRADE),check-pins,check-def-digests checks-bad)
+# The 7.0 ns levels are held to the release 2.1 build, the grade and the
+# derivative to the pins of release 2.0, and the derivative's assertions
+# to their faults; the refusals of the scripts run once, with the 7.0 ns
+# levels.
+CHECKS_LEVEL := $(if $(GRADE),check-pins $(if $(filter _lp,$(GRADE)),check-assertions),check-def-digests checks-bad)
 
 checks:
 	@mkdir -p $(CHECKS)

@@ -2,7 +2,7 @@
 # views.mk : hand-off views of the block and its partition
 # ============================================================================
 
-VIEWS        := $(BUILD)/views$(if $(GRADE),_2.2)
+VIEWS        := $(BUILD)/views$(if $(GRADE),_$(if $(filter _lp,$(GRADE)),2.3,2.2))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_LEVELS  := trg_top trg_part
@@ -73,17 +73,17 @@ $(VIEWS)/trg_top_%.lib: $(TOP)/6_final.odb $(VIEWS)/trg_top_%.spef $(VIEWS)/trg_
 # Constraints of the block by mode
 # ----------------------------------------------------------------------------
 
-# Each mode is timed at slow and at fast, first with the committed
+# Each mode is timed at slow and at fast, first with the level's committed
 # constraints, then with the hand-off file, which must time every port
 # that the committed ones time.
 define sdc_rule
-$(VIEWS)/sdc/$(1).$(2).signoff.tsv: $(TOP)/6_final.odb $(VIEWS)/trg_top_$(2).spef constraints/trg_top.$(1).sdc flow/common/views.tcl
+$(VIEWS)/sdc/$(1).$(2).signoff.tsv: $(TOP)/6_final.odb $(VIEWS)/trg_top_$(2).spef $(TOP_CONSTRAINTS).$(1).sdc flow/common/views.tcl
 	mkdir -p $(VIEWS)/sdc
-	$$(call view_session,trg_top,ports,$$@,ports_$(1)_$(2),VIEW_CORNER=$(2) VIEW_SDC=constraints/trg_top.$(1).sdc VIEW_SPEF=$(VIEWS)/trg_top_$(2).spef)
+	$$(call view_session,trg_top,ports,$$@,ports_$(1)_$(2),VIEW_CORNER=$(2) VIEW_SDC=$(TOP_CONSTRAINTS).$(1).sdc VIEW_SPEF=$(VIEWS)/trg_top_$(2).spef)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call sdc_rule,$(mode),$(corner)))))
 
-$(VIEWS)/trg_top.%.sdc: constraints/trg_top.%.sdc $(VIEWS)/sdc/%.slow.signoff.tsv $(VIEWS)/sdc/%.fast.signoff.tsv scripts/handoff_sdc.tcl
+$(VIEWS)/trg_top.%.sdc: $(TOP_CONSTRAINTS).%.sdc $(VIEWS)/sdc/%.slow.signoff.tsv $(VIEWS)/sdc/%.fast.signoff.tsv scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl write $* $< $(VIEWS)/sdc/$*.slow.signoff.tsv $(VIEWS)/sdc/$*.fast.signoff.tsv $@
 	for corner in slow fast; do \
 	  $(call view_session,trg_top,ports,$(VIEWS)/sdc/$*.$$corner.handoff.tsv,handoff_$*_$$corner,VIEW_CORNER=$$corner VIEW_SDC=$@ VIEW_SPEF=$(VIEWS)/trg_top_$$corner.spef) \

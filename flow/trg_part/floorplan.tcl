@@ -58,9 +58,11 @@ set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 # The grades share one outline, so a netlist that needs a narrower core,
-# as synthesis at 6.25 ns does, keeps the frozen one.
+# as synthesis at 6.25 ns does, keeps the frozen one. The derivative keeps
+# it too, though its clock gates round the estimate up by one step of
+# width, and the floorplan check holds its routed utilization.
 set frozen_die {763.20 1013.04}
-if {$die_width < [lindex $frozen_die 0]} {
+if {$die_width < [lindex $frozen_die 0] || $level eq "trg_part_lp"} {
   puts [format "floorplan: the netlist asks a die %.2f um wide, held at %.2f um" $die_width [lindex $frozen_die 0]]
   set core_width [expr {[lindex $frozen_die 0] - 2 * $margin_x}]
   set die_width  [lindex $frozen_die 0]

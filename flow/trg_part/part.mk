@@ -2,13 +2,17 @@
 # part.mk : build steps of the scoring partition
 # ============================================================================
 
-# The grade names the level: trg_part at 7.0 ns, trg_part_160 at 6.25 ns.
+# The grade names the level: trg_part at 7.0 ns, trg_part_160 at 6.25 ns,
+# and trg_part_lp, the power-recovered derivative at 7.0 ns, which is built
+# from the patched copy of the sources and keeps the 7.0 ns constraints.
 PART_LEVEL := trg_part$(GRADE)
 PART       := $(BUILD)/$(PART_LEVEL)
 PART_SRAM  := RM_IHPSG13_1P_64x64_c2_bm_bist
-PART_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/mem_template.sv \
-              $(sort $(wildcard rtl/part_*.sv)) rtl/trg_part.sv
-PART_SDC   := constraints/$(PART_LEVEL).func.sdc
+PART_SRC   := $(if $(filter _lp,$(GRADE)),$(BUILD)/src_lp/)
+PART_RTL   := $(addprefix $(PART_SRC),rtl/trg_pkg.sv rtl/clk_gate.sv rtl/mem_template.sv \
+              rtl/part_cfg.sv rtl/part_hop.sv rtl/part_lane.sv rtl/part_merge.sv \
+              rtl/part_weights.sv rtl/part_window.sv rtl/trg_part.sv)
+PART_SDC   := constraints/$(patsubst %_lp,%,$(PART_LEVEL)).func.sdc
 PART_SETUP := flow/common/setup.tcl flow/trg_part/setup.tcl
 
 export PART_LEVEL

@@ -5,14 +5,15 @@
 source flow/common/setup.tcl
 source flow/trg_top/fences.tcl
 
-# The level names the grade: trg_top at 7.0 ns, trg_top_160 at 6.25 ns,
+# The level names the grade: trg_top at 7.0 ns, trg_top_160 at 6.25 ns and
+# trg_top_lp, the power-recovered derivative on the 7.0 ns constraints,
 # each on the partition of its own grade.
 set level      [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "trg_top"}]
 set part_level [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "trg_part"}]
 set design     trg_top
 set build_dir  build/$level
 set netlist    $build_dir/synth/trg_top.v
-set sdc        constraints/$level.func.sdc
+set sdc        constraints/[regsub {_lp$} $level {}].func.sdc
 set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # Placement is timed at the slow corner alone, hold is judged after the tree.

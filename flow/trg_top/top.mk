@@ -2,7 +2,8 @@
 # top.mk : build steps of the top level
 # ============================================================================
 
-# The grade names the level: trg_top at 7.0 ns, trg_top_160 at 6.25 ns.
+# The grade names the level: trg_top at 7.0 ns, trg_top_160 at 6.25 ns and
+# trg_top_lp, the power-recovered derivative at 7.0 ns.
 TOP_LEVEL := trg_top$(GRADE)
 TOP       := $(BUILD)/$(TOP_LEVEL)
 TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
@@ -12,19 +13,33 @@ TOP_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/reset_sync.sv \
              rtl/in_rx.sv rtl/in_corr.sv rtl/fs_ctrl.sv rtl/col_gen.sv \
              rtl/cfg_ctrl.sv rtl/res_store.sv rtl/cand_sort.sv rtl/out_fmt.sv \
              rtl/trg_part.sv rtl/trg_top.sv
-TOP_SDC   := constraints/$(TOP_LEVEL).func.sdc
+TOP_CONSTRAINTS := constraints/$(patsubst %_lp,%,$(TOP_LEVEL))
+TOP_SDC   := $(TOP_CONSTRAINTS).func.sdc
 
 # The grade's top carries the function of release 2.1: its own units come
 # from the patched copy of the sources, and the files that it shares with
-# the partition from rtl/, as the partition's own run reads them.
-GRADE_SRC := $(BUILD)/src_2.1
+# the partition from the paths that the partition's own run reads. The
+# derivative's sources are those of 2.1 with the release 2.3 patch.
+SRC_21    := $(BUILD)/src_2.1
+SRC_LP    := $(BUILD)/src_lp
+GRADE_SRC := $(if $(filter _lp,$(GRADE)),$(SRC_LP),$(SRC_21))
 ifneq ($(GRADE),)
-TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(PART_RTL)),$(file),$(GRADE_SRC)/$(file)))
+TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(PART_SRC)$(file),$(PART_RTL)),$(PART_SRC)$(file),$(GRADE_SRC)/$(file)))
 
-$(GRADE_SRC)/applied: eco/release-2.1.patch $(wildcard rtl/*.sv) tb/trg_tb.sv model/trg_model.py model/make_cases.py $(wildcard tests/cases/*.hex)
+$(SRC_21)/applied: eco/release-2.1.patch $(wildcard rtl/*.sv) tb/trg_tb.sv model/trg_model.py model/make_cases.py $(wildcard tests/cases/*.hex)
 	$(MAKE) --no-print-directory GRADE= eco-sources
-$(filter $(GRADE_SRC)/%,$(TOP_RTL)): $(GRADE_SRC)/applied ;
+$(sort $(filter $(GRADE_SRC)/%,$(TOP_RTL) $(PART_RTL))): $(GRADE_SRC)/applied ;
 endif
+
+$(SRC_LP)/applied: $(SRC_21)/applied eco/release-2.3.patch
+	rm -rf $(SRC_LP)
+	mkdir -p $(SRC_LP)
+	cp -r $(SRC_21)/rtl $(SRC_21)/tb $(SRC_21)/model $(SRC_21)/tests $(SRC_LP)/
+	patch -d $(SRC_LP) -p1 --quiet --no-backup-if-mismatch < eco/release-2.3.patch
+	touch $@
+
+.PHONY: lp-sources
+lp-sources: $(SRC_LP)/applied
 TOP_SETUP := flow/common/setup.tcl flow/trg_top/setup.tcl flow/trg_top/fences.tcl
 
 export TOP_LEVEL
@@ -297,12 +312,12 @@ top-signoff-timing: $(TOP)/6_final.odb
 # The kit's extra DRC rules, which the release run leaves out at this
 # size, on the routed top in a run of its own. The deck runs for hours on
 # one core, so every time-out is scaled by four.
-TOP_DRC_EXTRA := $(BUILD)/signoff/trg_top_drc_extra.toml
+TOP_DRC_EXTRA := $(BUILD)/signoff/$(TOP_LEVEL)_drc_extra.toml
 
 .PHONY: top-drc-extra
 top-drc-extra: $(TOP)/trg_top.gds
 	mkdir -p $(BUILD)/signoff
 	sed -e 's/^extra_rules = false/extra_rules = true/' \
-	    -e 's/^design = /patience = 4\ndesign = /' signoff/trg_top.toml > $(TOP_DRC_EXTRA)
+	    -e 's/^design = /patience = 4\ndesign = /' signoff/$(TOP_LEVEL).toml > $(TOP_DRC_EXTRA)
 	grep -q "^extra_rules = true" $(TOP_DRC_EXTRA)
-	signoff run $(TOP_DRC_EXTRA) --only drc --out $(BUILD)/signoff/trg_top_drc_extra
+	signoff run $(TOP_DRC_EXTRA) --only drc --out $(BUILD)/signoff/$(TOP_LEVEL)_drc_extra

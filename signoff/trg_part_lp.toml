@@ -1,0 +1,154 @@
+include = "signoff/trg_part_lp.limits.toml"
+design = "designs/trg_part_lp.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The top's memories, for the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Layout flow
+[files]
+synth = "build/trg_part_lp/synth/trg_part.v"
+def = "build/trg_part_lp/6_final.def"
+gds = "build/trg_part_lp/trg_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_part.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the eight chains and their lockup latches are put in by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain segment ends in a lockup latch that passes its last bit at the falling edge, so the next segment on another tap keeps hold"
+
+# Port budgets of the partition, one set for all four placements
+
+[[timing.port]]
+name = "col_in_*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "chain_in_*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "col_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 4.9]
+load_ff = 10
+
+[[timing.port]]
+name = "chain_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 4.9]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_sel"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func", "shift"]
+input_ns = [-0.25, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func", "shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_rvalid"
+modes = ["func", "shift"]
+output_ns = [0.0, 2.5]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [-0.25, 3.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [3.0, 5.4]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-3.25, 2.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [19.25, 30.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-19.5, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+# Power of one copy on the workload at the typical corner, with the power
+# settings of release 2.1: the partition's share of the block's 116 mW
+[[goal]]
+figure = "power_mw"
+max = 21.5
+
+# The frame interval and latency of release 2.1, exactly
+[[goal]]
+figure = "bench_frame_cycles"
+min = 1056
+max = 1056
+
+[[goal]]
+figure = "bench_latency_cycles"
+min = 1085
+max = 1085
