@@ -32,7 +32,7 @@ INPUT_PINS = {"A", "B", "C", "D", "A0", "A1", "A2", "A3", "B1", "B2", "C1", "A_N
               "S", "CLK", "RESET_B", "SET_B", "SCD", "SCE", "GATE", "GATE_N"}
 CLOCK_PINS = {"CLK", "GATE_N", "A_CLK", "B_CLK", "clk"}
 SCAN_RESET_PINS = {"SCD", "SCE", "RESET_B", "SET_B"}
-REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|max_cap|max_length|fanout|input|output|split|wire"
+REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|max_cap|max_length|fanout|input|output|split|edge_split|wire"
                          r"|port_buffer|scan_out_buffer)[0-9_]*$")
 LOGIC_NAME = re.compile(r"^(_[0-9]+_|remap[0-9]+)$")
 

@@ -18,12 +18,22 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # spare flop and the memory's clock pin. The kit's Liberty limits fan-out to
 # 8, on clock nets too, and a cluster of at most 6 sinks leaves each leaf
 # room for two more flops in a later change.
+# The derivative drives its clusters from the smallest buffer that keeps
+# the slew at the clock pins, since its clock gates split the tree into
+# more leaves and the leaf buffers are a large share of the clock's power.
+set leaf_options [dict get {
+  trg_part     {}
+  trg_part_160 {}
+  trg_part_lp  {-sink_clustering_buffer sg13g2_buf_2}
+} $level]
+
 set max_skew 0.15
 build_clock_tree $max_skew \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 6 \
-  -sink_clustering_max_diameter 60
+  -sink_clustering_max_diameter 60 \
+  {*}$leaf_options
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the tree's mean arrival, which exists only now,

@@ -177,6 +177,17 @@ set tree_options {
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     -sink_clustering_size 6
 }
+
+# The derivative drives its clusters from the smallest buffer that keeps
+# the slew at the clock pins. The 2.1 top drove clusters of 32 to 71 um
+# from buffers of size 8 and 16, which took 3.0 mW. Its clusters span at
+# most 60 um, as the partition's do, so that a small leaf buffer keeps
+# room for two more flops on the long spine leaves.
+lappend tree_options {*}[dict get {
+    trg_top     {}
+    trg_top_160 {}
+    trg_top_lp  {-sink_clustering_buffer sg13g2_buf_2 -sink_clustering_max_diameter 60}
+} $level]
 set max_skew 0.15
 build_clock_tree $max_skew -clk_nets $gated_nets {*}$tree_options
 build_clock_tree $max_skew -clk_nets $top_tap_nets {*}$tree_options
