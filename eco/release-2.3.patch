@@ -4,15 +4,19 @@ with the release 2.1 patch. The shares are those of one partition copy in
 the sign-off power run of the routed 2.1 partition at the typical corner
 on the workload, 25.29 mW in all.
 
-Center flags, lane clocks and their assertions (trg_part). The register
-stages from the pair terms to the merge's local key are clocked only in
-the cycles that carry a center, 61.7% of the workload's cycles. A flag for
-each stage follows the hop's center flag, and each stage's gate opens on
-its flag. One gate for each stage of the tree serves all eight lanes,
-since a lane's registers spread over most of the partition and a gate in
-each lane took 3.6 mW more clock buffers and 4,100 um2 more cells. The
-assertions hold that every stage loads only from a stage that loaded at
-the edge before.
+Each gated register stage carries an assertion that the stage reading it
+does so only in the cycle after it loaded, on its data: the register
+equals what its input held at the edge before. The assertions are judged
+once a reset has reached the partition.
+
+Center flags and lane clocks (trg_part). The register stages from the
+pair terms to the merge's local key are clocked only in the cycles that
+carry a center, 61.7% of the workload's cycles. Five flags follow the
+hop's center flag, one for each stage after the pair terms, and each
+stage's gate opens on its flag. One gate for each stage of the tree
+serves all eight lanes, since a lane's registers spread over most of the
+partition and a gate in each lane took 3.6 mW more clock buffers and
+4,100 um2 more cells.
 
 --- a/rtl/trg_part.sv
 +++ b/rtl/trg_part.sv
@@ -20,7 +24,7 @@ the edge before.
    output logic [7:0]            scan_out
  );
  
-+  logic [6:1]                       center_stage;
++  logic [5:1]                       center_stage;
 +  logic                             terms_enable;
 +  logic                             first_enable;
 +  logic                             second_enable;
@@ -34,7 +38,7 @@ the edge before.
    logic [7:0]                       center;
    logic [9:0]                       center_triple;
    logic [18:1][8:0]                 pair_sum;
-@@ -90,23 +101,73 @@
+@@ -90,23 +101,72 @@
      .col_out_pass       (col_out_pass)
    );
  
@@ -44,7 +48,7 @@ the edge before.
 +    if (!rst_n) begin
 +      center_stage <= '0;
 +    end else begin
-+      center_stage <= {center_stage[5:1], col_out_center};
++      center_stage <= {center_stage[4:1], col_out_center};
 +    end
 +  end
 +
@@ -55,20 +59,15 @@ the edge before.
 +  assign stage_enable  = center_stage[4];
 +  assign local_enable  = center_stage[5];
 +
-+  // Each stage reads only what the stage before it loaded at the last edge.
-+  first_reads_fresh:  assert property (@(posedge clk) disable iff (!rst_n) first_enable  |-> $past(terms_enable));
-+  second_reads_fresh: assert property (@(posedge clk) disable iff (!rst_n) second_enable |-> $past(first_enable));
-+  score_reads_fresh:  assert property (@(posedge clk) disable iff (!rst_n) score_enable  |-> $past(second_enable));
-+  stage_reads_fresh:  assert property (@(posedge clk) disable iff (!rst_n) stage_enable  |-> $past(score_enable));
-+  local_reads_fresh:  assert property (@(posedge clk) disable iff (!rst_n) local_enable  |-> $past(stage_enable));
-+
    // Window and pair sums
    part_window u_window (
      .clk           (clk),
++    .rst_n         (rst_n),
      .test_mode     (test_mode),
      .newest        (col_out_data),
      .newest_valid  (col_out_valid),
 +    .terms_enable  (terms_enable),
++    .first_enable  (first_enable),
      .center        (center),
      .center_triple (center_triple),
      .pair_sum      (pair_sum),
@@ -101,14 +100,18 @@ the edge before.
    for (genvar l = 0; l < LANES; l++) begin : g_lane
      part_lane u_lane (
        .clk           (clk),
++      .rst_n         (rst_n),
        .test_mode     (test_mode),
++      .second_enable (second_enable),
++      .score_enable  (score_enable),
++      .stage_enable  (stage_enable),
 +      .first_clk     (first_clk),
 +      .second_clk    (second_clk),
 +      .score_clk     (score_clk),
        .swap          (swap),
        .shadow        (shadow[l]),
        .center        (center),
-@@ -122,6 +183,9 @@
+@@ -122,6 +182,9 @@
    part_merge u_merge (
      .clk             (clk),
      .rst_n           (rst_n),
@@ -118,7 +121,7 @@ the edge before.
      .lane_score      (lane_score),
      .lane_tnum       (lane_tnum),
      .chain_in_score  (chain_in_score),
-@@ -165,6 +229,7 @@
+@@ -165,6 +228,7 @@
    part_cfg u_cfg (
      .clk          (clk),
      .rst_n        (rst_n),
@@ -132,15 +135,21 @@ triples, 378 registers and 3.19 mW, clocked every cycle.
 
 --- a/rtl/part_window.sv
 +++ b/rtl/part_window.sv
-@@ -10,6 +10,7 @@
+@@ -6,10 +6,13 @@
+   import trg_pkg::*;
+ (
+   input  logic                clk,
++  input  logic                rst_n,
+   input  logic                test_mode,
  
    input  logic [COL_BITS-1:0] newest,
    input  logic                newest_valid,
 +  input  logic                terms_enable,
++  input  logic                first_enable,
  
    output logic [7:0]          center,
    output logic [9:0]          center_triple,
-@@ -28,6 +29,7 @@
+@@ -28,9 +31,12 @@
                                      -3, -2, -1,  0};
  
    logic                window_clk;
@@ -148,8 +157,18 @@ triples, 378 registers and 3.19 mW, clocked every cycle.
    logic [COL_BITS-1:0] history [6];
    logic [COL_BITS-1:0] window [7];
    logic [8:0]          sum [1:18];
-@@ -66,8 +68,15 @@
++  logic [18:1][8:0]    sum_next;
++  logic [18:1][10:0]   triple_next;
+ 
+   // Window shift
+   clk_gate u_window_gate (
+@@ -64,16 +70,38 @@
+ 
+     assign sum[k] = {1'b0, window[PLUS_COLUMN][8*PLUS_ROW +: 8]}
                    + {1'b0, window[MINUS_COLUMN][8*MINUS_ROW +: 8]};
++
++    assign sum_next[k]    = sum[k];
++    assign triple_next[k] = {2'b00, sum[k]} + {1'b0, sum[k], 1'b0};
    end
  
 -  // Shared multiples
@@ -165,7 +184,28 @@ triples, 378 registers and 3.19 mW, clocked every cycle.
 +  always_ff @(posedge terms_clk) begin
      center        <= window[3][31:24];
      center_triple <= {2'b00, window[3][31:24]} + {1'b0, window[3][31:24], 1'b0};
-     for (int k = 1; k <= 18; k++) begin
+-    for (int k = 1; k <= 18; k++) begin
+-      pair_sum[k]    <= sum[k];
+-      pair_triple[k] <= {2'b00, sum[k]} + {1'b0, sum[k], 1'b0};
++    pair_sum      <= sum_next;
++    pair_triple   <= triple_next;
++  end
++
++  // Assertions are judged once a reset has reached the partition, since
++  // its registers may start in any state.
++  logic checking = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checking <= 1'b1;
+     end
+   end
+ 
++  // The first tree stage loads only terms loaded at the edge before.
++  terms_loaded: assert property (@(posedge clk) disable iff (!rst_n || !checking)
++    first_enable |-> center == $past(window[3][31:24]) && pair_sum == $past(sum_next) && pair_triple == $past(triple_next));
++
+ endmodule
 
 Adder tree stages (part_lane). The first and second sums and the score,
 each with its template number, 1,048 registers in the eight lanes and
@@ -173,10 +213,18 @@ each with its template number, 1,048 registers in the eight lanes and
 
 --- a/rtl/part_lane.sv
 +++ b/rtl/part_lane.sv
-@@ -8,6 +8,11 @@
+@@ -6,8 +6,19 @@
+   import trg_pkg::*;
+ (
    input  logic                  clk,
++  input  logic                  rst_n,
    input  logic                  test_mode,
  
++  // Stage enables, for the assertions
++  input  logic                  second_enable,
++  input  logic                  score_enable,
++  input  logic                  stage_enable,
++
 +  // Tree stage clocks, gated for a center
 +  input  logic                  first_clk,
 +  input  logic                  second_clk,
@@ -185,7 +233,17 @@ each with its template number, 1,048 registers in the eight lanes and
    // Weights
    input  logic                  swap,
    input  logic [44:0]           shadow,
-@@ -78,20 +83,20 @@
+@@ -34,6 +45,9 @@
+   logic [14:0]          second_major;
+   logic [13:0]          second_minor;
+   logic [TNUM_BITS-1:0] second_tnum;
++  logic [14:0]          second_major_next;
++  logic [13:0]          second_minor_next;
++  logic [SCORE_BITS-1:0] score_next;
+ 
+   // Active weights
+   clk_gate u_active_gate (
+@@ -78,22 +92,48 @@
      end
    end
  
@@ -197,23 +255,53 @@ each with its template number, 1,048 registers in the eight lanes and
  
    // Tree levels 3 and 4
 -  always_ff @(posedge clk) begin
+-    second_major <= {1'b0, {1'b0, first_sum[0]} + {1'b0, first_sum[1]}} + {2'b00, first_sum[4]};
+-    second_minor <= {1'b0, first_sum[2]} + {1'b0, first_sum[3]};
++  assign second_major_next = {1'b0, {1'b0, first_sum[0]} + {1'b0, first_sum[1]}} + {2'b00, first_sum[4]};
++  assign second_minor_next = {1'b0, first_sum[2]} + {1'b0, first_sum[3]};
++
 +  always_ff @(posedge second_clk) begin
-     second_major <= {1'b0, {1'b0, first_sum[0]} + {1'b0, first_sum[1]}} + {2'b00, first_sum[4]};
-     second_minor <= {1'b0, first_sum[2]} + {1'b0, first_sum[3]};
++    second_major <= second_major_next;
++    second_minor <= second_minor_next;
      second_tnum  <= first_tnum;
    end
  
    // Score
 -  always_ff @(posedge clk) begin
+-    score <= {1'b0, second_major} + {2'b00, second_minor};
++  assign score_next = {1'b0, second_major} + {2'b00, second_minor};
++
 +  always_ff @(posedge score_clk) begin
-     score <= {1'b0, second_major} + {2'b00, second_minor};
++    score <= score_next;
      tnum  <= second_tnum;
    end
+ 
++  // Assertions are judged once a reset has reached the partition, since
++  // its registers may start in any state.
++  logic checking = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checking <= 1'b1;
++    end
++  end
++
++  // Each stage is read only in the cycle after it loaded.
++  first_loaded: assert property (@(posedge clk) disable iff (!rst_n || !checking)
++    second_enable |-> first_sum[0] == $past(quad_level[0]) && first_sum[1] == $past(quad_level[1])
++                      && first_sum[2] == $past(quad_level[2]) && first_sum[3] == $past(quad_level[3])
++                      && first_sum[4] == $past(quad_level[4]) && first_tnum == $past(active[44:38]));
++  second_loaded: assert property (@(posedge clk) disable iff (!rst_n || !checking)
++    score_enable |-> second_major == $past(second_major_next) && second_minor == $past(second_minor_next)
++                     && second_tnum == $past(first_tnum));
++  score_loaded: assert property (@(posedge clk) disable iff (!rst_n || !checking)
++    stage_enable |-> score == $past(score_next) && tnum == $past(second_tnum));
++
+ endmodule
 
 Key stages (part_merge). The stage keys and the local key, 69 registers
 and 0.51 mW, clocked every cycle. The chain takes the local key only in a
-cycle with chain_in_valid, so the assertion ties chain_in_valid to a
-local key loaded at the edge before.
+cycle with chain_in_valid.
 
 --- a/rtl/part_merge.sv
 +++ b/rtl/part_merge.sv
@@ -229,8 +317,11 @@ local key loaded at the edge before.
  
    // Lane results
    input  logic [LANES-1:0][SCORE_BITS-1:0] lane_score,
-@@ -42,6 +47,8 @@
+@@ -40,8 +45,11 @@
+   logic [KEY_BITS-1:0] quarter_key [QUARTER];
+   logic [KEY_BITS-1:0] stage_key   [QUARTER];
    logic [KEY_BITS-1:0] local_key;
++  logic [KEY_BITS-1:0] local_next;
    logic [KEY_BITS-1:0] chain_key;
    logic                take_local;
 +  logic                stage_clk;
@@ -238,7 +329,7 @@ local key loaded at the edge before.
  
    // Keys, lower template number wins a tie
    for (genvar i = 0; i < LANES; i++) begin : g_key
-@@ -61,11 +68,26 @@
+@@ -61,18 +69,52 @@
      end
    end
  
@@ -263,27 +354,41 @@ local key loaded at the edge before.
    end
  
 -  always_ff @(posedge clk) begin
+-    local_key <= (stage_key[0] > stage_key[1]) ? stage_key[0] : stage_key[1];
++  assign local_next = (stage_key[0] > stage_key[1]) ? stage_key[0] : stage_key[1];
++
 +  always_ff @(posedge local_clk) begin
-     local_key <= (stage_key[0] > stage_key[1]) ? stage_key[0] : stage_key[1];
++    local_key <= local_next;
    end
  
-@@ -73,6 +95,9 @@
+   // Chain register
    assign chain_key  = {chain_in_score, ~chain_in_tnum};
    assign take_local = chain_in_valid && (local_key > chain_key);
  
-+  // The chain takes a local key only in the cycle after it was loaded.
-+  local_key_fresh: assert property (@(posedge clk) disable iff (!rst_n) chain_in_valid |-> $past(local_enable));
++  // Assertions are judged once a reset has reached the partition, since
++  // its registers may start in any state.
++  logic checking = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checking <= 1'b1;
++    end
++  end
++
++  // The local key reads stage keys, and the chain the local key, only in
++  // the cycle after they loaded.
++  stage_loaded: assert property (@(posedge clk) disable iff (!rst_n || !checking)
++    local_enable |-> stage_key[0] == $past(quarter_key[0]) && stage_key[1] == $past(quarter_key[1]));
++  local_loaded: assert property (@(posedge clk) disable iff (!rst_n || !checking)
++    chain_in_valid |-> local_key == $past(local_next));
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        chain_out_score <= '0;
 
-Configuration registers (part_cfg). The write data and the read response,
-128 registers and 0.78 mW, clocked every cycle while they change only on
-a write or a read. The write data is now loaded only for a write, and the
-response only when it is loaded or cleared. The assertions hold that the
-memory takes the write data only after a write loaded it, and that a held
-response is zero, as the ungated register would load.
+Configuration write data (part_cfg). 64 registers and 0.39 mW, clocked
+every cycle while the memory takes them only for a write. They are now
+loaded only for a write.
 
 --- a/rtl/part_cfg.sv
 +++ b/rtl/part_cfg.sv
@@ -295,18 +400,16 @@ response is zero, as the ungated register would load.
  
    // Spine
    input  logic        cfg_sel,
-@@ -23,6 +24,10 @@
+@@ -23,6 +24,8 @@
  );
  
    logic read_pending [2];
 +  logic wdata_enable;
 +  logic wdata_clk;
-+  logic rdata_enable;
-+  logic rdata_clk;
  
    // Request register
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -30,29 +35,67 @@
+@@ -30,11 +33,27 @@
        access       <= 1'b0;
        access_write <= 1'b0;
        access_addr  <= '0;
@@ -335,46 +438,22 @@ response is zero, as the ungated register would load.
        access_wdata <= cfg_wdata;
      end
    end
- 
-+  // The memory takes the write data only in the cycle after it was loaded.
-+  wdata_fresh: assert property (@(posedge clk) disable iff (!rst_n) (access && access_write) |-> $past(wdata_enable));
-+
-   // Read response, cfg_rvalid four cycles after cfg_sel
--  // Read data is zero outside the cfg_rvalid cycle, so the spine can OR the partitions' buses.
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       read_pending[0] <= 1'b0;
-       read_pending[1] <= 1'b0;
-       cfg_rvalid      <= 1'b0;
--      cfg_rdata       <= '0;
-     end else begin
-       read_pending[0] <= access & ~access_write;
-       read_pending[1] <= read_pending[0];
-       cfg_rvalid      <= read_pending[1];
--      cfg_rdata       <= read_pending[1] ? mem_rdata : '0;
+@@ -55,4 +74,18 @@
      end
    end
  
-+  // Read data is zero outside the cfg_rvalid cycle, so the spine can OR the
-+  // partitions' buses. It is clocked only to load a response and to clear it.
-+  assign rdata_enable = read_pending[1] | cfg_rvalid;
++  // Assertions are judged once a reset has reached the partition, since
++  // its registers may start in any state.
++  logic checking = 1'b0;
 +
-+  clk_gate u_rdata_gate (
-+    .clk       (clk),
-+    .enable    (rdata_enable),
-+    .test_mode (test_mode),
-+    .gated_clk (rdata_clk)
-+  );
-+
-+  always_ff @(posedge rdata_clk or negedge rst_n) begin
++  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      cfg_rdata <= '0;
-+    end else begin
-+      cfg_rdata <= read_pending[1] ? mem_rdata : '0;
++      checking <= 1'b1;
 +    end
 +  end
 +
-+  // A held response is zero, as the ungated register would load.
-+  rdata_held_zero: assert property (@(posedge clk) disable iff (!rst_n) !rdata_enable |-> cfg_rdata == '0);
++  // The memory takes the write data only in the cycle after it loaded.
++  wdata_loaded: assert property (@(posedge clk) disable iff (!rst_n || !checking)
++    (access && access_write) |-> access_wdata == $past(cfg_wdata));
 +
  endmodule

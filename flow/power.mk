@@ -12,13 +12,13 @@
 ASSERTIONS        := $(BUILD)/checks_lp/assertions
 ASSERTIONS_DESIGN := designs/trg_top_lp.json
 POWER_FAULTS      ?= tests/cases/power_faults
-POWER_ASSERTIONS  := first_reads_fresh second_reads_fresh score_reads_fresh stage_reads_fresh \
-                     local_reads_fresh local_key_fresh wdata_fresh rdata_held_zero
+POWER_ASSERTIONS  := terms_loaded first_loaded second_loaded score_loaded stage_loaded \
+                     local_loaded wdata_loaded
 ASSERTION_RUNS    := $(shell jq -r '.bench.plusargs[] | split(" ")[0] | ltrimstr("+test=")' $(ASSERTIONS_DESIGN) 2>/dev/null)
 ASSERTION_TIMEOUT := 120
 
 # A fired assertion is found in the log by its path in the design.
-assertion_path = trg_tb\.dut(\.[a-z0-9_]+)*\.($(1))\b
+assertion_path = trg_tb\.dut(\.[a-z0-9_]+(\[[0-9]+\])?)*\.($(1))\b
 ANY_ASSERTION := $(shell echo $(POWER_ASSERTIONS) | tr ' ' '|')
 
 # $(call bench_list,sources,run,file list): the design description's
