@@ -1018,3 +1018,86 @@ R3      A bench case of a reset after      none                      open
         record 15 with a committed frame
         would change the locked patch.
 ======= ================================== ========================= ===========
+
+8 Review of the power-recovered derivative
+==========================================
+
+The plan of the derivative in section 18, its patch over the 2.1 sources,
+its sign-off configurations, the starting-point record and the assertion
+check were reviewed against the requirements and the specification by a
+reviewer who had no part in them. Cases were worked on the patched RTL
+with the locked bench in the simulator, on scratch copies, and on the
+first routed partition. P1 to P5 come from the review of the derivative's
+first outline, P6 to P10 from this review, and each fix is in section 18
+and in the patch.
+
+Also worked through and found sound were the recomputed savings (the
+gated registers went from 11.35 to 7.59 mW in the first routed partition,
+33%), a reset in mid-traffic (every flag is reset with the chain), stalls
+inside a row (there are none), a swap at column 0 (six columns without a
+center follow it), configuration, which runs only while the engine is
+idle, and the count of ``u_part0`` four times, whose savings all come from
+the center flags and configuration strobes that every copy sees.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+P1   The locked limits of both     high     Goals on power_mw in both      sign-off goals on
+     derivative levels hold no              configurations: 116 mW at the  trg_part_lp and trg_top_lp
+     power bound, and sign-off's            top, the partition's share
+     power check asks only for              (21.5 mW) in its own (18.3).
+     annotated activity, so a
+     layout at 125 mW would pass.
+P2   The bench compares record     high     Exact goals of 1,056 and 1,085 sign-off goals and bench;
+     words, not their cycles, and           cycles, and an assertion for   make check-assertions
+     the locked goals cap the               each change (18.5).
+     interval and latency at 1,450
+     and 1,470 cycles, so a wrong
+     enable could pass.
+P3   The routed 2.1 partition      medium   The window is the recovery's   floorplan check on the
+     holds 363,566 um2 of cells,            area budget, with each         routed trg_part_lp
+     and the floorplan check                saving's area beside its power
+     allows 351,108 to 366,263              (18.2, 18.4).
+     um2, which recovery must
+     respect.
+P4   Only registers and gates keep medium   Unnamed cells go to the unit   power breakdown of the
+     a unit's name after flat               their outputs reach, clock and starting-point record
+     synthesis, and the block               buffer cells by kind; merge
+     counts u_part0 four times,             and chain savings count as
+     whose chain input is the               nothing (18.2).
+     start word.
+P5   The kit bounds every net to a low      Leaf fan-out is not changed;   clock room check; sign-off
+     fan-out of 8 and the room              clock savings come from gates  slew and fan-out
+     check asks for two free                and buffer sizes (18).
+     places, so a leaf already
+     holds six sinks at most.
+P6   Five assertions compared the  medium   Each assertion now states on   make check-assertions,
+     center flags with each other           the data that a register is    seven faults
+     and two others only enable             read only in the cycle after
+     wires. A stage clocked from            it loaded, and each fault
+     the wrong gate passed all              takes a gate enable or a
+     eight in 44 runs, and the              register clock from the wrong
+     faults edited only the wires.          stage (18.5).
+P7   The plan said the exact cycle low      Section 18.5 says what the     the plan's text
+     goals fail a register added            goals catch, and names the
+     to any path. A wrong score             data assertions for the
+     enable gives 1,085 and 1,056           stages.
+     cycles with BENCH FAIL, since
+     the top sets both figures.
+P8   center_stage[6] fed nothing   low      Five flags, [5:1], and the     sign-off rtl and equiv on
+     and synthesis dropped it,              plan counts five (18.2).       trg_part_lp
+     while the plan counted six
+     flags.
+P9   test_mode forces every gate   low      Kept, as for the block's other integration notes, section
+     open in scan, so a stuck               gates (section 11). The plan   15
+     enable of a stage gate shows           and the integration notes
+     in no scan pattern while it            state it.
+     stops that stage in every
+     lane.
+P10  The plan said every enable    low      Section 18.2 names it and      sign-off clock-gating
+     comes from a register. The             holds it to the configuration  checks on trg_part_lp;
+     write data's enable comes              budget.                        flat timing
+     from cfg_sel and cfg_write at
+     the ports (2.876 ns setup,
+     0.222 ns hold at the gate).
+==== ============================= ======== ============================== ==========================

@@ -1561,3 +1561,158 @@ rows, pins and, at the top, its blocks to those of release 2.0. The DEF
 comparison holds the final DEFs of the 7.0 ns levels to the digests of
 the release 2.1 build, since both grades share their flow scripts, which
 take the level's name as an input.
+
+18 The power-recovered derivative
+=================================
+
+Release 2.3 adds a derivative of the 7.0 ns block that does the same work
+for less power and drops into the same place in the chip. Its clock,
+constraints, port budgets, outline, pins and function are those of
+release 2.1, cycle for cycle, and it reads the same REVISION (0x0201).
+Its levels are listed below.
+
+=============== ============ ===============================================
+Level           Module       Sources and bench
+=============== ============ ===============================================
+``trg_part_lp`` ``trg_part`` the 2.1 sources with the release 2.3 patch,
+                             tested in place by the 2.1 patch's bench
+``trg_top_lp``  ``trg_top``  the same patched copy, tested by the same bench;
+                             the partition's files by the paths of the
+                             partition's run
+=============== ============ ===============================================
+
+The patch changes only how the partition does its work: clock gate
+enables and registers held instead of loaded. Synthesis settings, sizing,
+placement, repair margins and the clock tree below the taps may also
+differ. The leaf fan-out stays at six sinks, since the cells' fan-out
+limit of 8 and room for two flops already bound it. The released 7.0 ns
+and 6.25 ns levels keep building as they were.
+
+18.1 Starting point
+-------------------
+
+The sign-off runs of the routed 2.1 levels give 129.24 mW for the block on
+the bench's workload at the typical corner: 28.09 mW in the top's cells and
+memories and four times the partition's 25.29 mW (run record "Release
+2.3: power starting point"). Flops take 15.80 mW of the partition and its
+clock tree 5.74 mW. Of its 2,822 registers, 1,814 are clocked in every
+cycle, while only 61.7% of the workload's cycles carry a center, and
+registers that hold their value take 4.72 mW. At the top, 182 leaf
+buffers of size 16 drive clusters of at most six sinks. The frame store's
+reads are those that the function needs, so the memories offer little.
+
+18.2 Savings
+------------
+
+A saving in the partition counts four times in the block's figure, which
+takes each copy's power from the run of ``u_part0``. The first copy's
+chain input is the constant start word, so a saving in the merge and
+chain registers that depends on chain traffic counts as nothing there.
+The planned savings follow, with the expected power of one partition
+copy and of the block, from the figures of section 18.1.
+
+=============================================== ========= ======== ==========
+Saving                                          Copy (mW) Block    Area (um2)
+=============================================== ========= ======== ==========
+pair terms, tree stages and key stages clocked   -4.0      -16.0    +1,700
+only for a center (1,495 registers, 11.35 mW)
+configuration write data clocked only for a     -0.35     -1.4     +30
+write (64 registers, 0.39 mW)
+leaf buffers of size 2 in the partition          -1.3      -5.2     -4,400
+leaf buffers of size 2 in clusters of at most    --        -1.5     -1,000
+60 um at the top
+total                                           -5.65     -24.1    -3,670
+=============================================== ========= ======== ==========
+
+The first saving takes 38.3% of the clock and data power of its
+registers, 4.3 mW, and 0.5 mW of the adder trees, whose inputs are held,
+and gives 0.8 mW back to the gated trees' own leaves. One gate for each
+register stage serves all eight lanes, because the placer spreads a
+lane's registers over most of the partition, so a gate in each lane
+would build a tree of its own across it. The pair terms' gate opens on
+the hop's center flag, and five flags follow it, one for each later
+stage. A gate adds its delay to its branch, which the tree builder
+balances. The stage enables come from registers in the cycle before. The
+write data's enable comes from the ``cfg_sel`` and ``cfg_write`` ports
+and is held to the partition's configuration budget, which any later
+change of that budget must keep. The read response stays on the free
+clock: with it gated, its clock stays closed through a reset that starts
+low, and the top's gate-level runs from random starts read a response
+that was never cleared.
+
+18.3 Power goals
+----------------
+
+The 116 mW of the block are split as follows. Each goal is a goal of the
+sign-off configuration of its level on ``power_mw``, at the power
+settings of ``trg_top_21`` (mode ``func``, typical corner, the whole
+workload run).
+
+===================== ============== ===============================
+Level                 Goal           Expected
+===================== ============== ===============================
+``trg_part_lp``       21.5 mW        19.6 mW
+four copies           86.0 mW        78.6 mW
+top cells, memories   30.0 mW        26.6 mW
+``trg_top_lp``        116 mW         105.2 mW
+===================== ============== ===============================
+
+18.4 Area
+---------
+
+The routed partition's cell area must stay between 351,108 and 366,263
+um2, within the floorplan check's 54% plus or minus one point of its core
+with the template memory. Release 2.1 used 363,566 um2. Each gate takes
+30.8 um2, and each gated register stage splits its leaves from the shared
+tree, so the clock gates cost area while the leaf buffers of size 2 free
+5.4 um2 each. Freed area is never filled back, and the outline does not
+change. The derivative keeps the frozen outline even where its
+synthesized area rounds the floorplan's estimate up by one step of width.
+
+18.5 Equality with release 2.1
+------------------------------
+
+Both configurations bound the frame interval to exactly 1,056 cycles and
+the latency to exactly 1,085 cycles, the figures of release 2.1. These
+figures are set by the top's sequencing and the column and chain path,
+so the goals catch a change there. A wrong enable or stage clock leaves
+them as they are and corrupts scores instead, which the assertions below
+catch. Each states, on the data, that a gated register is read only in
+the cycle after it loaded: when the next stage loads, the register holds
+what its input held at the edge before. Every bench run checks them in
+every cycle, from the first reset that reaches the partition on, since
+its registers may start in any state.
+
+================= =============== ==========================================
+Assertion         Module          Register and the load that reads it
+================= =============== ==========================================
+``terms_loaded``  ``part_window`` center and pair terms, first tree stage
+``first_loaded``  ``part_lane``   first sums and template number, second
+                                  stage
+``second_loaded`` ``part_lane``   second sums and template number, score
+``score_loaded``  ``part_lane``   score and template number, stage keys
+``stage_loaded``  ``part_merge``  stage keys, local key
+``local_loaded``  ``part_merge``  local key, the chain at ``chain_in_valid``
+``wdata_loaded``  ``part_cfg``    write data, a memory write
+================= =============== ==========================================
+
+Each assertion is seen to fire on a deliberately wrong change of its own
+in ``make check-assertions``: a gate enable or a register clock taken
+from the wrong stage. The mutants of the patched RTL are drawn by
+sign-off, and a survivor that the locked bench cannot show is listed with
+its reason.
+
+The new gates are forced open by ``test_mode``, as every clock gate of
+the block is (section 11), so scan capture cannot test their enables. A
+stuck enable of a stage gate leaves every scan pattern as on a good die,
+while in function it stops that stage in all eight lanes. The integration
+notes state this for test.
+
+18.6 Targets of the derivative
+------------------------------
+
+The targets of section 13 hold at 7.0 ns, with the power goals of section
+18.3. Every own check of ``make checks`` runs on the derivative's layouts,
+with the pin comparison against release 2.0 and the assertion check, and
+the DEF comparison holds the final DEFs of the five released levels to
+the digests of the release 2.1 and 2.2 builds.
