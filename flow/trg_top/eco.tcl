@@ -27,7 +27,16 @@ add_port_budgets trg_part [read_port_budgets signoff/$part_level.toml func] slow
 set_max_transition 0.6 [current_design]
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
+
+# The test inputs are held by case analysis, which hides the slew of their
+# nets from the repair while sign-off checks it. At the derivative's top a
+# buffer of size 1 drove 1,723 um of test_mode to 2.56 ns at slow, so its
+# repair sees those nets with the case analysis taken off.
+set test_inputs    [get_ports {scan_en test_mode}]
+set open_test_nets [dict get {trg_top 0 trg_top_160 0 trg_top_lp 1} $level]
+if {$open_test_nets} { unset_case_analysis $test_inputs }
 set electrical  [sta::max_slew_violation_count]
+if {$open_test_nets} { set_case_analysis 0 $test_inputs }
 puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d edges over 0.6 ns" \
     $worst_setup $worst_hold $electrical]
 
@@ -65,7 +74,9 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [lleng
     keep_off_wide_straps TopMetal2 5.0 3.0
     global_route -start_incremental
     if {$electrical > 0} {
+        if {$open_test_nets} { unset_case_analysis $test_inputs }
         repair_design
+        if {$open_test_nets} { set_case_analysis 0 $test_inputs }
     }
     if {$worst_setup < $setup_margin} {
         repair_timing -setup -skip_size_down -sequence {size buffer swap clone} -setup_margin $setup_margin
