@@ -302,11 +302,16 @@ def kind_of(name, cell, instance, clock_nets):
 def unit_of(name, level):
     if name.startswith("scan_lockup_"):
         return "scan lockup"
+    if name.startswith("center_stage["):
+        return "center flags"
     if name in UNITS[level]:
         return name
     if "." not in name:
         return None
     first = name.split(".")[0]
+    # The derivative's tree stage gates serve all lanes from the partition's top.
+    if first in ("u_first_gate", "u_second_gate", "u_score_gate"):
+        return "lanes"
     base = re.sub(r"\[\d+\]$", "", first)
     if base not in UNITS[level]:
         fail(f"{name} lies in no unit of {level}")
@@ -492,7 +497,7 @@ def main():
     output.append(table(f"Clock tree buffers by stage and size, {level}", ["Stage", "Clock", "Cell", "Cells", "mW"], rows))
 
     # Units
-    lanes = len({name.split(".")[0] for name, unit in units.items() if unit == "lanes"})
+    lanes = len({name.split(".")[0] for name, unit in units.items() if unit == "lanes" and name.startswith("g_lane[")})
     parts = collections.defaultdict(collections.Counter)
     cells = collections.Counter()
     for name, unit in units.items():
