@@ -27,6 +27,20 @@ trg_part_160,setup_slack_ns,0.134408
 trg_part_160,synth_cells,17623
 trg_part_160,timed_endpoints,12272
 trg_part_160,wire_length_um,1.14294e+06
+trg_part_lp,bench_frame_cycles,1056
+trg_part_lp,bench_latency_cycles,1085
+trg_part_lp,cell_area_um2,362789
+trg_part_lp,core_area_um2,757730
+trg_part_lp,die_area_um2,773152
+trg_part_lp,excepted_endpoints,0
+trg_part_lp,exceptions,4
+trg_part_lp,hold_slack_ns,0.113972
+trg_part_lp,period_ns,7
+trg_part_lp,power_mw,19.1484
+trg_part_lp,setup_slack_ns,0.62555
+trg_part_lp,synth_cells,17730
+trg_part_lp,timed_endpoints,12316
+trg_part_lp,wire_length_um,1.16278e+06
 trg_top,bench_frame_cycles,1056
 trg_top,bench_latency_cycles,1085
 trg_top,cell_area_um2,286782
@@ -49,11 +63,11 @@ trg_top_160,core_area_um2,4.95315e+06
 trg_top_160,die_area_um2,5.03818e+06
 trg_top_160,excepted_endpoints,4
 trg_top_160,exceptions,7
-trg_top_160,hold_slack_ns,0.100405
+trg_top_160,hold_slack_ns,0.098253
 trg_top_160,max_delays_ns,6.25
 trg_top_160,period_ns,6.25
 trg_top_160,power_mw,144.608
-trg_top_160,setup_slack_ns,0.160699
+trg_top_160,setup_slack_ns,0.132166
 trg_top_160,synth_cells,7999
 trg_top_160,timed_endpoints,10207
 trg_top_160,wire_length_um,1.85789e+06
@@ -72,3 +86,18 @@ trg_top_21,setup_slack_ns,0.363452
 trg_top_21,synth_cells,8030
 trg_top_21,timed_endpoints,10207
 trg_top_21,wire_length_um,1.75712e+06
+trg_top_lp,bench_frame_cycles,1056
+trg_top_lp,bench_latency_cycles,1085
+trg_top_lp,cell_area_um2,284585
+trg_top_lp,core_area_um2,4.95315e+06
+trg_top_lp,die_area_um2,5.03818e+06
+trg_top_lp,excepted_endpoints,4
+trg_top_lp,exceptions,7
+trg_top_lp,hold_slack_ns,0.102895
+trg_top_lp,max_delays_ns,7
+trg_top_lp,period_ns,7
+trg_top_lp,power_mw,105.141
+trg_top_lp,setup_slack_ns,0.640617
+trg_top_lp,synth_cells,8030
+trg_top_lp,timed_endpoints,10207
+trg_top_lp,wire_length_um,1.78797e+06
