@@ -1101,3 +1101,33 @@ P10  The plan said every enable    low      Section 18.2 names it and      sign-
      the ports (2.876 ns setup,
      0.222 ns hold at the gate).
 ==== ============================= ======== ============================== ==========================
+
+9 Open findings on the derivative
+=================================
+
+The findings left open by the earlier reviews were worked again on the
+derivative's routed layouts. The derivative places ``in_rx`` as release
+2.0 did, without the grade's box by the pins.
+
+======= ================================== ========================= ===========
+Finding State on the derivative            Run                       Derivative
+======= ================================== ========================= ===========
+F3      ``in_rx`` stands where the placer  flat timing at 7.0 ns     open
+        puts it, away from the ``pix_*``   (setup +0.602 ns over the
+        pins, and meets timing.            block)
+F4      The middle cut of the spine        the cut check on the      open
+        carries 365 nets, 155 of 233       derivative's top;
+        Metal3 tracks (66.5%) and 202      sign-off DRC
+        Metal5 tracks (86.7%) against the
+        85% limit. Detailed routing ends
+        clean.
+F9      The change stage splits every net  the floorplan check of    closed
+        into a partition that its diodes   the derivative's top
+        take past 8 loads (three nets).
+R1, R2  The derivative is laid out anew,   not applicable            -
+        so the spare group of R1 and the
+        tap of R2 do not exist in it.
+R3      A bench case of a reset after      none                      open
+        record 15 with a committed frame
+        would change the locked patch.
+======= ================================== ========================= ===========

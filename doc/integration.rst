@@ -369,7 +369,7 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 15, made from a clean checkout, no port differed by more than
+section 17, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
@@ -403,7 +403,7 @@ Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 15, ``make signoff`` took 48 minutes from the clean
+section 17, ``make signoff`` took 48 minutes from the clean
 checkout to the last check, and the manifest gives sign-off's extraction
 for all six SPEF files.
 
@@ -542,7 +542,64 @@ within the 0.6 ns skew target. Its spare cells stand in the groups of
 release 2.0, and the spare lists of ``build/views_2.2/`` give them for a
 later change in metal on this grade.
 
-15 Known limits
+15 Release 2.3, the power-recovered derivative
+==============================================
+
+Release 2.3 adds a derivative of the 7.0 ns block that does the same work
+for less power. It has the function of release 2.1 cycle for cycle, the
+same clock, constraints and port budgets, and the same die, pins, power
+grid and clock entry, so it drops into the place of a 2.1 part. Its two
+levels, ``trg_part_lp`` and ``trg_top_lp``, were laid out anew from the
+2.1 sources with the release 2.3 patch, which clocks the partition's
+scoring stages only for a center and its configuration write data only
+for a write (run layout-lp). ``make views GRADE=_lp`` writes its hand-off
+views to ``build/views_2.3/``, with the same files and names as those of
+section 1 and the spare lists of both levels.
+
+The following table compares the derivative with release 2.1 on the
+bench's workload at the typical corner (1.20 V, 25 C), both from the same
+build (runs so-21, so-part-lp, so-top-lp and checks-lp).
+
+============================== ================ ================
+Item                           Release 2.1      Release 2.3
+============================== ================ ================
+power, one partition           25.29 mW         19.15 mW
+power, top cells               15.25 mW         15.73 mW
+power, top memories            12.84 mW         12.82 mW
+power, block                   129.24 mW        105.14 mW
+clock group, partition         5.78 mW          4.22 mW
+sequential group, partition    16.00 mW         11.95 mW
+supply current, block, 1.20 V  107.7 mA         87.6 mA
+static IR drop, partition      0.015%           0.015%
+static IR drop, top            0.95%            0.75%
+worst setup at slow, top       +0.363 ns        +0.641 ns
+worst hold at fast, top        +0.112 ns        +0.103 ns
+flat timing, setup and hold    +0.255, +0.088   +0.602, +0.084
+                               ns               ns
+clock skew, flat               0.283 ns         0.504 ns
+insertion delay, flat          2.017 ns         2.255 ns
+frame interval, latency        1,056, 1,085     1,056, 1,085
+                               cycles           cycles
+============================== ================ ================
+
+The power is saved inside the partition, so it counts four times. The
+stage gates stand in the partition's clock tree, whose insertion delay
+grew by about 0.1 ns, and the flat skew stays within the 0.6 ns target.
+The port budgets of section 7 hold in every copy, and the hand-off
+constraints time every port that sign-off's constraints time (run
+views-lp).
+
+Software cannot tell a 2.3 part from a 2.1 part: both read ``REVISION``
+as 0x0201, and no register, record or cycle count differs. The scan
+chains and their lengths (1,637 to 1,643 flops) are the derivative's own,
+so its test patterns must be generated from its netlist. Every clock gate
+of the block is forced open by ``test_mode``, so scan capture does not
+test the enables of the derivative's eight new gates. A stuck enable of a
+scoring stage's gate leaves every scan pattern as on a good part while it
+stops that stage in all eight lanes, so a functional test of the scores
+must screen it.
+
+16 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -557,7 +614,7 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-16 Runs
+17 Runs
 =======
 
 The figures of sections 2 to 13 come from one run, the release run of 2.1, in which
@@ -604,4 +661,25 @@ layout-160   the grade's flow from synthesis to GDS in the same run
 views-160    ``make views GRADE=_160`` on the grade's routed levels
 checks-160   ``make checks GRADE=_160``, the flat timing, flat clock and pin
              comparison included
+============ =====================================================================
+
+The figures of section 15 come from the release run of 2.3, in which
+``make signoff`` also built both levels of the derivative from a clean
+checkout of the 2.3 commit, took them through sign-off and wrote their
+views and checks. Its record is "Release 2.3 from a clean checkout" in the
+run table, and the derivative's layout attempts are in "Power-recovered
+derivative: layouts of both levels". The 2.1 figures of that table come
+from the same run. Its parts are named as listed below.
+
+============ =====================================================================
+Run          Part of the release run of 2.3
+============ =====================================================================
+so-part-lp   the derivative partition's whole sign-off run, SIGNOFF OPEN on its
+             mutant check
+so-top-lp    the derivative top's whole sign-off run, with the partition's views
+             and extraction, SIGNOFF OPEN on its mutant check
+layout-lp    the derivative's flow from synthesis to GDS in the same run
+views-lp     ``make views GRADE=_lp`` on the derivative's routed levels
+checks-lp    ``make checks GRADE=_lp``, the flat timing, flat clock, pin
+             comparison and assertion check included
 ============ =====================================================================

@@ -20,7 +20,9 @@ records and the scoring rule are those of the specification (sections 3
 to 9), and its section 12 gives the port budgets. The 160 MHz grade of
 release 2.2 has the same ports, registers and rules at a 6.25 ns clock,
 with the top's budgets unchanged in nanoseconds and the partition's of
-specification section 17.2.
+specification section 17.2. The power-recovered derivative of release
+2.3 has the ports, registers, rules, budgets and cycle timing of release
+2.1, and everything in this document holds for it unchanged.
 
 2 Ports of the top
 ==================

@@ -37,3 +37,23 @@ folder. The 2.1 run is that of the final layout, the one of commit
 ``29529ed``; an earlier run on the layout before the review's fixes also
 passed, in 820 s. The release record compares the working layout with
 the clean build's.
+
+Grade and derivative tops
+=========================
+
+The same rules ran later on the routed top of the 160 MHz grade, whose
+DEF equals that of the 2.2 release build, with ``make GRADE=_160
+top-drc-extra``, and on the routed top of the power-recovered derivative,
+the layout of its release run (T4 of its layout record), with ``make
+GRADE=_lp top-drc-extra``. The target now copies the configuration of
+the grade's own level. Both runs passed in the working build folder::
+
+    PASS  drc          3 of 3 items passed, 731 s      (160 MHz grade top)
+    PASS  drc          3 of 3 items passed, 780 s      (2.3 top)
+
+======== ==================== ====== ======= ======================================
+Top      Run                  Rules  Markers GDS against the database
+======== ==================== ====== ======= ======================================
+2.2      extra rules          862    0       0 shapes missing, 0 cells differ
+2.3      extra rules          862    0       0 shapes missing, 0 cells differ
+======== ==================== ====== ======= ======================================
