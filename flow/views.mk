@@ -153,7 +153,7 @@ $(VIEWS)/manifest.txt: $(VIEW_FILES)
 	  case $$file in *.spef) \
 	    level=$${file%_*}; corner=$${file##*_}; corner=$${corner%.spef}; \
 	    case $$corner in slow) rc=$(rc_slow);; typ) rc=$(rc_typ);; fast) rc=$(rc_fast);; esac; \
-	    folder=$$level$(GRADE); \
+	    folder=$${level}$(GRADE); \
 	    if cmp -s $(VIEWS)/$$file $(BUILD)/signoff/$$folder/parasitics/$$rc.spef; \
 	      then source="sign-off extraction"; else source="flow extraction, nominal RC"; fi;; \
 	  esac; \
