@@ -78,6 +78,17 @@ part  2026-12-24 2.2 clean, 160     +0.134  0     +0.108 0        0     363,225 
 top   2026-12-24 2.2 clean, 160     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
 part  2026-12-24 2.2 release, 160   +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.2.rst``
 top   2026-12-24 2.2 release, 160   +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
+part  2026-12-24 lp: P2 routed      -       -     -      -        -     371,375   ``2026-12-24-release-2.3-layout.rst``
+part  2026-12-24 lp: P3 routed      -       -     -      -        -     366,133   ``2026-12-24-release-2.3-layout.rst``
+part  2026-12-24 lp: P4 (OPEN)      +0.472  0     +0.100 0        0     362,793   ``2026-12-24-release-2.3-layout.rst``
+part  2026-12-24 lp: P5 (OPEN)      +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3-layout.rst``
+top   2026-12-24 lp: T3 (FAIL)      +0.641  0     +0.103 0        0     284,380   ``2026-12-24-release-2.3-layout.rst``
+top   2026-12-24 lp: T4 (OPEN)      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3-layout.rst``
+top   2026-12-24 DRC, extra rules   -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
+part  2026-12-24 2.3 release, lp    +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3.rst``
+part  2026-12-24 2.3 clean, lp      +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3.rst``
+top   2026-12-24 2.3 clean, lp      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3.rst``
+top   2026-12-24 2.3 release, lp    +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
