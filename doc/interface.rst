@@ -121,8 +121,10 @@ otherwise the same at ``cand_*``, and ``REVISION`` (section 4) tells a
 whose output asserts and releases the reset of both levels on a rising
 edge, and it must stay low for at least three cycles of a running
 ``clk``. With ``test_mode`` high the internal reset follows ``rst_n``
-directly. ``scan_en`` and ``test_mode`` are held constant in each mode of
-the specification (section 11.1).
+directly, so a low pulse on ``rst_n`` resets the block at once, even
+between two clock edges, and leaves it as a functional reset does.
+``scan_en`` and ``test_mode`` are held constant in each mode of the
+specification (section 11.1).
 
 3 Ports of the partition
 ========================

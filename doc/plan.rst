@@ -435,6 +435,14 @@ record being sent. A record cut by reset has no ``cand_last`` and must be
 dropped by the readout. After reset the weights of pass 0 are loaded from
 the template memories (section 5.4).
 
+With ``test_mode`` high the internal reset follows ``rst_n`` directly
+(section 11.2), so a low pulse on ``rst_n`` resets every register at once,
+even between two clock edges, and its end releases them at once. The
+block then stands as after a functional reset. Requests and frames in
+flight are dropped, a record being sent is cut, ``cand_data`` is 0 until
+the first record, and the next frame record carries sequence number 0.
+The template memories keep their contents, as in every reset.
+
 11 Modes and test
 =================
 

@@ -1,5 +1,5 @@
 diff --git a/model/make_cases.py b/model/make_cases.py
-index ce64cbe..6d0398f 100644
+index a3b7735..ad90867 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -15,9 +15,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -24,7 +24,7 @@ index ce64cbe..6d0398f 100644
  
  IDLE_GAP = 24
  FRAME_CYCLES_BOUND = 1700
-@@ -440,18 +442,20 @@ def configuration(shared):
+@@ -448,18 +450,20 @@ def configuration(shared):
      run.register(REG_THRESHOLD, 0xABCD0000 | 1700)
      run.register(REG_SCALE + 0x0104, 0xFFFFFFF3)
      run.register(REG_ERRORS, 0x1234)
@@ -46,7 +46,7 @@ index ce64cbe..6d0398f 100644
      run.frame(0, 0x3000)
  
      # Template in pass 1, then in pass 0, each scored by the next frame
-@@ -467,7 +471,7 @@ def configuration(shared):
+@@ -475,7 +479,7 @@ def configuration(shared):
      run.idle()
      run.reset()
      run.frame(4, 0x3003)
@@ -55,7 +55,7 @@ index ce64cbe..6d0398f 100644
          run.read(SPACE_REGISTERS, register)
  
      # Straight after reset, configuration, read-back and a frame
-@@ -683,6 +687,38 @@ def reset_run(shared):
+@@ -714,6 +718,52 @@ def reset_run(shared):
      return run
  
  
@@ -87,6 +87,20 @@ index ce64cbe..6d0398f 100644
 +        run.frame(n, 0xB050 + n)
 +    run.read(SPACE_REGISTERS, REG_REVISION)
 +    run.frame(6, 0xB055)
++
++    # A committed frame cleared by reset before its record, once with the
++    # number at 6 and once after records 0 to 15. Either way the first
++    # record after the reset carries 0.
++    for count, stands in ((0, 6), (16, 0)):
++        for n in range(count):
++            run.frame(n % 8, 0xB060 + n)
++        run.idle()
++        assert run.block.sequence == stands
++        run.frame(count % 8, 0xB070 + count // 16)
++        run.reset(delay=200)
++        run.register(REG_SCALE, 2)
++        run.register(REG_THRESHOLD, 2000)
++    run.frame(3, 0xB072)
 +    run.finish(END_SEQUENCE_COVERAGE)
 +    return run
 +
@@ -94,7 +108,7 @@ index ce64cbe..6d0398f 100644
  def busy(shared):
      run = Run("busy", shared)
      run.configure(scale=2, threshold=1200)
-@@ -902,7 +938,7 @@ def main():
+@@ -948,7 +998,7 @@ def main():
      os.makedirs(CASES, exist_ok=True)
      shared = Shared()
      builders = (workload, latency, configuration, threshold, malformed,
@@ -222,10 +236,10 @@ index 129288a..775f36d 100644
      .clk       (clk),
      .enable    (emit),
 diff --git a/tb/trg_tb.sv b/tb/trg_tb.sv
-index d9f0922..4231c28 100644
+index 859221d..daee5f9 100644
 --- a/tb/trg_tb.sv
 +++ b/tb/trg_tb.sv
-@@ -135,6 +135,10 @@ module trg_tb;
+@@ -136,6 +136,10 @@ module trg_tb;
    int unsigned frame_last_latest = 0;
    int          frame_records = 0;
    int          counts_checked = 0;
@@ -236,7 +250,7 @@ index d9f0922..4231c28 100644
  
    function automatic void fail(string text);
      errors++;
-@@ -159,14 +163,42 @@ module trg_tb;
+@@ -160,14 +164,42 @@ module trg_tb;
      if (seen_count !== want_count)
        fail($sformatf("record %0d (frame %04h): %0d centers above threshold expected, %0d seen",
                       record_index, head[15:0], want_count, seen_count));
@@ -281,7 +295,7 @@ index d9f0922..4231c28 100644
    function automatic void monitor();
      logic [75:0] entry;
  
-@@ -203,8 +235,12 @@ module trg_tb;
+@@ -204,8 +236,12 @@ module trg_tb;
        fail($sformatf("record %0d word %0d: expected %s, seen %s", record_index, record_words,
                       show(entry[65], entry[64], entry[63:0]),
                       show(seen_first, seen_last, seen_data)));
@@ -295,7 +309,7 @@ index d9f0922..4231c28 100644
      expected_next++;
      record_words++;
      if (entry[64]) begin
-@@ -387,6 +423,8 @@ module trg_tb;
+@@ -402,6 +438,8 @@ module trg_tb;
      epoch++;
      flush();
      idle_armed = 1'b0;
@@ -304,7 +318,7 @@ index d9f0922..4231c28 100644
    endtask
  
    // --------------------------------------------------------------------------
-@@ -407,9 +445,10 @@ module trg_tb;
+@@ -422,9 +460,10 @@ module trg_tb;
      end
      if (want_latency_figure)
        $display("FIGURE latency_cycles %0d", worst_latency);
@@ -317,7 +331,7 @@ index d9f0922..4231c28 100644
      if (errors == 0 && expected_next > expected_count)
        $display("BENCH PASS");
      else
-@@ -484,6 +523,9 @@ module trg_tb;
+@@ -499,6 +538,9 @@ module trg_tb;
                             cuts[0], cuts[1], cuts[2]));
            if (op[3] && (config_holds == 0 || header_holds == 0))
              fail("busy never held a configuration word and a frame header");
@@ -598,10 +612,10 @@ index 3792673..d21e9c4 100644
  000dd30294ce53029b5
  001e5b0288bed302893
 diff --git a/tests/cases/partitions.expect.hex b/tests/cases/partitions.expect.hex
-index 3fb5093..cd56950 100644
+index c6b8e13..5965127 100644
 --- a/tests/cases/partitions.expect.hex
 +++ b/tests/cases/partitions.expect.hex
-@@ -4,39 +4,39 @@
+@@ -4,87 +4,87 @@
  0021400000000ec9000
  000e63c12529dba1252
  001913010c9d9b510e0
@@ -653,6 +667,69 @@ index 3fb5093..cd56950 100644
 +0021400000019009017
  000e20037be9c003a2a
  0019b8037a0940037bb
+-0021400000001009020
++002140000001b009020
+ 000cb353b01c3b53e2e
+ 001c3353a26cbb53a71
+-0021400000001009021
++002140000001d009021
+ 000d2ca2a18caca2a5d
+ 001d24a2949cb4a29ac
+-0021400000001009022
++002140000001f009022
+ 000d2da2a18cada2a5d
+ 001d25a2949cb5a29ac
+ 0021400000001009023
+ 0009c2522419ca52313
+ 001a42521e19d2521f6
+-0021400000001009024
++0021400000003009024
+ 0009c7f22419cff2313
+ 001a47f21e19d7f21f6
+-0021400000001009025
++0021400000005009025
+ 000ed005838e50058a1
+ 001e4805691e58057c6
+-0021400000001009026
++0021400000007009026
+ 000ed245838e52458a1
+ 001e4a45691e5a457c6
+-0021400000001009027
++0021400000009009027
+ 000b45b4c68b3db4d91
+ 001ac5b4b99b35b4c29
+-0021400000001009028
++002140000000b009028
+ 000b4494c68b3c94d91
+ 001ac494b99b3494c29
+-0021400000001009029
++002140000000d009029
+ 000e2362331e9b6233d
+ 001e1b62193ea3622c2
+-002140000000100902a
++002140000000f00902a
+ 000e26e2331e9ee233d
+ 001e1ee2193ea6e22c2
+-002140000000100902b
++002140000001100902b
+ 000bc113d4dbc9140a7
+ 001bd113c3cb5113cae
+-002140000000100902c
++002140000001300902c
+ 000bc133d4dbc9340a7
+ 001bd133c3cb5133cae
+-002140000000100902d
++002140000001500902d
+ 000d2ec1da0caec1ddf
+ 001cb6c1c0ed26c1d19
+-002140000000100902e
++002140000001700902e
+ 000d2b81da0cab81ddf
+ 001cb381c0ed2381d19
+-002140000000100902f
++002140000001900902f
+ 000cb473b01c3c73e2e
+ 001c3473a26cbc73a71
 diff --git a/tests/cases/reference.expect.hex b/tests/cases/reference.expect.hex
 index c161057..eb76eb1 100644
 --- a/tests/cases/reference.expect.hex
@@ -781,7 +858,7 @@ index c161057..eb76eb1 100644
  000d2b01069d2301136
  001d1b00f98da301010
 diff --git a/tests/cases/reset.expect.hex b/tests/cases/reset.expect.hex
-index 6f42864..bfaee71 100644
+index e65288e..febfcb6 100644
 --- a/tests/cases/reset.expect.hex
 +++ b/tests/cases/reset.expect.hex
 @@ -19,22 +19,22 @@
@@ -843,15 +920,24 @@ index 6f42864..bfaee71 100644
  130b5b41e97b5301ee4
  131bd301deabcb01df3
  142140000000100606a
+@@ -123,7 +123,7 @@
+ 2621400000001006070
+ 260d2b01069d2301136
+ 261d1b00f98da301010
+-2621400000001006071
++2621400000003006071
+ 260c2b0178bcab017ef
+ 261cb3016a9c330176f
+ 2721400000000876072
 diff --git a/tests/cases/sequence.expect.hex b/tests/cases/sequence.expect.hex
 new file mode 100644
-index 0000000..80afd9b
+index 0000000..5b63de1
 --- /dev/null
 +++ b/tests/cases/sequence.expect.hex
-@@ -0,0 +1,183 @@
+@@ -0,0 +1,240 @@
 +// Generated by model/make_cases.py from the reference model; do not edit
 +// first entry: number of words
-+00000000000000000b4
++00000000000000000ed
 +002140000000036b000
 +000cb3c2107c3b021c9
 +001cbb01f42c3342045
@@ -1032,15 +1118,72 @@ index 0000000..80afd9b
 +012140000000a84b055
 +010b5b41e97b5301ee4
 +011bd301deabcb01df3
++012140000000c36b070
++010cb3c2107c3b021c9
++011cbb01f42c3342045
++022140000000036b060
++020cb3c2107c3b021c9
++021cbb01f42c3342045
++02214000000023ab061
++020c2b0178bcab017ef
++021cb3016a9c330176f
++02214000000042cb062
++020953a166e9cb91751
++021a43a143e94b5152c
++022140000000677b063
++020dd30294ce53029b5
++021e5b0288bed302893
++022140000000866b064
++020b3b028bfb43028c9
++021acb0284bb33028a8
++022140000000a41b065
++020e23015f7e9b0160b
++021e1b0144aea30153c
++022140000000c84b066
++020b5b41e97b5301ee4
++021bd301deabcb01df3
++022140000000e36b067
++020d2b01069d2301136
++021d1b00f98da301010
++022140000001036b068
++020cb3c2107c3b021c9
++021cbb01f42c3342045
++02214000000123ab069
++020c2b0178bcab017ef
++021cb3016a9c330176f
++02214000000142cb06a
++020953a166e9cb91751
++021a43a143e94b5152c
++022140000001677b06b
++020dd30294ce53029b5
++021e5b0288bed302893
++022140000001866b06c
++020b3b028bfb43028c9
++021acb0284bb33028a8
++022140000001a41b06d
++020e23015f7e9b0160b
++021e1b0144aea30153c
++022140000001c84b06e
++020b5b41e97b5301ee4
++021bd301deabcb01df3
++022140000001e36b06f
++020d2b01069d2301136
++021d1b00f98da301010
++022140000000036b071
++020cb3c2107c3b021c9
++021cbb01f42c3342045
++032140000000077b072
++030dd30294ce53029b5
++031e5b0288bed302893
 diff --git a/tests/cases/sequence.stim.hex b/tests/cases/sequence.stim.hex
 new file mode 100644
-index 0000000..0d9c25e
+index 0000000..ce1a8e0
 --- /dev/null
 +++ b/tests/cases/sequence.stim.hex
-@@ -0,0 +1,82 @@
+@@ -0,0 +1,113 @@
 +// Generated by model/make_cases.py from the reference model; do not edit
 +// 44 frame records, then a reset that finds the number at 12
-+0e00000000026830
++0e00000000034de0
 +0200000402000000
 +0200000401200200
 +0100000620000000
@@ -1119,7 +1262,38 @@ index 0000000..0d9c25e
 +0304003d00f3b054
 +01003e0730000003
 +0306003f00f3b055
-+0f00400000000010
++0400400000000018
++0300004000f3b070
++0600000000c80003
++0100410620000001
++0100410100000002
++0100410620000000
++01004101000007d0
++0300004100f3b060
++0301004200f3b061
++0302004300f3b062
++0303004400f3b063
++0304004500f3b064
++0305004600f3b065
++0306004700f3b066
++0307004800f3b067
++0300004900f3b068
++0301004a00f3b069
++0302004b00f3b06a
++0303004c00f3b06b
++0304004d00f3b06c
++0305004e00f3b06d
++0306004f00f3b06e
++0307005000f3b06f
++0400510000000018
++0300005100f3b071
++0600000000c80003
++0100520620000001
++0100520100000002
++0100520620000000
++01005201000007d0
++0303005200f3b072
++0f00530000000010
 diff --git a/tests/cases/threshold.expect.hex b/tests/cases/threshold.expect.hex
 index 69b6214..69a95d0 100644
 --- a/tests/cases/threshold.expect.hex

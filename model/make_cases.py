@@ -56,6 +56,10 @@ END_HOLD_COVERAGE = 8
 IDLE_GAP = 24
 FRAME_CYCLES_BOUND = 1700
 
+# Template memory word of a lane: pass * LANES + lane
+LANES = 8
+PASSES = 3
+
 
 def header(kind, space, address):
     return (kind << 28) | (space << 24) | (address & 0xFFFF)
@@ -283,10 +287,14 @@ class Run:
     def gap(self, percent, longest=4):
         self.op(OP_GAP, (longest << 8) | percent)
 
-    def reset(self, cycles=3, random_delay=0, relative=None):
+    def reset(self, cycles=3, random_delay=0, relative=None, delay=0, test_mode=False):
         value = (random_delay << 40) | cycles
         if relative is not None:
             value |= (1 << 36) | ((relative & 0xFFFF) << 16)
+        else:
+            value |= delay << 16
+        if test_mode:
+            value |= 1 << 37
         self.op(OP_RESET, value)
         self.block.reset()
         self.epoch += 1
@@ -673,6 +681,29 @@ def reset_run(shared):
         run.frame(2 + n, 0x6068 + n)
     run.idle()
 
+    # Reset in test mode, between two clock edges, swept behind requests
+    # and once while frames are scored
+    for delay in range(10):
+        run.read(SPACE_TEMPLATE + delay % 4, 5 * delay % 24)
+        run.reset(delay=delay, test_mode=True)
+        run.idle(16)
+    for delay in range(4):
+        run.read(SPACE_REGISTERS, REG_THRESHOLD)
+        run.reset(delay=delay, test_mode=True)
+        run.idle(16)
+        run.register(REG_THRESHOLD, 800)
+        run.reset(delay=delay, test_mode=True)
+        run.idle(16)
+    run.register(REG_SCALE, 2)
+    run.frame(7, 0x6070)
+    run.frame(1, 0x6071)
+    run.reset(random_delay=200, test_mode=True)
+    run.register(REG_SCALE, 2)
+    run.register(REG_THRESHOLD, 800)
+    run.frame(4, 0x6072)
+    run.read(SPACE_REGISTERS, REG_THRESHOLD)
+    run.idle()
+
     # Errors cleared by reset
     run.word(1, 1, header(0, 0, 0))
     run.read(SPACE_REGISTERS, REG_ERRORS)
@@ -802,6 +833,21 @@ def partitions(shared):
             run.register(REG_SCALE, 0)
         run.block_words(name)
         run.frame((1, 3, 6, 7, 0, 2, 4, 5)[n], 0x9010 + n)
+
+    # Template numbers from every lane. One template of threes among zeros
+    # wins every listed centre, once with its number and once with every
+    # bit inverted.
+    run.block_words("zeros")
+    run.register(REG_SCALE, 2)
+    for lane in range(LANES):
+        part = lane % 4
+        address = (lane % PASSES) * LANES + lane
+        zero = Template([0] * 19, 24 * part + address).word()
+        number = (0x35 + 37 * lane) & 0x7F
+        for n, value in enumerate((number, number ^ 0x7F)):
+            run.write(SPACE_TEMPLATE + part, address, all_threes(value).word())
+            run.frame((lane + n) % 8, 0x9020 + 2 * lane + n)
+        run.write(SPACE_TEMPLATE + part, address, zero)
     run.finish()
     return run
 

@@ -47,6 +47,7 @@ module trg_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic        pix_valid = 1'b0;
   logic        pix_first = 1'b0;
   logic        pix_last = 1'b0;
@@ -68,7 +69,7 @@ module trg_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .pix_valid  (pix_valid),
     .pix_first  (pix_first),
     .pix_last   (pix_last),
@@ -376,14 +377,28 @@ module trg_tb;
       target = frame_last_edge + record_latency + int'($signed(op[31:16]));
       while (edge_count < target)
         step();
+    end else begin
+      repeat (int'(op[31:16]))
+        step();
     end
     if (op[47:40] != 0)
       repeat ($urandom_range(int'(op[47:40]), 0))
         step();
-    rst_n = 1'b0;
-    repeat (int'(op[15:0]))
-      step();
-    rst_n = 1'b1;
+
+    // With test_mode high the internal reset follows rst_n, so this reset
+    // acts and ends between two rising edges, while clk is low.
+    if (op[37]) begin
+      #(period_ns / 16.0) test_mode = 1'b1;
+      #(period_ns / 16.0) rst_n = 1'b0;
+      #(period_ns / 16.0) rst_n = 1'b1;
+      #(period_ns / 16.0) test_mode = 1'b0;
+      quiet = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      repeat (int'(op[15:0]))
+        step();
+      rst_n = 1'b1;
+    end
     epoch++;
     flush();
     idle_armed = 1'b0;
