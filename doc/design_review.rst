@@ -742,15 +742,18 @@ R2   A spare buffer of group 8 copies      sign-off setup and           closed f
      Metal3 onto a net with upper wires
      was not built, since the change
      reroutes a net whole.
-R3   Section 6.1 and the interface's       bench ``test=sequence``      text
-     section 2.3 say that the number       (restart after reset)        closed;
-     restarts at 0 at every reset, that a                               test and
-     gap counts between resets, and that                                flag open
-     a record cut at 15 shows none. No
-     flag was added, which would change
-     the function the release names, and
-     the bench has no reset after record
-     15 with a frame committed.
+R3   Section 6.1 and the interface's       bench ``test=sequence``      text and
+     section 2.3 say that the number       since release 2.4: records   test
+     restarts at 0 at every reset, that a  0 to 15 leave, a committed   closed;
+     gap counts between resets, and that   frame is cleared by a reset  flag not
+     a record cut at 15 shows none. The    before its record, and the   taken
+     flag in bit 59 is not taken. It would first record after the
+     change the RTL and layouts of every   reset carries 0; the same
+     level that carries the 2.1 function,  with the number at 6
+     bit 59 is 0 in every record that
+     readouts already take, and a readout
+     counts gaps only between the resets
+     that it is told of.
 R4   The interface (sections 2.3 and 4)    -                            closed
      and the integration notes say that
      ``REVISION`` tells 2.1 from every
@@ -1014,9 +1017,13 @@ R1, R2  The grade places the 2.1 logic     not applicable            -
         of R2's address bit 1 do not
         exist in it. Both stay open on
         release 2.1.
-R3      A bench case of a reset after      none                      open
-        record 15 with a committed frame
-        would change the locked patch.
+R3      The sequence run of the 2.1        bench ``test=sequence``   test closed;
+        patch's bench has had the case     since release 2.4, on     flag not
+        since release 2.4, on the          ``trg_part_lp`` and       taken
+        derivative's levels as on the      ``trg_top_lp``
+        other levels with the 2.1
+        function. The flag in bit 59
+        stays out, as in section 5.
 ======= ================================== ========================= ===========
 
 8 Review of the power-recovered derivative

@@ -1707,8 +1707,8 @@ Assertion         Module          Register and the load that reads it
 Each assertion is seen to fire on a deliberately wrong change of its own
 in ``make check-assertions``: a gate enable or a register clock taken
 from the wrong stage. The mutants of the patched RTL are drawn by
-sign-off, and a survivor that the locked bench cannot show is listed with
-its reason.
+sign-off, and a survivor that no port of the block shows is listed with
+its reason (section 19).
 
 The new gates are forced open by ``test_mode``, as every clock gate of
 the block is (section 11), so scan capture cannot test their enables. A
@@ -1723,4 +1723,79 @@ The targets of section 13 hold at 7.0 ns, with the power goals of section
 18.3. Every own check of ``make checks`` runs on the derivative's layouts,
 with the pin comparison against release 2.0 and the assertion check, and
 the DEF comparison holds the final DEFs of the five released levels to
-the digests of the release 2.1 and 2.2 builds.
+the digests of the release 2.1 and 2.2 builds. Since release 2.4 it holds
+the derivative's two final DEFs to those of the release 2.3 build.
+
+19 Bench release 2.4
+====================
+
+Release 2.4 changes the testbench alone: the bench, its cases and their
+generator, and the bench and case hunks of the 2.1 patch. The RTL, both
+patches' RTL hunks, the model's behaviour, the constraints, the flow, the
+sign-off configurations and every layout stay as released, so the final
+DEFs of all seven levels equal their release builds and nothing changes
+for the chip. The workload and latency runs are unchanged, so the cycle
+figures and the power activity stay as released. The bench keeps to
+eleven runs.
+
+19.1 New cases
+--------------
+
+Each case is written from this specification and the interface, and
+joins an existing run. The cases are listed below.
+
+============== ============================================ =====================
+Run            Case                                         Levels
+============== ============================================ =====================
+``reset``      resets in test mode between two clock edges  all seven
+               (section 10), behind template reads at 0 to
+               9 cycles, behind register reads and writes
+               at 0 to 3 cycles, and while two frames are
+               scored; ``cand_data`` is held to 0 from each
+               to the first record
+``partitions`` one template of threes among zeros in each   all seven
+               lane in turn, at the word of lane l in
+               partition l mod 4 and pass l mod 3, with its
+               number and with every bit inverted, so every
+               bit of the template number leaves each lane
+               at 0 and 1 in a listed candidate
+``sequence``   records 0 to 15 leave, a committed frame is  the five with the 2.1
+               cleared by a reset before its record, and    function
+               the first record after the reset carries 0;
+               the same with the number at 6 (review
+               finding R3)
+============== ============================================ =====================
+
+A reset in test mode is applied while ``clk`` is low: ``test_mode``
+rises, ``rst_n`` falls and rises, and ``test_mode`` falls again, each a
+sixteenth of a period apart, so no rising edge sees ``test_mode`` high.
+
+19.2 Mutants
+------------
+
+The caught figures of each level's draws follow, on the bench of release
+2.3 and on that of release 2.4. The draws are those of release 2.3, since
+they follow the RTL alone.
+
+================ ================= ================= ===========================
+Level            All, 2.3 to 2.4   Control           Caught by the new cases
+================ ================= ================= ===========================
+``trg_part``     26 to 26 of 30    17 of 20          none
+``trg_part_160`` 26 to 26 of 30    17 of 20          none
+``trg_part_lp``  24 to 25 of 30    18 of 20          lane 0's template number
+                                                     bit 2 stuck at 0
+``trg_top``      24 to 25 of 30    18 of 20          ``in_rx`` request without
+                                                     reset
+``trg_top_21``   24 to 25 of 30    18 of 20          the same
+``trg_top_160``  24 to 25 of 30    18 of 20          the same
+``trg_top_lp``   25 to 26 of 30    18 of 20          the same
+================ ================= ================= ===========================
+
+The remaining survivors differ only in a reset's first cycles, with
+``test_mode`` high at a clock edge, or in reads whose data nothing takes,
+and the block's order of events hides each of them from every port in
+every cycle. Their reasons are given in the sign-off pending rows and in
+the record of the release. ``trg_part_lp`` stays at 25 of 30, against
+26, because five of its survivors change the partition only at its own
+ports, which the block's ports cannot show.
+
