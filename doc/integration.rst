@@ -369,7 +369,7 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 17, made from a clean checkout, no port differed by more than
+section 18, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
@@ -403,7 +403,7 @@ Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 17, ``make signoff`` took 48 minutes from the clean
+section 18, ``make signoff`` took 48 minutes from the clean
 checkout to the last check, and the manifest gives sign-off's extraction
 for all six SPEF files.
 
@@ -599,7 +599,21 @@ scoring stage's gate leaves every scan pattern as on a good part while it
 stops that stage in all eight lanes, so a functional test of the scores
 must screen it.
 
-16 Known limits
+16 Release 2.4, a bench release
+===============================
+
+Release 2.4 changes the testbench alone, so nothing changes for the chip.
+The RTL, constraints, layouts and hand-off views of every level are those
+of releases 2.1 to 2.3, and the final DEFs of all seven levels equal
+their release builds. The bench gains resets in test mode between two
+clock edges, template numbers from every lane, and a committed frame
+cleared by reset after record 15. The specification now states what a
+reset in test mode does (section 10 of the specification): with
+``test_mode`` high a low pulse on ``rst_n`` resets the block at once, even
+with no clock edge, and leaves it as a functional reset does. A tester or
+chip controller that uses that reset may rely on it.
+
+17 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -614,7 +628,7 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-17 Runs
+18 Runs
 =======
 
 The figures of sections 2 to 13 come from one run, the release run of 2.1, in which
