@@ -70,10 +70,14 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 ci-function-trg_top_21 ci-function-trg_top_160: $(ECO_SRC)/applied
 ci-function-trg_part_lp ci-function-trg_top_lp: $(SRC_LP)/applied
 
-# The assertions of the derivative's patch, each fired by its fault
+# The assertions of the derivative's patch, each fired by its fault, the
+# input rules of its partition bench, each failed by its broken driver,
+# and the partition bench's case files against their generator
 .PHONY: ci-assertions
 ci-assertions:
 	$(MAKE) -j4 check-assertions
+	$(MAKE) -j4 check-part-rules
+	$(MAKE) check-part-cases check-part-cases-bad
 
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,

@@ -214,10 +214,11 @@ check-targets: $(PART_TARGETS) $(TOP_TARGETS)
 	exit $$status
 
 # The 7.0 ns levels are held to the release 2.1 build, the grade and the
-# derivative to the pins of release 2.0, and the derivative's assertions
-# to their faults; the refusals of the scripts run once, with the 7.0 ns
+# derivative to the pins of release 2.0, the derivative's assertions to
+# their faults, its partition bench's input rules to their broken drivers
+# and its case files to their generator; the refusals of the scripts run once, with the 7.0 ns
 # levels.
-CHECKS_LEVEL := $(if $(GRADE),check-pins $(if $(filter _lp,$(GRADE)),check-assertions),check-def-digests checks-bad)
+CHECKS_LEVEL := $(if $(GRADE),check-pins $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
 
 checks:
 	@mkdir -p $(CHECKS)
