@@ -26,41 +26,22 @@
     "sync": false
   },
   "bench": {
-    "top": "trg_tb",
+    "top": "part_tb",
     "files": [
-      "build/src_lp/rtl/cand_sort.sv",
-      "build/src_lp/rtl/cfg_ctrl.sv",
-      "build/src_lp/rtl/col_gen.sv",
-      "build/src_lp/rtl/fs_ctrl.sv",
-      "build/src_lp/rtl/in_corr.sv",
-      "build/src_lp/rtl/in_rx.sv",
-      "build/src_lp/rtl/mem_bank.sv",
-      "build/src_lp/rtl/mem_corr.sv",
-      "build/src_lp/rtl/mem_result.sv",
-      "build/src_lp/rtl/out_fmt.sv",
-      "build/src_lp/rtl/res_store.sv",
-      "build/src_lp/rtl/reset_sync.sv",
-      "build/src_lp/rtl/trg_top.sv",
-      "build/src_lp/tb/trg_tb.sv"
+      "tb/part_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/src_lp/tests/cases"
+      "tests/cases/part"
     ],
     "seconds": 5,
-    "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +cases=build/src_lp/tests/cases",
-      "+test=latency +cases=build/src_lp/tests/cases",
-      "+test=config +cases=build/src_lp/tests/cases",
-      "+test=threshold +seed=2 +cases=build/src_lp/tests/cases",
-      "+test=malformed +cases=build/src_lp/tests/cases",
-      "+test=reset +seed=3 +cases=build/src_lp/tests/cases",
-      "+test=sequence +seed=5 +cases=build/src_lp/tests/cases",
-      "+test=busy +seed=4 +cases=build/src_lp/tests/cases",
-      "+test=ties +cases=build/src_lp/tests/cases",
-      "+test=partitions +cases=build/src_lp/tests/cases",
-      "+test=reference +cases=build/src_lp/tests/cases"
+      "+test=workload +cases=tests/cases/part",
+      "+test=lanes +cases=tests/cases/part",
+      "+test=chain +cases=tests/cases/part",
+      "+test=config +cases=tests/cases/part",
+      "+test=reset +cases=tests/cases/part",
+      "+test=reference +cases=tests/cases/part"
     ]
   },
   "spec": "doc/plan.rst",
@@ -76,7 +57,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_frame_cycles",
+    "figure": "power_mw",
     "claimed": null
   },
   "lineage": {

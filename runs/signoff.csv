@@ -27,8 +27,6 @@ trg_part_160,setup_slack_ns,0.134408
 trg_part_160,synth_cells,17623
 trg_part_160,timed_endpoints,12272
 trg_part_160,wire_length_um,1.14294e+06
-trg_part_lp,bench_frame_cycles,1056
-trg_part_lp,bench_latency_cycles,1085
 trg_part_lp,cell_area_um2,362789
 trg_part_lp,core_area_um2,757730
 trg_part_lp,die_area_um2,773152

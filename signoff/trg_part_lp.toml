@@ -4,16 +4,6 @@ design = "designs/trg_part_lp.json"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The top's memories, for the bench that tests the partition in place
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # Layout flow
 [files]
 synth = "build/trg_part_lp/synth/trg_part.v"
@@ -142,13 +132,9 @@ driver = "sg13g2_buf_4"
 figure = "power_mw"
 max = 21.5
 
-# The frame interval and latency of release 2.1, exactly
-[[goal]]
-figure = "bench_frame_cycles"
-min = 1056
-max = 1056
-
-[[goal]]
-figure = "bench_latency_cycles"
-min = 1085
-max = 1085
+# The frame interval and latency of release 2.1 stay exact goals at
+# trg_top_lp, where the block's bench measures them. The partition's own
+# bench cannot measure them: its chain marks and frame spacing follow the
+# inputs that it replays, so a lane stage a cycle late would not move them.
+# The partition's equality with release 2.1 rests on the bench's per-cycle
+# comparison with the reference model at every port.
