@@ -1019,10 +1019,10 @@ R1, R2  The grade places the 2.1 logic     not applicable            -
         release 2.1.
 R3      The sequence run of the 2.1        bench ``test=sequence``   test closed;
         patch's bench has had the case     since release 2.4, on     flag not
-        since release 2.4, on the          ``trg_part_lp`` and       taken
-        derivative's levels as on the      ``trg_top_lp``
-        other levels with the 2.1
-        function. The flag in bit 59
+        since release 2.4, on the          ``trg_top_lp`` (and on    taken
+        derivative's levels as on the      ``trg_part_lp`` in 2.4;
+        other levels with the 2.1          since 2.5 that level has
+        function. The flag in bit 59       a bench of its own)
         stays out, as in section 5.
 ======= ================================== ========================= ===========
 
@@ -1134,7 +1134,56 @@ F9      The change stage splits every net  the floorplan check of    closed
 R1, R2  The derivative is laid out anew,   not applicable            -
         so the spare group of R1 and the
         tap of R2 do not exist in it.
-R3      A bench case of a reset after      none                      open
-        record 15 with a committed frame
-        would change the locked patch.
+R3      The block bench's sequence run     bench ``test=sequence``   test closed
+        has the case since release 2.4,    on ``trg_top_lp`` since
+        as section 7 states.               release 2.4
 ======= ================================== ========================= ===========
+
+10 Review of the partition testbench
+====================================
+
+Release 2.5 gives the derivative's partition a testbench of its own
+(specification section 20). The architecture's design review, in its
+part "Design review of the partition testbench (release 2.5)", found
+four faults in the plan for it, B1 to B4. Each was fixed in the plan
+before the bench was written, and each has the test or run below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+B1   A bench that checks every     high     The function runs hold         sign-off gatesim of
+     output in every cycle,                 ``scan_en`` low and leave the  ``trg_part_lp``: all six
+     ``scan_out`` included, fails           scan outputs unchecked         runs pass on the
+     every gate-level run: the              (interface section 3.5); the   synthesized and the final
+     RTL ties ``scan_out`` low,             scan shift check covers the    netlist, from three random
+     but in the final netlist it            chains.                        starts and from all ones
+     follows the last flop of its                                          (12 of 12); make checks
+     chain. CI runs no gate-level                                          GRADE=_lp (scan shift)
+     simulation, so only a whole
+     sign-off run shows it.
+B2   The interface allowed an      medium   Interface section 3.4 states   every run of the partition
+     access in every cycle. An              seven input rules (reset,      bench with its rule checks
+     access during pass 0 makes             test_mode, center, window,     quiet; make
+     the next swap load pass-0              chain, access, pass) before    check-part-rules: six
+     words for pass 1, and a chain          any case was written, and the  clean runs and seven
+     word with no center                    bench checks them on its own   broken drivers, each
+     ``PART_DELAY`` cycles before           drivers.                       failing on its own rule
+     merges a key that the
+     derivative holds and 2.1
+     reloads.
+B3   Only survivors 5 and 12 can   medium   The plan counts on 5 and 12    sign-off mutants of
+     be shown by legal inputs; 8,           (27 of 30). 8, 16 and 20 stay  ``trg_part_lp``: 5, 12,
+     16 and 20 need a chain word            listed with these reasons; no  100 and 111 caught by the
+     right after a short reset, a           case uses a forbidden input.   ``reset`` run
+     swap within three cycles of
+     an access, or ``test_mode``
+     high at an edge.
+B4   The partition's exact cycle   low      The goals stay at              sign-off goals of
+     goals would measure the                ``trg_top_lp``, where the      ``trg_top_lp`` (1,056 and
+     stimulus: its chain marks and          block measures them; the       1,085 cycles); the
+     frame spacing follow the               partition's configuration      partition bench's
+     replayed inputs, and would             drops them with the reason in  per-cycle comparison with
+     not move if a lane stage were          a comment.                     the model
+     a cycle late.
+==== ============================= ======== ============================== ==========================
+

@@ -369,7 +369,7 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 18, made from a clean checkout, no port differed by more than
+section 19, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
@@ -403,7 +403,7 @@ Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 18, ``make signoff`` took 48 minutes from the clean
+section 19, ``make signoff`` took 48 minutes from the clean
 checkout to the last check, and the manifest gives sign-off's extraction
 for all six SPEF files.
 
@@ -613,7 +613,40 @@ reset in test mode does (section 10 of the specification): with
 with no clock edge, and leaves it as a functional reset does. A tester or
 chip controller that uses that reset may rely on it.
 
-17 Known limits
+17 Release 2.5, the derivative partition's own bench
+=====================================================
+
+Release 2.5 gives the derivative's partition a testbench of its own and
+changes nothing for the chip. The RTL, constraints, layouts and hand-off
+views of every level are those of releases 2.1 to 2.3, and the final DEFs
+of all seven levels equal their release builds. The derivative's
+partition now signs off on that bench, with its power judged on the
+block's workload replayed at its ports (19.148 mW, as in place).
+
+The interface now states the partition's input rules (interface section
+3.4) and the value of every functional output in every cycle (section
+3.5). In the block, the top and the west neighbour keep every rule; a
+design that places ``trg_part`` or ``trg_part_lp`` under another driver
+must keep them too:
+
+- ``col_in_valid``, ``chain_in_valid`` and ``cfg_sel`` low during a reset,
+  and a functional reset of at least three edges;
+- ``test_mode`` low at every rising edge;
+- ``col_in_center`` only with ``col_in_valid``, and a center only after
+  six valid columns since the last reset;
+- a chain word exactly ``PART_DELAY`` (7) edges after a valid center
+  column, with no reset between;
+- a configuration access only while the partition is idle, between
+  frames, and never with or within eight edges after a valid column;
+- passes in the order 0, 1, 2, with pass 0 after every reset or access,
+  each at least ``LOAD_WAIT`` (16) edges after the last reset, access or
+  pass start.
+
+The interface used to say that the partition takes an access in every
+cycle; an access inside a frame restarts the weight load with pass 0 and
+gives the next pass the wrong words. The block never made one.
+
+18 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -628,7 +661,7 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-18 Runs
+19 Runs
 =======
 
 The figures of sections 2 to 13 come from one run, the release run of 2.1, in which

@@ -200,8 +200,8 @@ weights.
 
 An access is one cycle in which ``cfg_sel`` is high. ``cfg_write``,
 ``cfg_addr`` and, for a write, ``cfg_wdata`` are valid in that cycle and
-ignored in every other. The partition can take an access in every cycle.
-The cycles of one access, counted from the cycle with ``cfg_sel`` high,
+ignored in every other. The partition takes an access in any cycle in
+which it is idle, back to back too, as section 3.4 states. The cycles of one access, counted from the cycle with ``cfg_sel`` high,
 are given below.
 
 ===== =================================================================
@@ -223,6 +223,80 @@ load with pass 0. The top drives the spine from registers in
 ``cfg_ctrl``, sends one access for each configuration packet, and waits
 for ``cfg_rvalid`` before it answers a read. A register added in the spine
 therefore delays an access but changes no rule here.
+
+3.4 Input rules
+---------------
+
+The partition computes its outputs as sections 3.2, 3.3 and 3.5 state
+only while its inputs keep the rules below. The top and the west
+neighbour keep them in the block: ``col_gen`` drives the first
+partition's column and chain, each partition passes both on one cycle
+later and unchanged, and ``cfg_ctrl`` drives the spine. The block
+bench's workload run keeps every rule at ``u_part0``'s inputs, which the
+partition testbench shows by replaying those inputs with its rule checks
+on (specification section 20). An edge below is a rising edge of
+``clk`` at which ``rst_n`` is high, and a reset is an edge with
+``rst_n`` low or a reset in test mode between two edges.
+
+========= ==================================================================
+Rule      Statement
+========= ==================================================================
+reset     ``col_in_valid``, ``chain_in_valid`` and ``cfg_sel`` are low at
+          every edge at which ``rst_n`` is low, and during a reset in test
+          mode. A functional reset holds ``rst_n`` low for at least three
+          edges.
+test_mode ``test_mode`` is low at every rising edge. It is high only
+          while ``clk`` is low, around a reset in test mode.
+center    ``col_in_center`` is high only with ``col_in_valid``.
+window    A valid center column follows at least six valid columns since
+          the last reset, so that its window holds no column from before
+          the reset.
+chain     A chain word (``chain_in_valid`` high) comes exactly
+          ``PART_DELAY`` (7) edges after a valid center column, with no
+          reset between them. Every center may have one.
+access    An access comes only while the partition is idle: not with a
+          valid column, not within ``PART_DELAY`` + 1 edges after one
+          (unless a reset came between), not with a chain word still to
+          come, and not inside a frame, that is only after the frame's
+          last pass (pass 2) has started or after a reset or access.
+pass      A pass starts at a valid column with ``col_in_pass_first``
+          high. Pass 0 follows a reset or an access, and pass p + 1
+          (mod 3) follows pass p, each at least ``LOAD_WAIT`` (16) edges
+          after that reset, access or pass start.
+========= ==================================================================
+
+Besides these, any input may take any value in any cycle: ``col_in_data``
+and ``col_in_pass`` while ``col_in_valid`` is low, ``col_in_pass_first``
+while ``col_in_valid`` is low, the chain fields while ``chain_in_valid``
+is low, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` while
+``cfg_sel`` is low. Template words written once stay through any reset,
+since the template memory has none. A frame may be cut by a reset at any
+edge. The pass and access rules make each pass's lanes hold the words
+pass × 8 to pass × 8 + 7 as they stand at the pass start: every access
+and every reset restarts the weight load with pass 0, and each pass start
+loads the next pass, in ``LOAD_WAIT`` cycles at most.
+
+3.5 Outputs in every cycle
+--------------------------
+
+Every functional output has a value in every cycle, valid or not. The
+scan outputs are left out: the layout flow drives them from its chains,
+and they carry the last flop of each chain in function mode.
+
+- While ``rst_n`` is low, and from its rise to the next rising edge, every
+  functional output is 0: ``col_out_*``, the chain outputs, ``cfg_rvalid``
+  and ``cfg_rdata``. A reset in test mode sets them to 0 at once and they
+  stay 0 until the next rising edge.
+- After every other edge, ``col_out_*`` and the chain marks equal the
+  inputs taken at that edge, whether valid or not.
+- After an edge that took a valid chain word, ``chain_out_score`` and
+  ``chain_out_tnum`` carry the merged word of section 3.2; after any other
+  edge they equal ``chain_in_score`` and ``chain_in_tnum`` taken at that
+  edge.
+- ``cfg_rvalid`` is high after the third edge following the edge that
+  took a read access, with no reset between, and low after every other
+  edge. ``cfg_rdata`` carries the memory word then and is 0 otherwise.
+  A reset cuts every read whose response has not yet left.
 
 4 Registers
 ===========

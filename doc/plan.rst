@@ -1583,7 +1583,9 @@ Its levels are listed below.
 Level           Module       Sources and bench
 =============== ============ ===============================================
 ``trg_part_lp`` ``trg_part`` the 2.1 sources with the release 2.3 patch,
-                             tested in place by the 2.1 patch's bench
+                             tested in place by the 2.1 patch's bench up to
+                             release 2.4, and by a bench of its own at its
+                             ports since release 2.5 (section 20)
 ``trg_top_lp``  ``trg_top``  the same patched copy, tested by the same bench;
                              the partition's files by the paths of the
                              partition's run
@@ -1680,8 +1682,11 @@ synthesized area rounds the floorplan's estimate up by one step of width.
 18.5 Equality with release 2.1
 ------------------------------
 
-Both configurations bound the frame interval to exactly 1,056 cycles and
-the latency to exactly 1,085 cycles, the figures of release 2.1. These
+The configuration of ``trg_top_lp`` bounds the frame interval to exactly
+1,056 cycles and the latency to exactly 1,085 cycles, the figures of
+release 2.1; up to release 2.4 that of ``trg_part_lp`` did too, and since
+release 2.5 the partition rests on its own bench's per-cycle comparison
+with the model (section 20). These
 figures are set by the top's sequencing and the column and chain path,
 so the goals catch a change there. A wrong enable or stage clock leaves
 them as they are and corrupts scores instead, which the assertions below
@@ -1799,3 +1804,162 @@ the record of the release. ``trg_part_lp`` stays at 25 of 30, against
 26, because five of its survivors change the partition only at its own
 ports, which the block's ports cannot show.
 
+
+20 The derivative's partition bench (release 2.5)
+=================================================
+
+Release 2.5 gives the derivative's partition, ``trg_part_lp``, a
+testbench of its own at its ports, ``tb/part_tb.sv``, so that every cycle
+of its outputs counts. In place, behind the block's ports, five of its
+mutants changed only the partition's own ports, where the next partition
+or the open column outputs of the last copy hid them, and the level
+stayed at 25 of 30 on its mutant check.
+
+What changes: the new bench, its cases (``tests/cases/part``) and their
+generator (``model/make_part_cases.py``, with the harness
+``model/record_part_inputs.sv``), the design file and the sign-off
+configuration of ``trg_part_lp`` where they name the bench, its data, its
+goals and the top's memories, the interface's text on the partition's
+input rules and outputs (interface sections 3.3 to 3.5), the pending rows
+and the records. What stays: the RTL and the RTL hunks of both patches,
+the model's behaviour, the block bench and its cases, the constraints, the
+flow, every layout, and the other six levels' configurations. The final
+DEFs of all seven levels equal their release builds.
+
+20.1 Input rules
+----------------
+
+The interface's section 3.4 states seven rules for the partition's
+inputs (reset, test_mode, center, window, chain, access, pass) before any
+case was written, and section 3.5 states every functional output's value
+in every cycle, during a reset and right after it. The rules are those
+that the top and the west neighbour keep in the block. The bench checks
+each rule on its own drivers at every rising edge, and a broken rule
+fails the run. ``make check-part-rules`` runs each of the six runs clean
+under the simulator, with no rule broken, and runs the workload seven
+times with ``+break=RULE``, a driver broken on purpose for one rule; each
+must fail on its own rule's check.
+
+The workload run replays the inputs that ``u_part0`` takes in the block
+bench's workload run, so the rule checks staying quiet there shows that
+the block keeps them in that run. The block bench's other runs were not
+replayed through the rule checks.
+
+20.2 The bench
+--------------
+
+The bench drives each cycle's inputs after the falling edge and checks the
+outputs at the next falling edge. Expected values come from two sources
+and never from a simulation of the RTL:
+
+- the reference model (``Template``, ``score`` and ``result_key``) applied
+  by the generator to each center's window, the seven latest valid
+  columns, with the pass's eight template words, which gives the merged
+  chain word of every valid chain word, and the template memory's words,
+  which give every read's data;
+- the interface's statements, which the bench applies to its own inputs:
+  the column outputs and chain marks one edge later, the chain score and
+  number passed on unchanged while not valid, the read response three
+  edges after the access's edge, and 0 on every functional output during
+  a reset and until the next rising edge after it.
+
+Idle cycles carry random column data, passes, chain words, marks and
+spine fields, which the partition passes on or ignores, so that the
+outputs are judged on changing values in every cycle. The scan outputs
+are not checked and ``scan_en`` is low in every run, since the layout
+flow drives them from its chains (design review, finding B1); the scan
+shift check covers them. The bench has a watchdog of 40,000 cycles, and
+the partition's own assertions of section 18.5 run in every cycle.
+
+============= ======= =====================================================
+Run           Cycles  Inputs
+============= ======= =====================================================
+``workload``  9,950   ``u_part0``'s inputs in the block bench's workload run,
+                      edge for edge (6,144 chain words)
+``lanes``     5,500   each lane in turn holds the one template with
+                      weights among zero templates and wins every center;
+                      pass 0's winner weighs every term 3; each number is
+                      used as it is and with every bit inverted
+``chain``     2,960   chain words from the west that win and lose on score,
+                      tie on score and win or lose on the number, or equal
+                      the lane's key; lanes with equal weights, where the
+                      lower number wins (562 local wins, 311 score ties)
+``config``    1,016   all 64 words written and read back to back, writes
+                      and reads of the same word 0 to 2 cycles apart,
+                      reads between frames (119 read responses)
+``reset``     4,146   frames cut by a functional reset of 3 to 6 cycles or
+                      by a reset in test mode, at any column and just after
+                      a pass start; reads cut by a reset 0 to 3 cycles after
+                      the access (11 resets in test mode)
+``reference`` 5,548   the reference templates of each of the four
+                      partitions on shower and bright images
+============= ======= =====================================================
+
+All six runs together simulate 0.17 s of sign-off's RTL time, far
+inside the command's 40 seconds.
+
+20.3 Workload and power
+-----------------------
+
+The generator takes the workload's inputs from a simulation of the block
+bench's workload run on the derivative's sources, in which the harness
+writes ``u_part0``'s inputs at each rising edge (``make part-cases``;
+``make check-part-cases`` repeats it and compares the files). The run
+ends at the same time as the block's, 69,650 ns, so the partition's power
+comes from the same activity as in place.
+
+===================================== =============== ====================
+Figure                                In place (2.3,  Own bench (2.5)
+                                      2.4)
+===================================== =============== ====================
+``trg_part_lp`` ``power_mw``          19.148 mW       19.148 mW
+goal                                  21.5 mW         21.5 mW
+workload time                         69,650 ns       69,650 ns
+===================================== =============== ====================
+
+20.4 Coverage and mutants
+-------------------------
+
+On this bench alone, the partition's RTL is covered at 100% of its lines
+(167 of 167) and branches (51 of 51), as in place. The draw is that of
+release 2.3, unchanged: no seed, kept module, extra bench or exclusion.
+
+================ ================ =================== =====================
+Draw             In place (2.4)   Own bench (2.5)     Caught anew
+================ ================ =================== =====================
+all modules      25 of 30         27 of 30            5 and 12, the hop's
+                                                      ``col_out_center`` and
+                                                      ``col_out_pass``
+                                                      without reset
+control          18 of 20         20 of 20            100 (``col_out_pass_
+                                                      first`` without reset)
+                                                      and 111
+                                                      (``read_pending``
+                                                      without reset)
+================ ================ =================== =====================
+
+Every mutant caught in place stays caught. The reset run catches the four
+new ones: a reset in test mode or a functional reset leaves the hop's
+center or pass outputs at 1, and a reset in test mode cuts a read whose
+``read_pending`` then raises ``cfg_rvalid``. Three survivors remain, each
+of which shows only under an input that the rules forbid (design review,
+finding B3), and no case uses one:
+
+- 8, ``center_stage`` without reset: a chain word right after a reset of
+  three or four cycles, which the chain rule forbids;
+- 16, ``read_valid[0]`` stuck at 1 in shadow gate 1's enable: a pass start
+  within three cycles of an access, which the pass rule forbids;
+- 20, ``test_mode`` stuck at 0 at shadow gate 4's test pin: ``test_mode``
+  high at a rising edge, which the test_mode rule forbids.
+
+20.5 Cycle goals
+----------------
+
+The frame interval and latency stay exact goals of ``trg_top_lp`` (1,056
+and 1,085 cycles), where the block measures them. A partition bench
+cannot measure them: the merge passes the chain marks on one cycle later,
+so the interval and latency at its chain output follow the replayed
+inputs and would not move if a lane stage were a cycle late (design
+review, finding B4). The partition's configuration drops both goals with
+that reason, and its equality with release 2.1 rests on the per-cycle
+comparison with the model at its ports.
