@@ -644,7 +644,9 @@ must keep them too:
 
 The interface used to say that the partition takes an access in every
 cycle; an access inside a frame restarts the weight load with pass 0 and
-gives the next pass the wrong words. The block never made one.
+gives the next pass the wrong words. The block makes none: ``in_rx``
+takes a configuration packet only while the engine is idle, which was
+read in the RTL, and the replayed workload run keeps every rule.
 
 18 Known limits
 ===============
