@@ -280,7 +280,12 @@ loads the next pass, in ``LOAD_WAIT`` cycles at most.
 --------------------------
 
 Every functional output has a value in every cycle, valid or not. The
-scan outputs are left out: the layout flow drives them from its chains,
+values below are those of the release's registers, and they are what the
+partition's readers need: the next partition takes a column or chain
+word with its valid low as none, the result store takes a chain word
+only with ``chain_out_valid`` high, and ``cfg_ctrl`` combines the four
+partitions' read data with an OR, so each must be 0 outside its response.
+The scan outputs are left out: the layout flow drives them from its chains,
 and they carry the last flop of each chain in function mode.
 
 - While ``rst_n`` is low, and from its rise to the next rising edge, every
