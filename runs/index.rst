@@ -98,6 +98,19 @@ part  2026-12-24 2.4 clean, lp      +0.626  0     +0.114 0        0     362,789 
 top   2026-12-24 2.4 clean, lp      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.4.rst``
 part  2026-12-24 2.4 release, 2.0   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.4.rst``
 part  2026-12-24 2.4 release, 160   +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.4.rst``
+part  2026-12-24 2.5 working, lp    +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 working, lp    +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 clean, 2.0     +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, 2.0     +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, 2.1     +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 clean, 160     +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, 160     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 clean, lp      +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, lp      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 release, 2.0   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 release, 160   +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 release, lp    +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 release, lp    +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
 ===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
