@@ -1,0 +1,89 @@
+{
+  "top": "trg_top",
+  "files": [
+    "build/src_lp/rtl/trg_pkg.sv",
+    "build/src_lp/rtl/cand_sort.sv",
+    "build/src_lp/rtl/cfg_ctrl.sv",
+    "build/src_lp/rtl/clk_gate.sv",
+    "build/src_lp/rtl/col_gen.sv",
+    "build/src_lp/rtl/fs_ctrl.sv",
+    "build/src_lp/rtl/in_corr.sv",
+    "build/src_lp/rtl/in_rx.sv",
+    "build/src_lp/rtl/mem_bank.sv",
+    "build/src_lp/rtl/mem_corr.sv",
+    "build/src_lp/rtl/mem_result.sv",
+    "build/src_lp/rtl/mem_template.sv",
+    "build/src_lp/rtl/out_fmt.sv",
+    "build/src_lp/rtl/part_cfg.sv",
+    "build/src_lp/rtl/part_hop.sv",
+    "build/src_lp/rtl/part_lane.sv",
+    "build/src_lp/rtl/part_merge.sv",
+    "build/src_lp/rtl/part_weights.sv",
+    "build/src_lp/rtl/part_window.sv",
+    "build/src_lp/rtl/res_store.sv",
+    "build/src_lp/rtl/reset_sync.sv",
+    "build/src_lp/rtl/trg_part.sv",
+    "build/src_lp/rtl/trg_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.0,
+      "target_ns": 7.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "trg_tb",
+    "files": [
+      "build/src_lp/tb/trg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/src_lp/tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload +cases=build/src_lp/tests/cases",
+      "+test=latency +cases=build/src_lp/tests/cases",
+      "+test=config +cases=build/src_lp/tests/cases",
+      "+test=threshold +seed=2 +cases=build/src_lp/tests/cases",
+      "+test=malformed +cases=build/src_lp/tests/cases",
+      "+test=reset +seed=3 +cases=build/src_lp/tests/cases",
+      "+test=sequence +seed=5 +cases=build/src_lp/tests/cases",
+      "+test=busy +seed=4 +cases=build/src_lp/tests/cases",
+      "+test=ties +cases=build/src_lp/tests/cases",
+      "+test=partitions +cases=build/src_lp/tests/cases",
+      "+test=reference +cases=build/src_lp/tests/cases"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/src_lp/model/trg_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "trg_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/trg_top/top.mk",
+    "sdc": [
+      "constraints/trg_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,69 @@
+# Block top level, folded derivative: limits from the specification.
+# The power-recovered block at 7.0 ns in a near-square outline for a slot
+# with both neighbours to its west; the port budgets of those neighbours
+# are unchanged, and the outline is new.
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 20000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "TopMetal2"
+top_supply_layer = "TopMetal2"
+
+# The reset's bound across its synchronizer is one period
+[timing]
+max_delay_ns = 7.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 1450
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 1470
+
+# Folded outline: four released partitions in two rows at 54%, the top's
+# fences at 52%, with memories on end in the west column and room for
+# the column and the turn channel
+[[goal]]
+figure = "die_area_um2"
+max = 5000000
