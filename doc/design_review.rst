@@ -1187,3 +1187,53 @@ B4   The partition's exact cycle   low      The goals stay at              sign-
      a cycle late.
 ==== ============================= ======== ============================== ==========================
 
+
+11 Review of the folded derivative
+==================================
+
+Release 3.0 folds the power-recovered block into a near-square outline
+(specification section 21). The architecture's design review, in its
+part "Design review of the folded derivative (release 3.0)", worked the
+plan's first cut against the requirements, the specification's
+floorplan, outline and budget sections, the 4:1 top's floorplan and
+clock scripts, the partition's budgets, the 2.3 records and the kit's
+memory abstracts. It found four faults, O1 to O4. Each was fixed in the
+plan, and each has the run below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+O1   The first cut left the top    high     Each fence is sized from its   the floorplan run of the
+     1.22 million um2 in a 470 um           measured cells and memories    folded top, the
+     column (die 2,083 x 2,132 um,          at 52%, with the memories on   utilization check on its
+     goal 4.6 million um2). The             end: a column of 722.40 um, a  routed layout and sign-off's
+     nine memories (548,399 um2)            die of 2,334.72 x 2,131.92 um  die-area goal
+     and the cells that the 4:1             and an area goal of 5,000,000
+     derivative routed with                 um2 (21.1, 21.3).
+     (284,585 um2) already fill
+     68% of it, and the input
+     region's memories alone
+     68.6% of that region.
+O2   Laid flat, a memory leaves    high     The input memories stand on    global routing of the
+     only east-west Metal5 over             end in two pin-facing pairs of folded top with no
+     it, but the fold turns the             columns around 60 um lanes,    overflow, and its
+     column's traffic north-south:          where Metal2 and Metal4 run    congestion map in the
+     about 220 nets must pass a             free and Metal5 crosses the    layout record
+     row of banks with 210 tracks           memories (21.4).
+     in the lane and halos.
+O3   ``u_part3``'s chain word and  low      A repeater stands by each of   sign-off's slew and
+     eight scan outputs leave 17            those pins, and ``res_store``  capacitance checks and the
+     to 180 um above the spine,             stands in the output fence's   flat timing script on the
+     below the result store, and            east strip below the store,    routed top
+     would drive 118 to 281 um of           facing the band (21.3).
+     top wire (20 to 49 fF) from
+     drivers sized for 10 fF.
+O4   The allowance for the turn    medium   The partition's budgets are    ``trg_part_lp``'s sign-off
+     dropped the 0.20 ns derate.            derived again from its         run with the new set and the
+     The released set (7.40 ns)             measured arrivals, one set for flat timing script on
+     leaves 0.10 ns of wire, and            all eight placements, and the  every hop of the folded
+     the turn, about 490 um with            released layout is checked     top
+     a repeater, takes about 0.35           against it with its DEF
+     ns at slow, so no floorplan            unchanged (21.9).
+     could meet the set there.
+==== ============================= ======== ============================== ==========================

@@ -1963,3 +1963,542 @@ inputs and would not move if a lane stage were a cycle late (design
 review, finding B4). The partition's configuration drops both goals with
 that reason, and its equality with release 2.1 rests on the per-cycle
 comparison with the model at its ports.
+
+21 The folded derivative (release 3.0)
+======================================
+
+Release 3.0 folds the power-recovered block into a near-square outline,
+for a chip slot that has the pixel receiver and the readout both to its
+west. The function, RTL, bench and partition layout are those of release
+2.3, cycle for cycle, and the block reads the same REVISION (0x0201).
+Only the top is laid out anew: its floorplan, pins, fences, power grid,
+H-tree and spine, scan order, checks and views. The level is listed
+below.
+
+=================== ============ ==========================================
+Level               Module       Sources, partition and bench
+=================== ============ ==========================================
+``trg_top_folded``  ``trg_top``  the sources and bench of ``trg_top_lp``
+                                 (section 18), with ``trg_part_lp`` as
+                                 released: its GDS, abstract and Liberty
+                                 from its own build, whose final DEF keeps
+                                 the 2.3 digest
+=================== ============ ==========================================
+
+The clock, its modes and uncertainty, the derate and the top's port
+budgets are those of sections 12.3 and 13 at 7.0 ns. The partition's
+budgets are derived again in section 21.9. The folded top has its own
+floorplan and H-tree scripts and shares the grid, placement, routing and
+repair scripts of the 4:1 top. Every released layout stays as it is, and
+the final DEFs of the seven released levels equal their release digests.
+
+21.1 Outline
+------------
+
+The partitions stand in two rows of two, south and north of a spine that
+runs east from a west column. The column holds the top's input and
+output regions. The column stream runs east through the south row
+(``u_part0``, ``u_part1``), turns north in a channel along the east edge
+of both rows, and runs west through the north row (``u_part2``,
+``u_part3``) back to the column. The floorplan script derives the
+outline from the synthesized netlist, and the figures below are those of
+the floorplan run of the folded top.
+
+Each fence needs its cells and memories at 52%. The cells are counted at
+their scan twins' area and grown by the factor that the routed 4:1
+derivative showed in the same fence, which covers the clock tree, repair
+and hold buffers. Memories count at their full area. The needs are
+listed below.
+
+================ ======= ================= ============== =================
+Fence            Growth  Cells, grown      Memories (um2) Need at 52%
+                         (um2)                            (um2)
+================ ======= ================= ============== =================
+``fence_input``  1.55    173,413           452,132        1,202,972
+``fence_output`` 1.85    73,004            96,267         325,520
+``fence_config`` 1.80    38,234            0              73,527
+================ ======= ================= ============== =================
+
+The configuration fence lies in the spine east of the column and in the
+turn channel (section 21.3). The spine there holds 1,596.96 x 90.72 =
+144,876 um2, twice the fence's need, and the script stops if the need is
+larger. The input and output fences share the column, whose width is
+their need over the core's height, (1,202,972 + 325,520) / 2,116.80 =
+722.08 um, rounded up to a whole site, 722.40 um. The memories on end
+would need at least 703.88 um: four columns of 136.97 um, two lanes of
+60 um, 12 um west of the first column, 12 um between the back-to-back
+columns and 12 um of halo toward ``u_part0``. The fences' need therefore
+sets the width.
+
+The outline's sizes are given below.
+
+=================== ========================= ================================
+Item                Size (um)                 Derivation
+=================== ========================= ================================
+core margins        7.68 west and east,       16 sites and 2 rows, as in 2.0
+                    7.56 south and north
+west column         722.40                    need of the input and output
+                                              fences
+partition           763.20 x 1,013.04         as released
+channel             30.24                     as the 4:1 top's channels
+turn channel        40.32                     the turn's 98 nets north-south
+                                              and their repeaters
+spine               90.72                     24 rows, as in section 16.2
+core                2,319.36 x 2,116.80       560 rows of 4,832 sites
+die                 2,334.72 x 2,131.92       4,977,436 um2, aspect 1.095
+=================== ========================= ================================
+
+The die is 2 x 7.68 + 722.40 + 2 x 763.20 + 30.24 + 40.32 = 2,334.72 um
+wide and 2 x 7.56 + 2 x 1,013.04 + 90.72 = 2,131.92 um tall. Its area of
+4,977,436 um2 lies within the goal of 5,000,000 um2, which leaves the
+column about 10 um to grow, and its aspect ratio of 1.095 lies within 0.9
+to 1.1. The floorplan script stops if either bound is broken. The chip's
+slot for the block is this outline. The core's 560 rows are 268 beside
+each partition row and 24 in the spine.
+
+A vertical layer offers a track every 0.48 um, so the turn channel gives
+84 tracks on each of Metal2 and Metal4 for the 98 nets that turn, and
+rows for their repeaters (section 21.9). The channel between the
+partition columns carries the boundary nets straight across, as in
+section 14.1. Placement blockages cover it south and north of the spine,
+so it holds no top cell there and each hop across it stays register to
+register.
+
+21.2 Partitions
+---------------
+
+The partitions' places follow, with each outline's south-west corner
+(floorplan run).
+
+=========== ===== ========= ========= ====== ============== ==============
+Instance    Row   x (um)    y (um)    Orient Column enters  Column leaves
+=========== ===== ========= ========= ====== ============== ==============
+``u_part0`` south 730.08    7.56      MX     west           east
+``u_part1`` south 1,523.52  7.56      MX     west           east
+``u_part2`` north 1,523.52  1,111.32  MY     east           west
+``u_part3`` north 730.08    1,111.32  MY     east           west
+=========== ===== ========= ========= ====== ============== ==============
+
+MX mirrors a partition about its east-west axis, so the south row keeps
+its west and east edges and turns the partition's own south edge north,
+onto the spine. MY mirrors it about its north-south axis, so the north
+row keeps its south edge on the spine and swaps west and east, and the
+stream runs west. In both rows the spine therefore faces the edge that
+carries ``clk``, the ``cfg_*`` ports, ``rst_n``, ``scan_en`` and
+``test_mode``. The 98-pin bands of the side edges lie 17.22 to 180.18 um
+from that edge, and so 17 to 180 um from the spine in both rows: from
+840.42 to 1,003.38 um in the south row and from 1,128.54 to 1,291.50 um
+in the north row.
+
+Each partition's ``clk`` pin stands at the middle of its spine edge, at
+x = 1,111.68 um for ``u_part0`` and ``u_part3`` and x = 1,905.12 um for
+``u_part1`` and ``u_part2``. MY reverses the order of the other spine
+pins along the edge, so they stand 97 to 416 um from the west end of a
+north-row outline and 347 to 666 um from that of a south-row outline.
+All spine pins lie between x = 827.52 um (``u_part3``) and 2,189.28 um
+(``u_part1``), so a controller in the middle of that stretch lies within
+681 um of every one, where the 4:1 top's lay up to 1.5 mm from one
+(section 12.4).
+
+The column and chain hops are listed below.
+
+=========================== ===================================== ===========
+Hop                         Route                                 Wire
+=========================== ===================================== ===========
+``col_gen``, ``u_part0``    from the input fence into the west    top area
+                            band, below the spine
+``u_part0``, ``u_part1``    across the channel at equal heights   30.24 um
+``u_part1``, ``u_part2``    east into the turn channel, north     about
+                            across the spine and back west into   490 um,
+                            ``u_part2``'s east band               farthest
+                                                                  bit
+``u_part2``, ``u_part3``    across the channel at equal heights   30.24 um
+``u_part3``, output fence   west from the band above the spine    top area
+                            into the output fence's east strip
+=========================== ===================================== ===========
+
+In the turn, a bit leaves ``u_part1`` at a height d below the spine and
+enters ``u_part2`` at d above it, so its wire runs 2d + 90.72 um north,
+451 um for the farthest bit at 180 um, and about 490 um with the jogs
+into and out of the channel. The column outputs of ``u_part3`` reach no
+register, as on the 4:1 top.
+
+21.3 Fences
+-----------
+
+The column holds the input region in its south part and a north-west
+block, and the output region in a north strip and an east strip. Every
+top unit stands in the fence of section 14.6. The boxes follow, in um
+from the die's south-west corner (floorplan run).
+
+================ ============================ =================== =================== ===========
+Fence            Box                          x (um)              y (um)              Area (um2)
+================ ============================ =================== =================== ===========
+``fence_input``  column up to the spine's top 7.68 to 730.08      7.56 to 1,111.32    797,356
+``fence_input``  north-west block             7.68 to 502.11      1,111.32 to         405,561
+                                                                  1,931.58
+``fence_output`` north strip                  7.68 to 730.08      1,931.58 to         139,264
+                                                                  2,124.36
+``fence_output`` east strip, down to the      502.11 to 730.08    1,111.32 to         186,995
+                 spine                                            1,931.58
+``fence_config`` spine east of the column     730.08 to 2,327.04  1,020.60 to         144,876
+                                                                  1,111.32
+``fence_config`` turn channel, south          2,286.72 to         7.56 to 1,020.60    40,846
+                                              2,327.04
+``fence_config`` turn channel, north          2,286.72 to         1,111.32 to         40,846
+                                              2,327.04            2,124.36
+================ ============================ =================== =================== ===========
+
+The east strip's west edge lies a 60 um lane and the result store's halo
+west of the store: 730.08 - 25 - 136.97 - 6 - 60 = 502.11 um. The north
+strip's foot is placed so that the output fence meets its need, rounded
+down to a row, at 1,931.58 um, which gives the fence 326,259 um2. The
+input fence takes the rest of the column, 1,202,917 um2, within 0.01% of
+its need. The configuration fence holds 226,568 um2 against its need of
+73,527 um2, because the spine's height is set by its routing (section
+16.2) and the turn channel's width by the turn.
+
+The output fence holds the result store on end in the east strip, 25 um
+from ``u_part3``. Below the store, the strip is 228 um wide and 284 um
+tall, to the store's halo at 1,395.53 um, and faces ``u_part3``'s west
+band. It holds ``res_store`` and a repeater by each output pin of
+``u_part3`` that leaves for the output fence, the chain word and the
+eight scan outputs (design review, finding O3). The north strip lies
+along the ``cand_*`` pins. The input fence holds the eight memories with
+their lanes and the pixel gap, and the column's east side faces
+``u_part0``'s west band, where ``col_gen``'s outputs enter. In the
+placement of the folded top, the input side's cells gather in the lanes,
+the gap and the column's spine rows, and the north-west block holds few
+of them.
+
+The configuration fence holds ``cfg_ctrl`` and the buffers of the
+configuration bus in the spine. The repeaters of the turn stand in the
+turn channel, and like every cell of no unit they join the fence in
+which they stand (section 14.6).
+
+21.4 Memories
+-------------
+
+Every memory stands on end, as in section 14.2. A flat memory blocks
+Metal1 to Metal4 under it and leaves only east-west Metal5 to cross it,
+while the fold turns the column's traffic north-south. On end, Metal2 and
+Metal4 run free in the lanes between the memories, and Metal5 crosses
+them. The places follow (floorplan run). Columns count from the west.
+
+================== ====== ===== ====== ===== ==================== ====================
+Memory             Column Place Orient Pins  x (um)               y (um)
+================== ====== ===== ====== ===== ==================== ====================
+correction table   1      south R90    east  37.87 to 156.65      22.44 to 439.08
+bank 0             1      north R90    east  19.68 to 156.65      589.08 to 1,009.03
+bank 1             2      south R270   west  216.65 to 353.62     19.13 to 439.08
+bank 2             2      north R270   west  216.65 to 353.62     589.08 to 1,009.03
+bank 3             3      south R90    east  365.62 to 502.59     19.13 to 439.08
+bank 4             3      north R90    east  365.62 to 502.59     589.08 to 1,009.03
+bank 5             4      south R270   west  562.59 to 699.56     19.13 to 439.08
+bank 6             4      north R270   west  562.59 to 699.56     589.08 to 1,009.03
+result store       output north R270   west  568.11 to 705.08     1,401.53 to 2,104.36
+================== ====== ===== ====== ===== ==================== ====================
+
+Columns 1 and 2 face each other across a 60 um lane (156.65 to 216.65
+um), and columns 3 and 4 across a second one (502.59 to 562.59 um).
+Columns 2 and 3 stand back to back, 12 um apart. Each column holds one
+memory below and one above a gap of 150 um at the middle of the south
+row (439.08 to 589.08 um), through which the pixel stream enters from the
+west pins. The correction table is the first memory east of the pixel
+pins. The north memories end 11.57 um below the spine.
+
+The result store, 702.83 um on end, stands 25 um west of ``u_part3`` and
+20 um below the core's north edge, with its pins west toward the lane of
+the east strip.
+
+21.5 Pins
+---------
+
+Every signal pin is on the west edge, on Metal3, with the shapes and
+pitches of release 2.0 (section 14.3): the pins of a bus 2.1 um apart,
+and each scan band of eight pins 3.36 um apart. The pins follow from
+south to north (floorplan run).
+
+======================= ==== ===== ==================== =====================
+Group                   Dir  Pins  y (um)               Facing
+======================= ==== ===== ==================== =====================
+``pix_valid``           in   1     480.48               the memories' gap
+``pix_last``            in   1     482.58               the memories' gap
+``pix_first``           in   1     484.68               the memories' gap
+``pix_data``            in   32    486.78 to 551.88     the memories' gap
+``pix_busy``            out  1     553.98               the memories' gap
+``scan_in``             in   8     557.76 to 581.28     the memories' gap
+``scan_en``             in   1     1,064.28             the spine
+``clk``                 in   1     1,065.96             the spine's middle
+``rst_n``               in   1     1,097.88             the spine
+``test_mode``           in   1     1,104.18             the spine
+``cand_data``           out  64    1,902.18 to 2,034.48 the output fence
+``cand_first``          out  1     2,036.58             the output fence
+``cand_last``           out  1     2,038.68             the output fence
+``cand_valid``          out  1     2,040.78             the output fence
+``scan_out``            out  8     2,044.56 to 2,068.08 the output fence
+======================= ==== ===== ==================== =====================
+
+The floorplan script fixes ``clk`` at the spine's middle and holds each
+functional group to a stretch of the edge: the pixel pins to the gap
+(444.08 to 554.08 um), the reset and test pins to the spine (1,025.60 to
+1,106.32 um) and the candidate pins from 30 um below the output fence's
+north strip to 50 um below the core's north edge (1,901.58 to 2,074.36
+um). Each scan band stands one band pitch above the highest pin of its
+bus, as in 2.0. The north, east and south edges carry only supply pins
+(section 21.7).
+
+21.6 Clock
+----------
+
+The ``clk`` pin is on the west edge at the spine's middle. The root
+buffer stands at the die's center, (1,167.36, 1,065.96) um, which falls
+in the spine, and the wire from the pin to the root is shared by every
+tap. From the root the trunk runs along the spine on TopMetal2, with its
+drops on TopMetal1, to three branch buffers. Each branch buffer drives a
+tap buffer for each of its taps, so every tap is three buffers from the
+pin (root, branch and tap buffer). The branches follow.
+
+========== ========== ==================================== ====================
+Branch     x (um)     Taps                                 Tap buffer y (um)
+========== ========== ==================================== ====================
+column     368.88     input, output                        1,028.16, 1,099.98
+west       1,111.68   ``u_part0``, ``u_part3``, spine west 1,028.16, 1,099.98,
+                                                           1,065.96
+east       1,905.12   ``u_part1``, ``u_part2``, spine east 1,028.16, 1,099.98,
+                                                           1,065.96
+========== ========== ==================================== ====================
+
+The column branch stands at the column's middle, and the region taps are
+points in the column's spine rows. The partition branches stand in the
+spine at the x of the partitions' ``clk`` pins, and their tap buffers
+two rows above the spine's foot and three rows below its top, next to
+the pins. The root is
+about 800, 56 and 740 um from the three branch buffers, so the branches
+are not matched in length. The top's tap buffers are sized instead, as on
+the 4:1 top (section 15.1).
+
+The tree's cells follow.
+
+=================== ============================================================
+Cell                Choice
+=================== ============================================================
+root, branches      ``sg13g2_buf_16``
+partition taps      ``sg13g2_buf_8``
+top taps            ``sg13g2_buf_2`` to ``sg13g2_buf_16``, the size whose delay
+                    lies nearest that of the partitions' tap buffers
+pads                ``sg13g2_buf_4`` between a top tap and its tree, added
+                    until the tree lies within 0.08 ns of the partition's
+                    own tree delay at slow, taken from its Liberty
+region trees        ``sg13g2_buf_4`` to ``sg13g2_buf_16``, clusters of at most
+                    six sinks within 60 um on ``sg13g2_buf_2``, 0.15 ns skew
+                    target, as on ``trg_top_lp``
+=================== ============================================================
+
+A partition hangs on its own tap, a register or memory in the input or
+output fence on that fence's tap, and every other top register, in the
+spine or the turn channel, on the nearer spine tap. A spine tap without
+sinks is removed. The trunk and branches stay on TopMetal1 and
+TopMetal2, and the tree's buffers are held against repair. The tap
+report (section 15.2) holds the spread of the taps to 100 ps at slow,
+and the flat clock script measures the insertion delay and the skew.
+``rst_n``, ``scan_en`` and ``test_mode`` reach the partitions through
+buffer trees in the spine, as on the 4:1 top.
+
+21.7 Power grid
+---------------
+
+The grid is that of section 14.5 in kind and is built by the 4:1 top's
+grid script on the folded outline. Its straps follow. An offset runs
+from the core's south or west edge to the center line of the first
+``VDD`` strap, and each ``VSS`` strap lies one width and one spacing
+beyond its ``VDD`` strap.
+
+========== =========== ========== ============ ========== =========== ======================
+Layer      Direction   Width (um) Spacing (um) Pitch (um) Offset (um) Where
+========== =========== ========== ============ ========== =========== ======================
+Metal1     east-west   0.44                    7.56       0           every row
+TopMetal1  north-south 5.0        5.0          75.6       10.0        column, spine and
+                                                                      channels
+TopMetal2  east-west   6.0        6.0          116.0      6.0         whole die, partitions
+                                                                      included
+TopMetal1  north-south 4.0        4.0          30.0                   over each memory on
+                                                                      end, 4 um halo
+========== =========== ========== ============ ========== =========== ======================
+
+TopMetal1 is closed over the partitions while the grid is built, so the
+top crosses them on TopMetal2 alone, and each TopMetal2 strap joins the
+TopMetal1 pins of the partitions below it. The memory straps join each
+memory's Metal4 stripes by stacked vias, as in section 14.5. The supply
+pins are the strap ends at the die edges, 10 um deep: TopMetal2 on the
+west and east edges and TopMetal1 on the south and north edges. The grid
+run of the folded top made 19 TopMetal2 straps a net, 38 ends each, and
+TopMetal1 ends of the column's and turn channel's straps on the south
+and north edges (20 of ``VDD``, 16 of ``VSS``).
+
+The formula of section 16.3 gives the straps' drop. With the block's
+goal of 116 mW, 96.7 mA a net at 1.2 V, fed from both ends of 19 straps
+of 6.0 um (114 um a net) and 2,334.72 um long, the middle of the die
+drops 96.7 mA x 0.0145 x 2,334.72 um / (8 x 114 um) = 3.6 mV, or 0.30%,
+where the same formula gave 1.18% on the 4:1 top. The top's limit stays
+1.5%, measured by sign-off with the feed at the supply pins. The
+partition's share is unchanged, since its TopMetal1 pins are fed every
+116 um as before.
+
+21.8 Scan chains and spare cells
+--------------------------------
+
+The eight chains follow the fold. Chain k enters at ``scan_in[k]``,
+passes the input side, which is every top scan flop outside the output
+fence, and a lockup latch (``sg13g2_dllrq_1``), since ``u_part0`` hangs
+on another branch of the tree. It then runs through ``u_part0`` to
+``u_part3`` along the fold, passes the output side, which is every scan
+flop in the output fence, and leaves at ``scan_out[k]`` through a buffer.
+The placement orders each side by place after global placement and again
+after the timing-driven placement, as on the 4:1 top.
+
+The top has 12 spare groups, as on the 4:1 top, on the grids below. The
+reach is that of section 14.7, the farthest row point from a grid point.
+
+======================================= ======= ============= ==========
+Area                                    Grid    Cell (um)     Reach (um)
+======================================= ======= ============= ==========
+west column, core height                2 x 4   361.2 x 529.2 445
+spine east of the column                4 x 1   399.2 x 90.7  245
+======================================= ======= ============= ==========
+
+The column's grid points south of the spine fall in the lanes between
+the memories. The turn channel holds no group, and its rows at the die's
+south and north ends lie about 1,256 um from the nearest spine group.
+The spare report counts them, so its reach limit of 560 um at the top
+(section 14.7) is not met by this grid there.
+
+21.9 Partition budgets for eight placements
+-------------------------------------------
+
+The partition's budget set must hold in the four folded placements and
+the four of release 2.3, by the rule of section 12.4: an output's maximum
+delay and its neighbor's input maximum add up to at least the period,
+plus the wire between the pins, the tap spread (0.10 ns) and the 5%
+derate on up to 2.0 ns of unshared tree (0.20 ns). The released set adds
+up to 4.9 + 2.5 = 7.40 ns and leaves 0.10 ns for the wire, which covers a
+30 um channel (0.05 ns). The hops within a row still cross such a
+channel.
+
+The turn is about 490 um long for its farthest bit (section 21.2), and
+the partition's output drivers are sized for a load of 10 fF. Each of
+``u_part1``'s outputs therefore gets a repeater by its pin in the turn
+channel, and the wire with its repeater takes about 0.35 ns at the slow
+corner. The turn then needs 7.0 + 0.35 + 0.10 + 0.20 = 7.65 ns, 0.25 ns
+more than the released set gives (design review, finding O4). The set is
+therefore derived again from the released partition's measured arrivals,
+so that one set leaves the turn its wire and repeater, and the released
+layout of ``trg_part_lp`` is checked against it by its own sign-off run,
+with its final DEF unchanged. The longer wire of the turn only adds to
+hold. The floorplan's
+estimate of the turn is held to the new set, and the flat timing script
+judges every hop on the routed top.
+
+The new set is derived from the room that the released partition leaves
+each group of ports: the largest delay outside the partition that its own
+paths still meet at the slow corner, read on sign-off's extraction of
+the routed ``trg_part_lp`` by ``scripts/budget_arrivals.tcl``. The slack
+columns come from sign-off's timing of the same layout with each set. For
+the outputs, the script's room reads about 0.10 ns below what sign-off's
+slack implies, so those rows err on the safe side.
+
+=================== ====== ========== ========== ========== ============ ============
+Group               Mode   Room (ns)  Released   New (ns)   Slack,       Slack, new
+                                      (ns)                  released     (ns)
+                                                            (ns)
+=================== ====== ========== ========== ========== ============ ============
+``col_in_*``        func   4.285      2.50       2.85       1.785        1.435
+``chain_in_*``      func   3.200      2.50       2.85       0.700        0.350
+``col_out_*``       func   5.421      4.90       5.10       0.626        0.426
+``chain_out_*``     func   5.510      4.90       5.10       0.714        0.514
+``cfg_*`` inputs    func   4.479      2.00       2.00       2.479        2.479
+``cfg_rdata``       func   5.282      2.00       2.00       3.386        3.386
+``cfg_rvalid``      func   6.153      2.50       2.50       3.757        3.757
+``rst_n``           func   4.125      3.50       3.50       0.626        0.626
+``scan_in``         func   6.179      5.40       5.65       0.779        0.529
+``scan_out``        func   2.732      2.00       2.30       0.839        0.539
+``scan_in``         shift  39.179     30.50      30.95      8.679        8.229
+``scan_out``        shift  19.232     10.00      10.00      9.339        9.339
+=================== ====== ========== ========== ========== ============ ============
+
+The chain inputs bind, because their paths hold the merge compare. The
+inputs take 0.35 ns more, which leaves the chain inputs 0.350 ns, and the
+outputs 0.20 ns more, so a column or chain hop adds up to 5.10 + 2.85 =
+7.95 ns and leaves 7.95 - 7.0 - 0.10 - 0.20 = 0.65 ns for the wire. The
+turn's 0.35 ns then keeps 0.30 ns of margin. The scan ports move by the
+same rule, to 2.30 + 5.65 = 7.95 ns in ``func`` and 10.00 + 30.95 = 40.95
+ns in ``shift``, which leave 0.65 ns each. The configuration, reset and
+test ports face the spine in both tops and keep their budgets. No
+maximum falls and every minimum, the hold side, stays as released, so a
+placement that kept to the released set keeps to the new one. This
+covers the four placements of release 2.3, where the wire of a hop reads
+0.0001 ns on the routed top. The new set follows.
+
+=============================== ====== ================= =================
+Ports                           Mode   Input (ns)        Output (ns)
+=============================== ====== ================= =================
+``col_in_*``, ``chain_in_*``    both   -0.25 to 2.85
+``col_out_*``, ``chain_out_*``  both                     0.00 to 5.10
+``cfg_*`` inputs                both   -0.25 to 2.00
+``cfg_rdata``                   both                     0.00 to 2.00
+``cfg_rvalid``                  both                     0.00 to 2.50
+``rst_n``                       both   -0.25 to 3.50
+``scan_in``                     func   3.00 to 5.65
+``scan_out``                    func                     -3.25 to 2.30
+``scan_in``                     shift  19.25 to 30.95
+``scan_out``                    shift                    -19.50 to 10.00
+=============================== ====== ================= =================
+
+21.10 Targets of the folded derivative
+--------------------------------------
+
+The folded derivative's targets and the run or check that measures each
+are listed below.
+
+========================= ============================== ===================================
+Target                    Limit                          Measured by
+========================= ============================== ===================================
+setup and hold slack      0 ns or more in every mode,    sign-off of ``trg_top_folded`` in
+                          setup at slow, hold at fast    ``func`` and ``shift``, and the
+                                                         flat timing script
+partition budgets         one set, held in all eight     sign-off of ``trg_part_lp`` with
+                          placements                     the set, and the flat timing
+                                                         script on every hop of both
+                                                         derivative tops
+tap arrival spread        100 ps, slow corner            tap report of the H-tree script
+skew                      0.6 ns over all flops and      flat clock script
+                          memory clock pins
+insertion delay           5.1 ns                         flat clock script
+hold buffers              10% of standard-cell area      the top's hold-buffer report
+static IR drop, top       1.5%                           sign-off, fed at the supply pins
+die area                  5,000,000 um2                  floorplan script and sign-off's
+                                                         die-area goal
+aspect ratio              0.9 to 1.1                     floorplan script and floorplan
+                                                         check
+utilization, routed       54% within one point in the    floorplan check of the routed
+                          partitions, as released, at    ``trg_part_lp`` and of the routed
+                          most one point above 52% in    folded top, by fence
+                          the input and output fences,
+                          and the configuration fence
+                          reported
+signal pins               all on the west edge, in the   floorplan check of the folded top
+                          order and bands of section
+                          21.5
+power, block              116 mW on the workload at      sign-off goal on ``power_mw``,
+                          typical                        given in the record beside the
+                                                         105.14 mW of ``trg_top_lp``
+frame interval, latency   exactly 1,056 and 1,085        sign-off goals on the bench
+                          cycles                         figures
+DRC, LVS                  clean, the kit's extra rules   sign-off, and the top's DRC run
+                          included                       with the extra rules
+scan                      all eight chains shift         scan shift check
+reset                     no control output unknown      reset check from an unknown start
+                          after reset
+sign-off                  SIGNOFF PASS, with             whole sign-off runs of both
+                          ``trg_part_lp`` passing        levels
+========================= ============================== ===================================
