@@ -35,7 +35,7 @@ trg_part_lp,exceptions,4
 trg_part_lp,hold_slack_ns,0.113972
 trg_part_lp,period_ns,7
 trg_part_lp,power_mw,19.1484
-trg_part_lp,setup_slack_ns,0.62555
+trg_part_lp,setup_slack_ns,0.350464
 trg_part_lp,synth_cells,17730
 trg_part_lp,timed_endpoints,12316
 trg_part_lp,wire_length_um,1.16278e+06

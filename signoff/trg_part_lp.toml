@@ -10,13 +10,15 @@ synth = "build/trg_part_lp/synth/trg_part.v"
 def = "build/trg_part_lp/6_final.def"
 gds = "build/trg_part_lp/trg_part.gds"
 
+# The released layout is judged with the budget set of release 3.0, which
+# the second file of each mode states over the level's own constraints.
 [[mode]]
 name = "func"
-sdc = ["constraints/trg_part.func.sdc"]
+sdc = ["constraints/trg_part.func.sdc", "constraints/trg_part_lp.budgets.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/trg_part.shift.sdc"]
+sdc = ["constraints/trg_part.shift.sdc", "constraints/trg_part_lp.budgets.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -29,30 +31,33 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain segment ends in a lockup latch that passes its last bit at the falling edge, so the next segment on another tap keeps hold"
 
-# Port budgets of the partition, one set for all four placements
+# Port budgets of the partition, one set for the four placements of
+# trg_top_lp and the four of trg_top_folded. Column, chain and scan hops
+# add up to 7.95 ns (40.95 ns in shift), which leaves 0.65 ns for the wire
+# and repeater of the turn.
 
 [[timing.port]]
 name = "col_in_*"
 modes = ["func", "shift"]
-input_ns = [-0.25, 2.5]
+input_ns = [-0.25, 2.85]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "chain_in_*"
 modes = ["func", "shift"]
-input_ns = [-0.25, 2.5]
+input_ns = [-0.25, 2.85]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "col_out_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 4.9]
+output_ns = [0.0, 5.1]
 load_ff = 10
 
 [[timing.port]]
 name = "chain_out_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 4.9]
+output_ns = [0.0, 5.1]
 load_ff = 10
 
 [[timing.port]]
@@ -100,19 +105,19 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [3.0, 5.4]
+input_ns = [3.0, 5.65]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-3.25, 2.0]
+output_ns = [-3.25, 2.3]
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [19.25, 30.5]
+input_ns = [19.25, 30.95]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

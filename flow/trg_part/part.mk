@@ -118,7 +118,9 @@ PART_SPEF_typ  := $(PART_RC)/parasitics/typ_1p20V_25C.spef
 PART_SPEF_fast := $(PART_RC)/parasitics/fast_1p32V_m40C.spef
 PART_SPEFS     := $(PART_SPEF_slow) $(PART_SPEF_typ) $(PART_SPEF_fast)
 
-$(PART_SPEFS) &: $(PART)/6_final.odb signoff/$(PART_LEVEL).toml
+# The extraction reads no budget, so a change of the configuration's port
+# budgets must not extract the released layout again.
+$(PART_SPEFS) &: $(PART)/6_final.odb
 	mkdir -p $(PART)/logs
 	signoff run signoff/$(PART_LEVEL).toml --only parasitics -j $(THREADS) --out $(PART_RC) \
 	  > $(PART)/logs/views_rc.log 2>&1 || (cat $(PART)/logs/views_rc.log; exit 1)
@@ -334,3 +336,20 @@ part-signoff-timing: $(PART)/6_final.odb
 .PHONY: part-early
 part-early: $(PART)/3_3_place.odb
 	signoff run signoff/$(PART_LEVEL).toml --early $(PART)/3_3_place.def --out $(BUILD)/signoff/$(PART_LEVEL)_early
+
+# ----------------------------------------------------------------------------
+# Budget arrivals
+# ----------------------------------------------------------------------------
+
+# The room that the routed partition leaves outside each budgeted port
+# group, on sign-off's slow extraction, from which the budget set of
+# release 3.0 is derived. Never part of sign-off.
+.PHONY: budget-arrivals
+budget-arrivals:
+	mkdir -p $(PART)/reports
+	for mode in func shift; do \
+	  CELL_LIBRARY_DIR=$(PLATFORM_DIR) CHECK_MACROS=$(PART_SRAM) CHECK_DEF=$(PART)/6_final.def \
+	    CHECK_SPEF=$(BUILD)/signoff/$(PART_LEVEL)/parasitics/slow_1p08V_125C.spef CHECK_SDC=constraints/trg_part.$$mode.sdc \
+	    CHECK_CORNER=slow BUDGET_MODE=$$mode BUDGET_VIEW=partition BUDGET_CONFIG=signoff/$(PART_LEVEL).toml \
+	    $(call layout,scripts/budget_arrivals.tcl,$(PART)/reports/arrivals_$$mode.log) || exit 1; \
+	done

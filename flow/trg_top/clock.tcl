@@ -371,7 +371,7 @@ estimate_parasitics -placement
 # The top's side of each path into or out of a partition is held to what
 # the partition's port budget leaves it, which the partition's timing view
 # does not show.
-set port_budgets [read_port_budgets signoff/$part_level.toml func]
+set port_budgets [read_port_budgets [expr {[info exists ::env(PART_BUDGETS)] ? $::env(PART_BUDGETS) : "signoff/$part_level.toml"}] func]
 add_port_budgets trg_part $port_budgets slow 0.4
 
 # The repair sizes no cell down and keeps edges within 0.6 ns. Left free,

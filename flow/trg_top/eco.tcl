@@ -23,7 +23,7 @@ file mkdir $reports
 # The routing step extracted its wires after saving, since extraction drops
 # the router's patches from the database.
 read_spef $build_dir/5_2_route.spef
-add_port_budgets trg_part [read_port_budgets signoff/$part_level.toml func] slow 0.4
+add_port_budgets trg_part [read_port_budgets [expr {[info exists ::env(PART_BUDGETS)] ? $::env(PART_BUDGETS) : "signoff/$part_level.toml"}] func] slow 0.4
 set_max_transition 0.6 [current_design]
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]

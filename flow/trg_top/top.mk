@@ -42,6 +42,11 @@ $(SRC_LP)/applied: $(SRC_21)/applied eco/release-2.3.patch
 lp-sources: $(SRC_LP)/applied
 TOP_SETUP := flow/common/setup.tcl flow/trg_top/setup.tcl flow/trg_top/fences.tcl
 
+# Partition budgets of the repair. trg_top_lp keeps the set that its 2.3
+# layout was built with, so that its stages stay as released.
+PART_BUDGETS := $(if $(filter _lp,$(GRADE)),flow/trg_top/part_budgets_2.3.toml,signoff/$(PART_LEVEL).toml)
+export PART_BUDGETS
+
 export TOP_LEVEL
 
 # The partition's abstract once it is built, else a provisional one made
@@ -167,7 +172,7 @@ top-picture: $(TOP)/3_3_place.png
 
 # The tree builder and router share the machine with the partition's runs.
 TOP_ROUTE_THREADS := 6
-TOP_REPAIR := flow/common/hold_margin.tcl flow/common/memory_clocks.tcl flow/common/strap_spacing.tcl flow/common/port_budgets.tcl signoff/$(PART_LEVEL).toml tools/layout_hooks.tcl tools/route_hooks.tcl
+TOP_REPAIR := flow/common/hold_margin.tcl flow/common/memory_clocks.tcl flow/common/strap_spacing.tcl flow/common/port_budgets.tcl $(PART_BUDGETS) tools/layout_hooks.tcl tools/route_hooks.tcl
 
 $(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_ROUTE_THREADS)
 
