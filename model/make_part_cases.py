@@ -139,6 +139,7 @@ class PartModel:
         self.ties = 0
         self.read_count = 0
         self.killed_reads = 0
+        self.issued_reads = 0
 
     def kill_reads(self):
         self.killed_reads += len(self.reads)
@@ -162,13 +163,16 @@ class PartModel:
     def step(self, x):
         self.edge += 1
         n = self.edge
-        # Read responses due at this edge
-        due = [r for r in self.reads if r[0] == n]
-        self.reads = [r for r in self.reads if r[0] != n]
+        # A reset cuts every read in flight, including one that would
+        # answer at this very edge.
         if not x.rst_n:
             self.kill_reads()
             self.centers = {}
             return
+
+        # Read responses due at this edge
+        due = [r for r in self.reads if r[0] == n]
+        self.reads = [r for r in self.reads if r[0] != n]
         for r in due:
             self.expected.append((EXPECT_READ, r[2]))
             self.read_count += 1
@@ -180,6 +184,7 @@ class PartModel:
                 data = self.memory[x.addr]
                 assert data is not None, "read of an unwritten template word"
                 self.reads.append((n + 3, x.addr, data))
+                self.issued_reads += 1
         # Chain word: merge with the best lane of the center PART_DELAY
         # edges before
         if x.chain_valid:
@@ -388,6 +393,10 @@ class Run:
 
     # Output
     def files(self, out, source=""):
+        m = self.model
+        assert m.read_count + m.killed_reads + len(m.reads) == m.issued_reads, \
+            "%s: %d reads issued, %d answered, %d cut, %d pending" \
+            % (self.name, m.issued_reads, m.read_count, m.killed_reads, len(m.reads))
         stim = [BANNER.format(source)]
         if self.note:
             stim.append("// " + self.note)
@@ -426,7 +435,6 @@ class Run:
             f.write("\n".join(stim) + "\n")
         with open(os.path.join(out, self.name + ".expect.hex"), "w") as f:
             f.write("\n".join(expect) + "\n")
-        m = self.model
         return ("%-10s %6d cycles %5d entries %5d chain words (%d local, %d ties) "
                 "%3d reads (%d cut by reset) %d resets %d pulses"
                 % (self.name, self.edges, entries, m.chain_words, m.local_wins,

@@ -26,16 +26,39 @@ GRADE_SRC := $(if $(filter _lp,$(GRADE)),$(SRC_LP),$(SRC_21))
 ifneq ($(GRADE),)
 TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(PART_SRC)$(file),$(PART_RTL)),$(PART_SRC)$(file),$(GRADE_SRC)/$(file)))
 
-$(SRC_21)/applied: eco/release-2.1.patch $(wildcard rtl/*.sv) tb/trg_tb.sv model/trg_model.py model/make_cases.py $(wildcard tests/cases/*.hex)
+$(SRC_21)/applied: $(SRC_21).sha256
 	$(MAKE) --no-print-directory GRADE= eco-sources
-$(sort $(filter $(GRADE_SRC)/%,$(TOP_RTL) $(PART_RTL))): $(GRADE_SRC)/applied ;
+
+# A copied file keeps its date while its content stays. The empty recursive
+# recipe makes make read that date again after the copy, under make -n as
+# well, so synthesis follows only the files that changed.
+$(sort $(filter $(GRADE_SRC)/%,$(TOP_RTL) $(PART_RTL))): $(GRADE_SRC)/applied
+	+@
 endif
 
-$(SRC_LP)/applied: $(SRC_21)/applied eco/release-2.3.patch
-	rm -rf $(SRC_LP)
-	mkdir -p $(SRC_LP)
-	cp -r $(SRC_21)/rtl $(SRC_21)/tb $(SRC_21)/model $(SRC_21)/tests $(SRC_LP)/
-	patch -d $(SRC_LP) -p1 --quiet --no-backup-if-mismatch < eco/release-2.3.patch
+# The copies follow the content of their inputs, not their dates. Each
+# digest is rewritten only when it changes, and is worked out under make -n
+# as well. A copy is written to a scratch folder and synchronized by
+# checksum, so unchanged files keep their dates and nothing that reads only
+# them is rebuilt.
+$(SRC_21).sha256: FORCE
+	+@set -o pipefail; mkdir -p $(@D); \
+	find eco/release-2.1.patch rtl tb model tests/cases -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum > $@.new
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SRC_LP).sha256: $(SRC_21).sha256 FORCE
+	+@{ cat $<; sha256sum eco/release-2.3.patch; } > $@.new
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
+
+$(SRC_LP)/applied: $(SRC_LP).sha256 | $(SRC_21)/applied
+	rm -rf $(SRC_LP).new
+	mkdir -p $(SRC_LP).new
+	cp -r $(SRC_21)/rtl $(SRC_21)/tb $(SRC_21)/model $(SRC_21)/tests $(SRC_LP).new/
+	patch -d $(SRC_LP).new -p1 --quiet --no-backup-if-mismatch < eco/release-2.3.patch
+	rsync -rc --delete --exclude=/applied $(SRC_LP).new/ $(SRC_LP)/
+	rm -rf $(SRC_LP).new
 	touch $@
 
 .PHONY: lp-sources

@@ -14,13 +14,19 @@ ECO_VIEWS := $(BUILD)/views_2.1
 
 # The 2.0 sources stay as they are. The patch is applied to a copy, which
 # the change's synthesis, testbench and sign-off configuration read.
-$(ECO_SRC)/applied: $(ECO_PATCH) $(TOP_RTL) $(PART_RTL) tb/trg_tb.sv model/trg_model.py model/make_cases.py $(wildcard tests/cases/*.hex)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+$(ECO_SRC)/applied: $(ECO_SRC).sha256
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/tests
+	cp -r rtl tb model $(ECO_SRC).new/
+	cp -r tests/cases $(ECO_SRC).new/tests/
+	patch -d $(ECO_SRC).new -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	rsync -rc --delete --exclude=/applied $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
 	touch $@
+
+# The copied files keep their dates while their content stays, see top.mk
+$(ECO_RTL): $(ECO_SRC)/applied
+	+@
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
@@ -29,7 +35,7 @@ eco-sources: $(ECO_SRC)/applied
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
-$(ECO)/synth/trg_top.v: $(ECO_SRC)/applied $(TOP_SDC) tools/synth.tcl
+$(ECO)/synth/trg_top.v: $(ECO_RTL) $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(ECO)/synth
 	$(call synthesize,trg_top,$(ECO)/synth,$(TOP_SDC),$(ECO_RTL),$(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram),slow_1p08V_125C)),$(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))),trg_part,$(TOP_UNITS))
 	grep -E "^(cells|registers|area|worst)" $(ECO)/synth/results.txt
