@@ -58,7 +58,7 @@ all: part-place
 # The bench on the RTL of each level and of the 2.1 patch, its coverage and
 # the mutants it catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160 trg_part_lp trg_top_lp
+CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160 trg_part_lp trg_top_lp trg_top_folded
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -68,7 +68,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	tail -3 $(BUILD)/signoff/ci_$*.log
 
 ci-function-trg_top_21 ci-function-trg_top_160: $(ECO_SRC)/applied
-ci-function-trg_part_lp ci-function-trg_top_lp: $(SRC_LP)/applied
+ci-function-trg_part_lp ci-function-trg_top_lp ci-function-trg_top_folded: $(SRC_LP)/applied
 
 # The assertions of the derivative's patch, each fired by its fault, the
 # input rules of its partition bench, each failed by its broken driver,
@@ -79,10 +79,19 @@ ci-assertions:
 	$(MAKE) -j4 check-part-rules
 	$(MAKE) check-part-cases check-part-cases-bad
 
+# The folded top through placement on the derivative partition's views,
+# with its early sign-off run, its floorplan check and hop estimate, and
+# their refusals
+.PHONY: ci-folded
+ci-folded:
+	$(MAKE) GRADE=_lp part-views
+	$(MAKE) GRADE=_folded top-early $(BUILD)/trg_top_folded/3_3_place.floorplan
+	$(MAKE) GRADE=_folded check-floorplan-folded-bad top-check-hops
+
 # The partition through global placement with its checks and the
 # equivalence proof, both levels' constraints by the early sign-off run,
 # and the own checks that need no routed top.
-ci: $(addprefix ci-function-,$(CI_LEVELS)) ci-assertions part-ci part-early part-views top-early checks-ci
+ci: $(addprefix ci-function-,$(CI_LEVELS)) ci-assertions part-ci part-early part-views top-early checks-ci ci-folded
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -98,14 +107,15 @@ ci: $(addprefix ci-function-,$(CI_LEVELS)) ci-assertions part-ci part-early part
 record:
 	python3 scripts/record_figures.py trg_part trg_top runs/signoff.csv
 
-# The 160 MHz grade and the power-recovered derivative follow with their
-# own levels, views and checks.
-.PHONY: signoff grade-signoff lp-signoff
+# The 160 MHz grade, the power-recovered derivative and its folded top
+# follow with their own levels, views and checks.
+.PHONY: signoff grade-signoff lp-signoff folded-signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) lp-signoff
+	$(MAKE) folded-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
@@ -115,6 +125,8 @@ signoff: part-signoff
 	$(MAKE) GRADE=_160 checks || status=1; \
 	$(MAKE) GRADE=_lp views || status=1; \
 	$(MAKE) GRADE=_lp checks || status=1; \
+	$(MAKE) GRADE=_folded views || status=1; \
+	$(MAKE) GRADE=_folded checks || status=1; \
 	exit $$status
 
 grade-signoff:
@@ -124,3 +136,6 @@ grade-signoff:
 lp-signoff:
 	$(MAKE) GRADE=_lp part-signoff
 	$(MAKE) GRADE=_lp top-signoff
+
+folded-signoff:
+	$(MAKE) GRADE=_folded top-signoff

@@ -2,7 +2,7 @@
 # views.mk : hand-off views of the block and its partition
 # ============================================================================
 
-VIEWS        := $(BUILD)/views$(if $(GRADE),_$(if $(filter _lp,$(GRADE)),2.3,2.2))
+VIEWS        := $(BUILD)/views$(if $(GRADE),_$(if $(filter _lp,$(GRADE)),2.3,$(if $(filter _folded,$(GRADE)),3.0,2.2)))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_LEVELS  := trg_top trg_part
@@ -153,7 +153,7 @@ $(VIEWS)/manifest.txt: $(VIEW_FILES)
 	  case $$file in *.spef) \
 	    level=$${file%_*}; corner=$${file##*_}; corner=$${corner%.spef}; \
 	    case $$corner in slow) rc=$(rc_slow);; typ) rc=$(rc_typ);; fast) rc=$(rc_fast);; esac; \
-	    folder=$${level}$(GRADE); \
+	    case $$level in trg_top) folder=$(TOP_LEVEL);; *) folder=$(PART_LEVEL);; esac; \
 	    if cmp -s $(VIEWS)/$$file $(BUILD)/signoff/$$folder/parasitics/$$rc.spef; \
 	      then source="sign-off extraction"; else source="flow extraction, nominal RC"; fi;; \
 	  esac; \

@@ -48,6 +48,36 @@ proc reaches_parent_cell {pin} {
   return 0
 }
 
+# Whether a block pin's net reaches only other blocks, through repeaters
+# alone. Such a hop runs between two blocks' own registers, and each
+# block's clock-to-output arc holds its internal tree, which a limit that
+# counts from the clock pin would charge to the wire. The flat timing of
+# both levels judges these hops against the budgets instead.
+proc between_blocks {pin} {
+  set seen {}
+  set nets [list [get_nets -of_objects $pin]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[lsearch -exact $seen [get_full_name $net]] >= 0} continue
+    lappend seen [get_full_name $net]
+    foreach other [get_pins -of_objects $net] {
+      set cell [get_property $other instance]
+      if {[get_property $cell is_macro]} continue
+      if {![llength [get_pins -of_objects $cell -filter "direction == output"]]} continue
+      set lib_cell [get_property $cell liberty_cell]
+      if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+        return 0
+      }
+      foreach through [get_pins -of_objects $cell] {
+        if {[get_property $through direction] ne [get_property $other direction]} {
+          lappend nets [get_nets -of_objects $through]
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # An input's path from the launching register, clock latency aside, may
 # take the budget less the margin. The limit ends at the block's pin and so
 # also pays the block's setup there, which a first limit measures and the
@@ -60,7 +90,7 @@ proc add_port_budgets {master budgets corner margin} {
   foreach cell [get_cells -filter "ref_name == $master"] {
     set clock_pin [get_pins [get_full_name $cell]/clk]
     foreach pin [get_pins -of_objects $cell] {
-      if {![reaches_parent_cell $pin]} continue
+      if {![reaches_parent_cell $pin] || [between_blocks $pin]} continue
       set port [get_property $pin lib_pin_name]
       set direction [get_property $pin direction]
       foreach budget $budgets {

@@ -5,10 +5,12 @@
 # The grade names the level: trg_part at 7.0 ns, trg_part_160 at 6.25 ns,
 # and trg_part_lp, the power-recovered derivative at 7.0 ns, which is built
 # from the patched copy of the sources and keeps the 7.0 ns constraints.
-PART_LEVEL := trg_part$(GRADE)
+# The folded derivative places the released derivative partition.
+PART_GRADE := $(patsubst _folded,_lp,$(GRADE))
+PART_LEVEL := trg_part$(PART_GRADE)
 PART       := $(BUILD)/$(PART_LEVEL)
 PART_SRAM  := RM_IHPSG13_1P_64x64_c2_bm_bist
-PART_SRC   := $(if $(filter _lp,$(GRADE)),$(BUILD)/src_lp/)
+PART_SRC   := $(if $(filter _lp,$(PART_GRADE)),$(BUILD)/src_lp/)
 PART_RTL   := $(addprefix $(PART_SRC),rtl/trg_pkg.sv rtl/clk_gate.sv rtl/mem_template.sv \
               rtl/part_cfg.sv rtl/part_hop.sv rtl/part_lane.sv rtl/part_merge.sv \
               rtl/part_weights.sv rtl/part_window.sv rtl/trg_part.sv)

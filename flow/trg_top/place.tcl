@@ -30,10 +30,20 @@ proc stitch_top_chains {chains partition} {
     set last  [$block findInst [lindex $partitions end]]
     set middle [expr {([[$first getBBox] xMin] + [[$last getBBox] xMax]) / 2}]
 
+    # The folded top's output side is its output fence.
+    set folded [expr {[$first getOrient] ne "R0"}]
+
     set input_flops  {}
     set output_flops {}
     foreach flop [scan_flops $block] {
-        if {[lindex $flop 0] < $middle} {
+        if {$folded} {
+            set group [[lindex $flop 2] getGroup]
+            if {$group ne "NULL" && [$group getName] eq "fence_output"} {
+                lappend output_flops $flop
+            } else {
+                lappend input_flops $flop
+            }
+        } elseif {[lindex $flop 0] < $middle} {
             lappend input_flops $flop
         } else {
             lappend output_flops $flop
@@ -87,6 +97,37 @@ proc stitch_top_chains {chains partition} {
     }
 }
 
+# Repeater on every column, chain and scan output of the named blocks that
+# has a load, placed the given distance outside the block's side edge
+# beside the pin
+proc add_edge_repeaters {parts master gap} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach part $parts {
+        set inst [$block findInst $part]
+        set box  [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            if {![regexp {^(col_out|chain_out|scan_out)} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+            if {$x - [$box xMin] < [$box xMax] - $x} {
+                set x [expr {[ord::dbu_to_microns [$box xMin]] - $gap}]
+            } else {
+                set x [expr {[ord::dbu_to_microns [$box xMax]] + $gap}]
+            }
+            set buffer [insert_buffer -buffer_cell $master -net [$net getName] \
+                -buffer_name edge_repeater -net_name edge_repeater_net -location [list $x $y]]
+            set_dont_touch [$buffer getName]
+            incr count
+        }
+    }
+    puts "place: $count edge repeaters"
+}
+
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
@@ -130,6 +171,14 @@ switch $step {
         # ordered again on their new places.
         stitch_top_chains 8 trg_part
 
+        # In the folded top, u_part1's outputs turn north and u_part3's run
+        # into the output region, both on wires far longer than the 10 fF
+        # that the partition's drivers are sized for. Each gets a held
+        # repeater just outside its pin.
+        if {[[[ord::get_db_block] findInst u_part1] getOrient] ne "R0"} {
+            add_edge_repeaters {u_part1 u_part3} sg13g2_buf_8 4.0
+        }
+
         # Buffers at the ports, then trees for the nets of high fan-out. The
         # scan enable and test mode are held by case analysis but still need
         # their trees. The cells' own slew limit lets a small gate drive a
@@ -162,10 +211,21 @@ switch $step {
             ord::dbu_to_microns $value
         }]
         lassign $um core_x0 core_y0 core_x1 core_y1 first_west spine_top last_east
-        add_spare_grid $block [list \
-            [list $core_x0 $spine_top $first_west $core_y1 2 2] \
-            [list $last_east $spine_top $core_x1 $core_y1 1 2] \
-            [list $core_x0 $core_y0 $core_x1 $spine_top 6 1]] [[$block findBTerm clk] getNet]
+
+        # The folded top: 2 x 4 in the column and four along the spine
+        if {[[$block findInst [lindex $partitions 0]] getOrient] ne "R0"} {
+            set spine_box [lindex [fence_boxes_um [$block findRegion fence_config]] 0]
+            lassign $spine_box spine_x0 spine_foot spine_x1 spine_top
+            set spare_boxes [list \
+                [list $core_x0 $core_y0 $spine_x0 $core_y1 2 4] \
+                [list $spine_x0 $spine_foot $spine_x1 $spine_top 4 1]]
+        } else {
+            set spare_boxes [list \
+                [list $core_x0 $spine_top $first_west $core_y1 2 2] \
+                [list $last_east $spine_top $core_x1 $core_y1 1 2] \
+                [list $core_x0 $core_y0 $core_x1 $spine_top 6 1]]
+        }
+        add_spare_grid $block $spare_boxes [[$block findBTerm clk] getNet]
         global_connect
 
         set_placement_padding -global -left 1 -right 1

@@ -13,7 +13,7 @@ set part_level [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "tr
 set design     trg_top
 set build_dir  build/$level
 set netlist    $build_dir/synth/trg_top.v
-set sdc        constraints/[regsub {_lp$} $level {}].func.sdc
+set sdc        constraints/[regsub {_(lp|folded)$} $level {}].func.sdc
 set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # Placement is timed at the slow corner alone, hold is judged after the tree.

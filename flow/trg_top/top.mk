@@ -13,7 +13,7 @@ TOP_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/reset_sync.sv \
              rtl/in_rx.sv rtl/in_corr.sv rtl/fs_ctrl.sv rtl/col_gen.sv \
              rtl/cfg_ctrl.sv rtl/res_store.sv rtl/cand_sort.sv rtl/out_fmt.sv \
              rtl/trg_part.sv rtl/trg_top.sv
-TOP_CONSTRAINTS := constraints/$(patsubst %_lp,%,$(TOP_LEVEL))
+TOP_CONSTRAINTS := constraints/$(patsubst %_folded,%,$(patsubst %_lp,%,$(TOP_LEVEL)))
 TOP_SDC   := $(TOP_CONSTRAINTS).func.sdc
 
 # The grade's top carries the function of release 2.1: its own units come
@@ -22,7 +22,7 @@ TOP_SDC   := $(TOP_CONSTRAINTS).func.sdc
 # derivative's sources are those of 2.1 with the release 2.3 patch.
 SRC_21    := $(BUILD)/src_2.1
 SRC_LP    := $(BUILD)/src_lp
-GRADE_SRC := $(if $(filter _lp,$(GRADE)),$(SRC_LP),$(SRC_21))
+GRADE_SRC := $(if $(filter _lp _folded,$(GRADE)),$(SRC_LP),$(SRC_21))
 ifneq ($(GRADE),)
 TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(PART_SRC)$(file),$(PART_RTL)),$(PART_SRC)$(file),$(GRADE_SRC)/$(file)))
 
@@ -120,14 +120,36 @@ $(TOP)/provisional/trg_part.lef: | $(PART)/2_pdn.odb
 # Layout
 # ----------------------------------------------------------------------------
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) $(wildcard $(PART)/views/signoff/trg_part_*.lib) flow/trg_top/floorplan.tcl flow/trg_top/pins_2.0.txt flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
+# The folded derivative has a floorplan and H-tree of its own.
+TOP_FLOW := flow/$(if $(filter _folded,$(GRADE)),trg_top_folded,trg_top)
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) $(wildcard $(PART)/views/signoff/trg_part_*.lib) $(TOP_FLOW)/floorplan.tcl flow/trg_top/pins_2.0.txt flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
 	mkdir -p $(TOP)/logs
-	$(call layout,flow/trg_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+	$(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
 
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/trg_top/pdn.tcl
 	$(call layout,flow/trg_top/pdn.tcl,$(TOP)/logs/2_pdn.log)
 
-$(TOP)/3_1_global.odb: $(TOP)/2_pdn.odb flow/trg_top/place.tcl flow/trg_top/unit_box.tcl flow/common/scan_stitch.tcl
+# The folded top's partition hops are estimated from the floorplan's wires
+# and held to the budget set before placement starts.
+TOP_HOPS := $(if $(filter _folded,$(GRADE)),$(TOP)/reports/hops.txt)
+
+$(TOP)/reports/hops.txt: $(TOP)/2_pdn.odb scripts/hop_estimate.tcl $(PART_BUDGETS)
+	mkdir -p $(TOP)/reports
+	LEVEL_SETUP=flow/trg_top/setup.tcl CHECK_DEF=$(TOP)/2_pdn.def CHECK_BUDGETS=$(PART_BUDGETS) \
+	  $(call layout,scripts/hop_estimate.tcl,$(TOP)/logs/hops.log)
+	grep -E "^(PASS|FAIL) hops|^hop_estimate" $(TOP)/logs/hops.log | tee $@
+
+# The released budget set leaves the turn too little wire.
+.PHONY: top-check-hops
+top-check-hops:
+	mkdir -p $(TOP)/logs
+	if LEVEL_SETUP=flow/trg_top/setup.tcl CHECK_DEF=$(TOP)/2_pdn.def CHECK_BUDGETS=flow/trg_top/part_budgets_2.3.toml \
+	  $(PNR) -no_splash -exit scripts/hop_estimate.tcl > $(TOP)/logs/bad.hops.log 2>&1; \
+	  then echo "hop_estimate passed the released budget set on the turn"; exit 1; fi
+	grep "^FAIL hops: u_part1 to u_part2" $(TOP)/logs/bad.hops.log
+
+$(TOP)/3_1_global.odb: $(TOP)/2_pdn.odb flow/trg_top/place.tcl flow/trg_top/unit_box.tcl flow/common/scan_stitch.tcl $(TOP_HOPS)
 	PLACE_STEP=global $(call layout,flow/trg_top/place.tcl,$(TOP)/logs/3_1_global.log)
 
 $(TOP)/3_2_timing.odb: $(TOP)/3_1_global.odb
@@ -157,8 +179,8 @@ $(TOP)/%.checked: $(TOP)/%.odb flow/common/check_stage.tcl
 	! grep -E "STA-(036[0-9]|0473)" $(TOP)/logs/$*.check.log
 	touch $@
 
-$(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl flow/trg_top/targets.tcl
-	CHECK_DEF=$(TOP)/$*.def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=$(if $(filter 3_3%,$*),1,0) \
+$(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl $(TOP_FLOW)/targets.tcl
+	CHECK_DEF=$(TOP)/$*.def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=$(if $(filter 3_3%,$*),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/$*.floorplan.log)
 	tail -3 $(TOP)/logs/$*.floorplan.log
 	touch $@
@@ -199,8 +221,8 @@ TOP_REPAIR := flow/common/hold_margin.tcl flow/common/memory_clocks.tcl flow/com
 
 $(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_ROUTE_THREADS)
 
-$(TOP)/4_clock.odb: $(TOP)/3_3_place.odb flow/trg_top/clock.tcl $(TOP_REPAIR)
-	$(call layout,flow/trg_top/clock.tcl,$(TOP)/logs/4_clock.log)
+$(TOP)/4_clock.odb: $(TOP)/3_3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_REPAIR)
+	$(call layout,$(TOP_FLOW)/clock.tcl,$(TOP)/logs/4_clock.log)
 	grep -E "^clock: tap .* tree|^(worst|tns|Design area)" $(TOP)/logs/4_clock.log
 
 # Global routing stops the flow on overflow, or when setup misses by more
