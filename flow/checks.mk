@@ -39,9 +39,27 @@ check-floorplan:
 	mkdir -p $(CHECKS)/floorplan
 	CHECK_DEF=$(PART)/$(PART_STAGE).def CHECK_TARGETS=flow/trg_part/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(PART_STAGE)),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_part.log)
-	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(TOP_STAGE)),1,0) \
+	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(TOP_STAGE)),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_top.log)
 	tail -qn1 $(CHECKS)/floorplan/trg_part.log $(CHECKS)/floorplan/trg_top.log
+
+# The folded top's own targets must refuse a pin out of order, a partition
+# off its place, a macro or cell in a channel and a die out of shape. The
+# cases are written from the placed layout, which must hold those targets.
+.PHONY: check-floorplan-folded-bad
+check-floorplan-folded-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 tests/cases/check_floorplan/make_folded_cases.py --def $(TOP)/3_3_place.def --out $(CHECKS)/folded_cases
+	CHECK_DEF=$(TOP)/3_3_place.def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/folded_good.log) > /dev/null || true
+	grep -q "^check_floorplan: " $(CHECKS)/bad/folded_good.log
+	if grep "^FAIL \(order\|places\|channels\|die\)" $(CHECKS)/bad/folded_good.log; \
+	  then echo "check_floorplan refused a folded floorplan that holds"; exit 1; fi
+	for case in order places channels die; do \
+	  CHECK_DEF=$(CHECKS)/folded_cases/bad_$$case.def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=1 \
+	    $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/folded_$$case.log) > /dev/null; \
+	  grep "^FAIL $$case" $(CHECKS)/bad/folded_$$case.log || { echo "check_floorplan passed bad_$$case.def"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -217,8 +235,8 @@ check-targets: $(PART_TARGETS) $(TOP_TARGETS)
 # derivative to the pins of release 2.0, the derivative's assertions to
 # their faults, its partition bench's input rules to their broken drivers
 # and its case files to their generator; the refusals of the scripts run once, with the 7.0 ns
-# levels.
-CHECKS_LEVEL := $(if $(GRADE),check-pins $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
+# levels. The folded top's floorplan refusals run with that level.
+CHECKS_LEVEL := $(if $(GRADE),$(if $(filter _folded,$(GRADE)),check-floorplan-folded-bad top-check-hops,check-pins) $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
 
 checks:
 	@mkdir -p $(CHECKS)

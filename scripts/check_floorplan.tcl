@@ -220,6 +220,13 @@ if {![info exists fences]} {
             break
           }
         }
+
+        # A memory may straddle two rectangles of its fence, so an instance
+        # that their union covers counts as inside.
+        if {!$within && [llength $rectangles] > 1} {
+          set own [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+          set within [expr {[free_area $own $rectangles] == 0}]
+        }
         if {!$within} {
           dict incr astray $kind
           lappend outside [format "%s at (%.2f, %.2f)" [$inst getName] [um [$box xMin]] [um [$box yMin]]]
@@ -357,6 +364,114 @@ foreach inst [$block getInsts] {
     }
   }
   result [expr {$intruders == 0}] keep-out "$intruders cells within $halo um of $name"
+}
+
+# ----------------------------------------------------------------------------
+# Hardened blocks at their places, clear channels and the die
+# ----------------------------------------------------------------------------
+
+# A target names an instance as the layout does, without the escapes that
+# a bus index takes in DEF.
+proc find_instance {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { return $inst }
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} { return $inst }
+  }
+  return NULL
+}
+
+# A bound is a place in um, or an edge of an instance, the core or the die.
+proc bound_at {bound} {
+  global core die dbu
+  if {[llength $bound] == 1 && [string is double -strict $bound]} {
+    return [expr {round($bound * $dbu)}]
+  }
+  lassign $bound reference edge
+  switch $reference {
+    core    { set box $core }
+    die     { set box $die }
+    default {
+      set box [find_instance $reference]
+      if {$box eq "NULL"} { return "" }
+      set box [$box getBBox]
+    }
+  }
+  switch $edge {
+    west    { return [$box xMin] }
+    east    { return [$box xMax] }
+    south   { return [$box yMin] }
+    north   { return [$box yMax] }
+    default { return "" }
+  }
+}
+
+if {[info exists block_places]} {
+  foreach {name orient} $block_places {
+    set inst [find_instance $name]
+    if {$inst eq "NULL"} {
+      result 0 places "$name is not in the layout"
+      continue
+    }
+    set box [$inst getBBox]
+    result [expr {[$inst getOrient] eq $orient}] places \
+      [format "%s stands in %s at (%.3f, %.3f) um, target %s" $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $orient]
+  }
+}
+if {[info exists place_gaps]} {
+  foreach gap $place_gaps {
+    lassign $gap from from_edge to to_edge target
+    set start [bound_at [list $from $from_edge]]
+    set end   [bound_at [list $to $to_edge]]
+    if {$start eq "" || $end eq ""} {
+      result 0 places "$from $from_edge or $to $to_edge is not in the layout"
+      continue
+    }
+    set found [um [expr {$end - $start}]]
+    result [expr {abs($found - $target) <= $place_tolerance + 1e-9}] places \
+      [format "%s %s edge %.3f um from %s %s edge, target %.3f um within %.3f um" \
+        $to $to_edge $found $from $from_edge $target $place_tolerance]
+  }
+}
+
+# Fillers and decaps carry no logic, so they may fill a channel's rows.
+if {[info exists clear_areas]} {
+  foreach {area kind bounds} $clear_areas {
+    set box [lmap bound $bounds { bound_at $bound }]
+    if {"" in $box} {
+      result 0 channels "the $area has a bound that is not in the layout: $bounds"
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set is_macro [$master isBlock]
+      if {$kind eq "macros" ? !$is_macro : ($is_macro || [is_filler $master])} continue
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+        lappend found [format "%s at (%.2f, %.2f)" [$inst getName] [um [$cell xMin]] [um [$cell yMin]]]
+      }
+    }
+    set what [expr {$kind eq "macros" ? "macros" : "standard cells"}]
+    result [expr {[llength $found] == 0}] channels \
+      [format "%d %s in the %s (%.2f %.2f %.2f %.2f)%s" [llength $found] $what $area \
+        [um $x1] [um $y1] [um $x2] [um $y2] [expr {[llength $found] ? ", such as [join [lrange $found 0 4] {, }]" : ""}]]
+  }
+}
+
+if {[info exists die_aspect]} {
+  lassign $die_aspect least most
+  set width  [um [$die dx]]
+  set height [um [$die dy]]
+  set aspect [expr {$width / $height}]
+  result [expr {$aspect >= $least && $aspect <= $most}] die \
+    [format "%.2f x %.2f um, aspect %.3f, target %.2f to %.2f" $width $height $aspect $least $most]
+}
+if {[info exists die_area_limit]} {
+  set area [expr {[um [$die dx]] * [um [$die dy]]}]
+  result [expr {$area <= $die_area_limit}] die [format "area %.0f um2, at most %.0f um2" $area $die_area_limit]
 }
 
 # ----------------------------------------------------------------------------
@@ -530,6 +645,67 @@ if {![info exists scan_bands]} {
 }
 
 # ----------------------------------------------------------------------------
+# Pin order along an edge
+# ----------------------------------------------------------------------------
+
+# Groups of ports stand in order along their edge, south to north or west
+# to east, each past the whole of the group before it and within its band
+# when one is given. Places are pin centres.
+if {[info exists pin_order]} {
+  set previous ""
+  foreach {patterns band} $pin_order {
+    set places {}
+    set astray {}
+    foreach pattern $patterns {
+      foreach bterm [ports_matching $pattern] {
+        set box [pin_box $bterm]
+        set side [expr {$box eq "" ? "unplaced" : [side_of $box]}]
+        if {$side eq $pin_order_edge} {
+          lappend places [along $box] [$bterm getName]
+        } else {
+          lappend astray "[$bterm getName] ($side)"
+        }
+      }
+    }
+    set total [expr {[llength $places] / 2 + [llength $astray]}]
+    if {![llength $places]} {
+      result 0 order "no $patterns pins on the $pin_order_edge edge[expr {[llength $astray] ? ", not [join [lrange $astray 0 4] {, }]" : ""}]"
+      set previous ""
+      continue
+    }
+    set sorted [lsort -integer -stride 2 -index 0 $places]
+    lassign [lrange $sorted 0 1] low low_name
+    lassign [lrange $sorted end-1 end] high high_name
+    set text [format "%d of %d %s pins on the %s edge from %.2f to %.2f um" \
+      [expr {[llength $places] / 2}] $total $patterns $pin_order_edge [um $low] [um $high]]
+    if {[llength $astray]} {
+      append text ", not [join [lrange $astray 0 4] {, }]"
+    }
+    if {[llength $band]} {
+      set bounds [lmap bound $band { bound_at $bound }]
+      if {"" in $bounds} {
+        result 0 order "$text, band $band is not in the layout"
+      } else {
+        lassign $bounds start end
+        result [expr {![llength $astray] && $low >= $start && $high <= $end}] order \
+          [format "%s, band %.2f to %.2f um" $text [um $start] [um $end]]
+      }
+    } else {
+      result [expr {![llength $astray]}] order $text
+    }
+
+    if {$previous ne ""} {
+      lassign $previous previous_patterns previous_high previous_name
+      result [expr {$low > $previous_high}] order \
+        [format "lowest %s pin %s at %.2f um, highest %s pin %s at %.2f um, target %s it" \
+          $patterns $low_name [um $low] $previous_patterns $previous_name [um $previous_high] \
+          [expr {$pin_order_edge in {west east} ? "above" : "east of"}]]
+    }
+    set previous [list $patterns $high $high_name]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -635,6 +811,20 @@ set flop_centers [lmap inst $scan_flops { center [$inst getBBox] }]
 proc nearest_flop {point} {
   global flop_centers chains
   lindex [lsort -real [lmap flop $flop_centers { apart $flop $point }]] [expr {$chains - 1}]
+}
+
+# A chain enters in the west third of the core and leaves in the east
+# third, unless the targets give the sides.
+if {![info exists chain_sides]} {
+  set chain_sides {west east}
+}
+proc in_outer_third {box side} {
+  global core
+  set third [expr {[$core dx] / 3}]
+  if {$side eq "west"} {
+    return [expr {[$box xMin] < [$core xMin] + $third}]
+  }
+  expr {[$box xMax] > [$core xMax] - $third}
 }
 
 # Each chain is walked from its input port as a list of steps: scan flops,
@@ -781,10 +971,10 @@ for {set k 0} {$k < $chains} {incr k} {
   if {[llength $flops]} {
     set first [[lindex $flops 0] getBBox]
     set last  [[lindex $flops end] getBBox]
-    set third [expr {[$core dx] / 3}]
-    set west_east [expr {[$first xMin] < [$core xMin] + $third && [$last xMax] > [$core xMax] - $third}]
-    set ok [expr {$ok && $west_east}]
-    append text [expr {$west_east ? ", enters west and leaves east" : ", does not run west to east"}]
+    lassign $chain_sides enter leave
+    set sides_ok [expr {[in_outer_third $first $enter] && [in_outer_third $last $leave]}]
+    set ok [expr {$ok && $sides_ok}]
+    append text [expr {$sides_ok ? ", enters $enter and leaves $leave" : ", does not run $enter to $leave"}]
     append text [format ", %.0f um of wire" $wire]
   } else {
     set ok 0
