@@ -73,17 +73,66 @@ foreach keep_out $keep_outs {
 }
 
 # ----------------------------------------------------------------------------
+# Narrow stripes beside the straps
+# ----------------------------------------------------------------------------
+
+# The grid builder can close a memory's straps with a narrow TopMetal2
+# stripe. One that runs more than 50 um along a strap of the other net at
+# less than 5 um breaks TM2.bR, which the technology LEF leaves out, so it
+# is taken out, and the grid check below shows that every shape still
+# reaches its straps.
+proc narrow_stripes_beside_straps {layer_name strap_width space run} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set strap_width [ord::microns_to_dbu $strap_width]
+    set space [ord::microns_to_dbu $space]
+    set run   [ord::microns_to_dbu $run]
+    set straps {}
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+                if {min([$wire getDX], [$wire getDY]) >= $strap_width} { lappend straps [list $net $wire] }
+            }
+        }
+    }
+    set found {}
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+                if {min([$wire getDX], [$wire getDY]) >= $strap_width || [$wire getDX] < [$wire getDY]} continue
+                foreach strap $straps {
+                    lassign $strap other box
+                    if {$other eq $net} continue
+                    set overlap [expr {min([$wire xMax], [$box xMax]) - max([$wire xMin], [$box xMin])}]
+                    set gap [expr {max([$wire yMin] - [$box yMax], [$box yMin] - [$wire yMax])}]
+                    if {$overlap > $run && $gap < $space} { lappend found $wire }
+                }
+            }
+        }
+    }
+    foreach wire [lsort -unique $found] {
+        puts [format "pdn: narrow %s stripe taken out at y %.2f um" $layer_name [ord::dbu_to_microns [expr {([$wire yMin] + [$wire yMax]) / 2}]]]
+        odb::dbSBox_destroy $wire
+    }
+}
+narrow_stripes_beside_straps TopMetal2 6.0 5.0 50.0
+
+# ----------------------------------------------------------------------------
 # Supply pins at the strap ends
 # ----------------------------------------------------------------------------
 
 # The pins are only the ends of the straps at the die edges, so that the drop
 # along every strap is counted: TopMetal2 west and east, TopMetal1 south and north.
+# A strap end that a memory's keep-out cuts short gets a pin no longer than
+# its wire.
 set pin_depth 10.0
 
 proc add_strap_end_pins {net layer_name depth} {
     set block [ord::get_db_block]
     set die   [$block getDieArea]
-    set depth [ord::microns_to_dbu $depth]
+    set full_depth [ord::microns_to_dbu $depth]
     set bterm [odb::dbBTerm_create $net "[$net getName]_[string tolower $layer_name]"]
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
@@ -92,6 +141,8 @@ proc add_strap_end_pins {net layer_name depth} {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+            set length [expr {max([$wire getDX], [$wire getDY])}]
+            set depth  [expr {min($full_depth, $length)}]
             set ends {}
             if {[$wire xMin] == [$die xMin]} { lappend ends [list [$wire xMin] [$wire yMin] [expr {[$wire xMin] + $depth}] [$wire yMax]] }
             if {[$wire xMax] == [$die xMax]} { lappend ends [list [expr {[$wire xMax] - $depth}] [$wire yMin] [$wire xMax] [$wire yMax]] }
