@@ -84,6 +84,21 @@ trg_top_21,setup_slack_ns,0.363452
 trg_top_21,synth_cells,8030
 trg_top_21,timed_endpoints,10207
 trg_top_21,wire_length_um,1.75712e+06
+trg_top_folded,bench_frame_cycles,1056
+trg_top_folded,bench_latency_cycles,1085
+trg_top_folded,cell_area_um2,263710
+trg_top_folded,core_area_um2,4.90962e+06
+trg_top_folded,die_area_um2,4.97744e+06
+trg_top_folded,excepted_endpoints,4
+trg_top_folded,exceptions,7
+trg_top_folded,hold_slack_ns,0.110611
+trg_top_folded,max_delays_ns,7
+trg_top_folded,period_ns,7
+trg_top_folded,power_mw,105.381
+trg_top_folded,setup_slack_ns,0.559459
+trg_top_folded,synth_cells,8030
+trg_top_folded,timed_endpoints,10207
+trg_top_folded,wire_length_um,1.35773e+06
 trg_top_lp,bench_frame_cycles,1056
 trg_top_lp,bench_latency_cycles,1085
 trg_top_lp,cell_area_um2,284585
