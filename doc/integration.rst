@@ -369,7 +369,7 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 19, made from a clean checkout, no port differed by more than
+section 20, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
@@ -403,7 +403,7 @@ Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 19, ``make signoff`` took 48 minutes from the clean
+section 20, ``make signoff`` took 48 minutes from the clean
 checkout to the last check, and the manifest gives sign-off's extraction
 for all six SPEF files.
 
@@ -648,7 +648,189 @@ gives the next pass the wrong words. The block makes none: ``in_rx``
 takes a configuration packet only while the engine is idle, which was
 read in the RTL, and the replayed workload run keeps every rule.
 
-18 Known limits
+18 Release 3.0, the folded derivative
+=====================================
+
+Release 3.0 adds a folded derivative of the power-recovered block for a
+near-square slot with the pixel link receiver and the readout both to
+its west. Its function is that of release 2.3, cycle for cycle, and it
+reads the same REVISION (0x0201). Its partition is ``trg_part_lp`` as
+released in 2.3, and only the top, ``trg_top_folded``, is laid out anew:
+the four partitions stand in two rows of two around a spine, with the
+top's memories and logic in a column along the west edge. ``make views
+GRADE=_folded`` writes its hand-off views to ``build/views_3.0/``, with
+the same files and names as those of section 1 and the spare lists of
+both levels.
+
+The figures of this section come from the final layout of the working
+build, attempt A7 of the record "Folded derivative: layouts of the top",
+and from its whole sign-off run (section 20). Its floorplan fixes the
+pins, and its final DEF keeps them where the floorplan put them.
+
+18.1 Outline
+------------
+
+The die is 2,334.72 x 2,131.92 um (4,977,436 um2, aspect ratio 1.095),
+and the chip's slot must hold it. The partitions stand as listed below,
+each by the south-west corner of its outline.
+
+=========== ========= ========= ====== =====================================
+Instance    x (um)    y (um)    Orient Column stream
+=========== ========= ========= ====== =====================================
+``u_part0`` 730.08    7.56      MX     enters west, leaves east
+``u_part1`` 1,523.52  7.56      MX     enters west, leaves east
+``u_part2`` 1,523.52  1,111.32  MY     enters east, leaves west
+``u_part3`` 730.08    1,111.32  MY     enters east, leaves west
+=========== ========= ========= ====== =====================================
+
+Both flips turn each partition's own south edge, with its clock,
+configuration, reset and test pins, to the spine between the rows
+(1,020.60 to 1,111.32 um). The column west of the partitions, 722.40 um
+wide, holds the top's nine memories and its input and output logic, and
+a channel of 40.32 um along the east edge carries the stream from the
+south row to the north row. A held repeater stands 4 um outside each
+loaded side-band output of ``u_part1`` (98), whose outputs turn north,
+and of ``u_part3`` (35), whose outputs run into the output region.
+
+18.2 Pins
+---------
+
+Every signal pin is on the west edge, on Metal3, as listed below from
+south to north, counted from the die's south-west corner.
+
+=============== ====== ===== ====== ===== =========================
+Group           Dir    Edge  Layer  Pins  Position (um)
+=============== ====== ===== ====== ===== =========================
+``pix_valid``   in     west  Metal3 1     y = 480.48
+``pix_last``    in     west  Metal3 1     y = 482.58
+``pix_first``   in     west  Metal3 1     y = 484.68
+``pix_data``    in     west  Metal3 32    y = 486.78 to 551.88
+``pix_busy``    out    west  Metal3 1     y = 553.98
+``scan_in``     in     west  Metal3 8     y = 557.76 to 581.28
+``clk``         in     west  Metal3 1     y = 1,065.96
+``scan_en``     in     west  Metal3 1     y = 1,066.38
+``rst_n``       in     west  Metal3 1     y = 1,099.98
+``test_mode``   in     west  Metal3 1     y = 1,104.18
+``cand_data``   out    west  Metal3 64    y = 1,902.18 to 2,034.48
+``cand_first``  out    west  Metal3 1     y = 2,036.58
+``cand_last``   out    west  Metal3 1     y = 2,038.68
+``cand_valid``  out    west  Metal3 1     y = 2,040.78
+``scan_out``    out    west  Metal3 8     y = 2,044.56 to 2,068.08
+=============== ====== ===== ====== ===== =========================
+
+The pins of a bus stand 2.1 um apart and the scan pins 3.36 um apart,
+and every pin shape is 0.2 um wide and 0.72 um deep, as in section 2.
+Each scan band stands just above its bus, and the scan bits stand in
+numeric order from south to north. The bits of ``pix_data`` and
+``cand_data`` are not in numeric order, so each bit's position is taken
+from the abstract.
+
+18.3 Supply
+-----------
+
+``VDD`` and ``VSS`` are made of the ends of the block's straps at the
+die edges, 10 um deep, as in section 3.1, or as deep as the end where a
+memory's keep-out cuts it shorter. One end is short: the ``VSS``
+TopMetal1 end at x = 556.88 um on the south edge has a pin 8.19 um
+deep. The TopMetal2 straps run the
+die's full width, over the partitions. The TopMetal1 ends on the south
+and north edges belong to the straps of the west column and the east
+channel. The ends are listed below, by the center line of each strap.
+
+===== ======= ========= ===== ============ ==============================
+Net   Edge    Layer     Ends  Width (um)   Position (um)
+===== ======= ========= ===== ============ ==============================
+VDD   west,   TopMetal2 19    6.0          y = 13.56 to 2,101.56,
+      east              each               every 116
+VSS   west,   TopMetal2 19    6.0          y = 25.56 to 2,113.56,
+      east              each               every 116
+VDD   south   TopMetal1 10    5.0          x = 17.68 to 698.08,
+                                           every 75.6
+VDD   north   TopMetal1 10    5.0          x = 17.68 to 698.08,
+                                           every 75.6
+VSS   south   TopMetal1 5     5.0          x = 27.68, 178.88, 556.88,
+                                           708.08 and 2,295.68
+VSS   north   TopMetal1 11    5.0          x = 27.68 to 708.08, every
+                                           75.6, and 2,295.68
+===== ======= ========= ===== ============ ==============================
+
+The chip's grid must feed every TopMetal2 end on both the west and the
+east edge, as in section 3.2, and the block's drop is analyzed with that
+feed.
+
+18.4 What changes for the chip
+------------------------------
+
+The function, registers, records and cycle counts are those of releases
+2.1 and 2.3, and the port budgets of section 7.1 hold in nanoseconds.
+What changes is listed below.
+
+========================= ============================== ==============================
+Item                      Releases 2.1 to 2.3            Release 3.0
+========================= ============================== ==============================
+die and slot              4,502.88 x 1,118.88 um         2,334.72 x 2,131.92 um
+``pix_*``, ``scan_in``    west edge                      west edge, south of the spine
+``cand_*``, ``scan_out``  east edge                      west edge, north of the spine
+``clk``                   south edge, x = 2,251.68 um,   west edge, y = 1,065.96 um,
+                          Metal2                         Metal3
+reset and test pins       south edge beside ``clk``,     west edge beside ``clk``,
+                          Metal2                         Metal3
+TopMetal2 supply ends     10 of each net on the west     19 of each net on the west
+                          and east edges                 and east edges
+========================= ============================== ==============================
+
+The readout now connects on the west edge, beside the receiver, and
+keeps the ``cand_*`` budget of 3.5 ns and the load of 50 fF. The clock
+enters at the spine's middle and reaches the root of the H-tree at the
+die's center along the spine, so the chip's clock is routed to the west
+edge rather than the south edge. The north, east and south edges carry
+no signal pin.
+
+The whole sign-off run of A7 passes, with 30 checks passed and four not
+applicable. The figures that the chip takes from the layout are listed
+below with the value of A7 where this section's runs give one, and the
+run or check that measures each. The flow gives setup at slow and hold
+at fast on its own extraction.
+
+=================================== ============================ ===========================================
+Figure                              A7                           Measured by
+=================================== ============================ ===========================================
+mean clock arrival at slow and fast                              the hand-off constraints of the views
+tap arrivals at slow                0.742 to 0.774 ns, spread    the tap report
+                                    32 ps
+insertion delay, skew               2.333 ns, 0.265 ns           the flat clock script
+block drop and the chip's share     0.22% at the top             sign-off's IR check of both levels
+power on the workload               105.38 mW                    sign-off, against the goal of 116 mW
+setup slack                         +0.559 ns (flow +0.57 ns)    sign-off, and the hand-off constraints
+                                                                 timed against sign-off's
+hold slack                          +0.111 ns (flow +0.10 ns)    as setup
+chain lengths                       1,637 to 1,643 flops         the scan shift check on the final netlists
+antenna ratios behind each input                                 the abstract
+spare cells                         132 at the top, all free     the spare lists of both levels
+=================================== ============================ ===========================================
+
+The mean clock arrival and the antenna ratios are read from the views
+(``build/views_3.0/``), not from this section. The DRC of the top is
+clean in sign-off and in a DRC run with the kit's extra rules, which
+checks no density and treats the partition and the memories as black
+boxes.
+
+18.5 Software, test and spare cells
+-----------------------------------
+
+Software cannot tell a 3.0 part from a 2.1 or 2.3 part: all read
+``REVISION`` as 0x0201, and no register, record or cycle count differs.
+The scan chains keep their order through the partitions, ``u_part0`` to
+``u_part3``, but the top's segments and their lengths are the folded
+top's own, so its test patterns must be generated from its netlist. As
+in release 2.3, scan capture does not test the enables of the
+partition's stage gates, which ``test_mode`` forces open (section 15).
+The top holds 12 spare groups, as before, eight in the west column and
+four in the spine, and the partitions keep their released spares. Every
+row of the top lies within 560 um of a group (490.29 um at most, in the
+turn channel), and all 132 spare cells of the top are free.
+
+19 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -663,7 +845,7 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-19 Runs
+20 Runs
 =======
 
 The figures of sections 2 to 13 come from one run, the release run of 2.1, in which
@@ -732,3 +914,12 @@ views-lp     ``make views GRADE=_lp`` on the derivative's routed levels
 checks-lp    ``make checks GRADE=_lp``, the flat timing, flat clock, pin
              comparison and assertion check included
 ============ =====================================================================
+
+The figures of section 18 come from the final layout of the folded top
+in the working build of release 3.0, attempt A7 of the record "Folded
+derivative: layouts of the top" in the run table. They are read from its
+floorplan and grid runs, its final DEF, the flow's own reports, the
+project's checks (``make checks GRADE=_folded``) and its whole sign-off
+run in the working build, with the top's DRC run with the kit's extra
+rules beside it. Attempts A1 to A6 of the same record are not final, and
+A6 failed sign-off on one DRC marker.

@@ -1989,8 +1989,10 @@ The clock, its modes and uncertainty, the derate and the top's port
 budgets are those of sections 12.3 and 13 at 7.0 ns. The partition's
 budgets are derived again in section 21.9. The folded top has its own
 floorplan and H-tree scripts and shares the grid, placement, routing and
-repair scripts of the 4:1 top. Every released layout stays as it is, and
-the final DEFs of the seven released levels equal their release digests.
+repair scripts of the 4:1 top, which add for it the repeaters at the
+partitions' edges, the chains' sides by fence and its spare grid. Every
+released layout stays as it is, and the final DEFs of the seven released
+levels equal their release digests.
 
 21.1 Outline
 ------------
@@ -2001,8 +2003,10 @@ output regions. The column stream runs east through the south row
 (``u_part0``, ``u_part1``), turns north in a channel along the east edge
 of both rows, and runs west through the north row (``u_part2``,
 ``u_part3``) back to the column. The floorplan script derives the
-outline from the synthesized netlist, and the figures below are those of
-the floorplan run of the folded top.
+outline from the synthesized netlist. The figures of this section are
+those of the final layout of the working build, attempt A7 of the record
+"Folded derivative: layouts of the top", and "A7's floorplan" below
+means its floorplan run.
 
 Each fence needs its cells and memories at 52%. The cells are counted at
 their scan twins' area and grown by the factor that the routed 4:1
@@ -2057,18 +2061,21 @@ slot for the block is this outline. The core's 560 rows are 268 beside
 each partition row and 24 in the spine.
 
 A vertical layer offers a track every 0.48 um, so the turn channel gives
-84 tracks on each of Metal2 and Metal4 for the 98 nets that turn, and
-rows for their repeaters (section 21.9). The channel between the
-partition columns carries the boundary nets straight across, as in
-section 14.1. Placement blockages cover it south and north of the spine,
-so it holds no top cell there and each hop across it stays register to
-register.
+84 tracks on each of Metal2 and Metal4 for the 98 nets that turn. Their
+repeaters stand beside ``u_part1``'s side band, 17 to 180 um from the
+spine (section 21.9), so the turn channel keeps rows only within 240 um
+of the spine on either side. The channel between the partition columns
+carries the boundary nets straight across, as in section 14.1, and keeps
+rows only in the spine. Placement blockages also cover it south and
+north of the spine, so each hop across it stays register to register.
+The floorplan takes 944 rows out of the two channels, which would
+otherwise lie out of every spare group's reach and hold no cell.
 
 21.2 Partitions
 ---------------
 
 The partitions' places follow, with each outline's south-west corner
-(floorplan run).
+(A7's floorplan).
 
 =========== ===== ========= ========= ====== ============== ==============
 Instance    Row   x (um)    y (um)    Orient Column enters  Column leaves
@@ -2129,7 +2136,7 @@ register, as on the 4:1 top.
 The column holds the input region in its south part and a north-west
 block, and the output region in a north strip and an east strip. Every
 top unit stands in the fence of section 14.6. The boxes follow, in um
-from the die's south-west corner (floorplan run).
+from the die's south-west corner (A7's floorplan).
 
 ================ ============================ =================== =================== ===========
 Fence            Box                          x (um)              y (um)              Area (um2)
@@ -2143,10 +2150,10 @@ Fence            Box                          x (um)              y (um)        
                  spine                                            1,931.58
 ``fence_config`` spine east of the column     730.08 to 2,327.04  1,020.60 to         144,876
                                                                   1,111.32
-``fence_config`` turn channel, south          2,286.72 to         7.56 to 1,020.60    40,846
-                                              2,327.04
-``fence_config`` turn channel, north          2,286.72 to         1,111.32 to         40,846
-                                              2,327.04            2,124.36
+``fence_config`` turn channel, 240 um south   2,286.72 to         780.60 to           9,677
+                 of the spine                 2,327.04            1,020.60
+``fence_config`` turn channel, 240 um north   2,286.72 to         1,111.32 to         9,677
+                 of the spine                 2,327.04            1,351.32
 ================ ============================ =================== =================== ===========
 
 The east strip's west edge lies a 60 um lane and the result store's halo
@@ -2154,18 +2161,20 @@ west of the store: 730.08 - 25 - 136.97 - 6 - 60 = 502.11 um. The north
 strip's foot is placed so that the output fence meets its need, rounded
 down to a row, at 1,931.58 um, which gives the fence 326,259 um2. The
 input fence takes the rest of the column, 1,202,917 um2, within 0.01% of
-its need. The configuration fence holds 226,568 um2 against its need of
+its need. The configuration fence holds 164,230 um2 against its need of
 73,527 um2, because the spine's height is set by its routing (section
-16.2) and the turn channel's width by the turn.
+16.2). Its turn boxes cover only the rows that the turn channel keeps,
+240 um on each side of the spine (section 21.1).
 
 The output fence holds the result store on end in the east strip, 25 um
 from ``u_part3``. Below the store, the strip is 228 um wide and 284 um
 tall, to the store's halo at 1,395.53 um, and faces ``u_part3``'s west
-band. It holds ``res_store`` and a repeater by each output pin of
-``u_part3`` that leaves for the output fence, the chain word and the
-eight scan outputs (design review, finding O3). The north strip lies
-along the ``cand_*`` pins. The input fence holds the eight memories with
-their lanes and the pixel gap, and the column's east side faces
+band. It holds ``res_store`` and the repeaters of ``u_part3``'s outputs
+that leave for the output fence, the chain word and the eight scan
+outputs (design review, finding O3). A held ``sg13g2_buf_8`` stands 4 um
+west of each of these pins that has a load, 35 in all. The north strip
+lies along the ``cand_*`` pins. The input fence holds the eight memories
+with their lanes and the pixel gap, and the column's east side faces
 ``u_part0``'s west band, where ``col_gen``'s outputs enter. In the
 placement of the folded top, the input side's cells gather in the lanes,
 the gap and the column's spine rows, and the north-west block holds few
@@ -2183,7 +2192,7 @@ Every memory stands on end, as in section 14.2. A flat memory blocks
 Metal1 to Metal4 under it and leaves only east-west Metal5 to cross it,
 while the fold turns the column's traffic north-south. On end, Metal2 and
 Metal4 run free in the lanes between the memories, and Metal5 crosses
-them. The places follow (floorplan run). Columns count from the west.
+them. The places follow (A7's floorplan). Columns count from the west.
 
 ================== ====== ===== ====== ===== ==================== ====================
 Memory             Column Place Orient Pins  x (um)               y (um)
@@ -2217,7 +2226,7 @@ the east strip.
 Every signal pin is on the west edge, on Metal3, with the shapes and
 pitches of release 2.0 (section 14.3): the pins of a bus 2.1 um apart,
 and each scan band of eight pins 3.36 um apart. The pins follow from
-south to north (floorplan run).
+south to north (A7's floorplan, unchanged in its final DEF).
 
 ======================= ==== ===== ==================== =====================
 Group                   Dir  Pins  y (um)               Facing
@@ -2228,9 +2237,9 @@ Group                   Dir  Pins  y (um)               Facing
 ``pix_data``            in   32    486.78 to 551.88     the memories' gap
 ``pix_busy``            out  1     553.98               the memories' gap
 ``scan_in``             in   8     557.76 to 581.28     the memories' gap
-``scan_en``             in   1     1,064.28             the spine
 ``clk``                 in   1     1,065.96             the spine's middle
-``rst_n``               in   1     1,097.88             the spine
+``scan_en``             in   1     1,066.38             the spine
+``rst_n``               in   1     1,099.98             the spine
 ``test_mode``           in   1     1,104.18             the spine
 ``cand_data``           out  64    1,902.18 to 2,034.48 the output fence
 ``cand_first``          out  1     2,036.58             the output fence
@@ -2301,7 +2310,9 @@ spine or the turn channel, on the nearer spine tap. A spine tap without
 sinks is removed. The trunk and branches stay on TopMetal1 and
 TopMetal2, and the tree's buffers are held against repair. The tap
 report (section 15.2) holds the spread of the taps to 100 ps at slow,
-and the flat clock script measures the insertion delay and the skew.
+and the flat clock script measures the insertion delay and the skew. In
+A7 the eight taps arrive 0.742 to 0.774 ns after the ``clk`` pin at slow,
+a spread of 32 ps.
 ``rst_n``, ``scan_en`` and ``test_mode`` reach the partitions through
 buffer trees in the spine, as on the 4:1 top.
 
@@ -2331,10 +2342,29 @@ top crosses them on TopMetal2 alone, and each TopMetal2 strap joins the
 TopMetal1 pins of the partitions below it. The memory straps join each
 memory's Metal4 stripes by stacked vias, as in section 14.5. The supply
 pins are the strap ends at the die edges, 10 um deep: TopMetal2 on the
-west and east edges and TopMetal1 on the south and north edges. The grid
-run of the folded top made 19 TopMetal2 straps a net, 38 ends each, and
-TopMetal1 ends of the column's and turn channel's straps on the south
-and north edges (20 of ``VDD``, 16 of ``VSS``).
+west and east edges and TopMetal1 on the south and north edges. A strap
+end that a memory's keep-out cuts shorter than 10 um gets a pin no
+longer than the end itself. The grid run of A7 made 19 TopMetal2 straps
+a net, 38 ends each, and TopMetal1 ends of the column's and turn
+channel's straps on the south and north edges (20 of ``VDD``, 16 of
+``VSS``). One of them is short, the ``VSS`` end at x = 556.88 um on the
+south edge, whose pin is 8.19 um deep.
+
+The grid builder can close a memory's straps with a TopMetal2 stripe
+narrower than a strap. Such a stripe breaks the kit's rule TM2.bR if it
+runs along a strap of the other net for more than 50 um at less than
+5 um, since the strap is wider than 2.5 um. The grid script therefore
+takes out, after the grid is built, every TopMetal2 stripe narrower than
+6.0 um that runs along a strap of the other net in that way, and the
+grid check then shows that every shape still reaches its straps. On the
+folded top this removes one stripe, a 2 um ``VDD`` stripe at
+y = 2,122 um, 156 um long and 4.44 um north of the northmost ``VSS``
+strap, which closed the result store's straps north of the store and
+failed the sign-off of attempts A5 and A6. The released tops' grids hold
+narrow stripes too, but none runs that close along a strap, so their
+grids do not change. While the signal nets are routed, an obstruction
+3 um beyond each side keeps them off every TopMetal2 strap wider than
+5 um, as on the 4:1 top.
 
 The formula of section 16.3 gives the straps' drop. With the block's
 goal of 116 mW, 96.7 mA a net at 1.2 V, fed from both ends of 19 straps
@@ -2354,8 +2384,12 @@ fence, and a lockup latch (``sg13g2_dllrq_1``), since ``u_part0`` hangs
 on another branch of the tree. It then runs through ``u_part0`` to
 ``u_part3`` along the fold, passes the output side, which is every scan
 flop in the output fence, and leaves at ``scan_out[k]`` through a buffer.
-The placement orders each side by place after global placement and again
-after the timing-driven placement, as on the 4:1 top.
+A flop's side is taken from the fence it belongs to, not from its place,
+because after global placement the ``cand_data`` registers at the north
+strip's lower edge can stand just outside the fence's box. The placement
+orders each side by place after global placement and again after the
+timing-driven placement, as on the 4:1 top. In A7 each chain has 173 or
+174 top flops on the input side and 56 or 57 on the output side.
 
 The top has 12 spare groups, as on the 4:1 top, on the grids below. The
 reach is that of section 14.7, the farthest row point from a grid point.
@@ -2368,10 +2402,12 @@ spine east of the column                4 x 1   399.2 x 90.7  245
 ======================================= ======= ============= ==========
 
 The column's grid points south of the spine fall in the lanes between
-the memories. The turn channel holds no group, and its rows at the die's
-south and north ends lie about 1,256 um from the nearest spine group.
-The spare report counts them, so its reach limit of 560 um at the top
-(section 14.7) is not met by this grid there.
+the memories. The turn channel holds no group, but it keeps rows only
+within 240 um of the spine (section 21.1). Its farthest row point,
+(2,327.04, 780.57) um, lies 490.29 um from the easternmost spine group,
+so every row lies within the top's reach limit of 560 um (section 14.7).
+The spare report of A7 passes with 12 groups of 11 cells, all free, and
+no fault.
 
 21.9 Partition budgets for eight placements
 -------------------------------------------
@@ -2387,17 +2423,16 @@ channel.
 
 The turn is about 490 um long for its farthest bit (section 21.2), and
 the partition's output drivers are sized for a load of 10 fF. Each of
-``u_part1``'s outputs therefore gets a repeater by its pin in the turn
-channel, and the wire with its repeater takes about 0.35 ns at the slow
+``u_part1``'s side-band outputs that has a load therefore drives a held
+repeater (``sg13g2_buf_8``) 4 um east of its pin in the turn channel, 98
+in all, and the wire with its repeater takes about 0.35 ns at the slow
 corner. The turn then needs 7.0 + 0.35 + 0.10 + 0.20 = 7.65 ns, 0.25 ns
 more than the released set gives (design review, finding O4). The set is
 therefore derived again from the released partition's measured arrivals,
 so that one set leaves the turn its wire and repeater, and the released
 layout of ``trg_part_lp`` is checked against it by its own sign-off run,
 with its final DEF unchanged. The longer wire of the turn only adds to
-hold. The floorplan's
-estimate of the turn is held to the new set, and the flat timing script
-judges every hop on the routed top.
+hold.
 
 The new set is derived from the room that the released partition leaves
 each group of ports: the largest delay outside the partition that its own
@@ -2454,6 +2489,31 @@ Ports                           Mode   Input (ns)        Output (ns)
 ``scan_out``                    shift                    -19.50 to 10.00
 =============================== ====== ================= =================
 
+Before placement, the hop estimate (``scripts/hop_estimate.tcl``) judges
+every partition hop of the folded top on the floorplan's wires against
+the budget set, and placement waits for its report (``reports/hops.txt``
+in the level's build folder). A hop's wire is the arrival at the
+receiving pin less the least arrival of the same output over all four
+copies, so a driver slowed by a long wire counts with the wire. Its
+allowance is the two budgets less the period, the tap spread and the
+derate. In A7 the turn reads 0.341 ns against the 0.650 ns that the new
+set allows, and each hop across a channel 0.001 ns. The released set
+allows the turn 0.100 ns, and the estimate must fail on it (``make
+top-check-hops``). The flat timing script judges every hop again on the
+routed top.
+
+The top's repair limits its own share of each path into or out of a
+partition to what the budget set leaves it, counted from the
+partition's clock pin without the top's clock latency. An output's
+limit then holds the partition's clock-to-output arc, which contains the
+partition's own clock tree of about 1.2 ns. On a hop between two
+partitions the limit charged that tree to the wire and made the turn
+miss by 0.345 ns at global route (A2 of the layout record). A partition
+pin whose net reaches only other partitions, through buffers and
+inverters alone, therefore gets no limit from the repair and is left to
+the flat timing check. No released top has such a net, so their repair
+is unchanged.
+
 21.10 Targets of the folded derivative
 --------------------------------------
 
@@ -2502,3 +2562,61 @@ reset                     no control output unknown      reset check from an unk
 sign-off                  SIGNOFF PASS, with             whole sign-off runs of both
                           ``trg_part_lp`` passing        levels
 ========================= ============================== ===================================
+
+A7 meets every target above. Its figures follow, from the flow's own
+reports (flow), its whole sign-off run in the working build (sign-off)
+and the project's checks of its final netlist and DEF (checks). The flow
+gives setup at the slow and hold at the fast corner on its own
+extraction.
+
+========================== ====================================== ============== ===========
+Figure                     A7                                     Limit          Run
+========================== ====================================== ============== ===========
+setup slack, flow          +0.57 ns                               0 ns           flow
+setup slack, sign-off      +0.559 ns                              0 ns           sign-off
+setup slack, flat          +0.533 ns, ``func`` at slow            0 ns           checks
+hold slack, flow           +0.10 ns                               0 ns           flow
+hold slack, sign-off       +0.111 ns                              0 ns           sign-off
+hold slack, flat           +0.082 ns, ``func`` at fast            0 ns           checks
+partition ports            every group of all four partitions     new set        checks
+                           within the new set                     (21.9)
+tap arrival spread, slow   32 ps                                  100 ps         flow
+skew                       0.265 ns                               0.6 ns         checks
+insertion delay            2.333 ns                               5.1 ns         checks
+hold buffers               649, 9,217 of 263,710 um2, 3.50%       10%            flow
+static IR drop             0.22%                                  1.5%           sign-off
+``fence_input``            51.2% of 1,202,917 um2                 53%            flow
+``fence_output``           46.5% of 326,259 um2                   53%            flow
+floorplan and pins         pass                                   21.1 to 21.5   checks
+turn, floorplan estimate   0.341 ns                               0.650 ns       flow
+spare groups               12 of 11 cells, farthest row           560 um         flow
+                           490.29 um, no fault
+edge repeaters             133 (98 of ``u_part1``, 35 of          one a loaded   flow
+                           ``u_part3``)                           side-band
+                                                                  output
+power on the workload      105.38 mW                              116 mW         sign-off
+frame interval, latency    1,056 and 1,085 cycles                 exactly        sign-off
+DRC, LVS                   0 markers, LVS pass                    clean          sign-off
+DRC, extra rules           0 markers                              clean          DRC run
+scan                       128 bits through each of 8 chains      all shift      checks
+                           of 1,637 to 1,643 flops
+reset                      every control known in the 400 cycles  none unknown   checks
+                           after reset
+sign-off                   SIGNOFF PASS, 30 checks passed         PASS           sign-off
+========================== ====================================== ============== ===========
+
+The power sits beside the 105.14 mW of ``trg_top_lp``. The same sign-off
+run kills 26 of 30 mutants (86.7%) and 18 of 20 control mutants (90%),
+covers 100% of lines and 99.3% of branches, and reads a cell area of
+263,710 um2 and 1,357,733 um of wire. The checks also find the reset
+timing met, the top's Liberty views within their tolerance at all 122
+ports at slow and fast, the final netlist equivalent to the RTL with
+``scan_en`` and ``test_mode`` low, and the worst output path 2.081 ns
+(``out_fmt`` to ``cand_*``). The floorplan check fails on each of its
+folded bad cases, and the hop estimate fails with the budget set of
+release 2.3. The DRC run with the
+kit's extra rules is a run of sign-off's DRC alone. It treats the
+partition and the memories as black boxes, as the whole run does, and
+does not check density. The utilization report gives the input and
+output fences only, so the configuration fence's figure, which the
+targets ask to be reported, is not given.
