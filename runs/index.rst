@@ -12,106 +12,116 @@ at the slow corner and hold at the fast corner, in ns; area is the
 standard-cell area without fill, in um2. A dash marks a figure that the
 stage does not give. The record of each run is named in the last column.
 
-===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
-Level Date       Stage reached      Setup   TNS   Hold   Overflow DRC   Area      Record
-===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
-part  2026-12-22 synthesis, 6 lanes +0.02   0     -      -        -     226,050   ``2026-12-22-trial-synthesis.rst``
-part  2026-12-22 synthesis, 8 lanes -0.21   -3.19 -      -        -     281,436   ``2026-12-22-trial-synthesis.rst``
-part  2026-12-22 placement          -0.22   -     -      -        -     -         ``2026-12-22-placement.rst``
-part  2026-12-22 placement          +0.28   0     -      -        -     335,457   ``2026-12-22-placement.rst``
-top   2026-12-22 placement          +0.17   0     -0.45  -        -     -         ``2026-12-22-placement.rst``
-top   2026-12-22 placement, RTL     +0.52   0     -      -        -     -         ``2026-12-22-top-crossings.rst``
-part  2026-12-22 sign-off           +0.030  0     +0.008 0        0     356,871   ``2026-12-22-partition-signoff.rst``
-part  2026-12-23 sign-off (PASS)    +0.008  0     +0.023 0        0     357,103   ``2026-12-22-partition-signoff.rst``
-top   2026-12-23 sign-off           +0.364  0     +0.098 0        0     255,720   ``2026-12-23-top-signoff.rst``
-top   2026-12-23 hand-off views     +0.325  0     +0.078 -        -     -         ``2026-12-23-hand-off-views.rst``
-part  2026-12-23 sign-off, 4:1      +0.185  0     +0.090 0        0     357,315   ``2026-12-23-closure.rst``
-top   2026-12-23 sign-off, 4:1      +0.411  0     +0.088 0        0     261,789   ``2026-12-23-closure.rst``
-top   2026-12-23 DRC, extra rules   -       -     -      -        0     -         ``2026-12-23-drc-extra-rules.rst``
-part  2026-12-23 release (PASS)     +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release.rst``
-top   2026-12-23 release (FAIL)     +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release.rst``
-top   2026-12-23 1.1 change, route  -12.99  -     +0.07  -        0     -         ``2026-12-23-release-1.1.rst``
-top   2026-12-23 1.1 sign-off       -0.092  -     +0.079 0        0     263,040   ``2026-12-23-release-1.1.rst``
-top   2026-12-23 1.1 sign-off       +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
-top   2026-12-23 1.1 release (FAIL) +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
-top   2026-12-23 1.1 sign-off, 2nd  +0.254  0     +0.089 0        0     263,745   ``2026-12-23-release-1.1-clean.rst``
-part  2026-12-23 clean, release     +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release-1.1-clean.rst``
-top   2026-12-23 clean, release     +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release-1.1-clean.rst``
-top   2026-12-23 1.1 clean, release +0.254  0     +0.089 0        0     263,745   ``2026-12-23-release-1.1-clean.rst``
-part  2026-12-23 2.0 timing, margin +0.341  0     +0.047 0        -     -         ``2026-12-23-release-2.0-layout.rst``
-part  2026-12-23 2.0 timing, ports  +0.633  0     +0.109 0        -     363,566   ``2026-12-23-release-2.0-layout.rst``
-top   2026-12-23 2.0 clock, free    -10.02  -449  +0.09  -        -     -         ``2026-12-23-release-2.0-layout.rst``
-top   2026-12-23 2.0 clock, named   -0.04   -0.04 +0.10  -        -     -         ``2026-12-23-release-2.0-layout.rst``
-top   2026-12-23 2.0 timing, wide   +0.693  0     +0.102 0        -     279,990   ``2026-12-23-release-2.0-layout.rst``
-top   2026-12-23 2.0 sign-off       +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0-layout.rst``
-part  2026-12-23 2.0 clean (PASS)   +0.633  0     +0.109 0        0     363,566   ``2026-12-23-release-2.0.rst``
-top   2026-12-23 2.0 clean (OPEN)   +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
-part  2026-12-23 2.0 release (PASS) +0.633  0     +0.109 0        0     363,566   ``2026-12-23-release-2.0.rst``
-top   2026-12-23 2.0 release (FAIL) +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
-both  2026-12-24 Liberty 0.1.4      +0.554  0     +0.088 -        -     -         ``2026-12-24-liberty-revisions.rst``
-top   2026-12-24 2.0 DRC, extra     -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
-top   2026-12-24 2.1 patch, layers  -       -     -      -        -     -         ``2026-12-24-release-2.1-change.rst``
-top   2026-12-24 2.1 route, chains  +0.57   0     +0.09  -        0     -         ``2026-12-24-release-2.1-change.rst``
-top   2026-12-24 2.1 sign-off       +0.365  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
-top   2026-12-24 2.1 sign-off, R1   +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
-top   2026-12-24 2.1 sign-off       +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
-top   2026-12-24 2.1 DRC, extra     -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
-part  2026-12-24 2.1 clean (PASS)   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.1.rst``
-top   2026-12-24 2.1 clean, 2.0     +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
-top   2026-12-24 2.1 clean (OPEN)   +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
-part  2026-12-24 2.1 release (PASS) +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.1.rst``
-top   2026-12-24 2.1 release, 2.0   +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
-top   2026-12-24 2.1 release (FAIL) +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
-part  2026-12-24 160: 2.0 at 6.25   -0.195  -1.91 -0.066 -        -     -         ``2026-12-24-grade-160-start.rst``
-top   2026-12-24 160: 2.0 at 6.25   -0.173  -2.20 +0.112 -        -     -         ``2026-12-24-grade-160-start.rst``
-part  2026-12-24 160: P1 routed     +0.327  0     +0.112 0        -     363,628   ``2026-12-24-grade-160-layout.rst``
-part  2026-12-24 160: P2 (PASS)     +0.134  0     +0.108 0        0     363,225   ``2026-12-24-grade-160-layout.rst``
-top   2026-12-24 160: T1 clock      -0.16   -     -      -        -     -         ``2026-12-24-grade-160-layout.rst``
-top   2026-12-24 160: T5 routed     +0.278  0     +0.115 0        -     -         ``2026-12-24-grade-160-layout.rst``
-top   2026-12-24 160: T6 (OPEN)     +0.161  0     +0.100 0        0     277,430   ``2026-12-24-grade-160-layout.rst``
-top   2026-12-24 160: T7 routed     +0.136  0     +0.088 0        -     -         ``2026-12-24-grade-160-layout.rst``
-top   2026-12-24 160: T8 (OPEN)     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-grade-160-layout.rst``
-part  2026-12-24 2.2 clean (PASS)   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.2.rst``
-top   2026-12-24 2.2 clean, 2.0     +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.2.rst``
-top   2026-12-24 2.2 clean, 2.1     +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.2.rst``
-part  2026-12-24 2.2 clean, 160     +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.2.rst``
-top   2026-12-24 2.2 clean, 160     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
-part  2026-12-24 2.2 release, 160   +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.2.rst``
-top   2026-12-24 2.2 release, 160   +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
-part  2026-12-24 lp: P2 routed      -       -     -      -        -     371,375   ``2026-12-24-release-2.3-layout.rst``
-part  2026-12-24 lp: P3 routed      -       -     -      -        -     366,133   ``2026-12-24-release-2.3-layout.rst``
-part  2026-12-24 lp: P4 (OPEN)      +0.472  0     +0.100 0        0     362,793   ``2026-12-24-release-2.3-layout.rst``
-part  2026-12-24 lp: P5 (OPEN)      +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3-layout.rst``
-top   2026-12-24 lp: T3 (FAIL)      +0.641  0     +0.103 0        0     284,380   ``2026-12-24-release-2.3-layout.rst``
-top   2026-12-24 lp: T4 (OPEN)      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3-layout.rst``
-top   2026-12-24 DRC, extra rules   -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
-part  2026-12-24 2.3 release, lp    +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3.rst``
-part  2026-12-24 2.3 clean, lp      +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3.rst``
-top   2026-12-24 2.3 clean, lp      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3.rst``
-top   2026-12-24 2.3 release, lp    +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3.rst``
-part  2026-12-24 2.4 clean, 2.0     +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.4.rst``
-top   2026-12-24 2.4 clean, 2.0     +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.4.rst``
-top   2026-12-24 2.4 clean, 2.1     +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.4.rst``
-part  2026-12-24 2.4 clean, 160     +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.4.rst``
-top   2026-12-24 2.4 clean, 160     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.4.rst``
-part  2026-12-24 2.4 clean, lp      +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.4.rst``
-top   2026-12-24 2.4 clean, lp      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.4.rst``
-part  2026-12-24 2.4 release, 2.0   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.4.rst``
-part  2026-12-24 2.4 release, 160   +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.4.rst``
-part  2026-12-24 2.5 working, lp    +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
-top   2026-12-24 2.5 working, lp    +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
-part  2026-12-24 2.5 clean, 2.0     +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.5.rst``
-top   2026-12-24 2.5 clean, 2.0     +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.5.rst``
-top   2026-12-24 2.5 clean, 2.1     +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.5.rst``
-part  2026-12-24 2.5 clean, 160     +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.5.rst``
-top   2026-12-24 2.5 clean, 160     +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.5.rst``
-part  2026-12-24 2.5 clean, lp      +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
-top   2026-12-24 2.5 clean, lp      +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
-part  2026-12-24 2.5 release, 2.0   +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.5.rst``
-part  2026-12-24 2.5 release, 160   +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.5.rst``
-part  2026-12-24 2.5 release, lp    +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
-top   2026-12-24 2.5 release, lp    +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
-===== ========== ================== ======= ===== ====== ======== ===== ========= =======================================
+===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
+Level Date       Stage reached            Setup   TNS   Hold   Overflow DRC   Area      Record
+===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
+part  2026-12-22 synthesis, 6 lanes       +0.02   0     -      -        -     226,050   ``2026-12-22-trial-synthesis.rst``
+part  2026-12-22 synthesis, 8 lanes       -0.21   -3.19 -      -        -     281,436   ``2026-12-22-trial-synthesis.rst``
+part  2026-12-22 placement                -0.22   -     -      -        -     -         ``2026-12-22-placement.rst``
+part  2026-12-22 placement                +0.28   0     -      -        -     335,457   ``2026-12-22-placement.rst``
+top   2026-12-22 placement                +0.17   0     -0.45  -        -     -         ``2026-12-22-placement.rst``
+top   2026-12-22 placement, RTL           +0.52   0     -      -        -     -         ``2026-12-22-top-crossings.rst``
+part  2026-12-22 sign-off                 +0.030  0     +0.008 0        0     356,871   ``2026-12-22-partition-signoff.rst``
+part  2026-12-23 sign-off (PASS)          +0.008  0     +0.023 0        0     357,103   ``2026-12-22-partition-signoff.rst``
+top   2026-12-23 sign-off                 +0.364  0     +0.098 0        0     255,720   ``2026-12-23-top-signoff.rst``
+top   2026-12-23 hand-off views           +0.325  0     +0.078 -        -     -         ``2026-12-23-hand-off-views.rst``
+part  2026-12-23 sign-off, 4:1            +0.185  0     +0.090 0        0     357,315   ``2026-12-23-closure.rst``
+top   2026-12-23 sign-off, 4:1            +0.411  0     +0.088 0        0     261,789   ``2026-12-23-closure.rst``
+top   2026-12-23 DRC, extra rules         -       -     -      -        0     -         ``2026-12-23-drc-extra-rules.rst``
+part  2026-12-23 release (PASS)           +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release.rst``
+top   2026-12-23 release (FAIL)           +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release.rst``
+top   2026-12-23 1.1 change, route        -12.99  -     +0.07  -        0     -         ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 sign-off             -0.092  -     +0.079 0        0     263,040   ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 sign-off             +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 release (FAIL)       +0.153  0     +0.089 0        0     263,594   ``2026-12-23-release-1.1.rst``
+top   2026-12-23 1.1 sign-off, 2nd        +0.254  0     +0.089 0        0     263,745   ``2026-12-23-release-1.1-clean.rst``
+part  2026-12-23 clean, release           +0.185  0     +0.090 0        0     357,315   ``2026-12-23-release-1.1-clean.rst``
+top   2026-12-23 clean, release           +0.411  0     +0.088 0        0     261,789   ``2026-12-23-release-1.1-clean.rst``
+top   2026-12-23 1.1 clean, release       +0.254  0     +0.089 0        0     263,745   ``2026-12-23-release-1.1-clean.rst``
+part  2026-12-23 2.0 timing, margin       +0.341  0     +0.047 0        -     -         ``2026-12-23-release-2.0-layout.rst``
+part  2026-12-23 2.0 timing, ports        +0.633  0     +0.109 0        -     363,566   ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 clock, free          -10.02  -449  +0.09  -        -     -         ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 clock, named         -0.04   -0.04 +0.10  -        -     -         ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 timing, wide         +0.693  0     +0.102 0        -     279,990   ``2026-12-23-release-2.0-layout.rst``
+top   2026-12-23 2.0 sign-off             +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0-layout.rst``
+part  2026-12-23 2.0 clean (PASS)         +0.633  0     +0.109 0        0     363,566   ``2026-12-23-release-2.0.rst``
+top   2026-12-23 2.0 clean (OPEN)         +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
+part  2026-12-23 2.0 release (PASS)       +0.633  0     +0.109 0        0     363,566   ``2026-12-23-release-2.0.rst``
+top   2026-12-23 2.0 release (FAIL)       +0.582  0     +0.112 0        0     286,782   ``2026-12-23-release-2.0.rst``
+both  2026-12-24 Liberty 0.1.4            +0.554  0     +0.088 -        -     -         ``2026-12-24-liberty-revisions.rst``
+top   2026-12-24 2.0 DRC, extra           -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
+top   2026-12-24 2.1 patch, layers        -       -     -      -        -     -         ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 route, chains        +0.57   0     +0.09  -        0     -         ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 sign-off             +0.365  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 sign-off, R1         +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 sign-off             +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1-change.rst``
+top   2026-12-24 2.1 DRC, extra           -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
+part  2026-12-24 2.1 clean (PASS)         +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 clean, 2.0           +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 clean (OPEN)         +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+part  2026-12-24 2.1 release (PASS)       +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 release, 2.0         +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+top   2026-12-24 2.1 release (FAIL)       +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.1.rst``
+part  2026-12-24 160: 2.0 at 6.25         -0.195  -1.91 -0.066 -        -     -         ``2026-12-24-grade-160-start.rst``
+top   2026-12-24 160: 2.0 at 6.25         -0.173  -2.20 +0.112 -        -     -         ``2026-12-24-grade-160-start.rst``
+part  2026-12-24 160: P1 routed           +0.327  0     +0.112 0        -     363,628   ``2026-12-24-grade-160-layout.rst``
+part  2026-12-24 160: P2 (PASS)           +0.134  0     +0.108 0        0     363,225   ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T1 clock            -0.16   -     -      -        -     -         ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T5 routed           +0.278  0     +0.115 0        -     -         ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T6 (OPEN)           +0.161  0     +0.100 0        0     277,430   ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T7 routed           +0.136  0     +0.088 0        -     -         ``2026-12-24-grade-160-layout.rst``
+top   2026-12-24 160: T8 (OPEN)           +0.132  0     +0.098 0        0     280,582   ``2026-12-24-grade-160-layout.rst``
+part  2026-12-24 2.2 clean (PASS)         +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 clean, 2.0           +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 clean, 2.1           +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.2.rst``
+part  2026-12-24 2.2 clean, 160           +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 clean, 160           +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
+part  2026-12-24 2.2 release, 160         +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.2.rst``
+top   2026-12-24 2.2 release, 160         +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.2.rst``
+part  2026-12-24 lp: P2 routed            -       -     -      -        -     371,375   ``2026-12-24-release-2.3-layout.rst``
+part  2026-12-24 lp: P3 routed            -       -     -      -        -     366,133   ``2026-12-24-release-2.3-layout.rst``
+part  2026-12-24 lp: P4 (OPEN)            +0.472  0     +0.100 0        0     362,793   ``2026-12-24-release-2.3-layout.rst``
+part  2026-12-24 lp: P5 (OPEN)            +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3-layout.rst``
+top   2026-12-24 lp: T3 (FAIL)            +0.641  0     +0.103 0        0     284,380   ``2026-12-24-release-2.3-layout.rst``
+top   2026-12-24 lp: T4 (OPEN)            +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3-layout.rst``
+top   2026-12-24 DRC, extra rules         -       -     -      -        0     -         ``2026-12-24-drc-extra-rules.rst``
+part  2026-12-24 2.3 release, lp          +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3.rst``
+part  2026-12-24 2.3 clean, lp            +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.3.rst``
+top   2026-12-24 2.3 clean, lp            +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3.rst``
+top   2026-12-24 2.3 release, lp          +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.3.rst``
+part  2026-12-24 2.4 clean, 2.0           +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.4.rst``
+top   2026-12-24 2.4 clean, 2.0           +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.4.rst``
+top   2026-12-24 2.4 clean, 2.1           +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.4.rst``
+part  2026-12-24 2.4 clean, 160           +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.4.rst``
+top   2026-12-24 2.4 clean, 160           +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.4.rst``
+part  2026-12-24 2.4 clean, lp            +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.4.rst``
+top   2026-12-24 2.4 clean, lp            +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.4.rst``
+part  2026-12-24 2.4 release, 2.0         +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.4.rst``
+part  2026-12-24 2.4 release, 160         +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.4.rst``
+part  2026-12-24 2.5 working, lp          +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 working, lp          +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 clean, 2.0           +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, 2.0           +0.582  0     +0.112 0        0     286,782   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, 2.1           +0.363  0     +0.112 0        0     286,782   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 clean, 160           +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, 160           +0.132  0     +0.098 0        0     280,582   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 clean, lp            +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 clean, lp            +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 release, 2.0         +0.633  0     +0.109 0        0     363,566   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 release, 160         +0.134  0     +0.108 0        0     363,225   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 2.5 release, lp          +0.626  0     +0.114 0        0     362,789   ``2026-12-24-release-2.5.rst``
+top   2026-12-24 2.5 release, lp          +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-2.5.rst``
+part  2026-12-24 3.0 budgets (PASS)       +0.350  0     +0.114 0        0     362,789   ``2026-12-24-budgets-3.0.rst``
+top   2026-12-24 fold: A1 clock           -0.65   -     +0.09  -        -     -         ``2026-12-24-folded-layout.rst``
+top   2026-12-24 fold: A2 gl. route       -0.345  -     +0.09  -        -     -         ``2026-12-24-folded-layout.rst``
+top   2026-12-24 fold: A3 routed          +0.56   0     +0.10  -        -     -         ``2026-12-24-folded-layout.rst``
+top   2026-12-24 fold: A4 final           +0.50   0     +0.09  -        -     -         ``2026-12-24-folded-layout.rst``
+top   2026-12-24 fold: A5 (FAIL)          +0.382  0     +0.106 -        1     265,646   ``2026-12-24-folded-layout.rst``
+top   2026-12-24 fold: A6 final (FAIL)    +0.52   0     +0.10  0        1     266,270   ``2026-12-24-folded-layout.rst``
+top   2026-12-25 fold: A7 final           +0.57   0     +0.10  0        0     263,710   ``2026-12-24-folded-layout.rst``
+top   2026-12-25 fold: A7 sign-off (PASS) +0.559  0     +0.111 0        0     263,710   ``2026-12-24-folded-layout.rst``
+top   2026-12-25 fold: A7 DRC, extra      -       -     -      -        0     -         ``2026-12-24-folded-layout.rst``
+===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
 placement figures are taken with ideal clocks. Overflow counts global
@@ -124,3 +134,12 @@ figures of the 2.0 layout with the kit's cell Liberty, against which the
 platform's reads 16 to 23 ps more slack. The 2.1 row marked R1 is the
 run of the layout that placed the word cells by their flops, whose
 electrical check failed.
+
+The 3.0 budgets row is the derivative partition's sign-off on its
+unchanged layout with the budget set of release 3.0. The fold rows are
+the layout attempts of the folded top, A1 to A7, of which A7 is the
+final layout. A5's row gives sign-off's figures, with one DRC marker.
+A6's row gives the flow's figures beside the one DRC marker on which its
+sign-off failed. The other attempts' rows give the flow's figures, and
+the A7 sign-off row is the whole sign-off run of the final layout. The
+A7 DRC row is a run of sign-off's DRC alone with the kit's extra rules.
