@@ -185,7 +185,7 @@ $(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl $(TOP_FLOW)/targets
 	tail -3 $(TOP)/logs/$*.floorplan.log
 	touch $@
 
-$(TOP)/early.pass: $(TOP)/3_3_place.odb signoff/$(TOP_LEVEL).toml $(TOP_SDC) constraints/$(TOP_LEVEL).shift.sdc
+$(TOP)/early.pass: $(TOP)/3_3_place.odb signoff/$(TOP_LEVEL).toml $(TOP_SDC) $(TOP_CONSTRAINTS).shift.sdc
 	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/3_3_place.def --out $(BUILD)/signoff/$(TOP_LEVEL)_early > $(TOP)/logs/early.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/early.log; exit 1)
 	tail -1 $(TOP)/logs/early.log
