@@ -121,6 +121,11 @@ top   2026-12-24 fold: A6 final (FAIL)    +0.52   0     +0.10  0        1     26
 top   2026-12-25 fold: A7 final           +0.57   0     +0.10  0        0     263,710   ``2026-12-24-folded-layout.rst``
 top   2026-12-25 fold: A7 sign-off (PASS) +0.559  0     +0.111 0        0     263,710   ``2026-12-24-folded-layout.rst``
 top   2026-12-25 fold: A7 DRC, extra      -       -     -      -        0     -         ``2026-12-24-folded-layout.rst``
+part  2026-12-25 3.0 clean, lp            +0.350  0     +0.114 0        0     362,789   ``2026-12-24-release-3.0.rst``
+top   2026-12-25 3.0 clean, lp            +0.641  0     +0.103 0        0     284,585   ``2026-12-24-release-3.0.rst``
+top   2026-12-25 3.0 clean, fold          +0.559  0     +0.111 0        0     263,710   ``2026-12-24-release-3.0.rst``
+part  2026-12-25 3.0 release, lp          +0.350  0     +0.114 0        0     362,789   ``2026-12-24-release-3.0.rst``
+top   2026-12-25 3.0 release, fold        +0.559  0     +0.111 0        0     263,710   ``2026-12-24-release-3.0.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
