@@ -14,12 +14,19 @@ repository, named ``v`` and the release number (``v2.5`` for release
 1 Releases
 ==========
 
-The block has had eight releases. Each rebuilds from its own commit,
-and the commits after each change only run records and documents.
+The block has had nine releases. Each rebuilds from its own commit,
+and the commits after each change only run records and documents, but
+for one make rule of the early sign-off run after 3.0. The current
+release is described in the README.
 
 ======= ========= ============================================================
 Release Commit    Content
 ======= ========= ============================================================
+3.0     7a9648d   a folded derivative, ``trg_top_folded``: the 2.3 function on
+                  the released ``trg_part_lp`` in a near-square outline with
+                  every signal pin on the west edge, the partition signed off
+                  against one budget set for eight placements, and every
+                  released layout as before
 2.5     7b221c7   a bench release: the derivative's partition tested at its
                   own ports by a bench of its own, with its input rules in
                   the interface, and every layout and view as released in
@@ -63,6 +70,11 @@ each release.
 ======================== ============================ =========================
 Item                     Closed                       Open
 ======================== ============================ =========================
+3.0, folded derivative   all that 2.5 closed, every   the tops' mutants (five
+                         item of the folded top, the  survivors, the command's
+                         partition's new budget set   fault); F3; F4
+                         (its sign-off and the flat
+                         check of both tops)
 2.5, bench               all that 2.4 closed, both    the tops' mutants (five
                          levels of the derivative     survivors, the command's
                          (its partition's mutants 27  fault); F3; F4
@@ -164,6 +176,46 @@ forbid: a chain word right after a short reset, a pass start within
 three cycles of an access, and ``test_mode`` high at a clock edge. They
 are listed in the specification and the release record.
 
+The specification's targets and the results of every level of release
+2.5 are given in the following table. Every figure
+comes from ``make signoff`` on a clean checkout of commit ``7b221c7``
+with an empty build folder (``runs/2026-12-24-release-2.5.rst``). Setup,
+hold, IR drop, mutants and the verdict are those of each level's sign-off
+run, with setup at the slow corner and hold at the fast corner. The flat
+timing across both levels, the tap spread of the H-tree, the skew and
+insertion delay over all flops and memory clock pins, and the hold
+buffers come from the project's own checks. A partition's flat and clock
+figures are measured with its top and stand in the top's row. The first
+row gives the limits, which are least values for the slacks and the
+caught mutants and greatest values for the rest. The IR drop limit of
+1.5% a level keeps the sum of both levels within the specification's 3%.
+
+================ ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+Level            Clock Setup  Hold   Flat   Flat   Tap    Skew  Insertion Hold    IR    Mutants  Verdict
+                 (ns)  (ns)   (ns)   setup  hold   spread (ns)  delay     buffers drop
+                                     (ns)   (ns)   (ps)         (ns)      (%)     (%)
+================ ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+limit                  0      0      0      0      100    0.6   5.1       10      1.5   26 of 30 PASS
+``trg_part``     7.0   +0.633 +0.109 \-     \-     \-     \-    \-        2.05    0.015 26 of 30 PASS
+``trg_top``      7.0   +0.582 +0.112 +0.554 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_top_21``   7.0   +0.363 +0.112 +0.255 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_part_160`` 6.25  +0.134 +0.108 \-     \-     \-     \-    \-        1.91    0.017 26 of 30 PASS
+``trg_top_160``  6.25  +0.132 +0.098 +0.110 +0.074 43     0.462 2.023     3.17    1.07  25 of 30 OPEN
+``trg_part_lp``  7.0   +0.626 +0.114 \-     \-     \-     \-    \-        2.18    0.015 27 of 30 PASS
+``trg_top_lp``   7.0   +0.641 +0.103 +0.602 +0.084 59     0.504 2.255     3.34    0.75  26 of 30 PASS
+================ ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+
+The bench of every top gives a frame interval of 1,056 cycles and a
+latency of 1,085 cycles, against the specification's 1,450 and 1,470.
+The derivative's goals are these two figures exactly. DRC, LVS and
+antennas pass at every level, and the port budgets hold in all four
+placements of every top. The derivative takes 105.14 mW on the bench's
+workload at the typical corner, against its goal of 116 mW, and its
+partition 19.148 mW, against 21.5 mW. The 7.0 ns block of 2.0 and 2.1
+takes 129.24 mW and the 160 MHz grade 144.59 mW, for which the
+specification sets no goal. The three tops that end in OPEN are open
+only on the mutant check (section 2).
+
 4 Release 2.4
 =============
 
@@ -205,6 +257,17 @@ is section 18 of the specification, the layout attempts are in
 ``runs/2026-12-24-release-2.3-layout.rst``, and the starting point, the
 power of release 2.1 by kind and unit, in
 ``runs/2026-12-24-power-start.rst``.
+
+.. image:: ../runs/trg_top_2.3.png
+   :width: 600
+
+The routed top of the power-recovered derivative of release 2.3, the
+layout of attempt T4 in ``runs/2026-12-24-release-2.3-layout.rst`` from
+the working build: the outline, partitions, memories and pins of 2.0
+around partitions whose scoring stages are clocked only for a center.
+West to east, the input region with its eight memories, the four
+partitions and the output region with the result store stand over the
+south spine.
 
 ================================== ================= ======================= ===================
 Target, release 2.3 at 7.0 ns      Limit             Measured, derivative    Run
