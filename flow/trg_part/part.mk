@@ -19,6 +19,14 @@ PART_SETUP := flow/common/setup.tcl flow/trg_part/setup.tcl
 
 export PART_LEVEL
 
+# Every stage of the partition on eight threads, as its released layouts
+# were built, whichever target asks for it
+PART_THREADS := 8
+
+$(PART)/synth/trg_part.v $(PART)/1_floorplan.odb $(PART)/2_pdn.odb $(PART)/3_1_global.odb \
+$(PART)/3_2_timing.odb $(PART)/3_3_place.odb $(PART)/4_clock.odb $(PART)/5_1_grt.odb \
+$(PART)/5_2_route.odb $(PART)/6_final.odb: THREADS := $(PART_THREADS)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -182,6 +190,7 @@ $(PART)/6_final.odb: $(PART)/5_2_route.odb flow/trg_part/finish.tcl
 
 # A change script on a routed stage, which saves it as the stage with _eco
 # appended: make build/trg_part/6_final_eco.odb ECO_SCRIPT=...
+$(PART)/%_eco.odb: THREADS := $(PART_THREADS)
 $(PART)/%_eco.odb: $(PART)/%.odb flow/trg_part/eco.tcl $(ECO_SCRIPT)
 	ECO_STAGE=$* ECO_SCRIPT=$(ECO_SCRIPT) $(call layout,flow/trg_part/eco.tcl,$(PART)/logs/$*_eco.log)
 

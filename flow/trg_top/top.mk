@@ -215,11 +215,21 @@ top-picture: $(TOP)/3_3_place.png
 # Clock tree, routing, change stage and final database
 # ----------------------------------------------------------------------------
 
-# The tree builder and router share the machine with the partition's runs.
-TOP_ROUTE_THREADS := 6
 TOP_REPAIR := flow/common/hold_margin.tcl flow/common/memory_clocks.tcl flow/common/strap_spacing.tcl flow/common/port_budgets.tcl $(PART_BUDGETS) tools/layout_hooks.tcl tools/route_hooks.tcl
 
-$(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_ROUTE_THREADS)
+# Threads of each stage, as the released layouts were built: six from
+# synthesis to the change stage, since the tree builder and router shared
+# the machine with the partition's runs, and eight for the final stage.
+# Each stage names its own count, so that none takes the count of the
+# target that asked for it and the results repeat whichever target builds
+# them.
+TOP_THREADS       := 6
+TOP_FINAL_THREADS := 8
+
+$(TOP)/synth/trg_top.v $(TOP)/1_floorplan.odb $(TOP)/2_pdn.odb $(TOP)/reports/hops.txt \
+$(TOP)/3_1_global.odb $(TOP)/3_2_timing.odb $(TOP)/3_3_place.odb \
+$(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_THREADS)
+$(TOP)/6_final.odb: THREADS := $(TOP_FINAL_THREADS)
 
 $(TOP)/4_clock.odb: $(TOP)/3_3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_REPAIR)
 	$(call layout,$(TOP_FLOW)/clock.tcl,$(TOP)/logs/4_clock.log)

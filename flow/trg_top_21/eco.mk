@@ -67,6 +67,11 @@ $(ECO)/taps.tcl: $(TOP)/6_final.odb flow/trg_top_21/taps.txt flow/trg_top_21/tap
 
 ECO_SETUP := flow/trg_top_21/setup.tcl $(TOP_SETUP)
 
+# Every change stage on eight threads, as the release was built
+ECO_THREADS := 8
+
+$(ECO)/7_1_patch.odb $(ECO)/7_2_scratch.def $(ECO)/7_final.odb: THREADS := $(ECO_THREADS)
+
 # The patch on the spare cells, with the wires of every changed net removed
 $(ECO)/7_1_patch.odb: $(TOP)/6_final.odb $(TOP)/reports/spares.txt $(ECO)/taps.tcl $(ECO)/synth/cones.txt \
                       flow/trg_top_21/patch.tcl $(ECO_SETUP)
