@@ -1237,3 +1237,61 @@ O4   The allowance for the turn    medium   The partition's budgets are    ``trg
      ns at slow, so no floorplan            unchanged (21.9).
      could meet the set there.
 ==== ============================= ======== ============================== ==========================
+
+
+12 Review of the smaller derivative
+===================================
+
+Release 3.1 stores frames in seven single-port banks and sizes a smaller
+outline from the top's needs (specification section 22). The
+architecture's design review, in its part "Design review of the smaller
+derivative (release 3.1)", worked the plan's first cut against the
+requirements, the specification's frame store, scoring, budget and
+outline sections, the partition's input rules, the frame store and
+column generator RTL with both patches, the block testbench and the
+kit's memory abstracts and Liberty files. It found four faults, S1 to
+S4. Each was fixed in the plan, and each has the run below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+S1   The first cut sized the input high     The region is sized from the   the floorplan run of
+     region from its cells alone,           fence's cells and memories at  ``trg_top_sp``, the
+     470 um. The check counts               52%, about 640 um with three   utilization check on its
+     cells and memories over the            memory columns. The die is     routed layout, sign-off's
+     fence, which reaches the               about 4,044 x 1,118.88 um,     die-area goal
+     middle of ``u_part1``: about           under an area goal of
+     423,000 um2 in 625,000 um2             4,600,000 um2 (22.6, 22.7).
+     reads 67.6% against 53%.
+     Eight memories on end need
+     three columns, not two.
+S2   A commit held for groups 68   high     Commit, ``engine_idle`` and    the locked ``threshold``
+     and 69 came about six edges            the capture keep the timing of and ``workload`` runs on
+     late. The threshold run's              2.3, and the writer drains the ``trg_top_sp``, and
+     write behind frame 0 would             last groups after the commit.  ``word_written_before_read``
+     then apply to frame 0, and             Pass 0 first reads them about  in every run
+     frame 1's header would change          340 columns later (22.1).
+     the slot and number before
+     their capture, giving record
+     0 a wrong frame number.
+S3   A write delays the data of    high     ``col_gen`` takes              the ``workload`` run, the
+     every later column but not             ``read_wait``, holds its       ``writer`` run's writes on
+     the marks that ``col_gen``             sequencer, sends an invalid    a frame's last column and
+     carries beside it, so centers          column, and qualifies its      a pass's first column, and
+     after a pass's first write             last-column, start and         ``workload_sp`` on the
+     are scored one column off.             slot-free events by the wait   partition bench
+     Holding the sequencer alone            (22.2).
+     keeps a last column two
+     cycles and frees the slot
+     twice.
+S4   Five hazard runs exceed the   medium   The hazards share one run. The the block bench's
+     command's 12 on a bench of             specification states that      ``writer`` run with the
+     11. No case can show shift,            shift may write the banks and  four assertions of 22.3,
+     and the bank enables are scan          why that is harmless (22.1).   ``workload_sp``, the scan
+     flops that may write in                The partition run joins        shift check,
+     shift, in 2.3 too. A new               ``trg_part_lp``'s              ``trg_part_lp``'s sign-off
+     partition run changes                  configuration with its DEF     with its record renewed
+     ``trg_part_lp``'s                      unchanged (22.10).
+     configuration, which the plan
+     kept.
+==== ============================= ======== ============================== ==========================

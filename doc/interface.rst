@@ -24,6 +24,29 @@ specification section 17.2. The power-recovered derivative of release
 2.3 has the ports, registers, rules, budgets and cycle timing of release
 2.1, and everything in this document holds for it unchanged.
 
+The smaller derivative of release 3.1, ``trg_top_sp``, stores frames in
+single-port banks (specification section 22). Its ports, registers,
+rules and budgets are those of release 2.3, ``REVISION`` reads 0x0201,
+and every word at every port equals that of 2.3 for every input. Only
+the cycles differ, because scoring takes longer: records leave later,
+and a slot is freed later, so ``pix_busy`` keeps the rule of section
+2.2 but may stay high longer at a header boundary. The frame interval
+and latency are listed below. These figures are planned, and the
+measured figures are given in the release record.
+
+============================== ============ ================== ==========
+Figure                         Release 2.3  ``trg_top_sp``,    Limit
+                                            planned
+============================== ============ ================== ==========
+frame interval, sustained      1,056        1,126 at most      1,450
+latency, engine idle           1,085        about 1,092        1,470
+============================== ============ ================== ==========
+
+The frame interval is the time between the ``cand_last`` words of
+consecutive frame records while frames arrive back to back, and the
+latency runs from the transfer of a frame's last word to its record's
+``cand_last``.
+
 2 Ports of the top
 ==================
 
@@ -407,6 +430,12 @@ one word in the same cycle. An aborted frame frees its slot, and the next
 frame header takes the same slot again, so the committed frames keep the
 order 0, 1, 2. A committed frame has had all 242 words written, so no
 pixel of an aborted frame is ever scored.
+
+In ``trg_top_sp`` a bank is single-port. A group write takes all seven
+banks for one cycle ahead of a column read, which follows in the next
+cycle, so a bank never reads and writes in one cycle. A frame's last
+groups are written a few cycles after its commit, before any read
+reaches them.
 
 5.3 Correction table
 --------------------

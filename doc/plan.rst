@@ -194,7 +194,9 @@ A slot is allocated when a frame header is accepted, in the order 0, 1, 2,
 free again once its last pass has read its last column. The two pixels of
 one input word lie in different banks, so both are written in one cycle.
 Writes go only to the receiving slot and reads only to the scoring slot,
-so no bank ever reads and writes one word in the same cycle.
+so no bank ever reads and writes one word in the same cycle. The
+derivative of release 3.1 keeps this map and these slots on single-port
+banks (section 22.1).
 
 ``pix_busy`` is high at a header boundary when no slot is free, and is
 never raised inside a frame packet for lack of space.
@@ -2620,3 +2622,488 @@ partition and the memories as black boxes, as the whole run does, and
 does not check density. The utilization report gives the input and
 output fences only, so the configuration fence's figure, which the
 targets ask to be reported, is not given.
+
+22 The smaller derivative with single-port banks (release 3.1)
+==============================================================
+
+Release 3.1 is a derivative of the power-recovered block for a chip with
+less room for it. The frame store keeps its seven banks and three slots,
+but each bank is a single-port macro of half the two-port bank's area,
+and the outline is sized again from the top's needs. At 52% utilization
+every um2 of memory in a fence takes about 1.9 um2 of outline, so the
+banks' saving of 205,754 um2 makes the die about a tenth smaller. Every
+word at every port equals that of release 2.3 for every input, and
+``REVISION`` reads 0x0201. Only the frame interval and the latency
+change, within the specification's 1,450 and 1,470 cycles (section
+22.4). The level is listed below.
+
+=============== ============ ==============================================
+Level           Module       Sources, partition and bench
+=============== ============ ==============================================
+``trg_top_sp``  ``trg_top``  the sources of ``trg_top_lp`` (section 18) with
+                             ``eco/release-3.1.patch`` applied, with
+                             ``trg_part_lp`` as released (its GDS, abstract
+                             and Liberty from its own build, whose final DEF
+                             keeps the 2.3 digest), tested by the block
+                             bench of ``trg_top_lp`` with one new run
+                             (section 22.10)
+=============== ============ ==============================================
+
+The patch changes the frame store controller (``fs_ctrl``), gives
+``col_gen`` a wait input, and adds the single-port bank's wrapper
+(``rtl/mem_bank_sp.sv``). Elsewhere it changes only what a report or a
+failing test gives the reason for. The sources of 2.0 and both released
+patches do not change. The clock, its modes and uncertainty, the derate,
+the 7.0 ns constraints and the top's port budgets are those of sections
+12.3 and 13. The partitions stand in one row in orientation R0, as in
+2.3, and keep the budget set of section 21.9, which holds in these
+placements too. Every released layout stays as it is, and the final DEFs
+of the eight released levels equal their release digests.
+
+22.1 Frame store on single-port banks
+-------------------------------------
+
+The bank map, the slot addresses and the column reads are those of
+section 4.2. A frame's pixels arrive in raster order, pixel n = 22r + q,
+two to a word. Since n and q + r differ by 21r, pixel n lies in bank
+n mod 7, and seven consecutive pixels fill one word of every bank, each
+at its own address. The writer gathers the corrected pixels in groups of
+seven, group m holding pixels 7m to 7m + 6, and writes a whole group to
+the seven banks in one cycle. A group is complete when its bank-6 pixel
+arrives, with a word whose low pixel lies in bank 5 (both pixels belong
+to the group) or in bank 6 (the high pixel starts the next group). A
+frame has 484 = 69 x 7 + 1 pixels. Its last word, pixels 482 and 483 of
+row 21, completes group 68 and leaves pixel 483 alone in group 69, which
+is written to bank 0 in the next cycle.
+
+Every bank cycle is a column read of all seven banks in the scoring
+slot, a group write of all seven banks (bank 0 alone for group 69) in
+the receiving slot, or idle. A write has priority and never waits. At
+the input's full rate a group completes every three or four words, so
+the writer takes at most one cycle in three or four, and group 69 one
+more. Each bank's address, write data and enables are chosen a cycle
+ahead and registered, with one address register per bank for reads and
+writes, so the macro's inputs come from registers as in 2.3. The
+wrapper loads its read-data register only in the cycle after a read.
+
+The write pipeline follows, counted from the cycle u in which ``in_corr``
+presents a corrected word.
+
+======= ====================================================================
+Cycle   Event
+======= ====================================================================
+u       ``fs_ctrl`` drives ``read_wait`` high if the word completes a
+        group, or if the frame's last word was presented in u - 1.
+        ``col_gen`` issues no read in this cycle.
+u + 1   Write stage A holds the word's pixels and addresses. At the end
+        of the cycle the gather registers (one pixel and one address per
+        bank) take both pixels, and the bank registers take the group
+        write: the word's own pixels of the group and the gathered pixels
+        for the other banks. A read issued in u would have taken the bank
+        registers at this edge.
+u + 2   The seven banks write.
+u + 3   After the frame's last word only, bank 0 writes group 69.
+======= ====================================================================
+
+``pix_busy`` keeps the slot rule of section 4.2 and is never raised for
+the writer.
+
+A frame commits when ``in_rx`` takes its last word, and ``engine_idle``
+and the capture of the committed slot and frame number keep the timing
+of 2.3 exactly. The writer drains the last groups after the commit, and
+groups 68 and 69 reach the banks about seven cycles after it (five
+cycles of ``in_corr`` and two of the writer). They hold row 21, columns
+14 to 21, which pass 0 first reads about 340 columns after the engine
+starts. A commit held back for these groups would let a configuration
+write behind the frame take effect ahead of its record, and the next
+frame's header change the slot and number before their capture (design
+review, finding S2).
+
+The bank enables are scan flops, so a scan shift may write the banks, as
+it may in 2.3. This is harmless, because a functional reset follows the
+shift and frees every slot, and every word that a pass reads is written
+before it is read.
+
+22.2 Wait of the column generator
+---------------------------------
+
+``col_gen`` takes ``read_wait`` from the frame store. In a cycle with
+the wait high its sequencer holds (column, center row and pass do not
+advance), it issues no read, and the column marks of that cycle are
+invalid. The column leaves three stages later with ``col_valid`` low, and
+the chain start word shows the same gap ``PART_DELAY`` cycles later. The
+last-column, start and slot-free events are qualified by the wait, so a
+write on a frame's last column frees the slot exactly once, and a frame
+start waits one cycle for a write. The partition counts valid columns
+and pass edges, so its input rules (interface section 3.4) allow these
+gaps.
+
+22.3 Hazards and assertions
+---------------------------
+
+The cases below are those in which the writer meets a read, a frame's
+end, a reset or the next frame. Each behaves as stated, and the words at
+every port stay those of 2.3.
+
+=============================== ============================================
+Case                            Behaviour
+=============================== ============================================
+frames back to back at the full Each group write holds one column of the
+rate while a frame is scored    scored frame, 70 for each frame that
+                                arrives. No input word waits, and
+                                ``pix_busy`` follows the slot rule alone.
+write on a frame's last column  The last column is read in the next cycle,
+                                the slot is freed once, and the next frame
+                                starts one cycle later.
+write on a pass's first column  The first column leaves one cycle later
+                                with its ``col_pass_first`` mark. The gap
+                                changes no window and no pass swap.
+frame cut by reset with a group The reset clears the write flags and the
+half gathered                   bank enables, so no group of the cut frame
+                                is written after it. The gather registers
+                                have no reset, but the next frame starts at
+                                pixel 0 in bank 0, and its first group is
+                                written only with its bank-6 pixel, when all
+                                seven gather registers hold its own pixels.
+frame cut by a malformed packet The aborted frame's complete groups go to
+with a group half gathered      its own slot, which is freed, as in 2.3.
+                                The half group is never written, and the
+                                next frame takes the slot and starts a
+                                fresh group.
+reset in test mode between      The reset clears the write flags and the
+gathering and writing           bank enables at once, between two edges,
+                                so the gathered group is dropped and no
+                                bank is enabled at the next edge.
+header taken while the last     Groups 68 and 69 carry the committed
+groups are written              frame's slot in the writer's own
+                                registers. Group 69 takes bank 0's gathered
+                                pixel one edge before the next frame's
+                                first word can reach it, and the next
+                                frame's first group completes with its
+                                fourth word. Its header's slot and number
+                                are captured after the commit, as in 2.3.
+=============================== ============================================
+
+The assertions below stand in ``fs_ctrl`` for simulation only. Every
+bench run checks them in every cycle from the first reset that reaches
+the unit, since its registers may start in any state. Each must be seen
+to fire once on a deliberately wrong change of its own.
+
+============================ ===============================================
+Assertion                    Condition
+============================ ===============================================
+``bank_one_access``          no bank is read and written in one cycle
+``group_one_slot``           every pixel of a written group was gathered
+                             for the slot to which the group is written
+``group_written_once``       no group of a frame is written twice, and the
+                             write of group 69 finds groups 0 to 68 written
+``word_written_before_read`` no column read reaches a word of a slot before
+                             that word's group has been written since the
+                             frame began to arrive in the slot
+============================ ===============================================
+
+22.4 Frame interval and latency
+-------------------------------
+
+A frame costs 70 write cycles (groups 0 to 69), and each holds one
+column of the frame being scored. When frames arrive back to back at the
+full rate, each scored frame is stretched by the writes of the next, so
+the sustained interval is at most 1,056 + 70 = 1,126 cycles. The planned
+figures are given below beside those of 2.3.
+
+============================== ============ ================== ==========
+Figure                         Release 2.3  ``trg_top_sp``,    Limit
+                                            planned
+============================== ============ ================== ==========
+frame interval, sustained      1,056        1,126 at most      1,450
+frame interval, workload run   1,056        about 1,106        1,450
+latency, engine idle           1,085        about 1,092        1,470
+============================== ============ ================== ==========
+
+In the bench's workload run the first frames find the engine idle, and
+their writes hold no column, so its mean lies below the bound.
+The latency grows because the frame's own last groups are written after
+the engine has started and hold columns of its first pass. These figures
+are planned. The bench measures them as ``bench_frame_cycles`` and
+``bench_latency_cycles``, which the sign-off goals hold to the limits.
+The measured figures are given in the release record.
+
+22.5 Single-port bank
+---------------------
+
+Each bank is an ``RM_IHPSG13_1P_256x16_c2_bm_bist`` behind the wrapper
+``rtl/mem_bank_sp.sv``, which ties the BIST inputs inactive, ``A_DLY``
+high and the bit mask to full writes. Its figures follow, from the kit's
+Liberty files at the three corners, read as in section 12.2. The read is
+the clock-to-output delay of a rising ``A_DOUT`` from the table's first
+entry (smallest clock transition, 0.8 fF) to its last (largest clock
+transition, 64 fF). Setup and hold are the larger of the rise and fall
+tables, first at the smallest transitions of clock and pin and then the
+largest in the table. The tables' clock transitions run from 8 to 595 ps
+at slow, from 5.6 to 476 ps at typical and from 4 to 380 ps at fast.
+
+======== ============ ================== ================== ================== ==================
+Corner   Read (ns)    Address setup (ns) Address hold (ns)  Data setup (ns)    Data hold (ns)
+======== ============ ================== ================== ================== ==================
+slow     4.99 to 5.30 -0.59, up to -0.07 0.85, up to 1.38   -0.57, up to -0.05 0.74, up to 0.90
+typical  2.98 to 3.18 -0.33, up to 0.06  0.52, up to 0.93   -0.31, up to 0.08  0.45, up to 0.56
+fast     1.83 to 1.96 -0.18, up to 0.11  0.34, up to 0.64   -0.17, up to 0.12  0.30, up to 0.36
+======== ============ ================== ================== ================== ==================
+
+The enables' setup and hold equal those of the two-port bank at every
+corner (section 12.2). The two banks compare as follows, from the kit's
+abstracts and the Liberty files.
+
+============================== ==================== ====================
+Figure                         1P 256x16            2P 256x16
+============================== ==================== ====================
+outline in R0                  236.80 x 118.78 um   419.95 x 136.97 um
+area                           28,127.10 um2        57,520.55 um2
+seven banks                    196,889.73 um2       402,643.86 um2
+read, slow                     4.99 to 5.30 ns      5.07 to 5.39 ns
+data hold, slow                0.74, up to 0.90 ns  0.81, up to 0.98 ns
+address hold, slow             0.85, up to 1.38 ns  0.85, up to 1.38 ns
+leakage, typical               49.50 nW             79.73 nW
+============================== ==================== ====================
+
+The single-port bank has its signal pins on Metal2 along one long edge
+and its supply pins on Metal4 across the macro, like the other memories
+(section 14.2). Its read leaves 7.0 - 0.2 - 1.05 x 5.30 - 0.2 = 1.03 ns
+at slow for the wire to the read-data register, and the result store
+still binds the memory read margin of section 16.4. Address and data
+need up to 1.38 ns of hold at slow, which the hold repair gives every
+bank input, as in 2.3.
+
+22.6 Outline
+------------
+
+The die keeps the height of 2.3, 1,118.88 um, set by the released
+partitions, the 24-row spine and the margins, and its width follows the
+top's needs. Utilization counts cells and memories over the fence, and
+the input fence covers the input region and the spine from the core's
+west edge to the center line of ``u_part1`` (section 14.6).
+
+In 2.3 that fence held about 173,500 um2 of cells and 452,132 um2 of
+memories, 47.4% of its 1,319,853 um2. With single-port banks it holds
+246,378 um2 of memories (seven banks and the correction table's 49,488.50
+um2) and a few thousand um2 more of cells for the writer, about 423,000
+um2 in all, which needs about 813,000 um2 of fence at 52%. For an input
+region W um wide the fence holds W x 1,013.04 um2 above the spine and
+(W + 763.20 + 30.24 + 381.60) x 90.72 um2 in it, W x 1,103.76 + 106,600
+um2 in all. The region is therefore about 640 um wide, and 626 um at
+the floorplan check's ceiling one point above 52%. The output region
+stays at its floor as released, 244.8 um, the result store on end with
+its 60 um logic lane and 25 um strip. The first-cut outline follows.
+
+========================== ============================= ========================================
+Item                       Size (um)                     Derivation
+========================== ============================= ========================================
+core margins               7.68 west and east,           16 sites and 2 rows, as in 2.0
+                           7.56 south and north
+input region               about 640                     input fence's cells and memories at 52%
+partitions and channels    4 x 763.20 + 3 x 30.24        as released
+                           = 3,143.52
+output region              244.8                         as released
+spine                      90.72                         24 rows, as in section 16.2
+die                        about 4,044 x 1,118.88        about 4,525,000 um2, 3.6:1
+========================== ============================= ========================================
+
+The die is 2 x 7.68 + 640 + 3,143.52 + 244.8 = 4,043.68 um, about 4,044
+um, wide. The die-area goal is 4,600,000 um2, 8.7% below the 5,038,182
+um2 of 2.3, which leaves about 67 um of width for the memory columns,
+rounding to rows and sites, and growth of the cells. Each 10,000 um2
+more of routed cells in the input fence widens the region by about 17
+um. The first cut counts a few thousand um2 for the writer, but the
+writer as drafted adds about 120 flops at the bank pins (the gather
+registers less the separate read addresses of 2.3), about 11,000 um2
+with their selection before the clock tree and repair. Grown by the
+fence's factor of 1.55 (section 21.1), that would bring the region to
+about 665 um and the die to about 4,552,000 um2, still within the goal.
+The floorplan script derives the width from the measured netlist as for
+the folded top, and the outline of the final layout will be given here
+as built.
+
+Utilization targets are those of section 13: 54% within one point in
+the partitions as released, and at most one point above 52% in the input
+and output fences, measured by the project's floorplan check. The output
+fence keeps its size of 2.3, 376,800 um2.
+
+22.7 Memories and pins
+----------------------
+
+Every memory stands on end with its pins toward its logic, as in section
+14.2. A bank on end is 118.78 um wide and 236.80 um tall, and the
+correction table 416.64 um tall. The eight memories take 2,074 um of
+height against the 1,013.04 um beside the spine, so they need three
+columns. The planned places follow, with columns counted from the west.
+
+================== ====== =============== ====== =====
+Memory             Column Place           Orient Pins
+================== ====== =============== ====== =====
+correction table   1      south           R90    east
+bank 0             1      north           R90    east
+banks 1 to 3       2      one south, two  R270   west
+                          north
+banks 4 to 6       3      one south, two  R90    east
+                          north
+================== ====== =============== ====== =====
+
+Columns 1 and 2 face each other across a logic channel of 60 um, and
+columns 2 and 3 stand back to back, 12 um apart. Column 3 faces a second
+channel along the region's east side, by ``u_part0``'s west band, where
+``col_gen``'s outputs enter the partition. The spare height of each
+column (about 360 um in column 1 and 300 um in the others, halos
+included) stands as one gap at the height of the pixel pins, through
+which the pixel bus enters from the west and the nets between the two
+channels cross on every layer. Three columns with two channels of 60 um
+and halos of 12 um take about 512 um of the region's 640 um, so the
+fence's need, not the memories, sets the width.
+
+The pins keep the sides and order of 2.0 (section 14.3): ``pix_*`` and
+``pix_busy`` on the west edge in the gap of column 1, with the
+``scan_in`` band above them, ``cand_*`` on the east edge below the
+result store, with the ``scan_out`` band above them, and ``clk``,
+``rst_n``, ``scan_en`` and ``test_mode`` on the south edge, ``clk`` on
+the die's vertical center line. The partitions' side bands line up
+across the channels as released.
+
+22.8 Clock, power grid and scan
+-------------------------------
+
+The die's vertical center line lies about 2,022 um from its west edge.
+That is about 198 um west of the partition row's middle (about 2,220
+um), half the difference between the widths of the input and output
+regions. The die's center falls inside ``u_part1``, so the root buffer
+stands on the center line in the spine, just above the ``clk`` pin, as
+in 2.0. The taps are the partitions' ``clk`` pins at the middle of their
+south edges, the same point in each, and one point at the middle of each
+region's south edge. The trunk runs east along the spine from the root
+to the row's middle, a wire that every tap shares. From there two
+matched branches of about 793 um reach branch buffers in the spine below
+the channels between ``u_part0`` and ``u_part1`` and between ``u_part2``
+and ``u_part3``, and each drives the taps of its two partitions about
+397 um away. The branches to the four partition taps are therefore
+matched in length. The region taps hang on the outer branch buffers, and
+their tap buffers are sized to the partitions' tree delay as on the 4:1
+top (section 15.1). Every tap is reached through three buffers (root,
+branch and tap buffer), the spine's registers hang on spine taps beside
+the branch buffers, and the tap report holds the spread to 100 ps at
+slow. These positions are planned for a 640 um region and move with the
+width that the floorplan script derives.
+
+The grid is that of section 14.5 in kind, laid out for the narrower die.
+Ten pairs of TopMetal2 straps 6.0 um wide at a pitch of 116 um (60 um a
+net) fit the unchanged height and are fed at both ends. By the formula
+of section 16.3, the block's goal of 116 mW (96.7 mA a net at 1.2 V)
+drops 96.7 mA x 0.0145 x 4,044 um / (8 x 60 um) = 11.8 mV, or 0.98%, at
+the middle of the die, within the top's 1.5%.
+
+The eight chains run as in 2.0: ``scan_in`` on the west edge, the input
+side with the writer's flops, a lockup latch, ``u_part0`` to
+``u_part3``, the output side and ``scan_out`` on the east edge. At each
+place the eight segments differ in length by one flop at most, as in
+section 11.2.
+
+22.9 Power of the banks
+-----------------------
+
+The banks' power is estimated below from the kit's Liberty files at the
+typical corner (1.20 V, 25 C). The internal power of a port's clock pin
+depends on the state of its enables, and both macros give the same
+energy per access: 14.19 pJ for a read and 18.46 pJ for a write. The
+single-port wrapper holds ``A_REN`` high while the bank is idle, which
+costs 0.30 pJ a cycle, where an idle port of the two-port bank costs
+nothing. The data and address pins' own tables add about 1% to the total
+below.
+
+The access counts follow from the design. Each column reads all seven
+banks, 1,056 x 7 = 7,392 reads per frame in both designs. Release 2.3
+writes each word's two pixels into two banks, 242 x 2 = 484 writes, and
+the derivative writes 69 groups to seven banks and group 69 to one,
+69 x 7 + 1 = 484 writes as well. A frame therefore takes 7,392 x 14.19
++ 484 x 18.46 = 113.8 nJ in either design, and the power depends only on
+the frame interval, as given below.
+
+================================== ============== =================
+Figure                             Release 2.3    ``trg_top_sp``
+================================== ============== =================
+banks                              2P 256x16      1P 256x16
+energy per frame                   113.8 nJ       113.8 nJ
+frame interval                     1,056 cycles   about 1,106 cycles
+banks' power while streaming       15.4 mW        14.7 mW
+idle cost, every bank idle         none           0.30 mW
+leakage of seven banks             0.56 uW        0.35 uW
+================================== ============== =================
+
+The banks are idle only outside the streamed frames, in about 15% of
+the workload run's cycles, so their idle cost stays under 0.05 mW. At
+the sustained bound of 1,126 cycles the banks take 14.4 mW. Over the
+workload run of release 2.1 (eight frames in 9,949 cycles) the same
+tables give 13.1 mW for the frame store, where sign-off read 10.44 mW
+(record "Release 2.3: power starting point"), so they read about a
+quarter high and serve only to compare the two designs. The estimate
+leaves out the writer's own cells, about 120 more flops, which sign-off
+measures. The block took 105.14 mW in release 2.3 against its goal of
+116 mW, and the banks move that figure by well under 1 mW. This is an
+estimate from the Liberty files. The measured figure is given in the
+release record.
+
+22.10 Tests and targets
+-----------------------
+
+The locked block bench runs unchanged on ``trg_top_sp``, and its eleven
+runs must give every word of 2.3, the threshold and workload runs
+included. The hazards of section 22.3 share one new run of the block
+bench, ``writer``, its twelfth and the last that the sign-off command
+allows. Its cases are new files of the committed case generator, and no
+locked case file changes. The released partition's own bench replays
+passes without gaps, so it gets one new run, ``workload_sp``, which
+replays ``u_part0``'s inputs from ``trg_top_sp``'s workload run, gaps
+included, and checks them at the partition's ports against the model in
+every cycle. That run joins the configuration of ``trg_part_lp``, with
+its final DEF unchanged, and the release record states it.
+
+The derivative's targets and the run or check that measures each are
+listed below.
+
+========================= ============================== ===================================
+Target                    Limit                          Measured by
+========================= ============================== ===================================
+setup and hold slack      0 ns or more in every mode,    sign-off of ``trg_top_sp`` in
+                          setup at slow, hold at fast    ``func`` and ``shift``, and the
+                                                         flat timing script
+partition budgets         the set of section 21.9, in    sign-off of ``trg_part_lp`` with
+                          all four placements            the set, and the flat timing
+                                                         script on every hop
+tap arrival spread        100 ps, slow corner            tap report of the H-tree script
+skew                      0.6 ns over all flops and      flat clock script
+                          memory clock pins
+insertion delay           5.1 ns                         flat clock script
+hold buffers              10% of standard-cell area      the top's hold-buffer report
+static IR drop, top       1.5%                           sign-off, fed at the supply pins
+die area                  4,600,000 um2                  floorplan script and sign-off's
+                                                         die-area goal
+utilization, routed       54% within one point in the    floorplan check of the routed
+                          partitions, as released, at    ``trg_part_lp`` and of the routed
+                          most one point above 52% in    top, by fence
+                          the input and output fences
+pins                      sides and order of 2.0         floorplan check
+power, block              116 mW on the workload at      sign-off goal on ``power_mw``,
+                          typical                        given in the record beside the
+                                                         105.14 mW of ``trg_top_lp``
+frame interval, latency   1,450 and 1,470 cycles         sign-off goals on the bench
+                                                         figures
+writer                    the four assertions of         every bench run, and the
+                          section 22.3 quiet             ``writer`` run
+DRC, LVS                  clean, the kit's extra rules   sign-off, and the top's DRC run
+                          included                       with the extra rules
+scan                      all eight chains shift         scan shift check
+reset                     no control output unknown      reset check from an unknown start
+                          after reset
+sign-off                  SIGNOFF PASS, with             whole sign-off runs of both
+                          ``trg_part_lp`` passing and    levels, and the DEF comparison
+                          every released level unchanged
+========================= ============================== ===================================
+
+The figures of this section are planned. The measured figures are given
+in the release record.
