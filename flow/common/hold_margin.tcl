@@ -8,7 +8,8 @@
 # top, where the configuration bus crosses the die. Every repair closes
 # setup to its level's margin.
 set setup_margin [dict get {trg_part 0.25 trg_top 0.40 trg_part_160 0.25 trg_top_160 0.40
-                            trg_part_lp 0.25 trg_top_lp 0.40 trg_top_folded 0.40} $level]
+                            trg_part_lp 0.25 trg_top_lp 0.40 trg_top_folded 0.40
+                            trg_top_sp 0.40} $level]
 
 # At 6.25 ns each memory's clock pins are clocked ahead of its read
 # registers: the least, planned and largest lead in ns by macro. The
@@ -19,6 +20,7 @@ set memory_clock_leads [dict get {
   trg_part_lp  {}
   trg_top_lp   {}
   trg_top_folded {}
+  trg_top_sp   {}
   trg_part_160 {RM_IHPSG13_1P_64x64_c2_bm_bist  {0.05 0.15 0.30}}
   trg_top_160  {RM_IHPSG13_1P_256x32_c2_bm_bist {0.26 0.33 0.39}
                 RM_IHPSG13_2P_256x16_c2_bm_bist {0.16 0.30 0.45}
@@ -33,11 +35,11 @@ set memory_clock_spread 0.42
 # At the tops laid out since release 2.2, nets into a partition whose
 # diodes take them past the fan-out limit are split.
 set wide_net_limit [dict get {trg_part 0 trg_top 0 trg_part_160 0 trg_top_160 8
-                              trg_part_lp 0 trg_top_lp 8 trg_top_folded 8} $level]
+                              trg_part_lp 0 trg_top_lp 8 trg_top_folded 8 trg_top_sp 8} $level]
 
 # The partition's repairs keep within the floorplan check's bound.
 set repair_limits [dict get {trg_part {} trg_top {} trg_part_160 {-max_utilization 55} trg_top_160 {}
-                             trg_part_lp {} trg_top_lp {} trg_top_folded {}} $level]
+                             trg_part_lp {} trg_top_lp {} trg_top_folded {} trg_top_sp {}} $level]
 
 # Hold margin of every repair, and the hold uncertainty at memory clock
 # pins: the constraints' 0.05 ns and 0.10 ns more

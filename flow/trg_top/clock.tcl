@@ -187,6 +187,7 @@ lappend tree_options {*}[dict get {
     trg_top     {}
     trg_top_160 {}
     trg_top_lp  {-sink_clustering_buffer sg13g2_buf_2 -sink_clustering_max_diameter 60}
+    trg_top_sp  {-sink_clustering_buffer sg13g2_buf_2 -sink_clustering_max_diameter 60}
 } $level]
 set max_skew 0.15
 build_clock_tree $max_skew -clk_nets $gated_nets {*}$tree_options

@@ -33,7 +33,7 @@ set worst_hold  [sta::worst_slack -min]
 # buffer of size 1 drove 1,723 um of test_mode to 2.56 ns at slow, so its
 # repair sees those nets with the case analysis taken off.
 set test_inputs    [get_ports {scan_en test_mode}]
-set open_test_nets [dict get {trg_top 0 trg_top_160 0 trg_top_lp 1 trg_top_folded 1} $level]
+set open_test_nets [dict get {trg_top 0 trg_top_160 0 trg_top_lp 1 trg_top_folded 1 trg_top_sp 1} $level]
 if {$open_test_nets} { unset_case_analysis $test_inputs }
 set electrical  [sta::max_slew_violation_count]
 if {$open_test_nets} { set_case_analysis 0 $test_inputs }

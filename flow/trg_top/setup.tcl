@@ -5,16 +5,18 @@
 source flow/common/setup.tcl
 source flow/trg_top/fences.tcl
 
-# The level names the grade: trg_top at 7.0 ns, trg_top_160 at 6.25 ns and
+# The level names the grade: trg_top at 7.0 ns, trg_top_160 at 6.25 ns,
 # trg_top_lp, the power-recovered derivative on the 7.0 ns constraints,
-# each on the partition of its own grade.
+# and its folded and single-port derivatives, each on the partition of its
+# own grade.
 set level      [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "trg_top"}]
 set part_level [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "trg_part"}]
 set design     trg_top
 set build_dir  build/$level
 set netlist    $build_dir/synth/trg_top.v
-set sdc        constraints/[regsub {_(lp|folded)$} $level {}].func.sdc
-set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set sdc        constraints/[regsub {_(lp|folded|sp)$} $level {}].func.sdc
+set bank_macro [expr {$level eq "trg_top_sp" ? "RM_IHPSG13_1P_256x16_c2_bm_bist" : "RM_IHPSG13_2P_256x16_c2_bm_bist"}]
+set srams     [list RM_IHPSG13_1P_256x32_c2_bm_bist $bank_macro RM_IHPSG13_2P_256x32_c2_bm_bist]
 
 # Placement is timed at the slow corner alone, hold is judged after the tree.
 set place_corners {slow}

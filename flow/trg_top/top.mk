@@ -2,27 +2,33 @@
 # top.mk : build steps of the top level
 # ============================================================================
 
-# The grade names the level: trg_top at 7.0 ns, trg_top_160 at 6.25 ns and
-# trg_top_lp, the power-recovered derivative at 7.0 ns.
+# The grade names the level: trg_top at 7.0 ns, trg_top_160 at 6.25 ns,
+# trg_top_lp, the power-recovered derivative at 7.0 ns, and its folded and
+# single-port derivatives trg_top_folded and trg_top_sp.
 TOP_LEVEL := trg_top$(GRADE)
 TOP       := $(BUILD)/$(TOP_LEVEL)
-TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+
+# The single-port derivative stores frames in single-port banks.
+TOP_BANK  := $(if $(filter _sp,$(GRADE)),RM_IHPSG13_1P_256x16_c2_bm_bist,RM_IHPSG13_2P_256x16_c2_bm_bist)
+TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist $(TOP_BANK) \
              RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/reset_sync.sv \
-             rtl/mem_corr.sv rtl/mem_bank.sv rtl/mem_result.sv \
+             rtl/mem_corr.sv rtl/mem_bank$(if $(filter _sp,$(GRADE)),_sp).sv rtl/mem_result.sv \
              rtl/in_rx.sv rtl/in_corr.sv rtl/fs_ctrl.sv rtl/col_gen.sv \
              rtl/cfg_ctrl.sv rtl/res_store.sv rtl/cand_sort.sv rtl/out_fmt.sv \
              rtl/trg_part.sv rtl/trg_top.sv
-TOP_CONSTRAINTS := constraints/$(patsubst %_folded,%,$(patsubst %_lp,%,$(TOP_LEVEL)))
+TOP_CONSTRAINTS := constraints/$(patsubst %_sp,%,$(patsubst %_folded,%,$(patsubst %_lp,%,$(TOP_LEVEL))))
 TOP_SDC   := $(TOP_CONSTRAINTS).func.sdc
 
 # The grade's top carries the function of release 2.1: its own units come
 # from the patched copy of the sources, and the files that it shares with
 # the partition from the paths that the partition's own run reads. The
-# derivative's sources are those of 2.1 with the release 2.3 patch.
+# derivative's sources are those of 2.1 with the release 2.3 patch, and the
+# single-port derivative's those with the release 3.1 patch.
 SRC_21    := $(BUILD)/src_2.1
 SRC_LP    := $(BUILD)/src_lp
-GRADE_SRC := $(if $(filter _lp _folded,$(GRADE)),$(SRC_LP),$(SRC_21))
+SRC_SP    := $(BUILD)/src_sp
+GRADE_SRC := $(if $(filter _lp _folded,$(GRADE)),$(SRC_LP),$(if $(filter _sp,$(GRADE)),$(SRC_SP),$(SRC_21)))
 ifneq ($(GRADE),)
 TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(PART_SRC)$(file),$(PART_RTL)),$(PART_SRC)$(file),$(GRADE_SRC)/$(file)))
 
@@ -50,6 +56,10 @@ $(SRC_LP).sha256: $(SRC_21).sha256 FORCE
 	+@{ cat $<; sha256sum eco/release-2.3.patch; } > $@.new
 	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+$(SRC_SP).sha256: $(SRC_LP).sha256 FORCE
+	+@{ cat $<; sha256sum eco/release-3.1.patch; } > $@.new
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 FORCE:
 
 $(SRC_LP)/applied: $(SRC_LP).sha256 | $(SRC_21)/applied
@@ -61,8 +71,18 @@ $(SRC_LP)/applied: $(SRC_LP).sha256 | $(SRC_21)/applied
 	rm -rf $(SRC_LP).new
 	touch $@
 
-.PHONY: lp-sources
+$(SRC_SP)/applied: $(SRC_SP).sha256 | $(SRC_LP)/applied
+	rm -rf $(SRC_SP).new
+	mkdir -p $(SRC_SP).new
+	cp -r $(SRC_LP)/rtl $(SRC_LP)/tb $(SRC_LP)/model $(SRC_LP)/tests $(SRC_SP).new/
+	patch -d $(SRC_SP).new -p1 --quiet --no-backup-if-mismatch < eco/release-3.1.patch
+	rsync -rc --delete --exclude=/applied $(SRC_SP).new/ $(SRC_SP)/
+	rm -rf $(SRC_SP).new
+	touch $@
+
+.PHONY: lp-sources sp-sources
 lp-sources: $(SRC_LP)/applied
+sp-sources: $(SRC_SP)/applied
 TOP_SETUP := flow/common/setup.tcl flow/trg_top/setup.tcl flow/trg_top/fences.tcl
 
 # Partition budgets of the repair. trg_top_lp keeps the set that its 2.3
@@ -120,8 +140,9 @@ $(TOP)/provisional/trg_part.lef: | $(PART)/2_pdn.odb
 # Layout
 # ----------------------------------------------------------------------------
 
-# The folded derivative has a floorplan and H-tree of its own.
-TOP_FLOW := flow/$(if $(filter _folded,$(GRADE)),trg_top_folded,trg_top)
+# The folded and single-port derivatives have floorplans and H-trees of
+# their own.
+TOP_FLOW := flow/$(if $(filter _folded,$(GRADE)),trg_top_folded,$(if $(filter _sp,$(GRADE)),trg_top_sp,trg_top))
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) $(wildcard $(PART)/views/signoff/trg_part_*.lib) $(TOP_FLOW)/floorplan.tcl flow/trg_top/pins_2.0.txt flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
 	mkdir -p $(TOP)/logs
@@ -231,8 +252,12 @@ $(TOP)/3_1_global.odb $(TOP)/3_2_timing.odb $(TOP)/3_3_place.odb \
 $(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_THREADS)
 $(TOP)/6_final.odb: THREADS := $(TOP_FINAL_THREADS)
 
-$(TOP)/4_clock.odb: $(TOP)/3_3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_REPAIR)
-	$(call layout,$(TOP_FLOW)/clock.tcl,$(TOP)/logs/4_clock.log)
+# The single-port top takes the 4:1 top's tree, which finds its taps on
+# any die of that shape.
+TOP_CLOCK := $(if $(filter _folded,$(GRADE)),$(TOP_FLOW),flow/trg_top)/clock.tcl
+
+$(TOP)/4_clock.odb: $(TOP)/3_3_place.odb $(TOP_CLOCK) $(TOP_REPAIR)
+	$(call layout,$(TOP_CLOCK),$(TOP)/logs/4_clock.log)
 	grep -E "^clock: tap .* tree|^(worst|tns|Design area)" $(TOP)/logs/4_clock.log
 
 # Global routing stops the flow on overflow, or when setup misses by more
