@@ -61,6 +61,24 @@ check-floorplan-folded-bad:
 	  grep "^FAIL $$case" $(CHECKS)/bad/folded_$$case.log || { echo "check_floorplan passed bad_$$case.def"; exit 1; }; \
 	done
 
+# The single-port top's own targets must refuse a die past its area, a
+# region off its floor, a partition or memory off its place, a cell in a
+# channel and a pin out of order.
+.PHONY: check-floorplan-sp-bad
+check-floorplan-sp-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 tests/cases/check_floorplan/make_sp_cases.py --def $(TOP)/3_3_place.def --out $(CHECKS)/sp_cases
+	CHECK_DEF=$(TOP)/3_3_place.def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/sp_good.log) > /dev/null || true
+	grep -q "^check_floorplan: " $(CHECKS)/bad/sp_good.log
+	if grep "^FAIL \(die\|regions\|places\|memories\|channels\|order\)" $(CHECKS)/bad/sp_good.log; \
+	  then echo "check_floorplan refused a single-port floorplan that holds"; exit 1; fi
+	for case in die regions places memories channels order; do \
+	  CHECK_DEF=$(CHECKS)/sp_cases/bad_$$case.def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=1 \
+	    $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/sp_$$case.log) > /dev/null; \
+	  grep "^FAIL $$case" $(CHECKS)/bad/sp_$$case.log || { echo "check_floorplan passed bad_$$case.def"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------

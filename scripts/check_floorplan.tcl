@@ -419,17 +419,31 @@ if {[info exists block_places]} {
       [format "%s stands in %s at (%.3f, %.3f) um, target %s" $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $orient]
   }
 }
-if {[info exists place_gaps]} {
-  foreach gap $place_gaps {
+
+# Gaps come in groups, each reported under its own name: the blocks'
+# places, and those that a targets file adds in gap_targets. A target of
+# two numbers is a range, whose upper end may be Inf.
+set gap_groups {}
+if {[info exists place_gaps]} { lappend gap_groups places $place_gaps }
+if {[info exists gap_targets]} { lappend gap_groups {*}$gap_targets }
+foreach {kind gaps} $gap_groups {
+  foreach gap $gaps {
     lassign $gap from from_edge to to_edge target
     set start [bound_at [list $from $from_edge]]
     set end   [bound_at [list $to $to_edge]]
     if {$start eq "" || $end eq ""} {
-      result 0 places "$from $from_edge or $to $to_edge is not in the layout"
+      result 0 $kind "$from $from_edge or $to $to_edge is not in the layout"
       continue
     }
     set found [um [expr {$end - $start}]]
-    result [expr {abs($found - $target) <= $place_tolerance + 1e-9}] places \
+    if {[llength $target] == 2} {
+      lassign $target least most
+      set range [expr {$most == Inf ? [format "at least %.3f um" $least] : [format "%.3f to %.3f um" $least $most]}]
+      result [expr {$found >= $least - 1e-9 && $found <= $most + 1e-9}] $kind \
+        [format "%s %s edge %.3f um from %s %s edge, target %s" $to $to_edge $found $from $from_edge $range]
+      continue
+    }
+    result [expr {abs($found - $target) <= $place_tolerance + 1e-9}] $kind \
       [format "%s %s edge %.3f um from %s %s edge, target %.3f um within %.3f um" \
         $to $to_edge $found $from $from_edge $target $place_tolerance]
   }
@@ -650,8 +664,12 @@ if {![info exists scan_bands]} {
 
 # Groups of ports stand in order along their edge, south to north or west
 # to east, each past the whole of the group before it and within its band
-# when one is given. Places are pin centres.
-if {[info exists pin_order]} {
+# when one is given. Places are pin centres. A targets file gives one edge
+# in pin_order_edge and pin_order, or several in pin_orders.
+set order_groups {}
+if {[info exists pin_order]} { lappend order_groups $pin_order_edge $pin_order }
+if {[info exists pin_orders]} { lappend order_groups {*}$pin_orders }
+foreach {pin_order_edge pin_order} $order_groups {
   set previous ""
   foreach {patterns band} $pin_order {
     set places {}
