@@ -41,7 +41,8 @@
       "+test=chain +cases=tests/cases/part",
       "+test=config +cases=tests/cases/part",
       "+test=reset +cases=tests/cases/part",
-      "+test=reference +cases=tests/cases/part"
+      "+test=reference +cases=tests/cases/part",
+      "+test=workload_sp +cases=tests/cases/part"
     ]
   },
   "spec": "doc/plan.rst",

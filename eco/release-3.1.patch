@@ -15,6 +15,244 @@ their timing. The last two groups of a frame are written after its
 commit, before any column can read them. Four assertions check the
 writer's rules in every bench run.
 
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -286,6 +286,10 @@
+     def idle(self, extra=IDLE_GAP):
+         self.op(OP_IDLE, (self.record_count << 40) | extra)
+ 
++    def pause(self, cycles):
++        """Idle cycles at once, with no record to wait for."""
++        self.op(OP_IDLE, cycles)
++
+     def gap(self, percent, longest=4):
+         self.op(OP_GAP, (longest << 8) | percent)
+ 
+@@ -994,11 +998,223 @@
+     return run
+ 
+ 
++
++# ----------------------------------------------------------------------------
++# Frame store writer of release 3.1
++# ----------------------------------------------------------------------------
++
++# A pixel word taken at edge E is corrected and reaches the writer in the
++# cycle that edge E + 5 opens. A word whose low pixel lies in bank 5 or 6
++# completes a group, whose write holds the column read of that cycle, and
++# the frame's last word holds the next cycle too, for group 69.
++WRITER_DELAY = 5
++PASS_COLUMNS = 16 * 22
++FRAME_COLUMNS = PASSES * PASS_COLUMNS
++
++
++def group_waits(first_edge):
++    """Cycles whose column read the group writes of a frame hold, by the
++    edge that opens them, for pixel word 0 taken at first_edge. Entry m
++    is the write of group m, and entry 69 the tail."""
++    waits = []
++    for i in range(FRAME_WORDS):
++        (q, r), _ = word_pixels(i)
++        if (q + r) % 7 >= 5:
++            waits.append(first_edge + i + WRITER_DELAY)
++    waits.append(first_edge + FRAME_WORDS + WRITER_DELAY)
++    return waits
++
++
++def held_columns(last_edge, waits):
++    """Column at which each wait holds the scoring of a frame that finds
++    the engine idle, its last word taken at last_edge.
++
++    The frame commits in the cycle after that edge and starts there unless
++    a write holds it, and its column reads run from the next cycle."""
++    waits = sorted(set(waits))
++    start = last_edge
++    while start in waits:
++        start += 1
++    held = {}
++    column = 0
++    cycle = start + 1
++    for wait in waits:
++        if wait < cycle:
++            continue
++        column += wait - cycle
++        if column >= FRAME_COLUMNS:
++            break
++        held[wait] = column
++        cycle = wait + 1
++    return held
++
++
++def placing_pause(waits, last_edge, previous_last, column, group):
++    """Pause behind the frame taken last at previous_last after which the
++    write of the next frame's group holds the given column of the frame
++    whose last word was taken at last_edge. The bench takes a frame's
++    header in the edge after a pause and its pixel words in the edges
++    after that."""
++    for pause in range(2 * FRAME_COLUMNS):
++        first = previous_last + pause + 2
++        arriving = group_waits(first)
++        held = held_columns(last_edge, waits + arriving)
++        if held.get(arriving[group]) == column:
++            return pause, arriving, first + FRAME_WORDS - 1
++    raise ValueError("no pause puts group %d on column %d" % (group, column))
++
++
++def half_group(words):
++    """Gathered banks of the group that a frame cut after its first
++    `words` pixel words leaves open."""
++    (_, _), (q, r) = word_pixels(words - 1)
++    return (q + r) % 7 + 1
++
++
++class WriterRun(Run):
++    """A run that keeps the receiver's slot order, which the cases of the
++    frame store writer place their frames by."""
++
++    def __init__(self, name, shared):
++        super().__init__(name, shared)
++        self.slot = 0
++
++    def section(self, text):
++        self.notes.append("record %d on: %s" % (self.record_count, text))
++
++    def stored(self, image, number):
++        self.frame(image, number)
++        self.slot = (self.slot + 1) % 3
++
++    def cut(self, image, number, words, flags=FRAME_NO_LAST):
++        # The bench sends the header and the first pixel words only.
++        assert half_group(words) < 7
++        self.frame(image, number, length=words + 1, flags=flags)
++
++    def restart(self, threshold):
++        self.slot = 0
++        self.register(REG_SCALE, 2)
++        self.register(REG_THRESHOLD, threshold)
++
++
++def first_columns(run):
++    """Writes on the first column of each pass. The frame that finds the
++    engine idle holds its own first column with group 67. The next frame
++    is placed so that its last groups, 68 and 69, hold the first column of
++    pass 1, and the third so that its group 0 holds that of pass 2. The
++    scored frame is dark, so a pixel of the others read in its place
++    shows in its count."""
++    run.section("writes on the first column of passes 0, 1 and 2")
++    run.idle()
++    run.register(REG_THRESHOLD, 0)
++    own = group_waits(-(FRAME_WORDS - 1))
++    assert held_columns(0, own)[own[-3]] == 0
++    first_pause, second, second_last = placing_pause(own, 0, 0, PASS_COLUMNS, 69)
++    assert held_columns(0, own + second)[second[68]] == PASS_COLUMNS
++    third_pause, _, _ = placing_pause(own + second, 0, second_last, 2 * PASS_COLUMNS, 0)
++    run.stored(8, 0xC000)
++    run.pause(first_pause)
++    run.stored(3, 0xC001)
++    run.pause(third_pause)
++    run.stored(5, 0xC002)
++    run.notes.append("pauses %d and %d cycles" % (first_pause, third_pause))
++
++
++def last_column(run):
++    """A write of group 34 on a frame's last column, with the next frame
++    queued and the following frames sent back to back at full rate and
++    held by pix_busy. Each header is taken while the last groups of the
++    frame ahead are written."""
++    run.section("a write on the last column, frames back to back at full rate")
++    run.idle()
++    run.register(REG_THRESHOLD, 1500)
++    own = group_waits(-(FRAME_WORDS - 1))
++    queued = group_waits(2)
++    pause, _, _ = placing_pause(own + queued, 0, FRAME_WORDS + 1, FRAME_COLUMNS - 1, 34)
++    run.stored(6, 0xC010)
++    run.stored(1, 0xC011)
++    run.pause(pause)
++    run.stored(7, 0xC012)
++    run.stored(2, 0xC013)
++    run.stored(4, 0xC014)
++    run.notes.append("pause %d cycles" % pause)
++
++
++def register_behind(run):
++    """A register write whose header is taken while the last groups of a
++    lone frame are written waits for the frame's record."""
++    run.section("a register write behind a lone frame")
++    run.idle()
++    run.stored(2, 0xC020)
++    run.register(REG_THRESHOLD, 1200)
++    run.read(SPACE_REGISTERS, REG_THRESHOLD)
++    run.stored(3, 0xC021)
++
++
++def aborts(run):
++    """Frames cut by malformed packets with a group half gathered, one of
++    them while a dark frame is scored. The next frame takes the same slot
++    and starts a fresh group."""
++    run.section("frames cut by malformed packets with a group half gathered")
++    run.idle()
++    run.register(REG_THRESHOLD, 0)
++    run.stored(9, 0xC030)
++    run.cut(7, 0xC031, 100)
++    run.stored(10, 0xC032)
++    run.idle()
++    run.cut(1, 0xC033, 149, FRAME_LAST_ON_FINAL)
++    run.word(0, 0, 0x5A5A5A5A)
++    run.stored(11, 0xC034)
++
++
++def reset_cut(run):
++    """A frame cut by reset with a group half gathered, in a slot other
++    than slot 0, which the next frame takes."""
++    run.section("a frame cut by reset with a group half gathered")
++    run.idle()
++    if run.slot == 0:
++        run.stored(0, 0xC040)
++    run.cut(2, 0xC041, 122)
++    run.reset(cycles=3)
++    run.restart(0)
++    run.stored(12, 0xC042)
++
++
++def test_resets(run):
++    """Resets in test mode between two edges, swept over the cycles in
++    which a frame's last groups are gathered, held before the banks and
++    written, and once behind a cut frame's completing word."""
++    run.section("resets in test mode between gathering and writing")
++    run.idle()
++    for delay in range(WRITER_DELAY, WRITER_DELAY + 5):
++        run.stored(delay % 8, 0xC050 + delay)
++        run.reset(delay=delay, test_mode=True)
++        run.restart(1500)
++    run.idle()
++    run.stored(1, 0xC060)
++    run.cut(3, 0xC061, 102)
++    run.reset(delay=WRITER_DELAY + 1, test_mode=True)
++    run.restart(1500)
++    run.stored(6, 0xC062)
++
++
++WRITER_CASES = (first_columns, last_column, register_behind, aborts, reset_cut, test_resets)
++
++
++def writer(shared):
++    run = WriterRun("writer", shared)
++    run.configure(scale=2)
++    for case in WRITER_CASES:
++        case(run)
++    run.finish()
++    return run
++
++
+ def main():
+     os.makedirs(CASES, exist_ok=True)
+     shared = Shared()
+     builders = (workload, latency, configuration, threshold, malformed,
+-                reset_run, sequence, busy, ties, partitions, reference)
++                reset_run, sequence, busy, ties, partitions, reference, writer)
+     runs = [build(shared) for build in builders]
+     for run in runs:
+         run.write_files()
 --- a/rtl/col_gen.sv
 +++ b/rtl/col_gen.sv
 @@ -15,6 +15,9 @@
@@ -590,3 +828,173 @@ writer's rules in every bench run.
      .read_valid      (read_valid),
      .read_slot       (read_slot),
      .read_column     (read_column),
+--- a/tests/cases/writer.expect.hex
++++ b/tests/cases/writer.expect.hex
+@@ -0,0 +1,68 @@
++// Generated by model/make_cases.py from the reference model; do not edit
++// first entry: number of words
++0000000000000000041
++002140000000021c000
++000b430000fb3b0000f
++001bb80000fbb00000f
++002140000000300c001
++000dd30294ce53029b5
++001e5b0288bed302893
++002140000000500c002
++000e23015f7e9b0160b
++001e1b0144aea30153c
++00214000000069ac010
++000b5b41e97b5301ee4
++001bd301deabcb01df3
++002140000000850c011
++000c2b0178bcab017ef
++001cb3016a9c330176f
++002140000000a4ac012
++000d2b01069d2301136
++001d1b00f98da301010
++002140000000c3ac013
++000953a166e9cb91751
++001a43a143e94b5152c
++002140000000e71c014
++000b3b028bfb43028c9
++001acb0284bb33028a8
++00214000000103ac020
++000953a166e9cb91751
++001a43a143e94b5152c
++0022000000000000000
++00100000000000004b0
++002140000001293c021
++000dd30294ce53029b5
++001e5b0288bed302893
++00214000000143ec030
++0008a30000f89b0000f
++0019180000f9100000f
++0021400000016ecc032
++000e63c09299dba0929
++00191300860d9b50869
++0021400000018b3c034
++000a235095ae9390965
++0019a3c08c3a1b00926
++0121400000000b1c042
++010a1b50903a9bc0932
++011a23a0877e9300882
++012140000000300c055
++010e23015f7e9b0160b
++011e1b0144aea30153c
++02214000000009ac056
++020b5b41e97b5301ee4
++021bd301deabcb01df3
++03214000000004ac057
++030d2b01069d2301136
++031d1b00f98da301010
++042140000000040c058
++040cb3c2107c3b021c9
++041cbb01f42c3342045
++052140000000050c059
++050c2b0178bcab017ef
++051cb3016a9c330176f
++062140000000050c060
++060c2b0178bcab017ef
++061cb3016a9c330176f
++07214000000009ac062
++070b5b41e97b5301ee4
++071bd301deabcb01df3
+--- a/tests/cases/writer.stim.hex
++++ b/tests/cases/writer.stim.hex
+@@ -0,0 +1,96 @@
++// Generated by model/make_cases.py from the reference model; do not edit
++// record 0 on: writes on the first column of passes 0, 1 and 2
++// pauses 176 and 349 cycles
++// record 3 on: a write on the last column, frames back to back at full rate
++// pause 791 cycles
++// record 8 on: a register write behind a lone frame
++// record 11 on: frames cut by malformed packets with a group half gathered
++// record 14 on: a frame cut by reset with a group half gathered
++// record 15 on: resets in test mode between gathering and writing
++0e0000000001949c
++0200000402000000
++0200000401200200
++0100000620000001
++0100000100000002
++0400000000000018
++0100000620000000
++0100000100000000
++0308000000f3c000
++04000000000000b0
++0303000100f3c001
++040000000000015d
++0305000200f3c002
++0400030000000018
++0100030620000000
++01000301000005dc
++0306000300f3c010
++0301000400f3c011
++0400000000000317
++0307000500f3c012
++0302000600f3c013
++0304000700f3c014
++0400080000000018
++0302000800f3c020
++0100090620000000
++01000901000004b0
++0100090730000000
++0303000a00f3c021
++04000b0000000018
++01000b0620000000
++01000b0100000000
++0309000b00f3c030
++0307100c0065c031
++030a000c00f3c032
++04000d0000000018
++0301200d0096c033
++01000d005a5a5a5a
++030b000d00f3c034
++04000e0000000018
++0302100e007bc041
++0600000000000003
++01000e0620000001
++01000e0100000002
++01000e0620000000
++01000e0100000000
++030c000e00f3c042
++04000f0000000018
++0305000f00f3c055
++0600002000050003
++0100100620000001
++0100100100000002
++0100100620000000
++01001001000005dc
++0306001000f3c056
++0600002000060003
++0100110620000001
++0100110100000002
++0100110620000000
++01001101000005dc
++0307001100f3c057
++0600002000070003
++0100120620000001
++0100120100000002
++0100120620000000
++01001201000005dc
++0300001200f3c058
++0600002000080003
++0100130620000001
++0100130100000002
++0100130620000000
++01001301000005dc
++0301001300f3c059
++0600002000090003
++0100140620000001
++0100140100000002
++0100140620000000
++01001401000005dc
++0400140000000018
++0301001400f3c060
++030310150067c061
++0600002000060003
++0100150620000001
++0100150100000002
++0100150620000000
++01001501000005dc
++0306001500f3c062
++0f00160000000000

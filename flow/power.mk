@@ -178,12 +178,12 @@ $(PART_CASES_OUT)/workload.txt: $(SRC_LP)/applied model/record_part_inputs.sv $(
 	mv $@.tmp $@
 
 part-cases: $(PART_CASES_OUT)/workload.txt model/make_part_cases.py model/trg_model.py
-	python3 model/make_part_cases.py --record $< --out $(PART_CASES)
+	python3 model/make_part_cases.py --record $< --record-sp $(SP_RECORD) --out $(PART_CASES)
 
 PART_CASES_REF ?= $(PART_CASES)
 check-part-cases: $(PART_CASES_OUT)/workload.txt
 	@rm -rf $(PART_CASES_OUT)/cases && mkdir -p $(PART_CASES_OUT)/cases
-	@python3 model/make_part_cases.py --record $< --out $(PART_CASES_OUT)/cases
+	@python3 model/make_part_cases.py --record $< --record-sp $(SP_RECORD) --out $(PART_CASES_OUT)/cases
 	@status=0; \
 	for file in $$(cd $(PART_CASES_OUT)/cases && ls); do \
 	  cmp -s $(PART_CASES_OUT)/cases/$$file $(PART_CASES_REF)/$$file || { echo "FAIL $(PART_CASES_REF)/$$file differs from the generator's"; status=1; }; \

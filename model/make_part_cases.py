@@ -18,9 +18,12 @@
 #
 # The workload run replays the inputs of u_part0 in the block testbench's
 # workload run, as model/record_part_inputs.sv writes them; give that file
-# with --record. Without it the workload files are left as they are.
+# with --record. The workload_sp run replays them from the workload run of
+# the single-port derivative, whose frame store writes leave gaps in the
+# column stream; give that recording with --record-sp. Without a recording
+# its files are left as they are.
 #
-# Usage: make_part_cases.py [--record FILE] [--out DIR]
+# Usage: make_part_cases.py [--record FILE] [--record-sp FILE] [--out DIR]
 
 import argparse
 import os
@@ -659,9 +662,9 @@ def hexval(s):
     return 0 if any(c in s.lower() for c in "xz") else int(s, 16)
 
 
-def workload_run(path):
-    run = Run("workload", 0, "u_part0's inputs in the block testbench's workload run, "
-                             "as model/record_part_inputs.sv writes them")
+def workload_run(path, name="workload", source="the block testbench's workload run"):
+    run = Run(name, 0, "u_part0's inputs in %s, as model/record_part_inputs.sv "
+                       "writes them" % source)
     end_edges = None
     with open(path) as f:
         for line in f:
@@ -693,6 +696,7 @@ def workload_run(path):
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--record")
+    ap.add_argument("--record-sp")
     ap.add_argument("--out", default=OUT)
     args = ap.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -700,6 +704,10 @@ def main():
     if args.record:
         lines.append(workload_run(args.record).files(
             args.out, " and a simulation of the block's workload run"))
+    if args.record_sp:
+        lines.append(workload_run(args.record_sp, "workload_sp",
+                                  "the single-port derivative's workload run").files(
+            args.out, " and a simulation of the single-port derivative's workload run"))
     for build in (lanes_run, chain_run, config_run, reset_run, reference_run):
         lines.append(build().files(args.out))
     print("\n".join(lines))
