@@ -32,7 +32,7 @@ BUILD := build
 
 # The grade of the block: empty for the 7.0 ns levels, _160 for the levels
 # of the 160 MHz grade at 6.25 ns, _lp for the power-recovered derivative
-# at 7.0 ns
+# at 7.0 ns, _folded and _sp for its folded and single-port derivatives
 GRADE ?=
 
 include tools/tools.mk
@@ -47,6 +47,7 @@ include flow/trg_top_21/eco.mk
 endif
 include flow/compare.mk
 include flow/power.mk
+include flow/sp_checks.mk
 
 .PHONY: all
 all: part-place
@@ -58,7 +59,7 @@ all: part-place
 # The bench on the RTL of each level and of the 2.1 patch, its coverage and
 # the mutants it catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160 trg_part_lp trg_top_lp trg_top_folded
+CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160 trg_part_lp trg_top_lp trg_top_folded trg_top_sp
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -69,6 +70,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 
 ci-function-trg_top_21 ci-function-trg_top_160: $(ECO_SRC)/applied
 ci-function-trg_part_lp ci-function-trg_top_lp ci-function-trg_top_folded: $(SRC_LP)/applied
+ci-function-trg_top_sp: $(SRC_SP)/applied
 
 # The assertions of the derivative's patch, each fired by its fault, the
 # input rules of its partition bench, each failed by its broken driver,
@@ -78,6 +80,7 @@ ci-assertions:
 	$(MAKE) -j4 check-assertions
 	$(MAKE) -j4 check-part-rules
 	$(MAKE) check-part-cases check-part-cases-bad
+	$(MAKE) -j4 check-sp-assertions
 
 # The folded top through placement on the derivative partition's views,
 # with its early sign-off run, its floorplan check and hop estimate, and
@@ -88,10 +91,24 @@ ci-folded:
 	$(MAKE) GRADE=_folded top-early $(BUILD)/trg_top_folded/3_3_place.floorplan
 	$(MAKE) GRADE=_folded check-floorplan-folded-bad top-check-hops
 
-# The partition through global placement with its checks and the
-# equivalence proof, both levels' constraints by the early sign-off run,
-# and the own checks that need no routed top.
-ci: $(addprefix ci-function-,$(CI_LEVELS)) ci-assertions part-ci part-early part-views top-early checks-ci ci-folded
+# The single-port top through placement on the same views, with its early
+# sign-off run, its floorplan check and that check's refusals
+.PHONY: ci-sp
+ci-sp:
+	$(MAKE) GRADE=_lp part-views
+	$(MAKE) GRADE=_sp top-early $(BUILD)/trg_top_sp/3_3_place.floorplan
+	$(MAKE) GRADE=_sp check-floorplan-sp-bad
+
+# The levels' function runs, three at a time, since each is a sign-off run
+# of its own; then the partition through global placement with its checks
+# and the equivalence proof, both levels' constraints by the early sign-off
+# run, and the own checks that need no routed top.
+.PHONY: ci-functions
+ci-functions: $(addprefix ci-function-,$(CI_LEVELS))
+
+ci:
+	$(MAKE) -j3 ci-functions
+	$(MAKE) ci-assertions part-ci part-early part-views top-early checks-ci ci-folded ci-sp
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -109,13 +126,14 @@ record:
 
 # The 160 MHz grade, the power-recovered derivative and its folded top
 # follow with their own levels, views and checks.
-.PHONY: signoff grade-signoff lp-signoff folded-signoff
+.PHONY: signoff grade-signoff lp-signoff folded-signoff sp-signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) lp-signoff
 	$(MAKE) folded-signoff
+	$(MAKE) sp-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
@@ -127,6 +145,8 @@ signoff: part-signoff
 	$(MAKE) GRADE=_lp checks || status=1; \
 	$(MAKE) GRADE=_folded views || status=1; \
 	$(MAKE) GRADE=_folded checks || status=1; \
+	$(MAKE) GRADE=_sp views || status=1; \
+	$(MAKE) GRADE=_sp checks || status=1; \
 	exit $$status
 
 grade-signoff:
@@ -139,3 +159,6 @@ lp-signoff:
 
 folded-signoff:
 	$(MAKE) GRADE=_folded top-signoff
+
+sp-signoff:
+	$(MAKE) GRADE=_sp top-signoff

@@ -253,8 +253,10 @@ check-targets: $(PART_TARGETS) $(TOP_TARGETS)
 # derivative to the pins of release 2.0, the derivative's assertions to
 # their faults, its partition bench's input rules to their broken drivers
 # and its case files to their generator; the refusals of the scripts run once, with the 7.0 ns
-# levels. The folded top's floorplan refusals run with that level.
-CHECKS_LEVEL := $(if $(GRADE),$(if $(filter _folded,$(GRADE)),check-floorplan-folded-bad top-check-hops,check-pins) $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
+# levels. The folded and single-port tops' floorplan refusals run with
+# their levels, and the single-port top's writer assertions with their
+# faults.
+CHECKS_LEVEL := $(if $(GRADE),$(if $(filter _folded,$(GRADE)),check-floorplan-folded-bad top-check-hops,$(if $(filter _sp,$(GRADE)),check-floorplan-sp-bad check-sp-assertions,check-pins)) $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
 
 checks:
 	@mkdir -p $(CHECKS)
