@@ -40,6 +40,31 @@ if {$open_test_nets} { set_case_analysis 0 $test_inputs }
 puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d edges over 0.6 ns" \
     $worst_setup $worst_hold $electrical]
 
+# Clock leaves driven by the smallest buffer that cannot take two more
+# flops at slow. The clock room check reads room for two up to a slew of
+# 0.111 ns at the loads of such a leaf on the single-port top, and room
+# for one at 0.120 ns. The released tops' change stages stay as built.
+set leaf_slew_limit [dict get {trg_top 0 trg_top_160 0 trg_top_lp 0 trg_top_folded 0 trg_top_sp 0.115} $level]
+set thin_leaves {}
+if {$leaf_slew_limit > 0} {
+    foreach net [get_nets clknet_leaf_*] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_buf_2"} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            with_output_to_variable text { report_slews -corner slow -digits 5 $pin }
+            if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+                error "eco: no slew at [get_full_name $pin]"
+            }
+            set worst [expr {max($worst, $rise, $fall)}]
+        }
+        if {$worst > $leaf_slew_limit} {
+            lappend thin_leaves [list [get_full_name [get_cells -of_objects $driver]] [get_full_name $net] $worst]
+        }
+    }
+}
+puts "eco: [llength $thin_leaves] clock leaves over $leaf_slew_limit ns at slow on the smallest buffer"
+
 # ----------------------------------------------------------------------------
 # Changes
 # ----------------------------------------------------------------------------
@@ -62,9 +87,23 @@ if {$wide_net_limit > 0} {
     puts "eco: [split_wide_block_nets $block $wide_net_limit sg13g2_buf_4] partition nets split"
 }
 
-if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0} {
+if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0 || [llength $thin_leaves] > 0} {
+    # Each thin leaf's buffer takes the next size and may move, and both of
+    # its nets are routed again.
+    set resized {}
+    set rerouted {}
+    foreach leaf $thin_leaves {
+        lassign $leaf name net slew
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        lappend resized $name
+        lappend rerouted $net [[[$inst findITerm A] getNet] getName]
+        puts [format "eco: %s to sg13g2_buf_4, %.3f ns at slow" $name $slew]
+    }
+
     set held {}
     foreach inst [$block getInsts] {
+        if {[$inst getName] in $resized} continue
         if {[$inst getPlacementStatus] eq "PLACED" && ![string match edge_diode_eco_* [$inst getName]] && ![string match edge_split* [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
@@ -96,7 +135,7 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [lleng
         if {[$net isSpecial]} continue
         set name [$net getName]
         set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || $name in $rerouted} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             incr touched
         }
