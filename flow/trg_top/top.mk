@@ -220,17 +220,24 @@ $(TOP)/3_3_place.png: $(TOP)/3_3_place.odb flow/trg_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_3_place \
 	  openroad -no_splash -exit flow/trg_top/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
+# The placed layout's estimated routing congestion
+$(TOP)/3_3_place.congestion.png: $(TOP)/3_3_place.odb flow/common/congestion.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/3_3_place.def PICTURE=$@ \
+	  PICTURE_SRAMS="$(TOP_SRAMS)" PICTURE_LEFS=$(TOP_PART_LEF) \
+	  openroad -no_splash -exit flow/common/congestion.tcl > $(TOP)/logs/congestion.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-check top-early top-picture
+.PHONY: top-synth top-floorplan top-place top-check top-early top-picture top-congestion
 top-synth: $(TOP)/synth/trg_top.v
 top-floorplan: $(TOP)/2_pdn.odb
 top-place: $(TOP)/3_3_place.odb
 top-check: $(TOP)/3_3_place.checked $(TOP)/3_3_place.floorplan
 top-early: $(TOP)/early.pass
 top-picture: $(TOP)/3_3_place.png
+top-congestion: $(TOP)/3_3_place.congestion.png
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing, change stage and final database
