@@ -369,7 +369,7 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 20, made from a clean checkout, no port differed by more than
+section 21, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
@@ -403,7 +403,7 @@ Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 20, ``make signoff`` took 48 minutes from the clean
+section 21, ``make signoff`` took 48 minutes from the clean
 checkout to the last check, and the manifest gives sign-off's extraction
 for all six SPEF files.
 
@@ -664,7 +664,7 @@ both levels.
 
 The figures of this section come from the final layout of the working
 build, attempt A7 of the record "Folded derivative: layouts of the top",
-and from its whole sign-off run (section 20). Its floorplan fixes the
+and from its whole sign-off run (section 21). Its floorplan fixes the
 pins, and its final DEF keeps them where the floorplan put them.
 
 18.1 Outline
@@ -830,7 +830,128 @@ four in the spine, and the partitions keep their released spares. Every
 row of the top lies within 560 um of a group (490.29 um at most, in the
 turn channel), and all 132 spare cells of the top are free.
 
-19 Known limits
+19 Release 3.1, the single-port derivative
+==========================================
+
+Release 3.1 adds a smaller derivative of the power-recovered block,
+``trg_top_sp``, for a slot with less room. Its frame store keeps seven
+banks and three slots on single-port macros of half the two-port bank's
+area, and its outline is sized from the top's needs. Every word at every
+port equals that of release 2.3 for every input, and ``REVISION`` reads
+0x0201. Only the frame interval and the latency change. Its partition is
+``trg_part_lp`` as released, and only the top is laid out anew, with the
+input region narrowed and everything else in the order of 2.0. ``make
+views GRADE=_sp`` writes its hand-off views to ``build/views_3.1/``, with
+the same files and names as those of section 1.
+
+The figures of this section come from the final layout of the working
+build, attempt A2 of the record "Single-port derivative: layouts of the
+top", and from its whole sign-off run (section 21).
+
+19.1 Outline and slot
+---------------------
+
+The die is 4,073.28 x 1,118.88 um (4,557,512 um2), 429.60 um narrower
+than that of releases 2.0 to 2.3 at the same height. The input region is
+669.60 um wide, and the partitions stand in one row in orientation R0,
+each by the south-west corner of its outline, as listed below.
+
+=========== ========= ======== ======
+Instance    x (um)    y (um)   Orient
+=========== ========= ======== ======
+``u_part0`` 677.28    98.28    R0
+``u_part1`` 1,470.72  98.28    R0
+``u_part2`` 2,264.16  98.28    R0
+``u_part3`` 3,057.60  98.28    R0
+=========== ========= ======== ======
+
+19.2 Pins
+---------
+
+The pins keep the sides, layers, shapes and order of section 2. The
+west pins stand where 2.0 has them, the east pins stand on the new east
+edge at the same heights, and the south pins move with the die's center
+line by 215.04 um, as listed below.
+
+=============== ====== ===== ====== ===== =====================
+Group           Dir    Edge  Layer  Pins  Position (um)
+=============== ====== ===== ====== ===== =====================
+``pix_busy``    out    west  Metal3 1     y = 556.08
+``pix_data``    in     west  Metal3 32    y = 558.18 to 623.28
+``pix_first``   in     west  Metal3 1     y = 625.38
+``pix_last``    in     west  Metal3 1     y = 627.48
+``pix_valid``   in     west  Metal3 1     y = 629.58
+``scan_in``     in     west  Metal3 8     y = 633.36 to 656.88
+``cand_data``   out    east  Metal3 64    y = 28.98 to 161.28
+``cand_first``  out    east  Metal3 1     y = 163.38
+``cand_last``   out    east  Metal3 1     y = 165.48
+``cand_valid``  out    east  Metal3 1     y = 167.58
+``scan_out``    out    east  Metal3 8     y = 171.36 to 194.88
+``test_mode``   in     south Metal2 1     x = 1,963.20
+``rst_n``       in     south Metal2 1     x = 1,968.00
+``clk``         in     south Metal2 1     x = 2,036.64
+``scan_en``     in     south Metal2 1     x = 2,114.40
+=============== ====== ===== ====== ===== =====================
+
+19.3 Supply
+-----------
+
+``VDD`` and ``VSS`` are made of the ends of the block's straps at the
+die edges, 10 um deep, as in section 3.1. The TopMetal2 ends on the west
+and east edges are those of section 3.1, 10 of each net on each edge at
+the same heights. The TopMetal1 ends stand every 75.6 um, 54 of each net
+on the south edge (``VDD`` from x = 17.68 um, ``VSS`` from x = 27.68 um)
+and 10 of each net on the north edge over the two regions. The chip
+must feed every TopMetal2 end on both edges, as in section 3.2. Sign-off
+read a static drop of 0.640% on ``VDD`` and 0.632% on ``VSS`` at the
+top, with each partition's drop of section 3.2 on top of it.
+
+19.4 What changes for the chip
+------------------------------
+
+The function, registers and records are those of release 2.3, and the
+port budgets of section 7.1 hold in nanoseconds. What changes is listed
+below.
+
+========================= ============================== ==============================
+Item                      Releases 2.1 to 2.3            Release 3.1
+========================= ============================== ==============================
+die and slot              4,502.88 x 1,118.88 um         4,073.28 x 1,118.88 um
+east pins                 x = 4,502.88 um                x = 4,073.28 um, same heights
+``clk``, reset and test   x = 2,178.24 to 2,329.44 um    x = 1,963.20 to 2,114.40 um
+frame interval, workload  1,056 cycles                   1,106 cycles
+latency, engine idle      1,085 cycles                   1,088 cycles
+sustained interval        1,056 cycles                   at most 1,126 cycles
+========================= ============================== ==============================
+
+A frame costs 70 write cycles of the frame store, taken from the
+scoring of the frame ahead of it, so back-to-back frames at the full
+input rate leave the block at most 1,126 cycles apart, within the
+specification's 1,450. ``pix_busy`` keeps the slot rule of release 2.3
+and may stay high longer, because each frame is scored later. No word
+at any port and no register differs, so software cannot tell a 3.1 part
+from a 2.3 part by anything but timing. The scan chains keep their
+order, but the top's segments are its own, so its test patterns must be
+generated from its netlist.
+
+The figures that the chip takes from the layout are listed below with
+the value of A2 and the run or check that measures each.
+
+=================================== ============================ ===========================================
+Figure                              A2                           Measured by
+=================================== ============================ ===========================================
+tap spread at slow                  0.055 ns, every tap behind   the tap report
+                                    three buffers
+skew over all flops and memory      0.348 ns                     the flat clock check
+clock pins, slow
+insertion delay, slow               2.112 ns                     the flat clock check
+setup at slow, hold at fast         +0.599 / +0.096 ns           sign-off
+flat setup at slow, hold at fast    +0.576 / +0.073 ns           the flat timing check
+workload power, typical             105.98 mW                    sign-off
+hold buffers                        543, 2.70% of cell area      the hold buffer report
+=================================== ============================ ===========================================
+
+20 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -845,7 +966,7 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-20 Runs
+21 Runs
 =======
 
 The figures of sections 2 to 13 come from one run, the release run of 2.1, in which
@@ -923,3 +1044,11 @@ project's checks (``make checks GRADE=_folded``) and its whole sign-off
 run in the working build, with the top's DRC run with the kit's extra
 rules beside it. Attempts A1 to A6 of the same record are not final, and
 A6 failed sign-off on one DRC marker.
+
+The figures of section 19 come from the final layout of the single-port
+top in the working build of release 3.1, attempt A2 of the record
+"Single-port derivative: layouts of the top" in the run table. They are
+read from its floorplan, its views (``make views GRADE=_sp``), the
+project's checks (``make checks GRADE=_sp``) and its whole sign-off run
+in the working build, SIGNOFF FAIL on its mutant check alone, which the
+pending list then holds as the command's fault.

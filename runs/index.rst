@@ -126,6 +126,13 @@ top   2026-12-25 3.0 clean, lp            +0.641  0     +0.103 0        0     28
 top   2026-12-25 3.0 clean, fold          +0.559  0     +0.111 0        0     263,710   ``2026-12-24-release-3.0.rst``
 part  2026-12-25 3.0 release, lp          +0.350  0     +0.114 0        0     362,789   ``2026-12-24-release-3.0.rst``
 top   2026-12-25 3.0 release, fold        +0.559  0     +0.111 0        0     263,710   ``2026-12-24-release-3.0.rst``
+top   2026-12-25 sp: F2 placement         +0.01   0     -      -        -     -         ``2026-12-25-sp-layout.rst``
+top   2026-12-25 sp: A1 placement         +0.50   0     -      -        -     -         ``2026-12-25-sp-layout.rst``
+top   2026-12-25 sp: A1 global route      +0.26   0     +0.10  0        -     -         ``2026-12-25-sp-layout.rst``
+top   2026-12-25 sp: A1 change stage      +0.12   0     +0.10  0        0     -         ``2026-12-25-sp-layout.rst``
+top   2026-12-25 sp: A2 final             +0.62   0     +0.10  0        0     291,451   ``2026-12-25-sp-layout.rst``
+top   2026-12-25 sp: A2 sign-off (FAIL)   +0.599  0     +0.096 0        0     291,451   ``2026-12-25-sp-layout.rst``
+part  2026-12-25 sp: workload_sp, lp      +0.350  0     +0.114 0        0     362,789   ``2026-12-25-sp-writer.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -148,3 +155,11 @@ A6's row gives the flow's figures beside the one DRC marker on which its
 sign-off failed. The other attempts' rows give the flow's figures, and
 the A7 sign-off row is the whole sign-off run of the final layout. The
 A7 DRC row is a run of sign-off's DRC alone with the kit's extra rules.
+
+The sp rows are the layout attempts of the single-port top. F2 and A1
+were judged at placement, A1 at global route and at the change stage
+with the flow's margins included, and A2 is the final layout. The A2
+sign-off row is its whole sign-off run, which failed on the mutant check
+alone before the pending list named it. The workload_sp row is the
+derivative partition's sign-off with its new bench run on its unchanged
+layout.

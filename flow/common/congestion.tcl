@@ -8,7 +8,11 @@ read_def $::env(PICTURE_DEF)
 
 # The wire-density estimate of the placed nets, over every layer; macros
 # read as full, since they block the lower layers.
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/* false} \
   -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
   $::env(PICTURE)
