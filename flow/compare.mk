@@ -10,21 +10,24 @@ RELEASE_TOP  := $(BUILD)/trg_top
 RELEASE_ECO  := $(BUILD)/trg_top_21
 
 # ----------------------------------------------------------------------------
-# Released levels against the builds of releases 2.1, 2.2, 2.3 and 3.0
+# Released levels against the builds of releases 2.1 to 3.1
 # ----------------------------------------------------------------------------
 
 # Paths are under DEF_ROOT, so that the check can read another folder. The
 # 7.0 ns levels are held to release 2.1, the 160 MHz grade to release 2.2,
-# the derivative to release 2.3 and its folded top to release 3.0.
-DEF_RELEASES    := 2.1 2.2 2.3 3.0
+# the derivative to release 2.3, its folded top to release 3.0 and its
+# single-port top to release 3.1.
+DEF_RELEASES    := 2.1 2.2 2.3 3.0 3.1
 DEF_DIGESTS_2.1 ?= tests/cases/def_compare/release-2.1.sha256
 DEF_DIGESTS_2.2 ?= tests/cases/def_compare/release-2.2.sha256
 DEF_DIGESTS_2.3 ?= tests/cases/def_compare/release-2.3.sha256
 DEF_DIGESTS_3.0 ?= tests/cases/def_compare/release-3.0.sha256
+DEF_DIGESTS_3.1 ?= tests/cases/def_compare/release-3.1.sha256
 DEF_FILES_2.1   := trg_part/6_final.def trg_top/6_final.def trg_top_21/7_final.def
 DEF_FILES_2.2   := trg_part_160/6_final.def trg_top_160/6_final.def
 DEF_FILES_2.3   := trg_part_lp/6_final.def trg_top_lp/6_final.def
 DEF_FILES_3.0   := trg_top_folded/6_final.def
+DEF_FILES_3.1   := trg_top_sp/6_final.def
 DEF_ROOT        ?= $(BUILD)
 
 # make def-digests DIGEST_RELEASE=2.2 DIGEST_BUILD="which build"; never
@@ -104,6 +107,13 @@ check-def-digests-bad:
 	if $(MAKE) --no-print-directory check-def-digests DEF_ROOT=$(DIGEST_BAD) > $(DIGEST_BAD)/folded.log 2>&1; \
 	  then echo "check-def-digests passed a folded top with a moved cell"; exit 1; fi
 	grep "^FAIL $(DIGEST_BAD)/trg_top_folded/6_final.def: SHA-256" $(DIGEST_BAD)/folded.log
+	rm $(DIGEST_BAD)/trg_top_folded/6_final.def
+	ln -s $(abspath $(BUILD))/trg_top_folded/6_final.def $(DIGEST_BAD)/trg_top_folded/6_final.def
+	rm $(DIGEST_BAD)/trg_top_sp/6_final.def
+	$(call move_one_cell,$(BUILD)/trg_top_sp/6_final.def,$(DIGEST_BAD)/trg_top_sp/6_final.def)
+	if $(MAKE) --no-print-directory check-def-digests DEF_ROOT=$(DIGEST_BAD) > $(DIGEST_BAD)/single.log 2>&1; \
+	  then echo "check-def-digests passed a single-port top with a moved cell"; exit 1; fi
+	grep "^FAIL $(DIGEST_BAD)/trg_top_sp/6_final.def: SHA-256" $(DIGEST_BAD)/single.log
 	rm $(DIGEST_BAD)/trg_top_21/7_final.def
 	if $(MAKE) --no-print-directory check-def-digests DEF_ROOT=$(DIGEST_BAD) > $(DIGEST_BAD)/missing.log 2>&1; \
 	  then echo "check-def-digests passed a folder without the 2.1 top"; exit 1; fi
