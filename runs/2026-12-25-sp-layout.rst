@@ -108,7 +108,7 @@ since the step is set for this level alone::
 ===============
 
 The whole sign-off run of A2 passed every check except mutants, which
-stands as the command's fault in the pending list (section 6). The
+stands as the command's fault in the pending list (section 7). The
 figures are listed below beside those of the 4:1 top of 2.3.
 
 =============================== ==================== ====================
@@ -128,7 +128,30 @@ input fence utilization         47.4%                50.5%
 output fence utilization        44.9%                44.8%
 =============================== ==================== ====================
 
-6 Not done or not met
+6 Area by item
+==============
+
+The area that the single-port banks saved is listed below by item,
+against the 4:1 top of release 2.3. The banks' areas are those of the
+kit's Liberty files, and the rest come from the two floorplans and the
+utilization reports of the routed tops.
+
+============================== ============== ============== ============
+Item                           2.3            3.1 (A2)       Change
+============================== ============== ============== ============
+seven frame store banks (um2)  402,644        196,890        -205,754
+memories of the input fence    452,132        246,378        -205,754
+(um2)
+input region width (um)        1,099.20       669.60         -429.60
+input fence (um2)              1,319,853      845,677        -474,176
+input fence utilization        47.4%          50.5%          +3.1 points
+die width (um)                 4,502.88       4,073.28       -429.60
+die area (um2)                 5,038,182      4,557,512      -480,670
+============================== ============== ============== ============
+
+The die is 9.5% smaller, against the plan's 10.2% at a 640 um region.
+
+7 Not done or not met
 =====================
 
 The mutant check catches 25 of 30 over all modules, against 26, with
