@@ -2808,25 +2808,25 @@ Assertion                    Condition
 A frame costs 70 write cycles (groups 0 to 69), and each holds one
 column of the frame being scored. When frames arrive back to back at the
 full rate, each scored frame is stretched by the writes of the next, so
-the sustained interval is at most 1,056 + 70 = 1,126 cycles. The planned
-figures are given below beside those of 2.3.
+the sustained interval is at most 1,056 + 70 = 1,126 cycles. The
+planned and measured figures are given below beside those of 2.3.
 
-============================== ============ ================== ==========
-Figure                         Release 2.3  ``trg_top_sp``,    Limit
-                                            planned
-============================== ============ ================== ==========
-frame interval, sustained      1,056        1,126 at most      1,450
-frame interval, workload run   1,056        about 1,106        1,450
-latency, engine idle           1,085        about 1,092        1,470
-============================== ============ ================== ==========
+============================== ============ ============== ========== ==========
+Figure                         Release 2.3  Planned        Measured   Limit
+============================== ============ ============== ========== ==========
+frame interval, sustained      1,056        1,126 at most  1,126      1,450
+frame interval, workload run   1,056        about 1,106    1,106      1,450
+latency, engine idle           1,085        about 1,092    1,088      1,470
+============================== ============ ============== ========== ==========
 
 In the bench's workload run the first frames find the engine idle, and
-their writes hold no column, so its mean lies below the bound.
-The latency grows because the frame's own last groups are written after
-the engine has started and hold columns of its first pass. These figures
-are planned. The bench measures them as ``bench_frame_cycles`` and
+their writes hold no column, so its mean lies below the bound. The
+sustained figure is the spacing of the writer run's frames sent back to
+back at the full input rate. The latency grows because the frame's own
+last groups are written after the engine has started and hold columns of
+its first pass, three of them in the latency run. The bench measures the
+workload and latency figures as ``bench_frame_cycles`` and
 ``bench_latency_cycles``, which the sign-off goals hold to the limits.
-The measured figures are given in the release record.
 
 22.5 Single-port bank
 ---------------------
@@ -2913,15 +2913,30 @@ um, wide. The die-area goal is 4,600,000 um2, 8.7% below the 5,038,182
 um2 of 2.3, which leaves about 67 um of width for the memory columns,
 rounding to rows and sites, and growth of the cells. Each 10,000 um2
 more of routed cells in the input fence widens the region by about 17
-um. The first cut counts a few thousand um2 for the writer, but the
-writer as drafted adds about 120 flops at the bank pins (the gather
-registers less the separate read addresses of 2.3), about 11,000 um2
-with their selection before the clock tree and repair. Grown by the
-fence's factor of 1.55 (section 21.1), that would bring the region to
-about 665 um and the die to about 4,552,000 um2, still within the goal.
-The floorplan script derives the width from the measured netlist as for
-the folded top, and the outline of the final layout will be given here
-as built.
+um.
+
+The floorplan script derives the width from the synthesized netlist. It
+counts each fence's cells, with the flops at their scan twins' size,
+grows them by what the routed 2.3 top's fences grew over their
+synthesized cells (55% in the input fence, 85% in the output fence and
+80% in the configuration fence), adds the memories and divides by 52%.
+The writer added 638 cells and 121 registers to 2.3's top, about 12,800
+um2, where the first cut counted a few thousand. The outline as built
+follows, from the floorplan's log.
+
+=============================== ================== ======================
+Item                            First cut          As built
+=============================== ================== ======================
+input fence cells, grown (um2)  about 173,500      299,550 (193,265 x 1.55)
+input fence memories (um2)      246,378            246,378
+input region (um)               about 640          669.60
+die (um)                        about 4,044 x      4,073.28 x 1,118.88
+                                1,118.88
+die area (um2)                  about 4,525,000    4,557,512
+=============================== ================== ======================
+
+The routed input fence holds 50.5% of its 845,677 um2 and the output
+fence 44.8% of its 376,800 um2. The die stays 42,488 um2 under the goal.
 
 Utilization targets are those of section 13: 54% within one point in
 the partitions as released, and at most one point above 52% in the input
@@ -2937,19 +2952,24 @@ correction table 416.64 um tall. The eight memories take 2,074 um of
 height against the 1,013.04 um beside the spine, so they need three
 columns. The planned places follow, with columns counted from the west.
 
-================== ====== =============== ====== =====
-Memory             Column Place           Orient Pins
-================== ====== =============== ====== =====
-correction table   1      south           R90    east
-bank 0             1      north           R90    east
-banks 1 to 3       2      one south, two  R270   west
+================== ====== =============== ====== ===== ==================
+Memory             Column Place           Orient Pins  x (um)
+================== ====== =============== ====== ===== ==================
+correction table   1      south           R90    east  39.01 to 157.79
+bank 0             1      north           R90    east  39.01 to 157.79
+banks 1 to 3       2      one south, two  R270   west  292.75 to 411.54
                           north
-banks 4 to 6       3      one south, two  R90    east
+banks 4 to 6       3      one south, two  R90    east  423.54 to 542.32
                           north
-================== ====== =============== ====== =====
+================== ====== =============== ====== ===== ==================
 
-Columns 1 and 2 face each other across a logic channel of 60 um, and
-columns 2 and 3 stand back to back, 12 um apart. Column 3 faces a second
+Columns 1 and 2 face each other across a logic channel, and columns 2
+and 3 stand back to back, 12 um apart. In the built region of 669.60 um
+the two channels are 134.97 um wide and the strip by the west pins 31.33
+um. The gap of column 1 runs from 544.80 to 664.80 um, and the bank on
+the spine in columns 2 and 3 ends below 341.08 um, with the two banks
+above from 619.72 um, so the band from 544.80 to 619.72 um is open from
+the west pins to ``u_part0``. Column 3 faces a second
 channel along the region's east side, by ``u_part0``'s west band, where
 ``col_gen``'s outputs enter the partition. The spare height of each
 column (about 360 um in column 1 and 300 um in the others, halos
@@ -2970,33 +2990,38 @@ across the channels as released.
 22.8 Clock, power grid and scan
 -------------------------------
 
-The die's vertical center line lies about 2,022 um from its west edge.
-That is about 198 um west of the partition row's middle (about 2,220
-um), half the difference between the widths of the input and output
-regions. The die's center falls inside ``u_part1``, so the root buffer
-stands on the center line in the spine, just above the ``clk`` pin, as
-in 2.0. The taps are the partitions' ``clk`` pins at the middle of their
+The die's vertical center line lies 2,036.64 um from its west edge,
+which is where ``clk`` stands. That is about 200 um west of the
+partition row's middle, half the difference between the widths of the
+input and output regions. The die's center falls inside ``u_part1``, so
+the root buffer stands on the center line in the spine, just above the
+``clk`` pin, as in 2.0. The tree is that of the 4:1 top
+(``flow/trg_top/clock.tcl``), which finds its taps on any die of that
+shape. The taps are the partitions' ``clk`` pins at the middle of their
 south edges, the same point in each, and one point at the middle of each
-region's south edge. The trunk runs east along the spine from the root
-to the row's middle, a wire that every tap shares. From there two
-matched branches of about 793 um reach branch buffers in the spine below
-the channels between ``u_part0`` and ``u_part1`` and between ``u_part2``
-and ``u_part3``, and each drives the taps of its two partitions about
-397 um away. The branches to the four partition taps are therefore
-matched in length. The region taps hang on the outer branch buffers, and
-their tap buffers are sized to the partitions' tree delay as on the 4:1
-top (section 15.1). Every tap is reached through three buffers (root,
-branch and tap buffer), the spine's registers hang on spine taps beside
-the branch buffers, and the tap report holds the spread to 100 ps at
-slow. These positions are planned for a 640 um region and move with the
-width that the floorplan script derives.
+region's south edge. Neighbouring taps are paired from west to east
+(the input region with ``u_part0``, ``u_part1`` with ``u_part2``, and
+``u_part3`` with the output region), each pair under a branch buffer in
+the spine midway between them, which also drives a spine tap beside it.
+Every tap is reached through three buffers (root, branch and tap
+buffer), and the region and spine taps' buffers are sized and padded to
+the partitions' tree delay as on the 4:1 top (section 15.1).
+
+The branches are matched in buffers, not in length. From the root the
+trunk runs 213 um to the middle branch buffer and 1,336 and 1,655 um to
+the outer ones, on TopMetal1 and TopMetal2, and each branch buffer
+reaches its taps over 249 to 399 um. The tap report reads arrivals of
+0.556 to 0.611 ns at slow, a spread of 55 ps against the limit of 100
+ps, since the top metals' wire delay is small beside the buffers'.
 
 The grid is that of section 14.5 in kind, laid out for the narrower die.
 Ten pairs of TopMetal2 straps 6.0 um wide at a pitch of 116 um (60 um a
 net) fit the unchanged height and are fed at both ends. By the formula
 of section 16.3, the block's goal of 116 mW (96.7 mA a net at 1.2 V)
 drops 96.7 mA x 0.0145 x 4,044 um / (8 x 60 um) = 11.8 mV, or 0.98%, at
-the middle of the die, within the top's 1.5%.
+the middle of the die, within the top's 1.5%. Sign-off read 0.640% on ``VDD``
+and 0.632% on ``VSS`` at the top of the built layout, on its workload
+power of 105.98 mW.
 
 The eight chains run as in 2.0: ``scan_in`` on the west edge, the input
 side with the writer's flops, a lockup latch, ``u_part0`` to
@@ -3045,8 +3070,9 @@ quarter high and serve only to compare the two designs. The estimate
 leaves out the writer's own cells, about 120 more flops, which sign-off
 measures. The block took 105.14 mW in release 2.3 against its goal of
 116 mW, and the banks move that figure by well under 1 mW. This is an
-estimate from the Liberty files. The measured figure is given in the
-release record.
+estimate from the Liberty files. Sign-off measured the built block at
+105.98 mW on the workload at typical, 0.84 mW above 2.3, with the
+writer's cells and the longer frame interval included.
 
 22.10 Tests and targets
 -----------------------
@@ -3100,6 +3126,8 @@ DRC, LVS                  clean, the kit's extra rules   sign-off, and the top's
 scan                      all eight chains shift         scan shift check
 reset                     no control output unknown      reset check from an unknown start
                           after reset
+mutants                   26 of 30 over all modules, 14  sign-off's mutant check
+                          of 20 in control
 sign-off                  SIGNOFF PASS, with             whole sign-off runs of both
                           ``trg_part_lp`` passing and    levels, and the DEF comparison
                           every released level unchanged
