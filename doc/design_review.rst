@@ -1258,11 +1258,11 @@ ID   Failing case                  Severity Fix                            Cover
 S1   The first cut sized the input high     The region is sized from the   the floorplan run of
      region from its cells alone,           fence's cells and memories at  ``trg_top_sp``, the
      470 um. The check counts               52%, about 640 um with three   utilization check on its
-     cells and memories over the            memory columns. The die is     routed layout, sign-off's
-     fence, which reaches the               about 4,044 x 1,118.88 um,     die-area goal
-     middle of ``u_part1``: about           under an area goal of
-     423,000 um2 in 625,000 um2             4,600,000 um2 (22.6, 22.7).
-     reads 67.6% against 53%.
+     cells and memories over the            memory columns. The die is     routed layout (50.5%),
+     fence, which reaches the               about 4,044 x 1,118.88 um,     sign-off's die-area goal
+     middle of ``u_part1``: about           under an area goal of          (4,557,512 um2 with a
+     423,000 um2 in 625,000 um2             4,600,000 um2 (22.6, 22.7).    669.60 um region as
+     reads 67.6% against 53%.                                              built)
      Eight memories on end need
      three columns, not two.
 S2   A commit held for groups 68   high     Commit, ``engine_idle`` and    the locked ``threshold``
