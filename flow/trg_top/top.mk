@@ -46,38 +46,37 @@ endif
 # digest is rewritten only when it changes, and is worked out under make -n
 # as well. A copy is written to a scratch folder and synchronized by
 # checksum, so unchanged files keep their dates and nothing that reads only
-# them is rebuilt.
+# them is rebuilt. Each digest is written to a file of its own process
+# first, since two make runs in one checkout may work it out at once.
 $(SRC_21).sha256: FORCE
-	+@set -o pipefail; mkdir -p $(@D); \
-	find eco/release-2.1.patch rtl tb model tests/cases -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum > $@.new
-	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@set -o pipefail; mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); \
+	find eco/release-2.1.patch rtl tb model tests/cases -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum > $$new; \
+	cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(SRC_LP).sha256: $(SRC_21).sha256 FORCE
-	+@{ cat $<; sha256sum eco/release-2.3.patch; } > $@.new
-	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@new=$$(mktemp $@.XXXXXX); { cat $<; sha256sum eco/release-2.3.patch; } > $$new; \
+	cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(SRC_SP).sha256: $(SRC_LP).sha256 FORCE
-	+@{ cat $<; sha256sum eco/release-3.1.patch; } > $@.new
-	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+@new=$$(mktemp $@.XXXXXX); { cat $<; sha256sum eco/release-3.1.patch; } > $$new; \
+	cmp -s $$new $@ && rm $$new || mv $$new $@
 
 FORCE:
 
 $(SRC_LP)/applied: $(SRC_LP).sha256 | $(SRC_21)/applied
-	rm -rf $(SRC_LP).new
-	mkdir -p $(SRC_LP).new
-	cp -r $(SRC_21)/rtl $(SRC_21)/tb $(SRC_21)/model $(SRC_21)/tests $(SRC_LP).new/
-	patch -d $(SRC_LP).new -p1 --quiet --no-backup-if-mismatch < eco/release-2.3.patch
-	rsync -rc --delete --exclude=/applied $(SRC_LP).new/ $(SRC_LP)/
-	rm -rf $(SRC_LP).new
+	set -e; scratch=$$(mktemp -d $(SRC_LP).new.XXXXXX); \
+	cp -r $(SRC_21)/rtl $(SRC_21)/tb $(SRC_21)/model $(SRC_21)/tests $$scratch/; \
+	patch -d $$scratch -p1 --quiet --no-backup-if-mismatch < eco/release-2.3.patch; \
+	rsync -rc --delete --exclude=/applied $$scratch/ $(SRC_LP)/; \
+	rm -rf $$scratch
 	touch $@
 
 $(SRC_SP)/applied: $(SRC_SP).sha256 | $(SRC_LP)/applied
-	rm -rf $(SRC_SP).new
-	mkdir -p $(SRC_SP).new
-	cp -r $(SRC_LP)/rtl $(SRC_LP)/tb $(SRC_LP)/model $(SRC_LP)/tests $(SRC_SP).new/
-	patch -d $(SRC_SP).new -p1 --quiet --no-backup-if-mismatch < eco/release-3.1.patch
-	rsync -rc --delete --exclude=/applied $(SRC_SP).new/ $(SRC_SP)/
-	rm -rf $(SRC_SP).new
+	set -e; scratch=$$(mktemp -d $(SRC_SP).new.XXXXXX); \
+	cp -r $(SRC_LP)/rtl $(SRC_LP)/tb $(SRC_LP)/model $(SRC_LP)/tests $$scratch/; \
+	patch -d $$scratch -p1 --quiet --no-backup-if-mismatch < eco/release-3.1.patch; \
+	rsync -rc --delete --exclude=/applied $$scratch/ $(SRC_SP)/; \
+	rm -rf $$scratch
 	touch $@
 
 .PHONY: lp-sources sp-sources

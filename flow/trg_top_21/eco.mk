@@ -15,13 +15,13 @@ ECO_VIEWS := $(BUILD)/views_2.1
 # The 2.0 sources stay as they are. The patch is applied to a copy, which
 # the change's synthesis, testbench and sign-off configuration read.
 $(ECO_SRC)/applied: $(ECO_SRC).sha256
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new/tests
-	cp -r rtl tb model $(ECO_SRC).new/
-	cp -r tests/cases $(ECO_SRC).new/tests/
-	patch -d $(ECO_SRC).new -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	rsync -rc --delete --exclude=/applied $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
+	set -e; mkdir -p $(@D); scratch=$$(mktemp -d $(ECO_SRC).new.XXXXXX); \
+	mkdir -p $$scratch/tests; \
+	cp -r rtl tb model $$scratch/; \
+	cp -r tests/cases $$scratch/tests/; \
+	patch -d $$scratch -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH); \
+	rsync -rc --delete --exclude=/applied $$scratch/ $(ECO_SRC)/; \
+	rm -rf $$scratch
 	touch $@
 
 # The copied files keep their dates while their content stays, see top.mk
