@@ -133,6 +133,11 @@ top   2026-12-25 sp: A1 change stage      +0.12   0     +0.10  0        0     - 
 top   2026-12-25 sp: A2 final             +0.62   0     +0.10  0        0     291,451   ``2026-12-25-sp-layout.rst``
 top   2026-12-25 sp: A2 sign-off (FAIL)   +0.599  0     +0.096 0        0     291,451   ``2026-12-25-sp-layout.rst``
 part  2026-12-25 sp: workload_sp, lp      +0.350  0     +0.114 0        0     362,789   ``2026-12-25-sp-writer.rst``
+part  2026-12-25 3.1 clean, lp            +0.350  0     +0.114 0        0     362,789   ``2026-12-25-release-3.1.rst``
+top   2026-12-25 3.1 clean, sp            +0.599  0     +0.096 0        0     291,451   ``2026-12-25-release-3.1.rst``
+top   2026-12-25 3.1 DRC, extra, sp       -       -     -      -        0     -         ``2026-12-25-release-3.1.rst``
+part  2026-12-25 3.1 release, lp          +0.350  0     +0.114 0        0     362,789   ``2026-12-25-release-3.1.rst``
+top   2026-12-25 3.1 release, fold        +0.559  0     +0.111 0        0     263,710   ``2026-12-25-release-3.1.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -163,3 +168,9 @@ sign-off row is its whole sign-off run, which failed on the mutant check
 alone before the pending list named it. The workload_sp row is the
 derivative partition's sign-off with its new bench run on its unchanged
 layout.
+
+The 3.1 clean rows are the whole sign-off runs of the clean build of
+release 3.1, which also rebuilt every released level with its figures as
+before, and the 3.1 release rows the release runs in that checkout. The
+DRC row is the single-port top's run of sign-off's DRC alone with the
+kit's extra rules, as in the same checkout on every other top.
