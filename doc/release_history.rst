@@ -14,7 +14,7 @@ repository, named ``v`` and the release number (``v2.5`` for release
 1 Releases
 ==========
 
-The block has had nine releases. Each rebuilds from its own commit,
+The block has had ten releases. Each rebuilds from its own commit,
 and the commits after each change only run records and documents, but
 for one make rule of the early sign-off run after 3.0. The current
 release is described in the README.
@@ -22,6 +22,11 @@ release is described in the README.
 ======= ========= ============================================================
 Release Commit    Content
 ======= ========= ============================================================
+3.1     e6c1144   a smaller derivative, ``trg_top_sp``: the 2.3 words at every
+                  port with the frame store on seven single-port banks, in
+                  an outline sized from the top's needs (4,073.28 x
+                  1,118.88 um, 9.5% smaller), on the released
+                  ``trg_part_lp``, and every released layout as before
 3.0     7a9648d   a folded derivative, ``trg_top_folded``: the 2.3 function on
                   the released ``trg_part_lp`` in a near-square outline with
                   every signal pin on the west edge, the partition signed off
@@ -70,6 +75,14 @@ each release.
 ======================== ============================ =========================
 Item                     Closed                       Open
 ======================== ============================ =========================
+3.1, single-port         all that 3.0 closed, every   the tops' mutants (five
+derivative               item of the single-port top  survivors each, the
+                         but its mutants, the         command's fault), the
+                         partition's run of the       single-port top's among
+                         single-port workload, stage  them; F3; F4
+                         thread counts, the kit's
+                         extra DRC rules on every top
+                         in the clean checkout
 3.0, folded derivative   all that 2.5 closed, every   the tops' mutants (five
                          item of the folded top, the  survivors, the command's
                          partition's new budget set   fault); F3; F4
@@ -132,7 +145,72 @@ Item                     Closed                       Open
                          utilization
 ======================== ============================ =========================
 
-3 Release 2.5
+3 Release 3.0
+=============
+
+Release 3.0 adds the folded derivative, ``trg_top_folded``: the 2.3
+function on the released ``trg_part_lp`` in a near-square outline with
+every signal pin on the west edge, the partition signed off against one
+budget set for eight placements (section 21 of the specification,
+``runs/2026-12-24-release-3.0.rst``).
+
+.. image:: ../runs/trg_top_3.0.png
+   :width: 420
+
+The routed folded top from the clean build of release 3.0: the west
+column with the input region's eight memories on end in the south and
+the result store in the north, the partitions ``u_part0`` and
+``u_part1`` in the south row and ``u_part3`` and ``u_part2`` in the
+north row, the spine between the rows and the turn channel along the
+east edge.
+
+The specification's targets and the results of every level of the
+release 3.0 are given in the following table. Every figure
+comes from ``make signoff`` on a clean checkout of commit ``7a9648d``
+with an empty build folder (``runs/2026-12-24-release-3.0.rst``). Setup,
+hold, IR drop, mutants and the verdict are those of each level's sign-off
+run, with setup at the slow corner and hold at the fast corner. The flat
+timing across both levels, the tap spread of the H-tree, the skew and
+insertion delay over all flops and memory clock pins, and the hold
+buffers come from the project's own checks. A partition's flat and clock
+figures are measured with its top and stand in the top's row. The first
+row gives the limits, which are least values for the slacks and the
+caught mutants and greatest values for the rest. The IR drop limit of
+1.5% a level keeps the sum of both levels within the specification's 3%.
+
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+Level              Clock Setup  Hold   Flat   Flat   Tap    Skew  Insertion Hold    IR    Mutants  Verdict
+                   (ns)  (ns)   (ns)   setup  hold   spread (ns)  delay     buffers drop
+                                       (ns)   (ns)   (ps)         (ns)      (%)     (%)
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+limit                    0      0      0      0      100    0.6   5.1       10      1.5   26 of 30 PASS
+``trg_part``       7.0   +0.633 +0.109 \-     \-     \-     \-    \-        2.05    0.015 26 of 30 PASS
+``trg_top``        7.0   +0.582 +0.112 +0.554 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_top_21``     7.0   +0.363 +0.112 +0.255 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_part_160``   6.25  +0.134 +0.108 \-     \-     \-     \-    \-        1.91    0.017 26 of 30 PASS
+``trg_top_160``    6.25  +0.132 +0.098 +0.110 +0.074 43     0.462 2.023     3.17    1.07  25 of 30 OPEN
+``trg_part_lp``    7.0   +0.350 +0.114 \-     \-     \-     \-    \-        2.18    0.015 27 of 30 PASS
+``trg_top_lp``     7.0   +0.641 +0.103 +0.602 +0.084 59     0.504 2.255     3.34    0.75  26 of 30 PASS
+``trg_top_folded`` 7.0   +0.559 +0.111 +0.533 +0.082 32     0.265 2.333     3.50    0.22  26 of 30 PASS
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+
+The bench of every top gives a frame interval of 1,056 cycles and a
+latency of 1,085 cycles, against the specification's 1,450 and 1,470.
+The derivative's goals, and the folded top's, are these two figures
+exactly. DRC, LVS and antennas pass at every level, and the port budgets
+hold in all four placements of every top. The derivative's partition is
+now signed off against one budget set for its four placements in
+``trg_top_lp`` and its four in ``trg_top_folded``, which leaves the
+fold's turn 0.65 ns of wire, so its setup slack reads 0.350 ns where the
+released set gave 0.626 ns. The folded top takes 105.38 mW on the bench's
+workload at the typical corner, against its goal of 116 mW and the 4:1
+derivative's 105.14 mW. Its die is 2,334.72 x 2,131.92 um (4,977,436
+um2, aspect 1.095) against 5,000,000 um2 and 0.9 to 1.1, its fences
+stand at 51.2% and 46.5% against 52%, and the kit's extra DRC rules
+pass on it (862 rules, no marker). The three tops that end in OPEN are
+open only on the mutant check (section 2).
+
+4 Release 2.5
 =============
 
 Release 2.5 is a bench release too. Its layouts and hand-off views are
@@ -216,7 +294,7 @@ takes 129.24 mW and the 160 MHz grade 144.59 mW, for which the
 specification sets no goal. The three tops that end in OPEN are open
 only on the mutant check (section 2).
 
-4 Release 2.4
+5 Release 2.4
 =============
 
 Release 2.4 is a bench release. Its layouts and hand-off views are those
@@ -242,7 +320,7 @@ Level            2.3, all    2.4, all    2.4,        2.4 verdict
 ``trg_top_lp``   25 of 30    26 of 30    18 of 20    SIGNOFF OPEN, levels
 ================ =========== =========== =========== =============================
 
-5 Release 2.3
+6 Release 2.3
 =============
 
 Release 2.3 adds the power-recovered derivative, ``trg_part_lp`` and
@@ -333,7 +411,7 @@ center. The top's smaller leaf buffers did not save power, because the
 trees behind its gates were filled with larger buffers to reach the
 partition's insertion delay, so the top's clock took 0.33 mW more.
 
-6 Release 2.2
+7 Release 2.2
 =============
 
 Release 2.2 adds the 160 MHz grade, ``trg_part_160`` and ``trg_top_160``,
@@ -398,7 +476,7 @@ whose DEF the clean build of the 2.2 commit repeated: the same outline,
 partitions, memories and pins as 2.0, with the busy register of
 ``in_rx`` boxed by the pixel pins at the west edge.
 
-7 Release 2.1
+8 Release 2.1
 =============
 
 Release 2.1 is the 2.0 block with a change in metal on its top level
@@ -461,7 +539,7 @@ unit, to the output region, with only the 54 changed nets' wires drawn
 (Metal2 red, Metal3 green) over the spine and the output region, from
 the clean build of the 2.1 commit (``make eco-gds``).
 
-8 Release 2.0
+9 Release 2.0
 =============
 
 The specification's targets and the measured results of release 2.0 are
@@ -541,8 +619,8 @@ The routed partition of release 2.0, with its template memory on end
 along the east edge and its pins on the west, east and south edges. Its
 sixteen spare groups stand on a 4 x 4 grid, too small to see here.
 
-9 Releases 1.0 and 1.1
-======================
+10 Releases 1.0 and 1.1
+=======================
 
 The release 1.0 and 1.1 figures stand in their records
 (``runs/2026-12-23-release.rst``, ``runs/2026-12-23-release-1.1-clean.rst``),
