@@ -31,15 +31,15 @@ and every word at every port equals that of 2.3 for every input. Only
 the cycles differ, because scoring takes longer: records leave later,
 and a slot is freed later, so ``pix_busy`` keeps the rule of section
 2.2 but may stay high longer at a header boundary. The frame interval
-and latency are listed below. These figures are planned, and the
-measured figures are given in the release record.
+and latency are listed below, as the block bench measured them on the
+released layout's RTL and netlists.
 
 ============================== ============ ================== ==========
-Figure                         Release 2.3  ``trg_top_sp``,    Limit
-                                            planned
+Figure                         Release 2.3  ``trg_top_sp``     Limit
 ============================== ============ ================== ==========
-frame interval, sustained      1,056        1,126 at most      1,450
-latency, engine idle           1,085        about 1,092        1,470
+frame interval, sustained      1,056        1,126              1,450
+frame interval, workload run   1,056        1,106              1,450
+latency, engine idle           1,085        1,088              1,470
 ============================== ============ ================== ==========
 
 The frame interval is the time between the ``cand_last`` words of
