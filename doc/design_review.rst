@@ -1295,3 +1295,71 @@ S4   Five hazard runs exceed the   medium   The hazards share one run. The the b
      configuration, which the plan
      kept.
 ==== ============================= ======== ============================== ==========================
+
+13 Review of the memory built-in self-test
+==========================================
+
+Release 3.2 adds March C- on all 13 memories to the power-recovered
+block (specification section 23). The architecture's design review, in
+its part "Design review of the memory built-in self-test (release 3.2)",
+read the plan against the requirements, the specification's reset,
+test, budget and memory sections, the interface's configuration spine,
+input rules and reset rules, the memory wrappers, ``cfg_ctrl``,
+``reset_sync`` and ``trg_top`` RTL, the kit's memory models and Liberty
+files, and the sign-off command's rules for benches and mutants. It
+found four faults and one low one, M1 to M5. Each was fixed in the plan,
+and each has the test or run below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+M1   March C- through port A of a  high     A two-port macro is tested as  the ``bist`` run's full
+     bank reads ``A_DOUT``, which           it is used: writes through     BIST on healthy memories
+     the wrapper leaves open, and           port A, reads through port B.  (must pass, with its
+     the read-data register takes           Port A's read path and the     cycle figure), and the
+     only ``B_DOUT``. Its clock             masks are left out. Each       fault check's cases in a
+     gate opens only on the                 wrapper's read-data gate also  bank, written through
+     functional read enable, held           opens on a BIST read. A        port A and read through
+     low in BIST, so every compare          256-word memory takes 5,120    port B
+     fails on a healthy chip. The           cycles (23.4, 23.5).
+     correction table and result
+     store are built the same way.
+M2   In the first BIST cycle       high     In BIST ``cfg_ctrl`` leaves    the ``bist`` run's full
+     ``bist_cfg`` writes to                 reset as the partitions do,    BIST, which tests all
+     ``u_part0``, but ``cfg_ctrl``          ``in_rx`` sends it no          four template memories
+     is held in reset and no                request, the spine registers   through the spine, and
+     access leaves it. Releasing            take ``bist_cfg``'s access     the read-back of the
+     it alone is not enough: the            and the write-data gate also   templates after it
+     write-data gate opens only on          opens on its writes (23.3,
+     a request's write, so every            23.5).
+     w1 stores 0 and the next r1
+     fails.
+M3   With ``bist_start`` dropped   medium   One mode register beside the   the ``bist`` run's entries
+     after the third edge of a              synchronizer takes             with ``bist_start``
+     reset, a mode taken at the             ``bist_start`` at every edge   dropped at the third edge
+     synchronizer's release reads           while the synchronized reset   after ``rst_n`` rises,
+     0 and ``bist_done`` never              is active, a reset in test     moved outside a reset,
+     rises, and registers of                mode clears it, and the mode   and held high through a
+     different depth can leave the          reaches the units through a    reset in test mode
+     controllers in different               buffer tree. ``bist_start``
+     modes. A reset in test mode            must be steady until the third
+     has no edge, so a mode loaded          edge after ``rst_n`` rises
+     on edges keeps BIST through            (23.2).
+     it.
+M4   Mutants that hold a compare   medium   After BIST and a reset the     the command's mutant draw
+     equal, keep the fail flag low          bench reads back the           at ``trg_top_bist``, the
+     or fix a pattern bit shared            correction table and all four  ``bist`` run's read-back,
+     by write and compare leave             template memories and checks   and the project's fault
+     ``bist_fail`` low on the               the checkerboard's "0" word at check
+     kit's healthy models, and the          ``cand_*``. A mutant that only
+     command's bench may not reach          a failing memory shows is
+     inside the design.                     answered by the fault check
+                                            and listed with its case; no
+                                            module is kept out of the draw
+                                            (23.9).
+M5   The power estimate counted    low      At most ten memories at once:  the project's BIST power
+     all 13 memories in every               the input region's eight, the  script on the routed top
+     cycle, but the template                result store and one template
+     memories are tested one after          memory (23.8).
+     another.
+==== ============================= ======== ============================== ==========================

@@ -47,6 +47,11 @@ consecutive frame records while frames arrive back to back, and the
 latency runs from the transfer of a frame's last word to its record's
 ``cand_last``.
 
+The memory self-test derivative of release 3.2, ``trg_top_bist``, adds
+three test pins (section 2.5 and specification section 23). With
+``bist_start`` low its other ports, registers, rules, budgets and cycles
+are those of release 2.3, and ``REVISION`` reads 0x0201.
+
 2 Ports of the top
 ==================
 
@@ -65,6 +70,9 @@ Port           Dir   Width Side   Reset Timing                    Budget
                                                                   hold check
 ``scan_en``    in    1     south        constant in each mode
 ``test_mode``  in    1     south        constant in each mode
+``bist_start`` in    1     south        mode register, sampled    3.5 ns, func;
+                                        in reset;                 10.0 ns, shift
+                                        ``trg_top_bist`` only
 ``pix_valid``  in    1     west         packet decode, then       2.8 ns, func
                                         registers
 ``pix_first``  in    1     west         packet decode, then       2.8 ns, func
@@ -78,6 +86,10 @@ Port           Dir   Width Side   Reset Timing                    Budget
 ``cand_first`` out   1     east   0     registered                3.5 ns, func
 ``cand_last``  out   1     east   0     registered                3.5 ns, func
 ``cand_data``  out   64    east   0     registered                3.5 ns, func
+``bist_done``  out   1     south  0     registered;               3.5 ns, func;
+                                        ``trg_top_bist`` only     10.0 ns, shift
+``bist_fail``  out   1     south  0     registered;               3.5 ns, func;
+                                        ``trg_top_bist`` only     10.0 ns, shift
 ``scan_in``    in    8     west         first flop of a chain     10.0 ns, shift
 ``scan_out``   out   8     east   0     last flop of a chain,     10.0 ns, shift
                                         tied low in the RTL
@@ -148,6 +160,37 @@ directly, so a low pulse on ``rst_n`` resets the block at once, even
 between two clock edges, and leaves it as a functional reset does.
 ``scan_en`` and ``test_mode`` are held constant in each mode of the
 specification (section 11.1).
+
+2.5 Memory self-test pins
+-------------------------
+
+``trg_top_bist`` runs March C- on its 13 memories when it leaves a reset
+with ``bist_start`` high (specification section 23). The pins follow
+the rules below.
+
+============== ============================================================
+Pin            Rule
+============== ============================================================
+``bist_start`` Steady from before ``rst_n`` falls until the third rising
+               edge after ``rst_n`` rises. The value at the end of the
+               reset selects BIST (1) or function (0) until the next
+               reset, and a change outside a reset has no effect. A reset
+               in test mode always ends in function.
+``bist_done``  0 in function and in reset. In BIST it rises when every
+               memory's test has ended, within 5,300 rising edges after
+               the first edge with ``rst_n`` high, and stays high until
+               the next reset.
+``bist_fail``  0 in function and in reset. In BIST it rises in the cycle
+               after the first failing compare and stays high until the
+               next reset. It is low at the rise of ``bist_done`` only
+               when every memory passed.
+============== ============================================================
+
+In BIST ``pix_busy`` is high, ``cand_valid`` is low and no word is
+taken at the pixel port. After BIST every memory holds the checkerboard
+background, so the block is reset with ``bist_start`` low and the
+correction table and templates are loaded by configuration before the
+first frame.
 
 3 Ports of the partition
 ========================

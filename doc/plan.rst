@@ -3135,3 +3135,348 @@ sign-off                  SIGNOFF PASS, with             whole sign-off runs of 
 
 The figures of this section are planned. The measured figures are given
 in the release record.
+
+23 Memory built-in self-test (release 3.2)
+==========================================
+
+Release 3.2 adds a go/no-go memory test to the power-recovered block in
+its 4:1 slot, for production test. Scan covers the logic around the 13
+memories, but no memory cell is tested at speed, and the frame store and
+the result store cannot be read at all. The derivative runs March C- with
+two backgrounds on every memory at 142.9 MHz. The tester starts it
+through a reset with ``bist_start`` high and reads the result on
+``bist_done`` and ``bist_fail``. With ``bist_start`` low every word at
+every port equals that of release 2.3 for every input, ``REVISION`` reads
+0x0201, and the frame interval and latency are those of 2.3. The level
+is listed below.
+
+================= ============ ============================================
+Level             Module       Sources, partition and bench
+================= ============ ============================================
+``trg_top_bist``  ``trg_top``  the sources of ``trg_top_lp`` (section 18)
+                               with ``eco/release-3.2.patch`` applied, with
+                               ``trg_part_lp`` as released (its GDS,
+                               abstract and Liberty from its own build,
+                               whose final DEF keeps the 2.3 digest) and
+                               the budget set of section 21.9, tested by
+                               the block bench with one new run
+                               (section 23.9)
+================= ============ ============================================
+
+The patch adds three controllers (``bist_in``, ``bist_out`` and
+``bist_cfg``), the mode register, the three ports and their logic in
+``trg_top``, the BIST pins of the memory wrappers of the bank, the
+correction table and the result store, and a select in front of the
+spine registers of ``cfg_ctrl``. The units that hold the wrappers
+(``fs_ctrl``, ``in_corr`` and ``res_store``) pass the BIST pins through
+and bring their wrappers' read data out. The sources of 2.0, the
+released patches, the model and the 7.0 ns constraints of the existing
+ports do not change. The outline, memories, partitions, power grid,
+H-tree and fences are those of 2.3, and every released layout stays as
+it is.
+
+23.1 Ports
+----------
+
+The new ports are listed below. All three are synchronous to ``clk`` and
+stand on the south edge beside ``test_mode``.
+
+============== ===== ===== ===== ============================== ===============
+Port           Dir   Width Reset Timing                         Budget
+============== ===== ===== ===== ============================== ===============
+``bist_start`` in    1           mode register, sampled in      3.5 ns, func
+                                 reset
+``bist_done``  out   1     0     registered                     3.5 ns, func
+``bist_fail``  out   1     0     registered                     3.5 ns, func
+============== ===== ===== ===== ============================== ===============
+
+The budgets are those of the specification for a test controller that
+sits away from the block. In shift mode the three ports take the
+tester's 10.0 ns, as the functional ports do. Every BIST path is a
+functional path at 7.0 ns, so BIST needs no timing mode of its own.
+
+23.2 Mode and entry
+-------------------
+
+BIST is entered through a reset. The mode register ``bist_mode`` stands
+beside the reset synchronizer. At every rising edge at which the
+synchronized reset is active it takes ``bist_start``, and it holds its
+value at every other edge. The block therefore leaves a reset in BIST
+when ``bist_start`` was high at the last edge of that reset, and it stays
+in BIST until the next reset, whatever ``bist_start`` does in between.
+``bist_start`` must be steady from before ``rst_n`` falls until the third
+rising edge after ``rst_n`` rises. That covers the synchronizer's two
+stages and the edge at which a late rise of ``rst_n`` is first seen, so
+the mode taken at the release equals the pin.
+
+A reset in test mode (section 10) clears ``bist_mode`` at once, since
+``test_mode`` and a low ``rst_n`` clear it asynchronously, and such a
+reset always ends in function. The mode reaches every unit and
+controller through a buffer tree with no register, as the reset does, so
+all of them leave reset in the same mode in the same cycle. With
+``test_mode`` high the mode is ignored by the units, so scan shift and
+capture never hold a unit in reset.
+
+23.3 The block in BIST
+----------------------
+
+In BIST ``pix_busy`` stays high, ``cand_valid`` stays low and no packet
+is taken, since ``in_rx``, ``in_corr``, ``fs_ctrl``, ``col_gen``,
+``res_store``, ``cand_sort`` and ``out_fmt`` are held as in reset. Their
+reset is the internal reset and ``bist_mode`` together, outside test
+mode. ``cfg_ctrl``, the four partitions and the three controllers leave
+reset as usual. ``in_rx`` sends ``cfg_ctrl`` no request, and the
+partitions, which receive no column, stay idle. A word sent at the pixel
+port during BIST is lost, as during a reset.
+
+``bist_done`` rises when every memory's test has ended and stays high
+until the next reset. ``bist_fail`` rises in the cycle after the first
+failing compare and stays high until the next reset, so a tester may
+stop early. It is low at the rise of ``bist_done`` only when every
+compare passed. Both outputs are 0 in function and while in reset. Each
+controller keeps a done flag and a fail flag. A compare is the edge at
+which the controller's fail flag takes the comparison of a read-data
+register with the expected word, and the two output registers in
+``trg_top`` take the AND of the done flags and the OR of the fail flags
+at the next edge.
+
+After BIST the memories hold the last background (section 23.4). To
+return to function the chip resets the block with ``bist_start`` low and
+loads the correction table and templates by configuration before the
+first frame, as after power-up. The frame store and result store need no
+load.
+
+23.4 March C-
+-------------
+
+Every memory gets March C-, {any(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+down(r1,w0); any(r0)}, with ten operations a word, once with a solid
+background and then once with a checkerboard. Both "any" elements run
+upward. The words of each background are given below.
+
+============ ================================= =============================
+Background   "0" word                          "1" word
+============ ================================= =============================
+solid        all bits 0                        all bits 1
+checkerboard 0x5555... at even addresses and   the inverse of the "0" word
+             0xAAAA... at odd addresses
+============ ================================= =============================
+
+After the test every memory holds the checkerboard's "0" word. One
+operation takes one cycle, back to back with no gap between elements,
+backgrounds or memories. A 256-word memory takes 20 x 256 = 5,120
+cycles, and so do the four 64-word template memories one after another.
+
+A two-port macro is tested as the design uses it: every write through
+port A and every read through port B. Port A's read path and the bit
+masks are not tested, since the design never uses them. The masks are
+held at all ones.
+
+23.5 Controllers
+----------------
+
+The controllers are listed below. Each stands in the fence of the
+memories that it tests and runs from its own clock gate, which opens only
+in BIST and in test mode, so the workload's power moves by no more than
+the three gates' clock pins. The configuration fence, which now holds
+``bist_cfg`` beside ``cfg_ctrl``, gets the target of the other two:
+52% with at most one point above, where 2.3 gave it none.
+
+============ ================ ======================================== ==================
+Controller   Fence            Memories                                 Access
+============ ================ ======================================== ==================
+``bist_in``  ``fence_input``  seven frame store banks                  BIST pins, one
+                              (``RM_IHPSG13_2P_256x16_c2_bm_bist``)    sequence for all
+                              and the correction table                 eight
+                              (``RM_IHPSG13_1P_256x32_c2_bm_bist``)
+``bist_out`` ``fence_output`` result store                             BIST pins
+                              (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
+``bist_cfg`` ``fence_config`` the template memory of each partition    configuration
+                                                                       spine
+============ ================ ======================================== ==================
+
+Through the BIST pins a controller drives ``A_BIST_*`` and ``B_BIST_*``
+from its registers. Each ``*_BIST_CLK`` pin is tied in the wrapper to the
+net of the same port's ``*_CLK``, so the macro's internal clock select
+sees the same edge either way and the Liberty arcs from ``*_CLK`` stand
+for BIST too. ``*_BIST_EN`` has no timing check in the Liberty files. It
+is driven by ``bist_mode``, which changes only in reset, while every
+enable of the macro is low, and which holds for the whole test. The
+banks' 16-bit words are the low half of the 32-bit pattern. The macro's
+read data reach the wrapper's read-data register as in function. That
+register's clock gate also opens on a BIST read, and the compare reads
+that register, so no logic is added behind a memory output.
+
+``bist_cfg`` tests the template memories through the configuration
+spine. In BIST the spine registers of ``cfg_ctrl`` (``cfg_sel``,
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata``) take its access instead of
+a request's, and the gate of the write-data register also opens on its
+writes. Its accesses keep the partition's input rules (interface,
+sections 3.3 and 3.4): one access a cycle, back to back, each to one
+partition, while every partition is idle. The partitions are tested one
+after another, ``u_part0`` first, each through its own ``cfg_sel``. The
+read data are compared from ``cfg_ctrl``'s read-data register, so the OR
+of the four read buses carries only the partition under test, a fault in
+one partition cannot be hidden by another, and no register is added on
+the return path.
+
+23.6 Test time
+--------------
+
+All three controllers start in the first cycle after the internal reset
+is released, and each runs 5,120 operations. The synchronizer's two
+edges, the few cycles from an operation to its compare and the output
+register come on top, so ``bist_done`` is planned to rise about 5,130
+rising edges after the first edge at which ``rst_n`` is high at the pin.
+The bench prints this figure as ``FIGURE bist_cycles``, against the
+specification's test time of 5,300 cycles.
+
+23.7 Timing of the BIST pins
+----------------------------
+
+The BIST pins of each macro have the setup and hold of the matching
+functional pins. The largest entries of the Liberty tables are listed
+below, against the pin's ``*_BIST_CLK``.
+
+==================== ============ ============ ============ ============
+Pins                 Setup, slow  Hold, slow   Setup, fast  Hold, fast
+                     (ns)         (ns)         (ns)         (ns)
+==================== ============ ============ ============ ============
+``*_BIST_ADDR``      -0.073       1.380        0.115        0.642
+``*_BIST_DIN``       -0.121 to    0.981 to     0.024 to     0.386 to
+                     -0.340       1.219        0.102        0.479
+``*_BIST_MEN``       0.974        0.907        0.505        0.482
+``*_BIST_WEN``       0.970        0.911        0.501        0.482
+``*_BIST_REN``       0.646        0.939        0.380        0.493
+``*_BIST_EN``        none         none         none         none
+==================== ============ ============ ============ ============
+
+The hold at the fast corner, up to 0.642 ns, is the same as that of the
+functional pins, which 2.3 already repairs with hold buffers in front of
+the macros. The BIST pins are repaired in the same step, with the same
+margin, and the hold buffers stay within 10% of the standard-cell area.
+Every BIST pin is driven from a register of its controller in the same
+fence, so setup has most of the period.
+
+23.8 Power
+----------
+
+At most ten memories are accessed at once: the eight of the input
+region, the result store and one template memory. March C- makes half
+of each memory's operations writes and half reads. The Liberty files at
+the typical corner give the energies below, per access.
+
+============================== ======= ======= ======= ========= ===========
+Memory                         Count   Write   Read    Mean      Per cycle
+                                       (pJ)    (pJ)    (pJ)      (pJ)
+============================== ======= ======= ======= ========= ===========
+frame store bank, 256x16       7       18.46   14.19   16.33     114.3
+correction table, 256x32       1       33.45   26.01   29.73     29.7
+result store, 256x32           1       33.45   26.01   29.73     29.7
+template memory, 64x64         1       50.50   39.05   44.77     44.8
+total                          10                                218.5
+============================== ======= ======= ======= ========= ===========
+
+At 142.9 MHz the memories take 31.2 mW in BIST. The partitions' lanes
+are idle, and the top units held in reset have their clock gates closed,
+so the logic adds mainly the clock tree and the controllers. The
+project's power script measures BIST power on the routed top from the
+activity of the BIST run at the typical corner, with the static IR drop
+of that power held to the top's 1.5%. The workload's power keeps the
+goal of 116 mW, beside the 105.14 mW of 2.3.
+
+23.9 Tests
+----------
+
+The block bench's eleven runs of 2.3 run on ``trg_top_bist`` with
+``bist_start`` held low, on the RTL, the synthesized netlist and the
+final netlist. The patch gives the bench the three new ports, with
+``bist_start`` low unless a run drives it, and one new run, ``bist``,
+its twelfth. Its cases are new files of the committed case generator.
+The run covers the items below, in this order.
+
+- A full BIST on healthy memories, which must end with ``bist_done``
+  high and ``bist_fail`` low at the cycle of section 23.6, and prints the
+  figure.
+- A reset in the middle of BIST, and a second full BIST after it.
+- ``bist_start`` dropped at the third edge after ``rst_n`` rises (BIST),
+  moved outside a reset (no effect), and held high through a reset in
+  test mode (function).
+- Frames and configuration packets sent during BIST, never taken.
+- A reset with ``bist_start`` low, the correction table and all four
+  template memories read back by configuration and checked at
+  ``cand_*`` against the checkerboard's "0" word, which shows a wrong
+  pattern or address of ``bist_in`` and ``bist_cfg`` at a port, and then
+  the tables loaded and frames scored against the model.
+
+The command's bench may not reach inside the design, and its memories
+are the kit's healthy models, so memory faults are the project's own
+check. A separate bench writes faults into the kit's memory models
+between clock edges and runs a full BIST for each. The faults are
+stuck-at 0 and 1, a transition fault, an address decoder fault and a
+coupling fault, in a frame store bank (written through port A and read
+through port B), the correction table, the result store and the template
+memory of ``u_part1``. Every case must end with ``bist_fail`` high, and
+the same bench without a fault with it low. The check runs in CI.
+
+A mutant that shows only with a failing memory, such as a compare held
+equal or a fail flag never set, cannot show in any run of the command.
+It is answered by the fault check and listed with the fault case that
+catches it. No module is kept out of the draw.
+
+23.10 Targets
+-------------
+
+The derivative's targets and the run or check that measures each are
+listed below.
+
+========================= ============================== ===================================
+Target                    Limit                          Measured by
+========================= ============================== ===================================
+setup and hold slack      0 ns or more in every mode,    sign-off of ``trg_top_bist`` in
+                          setup at slow, hold at fast    ``func`` and ``shift``, and the
+                                                         flat timing script
+partition budgets         the set of section 21.9, in    sign-off of ``trg_part_lp`` with
+                          all four placements            the set, and the flat timing
+                                                         script on every hop
+tap arrival spread        100 ps, slow corner            tap report of the H-tree script
+skew                      0.6 ns over all flops and      flat clock script
+                          memory clock pins, the BIST
+                          clock pins included
+insertion delay           5.1 ns                         flat clock script
+hold buffers              10% of standard-cell area      the top's hold-buffer report
+static IR drop, top       1.5% on the workload, and on   sign-off; the project's BIST power
+                          the BIST run's power at        script
+                          typical
+BIST power                measured                       the project's BIST power script
+test time                 5,300 cycles                   sign-off goal on the bench figure
+die area                  5,050,000 um2, 2.3's outline   floorplan script and sign-off's
+                                                         die-area goal
+utilization, routed       54% within one point in the    floorplan check of the routed
+                          partitions, as released, at    ``trg_part_lp`` and of the routed
+                          most one point above 52% in    top, by fence
+                          each of the three top fences
+pins                      sides and order of 2.0, and    floorplan check
+                          the three new pins south
+power, block              116 mW on the workload at      sign-off goal on ``power_mw``,
+                          typical                        given in the record beside the
+                                                         105.14 mW of ``trg_top_lp``
+frame interval, latency   1,450 and 1,470 cycles         sign-off goals on the bench
+                                                         figures
+memory faults             every case caught, none        the project's fault check
+                          without a fault
+DRC, LVS                  clean, the kit's extra rules   sign-off, and the top's DRC run
+                          included                       with the extra rules
+scan                      all eight chains shift         scan shift check
+reset                     no control output unknown      reset check from an unknown start,
+                          after reset                    ``bist_done`` and ``bist_fail``
+                                                         included
+mutants                   26 of 30 over all modules, 14  sign-off's mutant check
+                          of 20 in control
+sign-off                  SIGNOFF PASS, with             whole sign-off runs of both
+                          ``trg_part_lp`` passing and    levels, and the DEF comparison
+                          every released level unchanged
+========================= ============================== ===================================
+
+The figures of this section are planned. The measured figures are given
+in the release record.
