@@ -382,9 +382,10 @@ proc find_instance {name} {
   return NULL
 }
 
-# A bound is a place in um, or an edge of an instance, the core or the die.
+# A bound is a place in um, or an edge of an instance, a port's pin, the
+# core or the die.
 proc bound_at {bound} {
-  global core die dbu
+  global block core die dbu
   if {[llength $bound] == 1 && [string is double -strict $bound]} {
     return [expr {round($bound * $dbu)}]
   }
@@ -394,8 +395,14 @@ proc bound_at {bound} {
     die     { set box $die }
     default {
       set box [find_instance $reference]
-      if {$box eq "NULL"} { return "" }
-      set box [$box getBBox]
+      if {$box ne "NULL"} {
+        set box [$box getBBox]
+      } else {
+        set port [$block findBTerm $reference]
+        if {$port eq "NULL"} { return "" }
+        set box [pin_box $port]
+        if {$box eq ""} { return "" }
+      }
     }
   }
   switch $edge {
@@ -561,6 +568,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {[llength $wrong] == 0}] layers "pins on $pin_layers, supply pins on $supply_layers[expr {[llength $wrong] ? ", not [lrange [lsort -unique $wrong] 0 4]" : ""}]"
+
+# Pins that the targets hold to one layer
+if {[info exists pin_layer_targets]} {
+  dict for {pattern layer} $pin_layer_targets {
+    set total 0
+    set wrong {}
+    foreach bterm [ports_matching $pattern] {
+      incr total
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $layer} {
+            lappend wrong [$bterm getName]
+          }
+        }
+      }
+    }
+    set wrong [lsort -unique $wrong]
+    result [expr {$total > 0 && [llength $wrong] == 0}] layers \
+      "[expr {$total - [llength $wrong]}] of $total $pattern pins on $layer[expr {[llength $wrong] ? ", not [lrange $wrong 0 4]" : ""}]"
+  }
+}
 
 # Routing layers: the flow's setting and every wire of a signal net
 set top_level [[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel]

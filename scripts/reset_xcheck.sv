@@ -26,6 +26,10 @@ module reset_xcheck;
   logic        cand_last;
   logic [63:0] cand_data;
   logic [7:0]  scan_out;
+`ifdef BIST_PORTS
+  logic        bist_done;
+  logic        bist_fail;
+`endif
 
   always #(PERIOD / 2) clk = ~clk;
 
@@ -34,6 +38,11 @@ module reset_xcheck;
     .rst_n      (rst_n),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
+`ifdef BIST_PORTS
+    .bist_start (1'b0),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail),
+`endif
     .pix_valid  (pix_valid),
     .pix_first  (pix_first),
     .pix_last   (pix_last),
@@ -79,6 +88,13 @@ module reset_xcheck;
         $error("cycle %0d: pix_busy %b cand_valid %b cand_first %b cand_last %b",
                cycle, pix_busy, cand_valid, cand_first, cand_last);
       end
+`ifdef BIST_PORTS
+      // Function after a reset with bist_start low
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+        failures <= failures + 1;
+        $error("cycle %0d: bist_done %b bist_fail %b in function", cycle, bist_done, bist_fail);
+      end
+`endif
       if (cand_valid === 1'b1) begin
         if (words < 2) response[words] = cand_data;
         words <= words + 1;

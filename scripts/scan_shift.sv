@@ -28,6 +28,11 @@ module scan_shift;
     .rst_n      (1'b1),
     .scan_en    (1'b1),
     .test_mode  (1'b1),
+`ifdef BIST_PORTS
+    .bist_start (1'b0),
+    .bist_done  (),
+    .bist_fail  (),
+`endif
     .pix_valid  (1'b0),
     .pix_first  (1'b0),
     .pix_last   (1'b0),

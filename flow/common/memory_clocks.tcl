@@ -94,6 +94,43 @@ proc drop_empty_leaf {net} {
   if {$above ne "NULL"} { drop_empty_leaf $above }
 }
 
+# Each macro's BIST clock pin is tied in its wrapper to the clock pin of
+# the same port, and the tree builder may hang the two on different
+# leaves. The BIST pin joins the leaf of its port's clock pin, so that the
+# skew target covers both with one arrival.
+proc join_bist_clock_pins {srams} {
+  set block [ord::get_db_block]
+  set joined 0
+  set moved 0
+  set memories [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $srams} continue
+    set inst
+  }]
+  foreach inst $memories {
+    foreach port {A B} {
+      set clock [$inst findITerm ${port}_CLK]
+      set bist  [$inst findITerm ${port}_BIST_CLK]
+      if {$clock eq "NULL" || $bist eq "NULL"} continue
+      set leaf [$clock getNet]
+      set net  [$bist getNet]
+      if {$leaf eq "NULL" || $net eq "NULL"} {
+        error "memory clocks: [$inst getName] has an open ${port}_CLK or ${port}_BIST_CLK"
+      }
+      incr joined
+      if {$net eq $leaf} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        error "memory clocks: [$inst getName]/${port}_BIST_CLK is on [$net getName], not on the clock tree"
+      }
+      $bist disconnect
+      $bist connect $leaf
+      drop_empty_leaf $net
+      incr moved
+    }
+  }
+  puts "memory clocks: $joined BIST clock pins on their port's leaf, $moved of them moved there"
+}
+
 # Latest clock arrival at any register of the level
 proc latest_register_arrival {} {
   set latest 0.0

@@ -5,9 +5,9 @@
 # The grade names the level: trg_part at 7.0 ns, trg_part_160 at 6.25 ns,
 # and trg_part_lp, the power-recovered derivative at 7.0 ns, which is built
 # from the patched copy of the sources and keeps the 7.0 ns constraints.
-# The folded and single-port derivatives place the released derivative
-# partition.
-PART_GRADE := $(patsubst _sp,_lp,$(patsubst _folded,_lp,$(GRADE)))
+# The folded, single-port and self-test derivatives place the released
+# derivative partition.
+PART_GRADE := $(patsubst _bist,_lp,$(patsubst _sp,_lp,$(patsubst _folded,_lp,$(GRADE))))
 PART_LEVEL := trg_part$(PART_GRADE)
 PART       := $(BUILD)/$(PART_LEVEL)
 PART_SRAM  := RM_IHPSG13_1P_64x64_c2_bm_bist

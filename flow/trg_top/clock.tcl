@@ -188,10 +188,14 @@ lappend tree_options {*}[dict get {
     trg_top_160 {}
     trg_top_lp  {-sink_clustering_buffer sg13g2_buf_2 -sink_clustering_max_diameter 60}
     trg_top_sp  {-sink_clustering_buffer sg13g2_buf_2 -sink_clustering_max_diameter 60}
+    trg_top_bist {-sink_clustering_buffer sg13g2_buf_2 -sink_clustering_max_diameter 60}
 } $level]
 set max_skew 0.15
 build_clock_tree $max_skew -clk_nets $gated_nets {*}$tree_options
 build_clock_tree $max_skew -clk_nets $top_tap_nets {*}$tree_options
+if {$level eq "trg_top_bist"} {
+    join_bist_clock_pins $srams
+}
 set_propagated_clock [all_clocks]
 plan_memory_clocks $memory_clock_leads $memory_clock_spread
 

@@ -33,7 +33,8 @@ set worst_hold  [sta::worst_slack -min]
 # buffer of size 1 drove 1,723 um of test_mode to 2.56 ns at slow, so its
 # repair sees those nets with the case analysis taken off.
 set test_inputs    [get_ports {scan_en test_mode}]
-set open_test_nets [dict get {trg_top 0 trg_top_160 0 trg_top_lp 1 trg_top_folded 1 trg_top_sp 1} $level]
+set open_test_nets [dict get {trg_top 0 trg_top_160 0 trg_top_lp 1 trg_top_folded 1 trg_top_sp 1
+                              trg_top_bist 1} $level]
 if {$open_test_nets} { unset_case_analysis $test_inputs }
 set electrical  [sta::max_slew_violation_count]
 if {$open_test_nets} { set_case_analysis 0 $test_inputs }
@@ -44,7 +45,8 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns (margins included), %d ed
 # flops at slow. The clock room check reads room for two up to a slew of
 # 0.111 ns at the loads of such a leaf on the single-port top, and room
 # for one at 0.120 ns. The released tops' change stages stay as built.
-set leaf_slew_limit [dict get {trg_top 0 trg_top_160 0 trg_top_lp 0 trg_top_folded 0 trg_top_sp 0.115} $level]
+set leaf_slew_limit [dict get {trg_top 0 trg_top_160 0 trg_top_lp 0 trg_top_folded 0 trg_top_sp 0.115
+                               trg_top_bist 0.115} $level]
 set thin_leaves {}
 if {$leaf_slew_limit > 0} {
     foreach net [get_nets clknet_leaf_*] {

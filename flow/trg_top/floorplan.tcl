@@ -339,6 +339,24 @@ if {$level ne "trg_top"} {
     puts "floorplan: $held signal pins held where release 2.0 has them"
 }
 
+# The self-test's pins stand west of test_mode on its layer, at the pitch
+# between test_mode and rst_n, with bist_start next to test_mode.
+if {$level eq "trg_top_bist"} {
+    set test_box  [lindex [[lindex [[$block findBTerm test_mode] getBPins] 0] getBoxes] 0]
+    set reset_box [lindex [[lindex [[$block findBTerm rst_n] getBPins] 0] getBoxes] 0]
+    set pitch [microns [expr {([$reset_box xMin] + [$reset_box xMax]) / 2 - ([$test_box xMin] + [$test_box xMax]) / 2}]]
+    set x [microns [expr {([$test_box xMin] + [$test_box xMax]) / 2}]]
+    set y [microns [expr {([$test_box yMin] + [$test_box yMax]) / 2}]]
+    set layer [[$test_box getTechLayer] getName]
+    foreach name {bist_start bist_done bist_fail} {
+        set x [expr {$x - $pitch}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] \
+            -pin_size [list [microns [$test_box dx]] [microns [$test_box dy]]]
+        foreach bpin [[$block findBTerm $name] getBPins] { $bpin setPlacementStatus FIRM }
+        puts [format "floorplan: %s on %s at %.2f um" $name $layer $x]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
@@ -369,6 +387,17 @@ proc center_line {part} {
 }
 set west_line  [snap [center_line [lindex $partitions 1]] $site_width]
 set east_line  [snap [center_line [lindex $partitions end-1]] $site_width]
+
+# The self-test top's configuration fence also holds bist_cfg and the
+# spine select, about 12,000 um2 more once routed than in 2.3. The spine's
+# repeaters join the fence in which they stand, about 17 um2 per um of
+# spine, so the fence needs some 1,100 um of spine to hold its 33,000 um2
+# of own cells at 52%. The spine strips of the other two fences are under
+# 30% used, and the fence takes 160 um of each.
+if {$level eq "trg_top_bist"} {
+    set west_line [snap [expr {$west_line - 160.0}] $site_width]
+    set east_line [snap [expr {$east_line + 160.0}] $site_width]
+}
 set spine_top  [microns [[[lindex $partitions 0] getBBox] yMin]]
 
 set fence_boxes [dict create \

@@ -7,14 +7,21 @@ source flow/trg_top/fences.tcl
 
 # The level names the grade: trg_top at 7.0 ns, trg_top_160 at 6.25 ns,
 # trg_top_lp, the power-recovered derivative on the 7.0 ns constraints,
-# and its folded and single-port derivatives, each on the partition of its
-# own grade.
+# and its folded, single-port and self-test derivatives, each on the
+# partition of its own grade.
 set level      [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "trg_top"}]
 set part_level [expr {[info exists ::env(PART_LEVEL)] ? $::env(PART_LEVEL) : "trg_part"}]
 set design     trg_top
 set build_dir  build/$level
 set netlist    $build_dir/synth/trg_top.v
 set sdc        constraints/[regsub {_(lp|folded|sp)$} $level {}].func.sdc
+
+# The self-test's port constraints follow the 7.0 ns levels' in one file
+# that make joins.
+if {$level eq "trg_top_bist"} {
+    set sdc $build_dir/constraints/trg_top.func.sdc
+}
+
 set bank_macro [expr {$level eq "trg_top_sp" ? "RM_IHPSG13_1P_256x16_c2_bm_bist" : "RM_IHPSG13_2P_256x16_c2_bm_bist"}]
 set srams     [list RM_IHPSG13_1P_256x32_c2_bm_bist $bank_macro RM_IHPSG13_2P_256x32_c2_bm_bist]
 
@@ -30,6 +37,13 @@ set fence_units {
   fence_input  {u_in_rx u_in_corr u_fs_ctrl u_col_gen}
   fence_output {u_res_store u_cand_sort u_out_fmt}
   fence_config {u_cfg_ctrl}
+}
+
+# Each self-test controller stands with the memories that it tests.
+if {$level eq "trg_top_bist"} {
+    dict lappend fence_units fence_input  u_bist_in
+    dict lappend fence_units fence_output u_bist_out
+    dict lappend fence_units fence_config u_bist_cfg
 }
 
 # ----------------------------------------------------------------------------

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # The grade names the level: trg_top at 7.0 ns, trg_top_160 at 6.25 ns,
-# trg_top_lp, the power-recovered derivative at 7.0 ns, and its folded and
-# single-port derivatives trg_top_folded and trg_top_sp.
+# trg_top_lp, the power-recovered derivative at 7.0 ns, its folded and
+# single-port derivatives trg_top_folded and trg_top_sp, and trg_top_bist,
+# the power-recovered derivative with its memory self-test.
 TOP_LEVEL := trg_top$(GRADE)
 TOP       := $(BUILD)/$(TOP_LEVEL)
 
@@ -18,17 +19,31 @@ TOP_RTL   := rtl/trg_pkg.sv rtl/clk_gate.sv rtl/reset_sync.sv \
              rtl/cfg_ctrl.sv rtl/res_store.sv rtl/cand_sort.sv rtl/out_fmt.sv \
              rtl/trg_part.sv rtl/trg_top.sv
 TOP_CONSTRAINTS := constraints/$(patsubst %_sp,%,$(patsubst %_folded,%,$(patsubst %_lp,%,$(TOP_LEVEL))))
+
+# The self-test's controllers, and its own constraints read after the 7.0 ns
+# levels' in one file of each mode, since several steps take only one.
+ifeq ($(GRADE),_bist)
+TOP_RTL := $(filter-out rtl/trg_part.sv rtl/trg_top.sv,$(TOP_RTL)) \
+           rtl/bist_in.sv rtl/bist_out.sv rtl/bist_cfg.sv rtl/trg_part.sv rtl/trg_top.sv
+TOP_CONSTRAINTS := $(TOP)/constraints/trg_top
+
+$(TOP_CONSTRAINTS).%.sdc: constraints/trg_top.%.sdc constraints/trg_top_bist.%.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+endif
 TOP_SDC   := $(TOP_CONSTRAINTS).func.sdc
 
 # The grade's top carries the function of release 2.1: its own units come
 # from the patched copy of the sources, and the files that it shares with
 # the partition from the paths that the partition's own run reads. The
-# derivative's sources are those of 2.1 with the release 2.3 patch, and the
-# single-port derivative's those with the release 3.1 patch.
+# derivative's sources are those of 2.1 with the release 2.3 patch, the
+# single-port derivative's those with the release 3.1 patch, and the
+# self-test's those with the release 3.2 patch.
 SRC_21    := $(BUILD)/src_2.1
 SRC_LP    := $(BUILD)/src_lp
 SRC_SP    := $(BUILD)/src_sp
-GRADE_SRC := $(if $(filter _lp _folded,$(GRADE)),$(SRC_LP),$(if $(filter _sp,$(GRADE)),$(SRC_SP),$(SRC_21)))
+SRC_BIST  := $(BUILD)/src_bist
+GRADE_SRC := $(if $(filter _lp _folded,$(GRADE)),$(SRC_LP),$(if $(filter _sp,$(GRADE)),$(SRC_SP),$(if $(filter _bist,$(GRADE)),$(SRC_BIST),$(SRC_21))))
 ifneq ($(GRADE),)
 TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(PART_SRC)$(file),$(PART_RTL)),$(PART_SRC)$(file),$(GRADE_SRC)/$(file)))
 
@@ -61,6 +76,10 @@ $(SRC_SP).sha256: $(SRC_LP).sha256 FORCE
 	+@new=$$(mktemp $@.XXXXXX); { cat $<; sha256sum eco/release-3.1.patch; } > $$new; \
 	cmp -s $$new $@ && rm $$new || mv $$new $@
 
+$(SRC_BIST).sha256: $(SRC_LP).sha256 FORCE
+	+@new=$$(mktemp $@.XXXXXX); { cat $<; sha256sum eco/release-3.2.patch; } > $$new; \
+	cmp -s $$new $@ && rm $$new || mv $$new $@
+
 FORCE:
 
 $(SRC_LP)/applied: $(SRC_LP).sha256 | $(SRC_21)/applied
@@ -79,9 +98,18 @@ $(SRC_SP)/applied: $(SRC_SP).sha256 | $(SRC_LP)/applied
 	rm -rf $$scratch
 	touch $@
 
-.PHONY: lp-sources sp-sources
+$(SRC_BIST)/applied: $(SRC_BIST).sha256 | $(SRC_LP)/applied
+	set -e; scratch=$$(mktemp -d $(SRC_BIST).new.XXXXXX); \
+	cp -r $(SRC_LP)/rtl $(SRC_LP)/tb $(SRC_LP)/model $(SRC_LP)/tests $$scratch/; \
+	patch -d $$scratch -p1 --quiet --no-backup-if-mismatch < eco/release-3.2.patch; \
+	rsync -rc --delete --exclude=/applied $$scratch/ $(SRC_BIST)/; \
+	rm -rf $$scratch
+	touch $@
+
+.PHONY: lp-sources sp-sources bist-sources
 lp-sources: $(SRC_LP)/applied
 sp-sources: $(SRC_SP)/applied
+bist-sources: $(SRC_BIST)/applied
 TOP_SETUP := flow/common/setup.tcl flow/trg_top/setup.tcl flow/trg_top/fences.tcl
 
 # Partition budgets of the repair. trg_top_lp keeps the set that its 2.3
@@ -102,6 +130,9 @@ TOP_PART_LEF := $(if $(wildcard $(PART)/views/trg_part.lef),$(PART)/views/trg_pa
 # The partition is a black box, since it is hardened on its own. The top
 # units keep their names on their cells, so that the floorplan fences them.
 TOP_UNITS := in_rx in_corr fs_ctrl col_gen cfg_ctrl res_store cand_sort out_fmt
+ifeq ($(GRADE),_bist)
+TOP_UNITS += bist_in bist_out bist_cfg
+endif
 
 $(TOP)/synth/trg_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(TOP)/synth
@@ -142,6 +173,10 @@ $(TOP)/provisional/trg_part.lef: | $(PART)/2_pdn.odb
 # The folded and single-port derivatives have floorplans and H-trees of
 # their own.
 TOP_FLOW := flow/$(if $(filter _folded,$(GRADE)),trg_top_folded,$(if $(filter _sp,$(GRADE)),trg_top_sp,trg_top))
+
+# The self-test's top keeps the 2.3 floorplan and is held to targets of its
+# own.
+TOP_FLOOR_TARGETS := $(if $(filter _bist,$(GRADE)),flow/trg_top_bist,$(TOP_FLOW))/targets.tcl
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth/trg_top.v $(TOP_PART_LEF) $(wildcard $(PART)/views/signoff/trg_part_*.lib) $(TOP_FLOW)/floorplan.tcl flow/trg_top/pins_2.0.txt flow/common/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC)
 	mkdir -p $(TOP)/logs
@@ -199,8 +234,8 @@ $(TOP)/%.checked: $(TOP)/%.odb flow/common/check_stage.tcl
 	! grep -E "STA-(036[0-9]|0473)" $(TOP)/logs/$*.check.log
 	touch $@
 
-$(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl $(TOP_FLOW)/targets.tcl
-	CHECK_DEF=$(TOP)/$*.def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=$(if $(filter 3_3%,$*),1,0) \
+$(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl $(TOP_FLOOR_TARGETS)
+	CHECK_DEF=$(TOP)/$*.def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=$(if $(filter 3_3%,$*),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/$*.floorplan.log)
 	tail -3 $(TOP)/logs/$*.floorplan.log
 	touch $@
@@ -322,10 +357,13 @@ $(TOP)/reports/hold_buffers.txt: $(TOP)/6_final.odb scripts/hold_buffers.tcl
 
 # Each region's fence, with its share of the spine, holds standard cells
 # and memories to at most one point above 52%. The configuration fence
-# lies in the spine, which the target does not count.
+# lies in the spine, which the target does not count, except at the
+# self-test's top, where it holds the spine's controller too.
+TOP_HELD_FENCES := fence_input|fence_output$(if $(filter _bist,$(GRADE)),|fence_config)
+
 $(TOP)/reports/utilization.txt: $(TOP)/6_final.odb scripts/utilization.tcl
 	$(TOP_CHECK) CHECK_DEF=$(TOP)/6_final.def CHECK_TARGET=0.52 CHECK_CEILING=1 \
-	  CHECK_REGIONS="$$(grep -E '^(fence_input|fence_output) ' $(TOP)/reports/regions.txt | tr '\n' ' ')" \
+	  CHECK_REGIONS="$$(grep -E '^($(TOP_HELD_FENCES)) ' $(TOP)/reports/regions.txt | tr '\n' ' ')" \
 	  $(PNR) -no_splash -exit scripts/utilization.tcl > $(TOP)/logs/utilization.log 2>&1 || true
 	grep -E "^(PASS|FAIL)" $(TOP)/logs/utilization.log | tee $@
 
