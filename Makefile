@@ -32,7 +32,8 @@ BUILD := build
 
 # The grade of the block: empty for the 7.0 ns levels, _160 for the levels
 # of the 160 MHz grade at 6.25 ns, _lp for the power-recovered derivative
-# at 7.0 ns, _folded and _sp for its folded and single-port derivatives
+# at 7.0 ns, _folded and _sp for its folded and single-port derivatives,
+# and _bist for the derivative with its memory self-test
 GRADE ?=
 
 include tools/tools.mk
@@ -48,6 +49,8 @@ endif
 include flow/compare.mk
 include flow/power.mk
 include flow/sp_checks.mk
+include flow/bist_checks.mk
+include flow/bist_power.mk
 
 .PHONY: all
 all: part-place
@@ -59,7 +62,8 @@ all: part-place
 # The bench on the RTL of each level and of the 2.1 patch, its coverage and
 # the mutants it catches. Sign-off exits with 1 only on a failure, so an open item on the
 # pending list passes here.
-CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160 trg_part_lp trg_top_lp trg_top_folded trg_top_sp
+CI_LEVELS := trg_part trg_top trg_top_21 trg_part_160 trg_top_160 trg_part_lp trg_top_lp trg_top_folded trg_top_sp \
+             trg_top_bist
 
 .PHONY: ci $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
@@ -71,6 +75,7 @@ $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 ci-function-trg_top_21 ci-function-trg_top_160: $(ECO_SRC)/applied
 ci-function-trg_part_lp ci-function-trg_top_lp ci-function-trg_top_folded: $(SRC_LP)/applied
 ci-function-trg_top_sp: $(SRC_SP)/applied
+ci-function-trg_top_bist: $(SRC_BIST)/applied
 
 # The assertions of the derivative's patch, each fired by its fault, the
 # input rules of its partition bench, each failed by its broken driver,
@@ -81,6 +86,8 @@ ci-assertions:
 	$(MAKE) -j4 check-part-rules
 	$(MAKE) check-part-cases check-part-cases-bad
 	$(MAKE) -j4 check-sp-assertions
+	$(MAKE) -j4 check-bist-faults
+	$(MAKE) check-bist-faults-bad
 
 # The folded top through placement on the derivative partition's views,
 # with its early sign-off run, its floorplan check and hop estimate, and
@@ -99,6 +106,14 @@ ci-sp:
 	$(MAKE) GRADE=_sp top-early $(BUILD)/trg_top_sp/3_3_place.floorplan
 	$(MAKE) GRADE=_sp check-floorplan-sp-bad
 
+# The self-test's top through placement on the same views, with its early
+# sign-off run, its floorplan check and that check's refusals
+.PHONY: ci-bist
+ci-bist:
+	$(MAKE) GRADE=_lp part-views
+	$(MAKE) GRADE=_bist top-early $(BUILD)/trg_top_bist/3_3_place.floorplan
+	$(MAKE) GRADE=_bist check-floorplan-bist-bad
+
 # The levels' function runs, three at a time, since each is a sign-off run
 # of its own; then the partition through global placement with its checks
 # and the equivalence proof, both levels' constraints by the early sign-off
@@ -108,7 +123,7 @@ ci-functions: $(addprefix ci-function-,$(CI_LEVELS))
 
 ci:
 	$(MAKE) -j3 ci-functions
-	$(MAKE) ci-assertions part-ci part-early part-views top-early checks-ci ci-folded ci-sp
+	$(MAKE) ci-assertions part-ci part-early part-views top-early checks-ci ci-folded ci-sp ci-bist
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -124,9 +139,10 @@ ci:
 record:
 	python3 scripts/record_figures.py trg_part trg_top runs/signoff.csv
 
-# The 160 MHz grade, the power-recovered derivative and its folded top
-# follow with their own levels, views and checks.
-.PHONY: signoff grade-signoff lp-signoff folded-signoff sp-signoff
+# The 160 MHz grade, the power-recovered derivative and its folded,
+# single-port and self-test tops follow with their own levels, views and
+# checks.
+.PHONY: signoff grade-signoff lp-signoff folded-signoff sp-signoff bist-signoff
 signoff: part-signoff
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
@@ -134,6 +150,7 @@ signoff: part-signoff
 	$(MAKE) lp-signoff
 	$(MAKE) folded-signoff
 	$(MAKE) sp-signoff
+	$(MAKE) bist-signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
@@ -147,6 +164,8 @@ signoff: part-signoff
 	$(MAKE) GRADE=_folded checks || status=1; \
 	$(MAKE) GRADE=_sp views || status=1; \
 	$(MAKE) GRADE=_sp checks || status=1; \
+	$(MAKE) GRADE=_bist views || status=1; \
+	$(MAKE) GRADE=_bist checks || status=1; \
 	exit $$status
 
 grade-signoff:
@@ -162,3 +181,6 @@ folded-signoff:
 
 sp-signoff:
 	$(MAKE) GRADE=_sp top-signoff
+
+bist-signoff:
+	$(MAKE) GRADE=_bist top-signoff

@@ -21,10 +21,13 @@ SRAM_MODELS := $(foreach sram,$(TOP_SRAMS) $(PART_SRAM),$(SRAM_DIR)/verilog/$(sr
 
 CHECK_RTL := $(PART_SRC)rtl/trg_pkg.sv $(filter-out $(PART_SRC)rtl/trg_pkg.sv,$(sort $(TOP_RTL) $(PART_RTL)))
 
+# The self-test's top has three ports more, which the harnesses tie off.
+CHECK_DEFINES := -DFUNCTIONAL$(if $(filter _bist,$(GRADE)), -DBIST_PORTS)
+
 .PHONY: check-reset
 check-reset:
 	mkdir -p $(CHECKS)/reset_xcheck
-	printf '%s\n' -DFUNCTIONAL $(CHECK_RTL) $(CELL_DIR)/verilog/sg13g2_udp.v \
+	printf '%s\n' $(CHECK_DEFINES) $(CHECK_RTL) $(CELL_DIR)/verilog/sg13g2_udp.v \
 	  $(CELL_DIR)/verilog/sg13g2_stdcell.v $(SRAM_MODELS) scripts/reset_xcheck.sv \
 	  > $(CHECKS)/reset_xcheck/files.f
 	$(call simulate,$(CHECKS)/reset_xcheck/files.f,reset_xcheck,$(CHECKS)/reset_xcheck/sim.log)
@@ -39,7 +42,7 @@ check-floorplan:
 	mkdir -p $(CHECKS)/floorplan
 	CHECK_DEF=$(PART)/$(PART_STAGE).def CHECK_TARGETS=flow/trg_part/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(PART_STAGE)),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_part.log)
-	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=$(TOP_FLOW)/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(TOP_STAGE)),1,0) \
+	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(TOP_STAGE)),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_top.log)
 	tail -qn1 $(CHECKS)/floorplan/trg_part.log $(CHECKS)/floorplan/trg_top.log
 
@@ -79,6 +82,25 @@ check-floorplan-sp-bad:
 	  grep "^FAIL $$case" $(CHECKS)/bad/sp_$$case.log || { echo "check_floorplan passed bad_$$case.def"; exit 1; }; \
 	done
 
+# The self-test top's own targets must refuse a die out of its outline, a
+# partition or memory off its 2.3 place, a cell in a channel, a pin out of
+# order, a test pin away from test_mode or off Metal2 and a configuration
+# fence over its utilization.
+.PHONY: check-floorplan-bist-bad
+check-floorplan-bist-bad:
+	mkdir -p $(CHECKS)/bad
+	python3 tests/cases/check_floorplan/make_bist_cases.py --def $(TOP)/3_3_place.def --lef $(CELL_LEF) --out $(CHECKS)/bist_cases
+	CHECK_DEF=$(TOP)/3_3_place.def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=1 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/bist_good.log) > /dev/null || true
+	grep -q "^check_floorplan: " $(CHECKS)/bad/bist_good.log
+	if grep "^FAIL \(die\|places\|memories\|channels\|order\|pins\|layers\|utilization\)" $(CHECKS)/bad/bist_good.log; \
+	  then echo "check_floorplan refused a self-test floorplan that holds"; exit 1; fi
+	for case in die places memories channels order pins layers utilization; do \
+	  CHECK_DEF=$(CHECKS)/bist_cases/bad_$$case.def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=1 \
+	    $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/bist_$$case.log) > /dev/null; \
+	  grep "^FAIL $$case" $(CHECKS)/bad/bist_$$case.log || { echo "check_floorplan passed bad_$$case.def"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
@@ -97,7 +119,7 @@ $(CELL_MODELS): $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 check-scan: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan_shift
 	tclsh scripts/scan_shift.tcl $(TOP)/$(TOP_STAGE).v $(CHECKS)/scan_shift/chains.f $(PART)/$(PART_STAGE).v
-	printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) scripts/clock_gate_cell.sv $(SRAM_MODELS) \
+	printf '%s\n' $(CHECK_DEFINES) $(CELL_MODELS) scripts/clock_gate_cell.sv $(SRAM_MODELS) \
 	  $(TOP)/$(TOP_STAGE).v $(PART)/$(PART_STAGE).v scripts/scan_shift.sv $$(cat $(CHECKS)/scan_shift/chains.f) \
 	  > $(CHECKS)/scan_shift/files.f
 	$(call simulate,$(CHECKS)/scan_shift/files.f,scan_shift,$(CHECKS)/scan_shift/sim.log)
@@ -253,10 +275,10 @@ check-targets: $(PART_TARGETS) $(TOP_TARGETS)
 # derivative to the pins of release 2.0, the derivative's assertions to
 # their faults, its partition bench's input rules to their broken drivers
 # and its case files to their generator; the refusals of the scripts run once, with the 7.0 ns
-# levels. The folded and single-port tops' floorplan refusals run with
-# their levels, and the single-port top's writer assertions with their
-# faults.
-CHECKS_LEVEL := $(if $(GRADE),$(if $(filter _folded,$(GRADE)),check-floorplan-folded-bad top-check-hops,$(if $(filter _sp,$(GRADE)),check-floorplan-sp-bad check-sp-assertions,check-pins)) $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
+# levels. The folded, single-port and self-test tops' floorplan refusals
+# run with their levels, and the single-port top's writer assertions with
+# their faults.
+CHECKS_LEVEL := $(if $(GRADE),$(if $(filter _folded,$(GRADE)),check-floorplan-folded-bad top-check-hops,$(if $(filter _sp,$(GRADE)),check-floorplan-sp-bad check-sp-assertions,$(if $(filter _bist,$(GRADE)),check-floorplan-bist-bad check-bist-faults check-bist-faults-bad bist-power bist-power-bad,check-pins))) $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
 
 checks:
 	@mkdir -p $(CHECKS)
