@@ -177,9 +177,9 @@ Pin            Rule
                reset, and a change outside a reset has no effect. A reset
                in test mode always ends in function.
 ``bist_done``  0 in function and in reset. In BIST it rises when every
-               memory's test has ended, within 5,300 rising edges after
-               the first edge with ``rst_n`` high, and stays high until
-               the next reset.
+               memory's test has ended, after the 5,130th rising edge
+               counted from the first edge with ``rst_n`` high, and stays
+               high until the next reset.
 ``bist_fail``  0 in function and in reset. In BIST it rises in the cycle
                after the first failing compare and stays high until the
                next reset. It is low at the rise of ``bist_done`` only

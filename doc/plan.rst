@@ -3280,7 +3280,14 @@ memories that it tests and runs from its own clock gate, which opens only
 in BIST and in test mode, so the workload's power moves by no more than
 the three gates' clock pins. The configuration fence, which now holds
 ``bist_cfg`` beside ``cfg_ctrl``, gets the target of the other two:
-52% with at most one point above, where 2.3 gave it none.
+52% with at most one point above, where 2.3 gave it none. The spine's
+repeaters join the fence in which they stand, about 17 um2 for each um
+of spine, and the fence's own cells grow by about 12,000 um2 to some
+33,000 um2 once routed. In 2.3's box of 793 um it would stand near 61%,
+so it reaches 160 um further along the spine on each side, about 1,113
+um in all, into the spine strips of the input and output fences, which
+are under 30% used. The outline, memories, partitions and the fences'
+regions are otherwise those of 2.3.
 
 ============ ================ ======================================== ==================
 Controller   Fence            Memories                                 Access
@@ -3324,12 +3331,27 @@ the return path.
 --------------
 
 All three controllers start in the first cycle after the internal reset
-is released, and each runs 5,120 operations. The synchronizer's two
-edges, the few cycles from an operation to its compare and the output
-register come on top, so ``bist_done`` is planned to rise about 5,130
-rising edges after the first edge at which ``rst_n`` is high at the pin.
-The bench prints this figure as ``FIGURE bist_cycles``, against the
-specification's test time of 5,300 cycles.
+is released, and each runs 5,120 operations, one after each edge from
+the third to the 5,122nd, counting as edge 1 the first rising edge at
+which ``rst_n`` is high at the pin. The cycles from an operation to its
+compare are listed below, with the edge of the last compare.
+
+============ ================================= ======= ====================
+Controller   Path of a read                    Cycles  Done flag at edge
+============ ================================= ======= ====================
+``bist_in``  macro, wrapper's read-data        3       5,125
+             register, fail flag
+``bist_out`` the same                          3       5,125
+``bist_cfg`` spine registers, partition's      7       5,129
+             request register, macro, wrapper
+             and spine registers,
+             ``part_data``, fail flag
+============ ================================= ======= ====================
+
+``bist_done`` is therefore high after edge 5,130, and ``bist_fail``
+rises at the edge after the fail flag that first sets. The bench prints
+5,130 as ``FIGURE bist_cycles``, against the specification's test time
+of 5,300 cycles.
 
 23.7 Timing of the BIST pins
 ----------------------------
