@@ -84,8 +84,11 @@ proc between_blocks {pin} {
 # second adds back. An output's path through the block's pin may take the
 # block's own clock-to-output arc plus the budget less the margin. The
 # margin covers the parent's trees, which end a little later than the
-# block's, and the wire inside the block up to its first cell.
-proc add_port_budgets {master budgets corner margin} {
+# block's, and the wire inside the block up to its first cell. Inputs may
+# take a margin of their own, where the launching registers' clocks end
+# later than the tree's mean.
+proc add_port_budgets {master budgets corner margin {input_margin {}}} {
+  if {$input_margin eq {}} { set input_margin $margin }
   set count 0
   foreach cell [get_cells -filter "ref_name == $master"] {
     set clock_pin [get_pins [get_full_name $cell]/clk]
@@ -100,7 +103,7 @@ proc add_port_budgets {master budgets corner margin} {
           set_max_delay -ignore_clock_latency $most -to $pin
           set required [get_property $pin required_max]
           if {![string is double -strict $required] || abs($required) > 1e6} break
-          set_max_delay -ignore_clock_latency [expr {2 * $most - $required - $margin}] -to $pin
+          set_max_delay -ignore_clock_latency [expr {2 * $most - $required - $input_margin}] -to $pin
         } else {
           set out [latest_arrival $pin $corner]
           if {$out eq ""} break

@@ -377,7 +377,7 @@ estimate_parasitics -placement
 # the partition's port budget leaves it, which the partition's timing view
 # does not show.
 set port_budgets [read_port_budgets [expr {[info exists ::env(PART_BUDGETS)] ? $::env(PART_BUDGETS) : "signoff/$part_level.toml"}] func]
-add_port_budgets trg_part $port_budgets slow 0.4
+add_port_budgets trg_part $port_budgets slow $budget_margin
 
 # The repair sizes no cell down and keeps edges within 0.6 ns. Left free,
 # it shrank the spine's repeaters to the smallest buffer with edges of 0.9

@@ -23,7 +23,7 @@ file mkdir $reports
 # The routing step extracted its wires after saving, since extraction drops
 # the router's patches from the database.
 read_spef $build_dir/5_2_route.spef
-add_port_budgets trg_part [read_port_budgets [expr {[info exists ::env(PART_BUDGETS)] ? $::env(PART_BUDGETS) : "signoff/$part_level.toml"}] func] slow 0.4
+add_port_budgets trg_part [read_port_budgets [expr {[info exists ::env(PART_BUDGETS)] ? $::env(PART_BUDGETS) : "signoff/$part_level.toml"}] func] slow $budget_margin $eco_input_margin
 set_max_transition 0.6 [current_design]
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
@@ -67,6 +67,31 @@ if {$leaf_slew_limit > 0} {
 }
 puts "eco: [llength $thin_leaves] clock leaves over $leaf_slew_limit ns at slow on the smallest buffer"
 
+# Buffers of the two smallest sizes on the self-test top's partition
+# inputs that miss their limit. The repair holds placed cells and would
+# size none of them, so each takes size 4 and may move, and its nets are
+# routed again, as a thin leaf's buffer is.
+set small_buffers {}
+if {$level eq "trg_top_bist"} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == trg_part"] -filter "direction == input"] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= 0} continue
+        set net [get_nets -of_objects $pin]
+        while {[llength $net]} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set cell [get_cells -of_objects $driver]
+            if {![get_property [get_property $cell liberty_cell] is_buffer]} break
+            if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+                lappend small_buffers [get_full_name $cell]
+            }
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        }
+    }
+    set small_buffers [lsort -unique $small_buffers]
+}
+puts "eco: [llength $small_buffers] small buffers on partition inputs that miss their limit"
+
 # ----------------------------------------------------------------------------
 # Changes
 # ----------------------------------------------------------------------------
@@ -89,7 +114,7 @@ if {$wide_net_limit > 0} {
     puts "eco: [split_wide_block_nets $block $wide_net_limit sg13g2_buf_4] partition nets split"
 }
 
-if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0 || [llength $thin_leaves] > 0} {
+if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [llength $diode_nets] > 0 || [llength $thin_leaves] > 0 || [llength $small_buffers] > 0} {
     # Each thin leaf's buffer takes the next size and may move, and both of
     # its nets are routed again.
     set resized {}
@@ -101,6 +126,15 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $electrical > 0 || [lleng
         lappend resized $name
         lappend rerouted $net [[[$inst findITerm A] getNet] getName]
         puts [format "eco: %s to sg13g2_buf_4, %.3f ns at slow" $name $slew]
+    }
+    foreach name $small_buffers {
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        lappend resized $name
+        lappend rerouted [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+    }
+    if {[llength $small_buffers]} {
+        puts "eco: [llength $small_buffers] partition input buffers to sg13g2_buf_4"
     }
 
     set held {}

@@ -392,11 +392,12 @@ set east_line  [snap [center_line [lindex $partitions end-1]] $site_width]
 # spine select, about 12,000 um2 more once routed than in 2.3. The spine's
 # repeaters join the fence in which they stand, about 17 um2 per um of
 # spine, so the fence needs some 1,100 um of spine to hold its 33,000 um2
-# of own cells at 52%. The spine strips of the other two fences are under
-# 30% used, and the fence takes 160 um of each.
+# of own cells at 52%. It takes 320 um of the output fence's spine strip,
+# which is under 30% used. Its west edge stays, since the spine registers
+# stand at that edge, toward the requests from the west, and moved west
+# with it reached u_part3 0.09 ns over budget.
 if {$level eq "trg_top_bist"} {
-    set west_line [snap [expr {$west_line - 160.0}] $site_width]
-    set east_line [snap [expr {$east_line + 160.0}] $site_width]
+    set east_line [snap [expr {$east_line + 320.0}] $site_width]
 }
 set spine_top  [microns [[[lindex $partitions 0] getBBox] yMin]]
 

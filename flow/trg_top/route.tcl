@@ -98,7 +98,7 @@ switch $step {
         global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
         estimate_parasitics -global_routing
-        add_port_budgets trg_part [read_port_budgets [expr {[info exists ::env(PART_BUDGETS)] ? $::env(PART_BUDGETS) : "signoff/$part_level.toml"}] func] slow 0.4
+        add_port_budgets trg_part [read_port_budgets [expr {[info exists ::env(PART_BUDGETS)] ? $::env(PART_BUDGETS) : "signoff/$part_level.toml"}] func] slow $budget_margin
         set_max_transition 0.6 [current_design]
         report_worst_slack -max
         report_worst_slack -min

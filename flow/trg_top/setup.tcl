@@ -25,6 +25,19 @@ if {$level eq "trg_top_bist"} {
 set bank_macro [expr {$level eq "trg_top_sp" ? "RM_IHPSG13_1P_256x16_c2_bm_bist" : "RM_IHPSG13_2P_256x16_c2_bm_bist"}]
 set srams     [list RM_IHPSG13_1P_256x32_c2_bm_bist $bank_macro RM_IHPSG13_2P_256x32_c2_bm_bist]
 
+# The partition budgets' limits count from the launching register's clock
+# pin. On the self-test top the spine registers' gated clock ends 0.32 ns
+# after the tree's mean and the reset synchronizer's 0.30 ns, and sign-off's
+# extraction adds up to 0.4 ns on the long nets, so the flat check read
+# cfg_wdata at 2.16 ns and rst_n at 3.54 ns with the usual margin of 0.4
+# ns, behind buffers of the two smallest sizes. The change stage on the
+# routed top therefore holds the partition inputs with 0.75 ns and sizes
+# up the small buffers of those that miss. Earlier stages keep 0.4 ns: a
+# tighter limit after the clock tree crowded the configuration fence, and
+# global routing then missed on the partitions' read data.
+set budget_margin    0.4
+set eco_input_margin [expr {$level eq "trg_top_bist" ? 0.75 : 0.4}]
+
 # Placement is timed at the slow corner alone, hold is judged after the tree.
 set place_corners {slow}
 
