@@ -84,6 +84,22 @@ trg_top_21,setup_slack_ns,0.363452
 trg_top_21,synth_cells,8030
 trg_top_21,timed_endpoints,10207
 trg_top_21,wire_length_um,1.75712e+06
+trg_top_bist,bench_bist_cycles,5130
+trg_top_bist,bench_frame_cycles,1056
+trg_top_bist,bench_latency_cycles,1085
+trg_top_bist,cell_area_um2,303302
+trg_top_bist,core_area_um2,4.95315e+06
+trg_top_bist,die_area_um2,5.03818e+06
+trg_top_bist,excepted_endpoints,6
+trg_top_bist,exceptions,7
+trg_top_bist,hold_slack_ns,0.100956
+trg_top_bist,max_delays_ns,7
+trg_top_bist,period_ns,7
+trg_top_bist,power_mw,105.948
+trg_top_bist,setup_slack_ns,0.570665
+trg_top_bist,synth_cells,9062
+trg_top_bist,timed_endpoints,11358
+trg_top_bist,wire_length_um,1.9524e+06
 trg_top_folded,bench_frame_cycles,1056
 trg_top_folded,bench_latency_cycles,1085
 trg_top_folded,cell_area_um2,263710
