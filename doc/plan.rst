@@ -3284,10 +3284,13 @@ the three gates' clock pins. The configuration fence, which now holds
 repeaters join the fence in which they stand, about 17 um2 for each um
 of spine, and the fence's own cells grow by about 12,000 um2 to some
 33,000 um2 once routed. In 2.3's box of 793 um it would stand near 61%,
-so it reaches 160 um further along the spine on each side, about 1,113
-um in all, into the spine strips of the input and output fences, which
-are under 30% used. The outline, memories, partitions and the fences'
-regions are otherwise those of 2.3.
+so it reaches 320 um further east along the spine, about 1,113 um in
+all, into the output fence's spine strip, which is under 30% used. Its
+west edge stays on the center line of ``u_part1``: the spine registers
+stand at that edge, toward the requests from the west, and with the edge
+160 um further west they reached ``u_part3`` 0.09 ns over its budget of
+2.0 ns. The outline, memories, partitions and the fences' regions are
+otherwise those of 2.3.
 
 ============ ================ ======================================== ==================
 Controller   Fence            Memories                                 Access
