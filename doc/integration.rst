@@ -369,7 +369,7 @@ which can move the tree by a few ps, and the tolerance covers that. A
 driving cell counted into the arcs (20 to 25 ps at slow) or a view of the
 wrong corner fails it. The reset is not compared, because its bound
 leaves the clock latency out and a Liberty arc cannot. On the build of
-section 21, made from a clean checkout, no port differed by more than
+section 22, made from a clean checkout, no port differed by more than
 3 ps at slow or 1 ps at fast (run checks).
 
 The partition's views are written the same way before the top is built,
@@ -403,7 +403,7 @@ Sign-off's extraction is taken where it was made from the current
 layout, else the flow's own at nominal RC for every corner, and the
 manifest says which. The hand-off constraints are timed against the
 committed ones at slow and fast in each build. In the release run of
-section 21, ``make signoff`` took 48 minutes from the clean
+section 22, ``make signoff`` took 48 minutes from the clean
 checkout to the last check, and the manifest gives sign-off's extraction
 for all six SPEF files.
 
@@ -664,7 +664,7 @@ both levels.
 
 The figures of this section come from the final layout of the working
 build, attempt A7 of the record "Folded derivative: layouts of the top",
-and from its whole sign-off run (section 21). Its floorplan fixes the
+and from its whole sign-off run (section 22). Its floorplan fixes the
 pins, and its final DEF keeps them where the floorplan put them.
 
 18.1 Outline
@@ -846,7 +846,7 @@ the same files and names as those of section 1.
 
 The figures of this section come from the final layout of the working
 build, attempt A2 of the record "Single-port derivative: layouts of the
-top", and from its whole sign-off run (section 21).
+top", and from its whole sign-off run (section 22).
 
 19.1 Outline and slot
 ---------------------
@@ -951,7 +951,116 @@ workload power, typical             105.98 mW                    sign-off
 hold buffers                        543, 2.70% of cell area      the hold buffer report
 =================================== ============================ ===========================================
 
-20 Known limits
+20 Release 3.2, the memory self-test derivative
+===============================================
+
+Release 3.2 adds a go/no-go memory test for production to the
+power-recovered block, as ``trg_top_bist``. It runs March C- with a solid
+and a checkerboard background on all 13 memories at 142.9 MHz when the
+block leaves a reset with ``bist_start`` high, and reports on
+``bist_done`` and ``bist_fail`` (interface section 2.5, specification
+section 23). With ``bist_start`` low every other port, every register
+and ``REVISION`` (0x0201) equal those of release 2.3, cycle for cycle,
+and the frame interval and latency stay at 1,056 and 1,085 cycles. Its
+partition is ``trg_part_lp`` as released, and the top keeps 2.3's
+outline, memories, partitions, grid and H-tree. ``make views
+GRADE=_bist`` writes its hand-off views to ``build/views_3.2/``, with the
+same files and names as those of section 1.
+
+The figures of this section come from the final layout of the working
+build, attempt A6 of the record "Memory self-test: layouts of the top",
+and from its whole sign-off run (section 22).
+
+20.1 Pins
+---------
+
+The three new pins stand on the south edge on Metal2, west of
+``test_mode`` at the pitch of the south pins, as listed below. Every
+other pin keeps the side, layer, shape and place of release 2.3.
+
+============== ====== ===== ====== ===== =============== ================
+Pin            Dir    Edge  Layer  Width x (um)          Budget, func
+============== ====== ===== ====== ===== =============== ================
+``bist_fail``  out    south Metal2 1     2,163.84        3.5 ns
+``bist_done``  out    south Metal2 1     2,168.64        3.5 ns
+``bist_start`` in     south Metal2 1     2,173.44        3.5 ns
+``test_mode``  in     south Metal2 1     2,178.24        constant
+============== ====== ===== ====== ===== =============== ================
+
+The budgets count from the mean clock arrival, as those of section 7.1,
+and in shift mode the three pins take the tester's 10.0 ns. A chip that
+does not use the test ties ``bist_start`` low and may leave the two
+outputs open.
+
+20.2 Test sequence
+------------------
+
+The tester runs the test in the steps below.
+
+1. Hold ``bist_start`` high and reset the block with ``rst_n`` low for at
+   least three cycles of a running ``clk``, with ``test_mode`` low.
+2. Keep ``bist_start`` high until the third rising edge after ``rst_n``
+   rises. It may then take any value.
+3. Wait for ``bist_done``, which rises after the 5,130th rising edge
+   counted from the first edge with ``rst_n`` high (the specification's
+   test time is 5,300 cycles). ``bist_fail`` may be read at any time and
+   rises within a few cycles of the first failing compare.
+4. Read ``bist_fail``: low at ``bist_done`` means every memory passed.
+5. Reset the block with ``bist_start`` low, and load the correction table
+   and the templates by configuration before the first frame, as after
+   power-up. The memories hold the checkerboard background after the
+   test.
+
+During the test ``pix_busy`` is high and ``cand_valid`` low, and words
+sent at the pixel port are lost, as during a reset. A reset in test mode
+always ends in function, whatever ``bist_start`` is.
+
+20.3 What changes for the chip
+------------------------------
+
+The items that differ from release 2.3 are listed below.
+
+========================= ============================== ==============================
+Item                      Release 2.3                    Release 3.2
+========================= ============================== ==============================
+south pins                ``test_mode`` to ``scan_en``   three more west of
+                                                         ``test_mode``
+memory test               none                           March C-, 5,130 cycles
+workload power, typical   105.14 mW                      105.95 mW
+power in BIST, typical    -                              47.57 mW (own check)
+========================= ============================== ==============================
+
+The scan chains keep their count and ports, but the top's segments hold
+the controllers' flops, so the test patterns must be generated from the
+release's netlist. The controllers' clock gates open in test mode, so
+scan capture reaches their logic.
+
+The partition budgets of release 3.0 hold in all four placements but
+one port group: the flat timing check reads ``u_part3``'s ``cfg_wdata``
+at up to 2.04 ns at slow against its budget of 2.00 ns, a miss that the
+pending list holds. Sign-off passes on both levels, so the partition's
+own run and the top's timing with the partition's views meet every path.
+
+The figures that the chip takes from the layout are listed below with
+the value of A6 and the run or check that measures each.
+
+=================================== ============================ ===========================================
+Figure                              A6                           Measured by
+=================================== ============================ ===========================================
+tap spread at slow                  0.082 ns, every tap behind   the tap report
+                                    three buffers
+skew over all flops and memory      0.344 ns                     the flat clock check
+clock pins, slow
+insertion delay, slow               2.192 ns                     the flat clock check
+setup at slow, hold at fast         +0.571 / +0.101 ns           sign-off
+flat setup at slow, hold at fast    +0.458 / +0.082 ns           the flat timing check
+workload power, typical             105.95 mW                    sign-off
+BIST power, typical                 47.57 mW, static drop        the BIST power check
+                                    0.887%
+hold buffers                        796, 3.81% of cell area      the hold buffer report
+=================================== ============================ ===========================================
+
+21 Known limits
 ===============
 
 The typical Liberty is not compared with flat timing, because flat timing
@@ -966,7 +1075,7 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
-21 Runs
+22 Runs
 =======
 
 The figures of sections 2 to 13 come from one run, the release run of 2.1, in which
@@ -1052,3 +1161,10 @@ read from its floorplan, its views (``make views GRADE=_sp``), the
 project's checks (``make checks GRADE=_sp``) and its whole sign-off run
 in the working build, SIGNOFF FAIL on its mutant check alone, which the
 pending list then holds as the command's fault.
+
+The figures of section 20 come from the final layout of the self-test
+top in the working build of release 3.2, attempt A6 of the record
+"Memory self-test: layouts of the top" in the run table. They are read
+from its whole sign-off run (SIGNOFF PASS), its views (``make views
+GRADE=_bist``) and the project's checks (``make checks GRADE=_bist``) in
+the working build.

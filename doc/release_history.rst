@@ -14,14 +14,20 @@ repository, named ``v`` and the release number (``v2.5`` for release
 1 Releases
 ==========
 
-The block has had ten releases. Each rebuilds from its own commit,
+The block has had eleven releases. Each rebuilds from its own commit,
 and the commits after each change only run records and documents, but
-for one make rule of the early sign-off run after 3.0. The current
-release is described in the README.
+for a make rule of the early sign-off run after 3.0 and the scratch
+files of the source copies after 3.1. The current release is described
+in the README.
 
 ======= ========= ============================================================
 Release Commit    Content
 ======= ========= ============================================================
+3.2     330253a   a memory self-test derivative, ``trg_top_bist``: March C-
+                  with two backgrounds on all 13 memories, started through a
+                  reset with ``bist_start`` high, in 2.3's outline on the
+                  released ``trg_part_lp``, and every released layout as
+                  before
 3.1     e6c1144   a smaller derivative, ``trg_top_sp``: the 2.3 words at every
                   port with the frame store on seven single-port banks, in
                   an outline sized from the top's needs (4,073.28 x
@@ -70,11 +76,18 @@ release 2.4 its partition ended in SIGNOFF OPEN too, on its own mutant
 check, and in release 2.4 its top passed the mutant check and was open on
 the level check, which read the partition's OPEN. Since release 2.5 both
 levels of the derivative end in SIGNOFF PASS. Every own check passes at
-each release.
+each release but 3.2, whose flat timing check reads one port group of
+``u_part3`` 0.04 ns over its budget.
 
 ======================== ============================ =========================
 Item                     Closed                       Open
 ======================== ============================ =========================
+3.2, memory self-test    all that 3.1 closed, every   the older tops' mutants
+                         item of the self-test top's  (the command's fault);
+                         sign-off (SIGNOFF PASS), its the flat check of
+                         memory fault check, BIST     ``u_part3``'s
+                         power and IR drop, test time ``cfg_wdata`` at 2.04 ns
+                                                      against 2.00; F3; F4
 3.1, single-port         all that 3.0 closed, every   the tops' mutants (five
 derivative               item of the single-port top  survivors each, the
                          but its mutants, the         command's fault), the
@@ -145,7 +158,78 @@ derivative               item of the single-port top  survivors each, the
                          utilization
 ======================== ============================ =========================
 
-3 Release 3.0
+3 Release 3.1
+=============
+
+Release 3.1 adds the single-port derivative, ``trg_top_sp``: the 2.3
+words at every port with the frame store on seven single-port banks, in
+an outline sized from the top's needs, on the released ``trg_part_lp``
+(section 22 of the specification, ``runs/2026-12-25-release-3.1.rst``).
+
+.. image:: ../runs/trg_top_3.1.png
+   :width: 600
+
+The routed single-port top, ``trg_top_sp``, from the clean build of
+release 3.1: the input region in the west with its eight memories on end
+in three columns, the partitions ``u_part0`` to ``u_part3`` in a row
+above the spine, and the output region with the result store in the
+east.
+
+The specification's targets and the results of every level of
+release 3.1 are given in the following table. Every figure
+comes from ``make signoff`` on a clean checkout of commit ``e6c1144``
+with an empty build folder (``runs/2026-12-25-release-3.1.rst``). Setup,
+hold, IR drop, mutants and the verdict are those of each level's sign-off
+run, with setup at the slow corner and hold at the fast corner. The flat
+timing across both levels, the tap spread of the H-tree, the skew and
+insertion delay over all flops and memory clock pins, and the hold
+buffers come from the project's own checks. A partition's flat and clock
+figures are measured with its top and stand in the top's row. The first
+row gives the limits, which are least values for the slacks and the
+caught mutants and greatest values for the rest. The IR drop limit of
+1.5% a level keeps the sum of both levels within the specification's 3%.
+
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+Level              Clock Setup  Hold   Flat   Flat   Tap    Skew  Insertion Hold    IR    Mutants  Verdict
+                   (ns)  (ns)   (ns)   setup  hold   spread (ns)  delay     buffers drop
+                                       (ns)   (ns)   (ps)         (ns)      (%)     (%)
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+limit                    0      0      0      0      100    0.6   5.1       10      1.5   26 of 30 PASS
+``trg_part``       7.0   +0.633 +0.109 \-     \-     \-     \-    \-        2.05    0.015 26 of 30 PASS
+``trg_top``        7.0   +0.582 +0.112 +0.554 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_top_21``     7.0   +0.363 +0.112 +0.255 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_part_160``   6.25  +0.134 +0.108 \-     \-     \-     \-    \-        1.91    0.017 26 of 30 PASS
+``trg_top_160``    6.25  +0.132 +0.098 +0.110 +0.074 43     0.462 2.023     3.17    1.07  25 of 30 OPEN
+``trg_part_lp``    7.0   +0.350 +0.114 \-     \-     \-     \-    \-        2.18    0.015 27 of 30 PASS
+``trg_top_lp``     7.0   +0.641 +0.103 +0.602 +0.084 59     0.504 2.255     3.34    0.75  26 of 30 PASS
+``trg_top_folded`` 7.0   +0.559 +0.111 +0.533 +0.082 32     0.265 2.333     3.50    0.22  26 of 30 PASS
+``trg_top_sp``     7.0   +0.599 +0.096 +0.576 +0.073 55     0.348 2.112     2.70    0.64  25 of 30 OPEN
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+
+The bench of every top but the single-port one gives a frame interval
+of 1,056 cycles and a latency of 1,085 cycles, against the
+specification's 1,450 and 1,470. The derivative's goals, and the folded
+top's, are these two figures exactly. The single-port top gives 1,106
+and 1,088 cycles, and 1,126 for frames sent back to back at the full
+input rate, since each frame's 70 writes of the frame store hold a
+column each. DRC, LVS and antennas pass at every level, and the port budgets
+hold in all four placements of every top. The derivative's partition is
+now signed off against one budget set for its four placements in
+``trg_top_lp`` and its four in ``trg_top_folded``, which leaves the
+fold's turn 0.65 ns of wire, so its setup slack reads 0.350 ns where the
+released set gave 0.626 ns, and its bench has replayed the single-port
+top's workload at its ports since 3.1. The folded top takes 105.38 mW
+on the bench's workload at the typical corner, against its goal of 116
+mW and the 4:1 derivative's 105.14 mW. Its die is 2,334.72 x 2,131.92
+um (4,977,436 um2, aspect 1.095) against 5,000,000 um2 and 0.9 to 1.1,
+and its fences stand at 51.2% and 46.5% against 52%. The single-port
+top takes 105.98 mW, its die is 4,073.28 x 1,118.88 um (4,557,512 um2)
+against the goal of 4,600,000 um2, 9.5% below the 4:1 top's, and its
+fences stand at 50.5% and 44.8%. The kit's extra DRC rules pass on every
+top (862 rules, no marker). The four tops that end in OPEN are open only
+on the mutant check (section 2).
+
+4 Release 3.0
 =============
 
 Release 3.0 adds the folded derivative, ``trg_top_folded``: the 2.3
@@ -210,7 +294,7 @@ stand at 51.2% and 46.5% against 52%, and the kit's extra DRC rules
 pass on it (862 rules, no marker). The three tops that end in OPEN are
 open only on the mutant check (section 2).
 
-4 Release 2.5
+5 Release 2.5
 =============
 
 Release 2.5 is a bench release too. Its layouts and hand-off views are
@@ -294,7 +378,7 @@ takes 129.24 mW and the 160 MHz grade 144.59 mW, for which the
 specification sets no goal. The three tops that end in OPEN are open
 only on the mutant check (section 2).
 
-5 Release 2.4
+6 Release 2.4
 =============
 
 Release 2.4 is a bench release. Its layouts and hand-off views are those
@@ -320,7 +404,7 @@ Level            2.3, all    2.4, all    2.4,        2.4 verdict
 ``trg_top_lp``   25 of 30    26 of 30    18 of 20    SIGNOFF OPEN, levels
 ================ =========== =========== =========== =============================
 
-6 Release 2.3
+7 Release 2.3
 =============
 
 Release 2.3 adds the power-recovered derivative, ``trg_part_lp`` and
@@ -411,7 +495,7 @@ center. The top's smaller leaf buffers did not save power, because the
 trees behind its gates were filled with larger buffers to reach the
 partition's insertion delay, so the top's clock took 0.33 mW more.
 
-7 Release 2.2
+8 Release 2.2
 =============
 
 Release 2.2 adds the 160 MHz grade, ``trg_part_160`` and ``trg_top_160``,
@@ -476,7 +560,7 @@ whose DEF the clean build of the 2.2 commit repeated: the same outline,
 partitions, memories and pins as 2.0, with the busy register of
 ``in_rx`` boxed by the pixel pins at the west edge.
 
-8 Release 2.1
+9 Release 2.1
 =============
 
 Release 2.1 is the 2.0 block with a change in metal on its top level
@@ -539,8 +623,8 @@ unit, to the output region, with only the 54 changed nets' wires drawn
 (Metal2 red, Metal3 green) over the spine and the output region, from
 the clean build of the 2.1 commit (``make eco-gds``).
 
-9 Release 2.0
-=============
+10 Release 2.0
+==============
 
 The specification's targets and the measured results of release 2.0 are
 given in the following table. Every figure comes from the layouts that
@@ -619,7 +703,7 @@ The routed partition of release 2.0, with its template memory on end
 along the east edge and its pins on the west, east and south edges. Its
 sixteen spare groups stand on a 4 x 4 grid, too small to see here.
 
-10 Releases 1.0 and 1.1
+11 Releases 1.0 and 1.1
 =======================
 
 The release 1.0 and 1.1 figures stand in their records

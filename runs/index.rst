@@ -138,6 +138,13 @@ top   2026-12-25 3.1 clean, sp            +0.599  0     +0.096 0        0     29
 top   2026-12-25 3.1 DRC, extra, sp       -       -     -      -        0     -         ``2026-12-25-release-3.1.rst``
 part  2026-12-25 3.1 release, lp          +0.350  0     +0.114 0        0     362,789   ``2026-12-25-release-3.1.rst``
 top   2026-12-25 3.1 release, fold        +0.559  0     +0.111 0        0     263,710   ``2026-12-25-release-3.1.rst``
+top   2026-12-25 bist: A1 final           +0.59   0     +0.10  0        0     -         ``2026-12-25-bist-layout.rst``
+top   2026-12-25 bist: A2 sign-off (PASS) +0.500  0     +0.091 0        0     302,221   ``2026-12-25-bist-layout.rst``
+top   2026-12-25 bist: bench and faults   -       -     -      -        -     -         ``2026-12-25-bist-run.rst``
+top   2026-12-25 bist: A3 change stage    -0.30   -     +0.05  -        -     -         ``2026-12-25-bist-layout.rst``
+top   2026-12-25 bist: A4 global route    -0.16   -     +0.00  -        -     -         ``2026-12-25-bist-layout.rst``
+top   2026-12-25 bist: A5 change stage    -0.18   -     +0.05  0        0     -         ``2026-12-25-bist-layout.rst``
+top   2026-12-25 bist: A6 sign-off (PASS) +0.571  0     +0.101 0        0     303,302   ``2026-12-25-bist-layout.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
