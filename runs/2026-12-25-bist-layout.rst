@@ -40,6 +40,8 @@ A5      0.75 ns in the change stage, with its small    flat check   -           
 A6      fence 320 um wider to the east alone, as A5    sign-off     +0.571 /       SIGNOFF PASS; flat
                                                                     +0.101         check: one input over
                                                                                    by 0.04 ns (released)
+A7      fence's west edge 120 um east, 440 um wider    flat check   -              three inputs over,
+        to the east, as A5                                                         up to 2.11 ns
 ======= ============================================== ============ ============== ====================
 
 2 Configuration fence
@@ -159,9 +161,21 @@ x of 2,412 um, and the flat check read::
 The path to ``u_part3``'s ``cfg_wdata[30]`` takes 1.375 ns from the
 register's clock pin over five size-16 buffers and one of size 8, so a
 limit of its span stays. Moving the registers further east would shorten
-it and lengthen ``u_part0``'s, which has 0.26 ns in hand. That was not
-tried, since the release's clean build had to start. A6 is released with
-this miss, which stands in the pending list with its figure.
+it and lengthen ``u_part0``'s, which has 0.26 ns in hand. A6 is
+released with this miss, which stands in the pending list with its
+figure. A7 was run beside the release's clean build, in a scratch copy of
+the checkout, with the fence's west edge 120 um east of 2.3's and its
+east edge 440 um further east. The registers stood 72 um further east
+(median x of 2,484 um), but the flat check read worse on both ends::
+
+    FAIL func slow: u_part0 cfg_wdata* input   sees   1.19 to   2.02 ns (cfg_wdata[31], cfg_wdata[46]), budget -0.25 to 2.00 ns
+    FAIL func slow: u_part3 cfg_addr* input    sees   1.37 to   2.07 ns (cfg_addr[0], cfg_addr[5]), budget -0.25 to 2.00 ns
+    FAIL func slow: u_part3 cfg_wdata* input   sees   1.34 to   2.11 ns (cfg_wdata[53], cfg_wdata[1]), budget -0.25 to 2.00 ns
+
+The register place alone does not decide these paths. The 0.32 ns by
+which the spine registers' gated clock ends after the tree's mean is the
+larger term, and a tree that balances that gate's leaves with the others
+is the next thing to try. A7's scripts were not kept.
 
 5 Results
 =========

@@ -145,6 +145,7 @@ top   2026-12-25 bist: A3 change stage    -0.30   -     +0.05  -        -     - 
 top   2026-12-25 bist: A4 global route    -0.16   -     +0.00  -        -     -         ``2026-12-25-bist-layout.rst``
 top   2026-12-25 bist: A5 change stage    -0.18   -     +0.05  0        0     -         ``2026-12-25-bist-layout.rst``
 top   2026-12-25 bist: A6 sign-off (PASS) +0.571  0     +0.101 0        0     303,302   ``2026-12-25-bist-layout.rst``
+top   2026-12-25 bist: A7 change stage    -0.16   -     +0.08  0        0     -         ``2026-12-25-bist-layout.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
