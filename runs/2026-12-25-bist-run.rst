@@ -131,7 +131,42 @@ of it in the RTL did not agree with the command's mutant (one failed
 even on healthy memories, where the command's passed every run), so
 they show nothing about it, and the survivor is listed as not shown.
 
-5 Not done or not met
+5 BIST power
+============
+
+The project's BIST power check (``make GRADE=_bist bist-power``)
+simulates the ``bist`` run on both levels' final netlists, records the
+activity from the release of the reset that starts BIST to
+``bist_done``, and reads it into the routed top at the typical corner
+with sign-off's typical extraction. Each partition is measured in a
+session of its own on its routed database, since its Liberty holds no
+power, and its power is fed to the top's static drop analysis. The
+figures of the clean build's layout follow::
+
+    PASS power: 47.57 mW on the bist run at typ_1p20V_25C, memories 21.02 mW, clock 10.65 mW
+    PASS ir VDD: 0.887% (at most 1.5%), 10.64 mV at clkbuf_0_clock_tap_spine_u_part1 (2381.04, 87.45)
+    PASS ir VSS: 0.632% (at most 1.5%), 7.58 mV at u_in_rx.previous_data[12]$_DFF_P_ (2251.14, 15.42)
+
+The top takes 30.41 mW and each partition 4.29 mW, with every pin
+annotated. The same script on the workload run of the released
+``trg_top_lp`` read 87.91 mW and a drop of 0.845%, where sign-off reads
+105.14 mW and 0.750%. The activity agrees with sign-off's: the other
+open tool, run on the script's activity, reads the top's cells and
+memories at 28.5 mW against sign-off's 28.55 mW. The gap lies in the
+flops' clock pins, whose Liberty has power groups by state and a default
+group. The layout tool takes only the group of the state, about 3.0 uW a
+flop at 142.9 MHz, and sign-off's tool adds both. The drop solver of the
+layout tool reads about 35% more than sign-off's at the same power, so
+the two gaps partly cancel. A dump of the partition bench's scope, which
+names no pin of the top, makes the check fail on its annotation
+(``make bist-power-bad``).
+
+The specification estimated 31.2 mW for the ten memories at once from
+the Liberty energies. The check reads 21.0 mW, with each frame store
+bank at 1.27 mW against the estimate's 2.33 mW. The cause of that
+difference was not traced.
+
+6 Not done or not met
 =====================
 
 The fault check writes each fault at one address and one bit of one

@@ -146,6 +146,10 @@ top   2026-12-25 bist: A4 global route    -0.16   -     +0.00  -        -     - 
 top   2026-12-25 bist: A5 change stage    -0.18   -     +0.05  0        0     -         ``2026-12-25-bist-layout.rst``
 top   2026-12-25 bist: A6 sign-off (PASS) +0.571  0     +0.101 0        0     303,302   ``2026-12-25-bist-layout.rst``
 top   2026-12-25 bist: A7 change stage    -0.16   -     +0.08  0        0     -         ``2026-12-25-bist-layout.rst``
+part  2026-12-25 3.2 clean, lp            +0.350  0     +0.114 0        0     362,789   ``2026-12-25-release-3.2.rst``
+top   2026-12-25 3.2 clean, bist          +0.571  0     +0.101 0        0     303,302   ``2026-12-25-release-3.2.rst``
+top   2026-12-25 3.2 DRC, extra, bist     -       -     -      -        0     -         ``2026-12-25-release-3.2.rst``
+top   2026-12-25 3.2 release, bist        +0.571  0     +0.101 0        0     303,302   ``2026-12-25-release-3.2.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -182,3 +186,11 @@ release 3.1, which also rebuilt every released level with its figures as
 before, and the 3.1 release rows the release runs in that checkout. The
 DRC row is the single-port top's run of sign-off's DRC alone with the
 kit's extra rules, as in the same checkout on every other top.
+
+The bist A3 to A5 and A7 setup figures are the change stage's own
+slack, with the partition inputs held 0.75 ns within their budgets. The
+3.2 clean rows are the whole sign-off runs of the clean build of release
+3.2, which also rebuilt every released level with its figures as before,
+and the 3.2 release row the self-test top's release run in that
+checkout. The DRC row is the self-test top's run of sign-off's DRC alone
+with the kit's extra rules, in the working build.
