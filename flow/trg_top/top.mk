@@ -37,7 +37,7 @@ TOP_SDC   := $(TOP_CONSTRAINTS).func.sdc
 # from the patched copy of the sources, and the files that it shares with
 # the partition from the paths that the partition's own run reads. The
 # derivative's sources are those of 2.1 with the release 2.3 patch, the
-# single-port derivative's those with the release 3.1 patch, and the
+# single-port derivative's those with the release 3.1 and 3.3 patches, and the
 # self-test's those with the release 3.2 patch.
 SRC_21    := $(BUILD)/src_2.1
 SRC_LP    := $(BUILD)/src_lp
@@ -73,7 +73,7 @@ $(SRC_LP).sha256: $(SRC_21).sha256 FORCE
 	cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(SRC_SP).sha256: $(SRC_LP).sha256 FORCE
-	+@new=$$(mktemp $@.XXXXXX); { cat $<; sha256sum eco/release-3.1.patch; } > $$new; \
+	+@new=$$(mktemp $@.XXXXXX); { cat $<; sha256sum eco/release-3.1.patch eco/release-3.3.patch; } > $$new; \
 	cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(SRC_BIST).sha256: $(SRC_LP).sha256 FORCE
@@ -94,6 +94,7 @@ $(SRC_SP)/applied: $(SRC_SP).sha256 | $(SRC_LP)/applied
 	set -e; scratch=$$(mktemp -d $(SRC_SP).new.XXXXXX); \
 	cp -r $(SRC_LP)/rtl $(SRC_LP)/tb $(SRC_LP)/model $(SRC_LP)/tests $$scratch/; \
 	patch -d $$scratch -p1 --quiet --no-backup-if-mismatch < eco/release-3.1.patch; \
+	patch -d $$scratch -p1 --quiet --no-backup-if-mismatch < eco/release-3.3.patch; \
 	rsync -rc --delete --exclude=/applied $$scratch/ $(SRC_SP)/; \
 	rm -rf $$scratch
 	touch $@
