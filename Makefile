@@ -91,28 +91,30 @@ ci-assertions:
 
 # The folded top through placement on the derivative partition's views,
 # with its early sign-off run, its floorplan check and hop estimate, and
-# their refusals
+# their refusals, the channel widths' too
 .PHONY: ci-folded
 ci-folded:
 	$(MAKE) GRADE=_lp part-views
 	$(MAKE) GRADE=_folded top-early $(BUILD)/trg_top_folded/3_3_place.floorplan
-	$(MAKE) GRADE=_folded check-floorplan-folded-bad top-check-hops
+	$(MAKE) GRADE=_folded check-floorplan-folded-bad top-check-hops check-floorplan-widths-bad
 
 # The single-port top through placement on the same views, with its early
-# sign-off run, its floorplan check and that check's refusals
+# sign-off run, its floorplan check and that check's refusals, the channel
+# widths' too
 .PHONY: ci-sp
 ci-sp:
 	$(MAKE) GRADE=_lp part-views
 	$(MAKE) GRADE=_sp top-early $(BUILD)/trg_top_sp/3_3_place.floorplan
-	$(MAKE) GRADE=_sp check-floorplan-sp-bad
+	$(MAKE) GRADE=_sp check-floorplan-sp-bad check-floorplan-widths-bad
 
 # The self-test's top through placement on the same views, with its early
-# sign-off run, its floorplan check and that check's refusals
+# sign-off run, its floorplan check and that check's refusals, the channel
+# widths' too
 .PHONY: ci-bist
 ci-bist:
 	$(MAKE) GRADE=_lp part-views
 	$(MAKE) GRADE=_bist top-early $(BUILD)/trg_top_bist/3_3_place.floorplan
-	$(MAKE) GRADE=_bist check-floorplan-bist-bad
+	$(MAKE) GRADE=_bist check-floorplan-bist-bad check-floorplan-widths-bad
 
 # The levels' function runs, three at a time, since each is a sign-off run
 # of its own; then the partition through global placement with its checks

@@ -37,12 +37,17 @@ check-reset:
 # Floorplan and scan targets of both levels
 # ----------------------------------------------------------------------------
 
+# $(call listed_misses,level): the floorplan targets that the level misses
+# as released, by the pending list's rows check-floorplan/LEVEL/TARGET
+listed_misses = $(shell sed -n 's|^check-floorplan/$(1)/\([a-z]*\)[[:space:]].*|\1|p' signoff/pending)
+
 .PHONY: check-floorplan
 check-floorplan:
 	mkdir -p $(CHECKS)/floorplan
 	CHECK_DEF=$(PART)/$(PART_STAGE).def CHECK_TARGETS=flow/trg_part/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(PART_STAGE)),1,0) \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_part.log)
 	CHECK_DEF=$(TOP)/$(TOP_STAGE).def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=1 CHECK_ROUTED=$(if $(filter 6_final,$(TOP_STAGE)),1,0) \
+	  CHECK_LISTED="$(call listed_misses,$(TOP_LEVEL))" \
 	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan/trg_top.log)
 	tail -qn1 $(CHECKS)/floorplan/trg_part.log $(CHECKS)/floorplan/trg_top.log
 
@@ -100,6 +105,26 @@ check-floorplan-bist-bad:
 	    $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/bist_$$case.log) > /dev/null; \
 	  grep "^FAIL $$case" $(CHECKS)/bad/bist_$$case.log || { echo "check_floorplan passed bad_$$case.def"; exit 1; }; \
 	done
+
+# Every top's channel widths must hold channels of 62 sites (29.76 um) and
+# refuse the released 63 (30.24 um). Both cases move the partitions of the
+# placed top along their rows.
+WIDTH_ROWS := $(if $(filter _folded,$(GRADE)),--row 'u_part0 u_part1' --row 'u_part3 u_part2',--row 'u_part0 u_part1 u_part2 u_part3')
+
+.PHONY: check-floorplan-widths-bad
+check-floorplan-widths-bad: $(TOP)/3_3_place.odb
+	mkdir -p $(CHECKS)/bad
+	python3 tests/cases/check_floorplan/make_width_cases.py --def $(TOP)/3_3_place.def --lef $(TOP_PART_LEF) \
+	  $(WIDTH_ROWS) --out $(CHECKS)/width_cases
+	CHECK_DEF=$(CHECKS)/width_cases/good_widths.def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=0 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/good_widths.log) > /dev/null || true
+	grep "^PASS widths" $(CHECKS)/bad/good_widths.log
+	if grep "^FAIL widths" $(CHECKS)/bad/good_widths.log; \
+	  then echo "check_floorplan refused channels of 29.76 um"; exit 1; fi
+	if CHECK_DEF=$(CHECKS)/width_cases/bad_widths.def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=0 \
+	  $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/bad/bad_widths.log) > /dev/null; \
+	  then echo "check_floorplan passed channels of 30.24 um"; exit 1; fi
+	grep "^FAIL widths" $(CHECKS)/bad/bad_widths.log
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -182,7 +207,7 @@ check-flat-clock: $(FLAT_INPUTS)
 # Each check must refuse its case under tests/cases, and the lines that
 # refuse it are shown; the tail that a failed step prints is dropped.
 .PHONY: checks-bad checks-bad-ci
-checks-bad-ci: $(TOP)/3_3_place.odb
+checks-bad-ci: $(TOP)/3_3_place.odb check-floorplan-widths-bad
 	mkdir -p $(CHECKS)/bad
 	printf '%s\n' tests/cases/reset_xcheck/bad_top.sv scripts/reset_xcheck.sv > $(CHECKS)/bad/reset.f
 	if $(call simulate,$(CHECKS)/bad/reset.f,reset_xcheck,$(CHECKS)/bad/reset.log) > /dev/null; \
@@ -278,7 +303,7 @@ check-targets: $(PART_TARGETS) $(TOP_TARGETS)
 # levels. The folded, single-port and self-test tops' floorplan refusals
 # run with their levels, and the single-port top's writer assertions with
 # their faults.
-CHECKS_LEVEL := $(if $(GRADE),$(if $(filter _folded,$(GRADE)),check-floorplan-folded-bad top-check-hops,$(if $(filter _sp,$(GRADE)),check-floorplan-sp-bad check-sp-assertions,$(if $(filter _bist,$(GRADE)),check-floorplan-bist-bad check-bist-faults check-bist-faults-bad bist-power bist-power-bad,check-pins))) $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
+CHECKS_LEVEL := $(if $(GRADE),$(if $(filter _folded,$(GRADE)),check-floorplan-folded-bad check-floorplan-widths-bad top-check-hops,$(if $(filter _sp,$(GRADE)),check-floorplan-sp-bad check-floorplan-widths-bad check-sp-assertions,$(if $(filter _bist,$(GRADE)),check-floorplan-bist-bad check-floorplan-widths-bad check-bist-faults check-bist-faults-bad bist-power bist-power-bad,check-pins))) $(if $(filter _lp,$(GRADE)),check-assertions check-part-rules check-part-cases check-part-cases-bad),check-def-digests checks-bad)
 
 checks:
 	@mkdir -p $(CHECKS)

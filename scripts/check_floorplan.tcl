@@ -21,11 +21,19 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set failures 0
+set misses   0
+
+# A target that the level misses as released and the pending list names
+# (CHECK_LISTED) still reads FAIL, but is counted apart.
+set listed [expr {[info exists ::env(CHECK_LISTED)] ? $::env(CHECK_LISTED) : {}}]
 
 proc result {ok name text} {
-  global failures
+  global failures misses listed
   if {$ok} {
     puts "PASS $name: $text"
+  } elseif {$name in $listed} {
+    puts "FAIL $name: $text (a listed miss)"
+    incr misses
   } else {
     puts "FAIL $name: $text"
     incr failures
@@ -1082,7 +1090,7 @@ if {$port eq "NULL"} {
   }
 }
 
-puts "check_floorplan: $failures failures"
+puts "check_floorplan: $failures failures, $misses listed misses"
 if {$failures} {
   error "check_floorplan: $failures targets missed"
 }

@@ -237,6 +237,7 @@ $(TOP)/%.checked: $(TOP)/%.odb flow/common/check_stage.tcl
 
 $(TOP)/%.floorplan: $(TOP)/%.odb scripts/check_floorplan.tcl $(TOP_FLOOR_TARGETS)
 	CHECK_DEF=$(TOP)/$*.def CHECK_TARGETS=$(TOP_FLOOR_TARGETS) CHECK_LEGAL=$(if $(filter 3_3%,$*),1,0) \
+	  CHECK_LISTED="$(call listed_misses,$(TOP_LEVEL))" \
 	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/$*.floorplan.log)
 	tail -3 $(TOP)/logs/$*.floorplan.log
 	touch $@

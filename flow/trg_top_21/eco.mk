@@ -194,6 +194,7 @@ eco-targets: $(ECO_TARGETS)
 eco-check-floorplan:
 	mkdir -p $(ECO_CHECKS)
 	CHECK_DEF=$(ECO)/7_final.def CHECK_TARGETS=flow/trg_top/targets.tcl CHECK_LEGAL=1 CHECK_ROUTED=1 \
+	  CHECK_LISTED="$(call listed_misses,trg_top_21)" \
 	  $(call layout,scripts/check_floorplan.tcl,$(ECO_CHECKS)/floorplan.log)
 	tail -n1 $(ECO_CHECKS)/floorplan.log
 

@@ -40,6 +40,8 @@ set macros {
 # partition row
 set row_height 3.78
 set spine      [expr {24 * $row_height}]
+# The partitions keep their places as built, 63 sites apart, which misses
+# the 30 um of the channel widths below.
 set channel    30.24
 set place_tolerance 0.005
 set die_area_limit  5050000.0
@@ -171,3 +173,13 @@ set scan_bands {
 }
 set band_width 40.0
 set band_gap   40.0
+
+# ----------------------------------------------------------------------------
+# Channels between partitions
+# ----------------------------------------------------------------------------
+
+# The specification's plain channels between partitions are 30 um or less.
+lappend gap_targets widths [list \
+  [list u_part0 east u_part1 west {0.0 30.0}] \
+  [list u_part1 east u_part2 west {0.0 30.0}] \
+  [list u_part2 east u_part3 west {0.0 30.0}]]

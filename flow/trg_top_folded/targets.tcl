@@ -41,6 +41,8 @@ set macros {
 
 set row_height 3.78
 set spine      [expr {24 * $row_height}]
+# The partitions keep their places as built, 63 sites apart, which misses
+# the 30 um of the channel widths below.
 set channel    30.24
 set turn       40.32
 
@@ -142,3 +144,13 @@ set scan_bands {
 }
 set band_width 40.0
 set band_gap   40.0
+
+# ----------------------------------------------------------------------------
+# Channels between partitions
+# ----------------------------------------------------------------------------
+
+# The specification's plain channels between partitions are 30 um or less.
+# Each row has one, and the spine between the rows is not plain.
+lappend gap_targets widths [list \
+  [list u_part0 east u_part1 west {0.0 30.0}] \
+  [list u_part3 east u_part2 west {0.0 30.0}]]

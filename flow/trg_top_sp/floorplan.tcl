@@ -52,7 +52,8 @@ set margin_y [expr {2 * $row_height}]
 set partitions [instances_of trg_part]
 lassign [master_size trg_part] part_width part_height
 
-set channel [snap 30.0 $site_width]
+# The channel is the specification's 30 um at most, in whole sites.
+set channel [expr {floor(30.0 / $site_width + 1e-9) * $site_width}]
 set spine   [expr {24 * $row_height}]
 
 set die_height    [expr {2 * $margin_y + $spine + $part_height}]

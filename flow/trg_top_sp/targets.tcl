@@ -39,7 +39,7 @@ set macros {
 
 set row_height 3.78
 set spine      [expr {24 * $row_height}]
-set channel    30.24
+set channel    29.76
 set place_tolerance 0.005
 
 set block_places {
@@ -172,3 +172,13 @@ set scan_bands {
 }
 set band_width 40.0
 set band_gap   40.0
+
+# ----------------------------------------------------------------------------
+# Channels between partitions
+# ----------------------------------------------------------------------------
+
+# The specification's plain channels between partitions are 30 um or less.
+lappend gap_targets widths [list \
+  [list u_part0 east u_part1 west {0.0 30.0}] \
+  [list u_part1 east u_part2 west {0.0 30.0}] \
+  [list u_part2 east u_part3 west {0.0 30.0}]]

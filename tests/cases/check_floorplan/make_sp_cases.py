@@ -153,7 +153,7 @@ write("bad_memories.def", {bank["line"]: moved(bank2, x=bank["x"] + site)},
 # row halfway up the partitions, so that no fence or halo sees it.
 buffer = next(name for name, component in sorted(components.items())
               if component["master"].startswith("sg13g2_buf_") and not name.startswith(("u_", "clock_", "spare_", "scan_")))
-channel_x = components["u_part2"]["x"] - 30240 * dbu // 1000 + 28 * site
+channel_x = components["u_part2"]["x"] - 29760 * dbu // 1000 + 31 * site
 rows_above = sorted(y for y in row_ys if y >= part1["y"])
 channel_y = rows_above[len(rows_above) // 2]
 write("bad_channels.def", {components[buffer]["line"]: moved(buffer, x=channel_x, y=channel_y, orient="N")},
