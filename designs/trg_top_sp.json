@@ -60,7 +60,7 @@
       "+test=ties +cases=build/src_sp/tests/cases",
       "+test=partitions +cases=build/src_sp/tests/cases",
       "+test=reference +cases=build/src_sp/tests/cases",
-      "+test=writer +cases=build/src_sp/tests/cases"
+      "+test=writer +latency_limit=1470 +interval_limit=1450 +cases=build/src_sp/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Writer rules and faults of the release 3.1 patch
+# Writer rules and faults of the release 3.1 and 3.3 patches
 # ----------------------------------------------------------------------------
 
 # Every bench run of the derivative must pass with no assertion failed. Each
@@ -17,7 +17,7 @@ SP_FAULTS     ?= tests/cases/sp_faults
 SP_TIMEOUT    := 120
 SP_ASSERTIONS := bank_one_access group_one_slot group_written_once word_written_before_read
 SP_HAZARDS    := marks_unqualified sequencer_unqualified last_column_unqualified \
-                 slot_freed_twice tail_without_wait commit_after_tail
+                 slot_freed_twice tail_without_wait commit_after_tail budget_ignored
 SP_RUNS       := $(shell jq -r '.bench.plusargs[] | split(" ")[0] | ltrimstr("+test=")' $(SP_DESIGN) 2>/dev/null)
 SP_RESULTS    := $(SP_CHECKS)/assertions
 
