@@ -1013,7 +1013,8 @@ The tester runs the test in the steps below.
 
 During the test ``pix_busy`` is high and ``cand_valid`` low, and words
 sent at the pixel port are lost, as during a reset. A reset in test mode
-always ends in function, whatever ``bist_start`` is.
+alone always ends in function, whatever ``bist_start`` is. A functional
+reset that continues after it selects the mode at its own last edge.
 
 20.3 What changes for the chip
 ------------------------------

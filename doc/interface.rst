@@ -44,8 +44,8 @@ latency, engine idle           1,085        1,088              1,470
 
 The frame interval is the time between the ``cand_last`` words of
 consecutive frame records while frames arrive back to back, and the
-latency runs from the transfer of a frame's last word to its record's
-``cand_last``.
+latency is counted in rising edges, from the edge that takes the frame's
+last word to the edge at which the readout takes ``cand_last``.
 
 The memory self-test derivative of release 3.2, ``trg_top_bist``, adds
 three test pins (section 2.5 and specification section 23). With
@@ -107,13 +107,19 @@ is ignored.
 ``pix_busy`` leaves a register, so it changes only after a rising edge.
 It is high in the following cases and low otherwise.
 
-- During reset, and until the first cycle in which a header can be
-  accepted.
-- From the cycle after a write or read header is accepted until the engine
-  is idle and any earlier read has been answered. A write's data words are
-  then accepted, and a read is carried out at once.
+- During reset. After a functional reset it falls after the third rising
+  edge with ``rst_n`` high. After a reset in test mode it falls after the
+  first such edge, or after the third while the synchronizer still holds a
+  reset (specification section 10).
+- From the cycle after a write or read header that does not abort its
+  packet is accepted. It is high for one cycle if every record ahead of
+  the packet has been sent. Otherwise it falls in the cycle after the
+  ``cand_last`` of the last record ahead of it, where a read response
+  counts as a record. A write's data words are then accepted, and a read
+  is carried out at once.
 - At a header boundary while all three frame slots hold committed frames
-  that have not been freed.
+  that have not been freed. It then falls 26 cycles before the
+  ``cand_last`` of the oldest frame's record.
 
 A frame packet is never held inside for lack of space, but a receiver
 must still obey the transfer rule at every word.
@@ -126,6 +132,7 @@ A record leaves as consecutive words in consecutive cycles, with
 on the last. A frame record has three words and a read response two. Two
 records may follow each other with no idle cycle between them, and
 records never interleave. The readout cannot hold the block back.
+``cand_first`` and ``cand_last`` are low while ``cand_valid`` is low.
 ``cand_data`` has no meaning while ``cand_valid`` is low, and is 0 from
 reset until the first record. Word 0 of a frame record carries the
 record's sequence number in bits 28 to 25, the number of centers above
@@ -175,7 +182,9 @@ Pin            Rule
                edge after ``rst_n`` rises. The value at the end of the
                reset selects BIST (1) or function (0) until the next
                reset, and a change outside a reset has no effect. A reset
-               in test mode always ends in function.
+               in test mode alone always ends in function. A functional
+               reset that continues after it selects the mode at its own
+               last edge.
 ``bist_done``  0 in function and in reset. In BIST it rises when every
                memory's test has ended, after the 5,130th rising edge
                counted from the first edge with ``rst_n`` high, and stays
@@ -374,9 +383,10 @@ and they carry the last flop of each chain in function mode.
 
 Configuration space 0 holds the registers below. Only bits 1 to 0 of the
 address are decoded, so an address is taken modulo 4. Bits above a
-register's field are ignored on write and read as 0. A write takes effect
-within a few cycles of the packet's last word, before any later frame is
-corrected or scored (section 5.1).
+register's field are ignored on write and read as 0. A write is stored by
+the third rising edge after the one that takes the packet's last word,
+before any later frame is corrected or scored (section 5.1). A reset that
+begins before then leaves a memory word unchanged or written whole.
 
 ======= ============= ====== ====== ====== ===================================
 Address Name          Access Bits   Reset  Read returns
@@ -520,6 +530,11 @@ stream. Frames behind the read are received only after it, and their
 records follow the response. A record is sent whole, and the next one can
 start in the following cycle.
 
+A read response's ``cand_last`` rises at the 6th rising edge (space 0),
+the 8th (space 1) or the 12th (spaces 2 to 5) after the later of two
+edges: the one that takes its header, and the one at which the
+``cand_last`` of the record ahead of it rises.
+
 5.7 Reset against transfers
 ---------------------------
 
@@ -532,9 +547,9 @@ the first cycle of the internal reset until a header can be accepted,
 A reset clears every frame slot, every pass in flight, ``ERRORS`` and any
 record being sent. A frame being received is lost without a count. A
 record cut by reset has no ``cand_last`` and must be dropped by the
-readout. A configuration write cut by reset leaves each memory word either
-unchanged or written whole. The correction table and the template
-memories keep their contents, and the weights of pass 0 are loaded again.
+readout. A configuration write cut by reset leaves each memory word as
+section 4 states. The correction table and the template memories keep
+their contents, and the weights of pass 0 are loaded again.
 
 After reset the receiver may present a word in the first cycle. It
 transfers in the first cycle with ``pix_busy`` low, and a word that is not

@@ -118,6 +118,8 @@ Kind   Packet         Words   Header fields
 3      read           1       bits 27-24: space, bits 15-0: word address
 ====== ============== ======= =================================================
 
+Header bits that the table does not name are ignored.
+
 A frame packet carries 242 pixel words after its header, in raster order.
 Word i (from 0) holds the pixels (2k, r) in bits 15-0 and (2k + 1, r) in
 bits 31-16, with r = i / 11 and k = i mod 11. Pixels are unsigned 16-bit
@@ -371,10 +373,10 @@ word 1 holds the read data, zero-extended to 64 bits.
 
 A write or read packet takes effect only while the engine is idle, which
 means that every committed frame has been scored and the last word of its
-record has left. After the header of such a packet is accepted,
-``pix_busy`` stays high until the engine is idle, so the packet takes
-effect between frames in stream order. A read's response leaves after the
-record of every frame ahead of it.
+record has left. After a write or read header that does not abort its
+packet is accepted, ``pix_busy`` stays high until the engine is idle, so
+the packet takes effect between frames in stream order. A read's
+response leaves after the record of every frame ahead of it.
 
 Every access to a template memory, read or write, restarts that
 partition's weight load (section 5.4). The engine starts no frame until ``LOAD_WAIT`` cycles
@@ -439,10 +441,13 @@ the template memories (section 5.4).
 
 With ``test_mode`` high the internal reset follows ``rst_n`` directly
 (section 11.2), so a low pulse on ``rst_n`` resets every register at once,
-even between two clock edges, and its end releases them at once. The
-block then stands as after a functional reset. Requests and frames in
-flight are dropped, a record being sent is cut, ``cand_data`` is 0 until
-the first record, and the next frame record carries sequence number 0.
+even between two clock edges, and its end releases them at once, unless
+the synchronizer still holds a reset, as after power-up before two rising
+edges with ``rst_n`` high. The internal reset then returns when
+``test_mode`` falls and ends at the second such edge. The block then
+stands as after a functional reset. Requests and frames in flight are
+dropped, a record being sent is cut, ``cand_data`` is 0 until the first
+record, and the next frame record carries sequence number 0.
 The template memories keep their contents, as in every reset.
 
 11 Modes and test
@@ -506,11 +511,11 @@ are.
 12.1 Latency and throughput
 ---------------------------
 
-Latency counts from the cycle in which a frame's last word transfers to
-the cycle of its record's ``cand_last``, with the engine idle. The engine
-starts a frame in the cycle after it is committed, so the correction
-pipeline adds nothing. The RTL's figures are given in the following
-table.
+Latency is counted in rising edges, from the edge that takes the frame's
+last word to the edge at which the readout takes ``cand_last``, with the
+engine idle. The engine starts a frame in the cycle after it is
+committed, so the correction pipeline adds nothing. The RTL's figures are
+given in the following table.
 
 ============================================= =================
 Step                                          Cycles
@@ -3211,7 +3216,7 @@ the mode taken at the release equals the pin.
 
 A reset in test mode (section 10) clears ``bist_mode`` at once, since
 ``test_mode`` and a low ``rst_n`` clear it asynchronously, and such a
-reset always ends in function. The mode reaches every unit and
+reset alone always ends in function. The mode reaches every unit and
 controller through a buffer tree with no register, as the reset does, so
 all of them leave reset in the same mode in the same cycle. With
 ``test_mode`` high the mode is ignored by the units, so scan shift and
