@@ -132,16 +132,16 @@ trg_top_lp,timed_endpoints,10207
 trg_top_lp,wire_length_um,1.78797e+06
 trg_top_sp,bench_frame_cycles,1106
 trg_top_sp,bench_latency_cycles,1088
-trg_top_sp,cell_area_um2,291451
-trg_top_sp,core_area_um2,4.47897e+06
-trg_top_sp,die_area_um2,4.55751e+06
+trg_top_sp,cell_area_um2,294009
+trg_top_sp,core_area_um2,4.48268e+06
+trg_top_sp,die_area_um2,4.56127e+06
 trg_top_sp,excepted_endpoints,4
 trg_top_sp,exceptions,7
-trg_top_sp,hold_slack_ns,0.096049
+trg_top_sp,hold_slack_ns,0.106231
 trg_top_sp,max_delays_ns,7
 trg_top_sp,period_ns,7
-trg_top_sp,power_mw,105.976
-trg_top_sp,setup_slack_ns,0.599431
-trg_top_sp,synth_cells,8668
-trg_top_sp,timed_endpoints,10578
-trg_top_sp,wire_length_um,1.70652e+06
+trg_top_sp,power_mw,105.912
+trg_top_sp,setup_slack_ns,0.540248
+trg_top_sp,synth_cells,8815
+trg_top_sp,timed_endpoints,10623
+trg_top_sp,wire_length_um,1.6851e+06

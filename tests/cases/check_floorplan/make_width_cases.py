@@ -80,7 +80,7 @@ def moved(name, x):
     return found.group(1) + f"{x} {found.group(5)}" + found.group(6) + "\n"
 
 
-def write(name, sites):
+def write(case, sites):
     """Each row's first partition stays, and the others follow it with
     channels of the given number of sites."""
     changes = {}
@@ -91,7 +91,7 @@ def write(name, sites):
             changes[components[name]["line"]] = moved(name, x)
     channel = sites * site / dbu
     note = f"channels of {sites} sites, {channel:.2f} um"
-    path = os.path.join(args.out, name)
+    path = os.path.join(args.out, case)
     with open(path, "w") as file:
         file.write(f"# Written by make_width_cases.py from {args.layout}: {note}\n")
         for number, line in enumerate(lines):
