@@ -2,7 +2,7 @@
 # views.mk : hand-off views of the block and its partition
 # ============================================================================
 
-VIEWS        := $(BUILD)/views$(if $(GRADE),_$(if $(filter _lp,$(GRADE)),2.3,$(if $(filter _folded,$(GRADE)),3.0,$(if $(filter _sp,$(GRADE)),3.1,$(if $(filter _bist,$(GRADE)),3.2,2.2)))))
+VIEWS        := $(BUILD)/views$(if $(GRADE),_$(if $(filter _lp,$(GRADE)),2.3,$(if $(filter _folded,$(GRADE)),3.0,$(if $(filter _sp,$(GRADE)),3.3,$(if $(filter _bist,$(GRADE)),3.2,2.2)))))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_LEVELS  := trg_top trg_part
