@@ -1296,6 +1296,25 @@ S4   Five hazard runs exceed the   medium   The hazards share one run. The the b
      kept.
 ==== ============================= ======== ============================== ==========================
 
+A fifth fault, S5, was found in the released derivative after the
+review. It is fixed in release 3.3, and it has the run below.
+
+==== ============================= ======== ============================== ==========================
+ID   Failing case                  Severity Fix                            Covered by
+==== ============================= ======== ============================== ==========================
+S5   Frames cut by the next header high     ``col_gen`` counts the columns the ``writer`` run's
+     free their slot, so the slot           that writes hold in one        frames cut while frames
+     rule does not bound the                scoring, and ``in_rx`` holds   are scored, held to both
+     writes into one scoring.               the input once 210 are held,   limits (1,297 and 1,268
+     Seven cut frames behind a              which bounds the latency at    cycles on the 3.3 RTL,
+     frame that finds the engine            1,298 and the interval at      1,499 and 1,469 on the 3.1
+     idle give it a latency of              1,269 cycles (22.4).           RTL), and the fault
+     1,499 cycles, and cut frames                                          ``budget_ignored``
+     behind four frames sent back
+     to back give intervals of
+     1,465 and 1,469 cycles.
+==== ============================= ======== ============================== ==========================
+
 13 Review of the memory built-in self-test
 ==========================================
 

@@ -830,39 +830,43 @@ four in the spine, and the partitions keep their released spares. Every
 row of the top lies within 560 um of a group (490.29 um at most, in the
 turn channel), and all 132 spare cells of the top are free.
 
-19 Release 3.1, the single-port derivative
-==========================================
+19 Releases 3.1 and 3.3, the single-port derivative
+===================================================
 
 Release 3.1 adds a smaller derivative of the power-recovered block,
-``trg_top_sp``, for a slot with less room. Its frame store keeps seven
-banks and three slots on single-port macros of half the two-port bank's
-area, and its outline is sized from the top's needs. Every word at every
-port equals that of release 2.3 for every input, and ``REVISION`` reads
-0x0201. Only the frame interval and the latency change. Its partition is
-``trg_part_lp`` as released, and only the top is laid out anew, with the
-input region narrowed and everything else in the order of 2.0. ``make
-views GRADE=_sp`` writes its hand-off views to ``build/views_3.1/``, with
-the same files and names as those of section 1.
+``trg_top_sp``, for a slot with less room, and release 3.3 bounds its
+frame interval and latency for every input and lays it out anew with
+channels of 29.76 um. Its frame store keeps seven banks and three slots
+on single-port macros of half the two-port bank's area, and its outline
+is sized from the top's needs. Every word at every port equals that of
+release 2.3 for every input, and ``REVISION`` reads 0x0201. Only the
+frame interval, the latency and the cycles of ``pix_busy`` change. Its
+partition is ``trg_part_lp`` as released, and only the top is laid out
+anew, with the input region narrowed and everything else in the order of
+2.0. ``make views GRADE=_sp`` writes its hand-off views to
+``build/views_3.3/``, with the same files and names as those of section
+1.
 
 The figures of this section come from the final layout of the working
-build, attempt A2 of the record "Single-port derivative: layouts of the
-top", and from its whole sign-off run (section 22).
+build of release 3.3, attempt B1 of the record "Single-port derivative:
+layout of release 3.3", and from its whole sign-off run (section 22).
 
 19.1 Outline and slot
 ---------------------
 
-The die is 4,073.28 x 1,118.88 um (4,557,512 um2), 429.60 um narrower
+The die is 4,076.64 x 1,118.88 um (4,561,271 um2), 426.24 um narrower
 than that of releases 2.0 to 2.3 at the same height. The input region is
-669.60 um wide, and the partitions stand in one row in orientation R0,
-each by the south-west corner of its outline, as listed below.
+674.40 um wide, and the partitions stand in one row in orientation R0,
+29.76 um apart, each by the south-west corner of its outline, as listed
+below.
 
 =========== ========= ======== ======
 Instance    x (um)    y (um)   Orient
 =========== ========= ======== ======
-``u_part0`` 677.28    98.28    R0
-``u_part1`` 1,470.72  98.28    R0
-``u_part2`` 2,264.16  98.28    R0
-``u_part3`` 3,057.60  98.28    R0
+``u_part0`` 682.08    98.28    R0
+``u_part1`` 1,475.04  98.28    R0
+``u_part2`` 2,268.00  98.28    R0
+``u_part3`` 3,060.96  98.28    R0
 =========== ========= ======== ======
 
 19.2 Pins
@@ -871,7 +875,7 @@ Instance    x (um)    y (um)   Orient
 The pins keep the sides, layers, shapes and order of section 2. The
 west pins stand where 2.0 has them, the east pins stand on the new east
 edge at the same heights, and the south pins move with the die's center
-line by 215.04 um, as listed below.
+line by 213.12 um, as listed below.
 
 =============== ====== ===== ====== ===== =====================
 Group           Dir    Edge  Layer  Pins  Position (um)
@@ -887,10 +891,10 @@ Group           Dir    Edge  Layer  Pins  Position (um)
 ``cand_last``   out    east  Metal3 1     y = 165.48
 ``cand_valid``  out    east  Metal3 1     y = 167.58
 ``scan_out``    out    east  Metal3 8     y = 171.36 to 194.88
-``test_mode``   in     south Metal2 1     x = 1,963.20
-``rst_n``       in     south Metal2 1     x = 1,968.00
-``clk``         in     south Metal2 1     x = 2,036.64
-``scan_en``     in     south Metal2 1     x = 2,114.40
+``test_mode``   in     south Metal2 1     x = 1,965.12
+``rst_n``       in     south Metal2 1     x = 1,969.92
+``clk``         in     south Metal2 1     x = 2,038.56
+``scan_en``     in     south Metal2 1     x = 2,116.32
 =============== ====== ===== ====== ===== =====================
 
 19.3 Supply
@@ -901,10 +905,11 @@ die edges, 10 um deep, as in section 3.1. The TopMetal2 ends on the west
 and east edges are those of section 3.1, 10 of each net on each edge at
 the same heights. The TopMetal1 ends stand every 75.6 um, 54 of each net
 on the south edge (``VDD`` from x = 17.68 um, ``VSS`` from x = 27.68 um)
-and 10 of each net on the north edge over the two regions. The chip
-must feed every TopMetal2 end on both edges, as in section 3.2. Sign-off
-read a static drop of 0.640% on ``VDD`` and 0.632% on ``VSS`` at the
-top, with each partition's drop of section 3.2 on top of it.
+and 10 of ``VDD`` and 11 of ``VSS`` on the north edge, where no
+partition covers the straps. The chip must feed every TopMetal2 end on
+both edges, as in section 3.2. Sign-off read a static drop of 0.644% on
+``VDD`` and 0.635% on ``VSS`` at the top, with each partition's drop of
+section 3.2 on top of it.
 
 19.4 What changes for the chip
 ------------------------------
@@ -914,41 +919,50 @@ port budgets of section 7.1 hold in nanoseconds. What changes is listed
 below.
 
 ========================= ============================== ==============================
-Item                      Releases 2.1 to 2.3            Release 3.1
+Item                      Releases 2.1 to 2.3            Release 3.3
 ========================= ============================== ==============================
-die and slot              4,502.88 x 1,118.88 um         4,073.28 x 1,118.88 um
-east pins                 x = 4,502.88 um                x = 4,073.28 um, same heights
-``clk``, reset and test   x = 2,178.24 to 2,329.44 um    x = 1,963.20 to 2,114.40 um
+die and slot              4,502.88 x 1,118.88 um         4,076.64 x 1,118.88 um
+east pins                 x = 4,502.88 um                x = 4,076.64 um, same heights
+``clk``, reset and test   x = 2,178.24 to 2,329.44 um    x = 1,965.12 to 2,116.32 um
 frame interval, workload  1,056 cycles                   1,106 cycles
-latency, engine idle      1,085 cycles                   1,088 cycles
-sustained interval        1,056 cycles                   at most 1,126 cycles
+frames back to back       1,056 cycles                   1,126 cycles
+frame interval, any input 1,056 cycles                   at most 1,269 cycles
+latency, engine idle      1,085 cycles                   1,088 cycles, no input behind
+                                                         the frame
+latency, any input        1,085 cycles                   at most 1,298 cycles
 ========================= ============================== ==============================
 
-A frame costs 70 write cycles of the frame store, taken from the
-scoring of the frame ahead of it, so back-to-back frames at the full
-input rate leave the block at most 1,126 cycles apart, within the
-specification's 1,450. ``pix_busy`` keeps the slot rule of release 2.3
-and may stay high longer, because each frame is scored later. No word
-at any port and no register differs, so software cannot tell a 3.1 part
+Each write of the frame store holds one column read of the frame being
+scored, and a frame costs 70 writes, so frames sent back to back at the
+full input rate leave the block 1,126 cycles apart. Frames cut by the
+next header write too but free their slot, so once the writes have held
+210 column reads of one frame, ``pix_busy`` holds the input until that
+frame's last column read, inside a packet too (interface section 2.2).
+Records therefore leave at most 1,269 cycles apart, and at most 1,298
+cycles after the last word of a frame that finds the engine idle, within
+the specification's 1,450 and 1,470. Without cut frames the budget is
+never reached, and ``pix_busy`` keeps the slot rule of release 2.3 but
+may stay high longer, because each frame is scored later. No word at any
+port and no register differs, so software cannot tell the derivative
 from a 2.3 part by anything but timing. The scan chains keep their
 order, but the top's segments are its own, so its test patterns must be
 generated from its netlist.
 
 The figures that the chip takes from the layout are listed below with
-the value of A2 and the run or check that measures each.
+the value of B1 and the run or check that measures each.
 
 =================================== ============================ ===========================================
-Figure                              A2                           Measured by
+Figure                              B1                           Measured by
 =================================== ============================ ===========================================
-tap spread at slow                  0.055 ns, every tap behind   the tap report
+tap spread at slow                  0.039 ns, every tap behind   the tap report
                                     three buffers
-skew over all flops and memory      0.348 ns                     the flat clock check
+skew over all flops and memory      0.286 ns                     the flat clock check
 clock pins, slow
-insertion delay, slow               2.112 ns                     the flat clock check
-setup at slow, hold at fast         +0.599 / +0.096 ns           sign-off
-flat setup at slow, hold at fast    +0.576 / +0.073 ns           the flat timing check
-workload power, typical             105.98 mW                    sign-off
-hold buffers                        543, 2.70% of cell area      the hold buffer report
+insertion delay, slow               2.105 ns                     the flat clock check
+setup at slow, hold at fast         +0.540 / +0.106 ns           sign-off
+flat setup at slow, hold at fast    +0.502 / +0.091 ns           the flat timing check
+workload power, typical             105.91 mW                    sign-off
+hold buffers                        559, 2.77% of cell area      the hold buffer report
 =================================== ============================ ===========================================
 
 20 Release 3.2, the memory self-test derivative
@@ -1076,6 +1090,12 @@ flow reads too. The room on the top's clock leaves is measured on the
 flow's own extraction of the routed top, and that on the partition's on
 sign-off's extraction of each corner.
 
+The plain channels between neighbouring partitions are 30.24 um, 63
+sites, in every top but the single-port one, against the
+specification's 30 um. Their layouts keep them, and the pending list
+holds the miss for each top. The single-port top's channels are 29.76
+um.
+
 22 Runs
 =======
 
@@ -1156,12 +1176,13 @@ rules beside it. Attempts A1 to A6 of the same record are not final, and
 A6 failed sign-off on one DRC marker.
 
 The figures of section 19 come from the final layout of the single-port
-top in the working build of release 3.1, attempt A2 of the record
-"Single-port derivative: layouts of the top" in the run table. They are
-read from its floorplan, its views (``make views GRADE=_sp``), the
-project's checks (``make checks GRADE=_sp``) and its whole sign-off run
-in the working build, SIGNOFF FAIL on its mutant check alone, which the
-pending list then holds as the command's fault.
+top in the working build of release 3.3, attempt B1 of the record
+"Single-port derivative: layout of release 3.3" in the run table. They
+are read from its floorplan, its final DEF, its views (``make views
+GRADE=_sp``), the project's checks (``make checks GRADE=_sp``) and its
+whole sign-off run in the working build, SIGNOFF OPEN on its mutant
+check alone, which the pending list holds as the command's fault. Its
+cycle figures come from the block bench's runs in that sign-off run.
 
 The figures of section 20 come from the final layout of the self-test
 top in the working build of release 3.2, attempt A6 of the record

@@ -28,22 +28,33 @@ The smaller derivative of release 3.1, ``trg_top_sp``, stores frames in
 single-port banks (specification section 22). Its ports, registers,
 rules and budgets are those of release 2.3, ``REVISION`` reads 0x0201,
 and every word at every port equals that of 2.3 for every input. Only
-the cycles differ, because scoring takes longer: records leave later,
-and a slot is freed later, so ``pix_busy`` keeps the rule of section
-2.2 but may stay high longer at a header boundary. The frame interval
-and latency are listed below, as the block bench measured them on the
-released layout's RTL and netlists.
+the cycles differ, because every write of the frame store holds one
+column read of the frame being scored. A record leaves one cycle after
+its 2.3 cycle for each write between its frame's engine start and its
+last column read, and a slot is freed later, so ``pix_busy`` may stay
+high longer at a header boundary. Once the writes have held 210 column
+reads of one frame, ``pix_busy`` also holds the input until that frame's
+last column read (section 2.2), which only frames cut by the next header
+while a frame is scored can reach. The frame interval and latency are
+listed below, as bounds for every input and as the block bench measured
+them on the RTL of release 3.3.
 
-============================== ============ ================== ==========
-Figure                         Release 2.3  ``trg_top_sp``     Limit
-============================== ============ ================== ==========
-frame interval, sustained      1,056        1,126              1,450
-frame interval, workload run   1,056        1,106              1,450
-latency, engine idle           1,085        1,088              1,470
-============================== ============ ================== ==========
+======================================= ============ ================== ==========
+Figure                                  Release 2.3  ``trg_top_sp``     Limit
+======================================= ============ ================== ==========
+frame interval, every input             1,056        at most 1,269      1,450
+frame interval, frames back to back     1,056        1,126              1,450
+at the full rate
+frame interval, workload run            1,056        1,106              1,450
+latency, engine idle, every input       1,085        at most 1,298      1,470
+latency, engine idle, no input until    1,085        1,088              1,470
+the record
+latency, engine idle, two frames at the 1,085        1,228              1,470
+full rate behind it
+======================================= ============ ================== ==========
 
 The frame interval is the time between the ``cand_last`` words of
-consecutive frame records while frames arrive back to back, and the
+consecutive frame records while the next frame is queued, and the
 latency is counted in rising edges, from the edge that takes the frame's
 last word to the edge at which the readout takes ``cand_last``.
 
@@ -120,6 +131,10 @@ It is high in the following cases and low otherwise.
 - At a header boundary while all three frame slots hold committed frames
   that have not been freed. It then falls 26 cycles before the
   ``cand_last`` of the oldest frame's record.
+- In ``trg_top_sp`` only, inside a packet too, from the second cycle
+  after the 210th column read of the frame being scored that the frame
+  store's writes have held, until the second cycle after that frame's
+  last column read (specification section 22.4).
 
 A frame packet is never held inside for lack of space, but a receiver
 must still obey the transfer rule at every word.

@@ -696,6 +696,7 @@ static IR drop                         3% per rail, 1.5% per level
 sustained frame interval               1,450 cycles
 latency, engine idle                   1,470 cycles
 utilization, routed                    54% partitions, 52% top regions
+plain channel between partitions       30 um
 ====================================== ==================================
 
 14 Floorplan
@@ -1255,7 +1256,12 @@ south spine     90.72 tall             configuration fence 56.3%
 =============== ====================== ==================================
 
 The partitions stand at x = 1,106.88, 1,900.32, 2,693.76 and 3,487.20 um
-and y = 98.28 um, all in orientation R0.
+and y = 98.28 um, all in orientation R0. The floorplan rounded the
+channel up to 63 sites of 0.48 um, so the channels of 30.24 um miss the
+specification's 30 um by 0.24 um. The tops laid out on this outline keep
+them, and the pending list holds the miss for each of them.
+The single-port top, laid out anew in release 3.3, has channels of 62
+sites, 29.76 um.
 
 Utilization is measured as in section 16.1, standard cells, spare cells
 included, and memories over the core area. The partition is held to 54%
@@ -2051,7 +2057,8 @@ core margins        7.68 west and east,       16 sites and 2 rows, as in 2.0
 west column         722.40                    need of the input and output
                                               fences
 partition           763.20 x 1,013.04         as released
-channel             30.24                     as the 4:1 top's channels
+channel             30.24                     as the 4:1 top's channels,
+                                              0.24 over the specification
 turn channel        40.32                     the turn's 98 nets north-south
                                               and their repeaters
 spine               90.72                     24 rows, as in section 16.2
@@ -2646,7 +2653,8 @@ change, within the specification's 1,450 and 1,470 cycles (section
 Level           Module       Sources, partition and bench
 =============== ============ ==============================================
 ``trg_top_sp``  ``trg_top``  the sources of ``trg_top_lp`` (section 18) with
-                             ``eco/release-3.1.patch`` applied, with
+                             ``eco/release-3.1.patch`` and
+                             ``eco/release-3.3.patch`` applied, with
                              ``trg_part_lp`` as released (its GDS, abstract
                              and Liberty from its own build, whose final DEF
                              keeps the 2.3 digest), tested by the block
@@ -2654,16 +2662,19 @@ Level           Module       Sources, partition and bench
                              (section 22.10)
 =============== ============ ==============================================
 
-The patch changes the frame store controller (``fs_ctrl``), gives
-``col_gen`` a wait input, and adds the single-port bank's wrapper
+The release 3.1 patch changes the frame store controller (``fs_ctrl``),
+gives ``col_gen`` a wait input, and adds the single-port bank's wrapper
 (``rtl/mem_bank_sp.sv``). Elsewhere it changes only what a report or a
-failing test gives the reason for. The sources of 2.0 and both released
+failing test gives the reason for. The release 3.3 patch adds the write
+budget of section 22.4 to ``col_gen`` and ``in_rx`` and the limit checks
+of section 22.10 to the bench. The sources of 2.0 and the earlier
 patches do not change. The clock, its modes and uncertainty, the derate,
 the 7.0 ns constraints and the top's port budgets are those of sections
 12.3 and 13. The partitions stand in one row in orientation R0, as in
 2.3, and keep the budget set of section 21.9, which holds in these
-placements too. Every released layout stays as it is, and the final DEFs
-of the eight released levels equal their release digests.
+placements too. The channels between them are 62 sites wide, 29.76 um.
+Every other released layout stays as it is, and its final DEF equals its
+release digest.
 
 22.1 Frame store on single-port banks
 -------------------------------------
@@ -2710,8 +2721,8 @@ u + 2   The seven banks write.
 u + 3   After the frame's last word only, bank 0 writes group 69.
 ======= ====================================================================
 
-``pix_busy`` keeps the slot rule of section 4.2 and is never raised for
-the writer.
+``pix_busy`` keeps the slot rule of section 4.2, and the writer raises it
+only through the write budget of section 22.4.
 
 A frame commits when ``in_rx`` takes its last word, and ``engine_idle``
 and the capture of the committed slot and frame number keep the timing
@@ -2755,8 +2766,14 @@ Case                            Behaviour
 =============================== ============================================
 frames back to back at the full Each group write holds one column of the
 rate while a frame is scored    scored frame, 70 for each frame that
-                                arrives. No input word waits, and
-                                ``pix_busy`` follows the slot rule alone.
+                                arrives. The slot rule admits at most two
+                                frames during one scoring, so no input
+                                word waits for the write budget.
+frames cut by the next header   Each group write of a cut frame holds a
+while a frame is scored         column too, and a cut frame frees its
+                                slot. Once the writes of one scoring have
+                                held 210 columns, ``pix_busy`` holds the
+                                input until that scoring's last column.
 write on a frame's last column  The last column is read in the next cycle,
                                 the slot is freed once, and the next frame
                                 starts one cycle later.
@@ -2810,28 +2827,53 @@ Assertion                    Condition
 22.4 Frame interval and latency
 -------------------------------
 
-A frame costs 70 write cycles (groups 0 to 69), and each holds one
-column of the frame being scored. When frames arrive back to back at the
-full rate, each scored frame is stretched by the writes of the next, so
-the sustained interval is at most 1,056 + 70 = 1,126 cycles. The
-planned and measured figures are given below beside those of 2.3.
+A frame costs 70 write cycles (groups 0 to 69). The column generator
+holds in every cycle in which the writer takes the banks, so a record
+leaves one cycle after its 2.3 cycle for each group write between its
+frame's engine start and its last column read. A frame that finds the
+engine idle and has no input behind it until its record leaves after
+1,088 cycles, because its own last groups hold three columns of its
+first pass. Frames that arrive during its scoring add their writes: two
+frames at the full rate, which fill the store, give 1,228 cycles. Frames
+sent back to back at the full rate leave 1,126 cycles apart, each
+scoring stretched by the 70 writes of the next frame.
+
+Frames cut by the next header free their slot, so the slot rule alone
+does not bound the writes into one scoring. ``col_gen`` therefore counts
+the columns held since the engine started the frame being scored, and
+once 210 are held, the writes of three frames, ``in_rx`` keeps
+``pix_busy`` high until that frame's last column read, inside a packet
+too. Up to six words taken before ``pix_busy`` rises are still on their
+way to the writer, and they complete at most two groups and the tail
+group. No scoring therefore holds more than 213 columns, which bounds the
+latency with the engine idle at 1,085 + 213 = 1,298 cycles and the frame
+interval at 1,056 + 213 = 1,269 cycles for every input. Committed frames
+alone hold at most 143 columns of one scoring before the store is full,
+so only cut frames reach the budget.
+
+The bounds and the figures that the bench measured on the RTL of
+release 3.3 are given below beside those of 2.3.
 
 ============================== ============ ============== ========== ==========
-Figure                         Release 2.3  Planned        Measured   Limit
+Figure                         Release 2.3  Bound          Measured   Limit
 ============================== ============ ============== ========== ==========
-frame interval, sustained      1,056        1,126 at most  1,126      1,450
-frame interval, workload run   1,056        about 1,106    1,106      1,450
-latency, engine idle           1,085        about 1,092    1,088      1,470
+frame interval, every input    1,056        1,269          1,268      1,450
+frame interval, back to back   1,056        \-             1,126      1,450
+frame interval, workload run   1,056        \-             1,106      1,450
+latency, engine idle, every    1,085        1,298          1,297      1,470
+input
+latency, engine idle, no input 1,085        \-             1,088      1,470
+behind the frame
 ============================== ============ ============== ========== ==========
 
 In the bench's workload run the first frames find the engine idle, and
-their writes hold no column, so its mean lies below the bound. The
-sustained figure is the spacing of the writer run's frames sent back to
-back at the full input rate. The latency grows because the frame's own
-last groups are written after the engine has started and hold columns of
-its first pass, three of them in the latency run. The bench measures the
-workload and latency figures as ``bench_frame_cycles`` and
-``bench_latency_cycles``, which the sign-off goals hold to the limits.
+their writes hold no column, so its mean lies below the back-to-back
+figure. The bench measures the workload and latency run figures as
+``bench_frame_cycles`` and ``bench_latency_cycles``, which the sign-off
+goals hold to the limits. The writer run measures the others and holds
+every whole frame's record to both limits (section 22.10): its frames
+cut while a frame is scored give the worst latency and interval, and the
+first of its four frames sent back to back the back-to-back interval.
 
 22.5 Single-port bank
 ---------------------
@@ -2926,22 +2968,24 @@ grows them by what the routed 2.3 top's fences grew over their
 synthesized cells (55% in the input fence, 85% in the output fence and
 80% in the configuration fence), adds the memories and divides by 52%.
 The writer added 638 cells and 121 registers to 2.3's top, about 12,800
-um2, where the first cut counted a few thousand. The outline as built
+um2, where the first cut counted a few thousand, and the write budget of
+release 3.3 about 2,800 um2 more. The outline as built in release 3.3
 follows, from the floorplan's log.
 
-=============================== ================== ======================
+=============================== ================== ========================
 Item                            First cut          As built
-=============================== ================== ======================
-input fence cells, grown (um2)  about 173,500      299,550 (193,265 x 1.55)
+=============================== ================== ========================
+input fence cells, grown (um2)  about 173,500      303,921 (196,078 x 1.55)
 input fence memories (um2)      246,378            246,378
-input region (um)               about 640          669.60
-die (um)                        about 4,044 x      4,073.28 x 1,118.88
+input region (um)               about 640          674.40
+channels (um)                   30.24              29.76, 62 sites
+die (um)                        about 4,044 x      4,076.64 x 1,118.88
                                 1,118.88
-die area (um2)                  about 4,525,000    4,557,512
-=============================== ================== ======================
+die area (um2)                  about 4,525,000    4,561,271
+=============================== ================== ========================
 
-The routed input fence holds 50.5% of its 845,677 um2 and the output
-fence 44.8% of its 376,800 um2. The die stays 42,488 um2 under the goal.
+The routed input fence holds 50.3% of its 850,932 um2 and the output
+fence 45.2% of its 376,757 um2. The die stays 38,729 um2 under the goal.
 
 Utilization targets are those of section 13: 54% within one point in
 the partitions as released, and at most one point above 52% in the input
@@ -2960,17 +3004,17 @@ columns. The planned places follow, with columns counted from the west.
 ================== ====== =============== ====== ===== ==================
 Memory             Column Place           Orient Pins  x (um)
 ================== ====== =============== ====== ===== ==================
-correction table   1      south           R90    east  39.01 to 157.79
-bank 0             1      north           R90    east  39.01 to 157.79
-banks 1 to 3       2      one south, two  R270   west  292.75 to 411.54
+correction table   1      south           R90    east  39.49 to 158.27
+bank 0             1      north           R90    east  39.49 to 158.27
+banks 1 to 3       2      one south, two  R270   west  295.39 to 414.18
                           north
-banks 4 to 6       3      one south, two  R90    east  423.54 to 542.32
+banks 4 to 6       3      one south, two  R90    east  426.18 to 544.96
                           north
 ================== ====== =============== ====== ===== ==================
 
 Columns 1 and 2 face each other across a logic channel, and columns 2
-and 3 stand back to back, 12 um apart. In the built region of 669.60 um
-the two channels are 134.97 um wide and the strip by the west pins 31.33
+and 3 stand back to back, 12 um apart. In the built region of 674.40 um
+the two channels are 137.13 um wide and the strip by the west pins 31.81
 um. The gap of column 1 runs from 544.80 to 664.80 um, and the bank on
 the spine in columns 2 and 3 ends below 341.08 um, with the two banks
 above from 619.72 um, so the band from 544.80 to 619.72 um is open from
@@ -3087,7 +3131,14 @@ runs must give every word of 2.3, the threshold and workload runs
 included. The hazards of section 22.3 share one new run of the block
 bench, ``writer``, its twelfth and the last that the sign-off command
 allows. Its cases are new files of the committed case generator, and no
-locked case file changes. The released partition's own bench replays
+locked case file changes. The release 3.3 patch adds to the writer run
+frames cut by the next header while frames are scored, and gives the
+bench two plusargs, the latency and interval limits, against which it
+holds every whole frame's record. A frame that finds every record ahead
+of it sent at its last word is held to the latency limit, and one taken
+while a record ahead is still unsent to the interval limit, counted from
+that record's ``cand_last``. A run that is given a limit and holds no
+record to it fails. The released partition's own bench replays
 passes without gaps, so it gets one new run, ``workload_sp``, which
 replays ``u_part0``'s inputs from ``trg_top_sp``'s workload run, gaps
 included, and checks them at the partition's ports against the model in
@@ -3123,9 +3174,13 @@ power, block              116 mW on the workload at      sign-off goal on ``powe
                           typical                        given in the record beside the
                                                          105.14 mW of ``trg_top_lp``
 frame interval, latency   1,450 and 1,470 cycles         sign-off goals on the bench
-                                                         figures
+                                                         figures, and the ``writer``
+                                                         run's limits on every whole
+                                                         frame
 writer                    the four assertions of         every bench run, and the
-                          section 22.3 quiet             ``writer`` run
+                          section 22.3 quiet, the        ``writer`` run with the
+                          write budget held              deliberate faults of the
+                                                         single-port check
 DRC, LVS                  clean, the kit's extra rules   sign-off, and the top's DRC run
                           included                       with the extra rules
 scan                      all eight chains shift         scan shift check
