@@ -14,15 +14,22 @@ repository, named ``v`` and the release number (``v2.5`` for release
 1 Releases
 ==========
 
-The block has had eleven releases. Each rebuilds from its own commit,
+The block has had twelve releases. Each rebuilds from its own commit,
 and the commits after each change only run records and documents, but
-for a make rule of the early sign-off run after 3.0 and the scratch
-files of the source copies after 3.1. The current release is described
-in the README.
+for a make rule of the early sign-off run after 3.0, the scratch files
+of the source copies after 3.1 and the reason of one pending row after
+3.2. The current release is described in the README.
 
 ======= ========= ============================================================
 Release Commit    Content
 ======= ========= ============================================================
+3.3     b8aefaf   the single-port derivative ``trg_top_sp`` with a write
+                  budget that bounds its frame interval at 1,269 cycles and
+                  its latency at 1,298 for every input, cut frames included,
+                  laid out anew with channels of 29.76 um, and every top's
+                  floorplan check holding the channels between partitions
+                  to 30 um, with the other tops' released 30.24 um as
+                  listed misses
 3.2     330253a   a memory self-test derivative, ``trg_top_bist``: March C-
                   with two backgrounds on all 13 memories, started through a
                   reset with ``bist_start`` high, in 2.3's outline on the
@@ -76,12 +83,23 @@ release 2.4 its partition ended in SIGNOFF OPEN too, on its own mutant
 check, and in release 2.4 its top passed the mutant check and was open on
 the level check, which read the partition's OPEN. Since release 2.5 both
 levels of the derivative end in SIGNOFF PASS. Every own check passes at
-each release but 3.2, whose flat timing check reads one port group of
-``u_part3`` 0.04 ns over its budget.
+each release but 3.2 and 3.3. At 3.2 the self-test top's flat timing
+check reads one port group of ``u_part3`` 0.04 ns over its budget. At 3.3
+that miss stands, and the floorplan check reads the channels between
+partitions of the six tops other than the single-port one at 30.24 um
+against 30 um, which the pending list holds as misses.
 
 ======================== ============================ =========================
 Item                     Closed                       Open
 ======================== ============================ =========================
+3.3, write budget        all that 3.2 closed, the     the older tops' mutants
+                         single-port top's latency    and the single-port top's
+                         and interval for every input (the command's fault);
+                         (its writer run holds every  the self-test top's flat
+                         whole frame to both limits), check of ``u_part3``'s
+                         its channels of 29.76 um     ``cfg_wdata``; the
+                                                      30.24 um channels of the
+                                                      six other tops; F3; F4
 3.2, memory self-test    all that 3.1 closed, every   the older tops' mutants
                          item of the self-test top's  (the command's fault);
                          sign-off (SIGNOFF PASS), its the flat check of
@@ -135,10 +153,10 @@ derivative               item of the single-port top  survivors each, the
 2.1                      all that 2.0 closed, the     mutants; F3, F4 (checked
                          change's frozen check and    at the middle cut, no
                          goals, four masks, the       overflow added), F9; the
-                         equivalence of the changed   review's R1 (a spare group
-                         netlist, spare report with   1,017 um from its flops)
-                         tie and tree loads (F6),     and the bench case of R3
-                         extra DRC rules on 2.0 and
+                         equivalence of the changed   review's R1 (a spare
+                         netlist, spare report with   group 1,017 um from its
+                         tie and tree loads (F6),     flops) and the bench case
+                         extra DRC rules on 2.0 and   of R3
                          2.1, the Liberty comparison
 2.0                      all that 1.0 closed, fences, mutants; the findings
                          scan pin bands, spares,      left open in the design
@@ -158,7 +176,106 @@ derivative               item of the single-port top  survivors each, the
                          utilization
 ======================== ============================ =========================
 
-3 Release 3.1
+3 Release 3.2
+=============
+
+Release 3.2 adds the memory self-test derivative, ``trg_top_bist``, on
+the released ``trg_part_lp``: March C- with two backgrounds on all 13
+memories of the power-recovered block in its 4:1 slot, started through a
+reset with ``bist_start`` high and reported on ``bist_done`` and
+``bist_fail`` (section 23 of the specification with review findings M1
+to M5, ``runs/2026-12-25-release-3.2.rst``). Its RTL is the patch
+``eco/release-3.2.patch`` over ``eco/release-2.1.patch`` and
+``eco/release-2.3.patch``.
+
+.. image:: ../runs/trg_top_3.2.png
+   :width: 600
+
+The routed self-test top, ``trg_top_bist``, from the clean build of
+release 3.2: the input region in the west with its eight memories on end
+and ``bist_in`` among them, the partitions ``u_part0`` to ``u_part3`` in
+a row above the spine, whose configuration fence holds ``cfg_ctrl`` and
+``bist_cfg``, and the output region with the result store and
+``bist_out`` in the east.
+
+The specification's targets and the results of every level of
+release 3.2 are given in the following table. Every figure
+comes from ``make signoff`` on a clean checkout of commit ``330253a``
+with an empty build folder (``runs/2026-12-25-release-3.2.rst``). Setup,
+hold, IR drop, mutants and the verdict are those of each level's sign-off
+run, with setup at the slow corner and hold at the fast corner. The flat
+timing across both levels, the tap spread of the H-tree, the skew and
+insertion delay over all flops and memory clock pins, and the hold
+buffers come from the project's own checks. A partition's flat and clock
+figures are measured with its top and stand in the top's row. The first
+row gives the limits, which are least values for the slacks and the
+caught mutants and greatest values for the rest. The IR drop limit of
+1.5% a level keeps the sum of both levels within the specification's 3%.
+
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+Level              Clock Setup  Hold   Flat   Flat   Tap    Skew  Insertion Hold    IR    Mutants  Verdict
+                   (ns)  (ns)   (ns)   setup  hold   spread (ns)  delay     buffers drop
+                                       (ns)   (ns)   (ps)         (ns)      (%)     (%)
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+limit                    0      0      0      0      100    0.6   5.1       10      1.5   26 of 30 PASS
+``trg_part``       7.0   +0.633 +0.109 \-     \-     \-     \-    \-        2.05    0.015 26 of 30 PASS
+``trg_top``        7.0   +0.582 +0.112 +0.554 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_top_21``     7.0   +0.363 +0.112 +0.255 +0.088 64     0.283 2.017     3.27    0.95  25 of 30 OPEN
+``trg_part_160``   6.25  +0.134 +0.108 \-     \-     \-     \-    \-        1.91    0.017 26 of 30 PASS
+``trg_top_160``    6.25  +0.132 +0.098 +0.110 +0.074 43     0.462 2.023     3.17    1.07  25 of 30 OPEN
+``trg_part_lp``    7.0   +0.350 +0.114 \-     \-     \-     \-    \-        2.18    0.015 27 of 30 PASS
+``trg_top_lp``     7.0   +0.641 +0.103 +0.602 +0.084 59     0.504 2.255     3.34    0.75  26 of 30 PASS
+``trg_top_folded`` 7.0   +0.559 +0.111 +0.533 +0.082 32     0.265 2.333     3.50    0.22  26 of 30 PASS
+``trg_top_sp``     7.0   +0.599 +0.096 +0.576 +0.073 55     0.348 2.112     2.70    0.64  25 of 30 OPEN
+``trg_top_bist``   7.0   +0.571 +0.101 +0.458 +0.082 82     0.344 2.192     3.81    0.75  26 of 30 PASS
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======== =======
+
+The bench of every top but the single-port one gave a frame interval of
+1,056 cycles and a latency of 1,085 cycles, against the specification's
+1,450 and 1,470. The derivative's goals, and the folded top's, are these
+two figures exactly. The single-port top gave 1,106 and 1,088 cycles,
+and 1,126 for frames sent back to back at the full input rate, since
+each frame's 70 writes of the frame store held a column each. DRC, LVS
+and antennas passed at every level, and the port budgets held in all
+four placements of every top but the self-test top. The derivative's
+partition was signed off against one budget set for its four placements
+in ``trg_top_lp`` and its four in ``trg_top_folded``, which leaves the
+fold's turn 0.65 ns of wire, so its setup slack read 0.350 ns where the
+released set gave 0.626 ns, and its bench has replayed the single-port
+top's workload at its ports since 3.1. The folded top took 105.38 mW on
+the bench's workload at the typical corner, against its goal of 116 mW
+and the 4:1 derivative's 105.14 mW. Its die was 2,334.72 x 2,131.92 um
+(4,977,436 um2, aspect 1.095) against 5,000,000 um2 and 0.9 to 1.1, and
+its fences stood at 51.2% and 46.5% against 52%. The single-port top
+took 105.98 mW, its die was 4,073.28 x 1,118.88 um (4,557,512 um2)
+against the goal of 4,600,000 um2, 9.5% below the 4:1 top's, and its
+fences stood at 50.5% and 44.8%. The kit's extra DRC rules passed on
+every top (862 rules, no marker).
+
+The self-test top ran its memory test in 5,130 cycles against the
+specification's 5,300. It took 105.95 mW on the workload, and 47.57 mW
+in BIST by the project's own power check, whose static drop read 0.887%
+against 1.5%. The fault check found every one of its 24 memory faults
+and passed the healthy memories.
+
+The block was not signed off at release 3.2. Release 3.2 is commit
+``330253a`` (tag ``v3.2``). From a clean checkout of it with an empty
+build folder, ``make signoff`` built all ten levels to GDS and through
+sign-off in 123 minutes. All ten final DEFs equaled those of their
+release builds (``make check-def-digests``), the nine released levels as
+before and the self-test top as in the working build. The 7.0 ns
+partition, the grade's partition, both levels of the derivative, the
+folded top and the self-test top ended in SIGNOFF PASS and passed their
+release runs. The three tops of 2.0, 2.1 and the grade and the
+single-port top ended in SIGNOFF OPEN, open only on the mutant check,
+which the pending list held as a fault of the sign-off command, once for
+each top (section 2). Every own check passed but the self-test top's
+flat timing check, which read ``u_part3``'s ``cfg_wdata`` at 2.04 ns
+against the partition's budget of 2.00 ns, so ``make signoff`` exited
+with 2 on that check alone. The pending list gave the six layouts that
+tried it.
+
+4 Release 3.1
 =============
 
 Release 3.1 adds the single-port derivative, ``trg_top_sp``: the 2.3
@@ -229,7 +346,7 @@ fences stand at 50.5% and 44.8%. The kit's extra DRC rules pass on every
 top (862 rules, no marker). The four tops that end in OPEN are open only
 on the mutant check (section 2).
 
-4 Release 3.0
+5 Release 3.0
 =============
 
 Release 3.0 adds the folded derivative, ``trg_top_folded``: the 2.3
@@ -294,7 +411,7 @@ stand at 51.2% and 46.5% against 52%, and the kit's extra DRC rules
 pass on it (862 rules, no marker). The three tops that end in OPEN are
 open only on the mutant check (section 2).
 
-5 Release 2.5
+6 Release 2.5
 =============
 
 Release 2.5 is a bench release too. Its layouts and hand-off views are
@@ -378,7 +495,7 @@ takes 129.24 mW and the 160 MHz grade 144.59 mW, for which the
 specification sets no goal. The three tops that end in OPEN are open
 only on the mutant check (section 2).
 
-6 Release 2.4
+7 Release 2.4
 =============
 
 Release 2.4 is a bench release. Its layouts and hand-off views are those
@@ -404,7 +521,7 @@ Level            2.3, all    2.4, all    2.4,        2.4 verdict
 ``trg_top_lp``   25 of 30    26 of 30    18 of 20    SIGNOFF OPEN, levels
 ================ =========== =========== =========== =============================
 
-7 Release 2.3
+8 Release 2.3
 =============
 
 Release 2.3 adds the power-recovered derivative, ``trg_part_lp`` and
@@ -465,7 +582,8 @@ outline, pins and blocks of 2.0    equal             0 differences at both   own
                                                      levels
 assertions of the patch            quiet, each fired 11 clean runs quiet,    own-lp
                                    by its fault      7 of 7 faults fire      check-assertions
-released DEFs, 2.1 and 2.2         equal             equal, five levels      own check-def-digests
+released DEFs, 2.1 and 2.2         equal             equal, five levels      own
+                                                                             check-def-digests
 DRC and LVS                        clean             clean at both levels    so-part-lp,
                                                                              so-top-lp
 kit's extra DRC rules, 862         no marker         0 markers on the 2.3    top-drc-extra
@@ -495,7 +613,7 @@ center. The top's smaller leaf buffers did not save power, because the
 trees behind its gates were filled with larger buffers to reach the
 partition's insertion delay, so the top's clock took 0.33 mW more.
 
-8 Release 2.2
+9 Release 2.2
 =============
 
 Release 2.2 adds the 160 MHz grade, ``trg_part_160`` and ``trg_top_160``,
@@ -525,7 +643,8 @@ skew, all flops and memory clocks  0.6 ns            0.462 ns                own
 insertion delay                    5.1 ns            2.023 ns                own-160 flat_clock
 room on every clock leaf           2 flops           2 at every corner,      own-160 clock_room
                                                      both levels
-hold buffers                       10% of cell area  1.91% part, 3.17% top   own-160 hold_buffers
+hold buffers                       10% of cell area  1.91% part, 3.17% top   own-160
+                                                                             hold_buffers
 static IR drop                     1.5% per level    0.017% part, 1.07% top  so-part-160,
                                                                              so-top-160
 power, workload at typical         -                 144.6 mW block,         so-top-160,
@@ -535,11 +654,13 @@ latency, engine idle               1,470 cycles      1,085 cycles (6.78 us)  ben
 utilization, partition             54%               54.6% with spares       own-160 utilization
 utilization, top fences            52%               47.5% input,            own-160 utilization
                                                      44.1% output
-spare cells                        about 1%          0.95% part, 0.93% top   own-160 spare_report
+spare cells                        about 1%          0.95% part, 0.93% top   own-160
+                                                                             spare_report
 scan chains                        differ by 1 flop  1,633 to 1,639 flops    own-160 scan_shift
 outline, pins and blocks of 2.0    equal             0 differences at both   own-160 check-pins
                                                      levels
-7.0 ns DEFs against release 2.1    equal             equal, three levels     own check-def-digests
+7.0 ns DEFs against release 2.1    equal             equal, three levels     own
+                                                                             check-def-digests
 DRC and LVS                        clean             clean at both levels    so-part-160,
                                                                              so-top-160
 ================================== ================= ======================= ===================
@@ -560,8 +681,8 @@ whose DEF the clean build of the 2.2 commit repeated: the same outline,
 partitions, memories and pins as 2.0, with the busy register of
 ``in_rx`` boxed by the pixel pins at the west edge.
 
-9 Release 2.1
-=============
+10 Release 2.1
+==============
 
 Release 2.1 is the 2.0 block with a change in metal on its top level
 (``REVISION`` and the frame record's sequence number), made with the 2.0
@@ -623,7 +744,7 @@ unit, to the output region, with only the 54 changed nets' wires drawn
 (Metal2 red, Metal3 green) over the spine and the output region, from
 the clean build of the 2.1 commit (``make eco-gds``).
 
-10 Release 2.0
+11 Release 2.0
 ==============
 
 The specification's targets and the measured results of release 2.0 are
@@ -703,7 +824,7 @@ The routed partition of release 2.0, with its template memory on end
 along the east edge and its pins on the west, east and south edges. Its
 sixteen spare groups stand on a 4 x 4 grid, too small to see here.
 
-11 Releases 1.0 and 1.1
+12 Releases 1.0 and 1.1
 =======================
 
 The release 1.0 and 1.1 figures stand in their records

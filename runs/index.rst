@@ -150,6 +150,11 @@ part  2026-12-25 3.2 clean, lp            +0.350  0     +0.114 0        0     36
 top   2026-12-25 3.2 clean, bist          +0.571  0     +0.101 0        0     303,302   ``2026-12-25-release-3.2.rst``
 top   2026-12-25 3.2 DRC, extra, bist     -       -     -      -        0     -         ``2026-12-25-release-3.2.rst``
 top   2026-12-25 3.2 release, bist        +0.571  0     +0.101 0        0     303,302   ``2026-12-25-release-3.2.rst``
+top   2026-12-25 sp: writer, 3.1 RTL      -       -     -      -        -     -         ``2026-12-25-sp-3.3.rst``
+top   2026-12-25 sp: writer, 3.3 RTL      -       -     -      -        -     -         ``2026-12-25-sp-3.3.rst``
+top   2026-12-25 sp: B1 final             +0.55   0     +0.10  0        0     -         ``2026-12-25-sp-3.3.rst``
+top   2026-12-25 sp: B1 sign-off          +0.540  0     +0.106 0        0     294,009   ``2026-12-25-sp-3.3.rst``
+top   2026-12-25 3.3 DRC, extra, sp       -       -     -      -        0     -         ``2026-12-25-release-3.3.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -186,6 +191,14 @@ release 3.1, which also rebuilt every released level with its figures as
 before, and the 3.1 release rows the release runs in that checkout. The
 DRC row is the single-port top's run of sign-off's DRC alone with the
 kit's extra rules, as in the same checkout on every other top.
+
+The sp writer rows are the writer run of the block bench with the
+specification's latency and interval limits, on the RTL of release 3.1
+(BENCH FAIL at 1,499 and 1,469 cycles) and of release 3.3 (BENCH PASS at
+1,297 and 1,268 cycles). B1 is the single-port top's layout of release
+3.3, and its sign-off row its whole sign-off run, SIGNOFF OPEN on the
+mutant check alone. The 3.3 DRC row is that top's run of sign-off's DRC
+alone with the kit's extra rules, in the working build.
 
 The bist A3 to A5 and A7 setup figures are the change stage's own
 slack, with the partition inputs held 0.75 ns within their budgets. The
