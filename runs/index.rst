@@ -155,6 +155,7 @@ top   2026-12-25 sp: writer, 3.3 RTL      -       -     -      -        -     - 
 top   2026-12-25 sp: B1 final             +0.55   0     +0.10  0        0     -         ``2026-12-25-sp-3.3.rst``
 top   2026-12-25 sp: B1 sign-off          +0.540  0     +0.106 0        0     294,009   ``2026-12-25-sp-3.3.rst``
 top   2026-12-25 3.3 DRC, extra, sp       -       -     -      -        0     -         ``2026-12-25-release-3.3.rst``
+top   2026-12-25 3.3 clean, sp            +0.540  0     +0.106 0        0     294,009   ``2026-12-25-release-3.3.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -198,7 +199,10 @@ specification's latency and interval limits, on the RTL of release 3.1
 1,297 and 1,268 cycles). B1 is the single-port top's layout of release
 3.3, and its sign-off row its whole sign-off run, SIGNOFF OPEN on the
 mutant check alone. The 3.3 DRC row is that top's run of sign-off's DRC
-alone with the kit's extra rules, in the working build.
+alone with the kit's extra rules, in the working build. The 3.3 clean row
+is the single-port top's whole sign-off run in the clean build of
+release 3.3, which also rebuilt every other released level with its
+figures as before.
 
 The bist A3 to A5 and A7 setup figures are the change stage's own
 slack, with the partition inputs held 0.75 ns within their budgets. The
