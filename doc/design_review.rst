@@ -1307,7 +1307,7 @@ S5   Frames cut by the next header high     ``col_gen`` counts the columns the `
      rule does not bound the                scoring, and ``in_rx`` holds   are scored, held to both
      writes into one scoring.               the input once 210 are held,   limits (1,297 and 1,268
      Seven cut frames behind a              which bounds the latency at    cycles on the 3.3 RTL,
-     frame that finds the engine            1,298 and the interval at      1,499 and 1,469 on the 3.1
+     frame that finds the engine            1,299 and the interval at      1,499 and 1,469 on the 3.1
      idle give it a latency of              1,269 cycles (22.4).           RTL), and the fault
      1,499 cycles, and cut frames                                          ``budget_ignored``
      behind four frames sent back

@@ -926,10 +926,10 @@ east pins                 x = 4,502.88 um                x = 4,076.64 um, same h
 ``clk``, reset and test   x = 2,178.24 to 2,329.44 um    x = 1,965.12 to 2,116.32 um
 frame interval, workload  1,056 cycles                   1,106 cycles
 frames back to back       1,056 cycles                   1,126 cycles
-frame interval, any input 1,056 cycles                   at most 1,269 cycles
+frame interval, queued    1,056 cycles                   at most 1,269 cycles
 latency, engine idle      1,085 cycles                   1,088 cycles, no input behind
                                                          the frame
-latency, any input        1,085 cycles                   at most 1,298 cycles
+latency, any input        1,085 cycles                   at most 1,299 cycles
 ========================= ============================== ==============================
 
 Each write of the frame store holds one column read of the frame being
@@ -938,9 +938,12 @@ full input rate leave the block 1,126 cycles apart. Frames cut by the
 next header write too but free their slot, so once the writes have held
 210 column reads of one frame, ``pix_busy`` holds the input until that
 frame's last column read, inside a packet too (interface section 2.2).
-Records therefore leave at most 1,269 cycles apart, and at most 1,298
-cycles after the last word of a frame that finds the engine idle, within
-the specification's 1,450 and 1,470. Without cut frames the budget is
+A record therefore leaves at most 1,269 cycles after the record ahead
+when its frame was queued, that is, committed before the last column
+read of the frame ahead (interface section 1). It leaves at most 1,299
+cycles after its frame's last word when the frame finds the engine idle
+or is committed at that read or later. Both are within the
+specification's 1,450 and 1,470. Without cut frames the budget is
 never reached, and ``pix_busy`` keeps the slot rule of release 2.3 but
 may stay high longer, because each frame is scored later. No word at any
 port and no register differs, so software cannot tell the derivative

@@ -42,11 +42,11 @@ them on the RTL of release 3.3.
 ======================================= ============ ================== ==========
 Figure                                  Release 2.3  ``trg_top_sp``     Limit
 ======================================= ============ ================== ==========
-frame interval, every input             1,056        at most 1,269      1,450
+frame interval, queued, every input     1,056        at most 1,269      1,450
 frame interval, frames back to back     1,056        1,126              1,450
 at the full rate
 frame interval, workload run            1,056        1,106              1,450
-latency, engine idle, every input       1,085        at most 1,298      1,470
+latency, engine idle, every input       1,085        at most 1,299      1,470
 latency, engine idle, no input until    1,085        1,088              1,470
 the record
 latency, engine idle, two frames at the 1,085        1,228              1,470
@@ -54,9 +54,13 @@ full rate behind it
 ======================================= ============ ================== ==========
 
 The frame interval is the time between the ``cand_last`` words of
-consecutive frame records while the next frame is queued, and the
-latency is counted in rising edges, from the edge that takes the frame's
-last word to the edge at which the readout takes ``cand_last``.
+consecutive frame records while the next frame is queued, that is,
+committed before the last column read of the frame ahead, which comes 28
+cycles before that frame's ``cand_last``. A frame committed at that read
+or later starts as a frame that finds the engine idle, and its record
+leaves at most 1,299 cycles after its own last word. The latency is
+counted in rising edges, from the edge that takes the frame's last word
+to the edge at which the readout takes ``cand_last``.
 
 The memory self-test derivative of release 3.2, ``trg_top_bist``, adds
 three test pins (section 2.5 and specification section 23). With

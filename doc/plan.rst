@@ -2845,11 +2845,19 @@ once 210 are held, the writes of three frames, ``in_rx`` keeps
 ``pix_busy`` high until that frame's last column read, inside a packet
 too. Up to six words taken before ``pix_busy`` rises are still on their
 way to the writer, and they complete at most two groups and the tail
-group. No scoring therefore holds more than 213 columns, which bounds the
-latency with the engine idle at 1,085 + 213 = 1,298 cycles and the frame
-interval at 1,056 + 213 = 1,269 cycles for every input. Committed frames
-alone hold at most 143 columns of one scoring before the store is full,
-so only cut frames reach the budget.
+group. No scoring therefore holds more than 213 columns. A frame that
+finds the engine idle starts in the cycle after its commit, or one cycle
+later when the write of a group that one of its last words completed
+falls in that cycle (section 22.2). Its latency is therefore at most
+1,085 + 1 + 213 = 1,299 cycles for every input. A queued frame, one
+committed before the last column read of the frame ahead, starts with
+that read, which bounds the frame interval at 1,056 + 213 = 1,269 cycles
+for every input. A frame committed at that read or later, in the 28
+cycles before the ``cand_last`` ahead, starts as with the engine idle.
+Its record leaves at most 1,299 cycles after its own last word, and
+therefore at most 1,299 cycles after that ``cand_last``. Committed
+frames alone hold at most 143 columns of one scoring before the store
+is full, so only cut frames reach the budget.
 
 The bounds and the figures that the bench measured on the RTL of
 release 3.3 are given below beside those of 2.3.
@@ -2857,10 +2865,10 @@ release 3.3 are given below beside those of 2.3.
 ============================== ============ ============== ========== ==========
 Figure                         Release 2.3  Bound          Measured   Limit
 ============================== ============ ============== ========== ==========
-frame interval, every input    1,056        1,269          1,268      1,450
+frame interval, queued frame   1,056        1,269          1,268      1,450
 frame interval, back to back   1,056        \-             1,126      1,450
 frame interval, workload run   1,056        \-             1,106      1,450
-latency, engine idle, every    1,085        1,298          1,297      1,470
+latency, engine idle, every    1,085        1,299          1,297      1,470
 input
 latency, engine idle, no input 1,085        \-             1,088      1,470
 behind the frame
@@ -3137,7 +3145,10 @@ bench two plusargs, the latency and interval limits, against which it
 holds every whole frame's record. A frame that finds every record ahead
 of it sent at its last word is held to the latency limit, and one taken
 while a record ahead is still unsent to the interval limit, counted from
-that record's ``cand_last``. A run that is given a limit and holds no
+that record's ``cand_last``. The latter include frames committed in the
+28 cycles between the last column read of the frame ahead and its
+``cand_last``, which are not queued in the sense of section 22.4 and
+whose bound is 1,299 cycles. A run that is given a limit and holds no
 record to it fails. The released partition's own bench replays
 passes without gaps, so it gets one new run, ``workload_sp``, which
 replays ``u_part0``'s inputs from ``trg_top_sp``'s workload run, gaps

@@ -25,7 +25,7 @@ Release Commit    Content
 ======= ========= ============================================================
 3.3     b8aefaf   the single-port derivative ``trg_top_sp`` with a write
                   budget that bounds its frame interval at 1,269 cycles and
-                  its latency at 1,298 for every input, cut frames included,
+                  its latency at 1,299 for every input, cut frames included,
                   laid out anew with channels of 29.76 um, and every top's
                   floorplan check holding the channels between partitions
                   to 30 um, with the other tops' released 30.24 um as
