@@ -156,6 +156,7 @@ top   2026-12-25 sp: B1 final             +0.55   0     +0.10  0        0     - 
 top   2026-12-25 sp: B1 sign-off          +0.540  0     +0.106 0        0     294,009   ``2026-12-25-sp-3.3.rst``
 top   2026-12-25 3.3 DRC, extra, sp       -       -     -      -        0     -         ``2026-12-25-release-3.3.rst``
 top   2026-12-25 3.3 clean, sp            +0.540  0     +0.106 0        0     294,009   ``2026-12-25-release-3.3.rst``
+top   2026-12-26 sp: bound probe, 3.3 RTL -       -     -      -        -     -         ``2026-12-26-sp-bounds.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -203,6 +204,11 @@ alone with the kit's extra rules, in the working build. The 3.3 clean row
 is the single-port top's whole sign-off run in the clean build of
 release 3.3, which also rebuilt every other released level with its
 figures as before.
+
+The sp bound probe is the writer run with the inputs of the record in
+place of its case, on the RTL of release 3.3, which gave a latency of
+1,299 cycles with the engine idle and found which frames the interval
+bound covers.
 
 The bist A3 to A5 and A7 setup figures are the change stage's own
 slack, with the partition inputs held 0.75 ns within their budgets. The
