@@ -120,6 +120,159 @@ proc narrow_stripes_beside_straps {layer_name strap_width space run} {
 narrow_stripes_beside_straps TopMetal2 6.0 5.0 50.0
 
 # ----------------------------------------------------------------------------
+# Added strap pairs
+# ----------------------------------------------------------------------------
+
+# Where the memories cut the TopMetal1 straps short of the last TopMetal2
+# pair, the grid builder joins the cut ends with a TopMetal2 line of each
+# net that runs part of the die's length, at the layer's minimum space of
+# 2 um. A line wider than 5 um that runs more than 50 um along a line of
+# the other net needs 5 um (TM2.bR), which the technology LEF leaves out.
+# Such a line is moved away from the other, down if the lower one can go
+# and up otherwise, by what the space lacks, with its vias. A move must
+# keep each via on a TopMetal1 strap of its net, keep the space to every
+# other line, and stay inside the die; where neither line can move, the
+# stage fails. The straps that run the die's full length never move.
+proc supply_lines {layer} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+                lappend lines [list $net $swire $wire]
+            }
+        }
+    }
+    return $lines
+}
+
+# The space between two horizontal lines and the length that they run side
+# by side, in database units
+proc line_gap {a b} {
+    list [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}] \
+         [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+}
+
+# The vias of net that stand on wire from below
+proc vias_under {net wire layer} {
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach via [$swire getWires] {
+            if {![$via isVia]} continue
+            set master [$via getBlockVia]
+            if {$master eq "NULL" || [$master getTopLayer] ne $layer} continue
+            if {[$via xMin] >= [$wire xMin] && [$via xMax] <= [$wire xMax] &&
+                [$via yMin] >= [$wire yMin] && [$via yMax] <= [$wire yMax]} {
+                lappend vias $via
+            }
+        }
+    }
+    return $vias
+}
+
+# Whether wire can move by dy: inside the die, every via still on a
+# TopMetal1 shape of its net, and the space kept to every other line
+proc line_can_move {line dy lines layer below wide space run} {
+    lassign $line net swire wire
+    set die [[ord::get_db_block] getDieArea]
+    set y0 [expr {[$wire yMin] + $dy}]
+    set y1 [expr {[$wire yMax] + $dy}]
+    if {$y0 < [$die yMin] || $y1 > [$die yMax]} { return 0 }
+    foreach via [vias_under $net $wire $layer] {
+        set held 0
+        foreach swire_below [$net getSWires] {
+            foreach strap [$swire_below getWires] {
+                if {[$strap isVia] || [$strap getTechLayer] ne $below} continue
+                if {[$strap xMin] <= [$via xMin] && [$strap xMax] >= [$via xMax] &&
+                    [$strap yMin] <= [$via yMin] + $dy && [$strap yMax] >= [$via yMax] + $dy} {
+                    set held 1
+                    break
+                }
+            }
+            if {$held} break
+        }
+        if {!$held} { return 0 }
+    }
+    set min_space [$layer getSpacing]
+    foreach other $lines {
+        lassign $other other_net other_swire other_wire
+        if {$other_wire eq $wire || $other_net eq $net} continue
+        set gap [expr {max($y0 - [$other_wire yMax], [$other_wire yMin] - $y1)}]
+        set overlap [expr {min([$wire xMax], [$other_wire xMax]) - max([$wire xMin], [$other_wire xMin])}]
+        if {$overlap <= 0} continue
+        set is_wide [expr {[$wire getDY] > $wide || min([$other_wire getDX], [$other_wire getDY]) > $wide}]
+        if {$gap < $min_space || ($is_wide && $overlap > $run && $gap < $space)} { return 0 }
+    }
+    return 1
+}
+
+proc move_line {line dy layer} {
+    lassign $line net swire wire
+    foreach via [vias_under $net $wire $layer] {
+        lassign [$via getViaXY] x y
+        set master [$via getBlockVia]
+        set type [$via getWireShapeType]
+        set via_swire [$via getSWire]
+        odb::dbSBox_destroy $via
+        odb::dbSBox_create $via_swire $master $x [expr {$y + $dy}] $type
+    }
+    set box [list [$wire xMin] [expr {[$wire yMin] + $dy}] [$wire xMax] [expr {[$wire yMax] + $dy}]]
+    set type [$wire getWireShapeType]
+    odb::dbSBox_destroy $wire
+    odb::dbSBox_create $swire $layer {*}$box $type
+}
+
+proc respace_added_pairs {layer_name below_name wide space run} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set layer [$tech findLayer $layer_name]
+    set below [$tech findLayer $below_name]
+    set die   [$block getDieArea]
+    set wide  [ord::microns_to_dbu $wide]
+    set space [ord::microns_to_dbu $space]
+    set run   [ord::microns_to_dbu $run]
+    for {set round 0} {$round < 100} {incr round} {
+        set lines [supply_lines $layer]
+        set pair {}
+        foreach a $lines {
+            foreach b $lines {
+                set wire_a [lindex $a 2]
+                set wire_b [lindex $b 2]
+                if {[lindex $a 0] eq [lindex $b 0] || [$wire_a yMax] > [$wire_b yMin]} continue
+                if {[$wire_a getDX] < [$wire_a getDY] || [$wire_b getDX] < [$wire_b getDY]} continue
+                if {[$wire_a getDY] <= $wide && [$wire_b getDY] <= $wide} continue
+                lassign [line_gap $wire_a $wire_b] gap overlap
+                if {$overlap > $run && $gap < $space} { set pair [list $a $b $gap]; break }
+            }
+            if {$pair ne ""} break
+        }
+        if {$pair eq ""} return
+        lassign $pair lower upper gap
+        set shift [expr {$space - $gap}]
+        set moved 0
+        foreach {line dy} [list $lower [expr {-$shift}] $upper $shift] {
+            set wire [lindex $line 2]
+            if {[$wire xMin] == [$die xMin] && [$wire xMax] == [$die xMax]} continue
+            if {[line_can_move $line $dy $lines $layer $below $wide $space $run]} {
+                puts [format "pdn: %s %s line at y %.2f um moved by %+.2f um" [[lindex $line 0] getName] $layer_name \
+                    [ord::dbu_to_microns [expr {([$wire yMin] + [$wire yMax]) / 2}]] [ord::dbu_to_microns $dy]]
+                move_line $line $dy $layer
+                set moved 1
+                break
+            }
+        }
+        if {!$moved} {
+            error [format "pdn: %s lines at y %.2f and %.2f um are %.2f um apart and neither can move" $layer_name \
+                [ord::dbu_to_microns [[lindex $lower 2] yMax]] [ord::dbu_to_microns [[lindex $upper 2] yMin]] \
+                [ord::dbu_to_microns $gap]]
+        }
+    }
+    error "pdn: $layer_name lines still too close after 100 moves"
+}
+respace_added_pairs TopMetal2 TopMetal1 5.0 5.0 50.0
+
+# ----------------------------------------------------------------------------
 # Supply pins at the strap ends
 # ----------------------------------------------------------------------------
 
