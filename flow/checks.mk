@@ -201,6 +201,19 @@ check-flat-clock: $(FLAT_INPUTS)
 	grep "clock:\|^note" $(CHECKS)/flat/clock.log
 
 # ----------------------------------------------------------------------------
+# Space beside wide TopMetal2 lines
+# ----------------------------------------------------------------------------
+
+# The kit's rule TM2.bR on the top's GDS, partitions included, which
+# sign-off's DRC does not hold where both lines are wide
+.PHONY: check-wide-space
+check-wide-space:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/wide_space.py --gds $(TOP)/trg_top.gds --top trg_top > $(CHECKS)/wide_space.log 2>&1 \
+	  || (cat $(CHECKS)/wide_space.log; exit 1)
+	tail -1 $(CHECKS)/wide_space.log
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -240,6 +253,14 @@ checks-bad-ci: $(TOP)/3_3_place.odb check-floorplan-widths-bad
 	  CHECK_OUT=$(CHECKS)/bad/clock_room/spare.txt \
 	  $(call layout,scripts/clock_room.tcl,$(CHECKS)/bad/clock_room/spare.log)
 	grep "^PASS" $(CHECKS)/bad/clock_room/spare.txt
+	$(PYTHON_EXE) tests/cases/wide_space/make_cases.py --out $(CHECKS)/bad/wide_space
+	if $(PYTHON_EXE) scripts/wide_space.py --gds $(CHECKS)/bad/wide_space/bad.gds --top trg_top \
+	  > $(CHECKS)/bad/wide_space/bad.log 2>&1; then echo "wide_space passed lines too close"; exit 1; fi
+	grep "^FAIL" $(CHECKS)/bad/wide_space/bad.log
+	test $$(grep -c "^FAIL wide_space: [0-9.]* um at" $(CHECKS)/bad/wide_space/bad.log) -eq 3
+	$(PYTHON_EXE) scripts/wide_space.py --gds $(CHECKS)/bad/wide_space/good.gds --top trg_top \
+	  > $(CHECKS)/bad/wide_space/good.log 2>&1 || (cat $(CHECKS)/bad/wide_space/good.log; exit 1)
+	tail -1 $(CHECKS)/bad/wide_space/good.log
 
 checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths top-check-cut-bad check-def-digests-bad check-pins-bad $(CELL_MODELS) $(FLAT_INPUTS)
 	tclsh scripts/scan_shift.tcl tests/cases/scan_shift/bad_top.v $(CHECKS)/bad/chains.f
@@ -273,7 +294,7 @@ checks-bad: checks-bad-ci check-liberty-bad top-check-output-paths top-check-cut
 # and the flat sessions belong in the sign-off run. make checks runs every
 # check on what is built and fails if any fails.
 CHECKS_SIGNOFF := check-scan check-flat-timing check-flat-clock check-reset-timing check-liberty top-equiv \
-                  check-output-paths
+                  check-output-paths check-wide-space
 
 .PHONY: check-output-paths
 check-output-paths: $(TOP)/reports/output_paths.txt

@@ -198,6 +198,14 @@ eco-check-floorplan:
 	  $(call layout,scripts/check_floorplan.tcl,$(ECO_CHECKS)/floorplan.log)
 	tail -n1 $(ECO_CHECKS)/floorplan.log
 
+# The kit's rule TM2.bR on the changed top's GDS
+.PHONY: eco-check-wide-space
+eco-check-wide-space:
+	mkdir -p $(ECO_CHECKS)
+	$(PYTHON_EXE) scripts/wide_space.py --gds $(ECO)/trg_top.gds --top trg_top > $(ECO_CHECKS)/wide_space.log 2>&1 \
+	  || (cat $(ECO_CHECKS)/wide_space.log; exit 1)
+	tail -1 $(ECO_CHECKS)/wide_space.log
+
 # The four-state reset run on the patched RTL
 eco-check-reset: $(ECO_SRC)/applied
 	mkdir -p $(ECO_CHECKS)/reset_xcheck
@@ -286,7 +294,8 @@ eco-check-masks:
 
 # Every check runs before the verdict.
 ECO_CHECK_LIST := eco-check-reset eco-check-floorplan eco-check-scan eco-check-flat-timing eco-check-flat-clock \
-                  eco-check-reset-timing eco-check-targets eco-check-cut eco-check-masks eco-check-liberty eco-equiv
+                  eco-check-reset-timing eco-check-targets eco-check-cut eco-check-masks eco-check-liberty eco-equiv \
+                  eco-check-wide-space
 
 eco-checks:
 	@mkdir -p $(ECO_CHECKS)
