@@ -5,7 +5,7 @@
 source flow/trg_top/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir 5_3_eco {slow fast} $srams $sdc $part_libs
+load_stage $build_dir 5_4_straps {slow fast} $srams $sdc $part_libs
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -292,7 +292,7 @@ TOP_FINAL_THREADS := 8
 
 $(TOP)/synth/trg_top.v $(TOP)/1_floorplan.odb $(TOP)/2_pdn.odb $(TOP)/reports/hops.txt \
 $(TOP)/3_1_global.odb $(TOP)/3_2_timing.odb $(TOP)/3_3_place.odb \
-$(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: THREADS := $(TOP_THREADS)
+$(TOP)/4_clock.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb $(TOP)/5_4_straps.odb: THREADS := $(TOP_THREADS)
 $(TOP)/6_final.odb: THREADS := $(TOP_FINAL_THREADS)
 
 # The single-port top takes the 4:1 top's tree, which finds its taps on
@@ -318,7 +318,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/trg_top/eco.tcl flow/common/edge_d
 	$(call layout,flow/trg_top/eco.tcl,$(TOP)/logs/5_3_eco.log)
 	grep -E "^eco:" $(TOP)/logs/5_3_eco.log
 
-$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/trg_top/finish.tcl
+# The supply line pairs that the grid builder laid closer than TM2.bR
+# allows, moved apart on the routed database
+$(TOP)/5_4_straps.odb: $(TOP)/5_3_eco.odb flow/trg_top/straps.tcl flow/common/supply_pairs.tcl
+	$(call layout,flow/trg_top/straps.tcl,$(TOP)/logs/5_4_straps.log)
+	grep "^strap spacing:" $(TOP)/logs/5_4_straps.log
+
+$(TOP)/6_final.odb: $(TOP)/5_4_straps.odb flow/trg_top/finish.tcl
 	$(call layout,flow/trg_top/finish.tcl,$(TOP)/logs/6_final.log)
 	grep -E "^(worst|tns|Design area)" $(TOP)/logs/6_final.log
 
