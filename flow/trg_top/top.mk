@@ -343,6 +343,17 @@ $(TOP)/6_final.png: $(TOP)/6_final.odb flow/common/picture.tcl
 	  PICTURE_SRAMS="$(TOP_SRAMS)" PICTURE_LEFS=$(TOP_PART_LEF) \
 	  openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/6_final.picture.log 2>&1
 
+# The top metals of the routed top over the supply line pair that the
+# straps stage moves on the 4:1 outline, for the run records
+STRAP_PICTURE_AREA ?= 440 1075 600 1115
+
+.PHONY: top-straps-picture
+top-straps-picture: $(TOP)/6_final.straps.png
+$(TOP)/6_final.straps.png: $(TOP)/6_final.odb flow/common/strap_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/6_final.def PICTURE=$@ PICTURE_AREA="$(STRAP_PICTURE_AREA)" \
+	  PICTURE_WIDTH=960 PICTURE_SRAMS="$(TOP_SRAMS)" PICTURE_LEFS=$(TOP_PART_LEF) \
+	  openroad -no_splash -exit flow/common/strap_picture.tcl > $(TOP)/logs/6_final.straps.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Own targets: taps, hold buffers, utilization
 # ----------------------------------------------------------------------------
