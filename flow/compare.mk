@@ -10,15 +10,17 @@ RELEASE_TOP  := $(BUILD)/trg_top
 RELEASE_ECO  := $(BUILD)/trg_top_21
 
 # ----------------------------------------------------------------------------
-# Released levels against the builds of releases 2.1 to 3.3
+# Released levels against the builds of releases 2.1 to 3.4
 # ----------------------------------------------------------------------------
 
 # Paths are under DEF_ROOT, so that the check can read another folder. The
-# 7.0 ns levels are held to release 2.1, the 160 MHz grade to release 2.2,
-# the derivative to release 2.3, its folded top to release 3.0, its
-# self-test top to release 3.2 and its single-port top to release 3.3,
-# whose new layout replaces that of 3.1. A release joins the comparison
-# once its digests are recorded.
+# 7.0 ns partition is held to release 2.1, the 160 MHz grade's partition
+# to release 2.2, the derivative's partition to release 2.3, its folded
+# top to release 3.0 and its single-port top to release 3.3. The tops of
+# 2.0, 2.1, the grade, the derivative and the self-test are held to
+# release 3.4, whose grid moves one TopMetal2 line of theirs. A release
+# joins the comparison once its digests are recorded; the digest files
+# of 3.1 and 3.2 are kept, though no level is held to them any longer.
 DEF_DIGESTS_2.1 ?= tests/cases/def_compare/release-2.1.sha256
 DEF_DIGESTS_2.2 ?= tests/cases/def_compare/release-2.2.sha256
 DEF_DIGESTS_2.3 ?= tests/cases/def_compare/release-2.3.sha256
@@ -26,14 +28,17 @@ DEF_DIGESTS_3.0 ?= tests/cases/def_compare/release-3.0.sha256
 DEF_DIGESTS_3.1 ?= tests/cases/def_compare/release-3.1.sha256
 DEF_DIGESTS_3.2 ?= tests/cases/def_compare/release-3.2.sha256
 DEF_DIGESTS_3.3 ?= tests/cases/def_compare/release-3.3.sha256
-DEF_RELEASES    := 2.1 2.2 2.3 3.0 3.2 $(if $(wildcard $(DEF_DIGESTS_3.3)),3.3)
-DEF_FILES_2.1   := trg_part/6_final.def trg_top/6_final.def trg_top_21/7_final.def
-DEF_FILES_2.2   := trg_part_160/6_final.def trg_top_160/6_final.def
-DEF_FILES_2.3   := trg_part_lp/6_final.def trg_top_lp/6_final.def
+DEF_DIGESTS_3.4 ?= tests/cases/def_compare/release-3.4.sha256
+DEF_RELEASES    := 2.1 2.2 2.3 3.0 3.3 3.4
+DEF_FILES_2.1   := trg_part/6_final.def
+DEF_FILES_2.2   := trg_part_160/6_final.def
+DEF_FILES_2.3   := trg_part_lp/6_final.def
 DEF_FILES_3.0   := trg_top_folded/6_final.def
 DEF_FILES_3.1   := trg_top_sp/6_final.def
 DEF_FILES_3.2   := trg_top_bist/6_final.def
 DEF_FILES_3.3   := trg_top_sp/6_final.def
+DEF_FILES_3.4   := trg_top/6_final.def trg_top_21/7_final.def trg_top_160/6_final.def trg_top_lp/6_final.def \
+                   trg_top_bist/6_final.def
 DEF_ROOT        ?= $(BUILD)
 
 # make def-digests DIGEST_RELEASE=2.2 DIGEST_BUILD="which build"; never
