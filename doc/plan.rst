@@ -863,6 +863,27 @@ top's supply pins are the ends of its straps at the die edges, TopMetal2
 on the west and east edges and TopMetal1 on the north and south edges of
 the regions, and IR drop is analyzed with the feed there.
 
+Where the memories cut the regions' TopMetal1 straps short of the
+northmost TopMetal2 pair, the grid builder joins the cut ends with a
+TopMetal2 line of each net that runs part of the die's length, at the
+layer's minimum space of 2 um. The kit asks 5 um beside a TopMetal2 line
+wider than 5 um where the two run side by side for more than 50 um
+(TM2.bR), and the technology LEF leaves that rule out. A change stage on
+the routed database therefore moves one line of such a pair away from
+the other, with its vias, by what the 5 um lacks: the lower line down if
+it can go, else the upper line up. A line may move only where each of
+its vias stays inside a TopMetal1 strap of its net, it keeps 5 um to
+every other supply line and signal shape that runs more than 50 um
+beside it and 2 um to all others, and it stays inside the die; where
+neither line can move, the stage fails. The straps that run the die's
+full length never move, and placement and signal routing are those of
+the stages before. On the 4:1 outline the builder draws a ``VDD`` line at
+y = 1,095 to 1,101 um and a ``VSS`` line at y = 1,103 to 1,109 um, both
+6.0 um wide and 988 um long, over the input region's memories, and the
+stage moves the ``VDD`` line down by 3.00 um, to y = 1,092 to 1,098 um.
+The project's wide-line space check holds every top's routed GDS to the
+rule.
+
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. The partition may drop 1.5% from its TopMetal1
 pins to its cells and memory, and the top 1.5% from its pins to its own
@@ -2367,7 +2388,7 @@ south edge, whose pin is 8.19 um deep.
 The grid builder can close a memory's straps with a TopMetal2 stripe
 narrower than a strap. Such a stripe breaks the kit's rule TM2.bR if it
 runs along a strap of the other net for more than 50 um at less than
-5 um, since the strap is wider than 2.5 um. The grid script therefore
+5 um, since the strap is wider than 5 um. The grid script therefore
 takes out, after the grid is built, every TopMetal2 stripe narrower than
 6.0 um that runs along a strap of the other net in that way, and the
 grid check then shows that every shape still reaches its straps. On the
