@@ -133,12 +133,12 @@ The static drops that sign-off measured are listed below.
 Drop                                    VDD      VSS      Run
 ======================================= ======== ======== ===========
 partition, from its pins to its cells   0.0145%  0.0146%  so-part
-top, from its pins to all that it feeds 0.9545%  0.9323%  so-top
-block                                   0.9690%  0.9469%
-left to the chip, to the block's pins   2.0310%  2.0531%
+top, from its pins to all that it feeds 0.9543%  0.9323%  so-top-3.4
+block                                   0.9688%  0.9469%
+left to the chip, to the block's pins   2.0312%  2.0531%
 ======================================= ======== ======== ===========
 
-The chip may therefore drop at most 2.0310% of 1.2 V, 24.37 mV, from its
+The chip may therefore drop at most 2.0312% of 1.2 V, 24.37 mV, from its
 supply to the block's VDD pins, and 2.0531%, 24.64 mV, to its VSS pins.
 The specification allots each level of the block 1.5%, which would leave
 the chip nothing if both levels used their whole share, so the chip's
@@ -1099,6 +1099,13 @@ specification's 30 um. Their layouts keep them, and the pending list
 holds the miss for each top. The single-port top's channels are 29.76
 um.
 
+The kit's DRC deck does not flag two TopMetal2 lines that are both wider
+than 5 um and closer than 5 um over more than 50 um (TM2.bR), since its
+separation check counts a facing edge of the same line as shielding. The
+project's wide-line space check holds every top's GDS to that rule. A
+chip-level run of the kit's deck has the same blind spot where the
+chip's TopMetal2 meets the block's strap ends.
+
 22 Runs
 =======
 
@@ -1109,10 +1116,16 @@ sign-off, wrote the views of both releases and ran the project's checks
 on both tops. Its record is "Release 2.1 from a clean checkout" in the
 run table. The 2.0 figures of sections 2 to 12 are those of that run's
 2.0 layouts, which equal the release run of 2.0 (commit ``694524b``). The
-short names used above stand for its parts, as listed below. The one
-exception is the driving cell's share of the arcs in section 10, which
+short names used above stand for its parts, as listed below. The
+exceptions are the driving cell's share of the arcs in section 10, which
 was measured in the earlier run recorded as "Hand-off views of the
-routed block" and was not measured again.
+routed block" and was not measured again, and the top's drop in section
+3.2, which comes from the 2.0 top's whole sign-off run in the release
+run of 3.4 (so-top-3.4). Release 3.4 moves one ``VDD`` line of
+TopMetal2 of the 2.0 and 2.1 tops 3 um south, at y = 1,092 to 1,098 um
+over the input region, and keeps the rest of their layouts; their
+sign-off slacks, cell area and power read as in 2.1, and the top's drop
+on ``VDD`` reads 0.9543% where 2.1's run read 0.9545%.
 
 =========== ======================================================================
 Run         Part of the release run
@@ -1121,6 +1134,8 @@ so-part     the partition's whole sign-off run, SIGNOFF PASS
 so-top      the 2.0 top's whole sign-off run, with the partition's views and
             extraction, SIGNOFF OPEN on its mutant check
 so-21       the 2.1 top's whole sign-off run, with its frozen check and goals,
+            SIGNOFF OPEN on its mutant check
+so-top-3.4  the 2.0 top's whole sign-off run in the release run of 3.4,
             SIGNOFF OPEN on its mutant check
 taps        the H-tree tap report of the top's flow
 targets     the spare and clock room reports of both levels' flows

@@ -14,7 +14,7 @@ repository, named ``v`` and the release number (``v2.5`` for release
 1 Releases
 ==========
 
-The block has had twelve releases. Each rebuilds from its own commit,
+The block has had thirteen releases. Each rebuilds from its own commit,
 and the commits after each change only run records and documents, but
 for a make rule of the early sign-off run after 3.0, the scratch files
 of the source copies after 3.1 and the reason of one pending row after
@@ -23,6 +23,11 @@ of the source copies after 3.1 and the reason of one pending row after
 ======= ========= ============================================================
 Release Commit    Content
 ======= ========= ============================================================
+3.4     62ff5bc   one TopMetal2 supply line of the tops of 2.0, 2.1, the
+                  grade, the derivative and the self-test moved 3 um from
+                  a line of the other net, to the kit's 5 um beside a wide
+                  line (TM2.bR), with their placement and signal routing
+                  kept, and a check of that rule on every top's GDS
 3.3     b8aefaf   the single-port derivative ``trg_top_sp`` with a write
                   budget that bounds its frame interval at 1,269 cycles and
                   its latency at 1,299 for every input, cut frames included,
@@ -83,15 +88,24 @@ release 2.4 its partition ended in SIGNOFF OPEN too, on its own mutant
 check, and in release 2.4 its top passed the mutant check and was open on
 the level check, which read the partition's OPEN. Since release 2.5 both
 levels of the derivative end in SIGNOFF PASS. Every own check passes at
-each release but 3.2 and 3.3. At 3.2 the self-test top's flat timing
-check reads one port group of ``u_part3`` 0.04 ns over its budget. At 3.3
-that miss stands, and the floorplan check reads the channels between
-partitions of the six tops other than the single-port one at 30.24 um
-against 30 um, which the pending list holds as misses.
+each release but 3.2, 3.3 and 3.4. At 3.2 the self-test top's flat
+timing check reads one port group of ``u_part3`` 0.04 ns over its
+budget. At 3.3 and 3.4 that miss stands, and the floorplan check reads
+the channels between partitions of the six tops other than the
+single-port one at 30.24 um against 30 um, which the pending list holds
+as misses.
 
 ======================== ============================ =========================
 Item                     Closed                       Open
 ======================== ============================ =========================
+3.4, wide-line space     all that 3.3 closed, TM2.bR  the older tops' mutants
+                         on the five tops that broke  and the single-port top's
+                         it (the wide-line space      (the command's fault);
+                         check passes on every top)   the self-test top's flat
+                                                      check of ``u_part3``'s
+                                                      ``cfg_wdata``; the
+                                                      30.24 um channels of the
+                                                      six other tops; F3; F4
 3.3, write budget        all that 3.2 closed, the     the older tops' mutants
                          single-port top's latency    and the single-port top's
                          and interval for every input (the command's fault);
@@ -176,7 +190,100 @@ derivative               item of the single-port top  survivors each, the
                          utilization
 ======================== ============================ =========================
 
-3 Release 3.2
+3 Release 3.3
+=============
+
+Release 3.3 gives the single-port derivative, ``trg_top_sp``, a write
+budget that bounds its frame interval and latency for every input,
+frames cut by the next header included: the input is held once one
+scoring has lost 210 columns to frame store writes (section 22 of the
+specification with review finding S5, ``runs/2026-12-25-release-3.3.rst``).
+Its RTL is the patch ``eco/release-3.3.patch`` over the patches of 2.1,
+2.3 and 3.1, and its top is laid out anew, 4,076.64 x 1,118.88 um, with
+channels of 29.76 um between its partitions.
+
+.. image:: ../runs/trg_top_3.3.png
+   :width: 600
+
+The routed single-port top, ``trg_top_sp``, from the working build of
+release 3.3, whose final DEF the clean build repeated: the input region
+in the west with the correction table and the seven single-port banks on
+end in three columns, the partitions ``u_part0`` to ``u_part3`` in a row
+above the spine, 29.76 um apart, and the output region with the result
+store in the east.
+
+The specification's targets and the results of every level of
+release 3.3 are given in the following table. Every figure
+comes from ``make signoff`` on a clean checkout of commit ``b8aefaf``
+with an empty build folder (``runs/2026-12-25-release-3.3.rst``). Setup,
+hold, IR drop, mutants and the verdict are those of each level's sign-off
+run, with setup at the slow corner and hold at the fast corner. The flat
+timing across both levels, the tap spread of the H-tree, the skew and
+insertion delay over all flops and memory clock pins, the hold buffers
+and the channels between partitions come from the project's own checks.
+A partition's flat and clock figures are measured with its top and
+stand in the top's row. The first row gives the limits, which are least
+values for the slacks and the caught mutants and greatest values for the
+rest. The IR drop limit of 1.5% a level keeps the sum of both levels
+within the specification's 3%.
+
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======= ======== =======
+Level              Clock Setup  Hold   Flat   Flat   Tap    Skew  Insertion Hold    IR    Channel Mutants  Verdict
+                   (ns)  (ns)   (ns)   setup  hold   spread (ns)  delay     buffers drop  (um)
+                                       (ns)   (ns)   (ps)         (ns)      (%)     (%)
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======= ======== =======
+limit                    0      0      0      0      100    0.6   5.1       10      1.5   30      26 of 30 PASS
+``trg_part``       7.0   +0.633 +0.109 \-     \-     \-     \-    \-        2.05    0.015 \-      26 of 30 PASS
+``trg_top``        7.0   +0.582 +0.112 +0.554 +0.088 64     0.283 2.017     3.27    0.95  30.24   25 of 30 OPEN
+``trg_top_21``     7.0   +0.363 +0.112 +0.255 +0.088 64     0.283 2.017     3.27    0.95  30.24   25 of 30 OPEN
+``trg_part_160``   6.25  +0.134 +0.108 \-     \-     \-     \-    \-        1.91    0.017 \-      26 of 30 PASS
+``trg_top_160``    6.25  +0.132 +0.098 +0.110 +0.074 43     0.462 2.023     3.17    1.07  30.24   25 of 30 OPEN
+``trg_part_lp``    7.0   +0.350 +0.114 \-     \-     \-     \-    \-        2.18    0.015 \-      27 of 30 PASS
+``trg_top_lp``     7.0   +0.641 +0.103 +0.602 +0.084 59     0.504 2.255     3.34    0.75  30.24   26 of 30 PASS
+``trg_top_folded`` 7.0   +0.559 +0.111 +0.533 +0.082 32     0.265 2.333     3.50    0.22  30.24   26 of 30 PASS
+``trg_top_sp``     7.0   +0.540 +0.106 +0.502 +0.091 39     0.286 2.105     2.77    0.64  29.76   25 of 30 OPEN
+``trg_top_bist``   7.0   +0.571 +0.101 +0.458 +0.082 82     0.344 2.192     3.81    0.75  30.24   26 of 30 PASS
+================== ===== ====== ====== ====== ====== ====== ===== ========= ======= ===== ======= ======== =======
+
+The bench of every top but the single-port one gave a frame interval
+of 1,056 cycles and a latency of 1,085 cycles, against the
+specification's 1,450 and 1,470. The single-port top gave 1,106 cycles
+on the workload and 1,088 for a frame with no input behind it, 1,126
+for frames sent back to back at the full input rate, and its writer run
+read 1,268 and 1,297 with frames cut by the next header; its bounds for
+any input are 1,269 cycles between records while the next frame is
+queued and 1,299 after the last word of a frame that finds the engine
+idle (the 1,298 given at the release was one cycle short). DRC, LVS and
+antennas passed at every level by sign-off, and the port budgets held
+in all four placements of every top but the self-test top. The
+single-port top took 105.91 mW, its die was 4,076.64 x 1,118.88 um
+(4,561,271 um2) against the goal of 4,600,000 um2, and its fences stood
+at 50.3% and 45.2%. The channels between partitions were 30.24 um in
+every top but the single-port one, against the specification's 30 um,
+which the pending list held as misses. The kit's extra DRC rules passed
+on every top (862 rules, no marker). The tops of 2.0, 2.1, the grade,
+the derivative and the self-test nonetheless broke the kit's rule
+TM2.bR once each, at (514.08, 1102.00): two TopMetal2 supply lines 6 um
+wide and 2 um apart over 988 um, which neither sign-off's DRC nor the
+extra rules flag. Release 3.4 moves one of them.
+
+The block was not signed off at release 3.3. Release 3.3 is commit
+``b8aefaf`` (tag ``v3.3``). From a clean checkout of it with an empty
+build folder, ``make signoff`` built all ten levels to GDS and through
+sign-off in 120 minutes. All ten final DEFs equaled those of their
+release builds (``make check-def-digests``), the nine released levels
+as before and the single-port top as in the working build of 3.3. The
+7.0 ns partition, the grade's partition, both levels of the derivative,
+the folded top and the self-test top ended in SIGNOFF PASS and passed
+their release runs. The three tops of 2.0, 2.1 and the grade and the
+single-port top ended in SIGNOFF OPEN, open only on the mutant check,
+which the pending list held as a fault of the sign-off command, once
+for each top (section 2). Every own check passed but the self-test
+top's flat timing check, which read ``u_part3``'s ``cfg_wdata`` at 2.04
+ns against the partition's budget of 2.00 ns, and the floorplan check's
+channel widths on the six tops, which the pending list named.
+
+4 Release 3.2
 =============
 
 Release 3.2 adds the memory self-test derivative, ``trg_top_bist``, on
@@ -275,7 +382,7 @@ against the partition's budget of 2.00 ns, so ``make signoff`` exited
 with 2 on that check alone. The pending list gave the six layouts that
 tried it.
 
-4 Release 3.1
+5 Release 3.1
 =============
 
 Release 3.1 adds the single-port derivative, ``trg_top_sp``: the 2.3
@@ -346,7 +453,7 @@ fences stand at 50.5% and 44.8%. The kit's extra DRC rules pass on every
 top (862 rules, no marker). The four tops that end in OPEN are open only
 on the mutant check (section 2).
 
-5 Release 3.0
+6 Release 3.0
 =============
 
 Release 3.0 adds the folded derivative, ``trg_top_folded``: the 2.3
@@ -411,7 +518,7 @@ stand at 51.2% and 46.5% against 52%, and the kit's extra DRC rules
 pass on it (862 rules, no marker). The three tops that end in OPEN are
 open only on the mutant check (section 2).
 
-6 Release 2.5
+7 Release 2.5
 =============
 
 Release 2.5 is a bench release too. Its layouts and hand-off views are
@@ -495,7 +602,7 @@ takes 129.24 mW and the 160 MHz grade 144.59 mW, for which the
 specification sets no goal. The three tops that end in OPEN are open
 only on the mutant check (section 2).
 
-7 Release 2.4
+8 Release 2.4
 =============
 
 Release 2.4 is a bench release. Its layouts and hand-off views are those
@@ -521,7 +628,7 @@ Level            2.3, all    2.4, all    2.4,        2.4 verdict
 ``trg_top_lp``   25 of 30    26 of 30    18 of 20    SIGNOFF OPEN, levels
 ================ =========== =========== =========== =============================
 
-8 Release 2.3
+9 Release 2.3
 =============
 
 Release 2.3 adds the power-recovered derivative, ``trg_part_lp`` and
@@ -613,8 +720,8 @@ center. The top's smaller leaf buffers did not save power, because the
 trees behind its gates were filled with larger buffers to reach the
 partition's insertion delay, so the top's clock took 0.33 mW more.
 
-9 Release 2.2
-=============
+10 Release 2.2
+==============
 
 Release 2.2 adds the 160 MHz grade, ``trg_part_160`` and ``trg_top_160``,
 laid out anew at 6.25 ns with the function of release 2.1 in the 2.0
@@ -681,7 +788,7 @@ whose DEF the clean build of the 2.2 commit repeated: the same outline,
 partitions, memories and pins as 2.0, with the busy register of
 ``in_rx`` boxed by the pixel pins at the west edge.
 
-10 Release 2.1
+11 Release 2.1
 ==============
 
 Release 2.1 is the 2.0 block with a change in metal on its top level
@@ -744,7 +851,7 @@ unit, to the output region, with only the 54 changed nets' wires drawn
 (Metal2 red, Metal3 green) over the spine and the output region, from
 the clean build of the 2.1 commit (``make eco-gds``).
 
-11 Release 2.0
+12 Release 2.0
 ==============
 
 The specification's targets and the measured results of release 2.0 are
@@ -824,7 +931,7 @@ The routed partition of release 2.0, with its template memory on end
 along the east edge and its pins on the west, east and south edges. Its
 sixteen spare groups stand on a 4 x 4 grid, too small to see here.
 
-12 Releases 1.0 and 1.1
+13 Releases 1.0 and 1.1
 =======================
 
 The release 1.0 and 1.1 figures stand in their records
