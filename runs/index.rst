@@ -157,6 +157,14 @@ top   2026-12-25 sp: B1 sign-off          +0.540  0     +0.106 0        0     29
 top   2026-12-25 3.3 DRC, extra, sp       -       -     -      -        0     -         ``2026-12-25-release-3.3.rst``
 top   2026-12-25 3.3 clean, sp            +0.540  0     +0.106 0        0     294,009   ``2026-12-25-release-3.3.rst``
 top   2026-12-26 sp: bound probe, 3.3 RTL -       -     -      -        -     -         ``2026-12-26-sp-bounds.rst``
+top   2026-12-26 3.3 wide space, 2.0      -       -     -      -        1     -         ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 A1 grid move, place  -       -     -      -        -     -         ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 sign-off, 2.0        +0.582  0     +0.112 0        0     286,782   ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 sign-off, 2.1        +0.363  0     +0.112 0        0     286,782   ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 sign-off, 160        +0.132  0     +0.098 0        0     280,582   ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 sign-off, lp         +0.641  0     +0.103 0        0     284,585   ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 sign-off, bist       +0.571  0     +0.101 0        0     303,302   ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 DRC, extra, 5 tops   -       -     -      -        0     -         ``2026-12-26-release-3.4.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -217,3 +225,12 @@ slack, with the partition inputs held 0.75 ns within their budgets. The
 and the 3.2 release row the self-test top's release run in that
 checkout. The DRC row is the self-test top's run of sign-off's DRC alone
 with the kit's extra rules, in the working build.
+
+The 3.3 wide space row is the wide-line space check on the released 4:1
+top, rebuilt from the tag of 3.3, with its one place of TM2.bR in the
+DRC column. A1 moved the supply line at the grid stage, which changed
+the global placement, and was taken out. The 3.4 sign-off rows are the
+whole sign-off runs of the five changed tops in the working build of
+release 3.4, whose change stage moves that line on the routed database,
+and the DRC row their runs of sign-off's DRC alone with the kit's extra
+rules.
