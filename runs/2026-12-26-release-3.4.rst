@@ -52,8 +52,8 @@ The grid then passed the check and the kit's TopMetal1, TopVia2 and
 TopMetal2 tables, but the global placement that followed differed from
 the released one (16,880 lines of ``diff`` output on its DEF, 57,572 on
 the detailed placement's), so every later stage and figure of the five
-tops would have changed for one TopMetal2 line. The change was reverted
-before any routing.
+tops would have changed for one TopMetal2 line. The change was reverted,
+and its build was stopped in the timing change stage.
 
 3 The change stage
 ==================
@@ -78,8 +78,7 @@ the folded or single-port top::
 
 On the released routed 4:1 top no signal shape on TopMetal2 lies north
 of y = 1,060 um and west of x = 1,100 um, so none stands near the line.
-On the
-4:1 top the placed, routed and changed DEFs (``3_3_place``,
+On the 4:1 top the placed, routed and changed DEFs (``3_3_place``,
 ``5_2_route``, ``5_3_eco``) equal those of the released build but for
 their comment lines, and the final DEF differs from the released one in
 58 lines of ``diff`` output: the ``VDD`` line and its 17 via arrays,
@@ -113,8 +112,8 @@ the stage thread counts of the make files. The verdicts::
     SIGNOFF PASS trg_top_bist: 31 passed; not applicable: frozen, rebuilt, faults
 
 The four tops that end in OPEN are open only on their ``tool:`` mutant
-rows. Each level's setup, hold, cell area and power equal the release
-3.3 figures of the README. Of the 146 figures of the run table
+rows. Each level's setup, hold and IR drop equal the release 3.3
+figures of the README. Of the 146 figures of the run table
 (``runs/signoff.csv``), 143 equal this build's; the other three are
 ``trg_top_160``'s cell area, wire length and power, which the table
 holds from an earlier run and which the record check accepts within its
@@ -148,9 +147,9 @@ Top                Run (s)      Markers
 layouts. Every check passed but the self-test top's flat timing check,
 which read ``u_part3``'s ``cfg_wdata`` at 2.04 ns against 2.00 ns as in
 release 3.3, and ``make GRADE=_bist views`` stopped on the same figures
-in its budget table. The 4:1 top's ``check-def-digests`` and the
-refusals that read it failed at first, because the 3.4 digest file was
-not yet written, and passed once it was. The flat timing, tap spread,
+in its budget table. ``make checks`` without a grade failed at first on
+``check-def-digests`` and on the refusals that read it, because the 3.4
+digest file was not yet written, and passed in full once it was. The flat timing, tap spread,
 skew, insertion delay and hold buffer figures of the five changed tops
 equal those of release 3.3 in the README, and the self-test top's BIST
 power check read 47.57 mW and a static drop of 0.887%, as released.
@@ -163,8 +162,9 @@ wide-line spaces of Metal1 to Metal5 (M1.e, M1.f, Mn.e, Mn.f) in the
 same form, so two wide lines of those layers that face each other would
 go unflagged as well. Those rules stand in the technology LEF's spacing
 tables, which the router keeps on signal wires, but no own check holds
-them on the grid's shapes, and no layout was searched for such a pair. Only the 4:1 top's final DEF was compared with its
-released build line by line; for the grade, the derivative and the
+them on the grid's shapes, and no layout was searched for such a pair.
+Only the 4:1 top's final DEF was compared with its released build line
+by line; for the grade, the derivative and the
 self-test the stages before the new one run on unchanged scripts, and
 their setup, hold, area and power read as released. The self-test
 top's flat timing miss, the channels of 30.24 um and the mutant rows of
