@@ -1121,11 +1121,10 @@ exceptions are the driving cell's share of the arcs in section 10, which
 was measured in the earlier run recorded as "Hand-off views of the
 routed block" and was not measured again, and the top's drop in section
 3.2, which comes from the 2.0 top's whole sign-off run in the release
-run of 3.4 (so-top-3.4). Release 3.4 moves one ``VDD`` line of
-TopMetal2 of the 2.0 and 2.1 tops 3 um south, at y = 1,092 to 1,098 um
-over the input region, and keeps the rest of their layouts; their
-sign-off slacks, cell area and power read as in 2.1, and the top's drop
-on ``VDD`` reads 0.9543% where 2.1's run read 0.9545%.
+run of 3.4 (so-top-3.4). The layouts of 3.4 differ from those of 2.1
+in one ``VDD`` line of TopMetal2 and its vias, at y = 1,092 to 1,098 um
+over the input region, and their sign-off slacks, cell area and power
+read as in 2.1.
 
 =========== ======================================================================
 Run         Part of the release run

@@ -23,7 +23,8 @@ out.mkdir(parents=True, exist_ok=True)
 # (x0, y0, x1, y1) in um for each line of a pair; every pair stands 100 um
 # above the one before.
 BAD = [
-    # two wide lines 2 um apart over 988 um, as the grid builder once drew them
+    # two wide lines 2 um apart over 988 um, as the grid builder draws them on
+    # the 4:1 outline before the straps stage moves one
     [(15.18, 0.0, 1002.98, 6.0), (25.18, 8.0, 1012.98, 14.0)],
     # a 2 um line 3 um from a wide line over 60 um
     [(0.0, 0.0, 200.0, 6.0), (20.0, 9.0, 80.0, 11.0)],
