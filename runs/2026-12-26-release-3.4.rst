@@ -154,7 +154,49 @@ skew, insertion delay and hold buffer figures of the five changed tops
 equal those of release 3.3 in the README, and the self-test top's BIST
 power check read 47.57 mW and a static drop of 0.887%, as released.
 
-5 Not done or not met
+5 Clean build and release runs
+==============================
+
+``make signoff`` ran on a clean checkout of the release commit
+``62ff5bc`` (tag ``v3.4``) with an empty build folder and the thread
+counts that each stage sets. It took 98 minutes and exited with 2, on
+the self-test top's flat timing check and its views' budget table
+alone, as in release 3.3. Its ten verdicts equal those of the working
+build above. All ten final DEFs equal their release digests, the five
+changed tops' those of the working build::
+
+    PASS build/trg_part/6_final.def
+    PASS build/trg_part_160/6_final.def
+    PASS build/trg_part_lp/6_final.def
+    PASS build/trg_top_folded/6_final.def
+    PASS build/trg_top_sp/6_final.def
+    PASS build/trg_top/6_final.def
+    PASS build/trg_top_21/7_final.def
+    PASS build/trg_top_160/6_final.def
+    PASS build/trg_top_lp/6_final.def
+    PASS build/trg_top_bist/6_final.def
+
+Every own check of ``make checks`` with every grade and of ``make
+eco-checks`` passed but that flat timing check, the wide-line space
+check on all seven tops included. The mutant draws of the four open
+tops caught 25 of 30 as in 3.3, with the control draw at 18 of 20, and
+the 4:1 top's static drop read 0.95433% on ``VDD`` and 0.93225% on
+``VSS``, as in the working build.
+
+``signoff run --release`` ran in the clean checkout for every level that
+passed, each into its own folder. All six pass::
+
+    SIGNOFF PASS trg_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS trg_part_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS trg_part_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS trg_top_lp: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS trg_top_folded: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS trg_top_bist: 31 passed; not applicable: frozen, rebuilt, faults
+
+The four open tops were not given release runs, since an open item fails
+the release bars.
+
+6 Not done or not met
 =====================
 
 The check and the stage hold TM2.bR alone. The kit's deck checks the

@@ -165,6 +165,9 @@ top   2026-12-26 3.4 sign-off, 160        +0.132  0     +0.098 0        0     28
 top   2026-12-26 3.4 sign-off, lp         +0.641  0     +0.103 0        0     284,585   ``2026-12-26-release-3.4.rst``
 top   2026-12-26 3.4 sign-off, bist       +0.571  0     +0.101 0        0     303,302   ``2026-12-26-release-3.4.rst``
 top   2026-12-26 3.4 DRC, extra, 5 tops   -       -     -      -        0     -         ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 clean, 2.0           +0.582  0     +0.112 0        0     286,782   ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 clean, bist          +0.571  0     +0.101 0        0     303,302   ``2026-12-26-release-3.4.rst``
+top   2026-12-26 3.4 release, bist        +0.571  0     +0.101 0        0     303,302   ``2026-12-26-release-3.4.rst``
 ===== ========== ======================== ======= ===== ====== ======== ===== ========= =======================================
 
 Synthesis slacks are the synthesis tool's estimate of the layout, and the
@@ -233,4 +236,7 @@ the global placement, and was taken out. The 3.4 sign-off rows are the
 whole sign-off runs of the five changed tops in the working build of
 release 3.4, whose change stage moves that line on the routed database,
 and the DRC row their runs of sign-off's DRC alone with the kit's extra
-rules.
+rules. The 3.4 clean rows are whole sign-off runs of the clean build of
+release 3.4, which rebuilt every level with its figures as in the
+working build, and the 3.4 release row the self-test top's release run
+in that checkout.
